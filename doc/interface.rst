@@ -1,0 +1,326 @@
+.. ---------------------------------------------------------------
+.. interface.rst  ports, formats and registers of Cloudberry-TXS
+.. ---------------------------------------------------------------
+
+=========================================
+Cloudberry-TXS Interface Specification
+=========================================
+
+1. Conventions
+==============
+
+All ports are active high except the resets (``rst_core_n``, ``rst_cfg_n``),
+which are active low. Every bus carries its least significant byte in bits
+[7:0], and byte *i* of a packet, line or word is in bits [8i+7:8i]. A
+valid/ready interface transfers in each cycle in which both are 1 at the
+rising edge of its clock. A credit interface returns one credit for every
+entry that the receiver has taken out of its queue, as a one-cycle pulse.
+
+Every ready, credit and valid output is 0 while its clock domain is in reset
+and in the first cycle of reset assertion, because it is gated by the
+domain's synchronized reset, which asserts asynchronously. It becomes 1 at
+the earliest in the first cycle after the synchronized reset is released. No
+port accepts a transfer while the logic behind it is in reset.
+
+2. Top ports (``txs_top``)
+==========================
+
+The ports of the top are listed in the following table, grouped by
+interface. Inputs and outputs on ``clk_core`` are timed against the budgets
+of section 9.
+
+.. table:: Top ports
+
+   ===========================  =====  =====  ========  =============================================
+   Port                         Dir    Width  Clock     Function
+   ===========================  =====  =====  ========  =============================================
+   ``clk_core``                 in     1      --        core clock, 900 MHz
+   ``rst_core_n``               in     1      async     core reset
+   ``clk_cfg``                  in     1      --        configuration clock, 250 MHz
+   ``rst_cfg_n``                in     1      async     configuration reset
+   ``host_db_valid``            in     1      core      doorbell valid
+   ``host_db_ready``            out    1      core      doorbell ready
+   ``host_db_data``             in     64     core      doorbell (section 4.1)
+   ``host_rate_valid``          in     1      core      rate update valid
+   ``host_rate_ready``          out    1      core      rate update ready
+   ``host_rate_data``           in     64     core      rate update (section 4.2)
+   ``host_rdreq_valid``         out    1      core      read request valid
+   ``host_rdreq_ready``         in     1      core      read request ready
+   ``host_rdreq_addr``          out    48     core      byte address of the segment
+   ``host_rdreq_len``           out    13     core      length in bytes, 1 to 4,096
+   ``host_rdreq_tag``           out    9      core      {slice[2:0], first line[5:0]}
+   ``host_cpl_valid``           in     1      core      completion beat valid (no ready)
+   ``host_cpl_data``            in     1024   core      one 128-byte line
+   ``host_cpl_tag``             in     9      core      tag of the request
+   ``host_cpl_beat``            in     6      core      beat number within the request
+   ``host_cpl_last``            in     1      core      last beat of the request
+   ``egressN_tdata``            out    256    core      stream of slice N (N = 0 to 7)
+   ``egressN_tkeep``            out    32     core      byte enables
+   ``egressN_tlast``            out    1      core      last word of a packet
+   ``egressN_tvalid``           out    1      core      word valid
+   ``egressN_tready``           in     1      core      egress arbiter ready
+   ``cfg_tdata``                in     32     cfg       configuration stream
+   ``cfg_tvalid``               in     1      cfg       configuration word valid
+   ``cfg_tready``               out    1      cfg       configuration ready
+   ``cfg_tlast``                in     1      cfg       last word of a configuration packet
+   ``test_mode``                in     1      static    scan test mode
+   ``scan_en``                  in     1      core/cfg  scan shift enable
+   ``scan_in``                  in     9      core/cfg  chain inputs; chain 8 is the ``clk_cfg`` chain
+   ``scan_out``                 out    9      core/cfg  chain outputs
+   ``mbist_en``                 in     1      static    memory BIST mode
+   ``mbist_start``              in     1      core      start March C- on every slice (rising edge)
+   ``mbist_done``               out    1      core      every slice has finished
+   ``mbist_fail``               out    1      core      some slice found a miscompare
+   ===========================  =====  =====  ========  =============================================
+
+3. Slice ports (``txs_slice``)
+==============================
+
+The slice is placed eight times. Every input is registered near its pin and
+every output comes from a flip-flop, except ``egress_tready`` and
+``rdreq_ready``, which drive only the enable of a two-entry output skid
+buffer.
+
+.. table:: Slice ports
+
+   ======================  =====  =====  ==============================================================
+   Port                    Dir    Width  Function
+   ======================  =====  =====  ==============================================================
+   ``clk_core``            in     1      core clock
+   ``rst_core_n``          in     1      core reset, raw; the slice has its own synchronizer
+   ``db_valid``            in     1      doorbell valid, one entry of the doorbell queue
+   ``db_data``             in     64     doorbell (section 4.1)
+   ``db_credit``           out    1      one doorbell queue entry freed
+   ``rate_valid``          in     1      rate update valid
+   ``rate_data``           in     64     rate update (section 4.2)
+   ``rate_credit``         out    1      one rate queue entry freed
+   ``csr_valid``           in     1      register write valid
+   ``csr_addr``            in     16     register address (section 6)
+   ``csr_data``            in     32     register data
+   ``csr_credit``          out    1      one register write queue entry freed
+   ``rdreq_valid``         out    1      read request valid
+   ``rdreq_ready``         in     1      read request ready (unregistered)
+   ``rdreq_addr``          out    48     byte address of the segment
+   ``rdreq_len``           out    13     length in bytes, 1 to 4,096
+   ``rdreq_line``          out    6      first staging line, the slice's part of the tag
+   ``cpl_valid``           in     1      completion beat for this slice
+   ``cpl_data``            in     1024   one 128-byte line
+   ``cpl_line``            in     6      first line of the request (tag[5:0])
+   ``cpl_beat``            in     6      beat number within the request
+   ``cpl_last``            in     1      last beat of the request
+   ``egress_tdata``        out    256    packet word
+   ``egress_tkeep``        out    32     byte enables
+   ``egress_tlast``        out    1      last word of the packet
+   ``egress_tvalid``       out    1      word valid
+   ``egress_tready``       in     1      ready (unregistered)
+   ``test_mode``           in     1      scan test mode
+   ``scan_en``             in     1      scan shift enable, also the clock gates' test enable
+   ``scan_in``             in     8      chain inputs
+   ``scan_out``            out    8      chain outputs, tied low in RTL and stitched by the flow
+   ``mbist_en``            in     1      memory BIST mode
+   ``mbist_start``         in     1      start March C- (rising edge, registered)
+   ``mbist_done``          out    1      all six memories tested
+   ``mbist_fail``          out    1      a miscompare was seen
+   ======================  =====  =====  ==============================================================
+
+The doorbell, rate and register write queues of a slice are four entries
+deep. The sender starts with four credits for each queue after a core reset.
+
+4. Host messages
+================
+
+4.1 Doorbell
+------------
+
+A doorbell names a queue pair and gives its new send-queue producer index.
+It is written straight into the queue pair's flip-flops and sets its active
+bit. Reserved bits are ignored.
+
+.. table:: Doorbell format
+
+   =======  ===================  ================================================
+   Bits     Field                Meaning
+   =======  ===================  ================================================
+   10:0     ``qpn``              queue pair; [10:8] slice, [7:0] local queue pair
+   15:11    reserved
+   31:16    ``producer_index``   send-queue producer index, modulo 65,536
+   63:32    reserved
+   =======  ===================  ================================================
+
+A doorbell whose local queue pair is at or above ``NUM_QP`` is discarded
+and its credit returned.
+
+4.2 Rate update
+---------------
+
+A rate update is a maintenance operation of the scheduler: it takes one
+scheduler frame and reads, updates and writes back the queue pair's
+context and token bucket.
+
+.. table:: Rate update format
+
+   =======  ===================  =====================================================
+   Bits     Field                Meaning
+   =======  ===================  =====================================================
+   10:0     ``qpn``              queue pair
+   11       ``pause``            new value of the paused bit
+   12       ``set_rate``         write ``rate`` into the token bucket
+   13       ``set_credit``       write ``credit`` into the context
+   15:14    reserved
+   23:16    ``rate``             refill in 64-byte units per tick; 255 is unlimited
+   28:24    ``credit``           packet credit; 31 is unlimited
+   63:29    reserved
+   =======  ===================  =====================================================
+
+4.3 Read request
+----------------
+
+A read request asks for the host lines that hold one segment. The host
+returns ``ceil(((addr mod 128) + len) / 128)`` beats (1 to 33). Beat *b*
+carries the 128-byte host line at ``(addr & ~127) + 128 b``. Bytes of a line
+outside the segment are ignored. The host accepts at most one request a
+cycle.
+
+4.4 Completion beat
+-------------------
+
+A completion beat carries one line. Beats of one request arrive in
+increasing beat order, possibly interleaved with beats of other requests.
+``host_cpl_last`` marks the final beat of a request. The completion bus has
+no ready. Beat *b* of the request tagged ``{s, l}`` is written into staging
+line ``(l + b) mod 64`` of slice *s*. A beat whose staging line is not
+waiting for data (after a core reset, or a duplicate) is discarded.
+
+5. Egress packet
+================
+
+Every segment becomes one RoCEv2 packet: a 54-byte header, the payload,
+0 to 3 pad bytes that bring the payload to a multiple of four bytes, and the
+4-byte invariant CRC. Word *w* of the packet holds bytes 32w to 32w+31.
+``tkeep`` is all ones except on the last word, where it marks the valid
+bytes from byte 0 upward.
+
+.. table:: Header fields
+
+   ======  =====  ============================  ====================================================
+   Byte    Size   Field                         Value
+   ======  =====  ============================  ====================================================
+   0       6      Ethernet destination          destination table entry ``dest``
+   6       6      Ethernet source               register ``src_mac``
+   12      2      EtherType                     0x0800
+   14      1      version, header length        0x45
+   15      1      DSCP, ECN                     {``dscp``, 2'b00}
+   16      2      total length                  20 + 8 + 12 + payload + pad + 4
+   18      2      identification                0
+   20      2      flags, fragment offset        0x4000 (do not fragment)
+   22      1      TTL                           register ``ttl``
+   23      1      protocol                      17 (UDP)
+   24      2      header checksum               ones' complement sum of the IPv4 header
+   26      4      source address                register ``src_ip``
+   30      4      destination address           destination table entry ``dest``
+   34      2      UDP source port               register ``udp_src_port``
+   36      2      UDP destination port          4791
+   38      2      UDP length                    8 + 12 + payload + pad + 4
+   40      2      UDP checksum                  0
+   42      1      opcode                        0x00 first, 0x01 middle, 0x02 last, 0x04 only
+   43      1      SE, M, pad count, TVer        {1'b0, 1'b0, pad[1:0], 4'b0000}
+   44      2      partition key                 register ``pkey``
+   46      1      reserved                      0
+   47      3      destination QP                destination table entry ``dest``
+   50      1      AckReq, reserved              0
+   51      3      PSN                           context ``psn``
+   ======  =====  ============================  ====================================================
+
+Multi-byte header fields are in network byte order (most significant byte
+first). The invariant CRC is the CRC-32 of Ethernet (reflected polynomial
+0xEDB88320, initial value 0xFFFFFFFF, final complement) over eight bytes of
+0xFF followed by the packet from byte 14 to the last pad byte, with the DSCP
+and ECN byte, the TTL, the IPv4 checksum, the UDP checksum and BTH byte 46
+replaced by 0xFF. Its least significant byte is sent first.
+
+6. Registers
+============
+
+Registers are written through the configuration stream (section 7) and
+land in the addressed slice as 32-bit writes. There is no read path.
+
+.. table:: Slice register map
+
+   ===============  ====================  =============================================================
+   Address          Name                  Function
+   ===============  ====================  =============================================================
+   0x0000-0x07FF    ``qp_config``         [10:3] queue pair, [2:0] word: 0 to 3 context words, 4 token word
+   0x0800-0x08FF    ``qp_weight``         [7:0] queue pair; data[3:0] round-robin weight, 0 reads as 1
+   0x1000           ``src_mac_lo``        source MAC [31:0]
+   0x1001           ``src_mac_hi``        source MAC [47:32] in data[15:0]
+   0x1002           ``src_ip``            source IPv4 address
+   0x1003           ``udp_src_port``      data[15:0]
+   0x1004           ``quiet_cycles``      data[15:0], reset value 1,024
+   0x1005           ``pkey``              data[15:0], reset value 0xFFFF
+   0x1006           ``ip_fields``         data[7:0] TTL (reset 64), data[13:8] DSCP (reset 0)
+   0x1100-0x113F    ``dest_table``        [5:2] entry, [1:0] word: 0 MAC [31:0], 1 MAC [47:32],
+                                          2 IPv4 address, 3 destination QP [23:0]
+   ===============  ====================  =============================================================
+
+Writes to ``qp_config`` words 0 to 3 are held in four staging registers of
+the slice. A write to word 4 commits the queue pair: one maintenance
+operation writes the staged 128-bit context and the token word, and sets the
+queue pair's configured bit. A queue pair is eligible for a pick only when
+configured. A core reset clears every configured bit. Unmapped addresses
+are ignored.
+
+.. table:: Context word (256 x 128)
+
+   ========  ===============  ===========================================================
+   Bits      Field            Meaning
+   ========  ===============  ===========================================================
+   35:0      ``sq_base``      send-queue base address [47:12]
+   51:36     ``ci``           consumer index, modulo 65,536
+   55:52     ``sq_log2``      send queue of 2^n message slots, n at most 15
+   59:56     ``slot_log2``    slot of 2^n bytes, n from 6 to 15
+   75:60     ``msg_len``      message length in bytes, 1 to 2^slot_log2
+   91:76     ``seg_offset``   byte offset of the next segment within the message
+   115:92    ``psn``          next packet sequence number
+   118:116   ``pmtu``         path MTU: 1 = 256, 2 = 512, 3 = 1,024, 4 = 2,048, 5 = 4,096 bytes
+   122:119   ``dest``         destination table entry
+   127:123   ``credit``       packets that may still be sent; 31 is unlimited
+   ========  ===============  ===========================================================
+
+Every message of a queue pair has the queue pair's ``msg_len``. Message
+*i* lies at ``(sq_base << 12) + ((i mod 2^sq_log2) << slot_log2)``.
+
+.. table:: Token word (256 x 32)
+
+   ========  ===============  ===========================================================
+   Bits      Field            Meaning
+   ========  ===============  ===========================================================
+   13:0      ``tokens``       64-byte units, saturating at 16,383
+   21:14     ``rate``         refill per tick in 64-byte units; 255 is unlimited
+   31:22     ``stamp``        tick of the last refill, modulo 1,024
+   ========  ===============  ===========================================================
+
+A tick is 64 core cycles.
+
+7. Configuration packet
+=======================
+
+A configuration packet is 3 to 10 words on ``cfg_tdata``, the last marked by
+``cfg_tlast``.
+
+.. table:: Configuration packet
+
+   =======  ========  ==============================================================
+   Word     Bits      Field
+   =======  ========  ==============================================================
+   0        31:24     code, 0xC5
+   0        23:20     target: 0 to 7 a slice, 15 every slice
+   0        19:16     reserved, 0
+   0        15:8      count N of data words, 1 to 8
+   0        7:0       reserved
+   1        15:0      address of the first data word
+   1        31:16     reserved
+   2..N+1   31:0      data; word 2+i is written to address + i
+   =======  ========  ==============================================================
+
+A packet whose code, target or count is out of range, or whose ``tlast`` is
+not on word N+1, is discarded up to its ``tlast`` and applies no write.
