@@ -1,0 +1,612 @@
+// ----------------------------------------------------------------
+// txs_sched_pipe.sv  scheduler frame, rate check and write-back
+// ----------------------------------------------------------------
+
+module txs_sched_pipe #(
+  parameter int NUM_QP = 256
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // picker
+  output logic [2:0]   frame_phase,
+  input  logic         pick_valid,
+  input  logic [7:0]   pick_qp,
+  output logic         pick_take,
+
+  // queue-pair state
+  output logic [7:0]   read_qp,
+  output logic         pi_capture,
+  input  logic [15:0]  pi_value,
+  input  logic         pi_hit,
+  input  logic         old_value,
+  input  logic         eligible_value,
+  output logic         upd_valid,
+  output logic [7:0]   upd_qp,
+  output logic         upd_clear_active,
+  output logic         upd_paused_we,
+  output logic         upd_paused,
+  output logic         upd_set_throttled,
+  output logic         upd_commit,
+  output logic         upd_seen,
+  output logic         tick,
+  output logic         age_wrap,
+
+  // rate updates
+  input  logic         rate_head_valid,
+  input  logic [7:0]   rate_head_qp,
+  input  logic         rate_head_pause,
+  input  logic         rate_head_set_rate,
+  input  logic [7:0]   rate_head_rate,
+  input  logic         rate_head_set_credit,
+  input  logic [4:0]   rate_head_credit,
+  output logic         rate_head_ready,
+
+  // configuration commit
+  input  logic         commit_valid,
+  input  logic [7:0]   commit_qp,
+  input  logic [127:0] commit_context,
+  input  logic [31:0]  commit_token,
+  output logic         commit_taken,
+
+  // context and token RAMs
+  output logic         ctx_ce,
+  output logic         ctx_we,
+  output logic [7:0]   ctx_addr,
+  output logic [127:0] ctx_wdata,
+  input  logic [127:0] ctx_rdata,
+  output logic         tok_ce,
+  output logic         tok_we,
+  output logic [7:0]   tok_addr,
+  output logic [31:0]  tok_wdata,
+  input  logic [31:0]  tok_rdata,
+
+  // segment descriptors
+  output logic         seg_valid,
+  input  logic         seg_ready,
+  output logic [47:0]  seg_addr,
+  output logic [12:0]  seg_len,
+  output logic [23:0]  seg_psn,
+  output logic [7:0]   seg_opcode,
+  output logic [3:0]   seg_dest
+);
+
+  typedef struct packed {
+    logic [4:0]  credit;
+    logic [3:0]  dest;
+    logic [2:0]  pmtu;
+    logic [23:0] psn;
+    logic [15:0] seg_offset;
+    logic [15:0] msg_len;
+    logic [3:0]  slot_log2;
+    logic [3:0]  sq_log2;
+    logic [15:0] ci;
+    logic [35:0] sq_base;
+  } context_t;
+
+  typedef struct packed {
+    logic [9:0]  stamp;
+    logic [7:0]  rate;
+    logic [13:0] tokens;
+  } token_t;
+
+  typedef struct packed {
+    logic [47:0] addr;
+    logic [12:0] len;
+    logic [23:0] psn;
+    logic [2:0]  opcode;
+    logic [3:0]  dest;
+  } descriptor_t;
+
+  localparam logic [1:0] KIND_PICK   = 2'd0;
+  localparam logic [1:0] KIND_RATE   = 2'd1;
+  localparam logic [1:0] KIND_COMMIT = 2'd2;
+
+  localparam logic [13:0] TOKENS_MAX     = 14'h3FFF;
+  localparam logic [7:0]  RATE_UNLIMITED = 8'hFF;
+  localparam logic [4:0]  CREDIT_ENDLESS = 5'h1F;
+
+  // ----------------------------------------------------------------
+  // Frame phase and tick
+  // ----------------------------------------------------------------
+
+  logic phase0;
+  logic phase1;
+  logic phase2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase0 <= 1'b1;
+      phase1 <= 1'b0;
+      phase2 <= 1'b0;
+    end else begin
+      phase0 <= phase2;
+      phase1 <= phase0;
+      phase2 <= phase1;
+    end
+  end
+
+  assign frame_phase = {phase2, phase1, phase0};
+
+  logic [5:0] tick_divider;
+  logic [9:0] now_tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_divider <= 6'd0;
+      now_tick     <= 10'd0;
+    end else begin
+      tick_divider <= tick_divider + 6'd1;
+      if (tick) begin
+        now_tick <= now_tick + 10'd1;
+      end
+    end
+  end
+
+  assign tick     = &tick_divider;
+  assign age_wrap = tick && (&now_tick[8:0]);
+
+  // ----------------------------------------------------------------
+  // Operation choice, made in S2 for the next frame
+  // ----------------------------------------------------------------
+
+  logic        op_valid;
+  logic [1:0]  op_kind;
+  logic [7:0]  op_qp;
+  logic        op_pause;
+  logic        op_set_rate;
+  logic [7:0]  op_rate;
+  logic        op_set_credit;
+  logic [4:0]  op_credit;
+
+  logic [1:0]  desc_count;
+  logic [1:0]  maint_gap;
+  logic        maint_last_rate;
+
+  logic        rate_in_range;
+  logic        rate_wanted;
+  logic        desc_space;
+  logic        pick_possible;
+  logic        maint_go;
+  logic        maint_rate;
+  logic        pick_go;
+
+  assign rate_in_range = 9'(rate_head_qp) < 9'(NUM_QP);
+  assign rate_wanted   = rate_head_valid && rate_in_range;
+
+  // The frame now in its update stage may still push one descriptor.
+  assign desc_space    = 2'(desc_count + 2'(op_valid && op_kind == KIND_PICK)) < 2'd2;
+  assign pick_possible = pick_valid && desc_space;
+
+  assign maint_go   = (rate_wanted || commit_valid) && (!pick_possible || maint_gap == 2'd3);
+  assign maint_rate = rate_wanted && (!commit_valid || !maint_last_rate);
+  assign pick_go    = pick_possible && !maint_go;
+
+  assign pick_take       = phase2 && pick_go;
+  assign rate_head_ready = phase2 && rate_head_valid && (!rate_in_range || (maint_go && maint_rate));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid        <= 1'b0;
+      op_kind         <= KIND_PICK;
+      maint_gap       <= 2'd0;
+      maint_last_rate <= 1'b0;
+    end else if (phase2) begin
+      op_valid <= pick_go || maint_go;
+      if (maint_go) begin
+        op_kind         <= maint_rate ? KIND_RATE : KIND_COMMIT;
+        maint_gap       <= 2'd0;
+        maint_last_rate <= maint_rate;
+      end else begin
+        op_kind <= KIND_PICK;
+        if (maint_gap != 2'd3) begin
+          maint_gap <= maint_gap + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase2) begin
+      if (!maint_go) begin
+        op_qp <= pick_qp;
+      end else if (maint_rate) begin
+        op_qp <= rate_head_qp;
+      end else begin
+        op_qp <= commit_qp;
+      end
+      op_pause      <= rate_head_pause;
+      op_set_rate   <= rate_head_set_rate;
+      op_rate       <= rate_head_rate;
+      op_set_credit <= rate_head_set_credit;
+      op_credit     <= rate_head_credit;
+    end
+  end
+
+  assign read_qp    = op_qp;
+  assign pi_capture = phase0;
+
+  // ----------------------------------------------------------------
+  // S0 read and S1 write-back
+  // ----------------------------------------------------------------
+
+  logic        wb_valid;
+  logic [1:0]  wb_kind;
+  logic [7:0]  wb_qp;
+
+  context_t    state_context;
+  token_t      state_token;
+
+  logic        ram_read;
+  logic        ram_write;
+
+  assign ram_read  = phase0 && op_valid && op_kind != KIND_COMMIT;
+  assign ram_write = phase1 && wb_valid;
+
+  assign ctx_ce    = ram_read || ram_write;
+  assign ctx_we    = ram_write;
+  assign ctx_addr  = phase1 ? wb_qp : op_qp;
+  assign ctx_wdata = state_context;
+  assign tok_ce    = ram_read || ram_write;
+  assign tok_we    = ram_write;
+  assign tok_addr  = phase1 ? wb_qp : op_qp;
+  assign tok_wdata = state_token;
+
+  // ----------------------------------------------------------------
+  // S1 merge with the forwarded result
+  // ----------------------------------------------------------------
+
+  // The previous frame writes back in this same cycle, after this
+  // frame read the RAMs, so its result is taken from the state
+  // registers instead.
+  logic        forward_hit;
+  context_t    merged_context;
+  token_t      merged_token;
+
+  assign forward_hit = wb_valid && wb_qp == op_qp;
+
+  always_comb begin
+    if (op_kind == KIND_COMMIT) begin
+      merged_context = commit_context;
+      merged_token   = commit_token;
+    end else if (forward_hit) begin
+      merged_context = state_context;
+      merged_token   = state_token;
+    end else begin
+      merged_context = ctx_rdata;
+      merged_token   = tok_rdata;
+    end
+  end
+
+  assign commit_taken = phase1 && op_valid && op_kind == KIND_COMMIT;
+
+  logic [9:0]  merge_elapsed;
+  logic [15:0] merge_remaining;
+  logic [9:0]  merge_now;
+  logic        merge_ticked;
+  logic        merge_wrapped;
+  logic        merge_enable;
+  logic        merge_clk;
+
+  assign merge_enable = phase1 && op_valid;
+
+  txs_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (merge_enable),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  // Queue pairs untouched for 512 ticks or more refill as if 1,023
+  // ticks had passed, because the stamp may have wrapped.
+  always_ff @(posedge merge_clk) begin
+    merge_elapsed   <= old_value ? 10'd1023 : now_tick - merged_token.stamp;
+    merge_remaining <= merged_context.msg_len - merged_context.seg_offset;
+    merge_now       <= now_tick;
+  end
+
+  // ticks and age wraps since now_tick was sampled
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_ticked  <= 1'b0;
+      merge_wrapped <= 1'b0;
+    end else if (phase1) begin
+      merge_ticked  <= tick;
+      merge_wrapped <= age_wrap;
+    end else if (phase2) begin
+      merge_ticked  <= merge_ticked || tick;
+      merge_wrapped <= merge_wrapped || age_wrap;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // S2 first half of the update
+  // ----------------------------------------------------------------
+
+  logic [12:0] mtu;
+  logic        seg_last;
+  logic        seg_first;
+  logic [12:0] seg_length;
+  logic [6:0]  seg_cost;
+  logic [15:0] ci_slot;
+  logic [29:0] slot_offset;
+  logic [29:0] msg_offset;
+  logic [47:0] segment_addr;
+  logic [17:0] refill_full;
+  logic [13:0] refill;
+
+  always_comb begin
+    case (state_context.pmtu)
+      3'd1:    mtu = 13'd256;
+      3'd2:    mtu = 13'd512;
+      3'd3:    mtu = 13'd1024;
+      3'd4:    mtu = 13'd2048;
+      default: mtu = 13'd4096;
+    endcase
+  end
+
+  assign seg_last   = merge_remaining <= 16'(mtu);
+  assign seg_first  = state_context.seg_offset == 16'd0;
+  assign seg_length = seg_last ? merge_remaining[12:0] : mtu;
+  assign seg_cost   = seg_last ? merge_remaining[12:6] + 7'(|merge_remaining[5:0]) : mtu[12:6];
+
+  // The segment offset stays below 2^slot_log2, so it is ORed in below
+  // the shifted slot index instead of added.
+  assign ci_slot      = state_context.ci & 16'((17'd1 << state_context.sq_log2) - 17'd1);
+  assign slot_offset  = 30'(ci_slot) << state_context.slot_log2;
+  assign msg_offset   = slot_offset | 30'(state_context.seg_offset);
+  assign segment_addr = {state_context.sq_base + 36'(msg_offset[29:12]), msg_offset[11:0]};
+
+  assign refill_full = 18'(merge_elapsed) * 18'(state_token.rate);
+  assign refill      = (|refill_full[17:14]) ? TOKENS_MAX : refill_full[13:0];
+
+  logic        wb_pause;
+  logic        wb_set_rate;
+  logic [7:0]  wb_rate;
+  logic        wb_set_credit;
+  logic [4:0]  wb_credit;
+  logic        wb_pending;
+  logic        wb_pending_one;
+  logic        wb_db_late;
+  logic        wb_last;
+  logic        wb_first;
+  logic [12:0] wb_length;
+  logic [6:0]  wb_cost;
+  logic [13:0] wb_refill;
+  logic [47:0] wb_addr;
+  logic        wb_enable;
+  logic        wb_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else if (phase2) begin
+      wb_valid <= op_valid && (op_kind != KIND_PICK || eligible_value);
+    end
+  end
+
+  assign wb_enable = phase2 && op_valid;
+
+  txs_clock_gate u_wb_gate (
+    .clk       (clk),
+    .enable    (wb_enable),
+    .scan_en   (scan_en),
+    .gated_clk (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_kind        <= op_kind;
+    wb_qp          <= op_qp;
+    wb_pause       <= op_pause;
+    wb_set_rate    <= op_set_rate;
+    wb_rate        <= op_rate;
+    wb_set_credit  <= op_set_credit;
+    wb_credit      <= op_credit;
+    wb_pending     <= pi_value != state_context.ci;
+    wb_pending_one <= pi_value == state_context.ci + 16'd1;
+    wb_db_late     <= pi_hit;
+    wb_last        <= seg_last;
+    wb_first       <= seg_first;
+    wb_length      <= seg_length;
+    wb_cost        <= seg_cost;
+    wb_refill      <= refill;
+    wb_addr        <= segment_addr;
+  end
+
+  // ----------------------------------------------------------------
+  // Second half of the update, in S0 of the next frame
+  // ----------------------------------------------------------------
+
+  logic        update_cycle;
+  logic        is_pick;
+  logic        is_rate;
+  logic        is_commit;
+  logic [14:0] token_sum;
+  logic [14:0] token_margin;
+  logic [13:0] tokens_refilled;
+  logic [13:0] tokens_charged;
+  logic        unlimited;
+  logic        tokens_ok;
+  logic        credit_zero;
+  logic        credit_one;
+  logic        pick_empty;
+  logic        pick_no_credit;
+  logic        pick_throttle;
+  logic        pick_send;
+  logic        ticked;
+  logic        wrapped;
+  context_t    updated_context;
+  token_t      updated_token;
+
+  assign update_cycle = phase0 && wb_valid;
+  assign is_pick      = wb_kind == KIND_PICK;
+  assign is_rate      = wb_kind == KIND_RATE;
+  assign is_commit    = wb_kind == KIND_COMMIT;
+
+  // refill and charge, the margin being exact while the sum is below 2^14
+  assign token_sum       = 15'(state_token.tokens) + 15'(wb_refill);
+  assign token_margin    = 15'(state_token.tokens) + 15'(wb_refill) - 15'(wb_cost);
+  assign tokens_refilled = token_sum[14] ? TOKENS_MAX : token_sum[13:0];
+  assign tokens_charged  = token_sum[14] ? TOKENS_MAX - 14'(wb_cost) : token_margin[13:0];
+  assign unlimited       = state_token.rate == RATE_UNLIMITED;
+  assign tokens_ok       = unlimited || token_sum[14] || !token_margin[14];
+
+  // outcome of a pick
+  assign credit_zero    = state_context.credit == 5'd0;
+  assign credit_one     = state_context.credit == 5'd1;
+  assign pick_empty     = !wb_pending;
+  assign pick_no_credit = wb_pending && credit_zero;
+  assign pick_throttle  = wb_pending && !credit_zero && !tokens_ok;
+  assign pick_send      = wb_pending && !credit_zero && tokens_ok;
+
+  always_comb begin
+    updated_context = state_context;
+    updated_token   = state_token;
+
+    if (is_pick || is_rate) begin
+      updated_token.tokens = tokens_refilled;
+      updated_token.stamp  = merge_now;
+    end
+
+    if (is_pick && pick_send) begin
+      updated_context.psn = state_context.psn + 24'd1;
+      if (wb_last) begin
+        updated_context.seg_offset = 16'd0;
+        updated_context.ci         = state_context.ci + 16'd1;
+      end else begin
+        updated_context.seg_offset = state_context.seg_offset + 16'(wb_length);
+      end
+      if (state_context.credit != CREDIT_ENDLESS) begin
+        updated_context.credit = state_context.credit - 5'd1;
+      end
+      if (!unlimited) begin
+        updated_token.tokens = tokens_charged;
+      end
+    end
+
+    if (is_rate && wb_set_rate) begin
+      updated_token.rate = wb_rate;
+    end
+
+    if (is_rate && wb_set_credit) begin
+      updated_context.credit = wb_credit;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // State registers
+  // ----------------------------------------------------------------
+
+  logic state_enable;
+  logic state_clk;
+
+  assign state_enable = merge_enable || update_cycle;
+
+  txs_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (phase1) begin
+      state_context <= merged_context;
+      state_token   <= merged_token;
+    end else begin
+      state_context <= updated_context;
+      state_token   <= updated_token;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Queue-pair flag updates
+  // ----------------------------------------------------------------
+
+  // A tick or age wrap between the now_tick sample and this write
+  // would be lost, so the throttled bit is left clear and the seen
+  // bit is written as if the touch came before the wrap.
+  assign ticked  = merge_ticked || tick;
+  assign wrapped = merge_wrapped || age_wrap;
+
+  assign upd_valid         = update_cycle;
+  assign upd_qp            = wb_qp;
+  assign upd_clear_active  = is_pick && !wb_db_late && (pick_empty || (pick_send && wb_last && wb_pending_one));
+  assign upd_paused_we     = is_rate || (is_pick && (pick_no_credit || (pick_send && credit_one)));
+  assign upd_paused        = is_rate ? wb_pause : 1'b1;
+  assign upd_set_throttled = is_pick && pick_throttle && !ticked;
+  assign upd_commit        = is_commit;
+  assign upd_seen          = !wrapped;
+
+  // ----------------------------------------------------------------
+  // Descriptor queue
+  // ----------------------------------------------------------------
+
+  descriptor_t desc_head;
+  descriptor_t desc_tail;
+  descriptor_t desc_new;
+  logic        desc_stage;
+  logic        desc_push;
+  logic        desc_pop;
+  logic        head_load;
+  logic        tail_load;
+  logic        head_clk;
+  logic        tail_clk;
+
+  assign desc_new.addr   = wb_addr;
+  assign desc_new.len    = wb_length;
+  assign desc_new.psn    = state_context.psn;
+  assign desc_new.opcode = {wb_first && wb_last, !wb_first && wb_last, !wb_first && !wb_last};
+  assign desc_new.dest   = state_context.dest;
+
+  // Entries load on every pick update whether or not it sends, which
+  // keeps the late token check off the clock gate enables. Only the
+  // count follows the check.
+  assign desc_stage = update_cycle && is_pick;
+  assign desc_push  = desc_stage && pick_send;
+  assign desc_pop   = seg_valid && seg_ready;
+
+  assign head_load = (desc_count == 2'd0 && desc_stage)
+                  || (desc_count == 2'd1 && desc_pop && desc_stage)
+                  || (desc_count == 2'd2 && desc_pop);
+  assign tail_load = desc_count == 2'd1 && !desc_pop && desc_stage;
+
+  txs_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  txs_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    desc_head <= desc_count == 2'd2 ? desc_tail : desc_new;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    desc_tail <= desc_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_count <= 2'd0;
+    end else begin
+      desc_count <= desc_count + 2'(desc_push) - 2'(desc_pop);
+    end
+  end
+
+  assign seg_valid  = desc_count != 2'd0;
+  assign seg_addr   = desc_head.addr;
+  assign seg_len    = desc_head.len;
+  assign seg_psn    = desc_head.psn;
+  assign seg_opcode = {5'd0, desc_head.opcode};
+  assign seg_dest   = desc_head.dest;
+
+endmodule
