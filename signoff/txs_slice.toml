@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------
+# txs_slice.toml  sign-off configuration of the transmit slice
+# ----------------------------------------------------------------
+
+include  = "signoff/txs_slice.limits.toml"
+design   = "designs/txs_slice.json"
+patience = 2
+
+[files]
+synth = "build/txs_slice/1_synth.v"
+odb   = "build/txs_slice/7_final.odb"
+gds   = "build/txs_slice/final.gds"
+
+# ================================================================
+# Modes
+# ================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/txs_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txs_slice_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/txs_slice_mbist.sdc"]
+
+# ================================================================
+# Memories
+# ================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# ================================================================
+# Port budgets
+# ================================================================
+
+# A core cycle of 1111 ps less 33 ps of setup uncertainty leaves 1078 ps between a flop in the spine and a flop
+# beside a slice pin. The slice keeps 528 ps of it and the top gets 550 ps, which covers the spine flop, up to
+# 150 um of buffered wire through the spine and the 100 ps of clock skew allowed across the hierarchy.
+# The egress stream leaves the die next to the slice, so the top's 500 ps egress budget plus 100 ps for the top's
+# wire and skew gives 600 ps, which the ready input egress_tready and the egress outputs both take. rdreq_ready
+# comes from the column skid buffer in the spine and takes the same 600 ps as the other ready input. Each ready
+# input drives only the enable of a two-entry skid buffer, which fits in the 478 ps left inside the slice.
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name     = "egress_tready"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name     = "rdreq_ready"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "egress_*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "rdreq_*"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "db_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "rate_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "csr_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "cpl_*"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "mbist_start"
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "mbist_done"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "mbist_fail"
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.55]
+
+# ================================================================
+# Scan
+# ================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops and stitches eight chains after placement; scan_en is held off to compare with the RTL"
+
+# ================================================================
+# Crossings
+# ================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "in scan test the reset pin bypasses the synchronizer, and the tester holds it steady around every shift edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func", "mbist"]
+reason = "raw core reset, asserted asynchronously and released through the slice's own two-flop synchronizer"

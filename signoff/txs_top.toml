@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------
+# txs_top.toml  sign-off configuration of the transmit top
+# ----------------------------------------------------------------
+
+include  = ["signoff/txs_top.limits.toml", "signoff/txs_top.bumps.toml"]
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/txs_top/1_synth.v"
+odb   = "build/txs_top/7_final.odb"
+gds   = "build/txs_top/final.gds"
+
+# ================================================================
+# Modes
+# ================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/txs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/txs_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/txs_top_mbist.sdc"]
+
+# ================================================================
+# Slices and memories
+# ================================================================
+
+[[macro]]
+name = "txs_slice"
+lef  = "build/txs_slice/views/txs_slice.lef"
+gds  = "build/txs_slice/final.gds"
+lib  = { slow = "build/txs_slice/views/txs_slice_slow.lib", typical = "build/txs_slice/views/txs_slice_typical.lib", fast = "build/txs_slice/views/txs_slice_fast.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# ================================================================
+# Ports
+# ================================================================
+
+# budgets stand in the limits
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# ================================================================
+# Scan
+# ================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps flops for scan flops and stitches the spine segments after placement; scan_en is held off to compare with the RTL"
+
+# ================================================================
+# Crossings
+# ================================================================
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "in scan test the reset pins bypass the synchronizers, and the tester holds them steady around every shift edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func", "mbist"]
+reason = "raw resets, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_decoder.req"]
+reason = "handshake request from clk_cfg, a level that stays high until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_decoder.ack"]
+reason = "handshake acknowledge from clk_core, a level that falls only after the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_decoder.hold"]
+reason = "write held stable in clk_cfg from one cycle before the request rises until the acknowledge is seen, and captured by a clock gate enabled from the synchronized request"
