@@ -1,0 +1,154 @@
+// ----------------------------------------------------------------
+// txs_aligner.sv  payload byte rotation and header merge
+// ----------------------------------------------------------------
+
+module txs_aligner (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         advance,
+  input  logic [255:0] rd_data,
+  input  logic         seq_valid,
+  input  logic         seq_first,
+  input  logic         seq_second,
+  input  logic [4:0]   seq_shift,
+  input  logic [5:0]   seq_zero,
+  input  logic         seq_crc_last,
+  input  logic         seq_tail,
+  input  logic [2:0]   seq_crc_end,
+  input  logic [431:0] hdr_data,
+  output logic         merge_valid,
+  output logic [255:0] merge_data,
+  output logic         merge_first,
+  output logic         merge_second,
+  output logic         merge_crc_last,
+  output logic         merge_tail,
+  output logic [2:0]   merge_crc_end
+);
+
+  // Header bytes 32 to 53 lead the second word.
+  localparam int SECOND_HEADER_BYTES = 22;
+
+  // ----------------------------------------------------------------
+  // Coarse rotation, 8-byte steps
+  // ----------------------------------------------------------------
+
+  logic [255:0] coarse;
+
+  always_comb begin
+    case (seq_shift[4:3])
+      2'd0:    coarse = rd_data;
+      2'd1:    coarse = {rd_data[191:0], rd_data[255:192]};
+      2'd2:    coarse = {rd_data[127:0], rd_data[255:128]};
+      default: coarse = {rd_data[63:0], rd_data[255:64]};
+    endcase
+  end
+
+  logic         rotate_valid;
+  logic [255:0] rotate_data;
+  logic         rotate_first;
+  logic         rotate_second;
+  logic [4:0]   rotate_shift;
+  logic [5:0]   rotate_zero;
+  logic         rotate_crc_last;
+  logic         rotate_tail;
+  logic [2:0]   rotate_crc_end;
+  logic         rotate_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_valid <= 1'b0;
+    end else if (advance) begin
+      rotate_valid <= seq_valid;
+    end
+  end
+
+  txs_clock_gate u_rotate_gate (
+    .clk       (clk),
+    .enable    (advance & seq_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    rotate_data     <= coarse;
+    rotate_first    <= seq_first;
+    rotate_second   <= seq_second;
+    rotate_shift    <= seq_shift;
+    rotate_zero     <= seq_zero;
+    rotate_crc_last <= seq_crc_last;
+    rotate_tail     <= seq_tail;
+    rotate_crc_end  <= seq_crc_end;
+  end
+
+  // ----------------------------------------------------------------
+  // Header buffer
+  // ----------------------------------------------------------------
+
+  // The buffer loads as word 0 enters the rotate stage, so the previous
+  // packet's second word has already been merged.
+  logic [431:0] header;
+  logic         header_clk;
+
+  txs_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (advance & seq_valid & seq_first),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= hdr_data;
+  end
+
+  // ----------------------------------------------------------------
+  // Fine rotation, 1-byte steps
+  // ----------------------------------------------------------------
+
+  logic [255:0] fine;
+
+  assign fine = (rotate_data << (8 * rotate_shift[2:0])) | (rotate_data >> (256 - 8 * rotate_shift[2:0]));
+
+  // previous rotated word
+  logic [255:0] previous;
+  logic         previous_clk;
+
+  txs_clock_gate u_previous_gate (
+    .clk       (clk),
+    .enable    (advance & rotate_valid),
+    .scan_en   (scan_en),
+    .gated_clk (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous <= fine;
+  end
+
+  // ----------------------------------------------------------------
+  // Merge
+  // ----------------------------------------------------------------
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      if (rotate_first) begin
+        merge_data[8*index +: 8] = header[8*index +: 8];
+      end else if (rotate_second && index < SECOND_HEADER_BYTES) begin
+        merge_data[8*index +: 8] = header[256 + 8*index +: 8];
+      end else if (index >= rotate_zero) begin
+        merge_data[8*index +: 8] = 8'h00;
+      end else if (index >= rotate_shift) begin
+        merge_data[8*index +: 8] = fine[8*index +: 8];
+      end else begin
+        merge_data[8*index +: 8] = previous[8*index +: 8];
+      end
+    end
+  end
+
+  assign merge_valid    = rotate_valid;
+  assign merge_first    = rotate_first;
+  assign merge_second   = rotate_second;
+  assign merge_crc_last = rotate_crc_last;
+  assign merge_tail     = rotate_tail;
+  assign merge_crc_end  = rotate_crc_end;
+
+endmodule
