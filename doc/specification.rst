@@ -1,0 +1,884 @@
+.. ---------------------------------------------------------------
+.. specification.rst  design specification of Cloudberry-TXS
+.. ---------------------------------------------------------------
+
+=====================================
+Cloudberry-TXS Design Specification
+=====================================
+
+1. Design
+=========
+
+Cloudberry-TXS is the transmit scheduler and packet builder of a two-port
+400G RDMA NIC. Eight identical transmit slices (``txs_slice``) sit under one
+top (``txs_top``). Slices 0 to 3 feed egress port 0 on the north edge and
+slices 4 to 7 feed egress port 1 on the south edge. Each slice holds its own
+resident queue pairs, picks one of them every scheduler frame, fetches the
+segment's payload from host memory and sends it as a RoCEv2 packet on a
+256-bit AXI4-Stream. The spine of the top routes doorbells and rate updates,
+arbitrates the slices' host read requests, fans the completion bus out and
+decodes configuration packets.
+
+The slice is hardened once and placed eight times (``u_slice0`` to
+``u_slice7``). Hardening in two levels lets the slice and the top be built
+and changed apart, and each level keeps a boundary where its logic and
+physical blocks coincide, so that it can be checked on its own (*A survey of
+circuit and physical design methodology for processors*, sections 4.1 and
+4.3).
+
+The main figures are listed in the following table. Ports, message formats
+and registers are specified in the interface specification
+(``doc/interface.rst``), which this document cites by section.
+
+.. table:: Main figures
+
+   ==============================  =========================================================
+   Item                            Value
+   ==============================  =========================================================
+   Process and corner              ASAP7, SS, 0.63 V, 100 C for timing
+   Core clock ``clk_core``         900 MHz (1.111 ns)
+   Slice output                    one 256-bit word a cycle (230 Gb/s)
+   Slice packet rate               one new packet every three cycles at most
+   Resident queue pairs            ``NUM_QP`` a slice, 256 planned, 128 to 256 allowed
+   Memories                        six a slice, 48 in all
+   Cells (estimate)                26,000 a slice, 15,000 in the spine, 223,000 in all
+   Slice outline (first core)      232 x 116 um
+   Die (first floorplan)           986 x 376 um
+   ==============================  =========================================================
+
+2. Slice
+========
+
+2.1 Units
+---------
+
+The slice contains the units in the following table, one module a file.
+
+.. table:: Slice units
+
+   ==================  ====================================================================
+   Unit                Function
+   ==================  ====================================================================
+   ``txs_intake``      doorbell, rate-update and register-write queues with credit return
+   ``txs_qp_state``    queue-pair flip-flops (section 3.2)
+   ``txs_picker``      weighted round-robin pick over ``NUM_QP`` eligible bits
+   ``txs_sched_pipe``  context and token read, rate check, update, write-back, forwarding
+   ``txs_fetch``       staging line allocation, read requests, completion acceptance
+   ``txs_staging``     four 64x256 banks, one-word write queue a bank, read port
+   ``txs_hdr_gen``     Ethernet, IPv4, UDP and base transport headers (54 bytes)
+   ``txs_aligner``     byte shift that places the payload behind the header
+   ``txs_icrc``        invariant CRC-32 over 256-bit words, pipelined
+   ``txs_egress``      output register and two-entry skid buffer of the stream
+   ``txs_csr``         registers, destination table, queue-pair configuration staging
+   ``txs_mbist``       March C- controller for the six memories
+   ==================  ====================================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through their wrappers (``txs_sram_*``, ``txs_clock_gate``, ``txs_sync``,
+``txs_reset_sync``). The SRAM wrappers are instantiated in ``txs_slice``.
+
+2.2 Data flow
+-------------
+
+A doorbell writes the queue pair's producer index into its flip-flops and
+makes it active. The picker chooses one eligible queue pair a frame, and the
+scheduler pipeline reads its context and token bucket, decides, writes both
+back and hands a segment descriptor to the fetch unit. The fetch unit
+allocates staging lines, issues a read request tagged by the first line and
+passes the descriptor to the builder. Completion beats are written into the
+staging banks. When all lines of a segment are readable, the builder sends
+the header, the aligned payload, the pad and the ICRC, one word a cycle.
+
+3. Scheduler
+============
+
+3.1 Frame
+---------
+
+The context RAM (256x128) and the token RAM (256x32) are single-port and
+have no write mask. The scheduler runs in a fixed frame of three cycles, and
+every frame carries one operation: a pick, a rate update or the commit of a
+queue pair's configuration. Every operation passes through the same read,
+merge, update and write-back stages, so one forwarding path covers every
+pair of operations. The RAM slots of a frame are shown in the following
+table.
+
+.. table:: Frame slots
+
+   ====  =====================================  ==============================================
+   Slot  RAM access                             Work in the same cycle
+   ====  =====================================  ==============================================
+   S0    read for this frame's operation
+   S1    write-back of the previous operation   merge of RAM data with forwarded state
+   S2    none                                   update of this operation, next pick chosen
+   ====  =====================================  ==============================================
+
+For frame *k* the RAMs are read at cycle 3k, the data is merged at 3k+1, the
+update runs at 3k+2 and the result is written at 3k+4. Frame k+1 reads at
+3k+3, before that write, so the result of frame *k* is forwarded into frame
+k+1 when both name the same queue pair. A queue pair can therefore be picked
+in consecutive frames. The picker chooses frame k+1's queue pair at 3k+2 from
+eligible bits that do not yet show frame *k*'s update. A repeated pick that
+finds no work, no credit or no tokens becomes an idle frame.
+
+3.2 Queue-pair state
+--------------------
+
+Each queue pair has the flip-flops in the following table. A core reset
+clears all of them, but not the RAMs.
+
+.. table:: Queue-pair flip-flops
+
+   ==================  =====  ===========================================================
+   Field               Bits   Meaning
+   ==================  =====  ===========================================================
+   ``producer_index``  16     send-queue producer index from the last doorbell
+   ``active``          1      a doorbell has arrived since the queue pair last ran dry
+   ``paused``          1      set by a rate update or by running out of credit
+   ``configured``      1      set when a commit of its context reaches the RAMs
+   ``throttled``       1      set by a failed token check, cleared by the next tick
+   ``weight``          4      round-robin weight, 0 taken as 1
+   ``deficit``         4      picks left in the current turn
+   ``seen``            1      the stamp was refreshed in the current age epoch
+   ``old``             1      the stamp was not refreshed in the last full epoch
+   ==================  =====  ===========================================================
+
+These 30 bits a queue pair are the main structure that ``NUM_QP`` scales.
+The context word (send-queue address, consumer index, message length,
+segment offset, PSN, path MTU, destination and credit) and the token word
+(tokens, rate, stamp) are in the RAMs, with the layouts of interface
+section 6.
+
+3.3 Eligibility and pick
+------------------------
+
+A queue pair is eligible when it is active, configured, not paused and not
+throttled. The picker is a two-level find-first over the eligible bits from
+a rotating pointer. A queue pair keeps the turn for ``weight`` picks, which
+``deficit`` counts, and the pointer then moves past it. Across queue pairs
+the order of picks is free within this rule. A pick is started only when the
+fetch unit can take its descriptor, so no descriptor is ever dropped.
+
+3.4 Pick update
+---------------
+
+The update stage of a pick applies the following steps in order, to the
+state merged in S1.
+
+#. The number of pending messages is ``(producer_index - ci) mod 65536``,
+   with the producer index read from the flip-flops in the update cycle. A
+   doorbell written up to the cycle before is seen. With none pending the
+   frame is idle and ``active`` is cleared.
+#. With credit 0 the frame is idle and ``paused`` is set.
+#. The bucket is refilled (section 3.5). The segment length is
+   ``min(MTU, msg_len - seg_offset)`` and its cost is ``ceil(len / 64)``
+   tokens. With fewer tokens than the cost, ``throttled`` is set, the
+   refilled bucket is written back and the frame is idle. Rate 255 always
+   passes and is never charged.
+#. The descriptor is sent with the address
+   ``(sq_base << 12) + ((ci mod 2^sq_log2) << slot_log2) + seg_offset``.
+   Then ``seg_offset`` advances by the length. When it reaches ``msg_len``
+   it returns to 0 and ``ci`` advances by one. The PSN advances by one
+   (modulo 2^24), the cost is charged and credit drops by one unless it is
+   31. Credit reaching 0 sets ``paused``. If the new ``ci`` equals the
+   producer index, ``active`` is cleared, unless a doorbell sets it in the
+   same cycle, which wins.
+
+The opcode is *only* for a segment that is both first (``seg_offset`` 0) and
+last, else *first*, *last* or *middle*.
+
+3.5 Token refill, tick and age bits
+-----------------------------------
+
+A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances and
+every ``throttled`` bit is cleared. A failed token check in the cycle of a
+tick sets ``throttled``, so that queue pair waits for the following tick.
+
+The refill adds ``elapsed * rate`` tokens, saturating at 16,383, and sets
+the stamp to ``now_tick``. The elapsed time is ``(now_tick - stamp) mod
+1024``, or 1023 when the queue pair's ``old`` bit is set. A rate update
+changes the rate and leaves the stamp, so the next refill credits the whole
+time since the last refill at the new rate.
+
+The 10-bit stamp wraps every 1,024 ticks (65,536 cycles), so a queue pair
+that waits longer would be refilled too little. The two age bits prevent
+this. Whenever ``now_tick[8:0]`` returns to 0 (every 512 ticks), every queue
+pair takes ``old <= ~seen`` and ``seen <= 0``. A write-back that refreshes
+the stamp (a pick that refilled, or a commit) sets ``seen`` and clears
+``old``, and it wins over an epoch boundary in the same cycle. If ``old`` is
+clear, the stamp was refreshed after the start of the previous epoch, so the
+true elapsed time is below 1,024 ticks and the modulo is exact. If ``old`` is
+set, at least 512 ticks have passed and the refill uses 1023. That refill can
+be too generous by at most 511 ticks of rate, which the bucket limit bounds.
+Frames that do not refresh the stamp (idle frames for lack of work or
+credit, and rate updates) leave the age bits alone.
+
+A rate of *r* gives *r* bytes a cycle (7.2 Gb/s for each unit at 900 MHz),
+so rates 1 to 32 cover the slice's range up to its 230 Gb/s.
+
+3.6 Maintenance operations
+--------------------------
+
+A rate update takes one frame. In its update stage ``paused`` takes the
+update's ``pause`` bit, ``set_rate`` writes the rate into the token word and
+``set_credit`` writes the credit into the context.
+
+A write to word 4 of ``qp_config`` commits a queue pair. Its frame writes the
+staged 128-bit context and the token word as given, sets ``configured``,
+clears ``throttled``, sets ``seen`` and clears ``old``. The slice takes no
+further register write until the commit's frame has taken the staged words,
+so a commit always uses the words written before it. Doorbells that arrive
+before the first commit after a core reset set ``active`` and keep their
+producer index, and the queue pair becomes eligible when the commit lands.
+
+Maintenance takes at most one frame in four while some queue pair is
+eligible, and any free frame otherwise. Picks therefore keep at least three
+frames in four, and a waiting maintenance operation starts within four
+frames. Other register writes (weights, header fields, destination table)
+need no frame. The order between the rate queue and the register queue is
+free.
+
+3.7 Idle frames
+---------------
+
+A frame is idle when no queue pair is eligible, or when a pick ends in step
+1, 2 or 3 of section 3.4. An idle frame sends nothing and writes back only
+what the step states. Idle frames are not counted at any port, because the
+design has no register read path (section 14).
+
+4. Fetch, staging and builder
+=============================
+
+4.1 Fetch
+---------
+
+The staging buffer holds 64 lines of 128 bytes, allocated in ring order and
+freed in ring order. A segment at byte address *a* with length *n* covers
+``ceil(((a mod 128) + n) / 128)`` lines, 1 to 33. The fetch unit takes a
+descriptor when that many lines are free, issues one read request with the
+first allocated line as its tag and marks the lines waiting. Because a tag
+is a line index, 64 requests can be outstanding and no tag table is needed.
+A beat for line *l* and beat *b* is written into line ``(l + b) mod 64`` if
+that line is waiting, and discarded otherwise. After a core reset no request
+is issued until ``quiet_cycles`` cycles have passed.
+
+4.2 Staging banks
+-----------------
+
+Word *j* (bytes 32j to 32j+31) of line *L* is in bank *j* at address *L*. A
+completion beat waits in the slice's input register and is written as four
+words, one into each bank. The builder reads packet words in order, so its
+reads rotate over the four banks at one word a cycle. Reads have priority. A
+bank that is read in the cycle of a beat moves the beat's word into its
+one-word write queue, which drains in the next cycle in which that bank is
+neither read nor written by a new beat. If the bank that the builder must
+read has a full queue and a beat is present, the read waits a cycle. The
+completion bus is never stalled. A line becomes readable when all four of
+its words are in the banks.
+
+4.3 Full-rate condition and burst rate
+--------------------------------------
+
+At full rate a slice sends one word a cycle and so consumes one line every
+four cycles, which is the long-run average of its own beats. A bus shared
+with three other active slices delivers exactly that.
+
+The banks never stall the builder while no four consecutive cycles carry
+more than three beats for the slice. A queue fills only when its bank is
+read in a beat's cycle, and it drains in any cycle without a beat in which
+its bank is not read. A queue is therefore still full when the builder
+returns to its bank only if the cycles in between and the return cycle all
+carry beats, which takes at least four beats in four consecutive cycles.
+
+A run of *n* back-to-back beats to one slice stalls its builder for *n* - 4
+cycles when the builder has words to send. The first four beats fill the
+four queues, and from then on every bank must take a write in every cycle.
+At 4,096-byte MTU, when every segment's 33 beats arrive in one run while the
+previous packet is sent, each 130-word packet takes 159 cycles, which gives
+818 words per kilocycle.
+
+4.4 Builder and egress
+----------------------
+
+The builder takes descriptors in order. It waits until all lines of a
+segment are readable and then sends the 54-byte header, the payload, 0 to 3
+pad bytes and the 4-byte ICRC at one word a cycle (interface section 5). The
+payload starts at byte ``a mod 128`` of the first line, so the aligner shifts
+by ``(54 - (a mod 128)) mod 32`` bytes. A line is freed after its last word
+has been read. A message of at most 36 bytes gives a packet of at most 96
+bytes (3 words), so a short packet can start every three cycles. The egress
+stream leaves through an output register and a two-entry skid buffer whose
+only enable is ``egress_tready``.
+
+5. Throughput and host round trip
+=================================
+
+5.1 Slice at 4,096-byte MTU
+---------------------------
+
+A packet with 4,096 payload bytes has 4,154 bytes, or 130 words, so it is
+sent in 130 cycles. Its segment covers 32 lines when it starts on a line
+boundary and 33 otherwise. The 64-line buffer therefore holds the packet
+being sent and the next segment, and the next segment's lines must all be
+written while the current packet is sent.
+
+The round trip *R* is counted at the slice pins, from the cycle in which a
+read request is taken on ``rdreq_*`` to the first beat on ``cpl_*``. The
+terms of the budget are listed in the following table, for a segment that
+does not start on a line boundary.
+
+.. table:: Budget of the next segment at 4,096-byte MTU
+
+   ==================================================  ===========
+   Term                                                Cycles
+   ==================================================  ===========
+   Packet time                                         130
+   Two lines of the current packet freed               up to 10
+   Allocation to request at the pin                    2
+   33 beats at three in every four cycles              43
+   Last beat to line readable                          3
+   Left for the round trip *R*                         about 72
+   ==================================================  ===========
+
+Full rate therefore holds up to a round trip of about 70 cycles. A segment
+that starts on a line boundary has 32 lines and fits beside the current one,
+so it is requested as the current packet starts and the bound is about 80.
+The beats of a request must arrive at least as densely as three in four
+cycles. Back-to-back beats arrive in time up to about R = 85 but cost 29
+stall cycles a packet (section 4.3). At one beat in four cycles a segment
+takes 129 cycles to arrive, longer than the packet, so 4,096-byte packets
+cannot reach full rate at any round trip with that spacing. The rate is then
+130 words in about 10 + 2 + R + 129 + 3 cycles, or about 630 words per
+kilocycle at R = 64. The host model of the testbench uses R = 64.
+
+5.2 Short packets
+-----------------
+
+A message of at most 36 bytes lies in one line, because every slot starts on
+a 64-byte boundary. At one packet every three cycles the 64 lines turn over
+every 192 cycles, so each line must be allocated, requested, filled, read and
+freed within 192 cycles. About 9 of those cycles are spent in the slice
+(allocation, request, write, readable, read and free), which leaves a round
+trip of about 183 cycles at the slice pins.
+
+5.3 Top
+-------
+
+The completion bus carries one line a cycle, so the eight slices together
+receive at most four words of payload a cycle. At 4,096-byte MTU on line
+boundaries that is 130 words for every 32 lines, or 4,062 words per kilocycle
+in all and about 508 a slice with all eight active. The host takes
+one read request a cycle, so the top sends at most one short packet a cycle
+in all, 125 per kilocycle for each of eight slices. At that rate each slice
+turns its 64 lines over every 512 cycles, so the short-packet rate of the top
+holds up to a round trip of about 500 cycles.
+
+The spine adds its own registers to the round trip (section 6), up to about
+10 cycles for the far column, and the bounds at the top's host pins are
+lower by that amount.
+
+The rates and bounds are summarized in the following table.
+
+.. table:: Rates and round-trip bounds
+
+   ==================================  ===============================  ========================
+   Case                                Rate                             Round trip for the rate
+   ==================================  ===============================  ========================
+   Slice, 4,096-byte MTU               1,000 words per kilocycle        about 70 cycles
+   Slice, back-to-back beats           818 words per kilocycle          about 85 cycles
+   Slice, short packets                333 packets per kilocycle        about 180 cycles
+   Top, 4,096-byte MTU, 8 slices       about 4,060 words per kilocycle  set by the host
+   Top, short packets                  1,000 packets per kilocycle      about 500 cycles
+   ==================================  ===============================  ========================
+
+The round trips are counted at the slice pins and rest on estimated
+pipeline depths, so they are estimates until the testbench measures them.
+
+6. Top
+======
+
+The spine contains the units in the following table.
+
+.. table:: Spine units
+
+   ===================  ====================================================================
+   Unit                 Function
+   ===================  ====================================================================
+   ``txs_db_router``    doorbells and rate updates routed by ``qpn[10:8]``, credit counters
+   ``txs_rdreq_arb``    round-robin arbitration of eight read-request streams
+   ``txs_cpl_fanout``   completion bus registered at the west edge and at each column
+   ``txs_cfg_decoder``  configuration packets decoded in ``clk_cfg``, handshake to the core
+   ``txs_test_ctrl``    reset synchronizers, MBIST start and result collection
+   ===================  ====================================================================
+
+Column *c* holds slices *c* and *c* + 4. Doorbells, rate updates and register
+writes are broadcast along the spine in registers, with one valid for each
+slice, and are flow-controlled by a credit counter for each slice and queue
+(four credits after a core reset). Read requests pass a two-entry skid buffer
+at each column on their way west, so no ready crosses more than one column in
+a cycle. The completion bus is registered at the west edge and again at each
+column, and a column's register loads only for beats addressed to that column
+or beyond it. Between the host pins and the slice pins every path has at
+least two registers.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. The names are used as port
+names and as SDC clock names at both levels.
+
+.. table:: Clocks
+
+   ============  ==================  =====================  ======================================
+   Clock         Frequency           Domain                 Notes
+   ============  ==================  =====================  ======================================
+   ``clk_core``  900 MHz (1.111 ns)  slices, spine          setup uncertainty 33 ps, hold 8 ps
+   ``clk_cfg``   250 MHz (4.0 ns)    configuration decoder  asynchronous to ``clk_core``
+   both          100 MHz (10 ns)     scan shift             each chain holds flops of one clock
+   ============  ==================  =====================  ======================================
+
+7.2 Resets
+----------
+
+Each clock has its own active-low reset, ``rst_core_n`` and ``rst_cfg_n``,
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain. The spine and every slice have their own synchronizer for
+``rst_core_n``. Registers behind a synchronizer use synchronous reset,
+because the ASAP7 scan flops have none. Every ready, credit and valid output
+is gated by its domain's synchronized reset, so it falls with the reset pin
+and rises at the earliest in the first cycle after release. The path from
+each reset pin to those outputs is bounded by a maximum delay (interface
+section 9).
+
+A core reset alone does the following.
+
+* Every queue-pair flip-flop is cleared, including ``configured``, so no
+  queue pair is picked until it is committed again. The context and token
+  RAMs keep their contents.
+* The intake queues, descriptor queue, staging allocation and builder return
+  to empty, and the spine's credit counters return to four.
+* A packet in flight on egress is dropped. ``tvalid`` falls without
+  ``tlast``, so the egress arbiter must be reset with the same domain.
+* Outstanding read requests are forgotten. Their beats are discarded when
+  they arrive, and no request is issued until ``quiet_cycles`` (reset value
+  1,024) have passed, which must exceed the host's longest completion
+  latency.
+* ``quiet_cycles``, ``pkey`` and the IP fields return to their reset values.
+  The other registers and the staged configuration words are undefined until
+  written.
+* The configuration decoder keeps running. A write held in the crossing is
+  handled as described below.
+
+A configuration reset alone returns the decoder to idle and discards a
+packet in progress. The configuration source must be reset with the same
+domain, so that its next word is a packet header. The core domain keeps
+running.
+
+The configuration crossing is a four-phase handshake. The ``clk_cfg`` side
+holds the write's data stable, raises a request and waits for the
+acknowledge. The core side applies the write once it sees the request,
+raises the acknowledge and lowers it after the request falls. The data
+flip-flops of the crossing have no reset. A reset of either side in
+mid-transfer follows these rules.
+
+* Core side reset: a write whose request is high in the cycle in which the
+  core reset asserts, or rises while the core is in reset, is acknowledged
+  after release and not applied. The configuration side sees a normal
+  handshake, and every later write is applied exactly once.
+* Configuration side reset: the request falls. A write that the core side
+  had already seen is applied once, and a write that it had not seen is not
+  applied. After its reset the configuration side raises no new request until
+  it has seen the acknowledge low, so a stale acknowledge can never complete
+  a new write.
+
+Neither reset loses the other side's handshake state, and no write is
+applied twice.
+
+The synchronizers of the spine and of the slices can release one cycle apart
+when ``rst_core_n`` rises asynchronously. Because every path from the host
+pins to a slice has at least two registers, a transfer taken in the spine's
+first cycle after release reaches a slice after the slice has left reset.
+
+7.3 Modes
+---------
+
+Three timing modes are signed off, as listed in the following table. Scan
+capture is timed as ``func``. The flow repairs with one SDC in which
+``scan_en`` and ``test_mode`` are free, so shift hold is repaired before
+sign-off.
+
+.. table:: Timing modes
+
+   =========  ===============  =============  ==============  ==============================
+   Mode       ``test_mode``    ``scan_en``    ``mbist_en``    Clocks
+   =========  ===============  =============  ==============  ==============================
+   ``func``   0                0              0               900 MHz and 250 MHz
+   ``shift``  1                free           0               100 MHz, input delay on scan_en
+   ``mbist``  0                0              1               900 MHz and 250 MHz
+   =========  ===============  =============  ==============  ==============================
+
+The clock gates take ``scan_en`` as their test enable. Holding it at 1 in a
+mode would stop the timer from passing clock edges through the gates, so no
+mode holds it at 1.
+
+8. Port budgets
+===============
+
+The top's external delays are fixed: 450 ps for the host interface, 500 ps
+for the egress streams and 2.0 ns for the configuration stream. Budgets are
+counted from the mean clock arrival at the registers, so the clock insertion
+delay cancels. With 33 ps of setup uncertainty, the top keeps 628 ps from a
+host pin to its register (1,111 - 450 - 33), 578 ps for egress and 1,967 ps
+for configuration.
+
+The slice's budgets follow from these.
+
+* Egress. The top's egress pins lie on the die edge 12 um beyond the slice's
+  outer edge and reach the slice pins through a port buffer and a short wire,
+  which take at most 30 ps. The slice therefore sees 530 ps outside and keeps
+  548 ps for its egress outputs and for ``egress_tready``.
+* Spine interfaces. Every path between the spine and a slice starts and ends
+  at a register. Of the 1,078 ps of such a path, the slice keeps 328 ps from
+  its pin to its register or from its register to its pin (inputs and outputs
+  are placed beside their pins), and the spine gets 750 ps. That covers the
+  spine's clock-to-output, up to about 250 um of buffered route and the
+  skew between the two ends (at most 100 ps).
+* Read-request ready. ``rdreq_ready`` is driven by a register of the column
+  skid buffer and drives the enable of the slice's own skid buffer. The spine
+  gets 600 ps and the slice keeps 478 ps for that enable.
+
+The resulting budgets of both levels are listed in interface section 9.
+
+9. Floorplan
+============
+
+9.1 Slice area and outline
+--------------------------
+
+The flip-flops of a slice are estimated in the following table. They are
+ASAP7 scan flops (``SDFHx1``, 1.35 x 0.27 um, 0.365 um2).
+
+.. table:: Flip-flop estimate of a slice
+
+   ==========================================================  =============  =============
+   Group                                                       NUM_QP = 128   NUM_QP = 256
+   ==========================================================  =============  =============
+   Completion input register and write queues                  2,100          2,100
+   Builder (header, aligner, ICRC, egress skid buffer)         2,100          2,100
+   Queue-pair state (30 bits a queue pair)                     3,840          7,680
+   Fetch, intake, registers, destination table, pipeline       4,100          4,100
+   Total                                                       12,140         15,980
+   ==========================================================  =============  =============
+
+At 256 queue pairs the flops take 5,830 um2, and about 10,000 other cells at
+about 0.08 um2 bring the standard cells to about 6,700 um2 (26,000 cells).
+At 128 queue pairs the estimate is about 5,200 um2. The first core is sized
+for 6,500 um2, between the two.
+
+The six macros cover 7,980 um2, as the following table shows.
+
+.. table:: Slice macros
+
+   ===============  ====================  =====  ================  ==========
+   Memory           Macro                 Count  Size (um)         Area (um2)
+   ===============  ====================  =====  ================  ==========
+   Context          ``fakeram_256x128``   1      16.72 x 84.00     1,404
+   Token buckets    ``fakeram7_256x32``   1      8.36 x 42.00      351
+   Staging banks    ``fakeram7_64x256``   4      33.25 x 46.80     6,225
+   Total                                  6                        7,980
+   ===============  ====================  =====  ================  ==========
+
+At 54% utilization (standard cells, taps and macros over the core) the core
+is (7,980 + 6,500) / 0.54 = 26,815 um2. At 2:1 that gives a first core of
+232 x 116 um (26,912 um2, 53.8%). The 256 estimate would raise it to 54.5%
+on the same core. The outline is resized after the first synthesis so that
+the placed slice lands at 54%.
+
+9.2 Slice placement and pins
+----------------------------
+
+The slice is drawn in the orientation of the north row. Its inner long edge
+(south) faces the spine and its outer long edge (north) carries the egress
+stream. The macros have all pins on their west edge on M4 and are placed by
+a script that finds them by query, flush with core edges, so that no row
+narrower than 14 um is left beside them.
+
+* The context RAM is flush with the west and south edges and mirrored, so
+  that its 267 pins face east into the scheduler. The token RAM is flush with
+  the north edge about 20 um east of it, also with its pins east, so the
+  context RAM's pins do not face a macro's back.
+* The four staging banks form two columns in the east half. The west column
+  is mirrored and the east column is flush with the east edge, so that all
+  pins face a central channel of about 30 um that holds the write queues, the
+  read port, the aligner and the ICRC. The banks of a column are flush with
+  the north and south edges and leave 116 - 2 x 46.8 = 22.4 um between them.
+
+The slice has 1,313 pins on its south edge and 291 on its north edge. On the
+south edge the ``db_``, ``rate_`` and ``csr_`` pins lie at the west end,
+``rdreq_`` next, the 1,038 ``cpl_`` pins under the staging banks and the
+clock pin at the centre. The ``cpl_`` pins take every second M5 track over
+about 100 um. The egress pins lie on the north edge above the builder
+channel, on every second M5 track over about 28 um.
+
+9.3 Top
+-------
+
+The eight slices stand in two rows of four. The north row (``u_slice0`` to
+``u_slice3``, west to east) is placed R0 and the south row (``u_slice4`` to
+``u_slice7``) MX, so every inner edge faces the spine. Channels between
+slices are 10 um (at most 12 um is allowed). The die is 4 x 232 + 3 x 10 +
+2 x 14 = 986 um wide and 2 x 116 + 120 + 2 x 12 = 376 um high.
+
+The spine height follows from the horizontal wires that it must carry, which
+are counted in the following table for the west end and for the x position
+of the keep-out.
+
+.. table:: Horizontal wires in the spine
+
+   ==================================================  =========  ==============
+   Group                                               West end   At keep-out
+   ==================================================  =========  ==============
+   Completion bus (data, tag, beat, last, valid)       1,041      1,045
+   Read requests (69 wires a slice)                    552        276
+   Doorbell, rate and register broadcasts              224        224
+   Scan, MBIST, reset and test                         30         30
+   Total                                               1,847      1,575
+   ==================================================  =========  ==============
+
+M4 (48 nm pitch) and M6 (64 nm pitch) together give 20.8 + 15.6 = 36.5
+horizontal tracks a micrometre, and at 60% of their tracks 21.9 wires a
+micrometre. The west end then needs 84 um. Beside the keep-out the wires need
+72 um, and the keep-out itself takes up to 30 um, so 102 um. The spine is
+made 120 um high, which leaves 18 um beside the keep-out for the clock trunk
+and the spine's own routes.
+
+The voltage and temperature monitor is a 20 x 30 um keep-out that blocks
+placement and M1 to M7. It sits on the spine's centre line at the x position
+of the builder channels of slices 1 and 5, next to the hottest logic, and
+takes the nearest bump sites for its own supply.
+
+The pin sides of the top are listed in the following table.
+
+.. table:: Top pin sides
+
+   =========================================  ========================  =====  ============================
+   Ports                                      Edge                      Count  Placement
+   =========================================  ========================  =====  ============================
+   ``host_*``, ``cfg_*``, resets, test        west                      1,307  spine's west end, M4 and M6
+   ``clk_core``                               north                     1      channel between slices 1, 2
+   ``egress0_*`` to ``egress3_*``             north                     1,164  above each builder channel
+   ``egress4_*`` to ``egress7_*``             south                     1,164  below each builder channel
+   =========================================  ========================  =====  ============================
+
+The 1,307 west pins use 30% of the 4,375 M4 and M6 tracks of the spine's
+120 um.
+
+9.4 Layers
+----------
+
+Slice signals use M1 to M6, and the slice's supply pins are on M7. Top
+signals use M1 to M7, and M7 carries signals only in the spine and channels.
+M8 and M9 carry power only. Global power and the clock trunk are owned by the
+top, which sees the slice through its abstract (*A survey of circuit and
+physical design methodology for processors*, section 5.3).
+
+10. Power grid and IR drop
+==========================
+
+10.1 Power estimate
+-------------------
+
+The power virus runs every queue pair active at full rate with 4,096-byte
+packets, alternating payload and a saturated completion bus. The expected
+power at that load is listed in the following table. The SRAM figures are
+estimates from typical models only.
+
+.. table:: Power estimate at the virus load
+
+   ===================================  ==========  ===================================
+   Part                                 Power (mW)  Basis
+   ===================================  ==========  ===================================
+   SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
+   Logic of a slice                     35          builder channel and scheduler
+   Slice                                57          2.1 W/mm2 over 26,912 um2
+   Spine                                70          completion bus 46 to 56 mW
+   Die                                  530         1.43 W/mm2 over 0.371 mm2
+   ===================================  ==========  ===================================
+
+The completion bus switches 1,024 wires of about 250 fF on every beat under
+alternating payload, which is 46 mW at 0.63 V and 56 mW at 0.70 V.
+
+In the hierarchy every slice counts with the power of the slice bench's
+full-rate virus run, and only the spine takes its activity from the top
+bench. The top bench shares one completion bus among eight slices and so
+runs each slice at about half rate (section 5.3).
+
+10.2 Grid
+---------
+
+Each rail has its own bump array at 50 um pitch over the whole die, and the
+VSS array is offset from the VDD array by 25 um in x and y. That gives about
+150 bumps a rail. The two sites of each rail nearest the monitor belong to
+the monitor's own supply and are not sources. Each bump feeds the M9 straps
+under its 16 um pad, and these points are the top's sources.
+
+The slice grid is M1 and M2 rails, M5 and M6 straps, and M7 straps, which are
+the slice's supply pins. The top adds M8 and M9 over the whole die and M5 to
+M7 in the spine. The slice's M7 pitch and the top's M8 pitch are chosen
+together, and every slice origin sits on the same M8 phase, so all eight
+copies (mirrored too) are fed at the same points. Those V7 crossings are the
+slice's own sources.
+
+Over a slice, each VDD bump carries 2,500 um2 at 2.1 W/mm2, or 5.3 mW.
+Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
+(1.3% at 4.0 mW a bump), that is about 1.7%, close to the top's whole share
+before the monitor removes any site. M8 and M9 are therefore sized from the
+slice density and not left at stock widths. The hot spots are the slices'
+builder channels and the spine's completion pipeline, where the monitor also
+removes four sites. The straps over the builder channel leave the aligner's
+tracks free, and the lost sites are compensated in M8 and M9.
+
+10.3 IR budget
+--------------
+
+The limit is 3% of the supply at 1.25 times the virus power. Static drop is
+linear in current, so the limit is 2.4% at the virus power that sign-off
+simulates. The drops of the two levels add, and the limit is shared as
+shown in the following table (millivolts at the typical 0.70 V).
+
+.. table:: IR-drop shares
+
+   ===============================================  ===============  =========  ============
+   Level                                            At virus power   mV         At 1.25x
+   ===============================================  ===============  =========  ============
+   Slice, from its V7 feed points                   0.5%             3.5        0.625%
+   Top, from the bumps to slice pins and spine      1.9%             13.3       2.375%
+   Hierarchy, top drop at a slice plus its own      2.4%             16.8       3.0%
+   ===============================================  ===============  =========  ============
+
+Only static drop is signed off. Dynamic drop from the switching current is
+not analysed, and the decoupling that it would need is not sized (*Trends in
+inductance-induced noise: crosstalk and di/dt noise*, section on dynamic
+supply noise trends).
+
+11. Clock tree
+==============
+
+``clk_core`` enters on the north edge between slices 1 and 2, runs down
+that channel on a non-default-rule trunk with double spacing to a root at
+the spine's centre, and is then balanced to the eight slice clock pins and
+the spine registers. The farthest slice pin is about 610 um of route from the
+port (188 um down to the root, 363 um along the spine and 60 um to the
+slice's inner edge). Double spacing keeps crosstalk off the trunk, which has the
+fastest edges on the die (*Trends in inductance-induced noise: crosstalk and
+di/dt noise*, section on crosstalk noise trends).
+
+The insertion delay budget is shown in the following table.
+
+.. table:: Insertion delay budget
+
+   ====================================================  ===========
+   Segment                                               Budget (ps)
+   ====================================================  ===========
+   Port to slice clock pins (top)                        300
+   Slice clock pin to any flip-flop (slice)              270
+   Clock port driving cell, kept back                    25
+   Total, limit                                          595
+   ====================================================  ===========
+
+At about 0.38 ps a micrometre of buffered LVT route, the 610 um to the
+farthest slice pin take about 230 ps, or 245 ps with derates, within the
+300 ps share. The spine registers are delayed by the slice's own insertion
+so that both sides of every spine-to-slice path are clocked together.
+
+Skew is at most 80 ps within a slice and 100 ps across the hierarchy, which
+leaves 20 ps between the slice pins. The staging banks need 50 ps of input
+hold, so their clock pins take an early tap of the slice tree, about 60 ps
+ahead of the flip-flops, instead of about five hold buffers on each of their
+1,056 inputs. The read path from the banks gains the same 60 ps. Skew figures
+cover every flip-flop, and the bank offset is stated beside them.
+
+12. Test
+========
+
+12.1 Scan
+---------
+
+Scan uses ASAP7's ``SDFH`` flops, which have no reset and an inverting
+output. The reset synchronizer flops are not scanned. A slice has eight
+chains of about 2,000 flops each (``scan_in[7:0]``, ``scan_out[7:0]``). At
+the top, chain *i* (0 to 7) runs through the spine's own core segment *i*
+and then through chain *i* of ``u_slice0`` to ``u_slice7`` in order. Chain 8
+holds the ``clk_cfg`` flops. Scan ports are declared in the RTL with their
+outputs tied low and are stitched by the flow.
+
+12.2 Memory BIST
+----------------
+
+With ``mbist_en`` at 1 the SRAM wrappers connect each memory to
+``txs_mbist``. A rising edge on ``mbist_start`` runs March C- on all six
+memories in parallel at 900 MHz over addresses 0 to 255, with the staging
+banks disabled above address 63. A run takes about 2,600 cycles (ten
+operations an address). ``mbist_done`` rises at the end and ``mbist_fail``
+is sticky. The top starts every slice together, ANDs the done outputs and
+ORs the fail outputs. BIST overwrites the context and token RAMs, so a core
+reset must follow before functional use.
+
+13. Verification
+================
+
+A reference model (a SystemVerilog package used by the testbench's
+scoreboard) is written from this specification before the RTL. The
+queue-pair state pipeline and the slice's message flow (doorbell, pick,
+segment, request, completion, packet) are model-checked in Murphi at two
+queue pairs and two tags, for PSN order, payload, credits and deadlock.
+
+Each level has a self-checking testbench written from this specification.
+The slice bench's workload is the virus for one slice, with every request's
+beats at three in every four cycles and the fourth cycle given to another
+slice's beat. It prints ``FIGURE tx_words_per_kcycle``. The short-packet run
+prints ``FIGURE tx_packets_per_kcycle``, and no other run prints it. Both
+count over a steady window of a multiple of 3,000 cycles, so one word a cycle
+gives 1,000 and one packet every three cycles gives 333. The top bench's
+workload is the full virus and prints ``FIGURE tx_words_per_kcycle`` for all
+eight slices together.
+
+Sign-off is the ``signoff`` command, configured in ``signoff/txs_slice.toml``
+and ``signoff/txs_top.toml``. The project's own scripts cover scan shift
+through every chain, a four-state reset simulation, flat timing across the
+hierarchy, utilization, clock skew and insertion across the hierarchy, the
+SLVT share (at most 35% of cells) and hierarchical IR drop.
+
+14. Limitations
+===============
+
+The design has the following known limitations.
+
+* Every message of a queue pair has the configured length ``msg_len`` in a
+  fixed-size slot. Variable-length messages would need a fetch of a
+  work-queue entry before the payload, which this design does not have.
+* There is no register read path. Discarded completion beats and idle
+  frames are therefore not counted at any port.
+* The consumer index is not reported to the host, which must learn by other
+  means (for example the transport's acknowledgements) when a slot can be
+  reused.
+* A queue pair whose stamp is older than 512 ticks is refilled as if 1,023
+  ticks had passed (section 3.5).
+* Rates are set in steps of 7.2 Gb/s.
+* At 4,096-byte MTU a slice reaches full rate only when each request's beats
+  arrive at three in every four cycles (section 5.1).
+* Dynamic supply noise is not analysed.
+
+15. References
+==============
+
+The following background documents are cited by title and section.
+
+* *A survey of circuit and physical design methodology for processors*
+  (in Japanese), sections 4.1, 4.3 and 5.3.
+* *Trends in inductance-induced noise: crosstalk and di/dt noise* (in
+  Japanese), sections on crosstalk noise trends and dynamic supply noise
+  trends.
