@@ -191,27 +191,30 @@ last, else *first*, *last* or *middle*.
 -----------------------------------
 
 A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances and
-every ``throttled`` bit is cleared. A failed token check in the cycle of a
-tick sets ``throttled``, so that queue pair waits for the following tick.
+every ``throttled`` bit is cleared. A failed token check whose frame has seen
+a tick since ``now_tick`` was sampled in S1 leaves ``throttled`` clear,
+because its refill is already out of date.
 
-The refill adds ``elapsed * rate`` tokens, saturating at 16,383, and sets
-the stamp to ``now_tick``. The elapsed time is ``(now_tick - stamp) mod
-1024``, or 1023 when the queue pair's ``old`` bit is set. A rate update
-changes the rate and leaves the stamp, so the next refill credits the whole
-time since the last refill at the new rate.
+Every pick, whatever its outcome, and every rate update refills the bucket
+at the current rate before anything else. The refill adds ``elapsed * rate``
+tokens, saturating at 16,383, and sets the stamp to ``now_tick``. The elapsed
+time is ``(now_tick - stamp) mod 1024``, or 1023 when the queue pair's
+``old`` bit is set. A rate update therefore applies its new rate from its own
+frame onward.
 
 The 10-bit stamp wraps every 1,024 ticks (65,536 cycles), so a queue pair
 that waits longer would be refilled too little. The two age bits prevent
 this. Whenever ``now_tick[8:0]`` returns to 0 (every 512 ticks), every queue
-pair takes ``old <= ~seen`` and ``seen <= 0``. A write-back that refreshes
-the stamp (a pick that refilled, or a commit) sets ``seen`` and clears
-``old``, and it wins over an epoch boundary in the same cycle. If ``old`` is
-clear, the stamp was refreshed after the start of the previous epoch, so the
-true elapsed time is below 1,024 ticks and the modulo is exact. If ``old`` is
+pair takes ``old <= ~seen`` and ``seen <= 0``. Every operation of a frame
+refreshes the stamp (a commit writes the stamp that it is given), so its
+update sets ``seen`` and clears ``old``. When an epoch boundary falls
+between the sample of ``now_tick`` and the update, ``seen`` is left clear,
+as if the update had come before the boundary. If ``old`` is clear, the
+stamp was refreshed after the start of the previous epoch, so the true
+elapsed time is below 1,024 ticks and the modulo is exact. If ``old`` is
 set, at least 512 ticks have passed and the refill uses 1023. That refill can
-be too generous by at most 511 ticks of rate, which the bucket limit bounds.
-Frames that do not refresh the stamp (idle frames for lack of work or
-credit, and rate updates) leave the age bits alone.
+be too generous by at most 511 ticks of rate, which the bucket limit
+bounds.
 
 A rate of *r* gives *r* bytes a cycle (7.2 Gb/s for each unit at 900 MHz),
 so rates 1 to 32 cover the slice's range up to its 230 Gb/s.
@@ -225,9 +228,10 @@ update's ``pause`` bit, ``set_rate`` writes the rate into the token word and
 
 A write to word 4 of ``qp_config`` commits a queue pair. Its frame writes the
 staged 128-bit context and the token word as given, sets ``configured``,
-clears ``throttled``, sets ``seen`` and clears ``old``. The slice takes no
-further register write until the commit's frame has taken the staged words,
-so a commit always uses the words written before it. Doorbells that arrive
+clears ``throttled``, sets ``seen`` and clears ``old``. Register writes are
+applied in order, and a ``qp_config`` write waits at the head of the queue
+until a pending commit's frame has taken the staged words, so a commit always
+uses the words written before it. Doorbells that arrive
 before the first commit after a core reset set ``active`` and keep their
 producer index, and the queue pair becomes eligible when the commit lands.
 
@@ -242,8 +246,8 @@ free.
 ---------------
 
 A frame is idle when no queue pair is eligible, or when a pick ends in step
-1, 2 or 3 of section 3.4. An idle frame sends nothing and writes back only
-what the step states. Idle frames are not counted at any port, because the
+1, 2 or 3 of section 3.4. An idle frame sends nothing, and a pick that ends
+in it writes back the refilled bucket and the bits that the step names. Idle frames are not counted at any port, because the
 design has no register read path (section 14).
 
 4. Fetch, staging and builder
@@ -478,29 +482,34 @@ domain, so that its next word is a packet header. The core domain keeps
 running.
 
 The configuration crossing is a four-phase handshake. The ``clk_cfg`` side
-holds the write's data stable, raises a request and waits for the
-acknowledge. The core side applies the write once it sees the request,
-raises the acknowledge and lowers it after the request falls. The data
-flip-flops of the crossing have no reset. A reset of either side in
-mid-transfer follows these rules.
+holds the write stable, raises a request and waits for the acknowledge. The
+core side captures the write when it sees the request, raises the
+acknowledge and lowers it after the request falls. The acknowledge and the
+held write have no reset. A reset of either side in mid-transfer follows
+these rules.
 
-* Core side reset: a write whose request is high in the cycle in which the
-  core reset asserts, or rises while the core is in reset, is acknowledged
-  after release and not applied. The configuration side sees a normal
-  handshake, and every later write is applied exactly once.
-* Configuration side reset: the request falls. A write that the core side
-  had already seen is applied once, and a write that it had not seen is not
-  applied. After its reset the configuration side raises no new request until
-  it has seen the acknowledge low, so a stale acknowledge can never complete
-  a new write.
+* Core reset. Capture is blocked while the core is in reset, and the
+  acknowledge falls only when the request falls. A write captured before the
+  reset is never captured again. It has been applied if it had left the
+  crossing, and is lost otherwise. A write not captured when the reset
+  asserts, or raised during it, is captured after release and applied once.
+* Configuration reset. The request falls and the decoder returns to idle. A
+  write that the core side had captured is applied once, and a write that it
+  had not seen is not applied. After its reset the configuration side raises
+  no request until it sees the acknowledge low, so the core side first
+  finishes the cut handshake and a stale acknowledge never completes a new
+  write.
 
 Neither reset loses the other side's handshake state, and no write is
-applied twice.
+applied twice. Because a core reset leaves the staged configuration words
+undefined, software must configure again after a core reset and should not
+send configuration packets while the core is in reset.
 
-The synchronizers of the spine and of the slices can release one cycle apart
-when ``rst_core_n`` rises asynchronously. Because every path from the host
-pins to a slice has at least two registers, a transfer taken in the spine's
-first cycle after release reaches a slice after the slice has left reset.
+The spine registers the core reset again at each column east of column 0,
+so column *c* leaves reset *c* cycles after the west edge, and each slice has
+its own synchronizer behind that. Every path from the host pins to a slice
+has enough registers that a transfer taken in the spine's first cycle after
+release reaches a slice after the slice has left reset.
 
 7.3 Modes
 ---------
@@ -536,19 +545,22 @@ for configuration.
 
 The slice's budgets follow from these.
 
-* Egress. The top's egress pins lie on the die edge 12 um beyond the slice's
-  outer edge and reach the slice pins through a port buffer and a short wire,
-  which take at most 30 ps. The slice therefore sees 530 ps outside and keeps
-  548 ps for its egress outputs and for ``egress_tready``.
 * Spine interfaces. Every path between the spine and a slice starts and ends
-  at a register. Of the 1,078 ps of such a path, the slice keeps 328 ps from
-  its pin to its register or from its register to its pin (inputs and outputs
-  are placed beside their pins), and the spine gets 750 ps. That covers the
-  spine's clock-to-output, up to about 250 um of buffered route and the
-  skew between the two ends (at most 100 ps).
-* Read-request ready. ``rdreq_ready`` is driven by a register of the column
+  at a register, so it has 1,078 ps. The spine gets 550 ps for its
+  clock-to-output, up to about 250 um of buffered route and the skew between
+  the two ends (at most 100 ps). The slice keeps 528 ps, far more than the
+  short path from a pin to a register placed beside it.
+* Egress. The top's egress pins lie on the die edge 12 um beyond the slice's
+  outer edge. Of the top's 578 ps the slice keeps 478 ps, and the top keeps
+  100 ps for its port buffer and the short wire (about 30 ps in practice).
+  The slice therefore sees 600 ps outside on its egress outputs and on
+  ``egress_tready``.
+* Read-request ready. ``rdreq_ready`` comes from a register of the column's
   skid buffer and drives the enable of the slice's own skid buffer. The spine
   gets 600 ps and the slice keeps 478 ps for that enable.
+* Reset. The path from ``rst_core_n`` to every gated output is bounded to one
+  core cycle at each level, so a ready, credit or valid output is low before
+  the next clock edge after the pin falls.
 
 The resulting budgets of both levels are listed in interface section 9.
 
@@ -643,16 +655,18 @@ of the keep-out.
    ==================================================  =========  ==============
    Completion bus (data, tag, beat, last, valid)       1,041      1,045
    Read requests (69 wires a slice)                    552        276
-   Doorbell, rate and register broadcasts              224        224
+   Doorbell, rate and register broadcasts              150        150
    Scan, MBIST, reset and test                         30         30
-   Total                                               1,847      1,575
+   Total                                               1,773      1,501
    ==================================================  =========  ==============
 
 M4 (48 nm pitch) and M6 (64 nm pitch) together give 20.8 + 15.6 = 36.5
 horizontal tracks a micrometre, and at 60% of their tracks 21.9 wires a
-micrometre. The west end then needs 84 um. Beside the keep-out the wires need
-72 um, and the keep-out itself takes up to 30 um, so 102 um. The spine is
-made 120 um high, which leaves 18 um beside the keep-out for the clock trunk
+micrometre. The broadcasts carry only the defined fields (27 bits of a
+doorbell or rate update, 48 of a register write) with a valid and a credit
+for each slice. The west end then needs 81 um. Beside the keep-out the wires
+need 69 um, and the keep-out itself takes up to 30 um, so 99 um. The spine is
+made 120 um high, which leaves 21 um beside the keep-out for the clock trunk
 and the spine's own routes.
 
 The voltage and temperature monitor is a 20 x 30 um keep-out that blocks
