@@ -1,0 +1,463 @@
+// ----------------------------------------------------------------
+// txs_bench_pkg.sv  scoreboard and host model of the benches
+// ----------------------------------------------------------------
+
+package txs_bench_pkg;
+
+  import txs_model_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Messages
+  // ----------------------------------------------------------------
+
+  int     error_count = 0;
+  longint cycle       = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Model check against values computed outside the simulator
+  // ----------------------------------------------------------------
+
+  function automatic void model_self_test();
+    txs_slice_config cfg;
+    segment_t        seg;
+    byte_queue_t     packet;
+    byte_queue_t     digits;
+    logic [31:0]     crc;
+
+    digits = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+    if (crc32(digits) != 32'hCBF4_3926) begin
+      report_error($sformatf("model CRC-32 of \"123456789\" is %08h", crc32(digits)));
+    end
+
+    cfg              = new();
+    cfg.src_mac      = 48'h02_00_00_00_00_01;
+    cfg.src_ip       = 32'h0A00_0001;
+    cfg.udp_src_port = 16'hC000;
+    cfg.dest_mac[3]  = 48'h02_00_00_00_00_33;
+    cfg.dest_ip[3]   = 32'h0A00_0033;
+    cfg.dest_qpn[3]  = 24'h00_0333;
+    seg.addr         = 48'h0000_1234_5678;
+    seg.len          = 13'd5;
+    seg.psn          = 24'h12_3456;
+    seg.opcode       = OPCODE_ONLY;
+    seg.dest         = 4'd3;
+
+    packet = build_header(seg, cfg);
+    for (int i = 1; i <= 5; i++) begin
+      packet.push_back(8'(i));
+    end
+    repeat (3) packet.push_back(8'h00);
+
+    // Reference values from zlib.crc32 and a plain IPv4 checksum
+    if ({packet[24], packet[25]} != 16'h2686) begin
+      report_error($sformatf("model IPv4 checksum is %02h%02h, expected 2686", packet[24], packet[25]));
+    end
+    crc = icrc(packet);
+    if (crc != 32'h99B9_81C2) begin
+      report_error($sformatf("model ICRC is %08h, expected 99b981c2", crc));
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Expected packets of one slice
+  // ----------------------------------------------------------------
+
+  class txs_epoch;
+    int          qp;
+    int          index;
+    qp_context_t state;
+    int          packets;
+    bit          live;
+    logic [47:0] key;
+  endclass
+
+  class txs_scoreboard;
+    int               slice;
+    txs_slice_config  cfg;
+    payload_pattern_t pattern;
+    txs_epoch         epochs [$];
+    txs_epoch         by_key [logic [47:0]];
+    int               epoch_count [256];
+    int               qp_packets  [256];
+    logic [15:0]      producer    [256];
+    longint           packets;
+    longint           discarded;
+
+    function new(int slice_index);
+      slice   = slice_index;
+      cfg     = new();
+      pattern = PATTERN_HASH;
+      packets = 0;
+      foreach (qp_packets[i]) begin
+        qp_packets[i]  = 0;
+        producer[i]    = '0;
+        epoch_count[i] = 0;
+      end
+    endfunction
+
+    function logic [47:0] key_of(qp_context_t state);
+      return {cfg.dest_qpn[state.dest], state.psn};
+    endfunction
+
+    // Every register write that the bench sends goes through here
+    function void write(logic [15:0] address, logic [31:0] data);
+      commit_t commit;
+      commit = cfg.write(address, data);
+      if (commit.valid) begin
+        add_epoch(int'(commit.qp), commit.context_word);
+      end
+    endfunction
+
+    function void add_epoch(int qp, qp_context_t state);
+      txs_epoch epoch;
+      epoch         = new();
+      epoch.qp      = qp;
+      epoch.index   = epoch_count[qp];
+      epoch.state   = state;
+      epoch.packets = 0;
+      epoch.live    = 1'b1;
+      epoch.key     = key_of(state);
+      epoch_count[qp]++;
+      if (by_key.exists(epoch.key)) begin
+        report_error($sformatf("bench: slice %0d queue pair %0d PSN %06h collides with queue pair %0d",
+                               slice, qp, state.psn, by_key[epoch.key].qp));
+      end
+      by_key[epoch.key] = epoch;
+      epochs.push_back(epoch);
+    endfunction
+
+    function void doorbell(int qp, logic [15:0] producer_index);
+      producer[qp] = producer_index;
+    endfunction
+
+    // A core reset drops every queue pair and the registers that have a reset value
+    function void core_reset();
+      foreach (epochs[i]) begin
+        epochs[i].live = 1'b0;
+      end
+      by_key.delete();
+      cfg.core_reset();
+      foreach (producer[i]) begin
+        producer[i] = '0;
+      end
+    endfunction
+
+    function txs_epoch latest(int qp);
+      for (int i = epochs.size() - 1; i >= 0; i--) begin
+        if (epochs[i].qp == qp) begin
+          return epochs[i];
+        end
+      end
+      return null;
+    endfunction
+
+    // Packets of the latest epoch of a queue pair
+    function int epoch_packets(int qp);
+      txs_epoch epoch;
+      epoch = latest(qp);
+      return epoch == null ? 0 : epoch.packets;
+    endfunction
+
+    // True when every message up to the last doorbell has been sent
+    function bit drained(int qp);
+      txs_epoch epoch;
+      epoch = latest(qp);
+      if (epoch == null) begin
+        return 1'b1;
+      end
+      return epoch.state.ci == producer[qp] && epoch.state.seg_offset == 16'd0;
+    endfunction
+
+    function void check_packet(byte_queue_t got, int port);
+      logic [47:0] key;
+      logic [23:0] dest_qpn;
+      logic [23:0] psn;
+      txs_epoch    epoch;
+      segment_t    seg;
+      byte_queue_t expected;
+      int          mismatches;
+      int          first;
+
+      if (got.size() < HEADER_BYTES + ICRC_BYTES) begin
+        report_error($sformatf("egress %0d: packet of %0d bytes is shorter than a header and ICRC",
+                               port, got.size()));
+        return;
+      end
+
+      // Identify the queue pair by destination QP and PSN
+      dest_qpn = {got[47], got[48], got[49]};
+      psn      = {got[51], got[52], got[53]};
+      key      = {dest_qpn, psn};
+      if (!by_key.exists(key)) begin
+        report_error($sformatf("egress %0d: packet to destination QP %06h with PSN %06h matches no queue pair (opcode %02h, %0d bytes)",
+                               port, dest_qpn, psn, got[42], got.size()));
+        return;
+      end
+      epoch = by_key[key];
+
+      // A packet of a newer epoch ends the older ones
+      foreach (epochs[i]) begin
+        if (epochs[i].qp == epoch.qp && epochs[i].index < epoch.index && epochs[i].live) begin
+          epochs[i].live = 1'b0;
+          by_key.delete(epochs[i].key);
+        end
+      end
+
+      if (epoch.state.ci == producer[epoch.qp]) begin
+        report_error($sformatf("egress %0d: queue pair %0d sent PSN %06h with no message pending (producer index %0d)",
+                               port, epoch.qp, psn, producer[epoch.qp]));
+      end
+
+      seg      = next_segment(epoch.state);
+      expected = expected_packet(seg, cfg, pattern);
+
+      mismatches = 0;
+      first      = -1;
+      for (int i = 0; i < expected.size() && i < got.size(); i++) begin
+        if (got[i] != expected[i]) begin
+          mismatches++;
+          if (first < 0) begin
+            first = i;
+          end
+        end
+      end
+      if (got.size() != expected.size()) begin
+        report_error($sformatf("egress %0d: queue pair %0d PSN %06h has %0d bytes, expected %0d (segment %012h length %0d)",
+                               port, epoch.qp, psn, got.size(), expected.size(), seg.addr, seg.len));
+      end else if (mismatches != 0) begin
+        report_error($sformatf("egress %0d: queue pair %0d PSN %06h byte %0d (%s, word %0d) is %02h, expected %02h; %0d bytes differ (segment %012h length %0d)",
+                               port, epoch.qp, psn, first, field_name(first, int'(seg.len)), first / WORD_BYTES,
+                               got[first], expected[first], mismatches, seg.addr, seg.len));
+      end
+
+      by_key.delete(key);
+      epoch.key = key_of(epoch.state);
+      if (by_key.exists(epoch.key)) begin
+        report_error($sformatf("bench: slice %0d queue pair %0d PSN %06h collides with queue pair %0d",
+                               slice, epoch.qp, epoch.state.psn, by_key[epoch.key].qp));
+      end
+      by_key[epoch.key] = epoch;
+      epoch.packets++;
+      qp_packets[epoch.qp]++;
+      packets++;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
+  // Egress stream checker
+  // ----------------------------------------------------------------
+
+  class txs_egress_checker;
+    int          port;
+    txs_scoreboard scoreboard;
+    byte_queue_t current;
+    bit          held;
+    logic [288:0] held_word;
+    longint      words;
+    longint      packets;
+    longint      dropped;
+
+    function new(int port_index, txs_scoreboard slice_scoreboard);
+      port    = port_index;
+      scoreboard = slice_scoreboard;
+      held    = 1'b0;
+      words   = 0;
+      packets = 0;
+      dropped = 0;
+    endfunction
+
+    // Called at every rising edge with the values before the edge
+    function void sample(bit valid, bit ready, logic [255:0] data, logic [31:0] keep, bit last);
+      logic [288:0] word;
+      word = {last, keep, data};
+
+      // A word that was offered must stay until it is taken
+      if (held) begin
+        if (!valid) begin
+          report_error($sformatf("egress %0d: tvalid fell before the word was taken", port));
+        end else if (word != held_word) begin
+          report_error($sformatf("egress %0d: word changed while tvalid was high and tready low", port));
+        end
+      end
+      held      = valid && !ready;
+      held_word = word;
+
+      if (valid && ready) begin
+        take(data, keep, last);
+      end
+    endfunction
+
+    function void take(logic [255:0] data, logic [31:0] keep, bit last);
+      int count;
+      words++;
+      if (!last && keep != 32'hFFFF_FFFF) begin
+        report_error($sformatf("egress %0d: tkeep %08h on a word that is not the last", port, keep));
+      end
+      count = 0;
+      while (count < 32 && keep[count]) begin
+        count++;
+      end
+      if (count == 0 || (count < 32 && (keep >> count) != 0)) begin
+        report_error($sformatf("egress %0d: tkeep %08h is not contiguous from byte 0", port, keep));
+      end
+      for (int i = 0; i < count; i++) begin
+        current.push_back(data[8*i +: 8]);
+      end
+      if (last) begin
+        packets++;
+        scoreboard.check_packet(current, port);
+        current.delete();
+      end
+    endfunction
+
+    // A core reset drops the packet in flight
+    function void core_reset();
+      if (current.size() != 0) begin
+        dropped++;
+      end
+      current.delete();
+      held = 1'b0;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------
+  // Host memory and completion bus
+  // ----------------------------------------------------------------
+
+  typedef struct {
+    logic [47:0] addr;
+    int          len;
+    logic [8:0]  tag;
+    int          beats;
+    int          next_beat;
+    longint      ready_cycle;
+  } host_request_t;
+
+  typedef struct packed {
+    bit            valid;
+    logic [1023:0] data;
+    logic [8:0]    tag;
+    logic [5:0]    beat;
+    bit            last;
+  } host_beat_t;
+
+  class txs_host;
+    payload_pattern_t pattern;
+    int               latency;
+    int               min_spacing;
+    int               average_spacing;
+    int               burst_beats;
+    host_request_t    pending [8][$];
+    longint           last_beat [8];
+    int               bucket [8];
+    longint           requests;
+    longint           beats;
+    int               turn;
+
+    function new();
+      pattern         = PATTERN_HASH;
+      latency         = 64;
+      min_spacing     = 1;
+      average_spacing = 0;
+      burst_beats     = 32;
+      requests        = 0;
+      beats           = 0;
+      turn            = 0;
+      foreach (last_beat[i]) begin
+        last_beat[i] = -1000;
+        bucket[i]    = 0;
+      end
+    endfunction
+
+    function void request(logic [47:0] addr, int len, logic [8:0] tag);
+      host_request_t entry;
+      int            slice;
+      if (len < 1 || len > MAX_SEGMENT) begin
+        report_error($sformatf("read request of %0d bytes at %012h", len, addr));
+        return;
+      end
+      slice             = int'(tag[8:6]);
+      entry.addr        = addr;
+      entry.len         = len;
+      entry.tag         = tag;
+      entry.beats       = segment_lines(addr, len);
+      entry.next_beat   = 0;
+      entry.ready_cycle = cycle + latency;
+      pending[slice].push_back(entry);
+      requests++;
+    endfunction
+
+    function int outstanding();
+      int total;
+      total = 0;
+      foreach (pending[i]) begin
+        total += pending[i].size();
+      end
+      return total;
+    endfunction
+
+    // The beat to drive in the next cycle: the oldest ready request whose
+    // slice is outside its spacing, so slices interleave on the bus
+    function host_beat_t next_beat();
+      host_beat_t     beat;
+      host_request_t  entry;
+      int             chosen;
+      longint         oldest;
+      logic [47:0]    line_addr;
+
+      beat   = '0;
+      chosen = -1;
+      oldest = 0;
+
+      foreach (bucket[i]) begin
+        if (average_spacing > 0 && bucket[i] < burst_beats * average_spacing) begin
+          bucket[i]++;
+        end
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        int slice;
+        slice = (turn + k) % 8;
+        if (pending[slice].size() == 0) continue;
+        if (pending[slice][0].ready_cycle > cycle) continue;
+        if (cycle - last_beat[slice] < min_spacing) continue;
+        if (average_spacing > 0 && bucket[slice] < average_spacing) continue;
+        if (chosen < 0 || pending[slice][0].ready_cycle < oldest) begin
+          chosen = slice;
+          oldest = pending[slice][0].ready_cycle;
+        end
+      end
+      if (chosen < 0) begin
+        return beat;
+      end
+
+      entry             = pending[chosen][0];
+      line_addr         = {entry.addr[47:7], 7'h00} + 48'(LINE_BYTES * entry.next_beat);
+      beat.valid        = 1'b1;
+      beat.data         = host_line(line_addr, pattern);
+      beat.tag          = entry.tag;
+      beat.beat         = 6'(entry.next_beat);
+      beat.last         = entry.next_beat == entry.beats - 1;
+      last_beat[chosen] = cycle;
+      if (average_spacing > 0) begin
+        bucket[chosen] -= average_spacing;
+      end
+      if (beat.last) begin
+        void'(pending[chosen].pop_front());
+      end else begin
+        pending[chosen][0].next_beat++;
+      end
+      turn = (chosen + 1) % 8;
+      beats++;
+      return beat;
+    endfunction
+  endclass
+
+endpackage

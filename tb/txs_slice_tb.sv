@@ -1,0 +1,978 @@
+// ----------------------------------------------------------------
+// txs_slice_tb.sv  self-checking testbench of the transmit slice
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module txs_slice_tb;
+
+  import txs_model_pkg::*;
+  import txs_bench_pkg::*;
+
+  // Must match the slice's NUM_QP
+  localparam int RESIDENT_QPS = 256;
+
+  localparam int SLICE_INDEX = 0;
+  localparam int WATCHDOG    = 60000;
+
+  // ----------------------------------------------------------------
+  // Clock, reset and ports
+  // ----------------------------------------------------------------
+
+  real  period_ns = 1.111;
+  logic clk_core  = 1'b0;
+  logic rst_core_n;
+
+  logic          db_valid;
+  logic [63:0]   db_data;
+  logic          db_credit;
+  logic          rate_valid;
+  logic [63:0]   rate_data;
+  logic          rate_credit;
+  logic          csr_valid;
+  logic [15:0]   csr_addr;
+  logic [31:0]   csr_data;
+  logic          csr_credit;
+  logic          rdreq_valid;
+  logic          rdreq_ready;
+  logic [47:0]   rdreq_addr;
+  logic [12:0]   rdreq_len;
+  logic [5:0]    rdreq_line;
+  logic          cpl_valid;
+  logic [1023:0] cpl_data;
+  logic [5:0]    cpl_line;
+  logic [5:0]    cpl_beat;
+  logic          cpl_last;
+  logic [255:0]  egress_tdata;
+  logic [31:0]   egress_tkeep;
+  logic          egress_tlast;
+  logic          egress_tvalid;
+  logic          egress_tready;
+  logic          test_mode;
+  logic          scan_en;
+  logic [7:0]    scan_in;
+  logic [7:0]    scan_out;
+  logic          mbist_en;
+  logic          mbist_start;
+  logic          mbist_done;
+  logic          mbist_fail;
+
+  txs_slice dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .db_valid      (db_valid),
+    .db_data       (db_data),
+    .db_credit     (db_credit),
+    .rate_valid    (rate_valid),
+    .rate_data     (rate_data),
+    .rate_credit   (rate_credit),
+    .csr_valid     (csr_valid),
+    .csr_addr      (csr_addr),
+    .csr_data      (csr_data),
+    .csr_credit    (csr_credit),
+    .rdreq_valid   (rdreq_valid),
+    .rdreq_ready   (rdreq_ready),
+    .rdreq_addr    (rdreq_addr),
+    .rdreq_len     (rdreq_len),
+    .rdreq_line    (rdreq_line),
+    .cpl_valid     (cpl_valid),
+    .cpl_data      (cpl_data),
+    .cpl_line      (cpl_line),
+    .cpl_beat      (cpl_beat),
+    .cpl_last      (cpl_last),
+    .egress_tdata  (egress_tdata),
+    .egress_tkeep  (egress_tkeep),
+    .egress_tlast  (egress_tlast),
+    .egress_tvalid (egress_tvalid),
+    .egress_tready (egress_tready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_start   (mbist_start),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // The senders sit in the same reset domain, behind a two-flop synchronizer
+  logic sync_stage1;
+  logic sync_stage2;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= 1'b1;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  txs_scoreboard     scoreboard;
+  txs_egress_checker egress;
+  txs_host           host;
+
+  logic [63:0] db_queue   [$];
+  logic [63:0] rate_queue [$];
+  logic [47:0] csr_queue  [$];
+  int          db_credits   = QUEUE_DEPTH;
+  int          rate_credits = QUEUE_DEPTH;
+  int          csr_credits  = QUEUE_DEPTH;
+
+  int          egress_ready_percent = 100;
+  int          rdreq_ready_percent  = 100;
+  bit          fill_bus             = 1'b1;
+  logic [1023:0] bus_data           = '0;
+
+  longint      window_start  = -1;
+  longint      window_end    = -1;
+  longint      window_words  = 0;
+  longint      window_packets = 0;
+
+  longint      release_cycle = 0;
+  longint      first_request = -1;
+  int          qp_requests [256];
+  bit          rdreq_held = 1'b0;
+  logic [66:0] rdreq_word;
+
+  string       test;
+
+  // ----------------------------------------------------------------
+  // Per-cycle checks and drivers
+  // ----------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    host_beat_t  beat;
+    logic [66:0] request;
+
+    cycle++;
+
+    // Outputs stay low until the first cycle after the synchronized reset is released
+    if (cycle > 2 && !sync_stage2) begin
+      if (db_credit || rate_credit || csr_credit) begin
+        report_error($sformatf("credit returned during reset (db %b, rate %b, csr %b)",
+                               db_credit, rate_credit, csr_credit));
+      end
+      if (rdreq_valid) begin
+        report_error("rdreq_valid high during reset");
+      end
+      if (egress_tvalid) begin
+        report_error("egress_tvalid high during reset");
+      end
+    end
+
+    // Egress stream, judged once the reset has acted
+    if (cycle > 2) begin
+      egress.sample(egress_tvalid, egress_tready, egress_tdata, egress_tkeep, egress_tlast);
+      if (cycle >= window_start && cycle < window_end && egress_tvalid && egress_tready) begin
+        window_words++;
+        if (egress_tlast) begin
+          window_packets++;
+        end
+      end
+
+      // Read requests
+      request = {rdreq_addr, rdreq_len, rdreq_line};
+      if (rdreq_held && (!rdreq_valid || request != rdreq_word)) begin
+        report_error("read request changed while rdreq_valid was high and rdreq_ready low");
+      end
+      rdreq_held = rdreq_valid && !rdreq_ready && sync_stage2;
+      rdreq_word = request;
+      if (rdreq_valid && rdreq_ready) begin
+        host.request(rdreq_addr, int'(rdreq_len), {3'(SLICE_INDEX), rdreq_line});
+        qp_requests[rdreq_addr[31:24]]++;
+        if (first_request < 0) begin
+          first_request = cycle;
+        end
+      end
+    end
+
+    // Completion bus, with other slices' beats in the free cycles
+    beat = host.next_beat();
+    if (beat.valid) begin
+      cpl_valid <= 1'b1;
+      cpl_data  <= beat.data;
+      cpl_line  <= beat.tag[5:0];
+      cpl_beat  <= beat.beat;
+      cpl_last  <= beat.last;
+      bus_data  = beat.data;
+    end else begin
+      cpl_valid <= 1'b0;
+      if (fill_bus) begin
+        bus_data = ~bus_data;
+        cpl_data <= bus_data;
+        cpl_line <= 6'($urandom);
+        cpl_beat <= 6'($urandom);
+        cpl_last <= 1'($urandom);
+      end
+    end
+
+    // Ready inputs
+    egress_tready <= ($urandom % 100) < egress_ready_percent;
+    rdreq_ready   <= ($urandom % 100) < rdreq_ready_percent;
+
+    // Credit senders, out of reset from the same cycle as the slice
+    if (!rst_core_n || !sync_stage1) begin
+      db_valid     <= 1'b0;
+      rate_valid   <= 1'b0;
+      csr_valid    <= 1'b0;
+      db_credits   = QUEUE_DEPTH;
+      rate_credits = QUEUE_DEPTH;
+      csr_credits  = QUEUE_DEPTH;
+    end else begin
+      if (sync_stage2) begin
+        db_credits   += int'(db_credit);
+        rate_credits += int'(rate_credit);
+        csr_credits  += int'(csr_credit);
+      end
+      if (db_credits > QUEUE_DEPTH || rate_credits > QUEUE_DEPTH || csr_credits > QUEUE_DEPTH) begin
+        report_error($sformatf("more credits returned than entries sent (db %0d, rate %0d, csr %0d)",
+                               db_credits, rate_credits, csr_credits));
+        db_credits   = QUEUE_DEPTH;
+        rate_credits = QUEUE_DEPTH;
+        csr_credits  = QUEUE_DEPTH;
+      end
+
+      if (db_queue.size() != 0 && db_credits > 0) begin
+        db_valid <= 1'b1;
+        db_data  <= db_queue.pop_front();
+        db_credits--;
+      end else begin
+        db_valid <= 1'b0;
+      end
+
+      if (rate_queue.size() != 0 && rate_credits > 0) begin
+        rate_valid <= 1'b1;
+        rate_data  <= rate_queue.pop_front();
+        rate_credits--;
+      end else begin
+        rate_valid <= 1'b0;
+      end
+
+      if (csr_queue.size() != 0 && csr_credits > 0) begin
+        csr_valid <= 1'b1;
+        {csr_addr, csr_data} <= csr_queue.pop_front();
+        csr_credits--;
+      end else begin
+        csr_valid <= 1'b0;
+      end
+    end
+
+    if (error_count >= 20) begin
+      finish_run();
+    end
+    if (cycle > WATCHDOG) begin
+      report_error("watchdog: the run did not finish");
+      finish_run();
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Bench operations
+  // ----------------------------------------------------------------
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  function automatic void csr_write(logic [15:0] address, logic [31:0] data);
+    csr_queue.push_back({address, data});
+    scoreboard.write(address, data);
+  endfunction
+
+  function automatic void doorbell(int qp, logic [15:0] producer_index);
+    db_queue.push_back(doorbell_word((SLICE_INDEX << 8) | qp, producer_index));
+    scoreboard.doorbell(qp, producer_index);
+  endfunction
+
+  function automatic void rate_update(int qp, bit pause, bit set_rate, bit set_credit,
+                                      int rate, int credit);
+    rate_queue.push_back(rate_word((SLICE_INDEX << 8) | qp, pause, set_rate, set_credit,
+                                   8'(rate), 5'(credit)));
+  endfunction
+
+  // Every queue pair and epoch gets its own send queue and PSN range
+  function automatic qp_context_t make_context(int qp, int msg_len, int slot_log2, int sq_log2,
+                                               int pmtu, int credit = 31, int seg_offset = 0,
+                                               int ci = 0);
+    qp_context_t state;
+    int          epoch;
+    epoch            = scoreboard.epoch_count[qp] % 16;
+    state.sq_base    = {12'h000, 4'(SLICE_INDEX), 8'(qp), 4'(epoch), 8'h00};
+    state.ci         = 16'(ci);
+    state.sq_log2    = 4'(sq_log2);
+    state.slot_log2  = 4'(slot_log2);
+    state.msg_len    = 16'(msg_len);
+    state.seg_offset = 16'(seg_offset);
+    state.psn        = {8'(qp), 4'(epoch), 12'h000};
+    state.pmtu       = 3'(pmtu);
+    state.dest       = 4'(qp % 16);
+    state.credit     = 5'(credit);
+    return state;
+  endfunction
+
+  function automatic token_word_t make_token(int tokens, int rate, int stamp);
+    token_word_t token;
+    token.tokens = 14'(tokens);
+    token.rate   = 8'(rate);
+    token.stamp  = 10'(stamp);
+    return token;
+  endfunction
+
+  function automatic void commit(int qp, qp_context_t state, token_word_t token);
+    for (int word = 0; word < 4; word++) begin
+      csr_write(qp_config_address(qp, word), state[32*word +: 32]);
+    end
+    csr_write(qp_config_address(qp, 4), token);
+  endfunction
+
+  // Unlimited rate and the given packet credit
+  function automatic void commit_open(int qp, qp_context_t state);
+    commit(qp, state, make_token(0, RATE_UNLIMITED, 0));
+  endfunction
+
+  function automatic void setup_registers();
+    csr_write(REG_SRC_MAC_LO, 32'h3C4D_5E60 | SLICE_INDEX);
+    csr_write(REG_SRC_MAC_HI, 32'h0000_021A);
+    csr_write(REG_SRC_IP, 32'h0A01_0001 + SLICE_INDEX);
+    csr_write(REG_UDP_SRC_PORT, 32'h0000_C123);
+    for (int entry = 0; entry < 16; entry++) begin
+      csr_write(dest_address(entry, 0), 32'h5E00_0000 | (entry << 8) | entry);
+      csr_write(dest_address(entry, 1), 32'h0000_0200 | entry);
+      csr_write(dest_address(entry, 2), 32'hC0A8_0100 | entry);
+      csr_write(dest_address(entry, 3), 32'h0010_0000 | (entry * 32'h111));
+    end
+  endfunction
+
+  task automatic wait_queues_empty();
+    while (db_queue.size() != 0 || rate_queue.size() != 0 || csr_queue.size() != 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Waits until every listed queue pair has sent all its messages
+  task automatic wait_drained(int qps[$], int limit);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      done = host.outstanding() == 0;
+      foreach (qps[i]) begin
+        done &= scoreboard.drained(qps[i]);
+      end
+    end while (!done && waited < limit);
+    foreach (qps[i]) begin
+      if (!scoreboard.drained(qps[i])) begin
+        txs_epoch epoch;
+        epoch = scoreboard.latest(qps[i]);
+        report_error($sformatf("queue pair %0d stopped at consumer index %0d offset %0d, producer index %0d",
+                               qps[i], epoch == null ? 0 : epoch.state.ci,
+                               epoch == null ? 0 : epoch.state.seg_offset, scoreboard.producer[qps[i]]));
+      end
+    end
+  endtask
+
+  task automatic measure(int length, int delay);
+    window_words   = 0;
+    window_packets = 0;
+    window_start   = cycle + delay;
+    window_end     = window_start + length;
+    while (cycle <= window_end) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_first_word(int limit);
+    int waited;
+    waited = 0;
+    while (egress.words == 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (egress.words == 0) begin
+      report_error("no packet word within the time limit");
+    end
+  endtask
+
+  task automatic release_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    release_cycle = cycle;
+    while (!sync_stage2) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // The bench's senders and egress partner are reset with the slice
+  task automatic assert_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    scoreboard.core_reset();
+    egress.core_reset();
+    db_queue.delete();
+    rate_queue.delete();
+    csr_queue.delete();
+    first_request = -1;
+    rdreq_held    = 1'b0;
+  endtask
+
+  function automatic int count_range(int first, int count);
+    int total;
+    total = 0;
+    for (int qp = first; qp < first + count; qp++) begin
+      total += scoreboard.qp_packets[qp];
+    end
+    return total;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------
+
+  // Power virus: every queue pair at full rate with 4,096-byte segments
+  task automatic run_workload();
+    host.pattern         = PATTERN_ALTERNATE;
+    scoreboard.pattern       = PATTERN_ALTERNATE;
+    host.min_spacing     = 2;
+    host.average_spacing = 4;
+    setup_registers();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      commit_open(qp, make_context(qp, 32768, 15, 1, 5));
+    end
+    wait_queues_empty();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      doorbell(qp, 16'd2);
+    end
+    wait_queues_empty();
+    wait_first_word(3000);
+    measure(6000, 600);
+    $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 6000);
+    $display("workload: %0d words, %0d packets in 6000 cycles, %0d beats returned",
+             window_words, window_packets, host.beats);
+  endtask
+
+  // One packet of at most 96 bytes on the wire every three cycles
+  task automatic run_short();
+    int qps [$];
+    for (int qp = 0; qp < 16; qp++) begin
+      qps.push_back(qp);
+    end
+    setup_registers();
+    foreach (qps[i]) begin
+      commit_open(qps[i], make_context(qps[i], 33 + i % 4, 6, 4, 1));
+      doorbell(qps[i], 16'd2000);
+    end
+    wait_queues_empty();
+    wait_first_word(3000);
+    measure(6000, 300);
+    $display("FIGURE tx_packets_per_kcycle %0d", window_packets * 1000 / 6000);
+    $display("short: %0d packets, %0d words in 6000 cycles", window_packets, window_words);
+  endtask
+
+  // Random tready and rdreq_ready with mixed segment sizes
+  task automatic run_ready();
+    int qps [$];
+    int lengths [8] = '{9000, 4096, 36, 300, 1, 2100, 12288, 64};
+    int slots   [8] = '{14, 12, 6, 9, 6, 12, 14, 6};
+    int mtus    [8] = '{5, 5, 1, 2, 1, 3, 5, 1};
+    egress_ready_percent = 60;
+    rdreq_ready_percent  = 70;
+    setup_registers();
+    for (int qp = 0; qp < 24; qp++) begin
+      qps.push_back(qp);
+      commit_open(qp, make_context(qp, lengths[qp % 8], slots[qp % 8], 3, mtus[qp % 8]));
+      doorbell(qp, 16'(1 + qp % 3));
+    end
+    wait_drained(qps, 30000);
+    $display("ready: %0d packets, %0d words", egress.packets, egress.words);
+  endtask
+
+  // Maximum segments at start offsets 0, 1, 64 and 127 of a line
+  task automatic run_offsets();
+    int qps [$];
+    int offsets [4] = '{0, 1, 64, 127};
+    setup_registers();
+    for (int qp = 0; qp < 8; qp++) begin
+      int offset;
+      int mtu;
+      offset = offsets[qp % 4];
+      mtu    = qp < 4 ? 4096 : 2048;
+      qps.push_back(qp);
+      commit_open(qp, make_context(qp, 2 * mtu + offset, 14, 2, qp < 4 ? 5 : 4, 31, offset));
+      doorbell(qp, 16'd2);
+    end
+
+    // PSN and consumer index wrap
+    begin
+      qp_context_t state;
+      state     = make_context(8, 700, 10, 2, 1, 31, 0, 65534);
+      state.psn = 24'hFF_FFFD;
+      commit_open(8, state);
+      doorbell(8, 16'd1);
+      qps.push_back(8);
+    end
+    wait_drained(qps, 20000);
+    $display("offsets: %0d packets", egress.packets);
+  endtask
+
+  // Each request's beats back to back to this slice
+  task automatic run_burst();
+    int bound;
+    host.min_spacing = 1;
+    fill_bus         = 1'b0;
+    setup_registers();
+    for (int qp = 0; qp < 8; qp++) begin
+      commit_open(qp, make_context(qp, 32768, 15, 1, 5));
+      doorbell(qp, 16'd2);
+    end
+    wait_queues_empty();
+    wait_first_word(3000);
+    measure(6000, 600);
+
+    // A burst of B beats may cost the builder B + 2 read cycles
+    bound = 1000 * packet_words(MAX_SEGMENT) / (packet_words(MAX_SEGMENT) + MAX_SEGMENT / LINE_BYTES + 2);
+    $display("burst: %0d words in 6000 cycles, %0d words per kcycle, bound %0d",
+             window_words, window_words * 1000 / 6000, bound);
+    if (window_words * 1000 / 6000 < bound) begin
+      report_error($sformatf("rate under back-to-back bursts is %0d words per kcycle, below %0d",
+                             window_words * 1000 / 6000, bound));
+    end
+  endtask
+
+  // Rate updates and register writes to a queue pair that is picked every frame
+  task automatic run_maintenance();
+    int A = 5;
+    int B = 6;
+    int count_before;
+    int requests;
+    setup_registers();
+    commit_open(A, make_context(A, 36, 6, 4, 1));
+    doorbell(A, 16'd4000);
+    wait_queues_empty();
+    wait_first_word(3000);
+
+    // Rate updates that change nothing
+    repeat (150) begin
+      rate_update(A, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
+      rate_update(B, 1'b0, 1'b0, 1'b0, 0, 0);
+      while (rate_queue.size() > 2) @(posedge clk_core);
+    end
+    wait_cycles(100);
+    if (scoreboard.qp_packets[A] < 300) begin
+      report_error($sformatf("queue pair %0d sent only %0d packets while rate updates ran",
+                             A, scoreboard.qp_packets[A]));
+    end
+
+    // Weight writes and commits while it is picked
+    repeat (40) begin
+      csr_write(qp_weight_address(A), 32'($urandom % 16));
+    end
+    commit_open(B, make_context(B, 100, 7, 3, 1));
+    doorbell(B, 16'd50);
+    commit_open(A, make_context(A, 20, 6, 4, 1));
+    wait_cycles(20);
+    commit_open(A, make_context(A, 7, 6, 4, 1));
+    commit_open(A, make_context(A, 36, 6, 4, 1));
+    wait_cycles(300);
+    if (scoreboard.epoch_packets(A) == 0) begin
+      report_error($sformatf("queue pair %0d sent nothing after its last commit", A));
+    end
+
+    // Pause, then a credit of three
+    rate_update(A, 1'b1, 1'b0, 1'b0, 0, 0);
+    wait_cycles(400);
+    count_before = scoreboard.qp_packets[A];
+    wait_cycles(300);
+    if (scoreboard.qp_packets[A] != count_before) begin
+      report_error($sformatf("paused queue pair %0d sent %0d packets", A, scoreboard.qp_packets[A] - count_before));
+    end
+    rate_update(A, 1'b0, 1'b0, 1'b1, 0, 3);
+    wait_cycles(500);
+    if (scoreboard.qp_packets[A] != count_before + 3) begin
+      report_error($sformatf("queue pair %0d sent %0d packets on a credit of 3",
+                             A, scoreboard.qp_packets[A] - count_before));
+    end
+
+    // A commit's credit, released by a rate update
+    commit_open(A, make_context(A, 36, 6, 4, 1, 2));
+    wait_cycles(200);
+    rate_update(A, 1'b0, 1'b0, 1'b0, 0, 0);
+    wait_cycles(500);
+    if (scoreboard.epoch_packets(A) != 2) begin
+      report_error($sformatf("queue pair %0d sent %0d packets on a committed credit of 2",
+                             A, scoreboard.epoch_packets(A)));
+    end
+
+    // Credit set while the queue pair is picked every frame
+    commit_open(A, make_context(A, 36, 6, 4, 1));
+    rate_update(A, 1'b0, 1'b0, 1'b0, 0, 0);
+    wait_queues_empty();
+    wait_cycles(200);
+    requests = qp_requests[A];
+    rate_update(A, 1'b0, 1'b0, 1'b1, 0, 4);
+    wait_cycles(600);
+    if (qp_requests[A] - requests < 4 || qp_requests[A] - requests > 20) begin
+      report_error($sformatf("queue pair %0d issued %0d requests after a credit of 4",
+                             A, qp_requests[A] - requests));
+    end
+
+    begin
+      int qps [$] = '{B};
+      wait_drained(qps, 3000);
+    end
+  endtask
+
+  // A queue pair without tokens refills by ticks while another keeps sending
+  task automatic run_throttle();
+    int T = 1;
+    int U = 2;
+    int V = 3;
+    int  now_tick;
+    int  start_t;
+    int  start_u;
+    int  low;
+    int  high;
+    longint start_cycle;
+    setup_registers();
+    wait_cycles(1100);
+
+    now_tick    = int'((cycle - release_cycle) / TICK_CYCLES) % 1024;
+    start_cycle = cycle;
+    commit(T, make_context(T, 256, 8, 4, 1), make_token(0, 1, now_tick));
+    commit(V, make_context(V, 256, 8, 4, 1), make_token(8, 0, now_tick));
+    commit_open(U, make_context(U, 36, 6, 4, 1));
+    doorbell(T, 16'd1000);
+    doorbell(V, 16'd1000);
+    doorbell(U, 16'd4000);
+    wait_cycles(6000);
+
+    // A cost of 4 tokens a packet at 1 token a tick
+    start_t = scoreboard.qp_packets[T];
+    low     = int'((cycle - start_cycle) / TICK_CYCLES) / 4 - 4;
+    high    = int'((cycle - start_cycle) / TICK_CYCLES) / 4 + 2;
+    if (start_t < low || start_t > high) begin
+      report_error($sformatf("throttled queue pair %0d sent %0d packets in %0d ticks, expected %0d to %0d",
+                             T, start_t, (cycle - start_cycle) / TICK_CYCLES, low, high));
+    end
+    if (scoreboard.qp_packets[V] != 2) begin
+      report_error($sformatf("queue pair %0d with 8 tokens and no refill sent %0d packets of cost 4",
+                             V, scoreboard.qp_packets[V]));
+    end
+    start_u = scoreboard.qp_packets[U];
+    if (start_u < 1000) begin
+      report_error($sformatf("unlimited queue pair %0d sent only %0d packets beside the throttled ones",
+                             U, start_u));
+    end
+
+    // A new rate lets the empty bucket refill
+    rate_update(V, 1'b0, 1'b1, 1'b0, 2, 0);
+    wait_cycles(2000);
+    if (scoreboard.qp_packets[V] < 10) begin
+      report_error($sformatf("queue pair %0d sent %0d packets after its rate was set to 2",
+                             V, scoreboard.qp_packets[V]));
+    end
+    $display("throttle: %0d, %0d and %0d packets", scoreboard.qp_packets[T], scoreboard.qp_packets[U],
+             scoreboard.qp_packets[V]);
+  endtask
+
+  // Unconfigured queue pairs, register map and weights
+  task automatic run_config();
+    int X = 9;
+    qp_context_t state;
+    int qps [$];
+    int heavy;
+    int light;
+
+    // Doorbell count_before any configuration
+    doorbell(X, 16'd5);
+    rate_update(X, 1'b0, 1'b0, 1'b0, 0, 0);
+    setup_registers();
+    wait_cycles(1500);
+    if (host.requests != 0) begin
+      report_error($sformatf("%0d read requests issued with no queue pair configured", host.requests));
+    end
+
+    // Staged words alone do not configure it
+    state = make_context(X, 1000, 10, 3, 2);
+    for (int word = 0; word < 4; word++) begin
+      csr_write(qp_config_address(X, word), state[32*word +: 32]);
+    end
+    wait_cycles(300);
+    if (host.requests != 0) begin
+      report_error("read request issued count_before the commit of qp_config word 4");
+    end
+    csr_write(qp_config_address(X, 4), make_token(0, RATE_UNLIMITED, 0));
+    qps.push_back(X);
+    wait_drained(qps, 4000);
+
+    // Header registers, unmapped addresses and staging shared by all queue pairs
+    csr_write(REG_PKEY, 32'h0000_8001);
+    csr_write(REG_IP_FIELDS, 32'h0000_2E20);
+    csr_write(REG_UDP_SRC_PORT, 32'h0000_D00D);
+    csr_write(REG_SRC_IP, 32'h0A7F_0203);
+    csr_write(16'h1007, 32'hFFFF_FFFF);
+    csr_write(16'h1140, 32'hFFFF_FFFF);
+    csr_write(16'h0900, 32'hFFFF_FFFF);
+    csr_write(16'h2000, 32'hFFFF_FFFF);
+    csr_write(16'hFFFF, 32'hFFFF_FFFF);
+    state = make_context(10, 200, 8, 2, 1);
+    for (int word = 0; word < 4; word++) begin
+      csr_write(qp_config_address(200, word), state[32*word +: 32]);
+    end
+    csr_write(qp_config_address(10, 4), make_token(0, RATE_UNLIMITED, 0));
+    doorbell(10, 16'd3);
+    qps.push_back(10);
+    wait_drained(qps, 4000);
+
+    // Weights 3 and 1
+    csr_write(qp_weight_address(11), 32'd3);
+    csr_write(qp_weight_address(12), 32'd1);
+    commit_open(11, make_context(11, 36, 6, 4, 1));
+    commit_open(12, make_context(12, 36, 6, 4, 1));
+    doorbell(11, 16'd3000);
+    doorbell(12, 16'd3000);
+    wait_queues_empty();
+    wait_cycles(600);
+    heavy = scoreboard.qp_packets[11];
+    light = scoreboard.qp_packets[12];
+    wait_cycles(3000);
+    heavy = scoreboard.qp_packets[11] - heavy;
+    light = scoreboard.qp_packets[12] - light;
+    if (light == 0 || heavy * 10 < light * 25 || heavy * 10 > light * 35) begin
+      report_error($sformatf("weights 3 and 1 gave %0d and %0d packets", heavy, light));
+    end
+    $display("config: weights 3 and 1 gave %0d and %0d packets", heavy, light);
+  endtask
+
+  // Doorbells in every cycle of the scheduler frame on a queue pair being picked
+  task automatic run_doorbell();
+    int D = 3;
+    int E = 4;
+    logic [15:0] producer_d;
+    logic [15:0] producer_e;
+    int qps [$] = '{D, E};
+    setup_registers();
+    producer_d = 16'd65500;
+    producer_e = 16'd0;
+    commit_open(D, make_context(D, 20, 6, 5, 1, 31, 0, 65500));
+    commit_open(E, make_context(E, 300, 9, 2, 1));
+    doorbell(D, producer_d);
+    wait_queues_empty();
+    wait_cycles(1100);
+
+    // Gaps of 1 to 7 cycles move the doorbell through every slot of the frame
+    for (int round = 0; round < 90; round++) begin
+      for (int gap = 1; gap <= 7; gap++) begin
+        producer_d = producer_d + 16'(round % 5 == 4 ? 0 : (round % 7 == 6 ? 2 : 1));
+        doorbell(D, producer_d);
+        if (gap == 4) begin
+          producer_e = producer_e + 16'd1;
+          doorbell(E, producer_e);
+        end
+        wait_cycles(gap);
+      end
+    end
+    wait_drained(qps, 5000);
+
+    // A second doorbell swept across the pick that empties the queue pair
+    for (int trial = 0; trial < 36; trial++) begin
+      int requests;
+      requests   = qp_requests[D];
+      producer_d = producer_d + 16'd1;
+      doorbell(D, producer_d);
+      wait_cycles(trial % 12);
+      producer_d = producer_d + 16'd1;
+      doorbell(D, producer_d);
+      wait_cycles(48 + trial / 12);
+      if (qp_requests[D] != requests + 2) begin
+        report_error($sformatf("queue pair %0d issued %0d requests for 2 doorbells %0d cycles apart",
+                               D, qp_requests[D] - requests, trial % 12));
+      end
+    end
+    wait_drained(qps, 2000);
+    $display("doorbell: %0d and %0d packets", scoreboard.qp_packets[D], scoreboard.qp_packets[E]);
+  endtask
+
+  // Core reset with requests outstanding and beats still arriving
+  task automatic run_reset();
+    int X = 20;
+    int Y = 21;
+    int qps [$];
+    qp_context_t state;
+    int waited;
+
+    setup_registers();
+    for (int qp = 0; qp < 8; qp++) begin
+      commit_open(qp, make_context(qp, qp % 2 == 0 ? 8192 : 36, qp % 2 == 0 ? 13 : 6, 3, qp % 2 == 0 ? 5 : 1));
+      doorbell(qp, 16'd40);
+    end
+    wait_queues_empty();
+    wait_first_word(3000);
+    wait_cycles(400);
+
+    // Assert in the middle of a packet with requests outstanding
+    waited = 0;
+    while ((host.outstanding() == 0 || !egress_tvalid || egress_tlast) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (host.outstanding() == 0) begin
+      report_error("no read request outstanding when the reset was to be asserted");
+    end
+    assert_reset();
+    wait_cycles(20);
+
+    // Entries queued in reset go out in the first cycle after release
+    state = make_context(X, 500, 9, 3, 1);
+    csr_write(qp_config_address(X, 0), state[31:0]);
+    doorbell(X, 16'd4);
+    rate_update(Y, 1'b1, 1'b0, 1'b0, 0, 0);
+    release_reset();
+    for (int word = 1; word < 4; word++) begin
+      csr_write(qp_config_address(X, word), state[32*word +: 32]);
+    end
+    csr_write(qp_config_address(X, 4), make_token(0, RATE_UNLIMITED, 0));
+    setup_registers();
+    commit_open(Y, make_context(Y, 36, 6, 3, 1));
+    doorbell(Y, 16'd10);
+
+    // Quiet time of 1,024 cycles count_before the first read
+    wait_cycles(1200);
+    if (first_request >= 0 && first_request - release_cycle < 1020) begin
+      report_error($sformatf("read request %0d cycles after reset release, within the quiet time",
+                             first_request - release_cycle));
+    end
+    qps.push_back(X);
+    wait_drained(qps, 3000);
+    if (scoreboard.qp_packets[Y] != 0) begin
+      report_error($sformatf("queue pair %0d sent %0d packets although paused in the first cycle after reset",
+                             Y, scoreboard.qp_packets[Y]));
+    end
+    rate_update(Y, 1'b0, 1'b0, 1'b0, 0, 0);
+    qps.push_back(Y);
+    wait_drained(qps, 3000);
+    $display("reset: %0d packets, %0d dropped in flight", egress.packets, egress.dropped);
+  endtask
+
+  // March C- on all six memories, then ordinary traffic
+  task automatic run_mbist();
+    int waited;
+    int qps [$] = '{7};
+    mbist_en = 1'b1;
+    wait_cycles(10);
+    if (mbist_done || mbist_fail) begin
+      report_error($sformatf("mbist_done %b, mbist_fail %b count_before mbist_start", mbist_done, mbist_fail));
+    end
+    @(negedge clk_core);
+    mbist_start = 1'b1;
+    wait_cycles(4);
+    @(negedge clk_core);
+    mbist_start = 1'b0;
+    waited = 0;
+    while (!mbist_done && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      if (mbist_fail) begin
+        report_error("mbist_fail during March C-");
+        break;
+      end
+    end
+    if (!mbist_done) begin
+      report_error("mbist_done not asserted within 20,000 cycles");
+    end
+    wait_cycles(10);
+    if (mbist_fail) begin
+      report_error("mbist_fail after March C-");
+    end
+    $display("mbist: done after %0d cycles", waited);
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+
+    setup_registers();
+    commit_open(7, make_context(7, 5000, 13, 2, 5));
+    doorbell(7, 16'd2);
+    wait_drained(qps, 4000);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+
+  initial begin
+    int seed;
+    scoreboard = new(SLICE_INDEX);
+    egress = new(0, scoreboard);
+    host   = new();
+    foreach (qp_requests[i]) begin
+      qp_requests[i] = 0;
+    end
+    model_self_test();
+
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    rst_core_n    = 1'b0;
+    egress_tready = 1'b1;
+    rdreq_ready   = 1'b1;
+    cpl_valid     = 1'b0;
+    cpl_data      = '0;
+    cpl_line      = '0;
+    cpl_beat      = '0;
+    cpl_last      = 1'b0;
+    db_data       = '0;
+    rate_data     = '0;
+    csr_addr      = '0;
+    csr_data      = '0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    mbist_en      = 1'b0;
+    mbist_start   = 1'b0;
+    wait_cycles(8);
+    release_reset();
+
+    case (test)
+      "workload":    run_workload();
+      "short":       run_short();
+      "ready":       run_ready();
+      "offsets":     run_offsets();
+      "burst":       run_burst();
+      "maintenance": run_maintenance();
+      "throttle":    run_throttle();
+      "config":      run_config();
+      "doorbell":    run_doorbell();
+      "reset":       run_reset();
+      "mbist":       run_mbist();
+      default:       report_error($sformatf("unknown test %s", test));
+    endcase
+
+    wait_cycles(10);
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
