@@ -324,3 +324,242 @@ A configuration packet is 3 to 10 words on ``cfg_tdata``, the last marked by
 
 A packet whose code, target or count is out of range, or whose ``tlast`` is
 not on word N+1, is discarded up to its ``tlast`` and applies no write.
+
+8. Send queue in host memory
+============================
+
+Each queue pair sends from a ring of fixed-size message slots in host
+memory. The ring and its messages are described by context fields, as
+listed in the following table.
+
+.. table:: Send-queue layout
+
+   ================  =========================================================
+   Field             Use
+   ================  =========================================================
+   ``sq_base``       ring start, byte address ``sq_base << 12`` (4 KB aligned)
+   ``sq_log2``       the ring holds 2^sq_log2 slots
+   ``slot_log2``     each slot is 2^slot_log2 bytes, 64 bytes at least
+   ``msg_len``       length of every message of the queue pair
+   ``ci``            consumer index of the next message to send
+   ================  =========================================================
+
+Message *i* (consumer index *i*) occupies the first ``msg_len`` bytes of slot
+``i mod 2^sq_log2``. The host writes a message into its slot and then rings
+a doorbell with the producer index one past it. It must keep the producer
+index within 2^sq_log2 of the consumer index. The block does not report its
+consumer index, so the host may reuse a slot only when it knows by other
+means that the message has been sent (for example from the transport's
+acknowledgements). A message is sent as ``ceil(msg_len / MTU)`` segments,
+each read with one read request (section 4.3) and sent as one packet. A
+message of at most 36 bytes gives a 3-word packet.
+
+Every message of a queue pair has the same length. Messages of other lengths
+need a queue pair of their own, because reading a length from a work-queue
+entry would need an entry fetch that this design does not have.
+
+9. Port budgets
+===============
+
+Port budgets count from the mean clock arrival at the registers, with 33 ps
+of setup uncertainty on ``clk_core`` and ``clk_cfg``. Every input is driven
+by a ``BUFx4`` cell and every output drives 10 fF. Minimum delays are 0 at
+every port. The top's budgets are listed in the following table.
+
+.. table:: Top port budgets
+
+   ==================================================  ========  ===========  ===========
+   Ports                                               Clock     Outside      Inside
+   ==================================================  ========  ===========  ===========
+   ``host_*`` inputs and outputs                       core      450 ps       628 ps
+   ``mbist_start``, ``mbist_done``, ``mbist_fail``     core      450 ps       628 ps
+   ``scan_in[7:0]``, ``scan_out[7:0]``                 core      450 ps       628 ps
+   ``egressN_*`` outputs, ``egressN_tready``           core      500 ps       578 ps
+   ``cfg_*``, ``scan_in[8]``, ``scan_out[8]``          cfg       2,000 ps     1,967 ps
+   ``rst_core_n`` to the gated ``host_*`` outputs      --        --           1,111 ps
+   ``rst_cfg_n`` to ``cfg_tready``                     --        --           4,000 ps
+   ==================================================  ========  ===========  ===========
+
+The slice's budgets are derived from the top's in the specification
+(section 8) and are listed in the following table.
+
+.. table:: Slice port budgets
+
+   ==========================================================  ===========  ===========
+   Ports                                                       Outside      Inside
+   ==========================================================  ===========  ===========
+   ``db_*``, ``rate_*``, ``csr_*``, ``cpl_*`` inputs           550 ps       528 ps
+   ``mbist_start``, ``scan_in``                                550 ps       528 ps
+   ``db_credit``, ``rate_credit``, ``csr_credit``              550 ps       528 ps
+   ``rdreq_*`` outputs                                         550 ps       528 ps
+   ``mbist_done``, ``mbist_fail``, ``scan_out``                550 ps       528 ps
+   ``rdreq_ready``, ``egress_tready``                          600 ps       478 ps
+   ``egress_*`` outputs                                        600 ps       478 ps
+   ``rst_core_n`` to the credits and valids                    --           1,111 ps
+   ==========================================================  ===========  ===========
+
+All slice ports are on ``clk_core``. In ``shift`` the same delays apply on
+the 100 MHz clock.
+
+10. Ordering and collisions
+===========================
+
+This section gives, for every place where two requests can meet on one
+address or resource, the outcome or the statement that the order is free.
+
+10.1 Scheduler operations on one queue pair
+-------------------------------------------
+
+The frame and the pick rules are specified in the specification (sections
+3.1 to 3.6). In the following table a pick of queue pair *q* runs in frame
+*k* (read at 3k, merge at 3k+1, update at 3k+2, write-back at 3k+4), and a
+doorbell is applied in the cycle in which it leaves the slice's doorbell
+queue and writes the flip-flops.
+
+.. table:: Meetings of two operations on one queue pair
+
+   ==============================================  ==================================================================
+   Meeting                                         Outcome
+   ==============================================  ==================================================================
+   pick in frame k, pick in frame k+1              frame k+1 takes frame k's result by forwarding. If frame k left no
+                                                   work, credit or tokens, frame k+1 is an idle frame.
+   pick in frame k, pick in frame k+2              frame k+2 reads frame k's result from the RAMs.
+   doorbell applied before 3k+2                    seen by the pick's update.
+   doorbell applied at 3k+2                        not seen by this pick. Its set of ``active`` wins over the pick's
+                                                   clear, so the new messages are sent by a later pick.
+   doorbell applied after 3k+2                     seen by the next pick of *q*.
+   ``active`` cleared in the cycle of a doorbell   the doorbell wins and ``active`` stays set.
+   pick in frame k, rate update in frame k+1       the update applies to the state after the pick. It refills at the
+                                                   old rate, then writes the rate, and ``set_credit`` replaces the
+                                                   credit that the pick decremented. ``paused`` takes the update's
+                                                   value.
+   rate update in frame k, pick in frame k+1       the pick uses the new rate and credit. It was chosen before the
+                                                   update, so a pause set in frame k does not stop it. Picks from
+                                                   frame k+2 on see the pause.
+   pick in frame k, commit in frame k+1            the commit replaces the context and the token word, so the pick's
+                                                   changes are overwritten. The pick's packet is still sent.
+   commit in frame k, pick in frame k+1            the pick uses the committed context. A first commit makes *q*
+                                                   eligible from frame k+2.
+   two maintenance operations in frames k, k+1     applied in frame order, the second on the first's result.
+   failed token check and a tick                   a tick after the merge leaves ``throttled`` clear.
+   ==============================================  ==================================================================
+
+Seen at the ports, these rules mean that every message up to the last
+producer index is sent exactly once, in order, with consecutive PSNs, and
+that a queue pair with pending messages never stays idle while it is
+configured, unpaused and has tokens. The interleaving of different queue
+pairs on one stream is free within the weighted round-robin rule.
+
+10.2 Doorbell and rate-update streams
+-------------------------------------
+
+The top takes doorbells and rate updates in two independent streams.
+
+* Within each stream, messages for one slice are applied in the order in
+  which the top takes them. A message for a slice without a free queue entry
+  holds ``host_db_ready`` (or ``host_rate_ready``) low until one is freed,
+  and no later message passes it.
+* Between the two streams, and between slices, the order is free. A doorbell
+  and a rate update for one queue pair in the same cycle both take effect.
+  The doorbell needs no frame and the rate update takes a later frame.
+* A rate update whose local queue pair is at or above ``NUM_QP`` is
+  discarded and its credit returned, as for a doorbell.
+* A doorbell for a queue pair that is not configured sets ``active`` and its
+  producer index. Its messages are sent after the queue pair's commit.
+* A doorbell whose producer index equals the consumer index leads to an idle
+  frame and sends nothing.
+
+10.3 Staging banks and completions
+----------------------------------
+
+* A builder read and a completion write to one bank in the same cycle: the
+  read goes first and the beat's word enters the bank's write queue. The two
+  never name the same address, because a line is either waiting for data or
+  readable, never both.
+* A full write queue: if the bank that the builder must read has a full
+  queue while a beat is present, the read waits one cycle. The completion
+  beat is always taken. The rule for full rate is given in the
+  specification (section 4.3).
+* A beat whose staging line is not waiting (a tag that is not outstanding, a
+  beat beyond the request's length, a duplicate, or a beat of a request
+  issued before a core reset) is discarded and changes no line. The builder
+  starts a packet when the segment's last line has been written, so the host
+  must return each request's beats once each and in increasing beat order,
+  and its longest completion latency must be below ``quiet_cycles``.
+* Beats of different requests and different slices may interleave in any
+  order.
+
+10.4 Read-request arbitration
+-----------------------------
+
+The spine grants one read request a cycle, round robin over the slices that
+have one waiting, so a waiting slice is granted within eight grants. The
+requests of one slice reach the host in the order in which the slice issued
+them. Between slices the order is free. The tag ``{slice, first line}`` is
+unique among outstanding requests.
+
+10.5 Register writes and traffic
+--------------------------------
+
+Register writes to a slice are applied in the order in which the top
+receives them, and a write with target 15 reaches every slice.
+
+* Header registers (``src_mac_lo``, ``src_mac_hi``, ``src_ip``,
+  ``udp_src_port``, ``pkey``, ``ip_fields``) and the destination table take
+  effect for packets whose header is generated after the write reaches the
+  slice. For a packet in flight the value used is free, and a field written
+  in two words may mix old and new halves, so they must be changed only while
+  no queue pair that uses them is sending.
+* A ``qp_weight`` write takes effect no later than the queue pair's next
+  turn.
+* ``qp_config`` words 0 to 3 are only staged. A write to word 4 commits the
+  queue pair in a maintenance frame, with the outcomes of section 10.1. A
+  further ``qp_config`` write waits until a pending commit has taken the
+  staged words.
+* ``quiet_cycles`` is compared with the count of cycles since the last core
+  reset until the quiet time ends, so a write during the quiet time moves its
+  end and a later write has no effect until the next core reset.
+
+10.6 Resets
+-----------
+
+Each reset can be asserted alone in mid-traffic, with the results listed in
+the following table. Release is the cycle in which the synchronized reset of
+the logic behind a port is released, two or three cycles of the domain's
+clock after the pin rises.
+
+.. table:: A reset of one domain in mid-traffic
+
+   ===============  ======================================================================================
+   Reset            Outcome
+   ===============  ======================================================================================
+   ``rst_core_n``   From the cycle in which the pin falls until release, ``host_db_ready``,
+                    ``host_rate_ready``, ``host_rdreq_valid`` and every ``egressN_tvalid`` are 0, and
+                    completion beats are discarded. A packet in flight on egress is cut without
+                    ``tlast``. Doorbells and rate updates not yet applied are lost, every queue-pair
+                    flip-flop is cleared, and no queue pair is picked until it is committed again.
+                    Context and token RAMs keep their contents, ``quiet_cycles``, ``pkey`` and
+                    ``ip_fields`` return to their reset values, and other registers are undefined until
+                    written. No read request is issued for ``quiet_cycles`` cycles after release.
+                    Configuration writes in the crossing follow the specification (section 7.2).
+   ``rst_cfg_n``    ``cfg_tready`` is 0 from the cycle in which the pin falls until release. A
+                    configuration packet in progress is discarded, and a write in the crossing follows
+                    the specification (section 7.2). Core traffic is not affected.
+   ===============  ======================================================================================
+
+In the first cycle after release every port behaves as in any other cycle.
+A transfer offered from then on is taken when the ready is 1. A doorbell
+taken in that cycle is applied, a configuration word taken in that cycle is
+decoded as the first word of a packet, and a completion beat in that cycle
+is discarded, because no line is waiting. The first packet on egress after a
+core reset starts with a header word.
+
+11. Limitations
+===============
+
+The interface has the following known limitations.
+
+* There is no register read path. A discarded completion beat and an idle
+  scheduler frame are therefore not counted at any port.
+* Every message of a queue pair has the length ``msg_len`` (section 8).
+* The consumer index is not reported to the host.
