@@ -62,61 +62,64 @@ load_ff = 10
 
 [[timing.port]]
 name     = "egress_tready"
-modes    = ["func", "mbist"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name     = "rdreq_ready"
-modes    = ["func", "mbist"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name      = "egress_*"
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name      = "rdreq_*"
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "db_*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "rate_*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "csr_*"
-modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name     = "cpl_*"
-modes    = ["func", "mbist"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name     = "mbist_start"
-modes    = ["func", "mbist"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "mbist_done"
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name      = "mbist_fail"
-modes     = ["func", "mbist"]
 output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.55]
+
+# The shift enable settles within a fifth of the 10 ns shift cycle
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
 
 # ================================================================
 # Scan

@@ -53,11 +53,56 @@ model = ["macros/fakeram7_64x256.sv"]
 # Ports
 # ================================================================
 
-# budgets stand in the limits
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# The test interface enters at the west edge beside the host and takes the host's budget. Chain 8 is timed on
+# clk_cfg with the configuration budget, which is longer.
+[[timing.port]]
+name     = "mbist_start"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "mbist_done"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "mbist_fail"
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.45]
+
+# Shift keeps the functional budgets on the slow clocks, and the shift enable settles within a fifth of the cycle
+[[timing.port]]
+name      = "host_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "egress*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
 
 # ================================================================
 # Scan
