@@ -30,7 +30,8 @@ module txs_rdreq_arb (
   // Skid pipes
   // ----------------------------------------------------------------
   // The request of a slice at column k passes a two-entry skid buffer at columns k down to 0.
-  // Every ready comes from the skid flag of the buffer one column west.
+  // Every ready comes from the skid flag of the buffer one column west, and the ready to a slice
+  // is held low while its column is in reset.
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     localparam int HOME = slice % 4;
@@ -43,7 +44,7 @@ module txs_rdreq_arb (
     logic [HOME:0]                    skid_valid;
     logic [HOME:0][REQUEST_BITS-1:0]  skid_request;
 
-    assign rdreq_ready[slice]  = ~skid_valid[HOME];
+    assign rdreq_ready[slice]  = ~skid_valid[HOME] & column_rst_n[HOME];
     assign head_valid[slice]   = main_valid[0];
     assign head_request[slice] = main_request[0];
 

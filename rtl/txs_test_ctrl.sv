@@ -38,10 +38,12 @@ module txs_test_ctrl (
     .rst_out_n (cfg_rst_n)
   );
 
-  // A registered copy of the core reset at each column keeps the reset net within one column a cycle.
-  // Column c is released c + 1 cycles after the west edge, one cycle before the first transfer can reach it.
+  // The core reset is registered again at each column east of column 0, so that no reset wire
+  // spans more than one column. Column c leaves reset c cycles after the west edge, two cycles before
+  // the first transfer that enters after the reset can reach it.
+  assign column_rst_n[0] = core_rst_n;
+
   always_ff @(posedge clk_core) begin
-    column_rst_n[0] <= core_rst_n;
     for (int column = 1; column < 4; column++) begin
       column_rst_n[column] <= column_rst_n[column - 1];
     end
