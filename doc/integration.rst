@@ -1,0 +1,179 @@
+.. ---------------------------------------------------------------
+.. integration.rst  chip integration notes for Cloudberry-TXS
+.. ---------------------------------------------------------------
+
+=====================================
+Cloudberry-TXS Integration Notes
+=====================================
+
+1. Block
+========
+
+``txs_top`` is delivered as one hardened block of 986 x 376 um that contains
+eight placed copies of the hardened slice ``txs_slice``. It connects to the
+host interface and the configuration source on its west edge, to the egress
+arbiter of port 0 on its north edge (slices 0 to 3) and to that of port 1 on
+its south edge (slices 4 to 7). Ports, formats and ordering rules are given
+in the interface specification and are not repeated here.
+
+2. Clocks and resets
+====================
+
+``clk_core`` (900 MHz) enters on the north edge, in the channel between
+slices 1 and 2 (x about 493 um). ``clk_cfg`` (250 MHz) enters on the west
+edge and is asynchronous to ``clk_core``. The block's I/O budgets count from
+the mean clock arrival at its registers, so the chip's clock tree must
+deliver ``clk_core`` to the block's partners with the same insertion delay
+as to the block's own registers (595 ps at most).
+
+Each stream's partner must be reset with the same domain as the block's side
+of the stream, as listed in the following table.
+
+.. table:: Partners and their reset
+
+   ======================================  ===============  ==================================================
+   Partner                                 Reset            Reason
+   ======================================  ===============  ==================================================
+   egress arbiters of ports 0 and 1        ``rst_core_n``   a core reset cuts a packet without ``tlast``
+   host doorbell, rate and read logic      ``rst_core_n``   credits and outstanding requests restart empty
+   configuration source                    ``rst_cfg_n``    a configuration reset discards a packet in progress
+   ======================================  ===============  ==================================================
+
+A core reset drops any packet in flight on egress, and the egress arbiter
+must discard the partial packet and release its grant. After a core reset
+the block issues no read request for ``quiet_cycles`` cycles (1,024 after
+reset), which must exceed the host's longest completion latency. A core
+reset also clears every queue pair's configured bit, so software must write
+every queue pair's configuration again. Both resets may be asserted
+asynchronously, and their release passes synchronizers inside the block.
+
+3. Host interface
+=================
+
+The completion bus has no ready. Every beat offered is taken, one a cycle,
+and a beat for a line that is not waiting is discarded. The host must return
+each request's beats once each and in increasing beat order, and it must
+accept at most one read request a cycle.
+
+The host's round trip sets the rates that the block reaches. The bounds are
+derived in the specification (section 5) at the slice pins, and the spine
+adds up to 10 cycles between the host pins and the slices of column 3 (5 on
+the request path and 5 on the completion path). They are listed at the host
+pins in the following table.
+
+.. table:: Host round trip for the stated rates
+
+   ===============================================  ==============================  =====================
+   Case                                             Rate                            Round trip (cycles)
+   ===============================================  ==============================  =====================
+   One slice, 4,096-byte packets                    1,000 words per kilocycle       about 60
+   One slice, short packets (36 bytes at most)      333 packets per kilocycle       about 170
+   Eight slices, short packets                      1,000 packets per kilocycle     about 490
+   ===============================================  ==============================  =====================
+
+The 4,096-byte case also needs each request's beats to arrive at three in
+every four cycles, never more densely. A run of *n* back-to-back beats to one
+slice costs that slice *n* - 4 cycles. The round trip is counted from the
+cycle in which the host takes a request on ``host_rdreq_*`` to the first beat
+of that request on ``host_cpl_*``. These figures are estimates until the
+testbenches measure them.
+
+4. Physical integration
+=======================
+
+4.1 Pins and layers
+-------------------
+
+The pin sides are listed in the following table.
+
+.. table:: Pin sides
+
+   ================================================  =============  ============================================
+   Ports                                             Edge           Position
+   ================================================  =============  ============================================
+   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           spine's west end (y 128 to 248 um), M4, M6
+   ``clk_core``                                      north          channel between slices 1 and 2
+   ``egress0_*`` to ``egress3_*``                    north          above the builder channel of each slice
+   ``egress4_*`` to ``egress7_*``                    south          below the builder channel of each slice
+   ================================================  =============  ============================================
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid over the
+whole die, so the chip routes no signal over it.
+
+4.2 Bumps and monitor
+---------------------
+
+Each rail has its own bump array at 50 um pitch over the whole block. VDD
+bumps sit at x = 25 + 50i and y = 25 + 50j um from the block origin, and VSS
+bumps are offset by 25 um in x and y. Each bump feeds the M9 straps of its
+rail under its 16 um pad. The block is signed off with these points as its
+supply sources, so the chip's bumps must land on them.
+
+The chip's voltage and temperature monitor is placed in the 20 x 30 um
+keep-out centred at (440, 188) um in the spine, next to the builder channels
+of slices 1 and 5. The keep-out has no cells and no wires on M1 to M7. The
+two bump sites of each rail nearest it belong to the monitor's own supply and
+are not connected to the block's grid.
+
+The estimated virus power is 530 mW (57 mW a slice and 70 mW for the spine),
+about 760 mA a rail at 0.70 V. The block's static drop is at most 2.4% of the
+supply at that power, or 3% at 1.25 times.
+
+5. Test
+=======
+
+5.1 Scan
+--------
+
+Scan uses nine chains, shifted at 100 MHz with ``test_mode`` at 1 and
+``scan_en`` at 1. Capture takes one functional clock with ``scan_en`` at 0.
+In ``test_mode`` the reset pins drive the block's resets directly, so they
+must be held high during shift and capture. The chain order is listed in the
+following table.
+
+.. table:: Scan chains
+
+   ======  ======================================================================  ============
+   Chain   Order from ``scan_in`` to ``scan_out``                                  Clock
+   ======  ======================================================================  ============
+   0 to 7  spine core segment *i*, then chain *i* of ``u_slice0`` to ``u_slice7``  ``clk_core``
+   8       ``clk_cfg`` flops of the configuration decoder                          ``clk_cfg``
+   ======  ======================================================================  ============
+
+The reset synchronizer flops are not on any chain.
+
+5.2 Memory BIST
+---------------
+
+Memory BIST runs with ``mbist_en`` held at 1, ``test_mode`` and ``scan_en``
+at 0 and both clocks at their functional frequencies. No host or
+configuration traffic may be offered during the run. A rising edge on
+``mbist_start`` starts March C- on all 48 memories at once. ``mbist_done``
+rises after about 2,600 cycles, and ``mbist_fail`` is then valid and stays
+set until the next start. BIST overwrites the context and token memories, so
+``mbist_en`` must return to 0 and a core reset must follow before functional
+use.
+
+6. Hand-off views
+=================
+
+The ``make`` targets of the repository build the views in the following
+table for each level from a clean checkout.
+
+.. table:: Hand-off views
+
+   =======  ======================================  ====================================
+   View     Slice                                   Top
+   =======  ======================================  ====================================
+   GDS      ``build/handoff/txs_slice.gds``         ``build/handoff/txs_top.gds``
+   LEF      ``build/handoff/txs_slice.lef``         ``build/handoff/txs_top.lef``
+   Liberty  ``build/handoff/txs_slice_CORNER.lib``  ``build/handoff/txs_top_CORNER.lib``
+   Netlist  ``build/handoff/txs_slice.v``           ``build/handoff/txs_top.v``
+   SPEF     ``build/handoff/txs_slice.spef``        ``build/handoff/txs_top.spef``
+   SDC      ``constraints/txs_slice_MODE.sdc``      ``constraints/txs_top_MODE.sdc``
+   =======  ======================================  ====================================
+
+CORNER is ``ss``, ``tt`` or ``ff`` and MODE is ``func``, ``shift`` or
+``mbist``. The Liberty views are written from an SDC without the clock port's
+driving cell, one corner a session. Figures that rest on the SRAM macros'
+typical-only models are estimates.
