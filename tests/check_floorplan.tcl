@@ -27,8 +27,8 @@ set channel_um              {20.0 40.0}
 set bank_gap_min_um         14.0
 set clock_pin_window_pct    10.0
 set scan_chains             8
-set slice_layers            {M1 M6}
-set top_layers              {M1 M7}
+set slice_top_layer         M6
+set top_top_layer           M7
 set monitor_size_um         {20.0 30.0}
 set monitor_blocked_layers  {M1 M2 M3 M4 M5 M6 M7}
 
@@ -441,11 +441,14 @@ proc setting {file name} {
   return $value
 }
 
-foreach {level file want} [list slice $slice_cfg $slice_layers top $top_cfg $top_layers] {
-  if {[catch {list [setting $file route_bottom_layer] [setting $file route_top_layer]} layers]} {
+# Cell pins sit on M1, so the router may start on M1 or M2, and the top layer is the target
+foreach {level file want} [list slice $slice_cfg $slice_top_layer top $top_cfg $top_top_layer] {
+  if {[catch {setting $file signal_layers} layers]} {
     result ${level}_layers 0 $layers
+  } elseif {![regexp {^M([0-9])-M([0-9])$} $layers -> bottom top]} {
+    result ${level}_layers 0 "$file gives signal_layers $layers"
   } else {
-    result ${level}_layers [expr {$layers eq $want}] "$file routes $layers, planned $want"
+    result ${level}_layers [expr {$bottom <= 2 && "M$top" eq $want}] "$file routes signals on $layers, planned up to $want"
   }
 }
 

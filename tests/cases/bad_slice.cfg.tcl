@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------
-# bad_slice.cfg.tcl  slice settings with signals on M7
+# bad_slice.cfg.tcl  slice settings with signals up to M7
 # ----------------------------------------------------------------
 
-set route_bottom_layer M1
-set route_top_layer    M7
+set signal_layers M2-M7
