@@ -251,6 +251,56 @@ package txs_bench_pkg;
   endclass
 
   // ----------------------------------------------------------------
+  // Contexts
+  // ----------------------------------------------------------------
+
+  // Every queue pair and epoch gets its own send queue and PSN range
+  function automatic qp_context_t make_context(txs_scoreboard scoreboard, int slice, int qp,
+                                               int msg_len, int slot_log2, int sq_log2, int pmtu,
+                                               int credit = 31, int seg_offset = 0, int ci = 0);
+    qp_context_t state;
+    int          epoch;
+    epoch            = scoreboard.epoch_count[qp] % 16;
+    state.sq_base    = {12'h000, 4'(slice), 8'(qp), 4'(epoch), 8'h00};
+    state.ci         = 16'(ci);
+    state.sq_log2    = 4'(sq_log2);
+    state.slot_log2  = 4'(slot_log2);
+    state.msg_len    = 16'(msg_len);
+    state.seg_offset = 16'(seg_offset);
+    state.psn        = {8'(qp), 4'(epoch), 12'h000};
+    state.pmtu       = 3'(pmtu);
+    state.dest       = 4'(qp % 16);
+    state.credit     = 5'(credit);
+    return state;
+  endfunction
+
+  function automatic token_word_t make_token(int tokens, int rate, int stamp);
+    token_word_t token;
+    token.tokens = 14'(tokens);
+    token.rate   = 8'(rate);
+    token.stamp  = 10'(stamp);
+    return token;
+  endfunction
+
+  // Header registers and destination table of a slice, as address and data
+  typedef logic [47:0] register_write_t[$];
+
+  function automatic register_write_t header_registers(int slice);
+    register_write_t writes;
+    writes.push_back({REG_SRC_MAC_LO, 32'h3C4D_5E60 | 32'(slice)});
+    writes.push_back({REG_SRC_MAC_HI, 32'h0000_021A});
+    writes.push_back({REG_SRC_IP, 32'h0A01_0001 + 32'(slice)});
+    writes.push_back({REG_UDP_SRC_PORT, 32'h0000_C123});
+    for (int entry = 0; entry < 16; entry++) begin
+      writes.push_back({dest_address(entry, 0), 32'h5E00_0000 | 32'(entry << 8) | 32'(entry)});
+      writes.push_back({dest_address(entry, 1), 32'h0000_0200 | 32'(entry)});
+      writes.push_back({dest_address(entry, 2), 32'hC0A8_0100 | 32'(entry)});
+      writes.push_back({dest_address(entry, 3), 32'h0010_0000 | 32'(entry * 32'h111)});
+    end
+    return writes;
+  endfunction
+
+  // ----------------------------------------------------------------
   // Egress stream checker
   // ----------------------------------------------------------------
 
@@ -351,31 +401,22 @@ package txs_bench_pkg;
   class txs_host;
     payload_pattern_t pattern;
     int               latency;
-    int               min_spacing;
-    int               average_spacing;
-    int               burst_beats;
+    int               beats_in_four;
     host_request_t    pending [8][$];
-    longint           last_beat [8];
-    int               bucket [8];
     longint           requests;
     longint           beats;
     int               turn;
 
     function new();
-      pattern         = PATTERN_HASH;
-      latency         = 64;
-      min_spacing     = 1;
-      average_spacing = 0;
-      burst_beats     = 32;
-      requests        = 0;
-      beats           = 0;
-      turn            = 0;
-      foreach (last_beat[i]) begin
-        last_beat[i] = -1000;
-        bucket[i]    = 0;
-      end
+      pattern       = PATTERN_HASH;
+      latency       = 64;
+      beats_in_four = 3;
+      requests      = 0;
+      beats         = 0;
+      turn          = 0;
     endfunction
 
+    // The first beat is on the bus exactly latency cycles after the request is taken
     function void request(logic [47:0] addr, int len, logic [8:0] tag);
       host_request_t entry;
       int            slice;
@@ -389,7 +430,7 @@ package txs_bench_pkg;
       entry.tag         = tag;
       entry.beats       = segment_lines(addr, len);
       entry.next_beat   = 0;
-      entry.ready_cycle = cycle + latency;
+      entry.ready_cycle = cycle + latency - 1;
       pending[slice].push_back(entry);
       requests++;
     endfunction
@@ -403,32 +444,25 @@ package txs_bench_pkg;
       return total;
     endfunction
 
-    // The beat to drive in the next cycle: the oldest ready request whose
-    // slice is outside its spacing, so slices interleave on the bus
+    // The beat for the next cycle: the oldest ready request among the slices
+    // whose slot it is. A slice gets at most beats_in_four of every four
+    // cycles, and the others go to other slices.
     function host_beat_t next_beat();
-      host_beat_t     beat;
-      host_request_t  entry;
-      int             chosen;
-      longint         oldest;
-      logic [47:0]    line_addr;
+      host_beat_t    beat;
+      host_request_t entry;
+      int            chosen;
+      longint        oldest;
+      logic [47:0]   line_addr;
 
       beat   = '0;
       chosen = -1;
       oldest = 0;
-
-      foreach (bucket[i]) begin
-        if (average_spacing > 0 && bucket[i] < burst_beats * average_spacing) begin
-          bucket[i]++;
-        end
-      end
-
       for (int k = 0; k < 8; k++) begin
         int slice;
         slice = (turn + k) % 8;
         if (pending[slice].size() == 0) continue;
         if (pending[slice][0].ready_cycle > cycle) continue;
-        if (cycle - last_beat[slice] < min_spacing) continue;
-        if (average_spacing > 0 && bucket[slice] < average_spacing) continue;
+        if (int'((cycle + 1 + slice) % 4) >= beats_in_four) continue;
         if (chosen < 0 || pending[slice][0].ready_cycle < oldest) begin
           chosen = slice;
           oldest = pending[slice][0].ready_cycle;
@@ -438,17 +472,13 @@ package txs_bench_pkg;
         return beat;
       end
 
-      entry             = pending[chosen][0];
-      line_addr         = {entry.addr[47:7], 7'h00} + 48'(LINE_BYTES * entry.next_beat);
-      beat.valid        = 1'b1;
-      beat.data         = host_line(line_addr, pattern);
-      beat.tag          = entry.tag;
-      beat.beat         = 6'(entry.next_beat);
-      beat.last         = entry.next_beat == entry.beats - 1;
-      last_beat[chosen] = cycle;
-      if (average_spacing > 0) begin
-        bucket[chosen] -= average_spacing;
-      end
+      entry      = pending[chosen][0];
+      line_addr  = {entry.addr[47:7], 7'h00} + 48'(LINE_BYTES * entry.next_beat);
+      beat.valid = 1'b1;
+      beat.data  = host_line(line_addr, pattern);
+      beat.tag   = entry.tag;
+      beat.beat  = 6'(entry.next_beat);
+      beat.last  = entry.next_beat == entry.beats - 1;
       if (beat.last) begin
         void'(pending[chosen].pop_front());
       end else begin

@@ -310,32 +310,11 @@ module txs_slice_tb;
                                    8'(rate), 5'(credit)));
   endfunction
 
-  // Every queue pair and epoch gets its own send queue and PSN range
   function automatic qp_context_t make_context(int qp, int msg_len, int slot_log2, int sq_log2,
                                                int pmtu, int credit = 31, int seg_offset = 0,
                                                int ci = 0);
-    qp_context_t state;
-    int          epoch;
-    epoch            = scoreboard.epoch_count[qp] % 16;
-    state.sq_base    = {12'h000, 4'(SLICE_INDEX), 8'(qp), 4'(epoch), 8'h00};
-    state.ci         = 16'(ci);
-    state.sq_log2    = 4'(sq_log2);
-    state.slot_log2  = 4'(slot_log2);
-    state.msg_len    = 16'(msg_len);
-    state.seg_offset = 16'(seg_offset);
-    state.psn        = {8'(qp), 4'(epoch), 12'h000};
-    state.pmtu       = 3'(pmtu);
-    state.dest       = 4'(qp % 16);
-    state.credit     = 5'(credit);
-    return state;
-  endfunction
-
-  function automatic token_word_t make_token(int tokens, int rate, int stamp);
-    token_word_t token;
-    token.tokens = 14'(tokens);
-    token.rate   = 8'(rate);
-    token.stamp  = 10'(stamp);
-    return token;
+    return txs_bench_pkg::make_context(scoreboard, SLICE_INDEX, qp, msg_len, slot_log2, sq_log2,
+                                       pmtu, credit, seg_offset, ci);
   endfunction
 
   function automatic void commit(int qp, qp_context_t state, token_word_t token);
@@ -351,15 +330,10 @@ module txs_slice_tb;
   endfunction
 
   function automatic void setup_registers();
-    csr_write(REG_SRC_MAC_LO, 32'h3C4D_5E60 | SLICE_INDEX);
-    csr_write(REG_SRC_MAC_HI, 32'h0000_021A);
-    csr_write(REG_SRC_IP, 32'h0A01_0001 + SLICE_INDEX);
-    csr_write(REG_UDP_SRC_PORT, 32'h0000_C123);
-    for (int entry = 0; entry < 16; entry++) begin
-      csr_write(dest_address(entry, 0), 32'h5E00_0000 | (entry << 8) | entry);
-      csr_write(dest_address(entry, 1), 32'h0000_0200 | entry);
-      csr_write(dest_address(entry, 2), 32'hC0A8_0100 | entry);
-      csr_write(dest_address(entry, 3), 32'h0010_0000 | (entry * 32'h111));
+    register_write_t writes;
+    writes = header_registers(SLICE_INDEX);
+    foreach (writes[i]) begin
+      csr_write(writes[i][47:32], writes[i][31:0]);
     end
   endfunction
 
@@ -454,8 +428,6 @@ module txs_slice_tb;
   task automatic run_workload();
     host.pattern         = PATTERN_ALTERNATE;
     scoreboard.pattern       = PATTERN_ALTERNATE;
-    host.min_spacing     = 2;
-    host.average_spacing = 4;
     setup_registers();
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
       commit_open(qp, make_context(qp, 32768, 15, 1, 5));
@@ -539,8 +511,8 @@ module txs_slice_tb;
   // Each request's beats back to back to this slice
   task automatic run_burst();
     int bound;
-    host.min_spacing = 1;
-    fill_bus         = 1'b0;
+    host.beats_in_four = 4;
+    fill_bus           = 1'b0;
     setup_registers();
     for (int qp = 0; qp < 8; qp++) begin
       commit_open(qp, make_context(qp, 32768, 15, 1, 5));
@@ -550,8 +522,9 @@ module txs_slice_tb;
     wait_first_word(3000);
     measure(6000, 600);
 
-    // A burst of B beats may cost the builder B + 2 read cycles
-    bound = 1000 * packet_words(MAX_SEGMENT) / (packet_words(MAX_SEGMENT) + MAX_SEGMENT / LINE_BYTES + 2);
+    // A run of n beats stalls the builder for n - 4 cycles; the window may cut one stall
+    bound = 1000 * packet_words(MAX_SEGMENT) / (packet_words(MAX_SEGMENT) + MAX_SEGMENT / LINE_BYTES - 4)
+          - 1000 * (MAX_SEGMENT / LINE_BYTES - 4) / 6000;
     $display("burst: %0d words in 6000 cycles, %0d words per kcycle, bound %0d",
              window_words, window_words * 1000 / 6000, bound);
     if (window_words * 1000 / 6000 < bound) begin
@@ -909,6 +882,12 @@ module txs_slice_tb;
     @(negedge clk_core);
     mbist_en = 1'b0;
 
+    // BIST leaves the RAMs overwritten, so a core reset comes before traffic
+    wait_cycles(4);
+    assert_reset();
+    wait_cycles(8);
+    release_reset();
+    wait_cycles(1100);
     setup_registers();
     commit_open(7, make_context(7, 5000, 13, 2, 5));
     doorbell(7, 16'd2);
