@@ -56,6 +56,7 @@
     "top": "txs_top_tb",
     "files": [
       "model/txs_model_pkg.sv",
+      "tb/txs_bench_pkg.sv",
       "tb/txs_top_tb.sv"
     ],
     "inc": [],

@@ -23,22 +23,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "txs_slice_tb",
-    "files": ["model/txs_model_pkg.sv", "tb/txs_slice_tb.sv"],
+    "files": [
+      "model/txs_model_pkg.sv",
+      "tb/txs_bench_pkg.sv",
+      "tb/txs_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=ready",
+      "+test=offsets",
+      "+test=burst",
+      "+test=maintenance",
+      "+test=throttle",
+      "+test=config",
+      "+test=doorbell",
+      "+test=reset",
+      "+test=mbist"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txs_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/txs_slice.cfg.tcl", "sdc": ["constraints/txs_slice_flow.sdc"]},
+  "flow": {
+    "config": "flow/txs_slice.cfg.tcl",
+    "sdc": [
+      "constraints/txs_slice_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
