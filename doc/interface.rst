@@ -410,32 +410,33 @@ address or resource, the outcome or the statement that the order is free.
 10.1 Scheduler operations on one queue pair
 -------------------------------------------
 
-The frame and the pick rules are specified in the specification (sections
-3.1 to 3.6). In the following table a pick of queue pair *q* runs in frame
-*k* (read at 3k, merge at 3k+1, update at 3k+2, write-back at 3k+4), and a
-doorbell is applied in the cycle in which it leaves the slice's doorbell
-queue and writes the flip-flops.
+The frame and the pick rules are given in the specification (sections 3.1
+to 3.6). In the following table a pick of queue pair *q* runs in frame *k*.
+It is read at 3k, merged at 3k+1 and checked at 3k+2, its update is applied
+at 3k+3 and it is written back at 3k+4. A doorbell is applied in the cycle in
+which it leaves the slice's doorbell queue and writes the flip-flops.
 
 .. table:: Meetings of two operations on one queue pair
 
    ==============================================  ==================================================================
    Meeting                                         Outcome
    ==============================================  ==================================================================
-   pick in frame k, pick in frame k+1              frame k+1 takes frame k's result by forwarding. If frame k left no
-                                                   work, credit or tokens, frame k+1 is an idle frame.
+   pick in frame k, pick in frame k+1              if frame k left *q* eligible, frame k+1 takes frame k's result by
+                                                   forwarding. If frame k cleared ``active`` or set ``paused`` or
+                                                   ``throttled``, frame k+1 is idle and writes nothing.
    pick in frame k, pick in frame k+2              frame k+2 reads frame k's result from the RAMs.
-   doorbell applied before 3k+2                    seen by the pick's update.
-   doorbell applied at 3k+2                        not seen by this pick. Its set of ``active`` wins over the pick's
-                                                   clear, so the new messages are sent by a later pick.
-   doorbell applied after 3k+2                     seen by the next pick of *q*.
+   doorbell applied up to 3k+1                     seen by the pick.
+   doorbell applied at 3k+2 or 3k+3                not seen by this pick. ``active`` stays set, because the pick does
+                                                   not clear it after a doorbell at 3k+2 and a doorbell at 3k+3 wins
+                                                   over the clear. A later pick sends the new messages.
+   doorbell applied after 3k+3                     seen by the next pick of *q*.
    ``active`` cleared in the cycle of a doorbell   the doorbell wins and ``active`` stays set.
    pick in frame k, rate update in frame k+1       the update applies to the state after the pick. It refills at the
                                                    old rate, then writes the rate, and ``set_credit`` replaces the
                                                    credit that the pick decremented. ``paused`` takes the update's
                                                    value.
-   rate update in frame k, pick in frame k+1       the pick uses the new rate and credit. It was chosen before the
-                                                   update, so a pause set in frame k does not stop it. Picks from
-                                                   frame k+2 on see the pause.
+   rate update in frame k, pick in frame k+1       if the update set ``paused``, the pick is idle and writes nothing.
+                                                   Otherwise it uses the new rate and credit.
    pick in frame k, commit in frame k+1            the commit replaces the context and the token word, so the pick's
                                                    changes are overwritten. The pick's packet is still sent.
    commit in frame k, pick in frame k+1            the pick uses the committed context. A first commit makes *q*

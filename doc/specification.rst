@@ -105,21 +105,22 @@ table.
 
 .. table:: Frame slots
 
-   ====  =====================================  ==============================================
+   ====  =====================================  ===================================================
    Slot  RAM access                             Work in the same cycle
-   ====  =====================================  ==============================================
-   S0    read for this frame's operation
+   ====  =====================================  ===================================================
+   S0    read for this frame's operation        previous operation's update applied to the flops
    S1    write-back of the previous operation   merge of RAM data with forwarded state
-   S2    none                                   update of this operation, next pick chosen
-   ====  =====================================  ==============================================
+   S2    none                                   checks of this operation, next operation chosen
+   ====  =====================================  ===================================================
 
 For frame *k* the RAMs are read at cycle 3k, the data is merged at 3k+1, the
-update runs at 3k+2 and the result is written at 3k+4. Frame k+1 reads at
-3k+3, before that write, so the result of frame *k* is forwarded into frame
-k+1 when both name the same queue pair. A queue pair can therefore be picked
-in consecutive frames. The picker chooses frame k+1's queue pair at 3k+2 from
-eligible bits that do not yet show frame *k*'s update. A repeated pick that
-finds no work, no credit or no tokens becomes an idle frame.
+checks run at 3k+2, the update is applied at 3k+3 and the result is written
+at 3k+4. Frame k+1 reads at 3k+3, before that write, so the result of frame
+*k* is forwarded into frame k+1 when both name the same queue pair. A queue
+pair can therefore be picked in consecutive frames. The picker chooses frame
+k+1's queue pair at 3k+2, before frame *k*'s update reaches the flops, so a
+pick is carried out only if its queue pair is still eligible in S2 of its own
+frame. Otherwise the frame is idle and writes nothing.
 
 3.2 Queue-pair state
 --------------------
@@ -138,12 +139,11 @@ clears all of them, but not the RAMs.
    ``configured``      1      set when a commit of its context reaches the RAMs
    ``throttled``       1      set by a failed token check, cleared by the next tick
    ``weight``          4      round-robin weight, 0 taken as 1
-   ``deficit``         4      picks left in the current turn
    ``seen``            1      the stamp was refreshed in the current age epoch
    ``old``             1      the stamp was not refreshed in the last full epoch
    ==================  =====  ===========================================================
 
-These 30 bits a queue pair are the main structure that ``NUM_QP`` scales.
+These 26 bits a queue pair are the main structure that ``NUM_QP`` scales.
 The context word (send-queue address, consumer index, message length,
 segment offset, PSN, path MTU, destination and credit) and the token word
 (tokens, rate, stamp) are in the RAMs, with the layouts of interface
@@ -154,35 +154,41 @@ section 6.
 
 A queue pair is eligible when it is active, configured, not paused and not
 throttled. The picker is a two-level find-first over the eligible bits from
-a rotating pointer. A queue pair keeps the turn for ``weight`` picks, which
-``deficit`` counts, and the pointer then moves past it. Across queue pairs
+a rotating pointer, spread over the three cycles of the frame. A queue pair
+keeps the turn for ``weight`` picks in a row, which one counter for the
+current holder counts, and the pointer then moves past it. Across queue pairs
 the order of picks is free within this rule. A pick is started only when the
 fetch unit can take its descriptor, so no descriptor is ever dropped.
 
 3.4 Pick update
 ---------------
 
-The update stage of a pick applies the following steps in order, to the
+A pick that is carried out applies the following steps in order, to the
 state merged in S1.
 
-#. The number of pending messages is ``(producer_index - ci) mod 65536``,
-   with the producer index read from the flip-flops in the update cycle. A
-   doorbell written up to the cycle before is seen. With none pending the
-   frame is idle and ``active`` is cleared.
+#. The bucket is refilled (section 3.5).
+#. The number of pending messages is ``(producer_index - ci) mod 65536``.
+   The producer index is sampled in S0 and follows later doorbells to the
+   same queue pair up to S1, so a doorbell applied up to two cycles before
+   the update is seen. With none pending the frame is idle and ``active`` is
+   cleared.
 #. With credit 0 the frame is idle and ``paused`` is set.
-#. The bucket is refilled (section 3.5). The segment length is
-   ``min(MTU, msg_len - seg_offset)`` and its cost is ``ceil(len / 64)``
-   tokens. With fewer tokens than the cost, ``throttled`` is set, the
-   refilled bucket is written back and the frame is idle. Rate 255 always
-   passes and is never charged.
+#. The segment length is ``min(MTU, msg_len - seg_offset)`` and its cost is
+   ``ceil(len / 64)`` tokens. With fewer tokens than the cost,
+   ``throttled`` is set and the frame is idle. Rate 255 always passes and is
+   never charged.
 #. The descriptor is sent with the address
    ``(sq_base << 12) + ((ci mod 2^sq_log2) << slot_log2) + seg_offset``.
    Then ``seg_offset`` advances by the length. When it reaches ``msg_len``
    it returns to 0 and ``ci`` advances by one. The PSN advances by one
    (modulo 2^24), the cost is charged and credit drops by one unless it is
    31. Credit reaching 0 sets ``paused``. If the new ``ci`` equals the
-   producer index, ``active`` is cleared, unless a doorbell sets it in the
-   same cycle, which wins.
+   producer index, ``active`` is cleared.
+
+A doorbell to the same queue pair in the cycle before the update or in the
+update cycle is not seen by the pick, and ``active`` then stays set, so a
+later pick sends the new messages. An idle frame writes back the refilled
+bucket and the bits that its step names.
 
 The opcode is *only* for a segment that is both first (``seg_offset`` 0) and
 last, else *first*, *last* or *middle*.
@@ -195,8 +201,8 @@ every ``throttled`` bit is cleared. A failed token check whose frame has seen
 a tick since ``now_tick`` was sampled in S1 leaves ``throttled`` clear,
 because its refill is already out of date.
 
-Every pick, whatever its outcome, and every rate update refills the bucket
-at the current rate before anything else. The refill adds ``elapsed * rate``
+Every pick that is carried out, whatever its outcome, and every rate update
+refills the bucket at the current rate before anything else. The refill adds ``elapsed * rate``
 tokens, saturating at 16,383, and sets the stamp to ``now_tick``. The elapsed
 time is ``(now_tick - stamp) mod 1024``, or 1023 when the queue pair's
 ``old`` bit is set. A rate update therefore applies its new rate from its own
@@ -245,9 +251,9 @@ free.
 3.7 Idle frames
 ---------------
 
-A frame is idle when no queue pair is eligible, or when a pick ends in step
-1, 2 or 3 of section 3.4. An idle frame sends nothing, and a pick that ends
-in it writes back the refilled bucket and the bits that the step names. Idle frames are not counted at any port, because the
+A frame is idle when no queue pair is eligible, when its pick's queue pair
+is no longer eligible in S2, or when a pick ends in step 2, 3 or 4 of
+section 3.4. An idle frame sends nothing. Idle frames are not counted at any port, because the
 design has no register read path (section 14).
 
 4. Fetch, staging and builder
@@ -580,15 +586,16 @@ ASAP7 scan flops (``SDFHx1``, 1.35 x 0.27 um, 0.365 um2).
    ==========================================================  =============  =============
    Completion input register and write queues                  2,100          2,100
    Builder (header, aligner, ICRC, egress skid buffer)         2,100          2,100
-   Queue-pair state (30 bits a queue pair)                     3,840          7,680
+   Queue-pair state (26 bits a queue pair)                     3,328          6,656
    Fetch, intake, registers, destination table, pipeline       4,100          4,100
-   Total                                                       12,140         15,980
+   Total                                                       11,628         14,956
    ==========================================================  =============  =============
 
-At 256 queue pairs the flops take 5,830 um2, and about 10,000 other cells at
-about 0.08 um2 bring the standard cells to about 6,700 um2 (26,000 cells).
-At 128 queue pairs the estimate is about 5,200 um2. The first core is sized
-for 6,500 um2, between the two.
+At 256 queue pairs the flops take 5,450 um2, and about 11,000 other cells at
+about 0.08 um2 bring the standard cells to about 6,300 um2 (26,000 cells).
+At 128 queue pairs the estimate is about 5,100 um2. The first core is sized
+for 6,500 um2, which leaves some room for clock tree and repair buffers at
+256.
 
 The six macros cover 7,980 um2, as the following table shows.
 
@@ -605,8 +612,7 @@ The six macros cover 7,980 um2, as the following table shows.
 
 At 54% utilization (standard cells, taps and macros over the core) the core
 is (7,980 + 6,500) / 0.54 = 26,815 um2. At 2:1 that gives a first core of
-232 x 116 um (26,912 um2, 53.8%). The 256 estimate would raise it to 54.5%
-on the same core. The outline is resized after the first synthesis so that
+232 x 116 um (26,912 um2, 53.8%). The outline is resized after the first synthesis so that
 the placed slice lands at 54%.
 
 9.2 Slice placement and pins
