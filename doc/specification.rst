@@ -202,11 +202,11 @@ a tick since ``now_tick`` was sampled in S1 leaves ``throttled`` clear,
 because its refill is already out of date.
 
 Every pick that is carried out, whatever its outcome, and every rate update
-refills the bucket at the current rate before anything else. The refill adds ``elapsed * rate``
-tokens, saturating at 16,383, and sets the stamp to ``now_tick``. The elapsed
-time is ``(now_tick - stamp) mod 1024``, or 1023 when the queue pair's
-``old`` bit is set. A rate update therefore applies its new rate from its own
-frame onward.
+refills the bucket at the current rate before anything else. The refill adds
+``elapsed * rate`` tokens, saturating at 16,383, and sets the stamp to
+``now_tick``. The elapsed time is ``(now_tick - stamp) mod 1024``, or 1023
+when the queue pair's ``old`` bit is set. A rate update therefore applies
+its new rate from its own frame onward.
 
 The 10-bit stamp wraps every 1,024 ticks (65,536 cycles), so a queue pair
 that waits longer would be refilled too little. The two age bits prevent
@@ -253,8 +253,8 @@ free.
 
 A frame is idle when no queue pair is eligible, when its pick's queue pair
 is no longer eligible in S2, or when a pick ends in step 2, 3 or 4 of
-section 3.4. An idle frame sends nothing. Idle frames are not counted at any port, because the
-design has no register read path (section 14).
+section 3.4. An idle frame sends nothing. Idle frames are not counted at any
+port, because the design has no register read path (section 14).
 
 4. Fetch, staging and builder
 =============================
@@ -290,8 +290,10 @@ its words are in the banks.
 --------------------------------------
 
 At full rate a slice sends one word a cycle and so consumes one line every
-four cycles, which is the long-run average of its own beats. A bus shared
-with three other active slices delivers exactly that.
+four cycles, so over a long run its own beats average one in four cycles, as
+on a bus shared with three other active slices. How densely the beats of one
+request may arrive is set by the banks, as follows. How densely they must
+arrive is set by the round trip (section 5.1).
 
 The banks never stall the builder while no four consecutive cycles carry
 more than three beats for the slice. A queue fills only when its bank is
@@ -310,15 +312,17 @@ previous packet is sent, each 130-word packet takes 159 cycles, which gives
 4.4 Builder and egress
 ----------------------
 
-The builder takes descriptors in order. It waits until all lines of a
-segment are readable and then sends the 54-byte header, the payload, 0 to 3
-pad bytes and the 4-byte ICRC at one word a cycle (interface section 5). The
-payload starts at byte ``a mod 128`` of the first line, so the aligner shifts
-by ``(54 - (a mod 128)) mod 32`` bytes. A line is freed after its last word
-has been read. A message of at most 36 bytes gives a packet of at most 96
-bytes (3 words), so a short packet can start every three cycles. The egress
-stream leaves through an output register and a two-entry skid buffer whose
-only enable is ``egress_tready``.
+The builder takes descriptors in order. It waits until the last line of a
+segment has been written, which means that all its lines are readable
+because a request's beats arrive in increasing order, and then sends the
+54-byte header, the payload, 0 to 3 pad bytes and the 4-byte ICRC at one
+word a cycle (interface section 5). The payload starts at byte ``a mod 128``
+of the first line, so the aligner shifts by ``(54 - (a mod 128)) mod 32``
+bytes. A line is freed after its last word has been read. A message of at
+most 36 bytes gives a packet of at most 96 bytes (3 words), so a short
+packet can start every three cycles. The egress stream leaves through an
+output register and a two-entry skid buffer whose only enable is
+``egress_tready``.
 
 5. Throughput and host round trip
 =================================
@@ -612,8 +616,8 @@ The six macros cover 7,980 um2, as the following table shows.
 
 At 54% utilization (standard cells, taps and macros over the core) the core
 is (7,980 + 6,500) / 0.54 = 26,815 um2. At 2:1 that gives a first core of
-232 x 116 um (26,912 um2, 53.8%). The outline is resized after the first synthesis so that
-the placed slice lands at 54%.
+232 x 116 um (26,912 um2, 53.8%). The outline is resized after the first
+synthesis so that the placed slice lands at 54%.
 
 9.2 Slice placement and pins
 ----------------------------
@@ -787,14 +791,14 @@ supply noise trends).
 11. Clock tree
 ==============
 
-``clk_core`` enters on the north edge between slices 1 and 2, runs down
-that channel on a non-default-rule trunk with double spacing to a root at
-the spine's centre, and is then balanced to the eight slice clock pins and
-the spine registers. The farthest slice pin is about 610 um of route from the
+``clk_core`` enters on the north edge between slices 1 and 2, runs down that
+channel on a non-default-rule trunk with double spacing to a root at the
+spine's centre, and is then balanced to the eight slice clock pins and the
+spine registers. The farthest slice pin is about 610 um of route from the
 port (188 um down to the root, 363 um along the spine and 60 um to the
-slice's inner edge). Double spacing keeps crosstalk off the trunk, which has the
-fastest edges on the die (*Trends in inductance-induced noise: crosstalk and
-di/dt noise*, section on crosstalk noise trends).
+slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
+the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
+and di/dt noise*, section on crosstalk noise trends).
 
 The insertion delay budget is shown in the following table.
 
@@ -851,10 +855,21 @@ reset must follow before functional use.
 ================
 
 A reference model (a SystemVerilog package used by the testbench's
-scoreboard) is written from this specification before the RTL. The
-queue-pair state pipeline and the slice's message flow (doorbell, pick,
-segment, request, completion, packet) are model-checked in Murphi at two
-queue pairs and two tags, for PSN order, payload, credits and deadlock.
+scoreboard) is written from this specification before the RTL.
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide. The message-flow model follows a slice from doorbell to packet with
+two queue pairs, two staging lines (and so two tags), segments of up to two
+lines, messages of two segments, indices and PSNs modulo 4 and one core
+reset. It checks that intake credits are conserved, that the staging ring
+stays consistent, that packets leave in PSN order with their own payload,
+and that configured work drains once the reset has been used. It leaves out
+rates, tokens, weights, pause, the configuration crossing and the bank
+conflicts of section 4.2, which the testbench covers. The pipeline model
+follows the frame of section 3.1 cycle by cycle, with the RAMs, the
+forwarding path and the queue-pair flip-flops, for two queue pairs, and
+checks every meeting of two operations on one queue pair listed in interface
+section 10.1. ``make model`` runs both outside CI.
 
 Each level has a self-checking testbench written from this specification.
 The slice bench's workload is the virus for one slice, with every request's
