@@ -77,8 +77,10 @@ module txs_cfg_decoder (
             if (!header_ok && !cfg_tlast) begin
               next_state = DISCARD;
             end
+          end else if (word_index >= 4'd2 && data_last && cfg_tlast) begin
+            next_state = LOAD;
           end else if (word_index >= 4'd2 && data_last) begin
-            next_state = cfg_tlast ? LOAD : DISCARD;
+            next_state = DISCARD;
           end
         end
       end
@@ -96,8 +98,10 @@ module txs_cfg_decoder (
         end
       end
       WAIT_ACK: begin
-        if (ack_sync) begin
-          next_state = last_write ? RECEIVE : LOAD;
+        if (ack_sync && last_write) begin
+          next_state = RECEIVE;
+        end else if (ack_sync) begin
+          next_state = LOAD;
         end
       end
       default: begin

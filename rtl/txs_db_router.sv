@@ -28,7 +28,8 @@ module txs_db_router (
   // ----------------------------------------------------------------
   // Channel 0 carries doorbells and channel 1 rate updates. Reserved bits are not carried.
 
-  localparam logic [1:0][31:0] FIELD_MASK = {32'h1FFF_3FFF, 32'hFFFF_07FF};
+  localparam logic [31:0] DOORBELL_MASK = 32'hFFFF_07FF;
+  localparam logic [31:0] RATE_MASK     = 32'h1FFF_3FFF;
 
   logic [1:0]             host_valid;
   logic [1:0]             host_ready;
@@ -38,8 +39,8 @@ module txs_db_router (
   logic [1:0][3:0][31:0]  column_fields;
 
   assign host_valid     = {host_rate_valid, host_db_valid};
-  assign host_fields[0] = host_db_data[31:0] & FIELD_MASK[0];
-  assign host_fields[1] = host_rate_data[31:0] & FIELD_MASK[1];
+  assign host_fields[0] = host_db_data[31:0] & DOORBELL_MASK;
+  assign host_fields[1] = host_rate_data[31:0] & RATE_MASK;
   assign slice_credit   = {rate_credit, db_credit};
 
   assign host_db_ready   = host_ready[0];

@@ -129,14 +129,9 @@ module txs_rdreq_arb (
   assign first       = candidates & (~candidates + 8'd1);
   assign grant       = first & {8{out_space}};
 
-  always_comb begin
-    granted_slice = 3'd0;
-    for (int slice = 0; slice < 8; slice++) begin
-      if (first[slice]) begin
-        granted_slice = granted_slice | slice[2:0];
-      end
-    end
-  end
+  assign granted_slice[0] = first[1] | first[3] | first[5] | first[7];
+  assign granted_slice[1] = first[2] | first[3] | first[6] | first[7];
+  assign granted_slice[2] = first[4] | first[5] | first[6] | first[7];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

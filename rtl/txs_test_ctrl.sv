@@ -41,13 +41,13 @@ module txs_test_ctrl (
   // The core reset is registered again at each column east of column 0, so that no reset wire
   // spans more than one column. Column c leaves reset c cycles after the west edge, two cycles before
   // the first transfer that enters after the reset can reach it.
-  assign column_rst_n[0] = core_rst_n;
+  logic [3:1] column_copy;
 
   always_ff @(posedge clk_core) begin
-    for (int column = 1; column < 4; column++) begin
-      column_rst_n[column] <= column_rst_n[column - 1];
-    end
+    column_copy <= {column_copy[2:1], core_rst_n};
   end
+
+  assign column_rst_n = {column_copy, core_rst_n};
 
   assign slice_test_mode = {8{test_mode}};
 
