@@ -481,12 +481,14 @@ The top takes doorbells and rate updates in two independent streams.
   queue while a beat is present, the read waits one cycle. The completion
   beat is always taken. The rule for full rate is given in the
   specification (section 4.3).
-* A beat whose staging line is not waiting (a tag that is not outstanding, a
-  beat beyond the request's length, a duplicate, or a beat of a request
-  issued before a core reset) is discarded and changes no line. The builder
-  starts a packet when the segment's last line has been written, so the host
-  must return each request's beats once each and in increasing beat order,
-  and its longest completion latency must be below ``quiet_cycles``.
+* A beat whose staging line is not waiting (a repeated beat, or a beat of a
+  request issued before a core reset) is discarded and changes no line. A
+  beat beyond a request's length, or a late beat after the quiet time, can
+  land in a line that waits for another request, which the slice cannot
+  detect. The builder also starts a packet when the segment's last line has
+  been written. The host must therefore return each request's beats exactly
+  once and in increasing beat order, with its longest completion latency
+  below ``quiet_cycles``.
 * Beats of different requests and different slices may interleave in any
   order.
 
