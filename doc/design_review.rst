@@ -9,13 +9,13 @@ Cloudberry-TXS Design Review
 1. Review of the plan
 =====================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it and worked concrete cases through it: ordinary operation, limits,
+The plan was reviewed against the requirements alone, independently of its
+writing, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. Each fault is listed in the
 following table with its failing case, its severity, the fix that the design
 now carries and the run that covers it. Bench runs are named as the bench
-names them (slice or top, then its ``+test=`` name). No requirement was
-eased.
+names them (slice or top, then its ``+test=`` name), and the pipeline model is the
+Murphi model of the scheduler frame. No requirement was eased.
 
 .. table:: Findings of the plan review
 
