@@ -14,8 +14,8 @@ writing, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and the budgets. Each fault is listed in the
 following table with its failing case, its severity, the fix that the design
 now carries and the run that covers it. Bench runs are named as the bench
-names them (slice or top, then its ``+test=`` name), and the pipeline model is the
-Murphi model of the scheduler frame. No requirement was eased.
+names them (slice or top, then its ``+test=`` name), and the pipeline model
+is the Murphi model of the scheduler frame. No requirement was eased.
 
 .. table:: Findings of the plan review
 
