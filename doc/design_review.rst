@@ -53,7 +53,7 @@ is the Murphi model of the scheduler frame. No requirement was eased.
          constant leaves shift-to-capture                  delay. The flow repairs with both free.
          untimed.
    R8    A ready still high when the reset       medium    Every ready, credit and valid output is     slice ``test=reset``;
-         falls completes a handshake while the             gated by its domain's synchronized reset,   top ``test=reset``;
+         falls completes a handshake while the             gated by its domain's synchronized reset,   top ``test=core_reset``;
          logic behind it resets.                           which asserts asynchronously, with a        top ``test=cfg_reset``
                                                            bounded reset-to-output path.
    R9    A core reset in mid-packet drops        medium    Each stream's partner is reset with the     top ``test=cfg_reset``;
