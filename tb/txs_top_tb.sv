@@ -1,0 +1,813 @@
+// ----------------------------------------------------------------
+// txs_top_tb.sv  self-checking testbench of the transmit top
+// ----------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module txs_top_tb;
+
+  import txs_model_pkg::*;
+  import txs_bench_pkg::*;
+
+  // Must match the slices' NUM_QP
+  localparam int  RESIDENT_QPS  = 256;
+
+  localparam int  SLICES        = 8;
+  localparam int  WATCHDOG      = 100000;
+  localparam real CFG_PERIOD_NS = 4.0;
+
+  // ----------------------------------------------------------------
+  // Clocks, resets and ports
+  // ----------------------------------------------------------------
+
+  real  period_ns = 1.111;
+  logic clk_core  = 1'b0;
+  logic clk_cfg   = 1'b0;
+  logic rst_core_n;
+  logic rst_cfg_n;
+
+  logic          host_db_valid;
+  logic          host_db_ready;
+  logic [63:0]   host_db_data;
+  logic          host_rate_valid;
+  logic          host_rate_ready;
+  logic [63:0]   host_rate_data;
+  logic          host_rdreq_valid;
+  logic          host_rdreq_ready;
+  logic [47:0]   host_rdreq_addr;
+  logic [12:0]   host_rdreq_len;
+  logic [8:0]    host_rdreq_tag;
+  logic          host_cpl_valid;
+  logic [1023:0] host_cpl_data;
+  logic [8:0]    host_cpl_tag;
+  logic [5:0]    host_cpl_beat;
+  logic          host_cpl_last;
+  logic [255:0]  tdata  [SLICES];
+  logic [31:0]   tkeep  [SLICES];
+  logic          tlast  [SLICES];
+  logic          tvalid [SLICES];
+  logic          tready [SLICES];
+  logic [31:0]   cfg_tdata;
+  logic          cfg_tvalid;
+  logic          cfg_tready;
+  logic          cfg_tlast;
+  logic          test_mode;
+  logic          scan_en;
+  logic [8:0]    scan_in;
+  logic [8:0]    scan_out;
+  logic          mbist_en;
+  logic          mbist_start;
+  logic          mbist_done;
+  logic          mbist_fail;
+
+  txs_top dut (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .clk_cfg          (clk_cfg),
+    .rst_cfg_n        (rst_cfg_n),
+    .host_db_valid    (host_db_valid),
+    .host_db_ready    (host_db_ready),
+    .host_db_data     (host_db_data),
+    .host_rate_valid  (host_rate_valid),
+    .host_rate_ready  (host_rate_ready),
+    .host_rate_data   (host_rate_data),
+    .host_rdreq_valid (host_rdreq_valid),
+    .host_rdreq_ready (host_rdreq_ready),
+    .host_rdreq_addr  (host_rdreq_addr),
+    .host_rdreq_len   (host_rdreq_len),
+    .host_rdreq_tag   (host_rdreq_tag),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_data    (host_cpl_data),
+    .host_cpl_tag     (host_cpl_tag),
+    .host_cpl_beat    (host_cpl_beat),
+    .host_cpl_last    (host_cpl_last),
+    .egress0_tdata    (tdata[0]),
+    .egress0_tkeep    (tkeep[0]),
+    .egress0_tlast    (tlast[0]),
+    .egress0_tvalid   (tvalid[0]),
+    .egress0_tready   (tready[0]),
+    .egress1_tdata    (tdata[1]),
+    .egress1_tkeep    (tkeep[1]),
+    .egress1_tlast    (tlast[1]),
+    .egress1_tvalid   (tvalid[1]),
+    .egress1_tready   (tready[1]),
+    .egress2_tdata    (tdata[2]),
+    .egress2_tkeep    (tkeep[2]),
+    .egress2_tlast    (tlast[2]),
+    .egress2_tvalid   (tvalid[2]),
+    .egress2_tready   (tready[2]),
+    .egress3_tdata    (tdata[3]),
+    .egress3_tkeep    (tkeep[3]),
+    .egress3_tlast    (tlast[3]),
+    .egress3_tvalid   (tvalid[3]),
+    .egress3_tready   (tready[3]),
+    .egress4_tdata    (tdata[4]),
+    .egress4_tkeep    (tkeep[4]),
+    .egress4_tlast    (tlast[4]),
+    .egress4_tvalid   (tvalid[4]),
+    .egress4_tready   (tready[4]),
+    .egress5_tdata    (tdata[5]),
+    .egress5_tkeep    (tkeep[5]),
+    .egress5_tlast    (tlast[5]),
+    .egress5_tvalid   (tvalid[5]),
+    .egress5_tready   (tready[5]),
+    .egress6_tdata    (tdata[6]),
+    .egress6_tkeep    (tkeep[6]),
+    .egress6_tlast    (tlast[6]),
+    .egress6_tvalid   (tvalid[6]),
+    .egress6_tready   (tready[6]),
+    .egress7_tdata    (tdata[7]),
+    .egress7_tkeep    (tkeep[7]),
+    .egress7_tlast    (tlast[7]),
+    .egress7_tvalid   (tvalid[7]),
+    .egress7_tready   (tready[7]),
+    .cfg_tdata        (cfg_tdata),
+    .cfg_tvalid       (cfg_tvalid),
+    .cfg_tready       (cfg_tready),
+    .cfg_tlast        (cfg_tlast),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .mbist_en         (mbist_en),
+    .mbist_start      (mbist_start),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #(CFG_PERIOD_NS / 4.0);
+    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // The host and the configuration source are reset with their domains,
+  // behind two-flop synchronizers like the top's own
+  logic core_stage1;
+  logic core_stage2;
+  logic cfg_stage1;
+  logic cfg_stage2;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_stage1 <= 1'b0;
+      core_stage2 <= 1'b0;
+    end else begin
+      core_stage1 <= 1'b1;
+      core_stage2 <= core_stage1;
+    end
+  end
+
+  always @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      cfg_stage1 <= 1'b0;
+      cfg_stage2 <= 1'b0;
+    end else begin
+      cfg_stage1 <= 1'b1;
+      cfg_stage2 <= cfg_stage1;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  txs_scoreboard     scoreboard [SLICES];
+  txs_egress_checker egress     [SLICES];
+  txs_host           host;
+
+  logic [63:0] db_queue   [$];
+  logic [63:0] rate_queue [$];
+  cfg_word_t   cfg_queue  [$];
+
+  int          egress_ready_percent = 100;
+  int          rdreq_ready_percent  = 100;
+
+  longint      window_start = -1;
+  longint      window_end   = -1;
+  longint      window_words = 0;
+  longint      cfg_cycle    = 0;
+  longint      cfg_words    = 0;
+  longint      release_cycle = 0;
+  longint      first_request = -1;
+  int          qp_requests [SLICES][256];
+  bit          rdreq_held = 1'b0;
+  logic [69:0] rdreq_word;
+
+  string       test;
+
+  // ----------------------------------------------------------------
+  // Core domain checks and drivers
+  // ----------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    host_beat_t  beat;
+    logic [69:0] request;
+
+    cycle++;
+
+    // Outputs stay low until the first cycle after the synchronized reset is released
+    if (cycle > 2 && !core_stage2) begin
+      if (host_db_ready || host_rate_ready || host_rdreq_valid) begin
+        report_error($sformatf("core reset: host_db_ready %b, host_rate_ready %b, host_rdreq_valid %b",
+                               host_db_ready, host_rate_ready, host_rdreq_valid));
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (tvalid[s]) begin
+          report_error($sformatf("core reset: egress%0d_tvalid high", s));
+        end
+      end
+    end
+
+    if (cycle > 2) begin
+
+      // Egress streams
+      for (int s = 0; s < SLICES; s++) begin
+        egress[s].sample(tvalid[s], tready[s], tdata[s], tkeep[s], tlast[s]);
+        if (cycle >= window_start && cycle < window_end && tvalid[s] && tready[s]) begin
+          window_words++;
+        end
+      end
+
+      // Read requests
+      request = {host_rdreq_addr, host_rdreq_len, host_rdreq_tag};
+      if (rdreq_held && (!host_rdreq_valid || request != rdreq_word)) begin
+        report_error("read request changed while host_rdreq_valid was high and host_rdreq_ready low");
+      end
+      rdreq_held = host_rdreq_valid && !host_rdreq_ready;
+      rdreq_word = request;
+      if (host_rdreq_valid && host_rdreq_ready) begin
+        host.request(host_rdreq_addr, int'(host_rdreq_len), host_rdreq_tag);
+        qp_requests[host_rdreq_tag[8:6]][host_rdreq_addr[31:24]]++;
+        if (host_rdreq_addr[35:32] != {1'b0, host_rdreq_tag[8:6]} && host_rdreq_addr[35:32] != 4'h8) begin
+          report_error($sformatf("read request at %012h tagged for slice %0d", host_rdreq_addr,
+                                 host_rdreq_tag[8:6]));
+        end
+        if (first_request < 0) begin
+          first_request = cycle;
+        end
+      end
+    end
+
+    // Completion bus
+    beat = host.next_beat();
+    host_cpl_valid <= beat.valid;
+    if (beat.valid) begin
+      host_cpl_data <= beat.data;
+      host_cpl_tag  <= beat.tag;
+      host_cpl_beat <= beat.beat;
+      host_cpl_last <= beat.last;
+    end
+
+    // Ready inputs
+    for (int s = 0; s < SLICES; s++) begin
+      tready[s] <= ($urandom % 100) < egress_ready_percent;
+    end
+    host_rdreq_ready <= ($urandom % 100) < rdreq_ready_percent;
+
+    // Doorbell and rate senders
+    if (host_db_valid && host_db_ready) begin
+      void'(db_queue.pop_front());
+    end
+    if (host_rate_valid && host_rate_ready) begin
+      void'(rate_queue.pop_front());
+    end
+    if (!rst_core_n || !core_stage1) begin
+      host_db_valid   <= 1'b0;
+      host_rate_valid <= 1'b0;
+    end else begin
+      host_db_valid   <= db_queue.size() != 0;
+      host_rate_valid <= rate_queue.size() != 0;
+      if (db_queue.size() != 0) begin
+        host_db_data <= db_queue[0];
+      end
+      if (rate_queue.size() != 0) begin
+        host_rate_data <= rate_queue[0];
+      end
+    end
+
+    if (error_count >= 20) begin
+      finish_run();
+    end
+    if (cycle > WATCHDOG) begin
+      report_error("watchdog: the run did not finish");
+      finish_run();
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Configuration domain checks and driver
+  // ----------------------------------------------------------------
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+    if (cfg_cycle > 2 && !cfg_stage2 && cfg_tready) begin
+      report_error("cfg_tready high during configuration reset");
+    end
+    if (cfg_tvalid && cfg_tready) begin
+      void'(cfg_queue.pop_front());
+      cfg_words++;
+    end
+    if (!rst_cfg_n || !cfg_stage1) begin
+      cfg_tvalid <= 1'b0;
+    end else begin
+      cfg_tvalid <= cfg_queue.size() != 0;
+      if (cfg_queue.size() != 0) begin
+        {cfg_tlast, cfg_tdata} <= cfg_queue[0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Bench operations
+  // ----------------------------------------------------------------
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // One configuration packet; the scoreboards take its writes unless it is to be lost
+  function automatic void cfg_send(int target, logic [15:0] address, word_queue_t data,
+                                   bit applied = 1'b1);
+    cfg_packet_t packet;
+    packet = cfg_packet(4'(target), address, data);
+    foreach (packet[i]) begin
+      cfg_queue.push_back(packet[i]);
+    end
+    if (applied) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (target == s || target == CFG_BROADCAST) begin
+          foreach (data[i]) begin
+            scoreboard[s].write(address + 16'(i), data[i]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Runs of consecutive addresses go out as packets of up to eight words
+  function automatic void send_writes(int target, register_write_t writes);
+    word_queue_t data;
+    logic [15:0] address;
+    foreach (writes[i]) begin
+      if (data.size() != 0 && (data.size() == 8 || writes[i][47:32] != address + 16'(data.size()))) begin
+        cfg_send(target, address, data);
+        data.delete();
+      end
+      if (data.size() == 0) begin
+        address = writes[i][47:32];
+      end
+      data.push_back(writes[i][31:0]);
+    end
+    if (data.size() != 0) begin
+      cfg_send(target, address, data);
+    end
+  endfunction
+
+  function automatic word_queue_t commit_words(qp_context_t state, token_word_t token);
+    word_queue_t data;
+    for (int word = 0; word < 4; word++) begin
+      data.push_back(state[32*word +: 32]);
+    end
+    data.push_back(token);
+    return data;
+  endfunction
+
+  function automatic void commit(int target, int qp, qp_context_t state, token_word_t token);
+    cfg_send(target, qp_config_address(qp, 0), commit_words(state, token));
+  endfunction
+
+  function automatic void commit_open(int target, int qp, qp_context_t state);
+    commit(target, qp, state, make_token(0, RATE_UNLIMITED, 0));
+  endfunction
+
+  function automatic qp_context_t context_for(int slice, int qp, int msg_len, int slot_log2,
+                                              int sq_log2, int pmtu, int credit = 31);
+    return make_context(scoreboard[slice], slice, qp, msg_len, slot_log2, sq_log2, pmtu, credit);
+  endfunction
+
+  function automatic void doorbell(int slice, int qp, logic [15:0] producer_index);
+    db_queue.push_back(doorbell_word((slice << 8) | qp, producer_index));
+    scoreboard[slice].doorbell(qp, producer_index);
+  endfunction
+
+  function automatic void rate_update(int slice, int qp, bit pause, bit set_rate, bit set_credit,
+                                      int rate, int credit);
+    rate_queue.push_back(rate_word((slice << 8) | qp, pause, set_rate, set_credit,
+                                   8'(rate), 5'(credit)));
+  endfunction
+
+  function automatic void set_pattern(payload_pattern_t pattern);
+    host.pattern = pattern;
+    for (int s = 0; s < SLICES; s++) begin
+      scoreboard[s].pattern = pattern;
+    end
+  endfunction
+
+  task automatic wait_cfg_sent();
+    while (cfg_queue.size() != 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_host_sent();
+    while (db_queue.size() != 0 || rate_queue.size() != 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Waits until every listed queue pair ({slice, qp}) has sent all its messages
+  task automatic wait_drained(int qps[$], int limit);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      waited++;
+      done = host.outstanding() == 0;
+      foreach (qps[i]) begin
+        done &= scoreboard[qps[i] >> 8].drained(qps[i] & 255);
+      end
+    end while (!done && waited < limit);
+    foreach (qps[i]) begin
+      if (!scoreboard[qps[i] >> 8].drained(qps[i] & 255)) begin
+        txs_epoch epoch;
+        epoch = scoreboard[qps[i] >> 8].latest(qps[i] & 255);
+        report_error($sformatf("slice %0d queue pair %0d stopped at consumer index %0d offset %0d, producer index %0d",
+                               qps[i] >> 8, qps[i] & 255, epoch == null ? 0 : epoch.state.ci,
+                               epoch == null ? 0 : epoch.state.seg_offset,
+                               scoreboard[qps[i] >> 8].producer[qps[i] & 255]));
+      end
+    end
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk_core);
+    rst_core_n    = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // The host's senders and the egress arbiters are reset with the core
+  task automatic assert_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      scoreboard[s].core_reset();
+      egress[s].core_reset();
+    end
+    db_queue.delete();
+    rate_queue.delete();
+    first_request = -1;
+    rdreq_held    = 1'b0;
+  endtask
+
+  // The configuration source is reset with its domain and drops what it holds
+  task automatic assert_cfg_reset();
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    cfg_queue.delete();
+  endtask
+
+  task automatic release_cfg_reset();
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  function automatic longint total_words();
+    longint total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      total += egress[s].words;
+    end
+    return total;
+  endfunction
+
+  task automatic wait_first_word(int limit);
+    int waited;
+    waited = 0;
+    while (total_words() == 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (total_words() == 0) begin
+      report_error("no packet word within the time limit");
+    end
+  endtask
+
+  // Per-slice header registers, a mix of segment sizes on a few queue pairs
+  function automatic void configure_mixed(ref int qps[$], input int count, input int producer);
+    int lengths [6] = '{9000, 36, 300, 2100, 1, 4096};
+    int slots   [6] = '{14, 6, 9, 12, 6, 12};
+    int mtus    [6] = '{5, 1, 2, 3, 1, 5};
+    for (int s = 0; s < SLICES; s++) begin
+      send_writes(s, header_registers(s));
+      for (int k = 0; k < count; k++) begin
+        int qp;
+        int kind;
+        qp   = 16 * k + s;
+        kind = (k + s) % 6;
+        commit_open(s, qp, context_for(s, qp, lengths[kind], slots[kind], 2, mtus[kind]));
+        doorbell(s, qp, 16'(producer));
+        qps.push_back((s << 8) | qp);
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------
+
+  // Power virus: every queue pair of every slice at full rate with 4,096-byte segments
+  task automatic run_workload();
+    set_pattern(PATTERN_ALTERNATE);
+    send_writes(CFG_BROADCAST, header_registers(8));
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      commit_open(CFG_BROADCAST, qp, make_context(scoreboard[0], 8, qp, 32768, 15, 1, 5));
+    end
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        doorbell(s, qp, 16'd2);
+      end
+    end
+    wait_cfg_sent();
+    wait_first_word(20000);
+    wait_cycles(1000);
+    window_words = 0;
+    window_start = cycle + 1;
+    window_end   = window_start + 6000;
+    wait_cycles(6002);
+    $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 6000);
+    $display("workload: %0d words in 6000 cycles, %0d configuration words, %0d beats",
+             window_words, cfg_words, host.beats);
+  endtask
+
+  // Random egress and read-request ready on every slice
+  task automatic run_ready();
+    int qps [$];
+    egress_ready_percent = 60;
+    rdreq_ready_percent  = 70;
+    configure_mixed(qps, 4, 2);
+    for (int s = 0; s < SLICES; s++) begin
+      rate_update(s, s, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
+    end
+    wait_drained(qps, 40000);
+    $display("ready: %0d words, %0d configuration words", total_words(), cfg_words);
+  endtask
+
+  // Malformed packets and a configuration reset in mid-packet
+  task automatic run_cfg_reset();
+    int          qps [$];
+    int          lost [$];
+    word_queue_t data;
+    cfg_packet_t packet;
+    longint      sent;
+
+    configure_mixed(qps, 2, 3);
+
+    // Queue pairs that a lost packet would configure, already rung
+    for (int k = 0; k < 8; k++) begin
+      doorbell(3, 100 + k, 16'd2);
+      lost.push_back(100 + k);
+    end
+
+    // Code, target, count and tlast position out of range
+    data = commit_words(context_for(3, 100, 500, 9, 2, 1), make_token(0, RATE_UNLIMITED, 0));
+    packet = cfg_packet(4'd3, qp_config_address(100, 0), data);
+    packet[0][31:24] = 8'hC4;
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+
+    packet = cfg_packet(4'd8, qp_config_address(101, 0), data);
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+    packet = cfg_packet(4'd14, qp_config_address(101, 0), data);
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+
+    packet = cfg_packet(4'd3, qp_config_address(102, 0), data);
+    packet[0][15:8] = 8'd0;
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+
+    data.push_back(32'h0);
+    data.push_back(32'h0);
+    data.push_back(32'h0);
+    data.push_back(32'h0);
+    packet = cfg_packet(4'd3, qp_config_address(103, 0), data);
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+    repeat (4) void'(data.pop_back());
+
+    packet = cfg_packet(4'd3, qp_config_address(104, 0), data);
+    packet[4][32] = 1'b1;
+    for (int i = 0; i < 5; i++) cfg_queue.push_back(packet[i]);
+
+    packet = cfg_packet(4'd3, qp_config_address(105, 0), data);
+    packet[6][32] = 1'b0;
+    packet.push_back({1'b1, 32'h0});
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+
+    packet = cfg_packet(4'd3, qp_config_address(106, 0), data);
+    packet[0][15:8] = 8'd4;
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+
+    // A good packet after them must be taken
+    commit_open(3, 110, context_for(3, 110, 700, 10, 2, 1));
+    doorbell(3, 110, 16'd2);
+    qps.push_back((3 << 8) | 110);
+    wait_cfg_sent();
+    wait_cycles(400);
+
+    // Reset in the middle of a packet that would configure queue pair 107
+    sent = cfg_words;
+    data = commit_words(context_for(3, 107, 500, 9, 2, 1), make_token(0, RATE_UNLIMITED, 0));
+    packet = cfg_packet(4'd3, qp_config_address(107, 0), data);
+    foreach (packet[i]) cfg_queue.push_back(packet[i]);
+    while (cfg_words < sent + 4) begin
+      @(posedge clk_cfg);
+    end
+    assert_cfg_reset();
+    repeat (6) @(posedge clk_cfg);
+
+    // Queued in reset, sent in the first cycle after release
+    commit_open(3, 111, context_for(3, 111, 300, 9, 2, 2));
+    doorbell(3, 111, 16'd3);
+    qps.push_back((3 << 8) | 111);
+    release_cfg_reset();
+
+    wait_drained(qps, 30000);
+    wait_cycles(500);
+    foreach (lost[i]) begin
+      if (qp_requests[3][lost[i]] != 0 || scoreboard[3].qp_packets[lost[i]] != 0) begin
+        report_error($sformatf("slice 3 queue pair %0d sent after a discarded configuration packet",
+                               lost[i]));
+      end
+    end
+    $display("cfg_reset: %0d words, %0d configuration words", total_words(), cfg_words);
+  endtask
+
+  // Core reset with requests outstanding and beats still arriving
+  task automatic run_core_reset();
+    int qps [$];
+    int waited;
+    configure_mixed(qps, 3, 40);
+    wait_cfg_sent();
+    wait_first_word(20000);
+    wait_cycles(600);
+
+    waited = 0;
+    while ((host.outstanding() == 0 || !tvalid[1] || tlast[1]) && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (host.outstanding() == 0) begin
+      report_error("no read request outstanding when the reset was to be asserted");
+    end
+    assert_core_reset();
+    wait_cycles(20);
+
+    // Queued in reset, offered from the first cycle after release
+    for (int s = 0; s < SLICES; s++) begin
+      doorbell(s, 180 + s, 16'd3);
+      rate_update(s, 201, 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    release_core_reset();
+    wait_cycles(40);
+
+    qps.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      send_writes(s, header_registers(s));
+      commit_open(s, 180 + s, context_for(s, 180 + s, 600, 10, 2, 1));
+      commit_open(s, 201, context_for(s, 201, 36, 6, 2, 1));
+      doorbell(s, 201, 16'd5);
+      qps.push_back((s << 8) | (180 + s));
+    end
+    wait_cycles(1200);
+    if (first_request >= 0 && first_request - release_cycle < 1020) begin
+      report_error($sformatf("read request %0d cycles after reset release, within the quiet time",
+                             first_request - release_cycle));
+    end
+    wait_drained(qps, 20000);
+    for (int s = 0; s < SLICES; s++) begin
+      if (scoreboard[s].qp_packets[201] != 0) begin
+        report_error($sformatf("slice %0d queue pair 201 sent although paused in the first cycle after reset", s));
+      end
+      rate_update(s, 201, 1'b0, 1'b0, 1'b0, 0, 0);
+      qps.push_back((s << 8) | 201);
+    end
+    wait_drained(qps, 20000);
+    $display("core_reset: %0d words", total_words());
+  endtask
+
+  // March C- in every slice, then a core reset and ordinary traffic
+  task automatic run_mbist();
+    int qps [$];
+    int waited;
+    mbist_en = 1'b1;
+    wait_cycles(10);
+    if (mbist_done || mbist_fail) begin
+      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
+    end
+    @(negedge clk_core);
+    mbist_start = 1'b1;
+    wait_cycles(4);
+    @(negedge clk_core);
+    mbist_start = 1'b0;
+    waited = 0;
+    while (!mbist_done && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      if (mbist_fail) begin
+        report_error("mbist_fail during March C-");
+        break;
+      end
+    end
+    if (!mbist_done) begin
+      report_error("mbist_done not asserted within 20,000 cycles");
+    end
+    wait_cycles(10);
+    if (mbist_fail) begin
+      report_error("mbist_fail after March C-");
+    end
+    $display("mbist: done after %0d cycles", waited);
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+
+    wait_cycles(4);
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    configure_mixed(qps, 1, 2);
+    wait_drained(qps, 20000);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+
+  initial begin
+    int seed;
+    for (int s = 0; s < SLICES; s++) begin
+      scoreboard[s] = new(s);
+      egress[s]     = new(s, scoreboard[s]);
+      for (int qp = 0; qp < 256; qp++) begin
+        qp_requests[s][qp] = 0;
+      end
+    end
+    host = new();
+    model_self_test();
+
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    rst_core_n       = 1'b0;
+    rst_cfg_n        = 1'b0;
+    host_db_data     = '0;
+    host_rate_data   = '0;
+    host_rdreq_ready = 1'b1;
+    host_cpl_valid   = 1'b0;
+    host_cpl_data    = '0;
+    host_cpl_tag     = '0;
+    host_cpl_beat    = '0;
+    host_cpl_last    = 1'b0;
+    cfg_tdata        = '0;
+    cfg_tlast        = 1'b0;
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    scan_in          = '0;
+    mbist_en         = 1'b0;
+    mbist_start      = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      tready[s] = 1'b1;
+    end
+    wait_cycles(8);
+    release_cfg_reset();
+    release_core_reset();
+    wait_cycles(4);
+
+    case (test)
+      "workload":   run_workload();
+      "ready":      run_ready();
+      "cfg_reset":  run_cfg_reset();
+      "core_reset": run_core_reset();
+      "mbist":      run_mbist();
+      default:      report_error($sformatf("unknown test %s", test));
+    endcase
+
+    wait_cycles(10);
+    $display("FIGURE cycles %0d", cycle);
+    finish_run();
+  end
+
+endmodule
