@@ -33,16 +33,12 @@ module txs_aligner (
   // Coarse rotation, 8-byte steps
   // ----------------------------------------------------------------
 
+  // Both rotations are logarithmic, one mux level for each shift bit.
+  logic [255:0] coarse_8;
   logic [255:0] coarse;
 
-  always_comb begin
-    case (seq_shift[4:3])
-      2'd0:    coarse = rd_data;
-      2'd1:    coarse = {rd_data[191:0], rd_data[255:192]};
-      2'd2:    coarse = {rd_data[127:0], rd_data[255:128]};
-      default: coarse = {rd_data[63:0], rd_data[255:64]};
-    endcase
-  end
+  assign coarse_8 = seq_shift[3] ? {rd_data[191:0], rd_data[255:192]} : rd_data;
+  assign coarse   = seq_shift[4] ? {coarse_8[127:0], coarse_8[255:128]} : coarse_8;
 
   logic         rotate_valid;
   logic [255:0] rotate_data;
@@ -105,9 +101,13 @@ module txs_aligner (
   // Fine rotation, 1-byte steps
   // ----------------------------------------------------------------
 
+  logic [255:0] fine_1;
+  logic [255:0] fine_2;
   logic [255:0] fine;
 
-  assign fine = (rotate_data << (8 * rotate_shift[2:0])) | (rotate_data >> (256 - 8 * rotate_shift[2:0]));
+  assign fine_1 = rotate_shift[0] ? {rotate_data[247:0], rotate_data[255:248]} : rotate_data;
+  assign fine_2 = rotate_shift[1] ? {fine_1[239:0], fine_1[255:240]} : fine_1;
+  assign fine   = rotate_shift[2] ? {fine_2[223:0], fine_2[255:224]} : fine_2;
 
   // previous rotated word
   logic [255:0] previous;

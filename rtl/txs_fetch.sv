@@ -74,15 +74,15 @@ module txs_fetch (
     logic [5:0]  lines;
   } descriptor_t;
 
-  descriptor_t [3:0] queue;
-  logic [1:0]        queue_write;
-  logic [1:0]        queue_read;
-  logic [2:0]        queue_count;
-  logic              queue_push;
-  logic              queue_pop;
-  descriptor_t       incoming;
-  descriptor_t       head;
-  logic              unused_opcode_bits;
+  descriptor_t queue [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  descriptor_t incoming;
+  descriptor_t head;
+  logic        unused_opcode_bits;
 
   assign unused_opcode_bits = ^seg_opcode[7:3];
 
@@ -100,12 +100,15 @@ module txs_fetch (
   assign head       = queue[queue_read];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic        entry_load;
     logic        entry_clk;
     descriptor_t entry_q;
 
+    assign entry_load = queue_push & (queue_write == entry);
+
     txs_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (queue_push & (queue_write == entry)),
+      .enable    (entry_load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -274,10 +277,10 @@ module txs_fetch (
     logic [3:0]  dest;
   } packet_t;
 
-  packet_t [PACKET_ENTRIES-1:0] table_entry;
-  logic [5:0]                   table_write;
-  logic [5:0]                   table_read;
-  packet_t                      written;
+  packet_t    table_entry [PACKET_ENTRIES];
+  logic [5:0] table_write;
+  logic [5:0] table_read;
+  packet_t    written;
 
   always_comb begin
     written.offset = head.addr[6:0];
@@ -288,12 +291,15 @@ module txs_fetch (
   end
 
   for (genvar entry = 0; entry < PACKET_ENTRIES; entry++) begin : g_table
+    logic    entry_load;
     logic    entry_clk;
     packet_t entry_q;
 
+    assign entry_load = queue_pop & (table_write == entry);
+
     txs_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (queue_pop & (table_write == entry)),
+      .enable    (entry_load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );

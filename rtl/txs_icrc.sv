@@ -40,10 +40,11 @@ module txs_icrc (
     return result;
   endfunction
 
-  function automatic logic [31:0][31:0] power_matrix(int bits);
-    logic [31:0][31:0] columns;
+  // Matrices are kept as flat column lists, column c in bits [32c+31:32c].
+  function automatic logic [1023:0] power_matrix(int bits);
+    logic [1023:0] columns;
     for (int column = 0; column < 32; column++) begin
-      columns[column] = zero_bits(32'd1 << column, bits);
+      columns[32*column +: 32] = zero_bits(32'd1 << column, bits);
     end
     return columns;
   endfunction
@@ -51,14 +52,14 @@ module txs_icrc (
   // The running state is kept multiplied by M^-240, so a word that ends
   // the CRC at byte 4i+2 needs only M^32i after the last word. Column p
   // of the word matrix is then M^(16-p) applied to bit 0.
-  function automatic logic [255:0][31:0] word_matrix();
-    logic [255:0][31:0] columns;
-    columns[16] = 32'd1;
+  function automatic logic [8191:0] word_matrix();
+    logic [8191:0] columns;
+    columns[32*16 +: 32] = 32'd1;
     for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-      columns[bit_index] = zero_bits(columns[bit_index + 1], 1);
+      columns[32*bit_index +: 32] = zero_bits(columns[32*(bit_index + 1) +: 32], 1);
     end
     for (int bit_index = 17; bit_index < 256; bit_index++) begin
-      columns[bit_index] = zero_bits(columns[bit_index - 1], -1);
+      columns[32*bit_index +: 32] = zero_bits(columns[32*(bit_index - 1) +: 32], -1);
     end
     return columns;
   endfunction
@@ -75,18 +76,18 @@ module txs_icrc (
     return zero_bits(state, 256 - 240 - 112);
   endfunction
 
-  localparam logic [255:0][31:0] WORD_MATRIX  = word_matrix();
-  localparam logic [31:0][31:0]  WORD_ADVANCE = power_matrix(256);
-  localparam logic [31:0][31:0]  END_128      = power_matrix(128);
-  localparam logic [31:0][31:0]  END_64       = power_matrix(64);
-  localparam logic [31:0][31:0]  END_32       = power_matrix(32);
-  localparam logic [31:0]        FIRST_STATE  = first_constant();
+  localparam logic [8191:0] WORD_MATRIX  = word_matrix();
+  localparam logic [1023:0] WORD_ADVANCE = power_matrix(256);
+  localparam logic [1023:0] END_128      = power_matrix(128);
+  localparam logic [1023:0] END_64       = power_matrix(64);
+  localparam logic [1023:0] END_32       = power_matrix(32);
+  localparam logic [31:0]   FIRST_STATE  = first_constant();
 
-  function automatic logic [31:0] multiply(logic [31:0][31:0] matrix, logic [31:0] state);
+  function automatic logic [31:0] multiply(logic [1023:0] matrix, logic [31:0] state);
     logic [31:0] result;
     result = '0;
     for (int column = 0; column < 32; column++) begin
-      result = result ^ ({32{state[column]}} & matrix[column]);
+      result = result ^ ({32{state[column]}} & matrix[32*column +: 32]);
     end
     return result;
   endfunction
@@ -118,7 +119,7 @@ module txs_icrc (
     for (int quarter = 0; quarter < 4; quarter++) begin
       term[quarter] = '0;
       for (int bit_index = 64 * quarter; bit_index < 64 * quarter + 64; bit_index++) begin
-        term[quarter] = term[quarter] ^ ({32{crc_input[bit_index]}} & WORD_MATRIX[bit_index]);
+        term[quarter] = term[quarter] ^ ({32{crc_input[bit_index]}} & WORD_MATRIX[32*bit_index +: 32]);
       end
     end
   end

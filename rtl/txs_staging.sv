@@ -91,9 +91,9 @@ module txs_staging (
   // Write queues and bank ports
   // ----------------------------------------------------------------
 
-  logic [3:0][5:0]   queue_line;
-  logic [3:0][255:0] queue_data;
-  logic [3:0]        queue_load;
+  logic [5:0]   queue_line [4];
+  logic [255:0] queue_data [4];
+  logic [3:0]   queue_load;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
