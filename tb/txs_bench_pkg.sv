@@ -73,7 +73,9 @@ package txs_bench_pkg;
     int          qp;
     int          index;
     qp_context_t state;
+    qp_context_t request_state;
     int          packets;
+    int          requests;
     bit          live;
     logic [47:0] key;
   endclass
@@ -88,13 +90,15 @@ package txs_bench_pkg;
     int               qp_packets  [256];
     logic [15:0]      producer    [256];
     longint           packets;
-    longint           discarded;
+    bit               ring_started;
+    logic [5:0]       ring_next;
 
     function new(int slice_index);
-      slice   = slice_index;
-      cfg     = new();
-      pattern = PATTERN_HASH;
-      packets = 0;
+      slice        = slice_index;
+      cfg          = new();
+      pattern      = PATTERN_HASH;
+      packets      = 0;
+      ring_started = 1'b0;
       foreach (qp_packets[i]) begin
         qp_packets[i]  = 0;
         producer[i]    = '0;
@@ -120,8 +124,10 @@ package txs_bench_pkg;
       epoch         = new();
       epoch.qp      = qp;
       epoch.index   = epoch_count[qp];
-      epoch.state   = state;
-      epoch.packets = 0;
+      epoch.state         = state;
+      epoch.request_state = state;
+      epoch.packets       = 0;
+      epoch.requests      = 0;
       epoch.live    = 1'b1;
       epoch.key     = key_of(state);
       epoch_count[qp]++;
@@ -144,6 +150,7 @@ package txs_bench_pkg;
       end
       by_key.delete();
       cfg.core_reset();
+      ring_started = 1'b0;
       foreach (producer[i]) begin
         producer[i] = '0;
       end
@@ -173,6 +180,41 @@ package txs_bench_pkg;
         return 1'b1;
       end
       return epoch.state.ci == producer[qp] && epoch.state.seg_offset == 16'd0;
+    endfunction
+
+    // A read request names its queue pair and epoch by address, and must be
+    // that epoch's next segment; its first line follows the ring
+    function void check_request(logic [47:0] addr, int len, logic [5:0] line);
+      txs_epoch epoch;
+      segment_t seg;
+      int       qp;
+
+      if (ring_started && line != ring_next) begin
+        report_error($sformatf("slice %0d: read request at %012h uses first line %0d, expected %0d",
+                               slice, addr, line, ring_next));
+      end
+      ring_started = 1'b1;
+      ring_next    = 6'(int'(line) + segment_lines(addr, len));
+
+      qp    = int'(addr[31:24]);
+      epoch = null;
+      foreach (epochs[i]) begin
+        if (epochs[i].qp == qp && epochs[i].index % 16 == int'(addr[23:20])) begin
+          epoch = epochs[i];
+        end
+      end
+      if (epoch == null) begin
+        report_error($sformatf("slice %0d: read request at %012h of %0d bytes for no configured queue pair",
+                               slice, addr, len));
+        return;
+      end
+      seg = next_segment(epoch.request_state);
+      epoch.requests++;
+      if (seg.addr != addr || int'(seg.len) != len) begin
+        report_error($sformatf("slice %0d: queue pair %0d read request at %012h of %0d bytes, expected %012h of %0d",
+                               slice, qp, addr, len, seg.addr, seg.len));
+        epoch.request_state.psn = 24'hFFFFFF;
+      end
     endfunction
 
     function void check_packet(byte_queue_t got, int port);
@@ -403,11 +445,15 @@ package txs_bench_pkg;
     int               latency;
     int               beats_in_four;
     host_request_t    pending [8][$];
+    int               duplicate_percent;
+    host_beat_t       duplicates [8][$];
+    longint           duplicate_due [8][$];
     longint           requests;
     longint           beats;
     int               turn;
 
     function new();
+      duplicate_percent = 0;
       pattern       = PATTERN_HASH;
       latency       = 64;
       beats_in_four = 3;
@@ -457,6 +503,19 @@ package txs_bench_pkg;
       beat   = '0;
       chosen = -1;
       oldest = 0;
+
+      // A repeated beat with other data comes two cycles after the first and must be discarded
+      for (int k = 0; k < 8; k++) begin
+        int slice;
+        slice = (turn + k) % 8;
+        if (duplicates[slice].size() != 0 && duplicate_due[slice][0] <= cycle + 1
+            && int'((cycle + 1 + slice) % 4) < beats_in_four) begin
+          beat = duplicates[slice].pop_front();
+          void'(duplicate_due[slice].pop_front());
+          return beat;
+        end
+      end
+
       for (int k = 0; k < 8; k++) begin
         int slice;
         slice = (turn + k) % 8;
@@ -486,6 +545,13 @@ package txs_bench_pkg;
       end
       turn = (chosen + 1) % 8;
       beats++;
+      if (duplicate_percent > 0 && ($urandom % 100) < duplicate_percent) begin
+        host_beat_t copy;
+        copy      = beat;
+        copy.data = ~beat.data;
+        duplicates[chosen].push_back(copy);
+        duplicate_due[chosen].push_back(cycle + 3);
+      end
       return beat;
     endfunction
   endclass

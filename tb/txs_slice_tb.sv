@@ -190,6 +190,7 @@ module txs_slice_tb;
       rdreq_word = request;
       if (rdreq_valid && rdreq_ready) begin
         host.request(rdreq_addr, int'(rdreq_len), {3'(SLICE_INDEX), rdreq_line});
+        scoreboard.check_request(rdreq_addr, int'(rdreq_len), rdreq_line);
         qp_requests[rdreq_addr[31:24]]++;
         if (first_request < 0) begin
           first_request = cycle;
@@ -468,8 +469,9 @@ module txs_slice_tb;
     int lengths [8] = '{9000, 4096, 36, 300, 1, 2100, 12288, 64};
     int slots   [8] = '{14, 12, 6, 9, 6, 12, 14, 6};
     int mtus    [8] = '{5, 5, 1, 2, 1, 3, 5, 1};
-    egress_ready_percent = 60;
-    rdreq_ready_percent  = 70;
+    egress_ready_percent   = 60;
+    rdreq_ready_percent    = 70;
+    host.duplicate_percent = 5;
     setup_registers();
     for (int qp = 0; qp < 24; qp++) begin
       qps.push_back(qp);
@@ -545,16 +547,17 @@ module txs_slice_tb;
     wait_queues_empty();
     wait_first_word(3000);
 
-    // Rate updates that change nothing
-    repeat (150) begin
+    // Rate updates that change nothing, as often as maintenance may run
+    count_before = scoreboard.qp_packets[A];
+    repeat (60) begin
       rate_update(A, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
       rate_update(B, 1'b0, 1'b0, 1'b0, 0, 0);
-      while (rate_queue.size() > 2) @(posedge clk_core);
+      while (rate_queue.size() != 0) @(posedge clk_core);
     end
     wait_cycles(100);
-    if (scoreboard.qp_packets[A] < 300) begin
+    if (scoreboard.qp_packets[A] - count_before < 200) begin
       report_error($sformatf("queue pair %0d sent only %0d packets while rate updates ran",
-                             A, scoreboard.qp_packets[A]));
+                             A, scoreboard.qp_packets[A] - count_before));
     end
 
     // Weight writes and commits while it is picked

@@ -242,6 +242,8 @@ module txs_top_tb;
       rdreq_word = request;
       if (host_rdreq_valid && host_rdreq_ready) begin
         host.request(host_rdreq_addr, int'(host_rdreq_len), host_rdreq_tag);
+        scoreboard[host_rdreq_tag[8:6]].check_request(host_rdreq_addr, int'(host_rdreq_len),
+                                                      host_rdreq_tag[5:0]);
         qp_requests[host_rdreq_tag[8:6]][host_rdreq_addr[31:24]]++;
         if (host_rdreq_addr[35:32] != {1'b0, host_rdreq_tag[8:6]} && host_rdreq_addr[35:32] != 4'h8) begin
           report_error($sformatf("read request at %012h tagged for slice %0d", host_rdreq_addr,
@@ -557,8 +559,9 @@ module txs_top_tb;
   // Random egress and read-request ready on every slice
   task automatic run_ready();
     int qps [$];
-    egress_ready_percent = 60;
-    rdreq_ready_percent  = 70;
+    egress_ready_percent   = 60;
+    rdreq_ready_percent    = 70;
+    host.duplicate_percent = 5;
     configure_mixed(qps, 4, 2);
     for (int s = 0; s < SLICES; s++) begin
       rate_update(s, s, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
