@@ -125,6 +125,13 @@ modes  = ["shift"]
 reason = "in scan test the reset pins bypass the synchronizers, and the tester holds them steady around every shift edge"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_slice*.rst_core_n"]
+modes  = ["func", "mbist"]
+reason = "every slice takes the raw core reset into its own two-flop synchronizer, which the slice's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func", "mbist"]
@@ -137,10 +144,10 @@ reason = "handshake request from clk_cfg, a level that stays high until the ackn
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_decoder.ack"]
+from   = ["u_cfg_decoder.ack_reg"]
 reason = "handshake acknowledge from clk_core, a level that falls only after the request falls"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_decoder.hold"]
+from   = ["u_cfg_decoder.hold*_reg"]
 reason = "write held stable in clk_cfg from one cycle before the request rises until the acknowledge is seen, and captured by a clock gate enabled from the synchronized request"
