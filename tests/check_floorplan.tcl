@@ -9,7 +9,7 @@ proc input {name default} {
   return $default
 }
 
-set slice_odb  [input CHECK_ODB       build/txs_slice/4_place.odb]
+set slice_odb  [input CHECK_ODB       build/txs_slice/4_1_global_place.odb]
 set slice_def  [input CHECK_DEF       ""]
 set slice_cfg  [input CHECK_SLICE_CFG flow/txs_slice.cfg.tcl]
 set top_cfg    [input CHECK_TOP_CFG   flow/txs_top.cfg.tcl]
