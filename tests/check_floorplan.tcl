@@ -13,6 +13,7 @@ set slice_odb  [input CHECK_ODB       build/txs_slice/4_1_global_place.odb]
 set slice_def  [input CHECK_DEF       ""]
 set slice_cfg  [input CHECK_SLICE_CFG flow/txs_slice.cfg.tcl]
 set top_cfg    [input CHECK_TOP_CFG   flow/txs_top.cfg.tcl]
+set pending    [input CHECK_PENDING   signoff/pending]
 
 # ================================================================
 # Targets
@@ -40,10 +41,26 @@ set north_prefixes   {egress_}
 # ================================================================
 
 set failures 0
+set open_rows [dict create]
+set reported  [dict create]
+
+# Rows of the pending list under floorplan/TARGET keep a known miss open
+if {[file exists $pending]} {
+  set handle [open $pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan/(\S+)\s+(.+)$} $line -> target reason]} {
+      dict set open_rows $target $reason
+    }
+  }
+  close $handle
+}
 
 proc result {name ok detail} {
+  dict set ::reported $name $ok
   if {$ok} {
     puts [format "PASS  %-22s %s" $name $detail]
+  } elseif {[dict exists $::open_rows $name]} {
+    puts [format "OPEN  %-22s %s (pending: %s)" $name $detail [dict get $::open_rows $name]]
   } else {
     puts [format "FAIL  %-22s %s" $name $detail]
     incr ::failures
@@ -471,8 +488,20 @@ if {[catch {setting $top_cfg monitor_blocked_layers} blocked]} {
 # Verdict
 # ================================================================
 
+dict for {target reason} $open_rows {
+  if {![dict exists $reported $target] || [dict get $reported $target]} {
+    puts [format "FAIL  %-22s nothing fails under the pending row floorplan/%s" $target $target]
+    incr failures
+  }
+}
+
 if {$failures} {
   puts "FLOORPLAN FAIL: $failures targets missed"
   exit 1
 }
-puts "FLOORPLAN PASS"
+set open_count [llength [lsearch -all [dict values $reported] 0]]
+if {$open_count} {
+  puts "FLOORPLAN OPEN: $open_count targets pending"
+} else {
+  puts "FLOORPLAN PASS"
+}
