@@ -196,10 +196,10 @@ package txs_bench_pkg;
       ring_started = 1'b1;
       ring_next    = 6'(int'(line) + segment_lines(addr, len));
 
-      qp    = int'(addr[31:24]);
+      qp    = int'(addr[43:36]);
       epoch = null;
       foreach (epochs[i]) begin
-        if (epochs[i].qp == qp && epochs[i].index % 16 == int'(addr[23:20])) begin
+        if (epochs[i].qp == qp && epochs[i].index % 16 == int'(addr[35:32])) begin
           epoch = epochs[i];
         end
       end
@@ -296,14 +296,14 @@ package txs_bench_pkg;
   // Contexts
   // ----------------------------------------------------------------
 
-  // Every queue pair and epoch gets its own send queue and PSN range
+  // Every slice, queue pair and epoch gets its own 4 GB of host addresses and PSN range
   function automatic qp_context_t make_context(txs_scoreboard scoreboard, int slice, int qp,
                                                int msg_len, int slot_log2, int sq_log2, int pmtu,
                                                int credit = 31, int seg_offset = 0, int ci = 0);
     qp_context_t state;
     int          epoch;
     epoch            = scoreboard.epoch_count[qp] % 16;
-    state.sq_base    = {12'h000, 4'(slice), 8'(qp), 4'(epoch), 8'h00};
+    state.sq_base    = {4'(slice), 8'(qp), 4'(epoch), 20'h00000};
     state.ci         = 16'(ci);
     state.sq_log2    = 4'(sq_log2);
     state.slot_log2  = 4'(slot_log2);

@@ -138,6 +138,7 @@ module txs_slice_tb;
   longint      window_end    = -1;
   longint      window_words  = 0;
   longint      window_packets = 0;
+  realtime     window_from_ns = 0;
 
   longint      release_cycle = 0;
   longint      first_request = -1;
@@ -191,7 +192,7 @@ module txs_slice_tb;
       if (rdreq_valid && rdreq_ready) begin
         host.request(rdreq_addr, int'(rdreq_len), {3'(SLICE_INDEX), rdreq_line});
         scoreboard.check_request(rdreq_addr, int'(rdreq_len), rdreq_line);
-        qp_requests[rdreq_addr[31:24]]++;
+        qp_requests[rdreq_addr[43:36]]++;
         if (first_request < 0) begin
           first_request = cycle;
         end
@@ -373,6 +374,10 @@ module txs_slice_tb;
     window_packets = 0;
     window_start   = cycle + delay;
     window_end     = window_start + length;
+    while (cycle < window_start) begin
+      @(posedge clk_core);
+    end
+    window_from_ns = $realtime;
     while (cycle <= window_end) begin
       @(posedge clk_core);
     end
@@ -441,6 +446,8 @@ module txs_slice_tb;
     wait_first_word(3000);
     measure(6000, 600);
     $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 6000);
+    $display("FIGURE window_from_ns %0d", longint'(window_from_ns));
+    $display("FIGURE window_to_ns %0d", longint'($realtime));
     $display("workload: %0d words, %0d packets in 6000 cycles, %0d beats returned",
              window_words, window_packets, host.beats);
   endtask
@@ -453,7 +460,7 @@ module txs_slice_tb;
     end
     setup_registers();
     foreach (qps[i]) begin
-      commit_open(qps[i], make_context(qps[i], 33 + i % 4, 6, 4, 1));
+      commit_open(qps[i], make_context(qps[i], 33 + i % 4, 6, 11, 1));
       doorbell(qps[i], 16'd2000);
     end
     wait_queues_empty();
@@ -542,7 +549,7 @@ module txs_slice_tb;
     int count_before;
     int requests;
     setup_registers();
-    commit_open(A, make_context(A, 36, 6, 4, 1));
+    commit_open(A, make_context(A, 36, 6, 12, 1));
     doorbell(A, 16'd4000);
     wait_queues_empty();
     wait_first_word(3000);
@@ -564,12 +571,12 @@ module txs_slice_tb;
     repeat (40) begin
       csr_write(qp_weight_address(A), 32'($urandom % 16));
     end
-    commit_open(B, make_context(B, 100, 7, 3, 1));
+    commit_open(B, make_context(B, 100, 7, 6, 1));
     doorbell(B, 16'd50);
-    commit_open(A, make_context(A, 20, 6, 4, 1));
+    commit_open(A, make_context(A, 20, 6, 12, 1));
     wait_cycles(20);
-    commit_open(A, make_context(A, 7, 6, 4, 1));
-    commit_open(A, make_context(A, 36, 6, 4, 1));
+    commit_open(A, make_context(A, 7, 6, 12, 1));
+    commit_open(A, make_context(A, 36, 6, 12, 1));
     wait_cycles(300);
     if (scoreboard.epoch_packets(A) == 0) begin
       report_error($sformatf("queue pair %0d sent nothing after its last commit", A));
@@ -591,7 +598,7 @@ module txs_slice_tb;
     end
 
     // A commit's credit, released by a rate update
-    commit_open(A, make_context(A, 36, 6, 4, 1, 2));
+    commit_open(A, make_context(A, 36, 6, 12, 1, 2));
     wait_cycles(200);
     rate_update(A, 1'b0, 1'b0, 1'b0, 0, 0);
     wait_cycles(500);
@@ -601,7 +608,7 @@ module txs_slice_tb;
     end
 
     // Credit set while the queue pair is picked every frame
-    commit_open(A, make_context(A, 36, 6, 4, 1));
+    commit_open(A, make_context(A, 36, 6, 12, 1));
     rate_update(A, 1'b0, 1'b0, 1'b0, 0, 0);
     wait_queues_empty();
     wait_cycles(200);
@@ -635,9 +642,9 @@ module txs_slice_tb;
 
     now_tick    = int'((cycle - release_cycle) / TICK_CYCLES) % 1024;
     start_cycle = cycle;
-    commit(T, make_context(T, 256, 8, 4, 1), make_token(0, 1, now_tick));
-    commit(V, make_context(V, 256, 8, 4, 1), make_token(8, 0, now_tick));
-    commit_open(U, make_context(U, 36, 6, 4, 1));
+    commit(T, make_context(T, 256, 8, 10, 1), make_token(0, 1, now_tick));
+    commit(V, make_context(V, 256, 8, 10, 1), make_token(8, 0, now_tick));
+    commit_open(U, make_context(U, 36, 6, 12, 1));
     doorbell(T, 16'd1000);
     doorbell(V, 16'd1000);
     doorbell(U, 16'd4000);
@@ -680,7 +687,7 @@ module txs_slice_tb;
     int heavy;
     int light;
 
-    // Doorbell count_before any configuration
+    // Doorbell before any configuration
     doorbell(X, 16'd5);
     rate_update(X, 1'b0, 1'b0, 1'b0, 0, 0);
     setup_registers();
@@ -696,7 +703,7 @@ module txs_slice_tb;
     end
     wait_cycles(300);
     if (host.requests != 0) begin
-      report_error("read request issued count_before the commit of qp_config word 4");
+      report_error("read request issued before the commit of qp_config word 4");
     end
     csr_write(qp_config_address(X, 4), make_token(0, RATE_UNLIMITED, 0));
     qps.push_back(X);
@@ -724,8 +731,8 @@ module txs_slice_tb;
     // Weights 3 and 1
     csr_write(qp_weight_address(11), 32'd3);
     csr_write(qp_weight_address(12), 32'd1);
-    commit_open(11, make_context(11, 36, 6, 4, 1));
-    commit_open(12, make_context(12, 36, 6, 4, 1));
+    commit_open(11, make_context(11, 36, 6, 12, 1));
+    commit_open(12, make_context(12, 36, 6, 12, 1));
     doorbell(11, 16'd3000);
     doorbell(12, 16'd3000);
     wait_queues_empty();
@@ -751,8 +758,8 @@ module txs_slice_tb;
     setup_registers();
     producer_d = 16'd65500;
     producer_e = 16'd0;
-    commit_open(D, make_context(D, 20, 6, 5, 1, 31, 0, 65500));
-    commit_open(E, make_context(E, 300, 9, 2, 1));
+    commit_open(D, make_context(D, 20, 6, 11, 1, 31, 0, 65500));
+    commit_open(E, make_context(E, 300, 9, 8, 1));
     doorbell(D, producer_d);
     wait_queues_empty();
     wait_cycles(1100);
@@ -800,7 +807,7 @@ module txs_slice_tb;
 
     setup_registers();
     for (int qp = 0; qp < 8; qp++) begin
-      commit_open(qp, make_context(qp, qp % 2 == 0 ? 8192 : 36, qp % 2 == 0 ? 13 : 6, 3, qp % 2 == 0 ? 5 : 1));
+      commit_open(qp, make_context(qp, qp % 2 == 0 ? 8192 : 36, qp % 2 == 0 ? 13 : 6, 6, qp % 2 == 0 ? 5 : 1));
       doorbell(qp, 16'd40);
     end
     wait_queues_empty();
@@ -829,15 +836,16 @@ module txs_slice_tb;
       csr_write(qp_config_address(X, word), state[32*word +: 32]);
     end
     csr_write(qp_config_address(X, 4), make_token(0, RATE_UNLIMITED, 0));
-    setup_registers();
-    commit_open(Y, make_context(Y, 36, 6, 3, 1));
-    doorbell(Y, 16'd10);
 
-    // Quiet time of 1,024 cycles count_before the first read
-    wait_cycles(1200);
-    if (first_request >= 0 && first_request - release_cycle < 1020) begin
-      report_error($sformatf("read request %0d cycles after reset release, within the quiet time",
-                             first_request - release_cycle));
+    // A write during the quiet time moves its end
+    csr_write(REG_QUIET_CYCLES, 32'd1600);
+    setup_registers();
+    commit_open(Y, make_context(Y, 36, 6, 4, 1));
+    doorbell(Y, 16'd10);
+    wait_cycles(1800);
+    if (first_request < 0 || first_request - release_cycle < 1598 || first_request - release_cycle > 1700) begin
+      report_error($sformatf("first read request %0d cycles after reset release, quiet time 1,600",
+                             first_request < 0 ? -1 : first_request - release_cycle));
     end
     qps.push_back(X);
     wait_drained(qps, 3000);
@@ -858,7 +866,7 @@ module txs_slice_tb;
     mbist_en = 1'b1;
     wait_cycles(10);
     if (mbist_done || mbist_fail) begin
-      report_error($sformatf("mbist_done %b, mbist_fail %b count_before mbist_start", mbist_done, mbist_fail));
+      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
     end
     @(negedge clk_core);
     mbist_start = 1'b1;

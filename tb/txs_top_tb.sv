@@ -190,6 +190,7 @@ module txs_top_tb;
   longint      window_start = -1;
   longint      window_end   = -1;
   longint      window_words = 0;
+  realtime     window_from_ns = 0;
   longint      cfg_cycle    = 0;
   longint      cfg_words    = 0;
   longint      release_cycle = 0;
@@ -244,8 +245,8 @@ module txs_top_tb;
         host.request(host_rdreq_addr, int'(host_rdreq_len), host_rdreq_tag);
         scoreboard[host_rdreq_tag[8:6]].check_request(host_rdreq_addr, int'(host_rdreq_len),
                                                       host_rdreq_tag[5:0]);
-        qp_requests[host_rdreq_tag[8:6]][host_rdreq_addr[31:24]]++;
-        if (host_rdreq_addr[35:32] != {1'b0, host_rdreq_tag[8:6]} && host_rdreq_addr[35:32] != 4'h8) begin
+        qp_requests[host_rdreq_tag[8:6]][host_rdreq_addr[43:36]]++;
+        if (host_rdreq_addr[47:44] != {1'b0, host_rdreq_tag[8:6]} && host_rdreq_addr[47:44] != 4'h8) begin
           report_error($sformatf("read request at %012h tagged for slice %0d", host_rdreq_addr,
                                  host_rdreq_tag[8:6]));
         end
@@ -521,7 +522,7 @@ module txs_top_tb;
         int kind;
         qp   = 16 * k + s;
         kind = (k + s) % 6;
-        commit_open(s, qp, context_for(s, qp, lengths[kind], slots[kind], 2, mtus[kind]));
+        commit_open(s, qp, context_for(s, qp, lengths[kind], slots[kind], 6, mtus[kind]));
         doorbell(s, qp, 16'(producer));
         qps.push_back((s << 8) | qp);
       end
@@ -547,11 +548,14 @@ module txs_top_tb;
     wait_cfg_sent();
     wait_first_word(20000);
     wait_cycles(1000);
-    window_words = 0;
-    window_start = cycle + 1;
-    window_end   = window_start + 6000;
+    window_words   = 0;
+    window_start   = cycle + 1;
+    window_end     = window_start + 6000;
+    window_from_ns = $realtime;
     wait_cycles(6002);
     $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 6000);
+    $display("FIGURE window_from_ns %0d", longint'(window_from_ns));
+    $display("FIGURE window_to_ns %0d", longint'($realtime));
     $display("workload: %0d words in 6000 cycles, %0d configuration words, %0d beats",
              window_words, cfg_words, host.beats);
   endtask
@@ -689,7 +693,7 @@ module txs_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       send_writes(s, header_registers(s));
       commit_open(s, 180 + s, context_for(s, 180 + s, 600, 10, 2, 1));
-      commit_open(s, 201, context_for(s, 201, 36, 6, 2, 1));
+      commit_open(s, 201, context_for(s, 201, 36, 6, 3, 1));
       doorbell(s, 201, 16'd5);
       qps.push_back((s << 8) | (180 + s));
     end
