@@ -19,8 +19,8 @@ module txs_cpl_fanout (
   output logic [3:0]             cpl_column_last
 );
 
-  // Beat fields {last, beat, line, data} are loaded through eight clock gates a stage, one for every
-  // 130 bits, so that no gate drives more than one group of flops.
+  // Each stage loads {last, beat, line, data} through eight clock gates of 130 bits, so that every
+  // gate drives a group small enough for the tree to balance like an ordinary clock sink.
   localparam int BEAT_BITS  = 1037;
   localparam int GROUPS     = 8;
   localparam int GROUP_BITS = 130;
