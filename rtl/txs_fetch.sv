@@ -2,7 +2,9 @@
 // txs_fetch.sv  staging allocation, read requests and completions
 // ----------------------------------------------------------------
 
-module txs_fetch (
+module txs_fetch #(
+  parameter int PACKET_ENTRIES = 64
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -32,13 +34,13 @@ module txs_fetch (
   output logic [23:0]  pkt_psn,
   output logic [7:0]   pkt_opcode,
   output logic [3:0]   pkt_dest,
-  input  logic         free_valid,
-  input  logic [5:0]   free_count
+  input  logic         free_valid
 );
 
-  // Requests in flight are bounded by the 64 staging lines, one packet
-  // at least per line.
-  localparam int PACKET_ENTRIES = 64;
+  // Every packet holds one staging line at least, so 64 entries never
+  // limit the requests in flight. A smaller power of two trades the
+  // short-packet round trip for area.
+  localparam int TABLE_BITS = $clog2(PACKET_ENTRIES);
 
   // ----------------------------------------------------------------
   // Quiet time after reset
@@ -142,7 +144,7 @@ module txs_fetch (
 
   logic [5:0]   alloc_line;
   logic [6:0]   free_lines;
-  logic [6:0]   packet_count;
+  logic [TABLE_BITS:0] packet_count;
   logic         request_space;
   logic [63:0]  alloc_run;
   logic [127:0] alloc_shifted;
@@ -151,7 +153,7 @@ module txs_fetch (
 
   assign queue_pop = (queue_count != 3'd0) & quiet_done & request_space
                    & ({1'b0, head.lines} <= free_lines)
-                   & (packet_count != PACKET_ENTRIES[6:0]);
+                   & (packet_count != PACKET_ENTRIES[TABLE_BITS:0]);
 
   // lines alloc_line to alloc_line + lines - 1, modulo 64
   assign alloc_run     = ~(64'hFFFFFFFFFFFFFFFF << head.lines);
@@ -171,9 +173,8 @@ module txs_fetch (
       if (queue_pop) begin
         alloc_line <= alloc_line + head.lines;
       end
-      free_lines   <= free_lines - (queue_pop ? {1'b0, head.lines} : 7'd0)
-                                 + (free_valid ? {1'b0, free_count} : 7'd0);
-      packet_count <= packet_count + {6'd0, queue_pop} - {6'd0, build_load};
+      free_lines   <= free_lines - (queue_pop ? {1'b0, head.lines} : 7'd0) + {6'd0, free_valid};
+      packet_count <= packet_count + (TABLE_BITS + 1)'(queue_pop) - (TABLE_BITS + 1)'(build_load);
     end
   end
 
@@ -277,10 +278,10 @@ module txs_fetch (
     logic [3:0]  dest;
   } packet_t;
 
-  packet_t    table_entry [PACKET_ENTRIES];
-  logic [5:0] table_write;
-  logic [5:0] table_read;
-  packet_t    written;
+  packet_t               table_entry [PACKET_ENTRIES];
+  logic [TABLE_BITS-1:0] table_write;
+  logic [TABLE_BITS-1:0] table_read;
+  packet_t               written;
 
   always_comb begin
     written.offset = head.addr[6:0];
@@ -295,7 +296,7 @@ module txs_fetch (
     logic    entry_clk;
     packet_t entry_q;
 
-    assign entry_load = queue_pop & (table_write == entry);
+    assign entry_load = queue_pop & (table_write == TABLE_BITS'(entry));
 
     txs_clock_gate u_entry_gate (
       .clk       (clk),
@@ -317,10 +318,10 @@ module txs_fetch (
       table_read  <= '0;
     end else begin
       if (queue_pop) begin
-        table_write <= table_write + 6'd1;
+        table_write <= table_write + 1'b1;
       end
       if (build_load) begin
-        table_read <= table_read + 6'd1;
+        table_read <= table_read + 1'b1;
       end
     end
   end
@@ -341,7 +342,7 @@ module txs_fetch (
   logic [5:0]  build_last;
   logic        build_clk;
 
-  assign build_load  = (packet_count != 7'd0) & (~build_valid | (pkt_valid & pkt_ready));
+  assign build_load  = (packet_count != '0) & (~build_valid | (pkt_valid & pkt_ready));
   assign build_size  = build_valid & ~build_sized;
   assign build_lines = 6'(({6'd0, build.offset} + build.len + 13'd127) >> 7);
 

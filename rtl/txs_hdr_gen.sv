@@ -15,7 +15,6 @@ module txs_hdr_gen (
   input  logic [7:0]   pkt_opcode,
   input  logic [3:0]   pkt_dest,
   output logic         free_valid,
-  output logic [5:0]   free_count,
   input  logic [47:0]  cfg_src_mac,
   input  logic [31:0]  cfg_src_ip,
   input  logic [15:0]  cfg_udp_src_port,
@@ -177,7 +176,6 @@ module txs_hdr_gen (
   logic [4:0]  ready_end_byte;
   logic [7:0]  ready_crc_word;
   logic [2:0]  ready_crc_end;
-  logic [5:0]  ready_lines;
   logic        ready_clk;
 
   assign packet_move = packet_valid & packet_summed & (~ready_valid | ready_release);
@@ -217,7 +215,6 @@ module txs_hdr_gen (
     ready_end_byte     <= payload_end[4:0];
     ready_crc_word     <= 8'((packet_len + 13'd55) >> 5);
     ready_crc_end      <= 3'((packet_len + 13'd55) >> 2);
-    ready_lines        <= 6'(({6'd0, packet_offset} + packet_len + 13'd127) >> 7);
   end
 
   // ----------------------------------------------------------------
@@ -288,7 +285,6 @@ module txs_hdr_gen (
   logic [4:0] end_byte;
   logic [7:0] crc_word;
   logic [2:0] crc_end;
-  logic [5:0] lines;
 
   logic       read_now;
   logic       is_crc_last;
@@ -345,7 +341,6 @@ module txs_hdr_gen (
     end_byte <= ready_end_byte;
     crc_word <= ready_crc_word;
     crc_end  <= ready_crc_end;
-    lines    <= ready_lines;
   end
 
   txs_clock_gate u_count_gate (
@@ -391,17 +386,14 @@ module txs_hdr_gen (
     end
   end
 
-  // lines go back to fetch once their last word has been read
+  // A line goes back to fetch as soon as its last word has been read, so
+  // the next segment can be fetched while a long one is still being sent.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= step & read_now & (reads_left == 8'd1);
+      free_valid <= step & read_now & ((read_word[1:0] == 2'd3) | (reads_left == 8'd1));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    free_count <= lines;
   end
 
   // ----------------------------------------------------------------
