@@ -141,6 +141,10 @@ module txs_slice_tb;
   realtime     window_from_ns = 0;
 
   longint      release_cycle = 0;
+  bit          probe_in_reset = 1'b0;
+  logic [63:0] probe_doorbell = '0;
+  logic [63:0] probe_rate     = '0;
+  logic [47:0] probe_write    = '0;
   longint      first_request = -1;
   int          qp_requests [256];
   bit          rdreq_held = 1'b0;
@@ -225,9 +229,12 @@ module txs_slice_tb;
 
     // Credit senders, out of reset from the same cycle as the slice
     if (!rst_core_n || !sync_stage1) begin
-      db_valid     <= 1'b0;
-      rate_valid   <= 1'b0;
-      csr_valid    <= 1'b0;
+      db_valid     <= probe_in_reset && !rst_core_n;
+      rate_valid   <= probe_in_reset && !rst_core_n;
+      csr_valid    <= probe_in_reset && !rst_core_n;
+      db_data      <= probe_doorbell;
+      rate_data    <= probe_rate;
+      {csr_addr, csr_data} <= probe_write;
       db_credits   = QUEUE_DEPTH;
       rate_credits = QUEUE_DEPTH;
       csr_credits  = QUEUE_DEPTH;
@@ -824,6 +831,12 @@ module txs_slice_tb;
       report_error("no read request outstanding when the reset was to be asserted");
     end
     assert_reset();
+
+    // Entries offered while the pin is low must be ignored
+    probe_doorbell = doorbell_word(22, 16'd5);
+    probe_rate     = rate_word(23, 1'b1, 1'b0, 1'b0, 8'd0, 5'd0);
+    probe_write    = {REG_PKEY, 32'h0000_1234};
+    probe_in_reset = 1'b1;
     wait_cycles(20);
 
     // Entries queued in reset go out in the first cycle after release
@@ -832,6 +845,7 @@ module txs_slice_tb;
     doorbell(X, 16'd4);
     rate_update(Y, 1'b1, 1'b0, 1'b0, 0, 0);
     release_reset();
+    probe_in_reset = 1'b0;
     for (int word = 1; word < 4; word++) begin
       csr_write(qp_config_address(X, word), state[32*word +: 32]);
     end
@@ -842,6 +856,10 @@ module txs_slice_tb;
     setup_registers();
     commit_open(Y, make_context(Y, 36, 6, 4, 1));
     doorbell(Y, 16'd10);
+    commit_open(22, make_context(22, 36, 6, 4, 1));
+    commit_open(23, make_context(23, 36, 6, 4, 1));
+    doorbell(23, 16'd3);
+    qps.push_back(23);
     wait_cycles(1800);
     if (first_request < 0 || first_request - release_cycle < 1598 || first_request - release_cycle > 1700) begin
       report_error($sformatf("first read request %0d cycles after reset release, quiet time 1,600",
@@ -849,6 +867,9 @@ module txs_slice_tb;
     end
     qps.push_back(X);
     wait_drained(qps, 3000);
+    if (qp_requests[22] != 0) begin
+      report_error("a doorbell offered while the reset pin was low was applied");
+    end
     if (scoreboard.qp_packets[Y] != 0) begin
       report_error($sformatf("queue pair %0d sent %0d packets although paused in the first cycle after reset",
                              Y, scoreboard.qp_packets[Y]));
