@@ -128,6 +128,8 @@ module txs_aligner (
   // Merge
   // ----------------------------------------------------------------
 
+  // Every line word is rotated once. Bytes below the shift come from the
+  // previous word, those above it from the current one.
   always_comb begin
     for (int index = 0; index < 32; index++) begin
       if (rotate_first) begin

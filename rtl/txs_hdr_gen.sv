@@ -92,7 +92,7 @@ module txs_hdr_gen (
     .gated_clk (packet_clk)
   );
 
-  // IPv4 total length 20 + 8 + 12 + payload + pad + 4
+  // IPv4 total length is 44 plus the payload rounded up to four bytes
   always_ff @(posedge packet_clk) begin
     packet_line   <= pkt_line;
     packet_offset <= pkt_offset;

@@ -30,11 +30,10 @@ module txs_staging (
   // Completion input register
   // ----------------------------------------------------------------
 
-  logic                 input_valid;
-  logic [3:0][255:0]    input_data;
-  logic [5:0]           input_line;
-  logic [5:0]           input_beat;
-  logic                 input_clk;
+  logic         input_valid;
+  logic [255:0] input_data [4];
+  logic [5:0]   input_line;
+  logic [5:0]   input_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,17 +43,30 @@ module txs_staging (
     end
   end
 
-  txs_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (cpl_valid),
-    .scan_en   (scan_en),
-    .gated_clk (input_clk)
-  );
+  always_ff @(posedge clk) begin
+    if (cpl_valid) begin
+      input_line <= cpl_line;
+      input_beat <= cpl_beat;
+    end
+  end
 
-  always_ff @(posedge input_clk) begin
-    input_data <= cpl_data;
-    input_line <= cpl_line;
-    input_beat <= cpl_beat;
+  // one clock gate for each bank word, placed beside its bank
+  for (genvar bank = 0; bank < 4; bank++) begin : g_input
+    logic         word_clk;
+    logic [255:0] word_q;
+
+    txs_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (cpl_valid),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= cpl_data[256*bank +: 256];
+    end
+
+    assign input_data[bank] = word_q;
   end
 
   // the input register always empties in the cycle after it loads
