@@ -244,12 +244,17 @@ module txs_slice_tb;
         rate_credits += int'(rate_credit);
         csr_credits  += int'(csr_credit);
       end
-      if (db_credits > QUEUE_DEPTH || rate_credits > QUEUE_DEPTH || csr_credits > QUEUE_DEPTH) begin
-        report_error($sformatf("more credits returned than entries sent (db %0d, rate %0d, csr %0d)",
-                               db_credits, rate_credits, csr_credits));
-        db_credits   = QUEUE_DEPTH;
+      if (db_credits > QUEUE_DEPTH) begin
+        report_error("db_credit returned for an entry that was not sent");
+        db_credits = QUEUE_DEPTH;
+      end
+      if (rate_credits > QUEUE_DEPTH) begin
+        report_error("rate_credit returned for an entry that was not sent");
         rate_credits = QUEUE_DEPTH;
-        csr_credits  = QUEUE_DEPTH;
+      end
+      if (csr_credits > QUEUE_DEPTH) begin
+        report_error("csr_credit returned for an entry that was not sent");
+        csr_credits = QUEUE_DEPTH;
       end
 
       if (db_queue.size() != 0 && db_credits > 0) begin
