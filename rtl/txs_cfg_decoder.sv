@@ -41,20 +41,20 @@ module txs_cfg_decoder (
   // Configuration clock domain
   // ================================================================
 
-  state_t          state;
-  state_t          next_state;
-  logic            ready_q;
-  logic            word_fire;
-  logic [3:0]      word_index;
-  logic            header_ok;
-  logic            data_last;
-  logic [3:0]      packet_target;
-  logic [3:0]      packet_count;
-  logic [15:0]     write_addr;
-  logic [2:0]      write_index;
-  logic            last_write;
-  logic            write_done;
-  logic [7:0][31:0] buffer;
+  state_t            state;
+  state_t            next_state;
+  logic              ready_q;
+  logic              word_fire;
+  logic [3:0]        word_index;
+  logic              header_ok;
+  logic              data_last;
+  logic [3:0]        packet_target;
+  logic [3:0]        packet_count;
+  logic [15:0]       write_addr;
+  logic [2:0]        write_index;
+  logic              last_write;
+  logic              write_done;
+  logic [7:0][31:0]  buffer;
 
   assign cfg_tready = ready_q & cfg_rst_n;
   assign word_fire  = cfg_tvalid & cfg_tready;
