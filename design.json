@@ -63,12 +63,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready",
+      "+test=cfg_reset",
+      "+test=core_reset",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/txs_model_pkg.sv",
   "macros": [
+    "txs_slice",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram7_64x256"
