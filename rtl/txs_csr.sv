@@ -79,38 +79,66 @@ module txs_csr #(
   // Header field registers
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (write && csr_head_addr == ADDR_SRC_MAC_LO) begin
-      cfg_src_mac[31:0] <= csr_head_data;
-    end
-    if (write && csr_head_addr == ADDR_SRC_MAC_HI) begin
-      cfg_src_mac[47:32] <= csr_head_data[15:0];
-    end
-    if (write && csr_head_addr == ADDR_SRC_IP) begin
-      cfg_src_ip <= csr_head_data;
-    end
-    if (write && csr_head_addr == ADDR_UDP_SRC_PORT) begin
-      cfg_udp_src_port <= csr_head_data[15:0];
-    end
+  // Reset loads the reset values through the gated clocks.
+  logic [5:0]  field_load;
+  logic [5:0]  field_clk;
+  logic [15:0] quiet_data;
+  logic [15:0] pkey_data;
+  logic [31:0] src_mac_low;
+  logic [15:0] src_mac_high;
+
+  assign field_load[0] = write && csr_head_addr == ADDR_SRC_MAC_LO;
+  assign field_load[1] = write && csr_head_addr == ADDR_SRC_MAC_HI;
+  assign field_load[2] = write && csr_head_addr == ADDR_SRC_IP;
+  assign field_load[3] = write && csr_head_addr == ADDR_UDP_SRC_PORT;
+  assign field_load[4] = (write && csr_head_addr == ADDR_QUIET_CYCLES) || !rst_n;
+  assign field_load[5] = (write && csr_head_addr == ADDR_PKEY) || !rst_n;
+
+  assign quiet_data = rst_n ? csr_head_data[15:0] : 16'd1024;
+  assign pkey_data  = rst_n ? csr_head_data[15:0] : 16'hFFFF;
+
+  for (genvar f = 0; f < 6; f++) begin : g_field
+    txs_clock_gate u_field_gate (
+      .clk       (clk),
+      .enable    (field_load[f]),
+      .scan_en   (scan_en),
+      .gated_clk (field_clk[f])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    src_mac_low <= csr_head_data;
+  end
+
+  always_ff @(posedge field_clk[1]) begin
+    src_mac_high <= csr_head_data[15:0];
+  end
+
+  assign cfg_src_mac = {src_mac_high, src_mac_low};
+
+  always_ff @(posedge field_clk[2]) begin
+    cfg_src_ip <= csr_head_data;
+  end
+
+  always_ff @(posedge field_clk[3]) begin
+    cfg_udp_src_port <= csr_head_data[15:0];
+  end
+
+  always_ff @(posedge field_clk[4]) begin
+    cfg_quiet_cycles <= quiet_data;
+  end
+
+  always_ff @(posedge field_clk[5]) begin
+    cfg_pkey <= pkey_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_quiet_cycles <= 16'd1024;
-      cfg_pkey         <= 16'hFFFF;
-      cfg_ttl          <= 8'd64;
-      cfg_dscp         <= 6'd0;
-    end else if (write) begin
-      if (csr_head_addr == ADDR_QUIET_CYCLES) begin
-        cfg_quiet_cycles <= csr_head_data[15:0];
-      end
-      if (csr_head_addr == ADDR_PKEY) begin
-        cfg_pkey <= csr_head_data[15:0];
-      end
-      if (csr_head_addr == ADDR_IP_FIELDS) begin
-        cfg_ttl  <= csr_head_data[7:0];
-        cfg_dscp <= csr_head_data[13:8];
-      end
+      cfg_ttl  <= 8'd64;
+      cfg_dscp <= 6'd0;
+    end else if (write && csr_head_addr == ADDR_IP_FIELDS) begin
+      cfg_ttl  <= csr_head_data[7:0];
+      cfg_dscp <= csr_head_data[13:8];
     end
   end
 

@@ -7,6 +7,7 @@ module txs_picker #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [2:0]             frame_phase,
   input  logic [NUM_QP-1:0]      eligible,
   input  logic [NUM_QP-1:0][3:0] weight,
@@ -62,14 +63,21 @@ module txs_picker #(
   assign turn_over     = turn_count >= holder_weight;
   assign start         = holder + 8'(turn_over);
 
-  always_ff @(posedge clk) begin
-    if (frame_phase[0]) begin
-      start_turn_over <= turn_over;
-      for (int g = 0; g < 16; g++) begin
-        groups_after[g] <= 4'(g) > start[7:4];
-        group_start[g]  <= 4'(g) == start[7:4];
-        offset_mask[g]  <= 4'(g) >= start[3:0];
-      end
+  logic        start_clk;
+
+  txs_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (frame_phase[0]),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_turn_over <= turn_over;
+    for (int g = 0; g < 16; g++) begin
+      groups_after[g] <= 4'(g) > start[7:4];
+      group_start[g]  <= 4'(g) == start[7:4];
+      offset_mask[g]  <= 4'(g) >= start[3:0];
     end
   end
 

@@ -22,14 +22,14 @@ module txs_sched_pipe #(
   input  logic         pi_hit,
   input  logic         old_value,
   input  logic         eligible_value,
-  output logic         upd_valid,
-  output logic [7:0]   upd_qp,
-  output logic         upd_clear_active,
-  output logic         upd_paused_we,
-  output logic         upd_paused,
-  output logic         upd_set_throttled,
-  output logic         upd_commit,
-  output logic         upd_seen,
+  output logic         update_valid,
+  output logic [7:0]   update_qp,
+  output logic         update_clear_active,
+  output logic         update_paused_we,
+  output logic         update_paused,
+  output logic         update_set_throttled,
+  output logic         update_commit,
+  output logic         update_seen,
   output logic         tick,
   output logic         age_wrap,
 
@@ -99,9 +99,9 @@ module txs_sched_pipe #(
     logic [3:0]  dest;
   } descriptor_t;
 
-  localparam logic [1:0] KIND_PICK   = 2'd0;
-  localparam logic [1:0] KIND_RATE   = 2'd1;
-  localparam logic [1:0] KIND_COMMIT = 2'd2;
+  localparam logic [1:0]  KIND_PICK      = 2'd0;
+  localparam logic [1:0]  KIND_RATE      = 2'd1;
+  localparam logic [1:0]  KIND_COMMIT    = 2'd2;
 
   localparam logic [13:0] TOKENS_MAX     = 14'h3FFF;
   localparam logic [7:0]  RATE_UNLIMITED = 8'hFF;
@@ -111,9 +111,11 @@ module txs_sched_pipe #(
   // Frame phase and tick
   // ----------------------------------------------------------------
 
-  logic phase0;
-  logic phase1;
-  logic phase2;
+  logic       phase0;
+  logic       phase1;
+  logic       phase2;
+  logic [5:0] tick_divider;
+  logic [9:0] now_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,11 +129,6 @@ module txs_sched_pipe #(
     end
   end
 
-  assign frame_phase = {phase2, phase1, phase0};
-
-  logic [5:0] tick_divider;
-  logic [9:0] now_tick;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_divider <= 6'd0;
@@ -144,84 +141,98 @@ module txs_sched_pipe #(
     end
   end
 
-  assign tick     = &tick_divider;
-  assign age_wrap = tick && (&now_tick[8:0]);
+  assign frame_phase = {phase2, phase1, phase0};
+  assign tick        = &tick_divider;
+  assign age_wrap    = tick && (&now_tick[8:0]);
 
   // ----------------------------------------------------------------
   // Operation choice, made in S2 for the next frame
   // ----------------------------------------------------------------
 
-  logic        op_valid;
-  logic [1:0]  op_kind;
-  logic [7:0]  op_qp;
-  logic        op_pause;
-  logic        op_set_rate;
-  logic [7:0]  op_rate;
-  logic        op_set_credit;
-  logic [4:0]  op_credit;
+  logic       op_valid;
+  logic [1:0] op_kind;
+  logic [7:0] op_qp;
+  logic       op_pause;
+  logic       op_set_rate;
+  logic [7:0] op_rate;
+  logic       op_set_credit;
+  logic [4:0] op_credit;
+  logic       op_clk;
+  logic [7:0] next_qp;
 
-  logic [1:0]  desc_count;
-  logic [1:0]  maint_gap;
-  logic        maint_last_rate;
+  logic [1:0] descriptor_count;
+  logic [1:0] maintenance_gap;
+  logic       last_was_rate;
 
-  logic        rate_in_range;
-  logic        rate_wanted;
-  logic        desc_space;
-  logic        pick_possible;
-  logic        maint_go;
-  logic        maint_rate;
-  logic        pick_go;
+  logic       rate_in_range;
+  logic       rate_wanted;
+  logic       descriptor_space;
+  logic       pick_possible;
+  logic       maintenance_go;
+  logic       maintenance_is_rate;
+  logic       pick_go;
 
   assign rate_in_range = 9'(rate_head_qp) < 9'(NUM_QP);
   assign rate_wanted   = rate_head_valid && rate_in_range;
 
-  // The frame now in its update stage may still push one descriptor.
-  assign desc_space    = 2'(desc_count + 2'(op_valid && op_kind == KIND_PICK)) < 2'd2;
-  assign pick_possible = pick_valid && desc_space;
+  // The frame now in its first update cycle may still push one
+  // descriptor, so it holds a place in the queue.
+  assign descriptor_space = 2'(descriptor_count + 2'(op_valid && op_kind == KIND_PICK)) < 2'd2;
+  assign pick_possible    = pick_valid && descriptor_space;
 
-  assign maint_go   = (rate_wanted || commit_valid) && (!pick_possible || maint_gap == 2'd3);
-  assign maint_rate = rate_wanted && (!commit_valid || !maint_last_rate);
-  assign pick_go    = pick_possible && !maint_go;
+  assign maintenance_go      = (rate_wanted || commit_valid) && (!pick_possible || maintenance_gap == 2'd3);
+  assign maintenance_is_rate = rate_wanted && (!commit_valid || !last_was_rate);
+  assign pick_go             = pick_possible && !maintenance_go;
 
+  // out-of-range rate updates are dropped here
   assign pick_take       = phase2 && pick_go;
-  assign rate_head_ready = phase2 && rate_head_valid && (!rate_in_range || (maint_go && maint_rate));
+  assign rate_head_ready = phase2 && rate_head_valid && (!rate_in_range || (maintenance_go && maintenance_is_rate));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid        <= 1'b0;
       op_kind         <= KIND_PICK;
-      maint_gap       <= 2'd0;
-      maint_last_rate <= 1'b0;
+      maintenance_gap <= 2'd0;
+      last_was_rate   <= 1'b0;
     end else if (phase2) begin
-      op_valid <= pick_go || maint_go;
-      if (maint_go) begin
-        op_kind         <= maint_rate ? KIND_RATE : KIND_COMMIT;
-        maint_gap       <= 2'd0;
-        maint_last_rate <= maint_rate;
+      op_valid <= pick_go || maintenance_go;
+      if (maintenance_go) begin
+        op_kind         <= maintenance_is_rate ? KIND_RATE : KIND_COMMIT;
+        maintenance_gap <= 2'd0;
+        last_was_rate   <= maintenance_is_rate;
       end else begin
         op_kind <= KIND_PICK;
-        if (maint_gap != 2'd3) begin
-          maint_gap <= maint_gap + 2'd1;
+        if (maintenance_gap != 2'd3) begin
+          maintenance_gap <= maintenance_gap + 2'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase2) begin
-      if (!maint_go) begin
-        op_qp <= pick_qp;
-      end else if (maint_rate) begin
-        op_qp <= rate_head_qp;
-      end else begin
-        op_qp <= commit_qp;
-      end
-      op_pause      <= rate_head_pause;
-      op_set_rate   <= rate_head_set_rate;
-      op_rate       <= rate_head_rate;
-      op_set_credit <= rate_head_set_credit;
-      op_credit     <= rate_head_credit;
+  txs_clock_gate u_op_gate (
+    .clk       (clk),
+    .enable    (phase2),
+    .scan_en   (scan_en),
+    .gated_clk (op_clk)
+  );
+
+  always_comb begin
+    if (!maintenance_go) begin
+      next_qp = pick_qp;
+    end else if (maintenance_is_rate) begin
+      next_qp = rate_head_qp;
+    end else begin
+      next_qp = commit_qp;
     end
+  end
+
+  always_ff @(posedge op_clk) begin
+    op_qp         <= next_qp;
+    op_pause      <= rate_head_pause;
+    op_set_rate   <= rate_head_set_rate;
+    op_rate       <= rate_head_rate;
+    op_set_credit <= rate_head_set_credit;
+    op_credit     <= rate_head_credit;
   end
 
   assign read_qp    = op_qp;
@@ -231,40 +242,63 @@ module txs_sched_pipe #(
   // S0 read and S1 write-back
   // ----------------------------------------------------------------
 
-  logic        wb_valid;
-  logic [1:0]  wb_kind;
-  logic [7:0]  wb_qp;
+  logic       wb_valid;
+  logic [1:0] wb_kind;
+  logic [7:0] wb_qp;
+  logic       wb_enable;
+  logic       wb_clk;
+  logic       ram_read;
+  logic       ram_write;
+  logic [7:0] ram_qp;
+  context_t   state_context;
+  token_t     state_token;
 
-  context_t    state_context;
-  token_t      state_token;
-
-  logic        ram_read;
-  logic        ram_write;
+  // The RAM address has its own register because op_qp also selects
+  // every per-queue-pair multiplexer and arrives late at the far end
+  // of that tree.
+  always_ff @(posedge clk) begin
+    if (phase2) begin
+      ram_qp <= next_qp;
+    end else if (phase0) begin
+      ram_qp <= wb_qp;
+    end
+  end
 
   assign ram_read  = phase0 && op_valid && op_kind != KIND_COMMIT;
   assign ram_write = phase1 && wb_valid;
 
   assign ctx_ce    = ram_read || ram_write;
   assign ctx_we    = ram_write;
-  assign ctx_addr  = phase1 ? wb_qp : op_qp;
+  assign ctx_addr  = ram_qp;
   assign ctx_wdata = state_context;
   assign tok_ce    = ram_read || ram_write;
   assign tok_we    = ram_write;
-  assign tok_addr  = phase1 ? wb_qp : op_qp;
+  assign tok_addr  = ram_qp;
   assign tok_wdata = state_token;
 
   // ----------------------------------------------------------------
   // S1 merge with the forwarded result
   // ----------------------------------------------------------------
 
-  // The previous frame writes back in this same cycle, after this
-  // frame read the RAMs, so its result is taken from the state
-  // registers instead.
   logic        forward_hit;
   context_t    merged_context;
   token_t      merged_token;
+  logic [9:0]  merge_elapsed;
+  logic [15:0] merge_remaining;
+  logic [9:0]  merge_now;
+  logic        merge_ticked;
+  logic        merge_wrapped;
+  logic        merge_enable;
+  logic        merge_clk;
 
-  assign forward_hit = wb_valid && wb_qp == op_qp;
+  // The previous frame writes back in S1, after this frame read the
+  // RAMs, so its result is taken from the state registers. The match
+  // is registered in S0, where both queue pairs are already known.
+  always_ff @(posedge clk) begin
+    if (phase0) begin
+      forward_hit <= wb_valid && wb_qp == op_qp;
+    end
+  end
 
   always_comb begin
     if (op_kind == KIND_COMMIT) begin
@@ -280,15 +314,6 @@ module txs_sched_pipe #(
   end
 
   assign commit_taken = phase1 && op_valid && op_kind == KIND_COMMIT;
-
-  logic [9:0]  merge_elapsed;
-  logic [15:0] merge_remaining;
-  logic [9:0]  merge_now;
-  logic        merge_ticked;
-  logic        merge_wrapped;
-  logic        merge_enable;
-  logic        merge_clk;
-
   assign merge_enable = phase1 && op_valid;
 
   txs_clock_gate u_merge_gate (
@@ -298,15 +323,15 @@ module txs_sched_pipe #(
     .gated_clk (merge_clk)
   );
 
-  // Queue pairs untouched for 512 ticks or more refill as if 1,023
-  // ticks had passed, because the stamp may have wrapped.
+  // A queue pair untouched for 512 ticks or more refills as if 1,023
+  // ticks had passed, because its stamp may have wrapped.
   always_ff @(posedge merge_clk) begin
     merge_elapsed   <= old_value ? 10'd1023 : now_tick - merged_token.stamp;
     merge_remaining <= merged_context.msg_len - merged_context.seg_offset;
     merge_now       <= now_tick;
   end
 
-  // ticks and age wraps since now_tick was sampled
+  // ticks and age wraps since the sample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_ticked  <= 1'b0;
@@ -321,7 +346,7 @@ module txs_sched_pipe #(
   end
 
   // ----------------------------------------------------------------
-  // S2 first half of the update
+  // S2 first update cycle
   // ----------------------------------------------------------------
 
   logic [12:0] mtu;
@@ -346,18 +371,20 @@ module txs_sched_pipe #(
     endcase
   end
 
+  // segment length and cost
   assign seg_last   = merge_remaining <= 16'(mtu);
   assign seg_first  = state_context.seg_offset == 16'd0;
   assign seg_length = seg_last ? merge_remaining[12:0] : mtu;
   assign seg_cost   = seg_last ? merge_remaining[12:6] + 7'(|merge_remaining[5:0]) : mtu[12:6];
 
-  // The segment offset stays below 2^slot_log2, so it is ORed in below
-  // the shifted slot index instead of added.
+  // The segment offset stays below 2^slot_log2, so it is ORed in
+  // below the shifted slot index instead of added.
   assign ci_slot      = state_context.ci & 16'((17'd1 << state_context.sq_log2) - 17'd1);
   assign slot_offset  = 30'(ci_slot) << state_context.slot_log2;
   assign msg_offset   = slot_offset | 30'(state_context.seg_offset);
   assign segment_addr = {state_context.sq_base + 36'(msg_offset[29:12]), msg_offset[11:0]};
 
+  // refill, saturated before the add
   assign refill_full = 18'(merge_elapsed) * 18'(state_token.rate);
   assign refill      = (|refill_full[17:14]) ? TOKENS_MAX : refill_full[13:0];
 
@@ -368,16 +395,17 @@ module txs_sched_pipe #(
   logic [4:0]  wb_credit;
   logic        wb_pending;
   logic        wb_pending_one;
-  logic        wb_db_late;
+  logic        wb_late_doorbell;
   logic        wb_last;
   logic        wb_first;
   logic [12:0] wb_length;
   logic [6:0]  wb_cost;
   logic [13:0] wb_refill;
   logic [47:0] wb_addr;
-  logic        wb_enable;
-  logic        wb_clk;
 
+  // The picker chose this queue pair before the previous frame was
+  // applied. If that frame left it ineligible, the pick is dropped and
+  // the frame stays idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -396,26 +424,26 @@ module txs_sched_pipe #(
   );
 
   always_ff @(posedge wb_clk) begin
-    wb_kind        <= op_kind;
-    wb_qp          <= op_qp;
-    wb_pause       <= op_pause;
-    wb_set_rate    <= op_set_rate;
-    wb_rate        <= op_rate;
-    wb_set_credit  <= op_set_credit;
-    wb_credit      <= op_credit;
-    wb_pending     <= pi_value != state_context.ci;
-    wb_pending_one <= pi_value == state_context.ci + 16'd1;
-    wb_db_late     <= pi_hit;
-    wb_last        <= seg_last;
-    wb_first       <= seg_first;
-    wb_length      <= seg_length;
-    wb_cost        <= seg_cost;
-    wb_refill      <= refill;
-    wb_addr        <= segment_addr;
+    wb_kind          <= op_kind;
+    wb_qp            <= op_qp;
+    wb_pause         <= op_pause;
+    wb_set_rate      <= op_set_rate;
+    wb_rate          <= op_rate;
+    wb_set_credit    <= op_set_credit;
+    wb_credit        <= op_credit;
+    wb_pending       <= pi_value != state_context.ci;
+    wb_pending_one   <= pi_value == state_context.ci + 16'd1;
+    wb_late_doorbell <= pi_hit;
+    wb_last          <= seg_last;
+    wb_first         <= seg_first;
+    wb_length        <= seg_length;
+    wb_cost          <= seg_cost;
+    wb_refill        <= refill;
+    wb_addr          <= segment_addr;
   end
 
   // ----------------------------------------------------------------
-  // Second half of the update, in S0 of the next frame
+  // Second update cycle, in S0 of the next frame
   // ----------------------------------------------------------------
 
   logic        update_cycle;
@@ -444,7 +472,8 @@ module txs_sched_pipe #(
   assign is_rate      = wb_kind == KIND_RATE;
   assign is_commit    = wb_kind == KIND_COMMIT;
 
-  // refill and charge, the margin being exact while the sum is below 2^14
+  // The margin is exact only while the sum is below 2^14. Above that
+  // the check passes and the charge is taken from the saturated value.
   assign token_sum       = 15'(state_token.tokens) + 15'(wb_refill);
   assign token_margin    = 15'(state_token.tokens) + 15'(wb_refill) - 15'(wb_cost);
   assign tokens_refilled = token_sum[14] ? TOKENS_MAX : token_sum[13:0];
@@ -524,53 +553,54 @@ module txs_sched_pipe #(
   // Queue-pair flag updates
   // ----------------------------------------------------------------
 
-  // A tick or age wrap between the now_tick sample and this write
-  // would be lost, so the throttled bit is left clear and the seen
-  // bit is written as if the touch came before the wrap.
+  // A doorbell after the producer index was read keeps the queue pair
+  // active. A tick or age wrap after now_tick was sampled would be
+  // lost, so the throttled bit is left clear and the seen bit is
+  // written as if the touch came before the wrap.
   assign ticked  = merge_ticked || tick;
   assign wrapped = merge_wrapped || age_wrap;
 
-  assign upd_valid         = update_cycle;
-  assign upd_qp            = wb_qp;
-  assign upd_clear_active  = is_pick && !wb_db_late && (pick_empty || (pick_send && wb_last && wb_pending_one));
-  assign upd_paused_we     = is_rate || (is_pick && (pick_no_credit || (pick_send && credit_one)));
-  assign upd_paused        = is_rate ? wb_pause : 1'b1;
-  assign upd_set_throttled = is_pick && pick_throttle && !ticked;
-  assign upd_commit        = is_commit;
-  assign upd_seen          = !wrapped;
+  assign update_valid         = update_cycle;
+  assign update_qp            = wb_qp;
+  assign update_clear_active  = is_pick && !wb_late_doorbell && (pick_empty || (pick_send && wb_last && wb_pending_one));
+  assign update_paused_we     = is_rate || (is_pick && (pick_no_credit || (pick_send && credit_one)));
+  assign update_paused        = is_rate ? wb_pause : 1'b1;
+  assign update_set_throttled = is_pick && pick_throttle && !ticked;
+  assign update_commit        = is_commit;
+  assign update_seen          = !wrapped;
 
   // ----------------------------------------------------------------
   // Descriptor queue
   // ----------------------------------------------------------------
 
-  descriptor_t desc_head;
-  descriptor_t desc_tail;
-  descriptor_t desc_new;
-  logic        desc_stage;
-  logic        desc_push;
-  logic        desc_pop;
+  descriptor_t descriptor_head;
+  descriptor_t descriptor_tail;
+  descriptor_t descriptor_new;
+  logic        descriptor_stage;
+  logic        descriptor_push;
+  logic        descriptor_pop;
   logic        head_load;
   logic        tail_load;
   logic        head_clk;
   logic        tail_clk;
 
-  assign desc_new.addr   = wb_addr;
-  assign desc_new.len    = wb_length;
-  assign desc_new.psn    = state_context.psn;
-  assign desc_new.opcode = {wb_first && wb_last, !wb_first && wb_last, !wb_first && !wb_last};
-  assign desc_new.dest   = state_context.dest;
+  assign descriptor_new.addr   = wb_addr;
+  assign descriptor_new.len    = wb_length;
+  assign descriptor_new.psn    = state_context.psn;
+  assign descriptor_new.opcode = {wb_first && wb_last, !wb_first && wb_last, !wb_first && !wb_last};
+  assign descriptor_new.dest   = state_context.dest;
 
   // Entries load on every pick update whether or not it sends, which
   // keeps the late token check off the clock gate enables. Only the
   // count follows the check.
-  assign desc_stage = update_cycle && is_pick;
-  assign desc_push  = desc_stage && pick_send;
-  assign desc_pop   = seg_valid && seg_ready;
+  assign descriptor_stage = update_cycle && is_pick;
+  assign descriptor_push  = descriptor_stage && pick_send;
+  assign descriptor_pop   = seg_valid && seg_ready;
 
-  assign head_load = (desc_count == 2'd0 && desc_stage)
-                  || (desc_count == 2'd1 && desc_pop && desc_stage)
-                  || (desc_count == 2'd2 && desc_pop);
-  assign tail_load = desc_count == 2'd1 && !desc_pop && desc_stage;
+  assign head_load = (descriptor_count == 2'd0 && descriptor_stage)
+                  || (descriptor_count == 2'd1 && descriptor_pop && descriptor_stage)
+                  || (descriptor_count == 2'd2 && descriptor_pop);
+  assign tail_load = descriptor_count == 2'd1 && !descriptor_pop && descriptor_stage;
 
   txs_clock_gate u_head_gate (
     .clk       (clk),
@@ -587,26 +617,26 @@ module txs_sched_pipe #(
   );
 
   always_ff @(posedge head_clk) begin
-    desc_head <= desc_count == 2'd2 ? desc_tail : desc_new;
+    descriptor_head <= descriptor_count == 2'd2 ? descriptor_tail : descriptor_new;
   end
 
   always_ff @(posedge tail_clk) begin
-    desc_tail <= desc_new;
+    descriptor_tail <= descriptor_new;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_count <= 2'd0;
+      descriptor_count <= 2'd0;
     end else begin
-      desc_count <= desc_count + 2'(desc_push) - 2'(desc_pop);
+      descriptor_count <= descriptor_count + 2'(descriptor_push) - 2'(descriptor_pop);
     end
   end
 
-  assign seg_valid  = desc_count != 2'd0;
-  assign seg_addr   = desc_head.addr;
-  assign seg_len    = desc_head.len;
-  assign seg_psn    = desc_head.psn;
-  assign seg_opcode = {5'd0, desc_head.opcode};
-  assign seg_dest   = desc_head.dest;
+  assign seg_valid  = descriptor_count != 2'd0;
+  assign seg_addr   = descriptor_head.addr;
+  assign seg_len    = descriptor_head.len;
+  assign seg_psn    = descriptor_head.psn;
+  assign seg_opcode = {5'd0, descriptor_head.opcode};
+  assign seg_dest   = descriptor_head.dest;
 
 endmodule
