@@ -7,7 +7,6 @@ module txs_picker #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
   input  logic [2:0]             frame_phase,
   input  logic [NUM_QP-1:0]      eligible,
   input  logic [NUM_QP-1:0][3:0] weight,
@@ -31,8 +30,8 @@ module txs_picker #(
     first_set[0] = first_set[1] ? ~quarter[2] : ~quarter[0];
   endfunction
 
-  logic [255:0]      eligible_all;
-  logic [3:0]        weight_all [256];
+  logic [255:0] eligible_all;
+  logic [3:0]   weight_all [256];
 
   for (genvar q = 0; q < 256; q++) begin : g_pad
     if (q < NUM_QP) begin : g_used
@@ -49,35 +48,20 @@ module txs_picker #(
   // ----------------------------------------------------------------
 
   // The holder keeps the turn until it has had weight picks in a row.
-  logic [7:0]  holder;
-  logic [3:0]  turn_count;
-  logic [3:0]  holder_weight;
-  logic        turn_over;
-  logic [7:0]  start;
-  logic        start_turn_over;
-  logic [15:0] groups_after;
-  logic [15:0] group_start;
-  logic [15:0] offset_mask;
+  logic [7:0] holder;
+  logic [3:0] turn_count;
+  logic [3:0] holder_weight;
+  logic       turn_over;
+  logic [7:0] start;
+  logic       start_turn_over;
 
   assign holder_weight = weight_all[holder] == 4'd0 ? 4'd1 : weight_all[holder];
   assign turn_over     = turn_count >= holder_weight;
-  assign start         = holder + 8'(turn_over);
 
-  logic        start_clk;
-
-  txs_clock_gate u_start_gate (
-    .clk       (clk),
-    .enable    (frame_phase[0]),
-    .scan_en   (scan_en),
-    .gated_clk (start_clk)
-  );
-
-  always_ff @(posedge start_clk) begin
-    start_turn_over <= turn_over;
-    for (int g = 0; g < 16; g++) begin
-      groups_after[g] <= 4'(g) > start[7:4];
-      group_start[g]  <= 4'(g) == start[7:4];
-      offset_mask[g]  <= 4'(g) >= start[3:0];
+  always_ff @(posedge clk) begin
+    if (frame_phase[0]) begin
+      start           <= holder + 8'(turn_over);
+      start_turn_over <= turn_over;
     end
   end
 
@@ -85,12 +69,20 @@ module txs_picker #(
   // S1 group search
   // ----------------------------------------------------------------
 
+  // The masks decode beside the eligible bits, off the critical path.
+  logic [15:0] groups_after;
+  logic [15:0] group_start;
+  logic [15:0] offset_mask;
   logic [15:0] group_any;
   logic [15:0] group_masked;
   logic        masked_any;
   logic [3:0]  chosen_group;
   logic        chosen_masked;
   logic        found;
+
+  assign groups_after = 16'hFFFE << start[7:4];
+  assign group_start  = 16'h0001 << start[7:4];
+  assign offset_mask  = 16'hFFFF << start[3:0];
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_any[g]    = |eligible_all[16*g +: 16];

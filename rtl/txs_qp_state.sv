@@ -23,14 +23,14 @@ module txs_qp_state #(
   output logic                   eligible_value,
 
   // frame updates
-  input  logic                   update_valid,
-  input  logic [7:0]             update_qp,
-  input  logic                   update_clear_active,
-  input  logic                   update_paused_we,
-  input  logic                   update_paused,
-  input  logic                   update_set_throttled,
-  input  logic                   update_commit,
-  input  logic                   update_seen,
+  input  logic                   upd_valid,
+  input  logic [7:0]             upd_qp,
+  input  logic                   upd_clear_active,
+  input  logic                   upd_paused_we,
+  input  logic                   upd_paused,
+  input  logic                   upd_set_throttled,
+  input  logic                   upd_commit,
+  input  logic                   upd_seen,
   input  logic                   tick,
   input  logic                   age_wrap,
 
@@ -83,7 +83,7 @@ module txs_qp_state #(
     logic [15:0] pi_register;
 
     assign db_select[q]     = db_write_valid && db_write_qp == 8'(q);
-    assign update_select[q] = update_valid && update_qp == 8'(q);
+    assign update_select[q] = upd_valid && upd_qp == 8'(q);
     assign weight_select[q] = weight_we && weight_qp == 8'(q);
     assign pi_enable        = db_select[q] || !rst_n;
 
@@ -118,10 +118,10 @@ module txs_qp_state #(
   logic [NUM_QP-1:0] seen_aged;
   logic [NUM_QP-1:0] old_aged;
 
-  assign clear_active  = update_select & {NUM_QP{update_clear_active}};
-  assign paused_write  = update_select & {NUM_QP{update_paused_we}};
-  assign throttle_set  = update_select & {NUM_QP{update_set_throttled}};
-  assign commit_select = update_select & {NUM_QP{update_commit}};
+  assign clear_active  = update_select & {NUM_QP{upd_clear_active}};
+  assign paused_write  = update_select & {NUM_QP{upd_paused_we}};
+  assign throttle_set  = update_select & {NUM_QP{upd_set_throttled}};
+  assign commit_select = update_select & {NUM_QP{upd_commit}};
   assign seen_aged     = age_wrap ? '0 : seen;
   assign old_aged      = age_wrap ? ~seen : old;
 
@@ -136,10 +136,10 @@ module txs_qp_state #(
       old        <= '0;
     end else begin
       active     <= db_select | (active & ~clear_active);
-      paused     <= (paused & ~paused_write) | (paused_write & {NUM_QP{update_paused}});
+      paused     <= (paused & ~paused_write) | (paused_write & {NUM_QP{upd_paused}});
       configured <= configured | commit_select;
       throttled  <= (throttled & ~{NUM_QP{tick}} & ~commit_select) | throttle_set;
-      seen       <= (seen_aged & ~update_select) | (update_select & {NUM_QP{update_seen}});
+      seen       <= (seen_aged & ~update_select) | (update_select & {NUM_QP{upd_seen}});
       old        <= old_aged & ~update_select;
     end
   end

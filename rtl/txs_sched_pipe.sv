@@ -22,14 +22,14 @@ module txs_sched_pipe #(
   input  logic         pi_hit,
   input  logic         old_value,
   input  logic         eligible_value,
-  output logic         update_valid,
-  output logic [7:0]   update_qp,
-  output logic         update_clear_active,
-  output logic         update_paused_we,
-  output logic         update_paused,
-  output logic         update_set_throttled,
-  output logic         update_commit,
-  output logic         update_seen,
+  output logic         upd_valid,
+  output logic [7:0]   upd_qp,
+  output logic         upd_clear_active,
+  output logic         upd_paused_we,
+  output logic         upd_paused,
+  output logic         upd_set_throttled,
+  output logic         upd_commit,
+  output logic         upd_seen,
   output logic         tick,
   output logic         age_wrap,
 
@@ -560,14 +560,14 @@ module txs_sched_pipe #(
   assign ticked  = merge_ticked || tick;
   assign wrapped = merge_wrapped || age_wrap;
 
-  assign update_valid         = update_cycle;
-  assign update_qp            = wb_qp;
-  assign update_clear_active  = is_pick && !wb_late_doorbell && (pick_empty || (pick_send && wb_last && wb_pending_one));
-  assign update_paused_we     = is_rate || (is_pick && (pick_no_credit || (pick_send && credit_one)));
-  assign update_paused        = is_rate ? wb_pause : 1'b1;
-  assign update_set_throttled = is_pick && pick_throttle && !ticked;
-  assign update_commit        = is_commit;
-  assign update_seen          = !wrapped;
+  assign upd_valid         = update_cycle;
+  assign upd_qp            = wb_qp;
+  assign upd_clear_active  = is_pick && !wb_late_doorbell && (pick_empty || (pick_send && wb_last && wb_pending_one));
+  assign upd_paused_we     = is_rate || (is_pick && (pick_no_credit || (pick_send && credit_one)));
+  assign upd_paused        = is_rate ? wb_pause : 1'b1;
+  assign upd_set_throttled = is_pick && pick_throttle && !ticked;
+  assign upd_commit        = is_commit;
+  assign upd_seen          = !wrapped;
 
   // ----------------------------------------------------------------
   // Descriptor queue
