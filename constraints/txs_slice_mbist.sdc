@@ -71,15 +71,10 @@ set_output_delay {*}$core_outside -min 0   $egress_outputs
 # Reset
 # ================================================================
 
-# The credit and valid outputs are ANDed with the synchronized reset, which clears as the pin falls. They must be
-# low before the next clock edge so that the spine and the egress arbiter take no transfer from a slice in reset.
-# The timer follows no clear arc, so this bound is traced in shift, where the synchronizer's bypass mux carries
-# the pin to the same AND gates.
-set gated_outputs [get_ports {db_credit rate_credit csr_credit rdreq_valid egress_tvalid}]
-set_max_delay 1111 -from [get_ports rst_core_n] -to $gated_outputs
-
 # Assertion is asynchronous and release passes the two-flop synchronizer, so only the wire to the synchronizer is
-# bounded, to one cycle, and removal is left to the synchronizer.
+# bounded, to one cycle, and removal is left to the synchronizer. The gated credit and valid outputs fall with the
+# pin through the synchronizer's clear arc, which the timer does not follow, so that path is bounded in shift and
+# in the flow, where the bypass mux carries the pin to the same gates.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
 # removal covered by the synchronizer
 set_false_path -hold -from [get_ports rst_core_n]

@@ -105,16 +105,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Resets
 # ================================================================
 
-# The ready and valid outputs are ANDed with their domain's synchronized reset, which clears as the pin falls. They
-# must be low before the next clock edge so that the partner takes no transfer from logic in reset. The timer
-# follows no clear arc, so this bound is traced in shift, where the bypass mux carries the pin to the same gates.
-set core_gated_outputs [get_ports {host_db_ready host_rate_ready host_rdreq_valid}]
-set_max_delay 1111 -from [get_ports rst_core_n] -to $core_gated_outputs
-# same rule for the configuration ready
-set_max_delay 4000 -from [get_ports rst_cfg_n] -to [get_ports cfg_tready]
-
 # Assertion is asynchronous and release passes a two-flop synchronizer in each slice and in the spine, so only the
-# wires to the synchronizers are bounded, to one cycle of their clock, and removal is left to the synchronizers.
+# wires to the synchronizers are bounded, to one cycle of their clock, and removal is left to the synchronizers. The
+# gated ready and valid outputs fall with the pins through the synchronizers' clear arcs, which the timer does not
+# follow, so those paths are bounded in shift and in the flow, where the bypass muxes carry the pins to the same gates.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
 # same rule for the configuration reset
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
