@@ -43,9 +43,8 @@ module txs_intake (
   input  logic        csr_head_ready
 );
 
-  // Each queue has four entries written straight from the pins, which
-  // makes the entry the input register. The sender holds one credit
-  // for each entry.
+  // Every queue entry is written straight from the pins, so the entry
+  // is the input register and no other flop sits behind the pin.
 
   // ----------------------------------------------------------------
   // Doorbell queue

@@ -44,7 +44,7 @@ module txs_picker #(
   end
 
   // ----------------------------------------------------------------
-  // S0 search start from the turn holder
+  // S0 end of the holder's turn
   // ----------------------------------------------------------------
 
   // The holder keeps the turn until it has had weight picks in a row.
@@ -52,16 +52,12 @@ module txs_picker #(
   logic [3:0] turn_count;
   logic [3:0] holder_weight;
   logic       turn_over;
-  logic [7:0] start;
-  logic       start_turn_over;
 
   assign holder_weight = weight_all[holder] == 4'd0 ? 4'd1 : weight_all[holder];
-  assign turn_over     = turn_count >= holder_weight;
 
   always_ff @(posedge clk) begin
     if (frame_phase[0]) begin
-      start           <= holder + 8'(turn_over);
-      start_turn_over <= turn_over;
+      turn_over <= turn_count >= holder_weight;
     end
   end
 
@@ -69,7 +65,9 @@ module txs_picker #(
   // S1 group search
   // ----------------------------------------------------------------
 
-  // The masks decode beside the eligible bits, off the critical path.
+  // The search starts at the holder, or just past it once its turn is
+  // over. Both sets of masks are shifts of the holder's position, so no
+  // adder sits in front of the search.
   logic [15:0] groups_after;
   logic [15:0] group_start;
   logic [15:0] offset_mask;
@@ -80,9 +78,21 @@ module txs_picker #(
   logic        chosen_masked;
   logic        found;
 
-  assign groups_after = 16'hFFFE << start[7:4];
-  assign group_start  = 16'h0001 << start[7:4];
-  assign offset_mask  = 16'hFFFF << start[3:0];
+  always_comb begin
+    if (!turn_over) begin
+      groups_after = 16'hFFFE << holder[7:4];
+      group_start  = 16'h0001 << holder[7:4];
+      offset_mask  = 16'hFFFF << holder[3:0];
+    end else if (holder[3:0] != 4'hF) begin
+      groups_after = 16'hFFFE << holder[7:4];
+      group_start  = 16'h0001 << holder[7:4];
+      offset_mask  = 16'hFFFE << holder[3:0];
+    end else begin
+      groups_after = 16'hFFFC << holder[7:4];
+      group_start  = 16'h0002 << holder[7:4];
+      offset_mask  = 16'hFFFF;
+    end
+  end
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_any[g]    = |eligible_all[16*g +: 16];
@@ -125,7 +135,7 @@ module txs_picker #(
       turn_count <= 4'd0;
     end else if (frame_phase[2] && pick_take) begin
       holder     <= pick_qp;
-      turn_count <= (pick_qp == holder && !start_turn_over) ? turn_count + 4'd1 : 4'd1;
+      turn_count <= (pick_qp == holder && !turn_over) ? turn_count + 4'd1 : 4'd1;
     end
   end
 

@@ -160,9 +160,26 @@ module txs_qp_state #(
   // Reads for the frame's queue pair
   // ----------------------------------------------------------------
 
-  logic [15:0] pi_padded [256];
+  // read_qp is held for the whole frame. Its one-hot copy, registered
+  // in S0, selects AND-OR trees in S1 and S2 and keeps the select
+  // fanout off the frame register.
+  logic [15:0]  select_high;
+  logic [15:0]  select_low;
+  logic [15:0]  pi_padded [256];
   logic [255:0] old_padded;
   logic [255:0] eligible_padded;
+  logic [15:0]  pi_group [16];
+  logic [15:0]  old_group;
+  logic [15:0]  eligible_group;
+  logic [15:0]  pi_selected;
+  logic         capture;
+  logic         snapshot_clk;
+
+  always_ff @(posedge clk) begin
+    select_high <= 16'd1 << read_qp[7:4];
+    select_low  <= 16'd1 << read_qp[3:0];
+    capture     <= pi_capture;
+  end
 
   for (genvar q = 0; q < 256; q++) begin : g_pad
     if (q < NUM_QP) begin : g_used
@@ -176,18 +193,38 @@ module txs_qp_state #(
     end
   end
 
-  assign pi_hit         = db_write_valid && db_write_qp == read_qp;
-  assign old_value      = old_padded[read_qp];
-  assign eligible_value = eligible_padded[read_qp];
-
-  // Doorbells that land after the capture keep the snapshot current,
-  // so the update sees every doorbell up to the cycle before it.
-  always_ff @(posedge clk) begin
-    if (pi_capture) begin
-      pi_value <= pi_hit ? db_write_pi : pi_padded[read_qp];
-    end else if (pi_hit) begin
-      pi_value <= db_write_pi;
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      pi_group[g]       = 16'd0;
+      old_group[g]      = |(old_padded[16*g +: 16] & select_low);
+      eligible_group[g] = |(eligible_padded[16*g +: 16] & select_low);
+      for (int i = 0; i < 16; i++) begin
+        pi_group[g] = pi_group[g] | (pi_padded[16*g + i] & {16{select_low[i]}});
+      end
     end
+    pi_selected = 16'd0;
+    for (int g = 0; g < 16; g++) begin
+      pi_selected = pi_selected | (pi_group[g] & {16{select_high[g]}});
+    end
+  end
+
+  assign pi_hit         = db_write_valid && db_write_qp == read_qp;
+  assign old_value      = |(old_group & select_high);
+  assign eligible_value = |(eligible_group & select_high);
+
+  // The snapshot is taken in S1 from the flops as they stand after
+  // S0. A doorbell landing at the end of the same cycle, or later,
+  // replaces it, so the update sees every doorbell up to the cycle
+  // before it.
+  txs_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (capture || pi_hit),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    pi_value <= pi_hit ? db_write_pi : pi_selected;
   end
 
 endmodule

@@ -129,12 +129,18 @@ module txs_sched_pipe #(
     end
   end
 
+  // Tick and age wrap are decoded a cycle early and leave from flops,
+  // because they fan out to every queue pair.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_divider <= 6'd0;
       now_tick     <= 10'd0;
+      tick         <= 1'b0;
+      age_wrap     <= 1'b0;
     end else begin
       tick_divider <= tick_divider + 6'd1;
+      tick         <= tick_divider == 6'd62;
+      age_wrap     <= tick_divider == 6'd62 && (&now_tick[8:0]);
       if (tick) begin
         now_tick <= now_tick + 10'd1;
       end
@@ -142,8 +148,6 @@ module txs_sched_pipe #(
   end
 
   assign frame_phase = {phase2, phase1, phase0};
-  assign tick        = &tick_divider;
-  assign age_wrap    = tick && (&now_tick[8:0]);
 
   // ----------------------------------------------------------------
   // Operation choice, made in S2 for the next frame
@@ -357,7 +361,6 @@ module txs_sched_pipe #(
   logic [15:0] ci_slot;
   logic [29:0] slot_offset;
   logic [29:0] msg_offset;
-  logic [47:0] segment_addr;
   logic [17:0] refill_full;
   logic [13:0] refill;
 
@@ -379,10 +382,9 @@ module txs_sched_pipe #(
 
   // The segment offset stays below 2^slot_log2, so it is ORed in
   // below the shifted slot index instead of added.
-  assign ci_slot      = state_context.ci & 16'((17'd1 << state_context.sq_log2) - 17'd1);
-  assign slot_offset  = 30'(ci_slot) << state_context.slot_log2;
-  assign msg_offset   = slot_offset | 30'(state_context.seg_offset);
-  assign segment_addr = {state_context.sq_base + 36'(msg_offset[29:12]), msg_offset[11:0]};
+  assign ci_slot     = state_context.ci & 16'((17'd1 << state_context.sq_log2) - 17'd1);
+  assign slot_offset = 30'(ci_slot) << state_context.slot_log2;
+  assign msg_offset  = slot_offset | 30'(state_context.seg_offset);
 
   // refill, saturated before the add
   assign refill_full = 18'(merge_elapsed) * 18'(state_token.rate);
@@ -401,7 +403,7 @@ module txs_sched_pipe #(
   logic [12:0] wb_length;
   logic [6:0]  wb_cost;
   logic [13:0] wb_refill;
-  logic [47:0] wb_addr;
+  logic [29:0] wb_msg_offset;
 
   // The picker chose this queue pair before the previous frame was
   // applied. If that frame left it ineligible, the pick is dropped and
@@ -439,7 +441,7 @@ module txs_sched_pipe #(
     wb_length        <= seg_length;
     wb_cost          <= seg_cost;
     wb_refill        <= refill;
-    wb_addr          <= segment_addr;
+    wb_msg_offset    <= msg_offset;
   end
 
   // ----------------------------------------------------------------
@@ -523,6 +525,16 @@ module txs_sched_pipe #(
     end
   end
 
+  // segment address, carry-selected above bit 29
+  logic [18:0] addr_low_sum;
+  logic [17:0] base_high_plus;
+  logic [47:0] segment_addr;
+
+  assign addr_low_sum   = 19'(state_context.sq_base[17:0]) + 19'(wb_msg_offset[29:12]);
+  assign base_high_plus = state_context.sq_base[35:18] + 18'd1;
+  assign segment_addr   = {addr_low_sum[18] ? base_high_plus : state_context.sq_base[35:18],
+                           addr_low_sum[17:0], wb_msg_offset[11:0]};
+
   // ----------------------------------------------------------------
   // State registers
   // ----------------------------------------------------------------
@@ -584,7 +596,7 @@ module txs_sched_pipe #(
   logic        head_clk;
   logic        tail_clk;
 
-  assign descriptor_new.addr   = wb_addr;
+  assign descriptor_new.addr   = segment_addr;
   assign descriptor_new.len    = wb_length;
   assign descriptor_new.psn    = state_context.psn;
   assign descriptor_new.opcode = {wb_first && wb_last, !wb_first && wb_last, !wb_first && !wb_last};
