@@ -85,6 +85,7 @@ package txs_bench_pkg;
     txs_slice_config  cfg;
     payload_pattern_t pattern;
     txs_epoch         epochs [$];
+    txs_epoch         newest [256];
     txs_epoch         by_key [logic [47:0]];
     int               epoch_count [256];
     int               qp_packets  [256];
@@ -92,6 +93,8 @@ package txs_bench_pkg;
     longint           packets;
     bit               ring_started;
     logic [5:0]       ring_next;
+    bit               record;
+    int               pick_order [$];
 
     function new(int slice_index);
       slice        = slice_index;
@@ -99,7 +102,9 @@ package txs_bench_pkg;
       pattern      = PATTERN_HASH;
       packets      = 0;
       ring_started = 1'b0;
+      record       = 1'b0;
       foreach (qp_packets[i]) begin
+        newest[i]      = null;
         qp_packets[i]  = 0;
         producer[i]    = '0;
         epoch_count[i] = 0;
@@ -137,6 +142,7 @@ package txs_bench_pkg;
       end
       by_key[epoch.key] = epoch;
       epochs.push_back(epoch);
+      newest[qp] = epoch;
     endfunction
 
     function void doorbell(int qp, logic [15:0] producer_index);
@@ -157,12 +163,7 @@ package txs_bench_pkg;
     endfunction
 
     function txs_epoch latest(int qp);
-      for (int i = epochs.size() - 1; i >= 0; i--) begin
-        if (epochs[i].qp == qp) begin
-          return epochs[i];
-        end
-      end
-      return null;
+      return newest[qp];
     endfunction
 
     // Packets of the latest epoch of a queue pair
@@ -289,12 +290,18 @@ package txs_bench_pkg;
       epoch.packets++;
       qp_packets[epoch.qp]++;
       packets++;
+      if (record) begin
+        pick_order.push_back(epoch.qp);
+      end
     endfunction
   endclass
 
   // ----------------------------------------------------------------
   // Contexts
   // ----------------------------------------------------------------
+
+  // Destination table entries that the benches use
+  int dest_entries = 16;
 
   // Every slice, queue pair and epoch gets its own 4 GB of host addresses and PSN range
   function automatic qp_context_t make_context(txs_scoreboard scoreboard, int slice, int qp,
@@ -311,7 +318,7 @@ package txs_bench_pkg;
     state.seg_offset = 16'(seg_offset);
     state.psn        = {8'(qp), 4'(epoch), 12'h000};
     state.pmtu       = 3'(pmtu);
-    state.dest       = 4'(qp % 16);
+    state.dest       = 4'(qp % dest_entries);
     state.credit     = 5'(credit);
     return state;
   endfunction
@@ -333,7 +340,7 @@ package txs_bench_pkg;
     writes.push_back({REG_SRC_MAC_HI, 32'h0000_021A});
     writes.push_back({REG_SRC_IP, 32'h0A01_0001 + 32'(slice)});
     writes.push_back({REG_UDP_SRC_PORT, 32'h0000_C123});
-    for (int entry = 0; entry < 16; entry++) begin
+    for (int entry = 0; entry < dest_entries; entry++) begin
       writes.push_back({dest_address(entry, 0), 32'h5E00_0000 | 32'(entry << 8) | 32'(entry)});
       writes.push_back({dest_address(entry, 1), 32'h0000_0200 | 32'(entry)});
       writes.push_back({dest_address(entry, 2), 32'hC0A8_0100 | 32'(entry)});

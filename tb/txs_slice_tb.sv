@@ -643,6 +643,7 @@ module txs_slice_tb;
     int T = 1;
     int U = 2;
     int V = 3;
+    int R = 4;
     int  now_tick;
     int  start_t;
     int  start_u;
@@ -689,6 +690,35 @@ module txs_slice_tb;
     end
     $display("throttle: %0d, %0d and %0d packets", scoreboard.qp_packets[T], scoreboard.qp_packets[U],
              scoreboard.qp_packets[V]);
+
+    // Alone, a queue pair sends exactly its rate: 21 and then 10 units a tick at 4 units a packet
+    rate_update(T, 1'b1, 1'b0, 1'b0, 0, 0);
+    rate_update(U, 1'b1, 1'b0, 1'b0, 0, 0);
+    rate_update(V, 1'b1, 1'b0, 1'b0, 0, 0);
+    wait_cycles(300);
+    now_tick = int'((cycle - release_cycle) / TICK_CYCLES) % 1024;
+    commit(R, make_context(R, 256, 8, 12, 1), make_token(0, 21, now_tick));
+    doorbell(R, 16'd4000);
+    wait_cycles(500);
+    check_rate(R, 21);
+    rate_update(R, 1'b0, 1'b1, 1'b0, 10, 0);
+    wait_cycles(300);
+    check_rate(R, 10);
+  endtask
+
+  // Packets of cost 4 over 3,000 cycles at the given rate, within 4%
+  task automatic check_rate(int qp, int rate);
+    int count;
+    int expected;
+    count = scoreboard.qp_packets[qp];
+    wait_cycles(3000);
+    count    = scoreboard.qp_packets[qp] - count;
+    expected = 3000 * rate / (4 * TICK_CYCLES);
+    if (count * 100 < expected * 96 || count * 100 > expected * 104 + 100) begin
+      report_error($sformatf("queue pair %0d at rate %0d sent %0d packets in 3,000 cycles, expected %0d",
+                             qp, rate, count, expected));
+    end
+    $display("throttle: rate %0d gave %0d packets in 3,000 cycles", rate, count);
   endtask
 
   // Unconfigured queue pairs, register map and weights
@@ -696,8 +726,6 @@ module txs_slice_tb;
     int X = 9;
     qp_context_t state;
     int qps [$];
-    int heavy;
-    int light;
 
     // Doorbell before any configuration
     doorbell(X, 16'd5);
@@ -740,24 +768,71 @@ module txs_slice_tb;
     qps.push_back(10);
     wait_drained(qps, 4000);
 
-    // Weights 3 and 1
-    csr_write(qp_weight_address(11), 32'd3);
-    csr_write(qp_weight_address(12), 32'd1);
-    commit_open(11, make_context(11, 36, 6, 12, 1));
-    commit_open(12, make_context(12, 36, 6, 12, 1));
-    doorbell(11, 16'd3000);
-    doorbell(12, 16'd3000);
-    wait_queues_empty();
-    wait_cycles(600);
-    heavy = scoreboard.qp_packets[11];
-    light = scoreboard.qp_packets[12];
-    wait_cycles(3000);
-    heavy = scoreboard.qp_packets[11] - heavy;
-    light = scoreboard.qp_packets[12] - light;
-    if (light == 0 || heavy * 10 < light * 25 || heavy * 10 > light * 35) begin
-      report_error($sformatf("weights 3 and 1 gave %0d and %0d packets", heavy, light));
+    weight_sweep();
+  endtask
+
+  // Every queue pair: producer indices cleared by a core reset, then picked
+  // in index order with each one's weight
+  task automatic weight_sweep();
+    int qps [$];
+    int weight [256];
+    int run_qp [$];
+    int run_length [$];
+    int mismatches;
+
+    assert_reset();
+    wait_cycles(8);
+    release_reset();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      doorbell(qp, 16'd7);
     end
-    $display("config: weights 3 and 1 gave %0d and %0d packets", heavy, light);
+    wait_queues_empty();
+    wait_cycles(20);
+    assert_reset();
+    wait_cycles(8);
+    release_reset();
+
+    // Committed after the reset with no doorbell, nothing may be sent
+    setup_registers();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      weight[qp] = (qp * 7) % 16;
+      csr_write(qp_weight_address(qp), 32'(weight[qp]));
+      commit_open(qp, make_context(qp, 33 + qp % 4, 6, 4, 1));
+      qps.push_back(qp);
+    end
+    wait_queues_empty();
+    wait_cycles(400);
+    if (first_request >= 0) begin
+      report_error("read request issued after a core reset, before any doorbell");
+    end
+
+    scoreboard.record = 1'b1;
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      doorbell(qp, 16'd16);
+    end
+    wait_drained(qps, 20000);
+
+    // The first round gives each queue pair exactly its weight, in index order
+    foreach (scoreboard.pick_order[i]) begin
+      if (run_qp.size() != 0 && run_qp[run_qp.size() - 1] == scoreboard.pick_order[i]) begin
+        run_length[run_length.size() - 1]++;
+      end else begin
+        run_qp.push_back(scoreboard.pick_order[i]);
+        run_length.push_back(1);
+      end
+    end
+    mismatches = 0;
+    for (int i = 0; i < RESIDENT_QPS && i < run_qp.size(); i++) begin
+      if (run_qp[i] != i || run_length[i] != (weight[i] == 0 ? 1 : weight[i])) begin
+        if (mismatches < 4) begin
+          report_error($sformatf("turn %0d of the first round went to queue pair %0d for %0d picks, expected queue pair %0d for %0d",
+                                 i, run_qp[i], run_length[i], i, weight[i] == 0 ? 1 : weight[i]));
+        end
+        mismatches++;
+      end
+    end
+    $display("config: %0d packets in %0d turns over %0d queue pairs", scoreboard.pick_order.size(),
+             run_qp.size(), RESIDENT_QPS);
   endtask
 
   // Doorbells in every cycle of the scheduler frame on a queue pair being picked

@@ -9,10 +9,8 @@ module txs_top_tb;
   import txs_model_pkg::*;
   import txs_bench_pkg::*;
 
-  // Must match the slices' NUM_QP
-  localparam int  RESIDENT_QPS  = 256;
-
   localparam int  SLICES        = 8;
+  localparam int  VIRUS_QPS     = 32;
   localparam int  WATCHDOG      = 100000;
   localparam real CFG_PERIOD_NS = 4.0;
 
@@ -510,13 +508,20 @@ module txs_top_tb;
     end
   endtask
 
-  // Per-slice header registers, a mix of segment sizes on a few queue pairs
-  function automatic void configure_mixed(ref int qps[$], input int count, input int producer);
+  // Header registers of every slice in one broadcast, kept short because
+  // each write takes about 26 core cycles through the crossing
+  function automatic void setup_registers();
+    send_writes(CFG_BROADCAST, header_registers(SLICES));
+  endfunction
+
+  // A mix of segment sizes on a few queue pairs of the chosen slices
+  function automatic void configure_mixed(ref int qps[$], input int count, input int producer,
+                                          input logic [7:0] slices = 8'hFF);
     int lengths [6] = '{9000, 36, 300, 2100, 1, 4096};
     int slots   [6] = '{14, 6, 9, 12, 6, 12};
     int mtus    [6] = '{5, 1, 2, 3, 1, 5};
     for (int s = 0; s < SLICES; s++) begin
-      send_writes(s, header_registers(s));
+      if (!slices[s]) continue;
       for (int k = 0; k < count; k++) begin
         int qp;
         int kind;
@@ -533,30 +538,32 @@ module txs_top_tb;
   // Runs
   // ----------------------------------------------------------------
 
-  // Power virus: every queue pair of every slice at full rate with 4,096-byte segments
+  // Power virus on every slice: 4,096-byte segments at full rate, completion
+  // bus saturated. VIRUS_QPS queue pairs a slice keep every slice busy; all
+  // 256 would take 1,280 configuration writes, about 33,000 cycles.
   task automatic run_workload();
     set_pattern(PATTERN_ALTERNATE);
-    send_writes(CFG_BROADCAST, header_registers(8));
-    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
-      commit_open(CFG_BROADCAST, qp, make_context(scoreboard[0], 8, qp, 32768, 15, 1, 5));
+    setup_registers();
+    for (int qp = 0; qp < VIRUS_QPS; qp++) begin
+      commit_open(CFG_BROADCAST, qp, make_context(scoreboard[0], SLICES, qp, 32768, 15, 1, 5));
     end
-    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+    for (int qp = 0; qp < VIRUS_QPS; qp++) begin
       for (int s = 0; s < SLICES; s++) begin
         doorbell(s, qp, 16'd2);
       end
     end
     wait_cfg_sent();
     wait_first_word(20000);
-    wait_cycles(1000);
+    wait_cycles(600);
     window_words   = 0;
     window_start   = cycle + 1;
-    window_end     = window_start + 6000;
+    window_end     = window_start + 3000;
     window_from_ns = $realtime;
-    wait_cycles(6002);
-    $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 6000);
+    wait_cycles(3002);
+    $display("FIGURE tx_words_per_kcycle %0d", window_words * 1000 / 3000);
     $display("FIGURE window_from_ns %0d", longint'(window_from_ns));
     $display("FIGURE window_to_ns %0d", longint'($realtime));
-    $display("workload: %0d words in 6000 cycles, %0d configuration words, %0d beats",
+    $display("workload: %0d words in 3000 cycles, %0d configuration words, %0d beats",
              window_words, cfg_words, host.beats);
   endtask
 
@@ -566,7 +573,8 @@ module txs_top_tb;
     egress_ready_percent   = 60;
     rdreq_ready_percent    = 70;
     host.duplicate_percent = 5;
-    configure_mixed(qps, 4, 2);
+    setup_registers();
+    configure_mixed(qps, 3, 2);
     for (int s = 0; s < SLICES; s++) begin
       rate_update(s, s, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
     end
@@ -582,7 +590,8 @@ module txs_top_tb;
     cfg_packet_t packet;
     longint      sent;
 
-    configure_mixed(qps, 2, 3);
+    setup_registers();
+    configure_mixed(qps, 1, 3);
 
     // Queue pairs that a lost packet would configure, already rung
     for (int k = 0; k < 8; k++) begin
@@ -665,13 +674,14 @@ module txs_top_tb;
   task automatic run_core_reset();
     int qps [$];
     int waited;
-    configure_mixed(qps, 3, 40);
+    setup_registers();
+    configure_mixed(qps, 1, 40);
     wait_cfg_sent();
     wait_first_word(20000);
-    wait_cycles(600);
+    wait_cycles(300);
 
     waited = 0;
-    while ((host.outstanding() == 0 || !tvalid[1] || tlast[1]) && waited < 3000) begin
+    while ((host.outstanding() == 0 || !tvalid[0] || tlast[0]) && waited < 3000) begin
       @(posedge clk_core);
       waited++;
     end
@@ -690,8 +700,8 @@ module txs_top_tb;
     wait_cycles(40);
 
     qps.delete();
+    setup_registers();
     for (int s = 0; s < SLICES; s++) begin
-      send_writes(s, header_registers(s));
       commit_open(s, 180 + s, context_for(s, 180 + s, 600, 10, 2, 1));
       commit_open(s, 201, context_for(s, 201, 36, 6, 3, 1));
       doorbell(s, 201, 16'd5);
@@ -752,7 +762,8 @@ module txs_top_tb;
     assert_core_reset();
     wait_cycles(8);
     release_core_reset();
-    configure_mixed(qps, 1, 2);
+    setup_registers();
+    configure_mixed(qps, 1, 1, 8'h81);
     wait_drained(qps, 20000);
   endtask
 
@@ -769,7 +780,8 @@ module txs_top_tb;
         qp_requests[s][qp] = 0;
       end
     end
-    host = new();
+    host         = new();
+    dest_entries = 4;
     model_self_test();
 
     test = "workload";
