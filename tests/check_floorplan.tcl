@@ -300,7 +300,7 @@ proc span {prefixes} {
   if {![llength $xs]} {
     return {}
   }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  return [list [fmt [tcl::mathfunc::min {*}$xs]] [fmt [tcl::mathfunc::max {*}$xs]]]
 }
 
 # south edge order, west to east
