@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------
+# Makefile  implementation flow of Cloudberry-TXS
+# ----------------------------------------------------------------
+
+NUM_QP     ?= 256
+BUILD      ?= build
+SLICE      := $(BUILD)/txs_slice
+TOP        := $(BUILD)/txs_top
+STAGE      := flow/stage.sh
+FLOW_BASE  := flow/kit.tcl flow/open.tcl flow/util.tcl
+
+rtl_of = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+SLICE_RTL   := $(call rtl_of,designs/txs_slice.json)
+TOP_RTL     := $(call rtl_of,design.json)
+SLICE_SDC   ?= constraints/txs_slice_flow.sdc
+TOP_SDC     ?= constraints/txs_top_flow.sdc
+SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
+
+.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images FORCE
+
+synth-slice: $(SLICE)/1_synth.v
+slice-place: $(SLICE)/4_place.odb
+slice-views: $(SLICE_VIEWS)
+synth-top:   $(TOP)/1_synth.v
+top-place:   $(TOP)/4_place.odb
+
+# ================================================================
+# Stages of one level
+# ================================================================
+
+# $(1) level, $(2) RTL, $(3) SDC, $(4) views of hardened blocks
+define level_stages
+$(BUILD)/$(1)/1_synth.v: FORCE
+	@$(STAGE) $$@ "flow/1_synth.tcl flow/kit.tcl flow/$(1).cfg.tcl $(2)" "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) RTL="$(2)" \
+	  yosys -c flow/1_synth.tcl
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(4) FORCE
+	@$(STAGE) $$@ "flow/2_floorplan.tcl flow/$(1).floorplan.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
+	  "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(3) IN_NETLIST=$$< \
+	  openroad -no_splash -exit flow/2_floorplan.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	@$(STAGE) $$@ "flow/3_pdn.tcl flow/$(1).pdn.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
+	  "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(3) IN_DB=$$< \
+	  openroad -no_splash -exit flow/3_pdn.tcl
+
+$(BUILD)/$(1)/4_1_global_place.odb: $(BUILD)/$(1)/3_pdn.odb FORCE
+	@$(STAGE) $$@ "flow/4_1_global_place.tcl flow/scan.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
+	  "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(3) IN_DB=$$< \
+	  openroad -no_splash -exit flow/4_1_global_place.tcl
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_1_global_place.odb FORCE
+	@$(STAGE) $$@ "flow/4_place.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
+	  "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(3) IN_DB=$$< \
+	  openroad -no_splash -exit flow/4_place.tcl
+endef
+
+$(eval $(call level_stages,txs_slice,$(SLICE_RTL),$(SLICE_SDC),))
+$(eval $(call level_stages,txs_top,$(TOP_RTL),$(TOP_SDC),$(SLICE_VIEWS)))
+
+# ================================================================
+# Slice views for the top
+# ================================================================
+
+$(SLICE)/views/txs_slice.lef: $(SLICE)/4_place.odb FORCE
+	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lef CORNERS=slow \
+	  openroad -no_splash -exit flow/views.tcl
+
+$(SLICE)/views/txs_slice_%.lib: $(SLICE)/4_place.odb FORCE
+	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lib CORNERS=$* \
+	  openroad -no_splash -exit flow/views.tcl
+
+# ================================================================
+# Continuous integration
+# ================================================================
+
+ci-place: $(SLICE)/4_1_global_place.odb
+	env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< \
+	  openroad -no_splash -exit flow/ci_check.tcl
+
+# ================================================================
+# Layout pictures
+# ================================================================
+
+images: $(SLICE)/4_place.odb $(TOP)/4_place.odb
+	klayout -zz -rd level=txs_slice -rd build=$(BUILD) -r flow/image.py
+	klayout -zz -rd level=txs_top -rd build=$(BUILD) -r flow/image.py
+
+FORCE:
+
+-include mk/*.mk

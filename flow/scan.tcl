@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------
+# scan.tcl  scan flop swap and chain stitching by location
+# ----------------------------------------------------------------
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 10 "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------
+
+# odb refuses swapMaster between masters with different pins, so each flop
+# is rebuilt under its own name with the same connections.
+proc scan_swap {pairs exclude} {
+  set block   [ord::get_db_block]
+  set db      [ord::get_db]
+  set scan_en [port_net scan_en]
+  set count   0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pairs $master] || [excluded [$inst getName] $exclude]} {
+      continue
+    }
+    set name        [$inst getName]
+    set orientation [$inst getOrient]
+    set location    [$inst getLocation]
+    set status      [$inst getPlacementStatus]
+    set nets        {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $pairs $master]] $name]
+    dict for {pin net} $nets {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_en
+    $scan_flop setOrient $orientation
+    $scan_flop setLocation {*}$location
+    $scan_flop setPlacementStatus $status
+    incr count
+  }
+  utl::info FLW 11 "$count flops swapped to scan flops"
+}
+
+# ----------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------
+
+proc flop_domain {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  return [join [lmap clock [get_property $pin clocks] {get_name $clock}]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flops are cut into vertical bands of equal count, one a chain. A chain
+# runs north through the west half of its band and back south through the
+# east half, so it starts and ends near the south edge.
+proc chain_orders {flops chains} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [centre $flop] 0]}]]
+  set total [llength $by_x]
+  set orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set band  [lrange $by_x $first $last]
+    set half  [expr {[llength $band] / 2}]
+    set west  [lmap item [lrange $band 0 [expr {$half - 1}]] {lindex $item 0}]
+    set east  [lmap item [lrange $band $half end] {lindex $item 0}]
+    set north [lsort -integer -index 1 [lmap flop $west {list $flop [lindex [centre $flop] 1]}]]
+    set south [lsort -integer -decreasing -index 1 [lmap flop $east {list $flop [lindex [centre $flop] 1]}]]
+    lappend orders [lmap item [concat $north $south] {lindex $item 0}]
+  }
+  return $orders
+}
+
+# A scan output that RTL ties low loses its tie cell, and any buffer
+# between, once the chain drives it.
+proc free_output {bterm} {
+  set net [$bterm getNet]
+  $bterm disconnect
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# A chain is inserted between a scan input and whatever that input fed (a
+# slice's chain at the top), or else ends at the scan output of its index.
+proc scan_stitch {flops first_chain chains report} {
+  set block  [ord::get_db_block]
+  set handle [open $report a]
+  set chain  $first_chain
+  foreach order [chain_orders $flops $chains] {
+    set previous [port_net "scan_in\[$chain\]"]
+    set fed      {}
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend fed $iterm
+        $iterm disconnect
+      }
+    }
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      puts $handle "$chain [$flop getName]"
+    }
+    if {[llength $fed] > 0} {
+      foreach iterm $fed {
+        $iterm connect $previous
+      }
+    } else {
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      free_output $scan_out
+      $scan_out connect $previous
+    }
+    utl::info FLW 12 "chain $chain holds [llength $order] flops"
+    incr chain
+  }
+  close $handle
+}

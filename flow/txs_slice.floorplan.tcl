@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------
+# txs_slice.floorplan.tcl  slice macros and pin order
+# ----------------------------------------------------------------
+
+initialize_outline {*}$die_size $core_margin
+
+set core       [[ord::get_db_block] getCoreArea]
+set core_west  [um [$core xMin]]
+set core_south [um [$core yMin]]
+set core_east  [um [$core xMax]]
+set core_north [um [$core yMax]]
+
+# ----------------------------------------------------------------
+# Scheduler memories
+# ----------------------------------------------------------------
+
+# Both face east into the scheduler, the token RAM clear of the context
+# RAM's pins.
+set context_ram [instances_of fakeram_256x128]
+set token_ram   [instances_of fakeram7_256x32]
+if {[llength $context_ram] != 1 || [llength $token_ram] != 1} {
+  utl::error FLW 2 "expected one context RAM and one token RAM"
+}
+lassign [master_size $context_ram] context_width context_height
+lassign [master_size $token_ram] token_width token_height
+
+place_flush $context_ram MY $core_west $core_south
+
+set token_west [expr {$core_west + $context_width + $token_ram_offset}]
+place_flush $token_ram MY $token_west [expr {$core_north - $token_height}]
+
+# ----------------------------------------------------------------
+# Staging banks
+# ----------------------------------------------------------------
+
+# Two columns face each other across the builder channel, the west column
+# mirrored. Each column's banks are flush with the north and south edges.
+set banks [instances_of fakeram7_64x256]
+if {[llength $banks] != 4} {
+  utl::error FLW 3 "expected four staging banks, found [llength $banks]"
+}
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+
+set east_column [expr {$core_east - $bank_width}]
+set west_column [expr {$east_column - $builder_channel - $bank_width}]
+set bank_gap    [expr {$core_north - $core_south - 2 * $bank_height}]
+if {$bank_gap < 14.0} {
+  utl::error FLW 4 "bank gap of $bank_gap um leaves rows without taps"
+}
+
+foreach bank $banks {x orientation y} [list \
+    $west_column MY [expr {$core_north - $bank_height}] \
+    $west_column MY $core_south \
+    $east_column R0 [expr {$core_north - $bank_height}] \
+    $east_column R0 $core_south] {
+  place_flush $bank $orientation $x $y
+}
+
+foreach inst [instances_of fake*] {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------
+
+set centre       [expr {($core_west + $core_east) / 2.0}]
+set channel_west [expr {$west_column + $bank_width}]
+set intake_east  [expr {$token_west + $token_width}]
+
+place_pin_row [ports_matching {db_* rate_* csr_*}] south $core_west $intake_east
+place_pin_row [ports_matching {rdreq_*}] south $intake_east [expr {$intake_east + 20.0}]
+place_pin_row [ports_matching {rst_core_n test_mode scan_* mbist_*}] south \
+  [expr {$intake_east + 20.0}] [expr {$centre - 5.0}]
+place_pin_row [ports_matching {clk_core}] south [expr {$centre - 1.0}] [expr {$centre + 1.0}]
+place_pin_row [ports_matching {cpl_*}] south [expr {$west_column - 10.0}] $core_east
+
+place_pin_row [ports_matching {egress_*}] north \
+  [expr {$channel_west - 10.0}] [expr {$east_column + 10.0}]
+
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 5 "pins without a place: [lrange $unplaced 0 9]"
+}

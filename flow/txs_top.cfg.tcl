@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------
+# txs_top.cfg.tcl  settings of the top level
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+
+set synth_parameters  {}
+set synth_blackboxes  {txs_slice}
+set synth_period_ps   1111
+
+# ----------------------------------------------------------------
+# Views of hardened blocks
+# ----------------------------------------------------------------
+
+set block_lefs  {build/txs_slice/views/txs_slice.lef}
+set block_libs  {slow    {build/txs_slice/views/txs_slice_slow.lib}
+                 fast    {build/txs_slice/views/txs_slice_fast.lib}
+                 typical {}}
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+set core_margin             1.08
+set edge_margin             {14.0 12.0}
+set slice_channel           10.0
+set spine_height            120.0
+set macro_row_halo          1.0
+set monitor_size_um         {20.0 30.0}
+set monitor_blocked_layers  {M1 M2 M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------
+
+set supply_pin_pitch  10.8
+set bump_pitch        50.0
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+set signal_layers     M2-M7
+set place_density     0.55
+set scan_domains      {0 8 clk_core 8 1 clk_cfg}
+set scan_exclude      {*_sync.stage1*}
