@@ -403,6 +403,8 @@ module txs_sched_pipe #(
   logic [12:0] wb_length;
   logic [6:0]  wb_cost;
   logic [13:0] wb_refill;
+  logic        wb_tokens_enough;
+  logic [6:0]  wb_tokens_short;
   logic [29:0] wb_msg_offset;
 
   // The picker chose this queue pair before the previous frame was
@@ -441,6 +443,8 @@ module txs_sched_pipe #(
     wb_length        <= seg_length;
     wb_cost          <= seg_cost;
     wb_refill        <= refill;
+    wb_tokens_enough <= state_token.tokens >= 14'(seg_cost);
+    wb_tokens_short  <= seg_cost - state_token.tokens[6:0];
     wb_msg_offset    <= msg_offset;
   end
 
@@ -453,7 +457,7 @@ module txs_sched_pipe #(
   logic        is_rate;
   logic        is_commit;
   logic [14:0] token_sum;
-  logic [14:0] token_margin;
+  logic [13:0] token_margin;
   logic [13:0] tokens_refilled;
   logic [13:0] tokens_charged;
   logic        unlimited;
@@ -474,14 +478,17 @@ module txs_sched_pipe #(
   assign is_rate      = wb_kind == KIND_RATE;
   assign is_commit    = wb_kind == KIND_COMMIT;
 
-  // The margin is exact only while the sum is below 2^14. Above that
-  // the check passes and the charge is taken from the saturated value.
+  // The check compares the refill with the shortfall found in the
+  // first cycle, so no wide adder sits in front of the flag updates.
+  // The shortfall is below 65 whenever the tokens alone fall short.
+  assign tokens_ok       = unlimited || wb_tokens_enough || wb_refill >= 14'(wb_tokens_short);
+  assign unlimited       = state_token.rate == RATE_UNLIMITED;
+
+  // charged value, exact while the sum stays below 2^14
   assign token_sum       = 15'(state_token.tokens) + 15'(wb_refill);
-  assign token_margin    = 15'(state_token.tokens) + 15'(wb_refill) - 15'(wb_cost);
+  assign token_margin    = state_token.tokens + wb_refill - 14'(wb_cost);
   assign tokens_refilled = token_sum[14] ? TOKENS_MAX : token_sum[13:0];
   assign tokens_charged  = token_sum[14] ? TOKENS_MAX - 14'(wb_cost) : token_margin[13:0];
-  assign unlimited       = state_token.rate == RATE_UNLIMITED;
-  assign tokens_ok       = unlimited || token_sum[14] || !token_margin[14];
 
   // outcome of a pick
   assign credit_zero    = state_context.credit == 5'd0;
