@@ -122,35 +122,36 @@ module txs_slice_tb;
   txs_egress_checker egress;
   txs_host           host;
 
-  logic [63:0] db_queue   [$];
-  logic [63:0] rate_queue [$];
-  logic [47:0] csr_queue  [$];
-  int          db_credits   = QUEUE_DEPTH;
-  int          rate_credits = QUEUE_DEPTH;
-  int          csr_credits  = QUEUE_DEPTH;
+  logic [63:0]   db_queue   [$];
+  logic [63:0]   rate_queue [$];
+  logic [47:0]   csr_queue  [$];
+  int            db_credits   = QUEUE_DEPTH;
+  int            rate_credits = QUEUE_DEPTH;
+  int            csr_credits  = QUEUE_DEPTH;
 
-  int          egress_ready_percent = 100;
-  int          rdreq_ready_percent  = 100;
-  bit          fill_bus             = 1'b1;
-  logic [1023:0] bus_data           = '0;
+  int            egress_ready_percent = 100;
+  int            rdreq_ready_percent  = 100;
+  bit            fill_bus             = 1'b1;
+  logic [1023:0] bus_data             = '0;
 
-  longint      window_start  = -1;
-  longint      window_end    = -1;
-  longint      window_words  = 0;
-  longint      window_packets = 0;
-  realtime     window_from_ns = 0;
+  longint        window_start   = -1;
+  longint        window_end     = -1;
+  longint        window_words   = 0;
+  longint        window_packets = 0;
+  realtime       window_from_ns = 0;
 
-  longint      release_cycle = 0;
-  bit          probe_in_reset = 1'b0;
-  logic [63:0] probe_doorbell = '0;
-  logic [63:0] probe_rate     = '0;
-  logic [47:0] probe_write    = '0;
-  longint      first_request = -1;
-  int          qp_requests [256];
-  bit          rdreq_held = 1'b0;
-  logic [66:0] rdreq_word;
+  bit            probe_in_reset = 1'b0;
+  logic [63:0]   probe_doorbell = '0;
+  logic [63:0]   probe_rate     = '0;
+  logic [47:0]   probe_write    = '0;
 
-  string       test;
+  longint        release_cycle  = 0;
+  longint        first_request  = -1;
+  int            qp_requests [256];
+  bit            rdreq_held     = 1'b0;
+  logic [66:0]   rdreq_word;
+
+  string         test;
 
   // ----------------------------------------------------------------
   // Per-cycle checks and drivers

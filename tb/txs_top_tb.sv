@@ -185,16 +185,17 @@ module txs_top_tb;
   int          egress_ready_percent = 100;
   int          rdreq_ready_percent  = 100;
 
-  longint      window_start = -1;
-  longint      window_end   = -1;
-  longint      window_words = 0;
+  longint      window_start   = -1;
+  longint      window_end     = -1;
+  longint      window_words   = 0;
   realtime     window_from_ns = 0;
-  longint      cfg_cycle    = 0;
-  longint      cfg_words    = 0;
-  longint      release_cycle = 0;
-  longint      first_request = -1;
+  longint      cfg_cycle      = 0;
+  longint      cfg_words      = 0;
+
+  longint      release_cycle  = 0;
+  longint      first_request  = -1;
   int          qp_requests [SLICES][256];
-  bit          rdreq_held = 1'b0;
+  bit          rdreq_held     = 1'b0;
   logic [69:0] rdreq_word;
 
   string       test;
