@@ -49,6 +49,7 @@ module txs_picker #(
 
   // The holder keeps the turn until it has had weight picks in a row.
   logic [7:0] holder;
+  logic [7:0] holder_copy;
   logic [3:0] turn_count;
   logic [3:0] holder_weight;
   logic       turn_over;
@@ -61,6 +62,12 @@ module txs_picker #(
     end
   end
 
+  // S1 and S2 work from a copy of the holder, valid from S1 on,
+  // because the holder itself drives the whole weight multiplexer.
+  always_ff @(posedge clk) begin
+    holder_copy <= holder;
+  end
+
   // ----------------------------------------------------------------
   // S1 group search
   // ----------------------------------------------------------------
@@ -71,25 +78,26 @@ module txs_picker #(
   logic [15:0] groups_after;
   logic [15:0] group_start;
   logic [15:0] offset_mask;
+  logic [15:0] offset_mask_copy;
+  logic        chosen_masked;
   logic [15:0] group_any;
   logic [15:0] group_masked;
   logic        masked_any;
   logic [3:0]  chosen_group;
-  logic        chosen_masked;
   logic        found;
 
   always_comb begin
     if (!turn_over) begin
-      groups_after = 16'hFFFE << holder[7:4];
-      group_start  = 16'h0001 << holder[7:4];
-      offset_mask  = 16'hFFFF << holder[3:0];
-    end else if (holder[3:0] != 4'hF) begin
-      groups_after = 16'hFFFE << holder[7:4];
-      group_start  = 16'h0001 << holder[7:4];
-      offset_mask  = 16'hFFFE << holder[3:0];
+      groups_after = 16'hFFFE << holder_copy[7:4];
+      group_start  = 16'h0001 << holder_copy[7:4];
+      offset_mask  = 16'hFFFF << holder_copy[3:0];
+    end else if (holder_copy[3:0] != 4'hF) begin
+      groups_after = 16'hFFFE << holder_copy[7:4];
+      group_start  = 16'h0001 << holder_copy[7:4];
+      offset_mask  = 16'hFFFE << holder_copy[3:0];
     end else begin
-      groups_after = 16'hFFFC << holder[7:4];
-      group_start  = 16'h0002 << holder[7:4];
+      groups_after = 16'hFFFC << holder_copy[7:4];
+      group_start  = 16'h0002 << holder_copy[7:4];
       offset_mask  = 16'hFFFF;
     end
   end
@@ -117,6 +125,12 @@ module txs_picker #(
     end
   end
 
+  // The holder and the turn stay fixed from S1 to S2, so the mask is
+  // simply registered every cycle.
+  always_ff @(posedge clk) begin
+    offset_mask_copy <= offset_mask;
+  end
+
   // ----------------------------------------------------------------
   // S2 bit search and turn update
   // ----------------------------------------------------------------
@@ -125,7 +139,7 @@ module txs_picker #(
   // applied at the end of S0, so the chosen group is never empty here.
   logic [15:0] group_bits;
 
-  assign group_bits = eligible_all[16*chosen_group +: 16] & (chosen_masked ? offset_mask : 16'hFFFF);
+  assign group_bits = eligible_all[16*chosen_group +: 16] & (chosen_masked ? offset_mask_copy : 16'hFFFF);
   assign pick_valid = found;
   assign pick_qp    = {chosen_group, first_set(group_bits)};
 
@@ -135,7 +149,7 @@ module txs_picker #(
       turn_count <= 4'd0;
     end else if (frame_phase[2] && pick_take) begin
       holder     <= pick_qp;
-      turn_count <= (pick_qp == holder && !turn_over) ? turn_count + 4'd1 : 4'd1;
+      turn_count <= (pick_qp == holder_copy && !turn_over) ? turn_count + 4'd1 : 4'd1;
     end
   end
 
