@@ -7,15 +7,15 @@ module txs_intake (
   input  logic        rst_n,
   input  logic        scan_en,
 
-  // slice pins
-  input  logic        db_valid,
+  // slice pins, reserved bits unused
   // verilator lint_off UNUSEDSIGNAL
+  input  logic        db_valid,
   input  logic [63:0] db_data,
-  input  logic [63:0] rate_data,
-  // verilator lint_on UNUSEDSIGNAL
   output logic        db_credit,
   input  logic        rate_valid,
+  input  logic [63:0] rate_data,
   output logic        rate_credit,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        csr_valid,
   input  logic [15:0] csr_addr,
   input  logic [31:0] csr_data,
