@@ -2,9 +2,13 @@
 # txs_top.toml  sign-off configuration of the transmit top
 # ----------------------------------------------------------------
 
-include  = ["signoff/txs_top.limits.toml", "signoff/txs_top.bumps.toml"]
+include  = ["signoff/txs_top.limits.toml", "signoff/txs_top.bumps.toml", "signoff/txs_top.$slice.toml"]
 design   = "design.json"
 patience = 4
+
+# the slice as its placed views, or as its RTL ports alone for an early run before the views exist
+[vars]
+slice = "views"
 
 [files]
 synth = "build/txs_top/1_synth.v"
@@ -28,14 +32,8 @@ name = "mbist"
 sdc  = ["constraints/txs_top_mbist.sdc"]
 
 # ================================================================
-# Slices and memories
+# Memories
 # ================================================================
-
-[[macro]]
-name = "txs_slice"
-lef  = "build/txs_slice/views/txs_slice.lef"
-gds  = "build/txs_slice/final.gds"
-lib  = { slow = "build/txs_slice/views/txs_slice_slow.lib", typical = "build/txs_slice/views/txs_slice_typical.lib", fast = "build/txs_slice/views/txs_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

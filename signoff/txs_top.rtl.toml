@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------
+# txs_top.rtl.toml  the slice by its RTL ports, before its views
+# ----------------------------------------------------------------
+
+[[macro]]
+name = "txs_slice"
