@@ -645,6 +645,7 @@ module txs_slice_tb;
     int U = 2;
     int V = 3;
     int R = 4;
+    int W = 5;
     int  now_tick;
     int  start_t;
     int  start_u;
@@ -701,25 +702,33 @@ module txs_slice_tb;
     commit(R, make_context(R, 256, 8, 12, 1), make_token(0, 21, now_tick));
     doorbell(R, 16'd4000);
     wait_cycles(500);
-    check_rate(R, 21);
+    check_rate(R, 21, 4, 3000);
     rate_update(R, 1'b0, 1'b1, 1'b0, 10, 0);
     wait_cycles(300);
-    check_rate(R, 10);
+    check_rate(R, 10, 4, 3000);
+
+    // A bucket that fills over several ticks: 13 units a tick against 64 a packet
+    rate_update(R, 1'b1, 1'b0, 1'b0, 0, 0);
+    now_tick = int'((cycle - release_cycle) / TICK_CYCLES) % 1024;
+    commit(W, make_context(W, 4096, 12, 6, 5), make_token(0, 13, now_tick));
+    doorbell(W, 16'd60);
+    wait_cycles(600);
+    check_rate(W, 13, 64, 6000);
   endtask
 
-  // Packets of cost 4 over 3,000 cycles at the given rate, within 4%
-  task automatic check_rate(int qp, int rate);
+  // Packets sent over a window at the given rate and cost, within 4% or one packet
+  task automatic check_rate(int qp, int rate, int cost, int window);
     int count;
     int expected;
     count = scoreboard.qp_packets[qp];
-    wait_cycles(3000);
+    wait_cycles(window);
     count    = scoreboard.qp_packets[qp] - count;
-    expected = 3000 * rate / (4 * TICK_CYCLES);
-    if (count * 100 < expected * 96 || count * 100 > expected * 104 + 100) begin
-      report_error($sformatf("queue pair %0d at rate %0d sent %0d packets in 3,000 cycles, expected %0d",
-                             qp, rate, count, expected));
+    expected = window * rate / (cost * TICK_CYCLES);
+    if (count * 100 < expected * 96 - 100 || count * 100 > expected * 104 + 100) begin
+      report_error($sformatf("queue pair %0d at rate %0d sent %0d packets of cost %0d in %0d cycles, expected %0d",
+                             qp, rate, count, cost, window, expected));
     end
-    $display("throttle: rate %0d gave %0d packets in 3,000 cycles", rate, count);
+    $display("throttle: rate %0d gave %0d packets of cost %0d in %0d cycles", rate, count, cost, window);
   endtask
 
   // Unconfigured queue pairs, register map and weights
@@ -798,7 +807,7 @@ module txs_slice_tb;
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
       weight[qp] = (qp * 7) % 16;
       csr_write(qp_weight_address(qp), 32'(weight[qp]));
-      commit_open(qp, make_context(qp, 33 + qp % 4, 6, 4, 1));
+      commit_open(qp, make_context(qp, 33 + qp % 4, 6, 5, 1));
       qps.push_back(qp);
     end
     wait_queues_empty();
@@ -834,6 +843,16 @@ module txs_slice_tb;
     end
     $display("config: %0d packets in %0d turns over %0d queue pairs", scoreboard.pick_order.size(),
              run_qp.size(), RESIDENT_QPS);
+
+    // Weights moved by 8, so queue pairs run dry in another order
+    scoreboard.record = 1'b0;
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      csr_write(qp_weight_address(qp), 32'((weight[qp] + 8) % 16));
+    end
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      doorbell(qp, 16'd24);
+    end
+    wait_drained(qps, 20000);
   endtask
 
   // Doorbells in every cycle of the scheduler frame on a queue pair being picked
