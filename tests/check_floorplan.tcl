@@ -359,7 +359,7 @@ proc chain_loads {net} {
     return $found
   }
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out\[*} [$bterm getName]]} {
       lappend found [list port [$bterm getName]]
     }
   }
