@@ -32,8 +32,8 @@ The results of the committed models are given in the following table
    ==================  ==========  ============  ========  ==============
    Model               States      Rules fired   Time      Result
    ==================  ==========  ============  ========  ==============
-   ``txs_msgflow``     1,632,192   7,201,036     21 s      no error
-   ``txs_sched_pipe``  3,477,957   15,538,968    42 s      no error
+   ``txs_msgflow``     1,632,192   7,201,036     17 s      no error
+   ``txs_sched_pipe``  3,442,908   15,295,698    33 s      no error
    ==================  ==========  ============  ========  ==============
 
 2. Message flow model
@@ -71,6 +71,7 @@ The sizes of the model are given in the following table.
    descriptor queue          1        at least 4
    read request skid         2        2
    messages posted per QP    1        up to 65,535
+   index modulus             2        65,536
    core resets per run       1        any
    ========================  =======  ====================================
 
@@ -168,8 +169,8 @@ order. The model checks the following properties.
 * ``throttled`` is clear from the first tick after the update that set
   it.
 * In every update, ``old`` clear means that the stamp gives the true
-  number of ticks since the last stamp, and ``old`` set means that at
-  least one sweep period has passed.
+  number of ticks since the last stamp, and ``old`` set means that more
+  than one sweep period has passed.
 
 4. Rules for the specification
 ==============================
@@ -215,6 +216,9 @@ specification, because the RTL and the testbench depend on it.
 10. Every register that carries a doorbell, rate or register-write credit
     pulse between the slice and the spine counter is reset by
     ``rst_core_n`` together with the counter.
+11. A core reset sets every ``old`` bit and clears every ``seen`` bit,
+    because the stamps in the token RAM date from before the reset. A
+    reset value of 0 lets the first refill use a stale stamp.
 
 5. Counterexamples and directed tests
 =====================================
@@ -222,16 +226,18 @@ specification, because the RTL and the testbench depend on it.
 Each counterexample below was found with a fault switch set false. The
 first three switches remove a mechanism that the plan already has. The
 others reproduce a reading of the plan that the models showed to be
-wrong, which led to rules 2 to 6 and 10. Each counterexample becomes the
-directed testbench test in the last column.
+wrong, which led to rules 2 to 6, 10 and 11. Each counterexample becomes
+the directed testbench test in the last column. Steps count the rules
+fired from the start state.
 
 .. table:: Counterexamples
 
    ======================  =====  ==========================================  =======================================
    Switch set false        Steps  Failure                                     Directed test
    ======================  =====  ==========================================  =======================================
-   ``FORWARDING``          12     pick of QP 1 in frame k+1 reads the         ``sched_back_to_back_pick``
-                                  context that frame k has not yet written
+   ``FORWARDING``          9      rate update on QP 0 in frame k+1 reads      ``sched_back_to_back_pick``
+                                  the credit from before the rate update of
+                                  frame k
    ``DOORBELL_WINS``       6      last pending message picked, doorbell in    ``sched_doorbell_in_update_cycle``
                                   the S2 cycle, ``active`` lost
    ``RECHECK_PAUSED``      12     pause in frame k, pick of the same QP in    ``sched_pause_then_pick``
@@ -240,10 +246,12 @@ directed testbench test in the last column.
                                   for a whole further tick
    ``AGE_AT_UPDATE``       12     stamp in the last tick of a period,         ``sched_age_sweep_boundary``
                                   write-back after the sweep, elapsed wraps
-   ``SWEEP_SEES_UPDATE``   --     update in a sweep cycle, ``old`` set on a   ``sched_age_sweep_boundary``
+   ``SWEEP_SEES_UPDATE``   9      update in a sweep cycle, ``old`` set on a   ``sched_age_sweep_boundary``
                                   fresh stamp
-   ``COMMIT_STAMPS_NOW``   --     commit with a staged stamp, refill over     ``sched_commit_stamp``
+   ``COMMIT_STAMPS_NOW``   9      commit with a staged stamp, refill over     ``sched_commit_stamp``
                                   a wrong elapsed time
+   ``RESET_SETS_OLD``      6      rate update before the first commit         none, see below
+                                  refills from a stamp older than the reset
    ``QUIET_TIME``          14     reset with a request accepted, same tag     ``fetch_reset_stale_beats``
                                   reissued, stale beat fills the new line
    ``DISCARD_RULE``        15     stale beat in the quiet time marks a free   ``fetch_reset_stale_beats``
@@ -251,6 +259,10 @@ directed testbench test in the last column.
    ``CREDIT_RESET``        3      credit pulse in flight at reset, sender     ``intake_reset_credit_pulse``
                                   then holds five credits
    ======================  =====  ==========================================  =======================================
+
+The ``RESET_SETS_OLD`` counterexample is not visible at the ports while
+rule 6 holds, because the commit overwrites the whole token word, so it
+is covered by the model alone.
 
 The stimulus and the expected outcome of each test are given in the
 following table. A tick is 64 cycles and a sweep is every 512 ticks.
@@ -261,7 +273,9 @@ following table. A tick is 64 cycles and a sweep is every 512 ticks.
    Test                                 Stimulus                                                         Expected
    ===================================  ===============================================================  ==========================================================
    ``sched_back_to_back_pick``          one queue pair active with unlimited rate and credit and         PSNs 0, 1, 2 ... without repeat or gap, every consumer
-                                        64 one-segment messages, every other queue pair idle             index sent once
+                                        64 one-segment messages, every other queue pair idle, then       index sent once, and the credit written by the first rate
+                                        two rate updates to it in consecutive frames (credit 5, then     update is decremented by later picks
+                                        pause 0 without ``set_credit``)
    ``sched_doorbell_in_update_cycle``   one message pending, the next doorbell timed to reach the        the second message is sent without a further doorbell
                                         flip-flops in the S2 cycle of the pick that takes the last
                                         segment, repeated at each cycle offset of the frame
@@ -300,9 +314,8 @@ deficit counter are not checked. The bound of one maintenance frame in
 four is not checked, and a run has at most two maintenance operations,
 the first normally the commit of queue pair 0. Messages have one
 segment, so the segment offset is not checked apart from the consumer
-index. Queue pair 1 keeps an unlimited configuration. Core reset and the
-descriptor handshake are left out, and a frame without a descriptor
-slot is modelled as an empty frame. Two maintenance operations on one
-queue pair within four cycles cannot occur, because frames are three
-cycles apart and the model has only two, so a rate update followed by a
-commit is covered only through the reference check.
+index. Queue pair 1 keeps an unlimited configuration. Core reset is
+modelled only as the start state, and the descriptor handshake is left
+out, so a frame without a descriptor slot is an empty frame. The token
+arithmetic is reduced to the sizes in section 3.1, so the saturation at
+16,383 tokens and costs above one are not checked.
