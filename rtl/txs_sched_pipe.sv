@@ -507,6 +507,11 @@ module txs_sched_pipe #(
       updated_token.stamp  = merge_now;
     end
 
+    // software cannot know the tick, so a commit stamps the bucket now
+    if (is_commit) begin
+      updated_token.stamp = merge_now;
+    end
+
     if (is_pick && pick_send) begin
       updated_context.psn = state_context.psn + 24'd1;
       if (wb_last) begin
