@@ -980,21 +980,17 @@ module txs_slice_tb;
     $display("reset: %0d packets, %0d dropped in flight", egress.packets, egress.dropped);
   endtask
 
-  // March C- on all six memories, then ordinary traffic
-  task automatic run_mbist();
+  // One March C- run: at ten operations an address over 256 addresses,
+  // mbist_done may not rise within 2,500 cycles of the start
+  task automatic march();
     int waited;
-    int qps [$] = '{7};
-    mbist_en = 1'b1;
-    wait_cycles(10);
-    if (mbist_done || mbist_fail) begin
-      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
-    end
     @(negedge clk_core);
     mbist_start = 1'b1;
     wait_cycles(4);
     @(negedge clk_core);
     mbist_start = 1'b0;
-    waited = 0;
+    wait_cycles(12);
+    waited = 16;
     while (!mbist_done && waited < 20000) begin
       @(posedge clk_core);
       waited++;
@@ -1005,12 +1001,26 @@ module txs_slice_tb;
     end
     if (!mbist_done) begin
       report_error("mbist_done not asserted within 20,000 cycles");
+    end else if (waited < 2500) begin
+      report_error($sformatf("mbist_done %0d cycles after mbist_start, before March C- can end", waited));
     end
     wait_cycles(10);
     if (mbist_fail) begin
       report_error("mbist_fail after March C-");
     end
     $display("mbist: done after %0d cycles", waited);
+  endtask
+
+  // March C- on every memory twice, then a core reset and traffic
+  task automatic run_mbist();
+    int qps [$];
+    mbist_en = 1'b1;
+    wait_cycles(10);
+    if (mbist_done || mbist_fail) begin
+      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
+    end
+    march();
+    march();
     @(negedge clk_core);
     mbist_en = 1'b0;
 
@@ -1023,6 +1033,7 @@ module txs_slice_tb;
     setup_registers();
     commit_open(7, make_context(7, 5000, 13, 2, 5));
     doorbell(7, 16'd2);
+    qps.push_back(7);
     wait_drained(qps, 4000);
   endtask
 

@@ -193,7 +193,7 @@ module txs_top_tb;
   longint      cfg_words      = 0;
 
   longint      release_cycle  = 0;
-  longint      first_request  = -1;
+  longint      first_slice_request [SLICES];
   int          qp_requests [SLICES][256];
   bit          rdreq_held     = 1'b0;
   logic [69:0] rdreq_word;
@@ -249,8 +249,8 @@ module txs_top_tb;
           report_error($sformatf("read request at %012h tagged for slice %0d", host_rdreq_addr,
                                  host_rdreq_tag[8:6]));
         end
-        if (first_request < 0) begin
-          first_request = cycle;
+        if (first_slice_request[host_rdreq_tag[8:6]] < 0) begin
+          first_slice_request[host_rdreq_tag[8:6]] = cycle;
         end
       end
     end
@@ -472,8 +472,10 @@ module txs_top_tb;
     end
     db_queue.delete();
     rate_queue.delete();
-    first_request = -1;
-    rdreq_held    = 1'b0;
+    rdreq_held = 1'b0;
+    foreach (first_slice_request[s]) begin
+      first_slice_request[s] = -1;
+    end
   endtask
 
   // The configuration source is reset with its domain and drops what it holds
@@ -576,8 +578,21 @@ module txs_top_tb;
     host.duplicate_percent = 5;
     setup_registers();
     configure_mixed(qps, 3, 2);
+
+    // Queue pairs with no credit and no rate, freed by runs of eight doorbells
+    // and eight rate updates to one slice at a time
+    for (int k = 0; k < 8; k++) begin
+      commit(CFG_BROADCAST, 100 + k, make_context(scoreboard[0], SLICES, 100 + k, 36, 6, 2, 1, 0),
+             make_token(0, 0, 0));
+    end
+    wait_cfg_sent();
+    wait_cycles(400);
     for (int s = 0; s < SLICES; s++) begin
-      rate_update(s, s, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
+      for (int k = 0; k < 8; k++) begin
+        doorbell(s, 100 + k, 16'd2);
+        rate_update(s, 100 + k, 1'b0, 1'b1, 1'b1, RATE_UNLIMITED, CREDIT_UNLIMITED);
+        qps.push_back((s << 8) | (100 + k));
+      end
     end
     wait_drained(qps, 40000);
     $display("ready: %0d words, %0d configuration words", total_words(), cfg_words);
@@ -696,22 +711,28 @@ module txs_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       doorbell(s, 180 + s, 16'd3);
       rate_update(s, 201, 1'b1, 1'b0, 1'b0, 0, 0);
+      doorbell(s, 190, 16'd1);
     end
     release_core_reset();
-    wait_cycles(40);
 
+    // A queue pair configured at once shows each slice's quiet time
     qps.delete();
+    commit_open(CFG_BROADCAST, 190, make_context(scoreboard[0], SLICES, 190, 36, 6, 2, 1));
     setup_registers();
     for (int s = 0; s < SLICES; s++) begin
       commit_open(s, 180 + s, context_for(s, 180 + s, 600, 10, 2, 1));
       commit_open(s, 201, context_for(s, 201, 36, 6, 3, 1));
       doorbell(s, 201, 16'd5);
       qps.push_back((s << 8) | (180 + s));
+      qps.push_back((s << 8) | 190);
     end
-    wait_cycles(1200);
-    if (first_request >= 0 && first_request - release_cycle < 1020) begin
-      report_error($sformatf("read request %0d cycles after reset release, within the quiet time",
-                             first_request - release_cycle));
+    wait_cycles(1300);
+    for (int s = 0; s < SLICES; s++) begin
+      if (first_slice_request[s] < 0 || first_slice_request[s] - release_cycle < 1020
+          || first_slice_request[s] - release_cycle > 1200) begin
+        report_error($sformatf("slice %0d issued its first read request %0d cycles after reset release, quiet time 1,024",
+                               s, first_slice_request[s] < 0 ? -1 : first_slice_request[s] - release_cycle));
+      end
     end
     wait_drained(qps, 20000);
     for (int s = 0; s < SLICES; s++) begin
@@ -725,21 +746,17 @@ module txs_top_tb;
     $display("core_reset: %0d words", total_words());
   endtask
 
-  // March C- in every slice, then a core reset and ordinary traffic
-  task automatic run_mbist();
-    int qps [$];
+  // One March C- run: at ten operations an address over 256 addresses,
+  // mbist_done may not rise within 2,500 cycles of the start
+  task automatic march();
     int waited;
-    mbist_en = 1'b1;
-    wait_cycles(10);
-    if (mbist_done || mbist_fail) begin
-      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
-    end
     @(negedge clk_core);
     mbist_start = 1'b1;
     wait_cycles(4);
     @(negedge clk_core);
     mbist_start = 1'b0;
-    waited = 0;
+    wait_cycles(12);
+    waited = 16;
     while (!mbist_done && waited < 20000) begin
       @(posedge clk_core);
       waited++;
@@ -750,15 +767,30 @@ module txs_top_tb;
     end
     if (!mbist_done) begin
       report_error("mbist_done not asserted within 20,000 cycles");
+    end else if (waited < 2500) begin
+      report_error($sformatf("mbist_done %0d cycles after mbist_start, before March C- can end", waited));
     end
     wait_cycles(10);
     if (mbist_fail) begin
       report_error("mbist_fail after March C-");
     end
     $display("mbist: done after %0d cycles", waited);
+  endtask
+
+  // March C- on every memory twice, then a core reset and traffic
+  task automatic run_mbist();
+    int qps [$];
+    mbist_en = 1'b1;
+    wait_cycles(10);
+    if (mbist_done || mbist_fail) begin
+      report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
+    end
+    march();
+    march();
     @(negedge clk_core);
     mbist_en = 1'b0;
 
+    // BIST leaves the RAMs overwritten, so a core reset comes before traffic
     wait_cycles(4);
     assert_core_reset();
     wait_cycles(8);
@@ -777,6 +809,7 @@ module txs_top_tb;
     for (int s = 0; s < SLICES; s++) begin
       scoreboard[s] = new(s);
       egress[s]     = new(s, scoreboard[s]);
+      first_slice_request[s] = -1;
       for (int qp = 0; qp < 256; qp++) begin
         qp_requests[s][qp] = 0;
       end
