@@ -229,7 +229,7 @@ package txs_model_pkg;
       end
     endfunction
 
-    // One 32-bit register write; a write to qp_config word 4 returns the commit
+    // One 32-bit register write, which returns the commit for qp_config word 4
     function commit_t write(logic [15:0] address, logic [31:0] data);
       commit_t commit;
       int      entry;

@@ -183,8 +183,8 @@ package txs_bench_pkg;
       return epoch.state.ci == producer[qp] && epoch.state.seg_offset == 16'd0;
     endfunction
 
-    // A read request names its queue pair and epoch by address, and must be
-    // that epoch's next segment; its first line follows the ring
+    // A read request names its queue pair and epoch by address and must be
+    // that epoch's next segment. Its first line follows the ring.
     function void check_request(logic [47:0] addr, int len, logic [5:0] line);
       txs_epoch epoch;
       segment_t seg;

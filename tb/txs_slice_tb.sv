@@ -544,7 +544,7 @@ module txs_slice_tb;
     wait_first_word(3000);
     measure(6000, 600);
 
-    // A run of n beats stalls the builder for n - 4 cycles; the window may cut one stall
+    // A run of n beats stalls the builder for n - 4 cycles, and the window may cut one stall
     bound = 1000 * packet_words(MAX_SEGMENT) / (packet_words(MAX_SEGMENT) + MAX_SEGMENT / LINE_BYTES - 4)
           - 1000 * (MAX_SEGMENT / LINE_BYTES - 4) / 6000;
     $display("burst: %0d words in 6000 cycles, %0d words per kcycle, bound %0d",

@@ -341,7 +341,7 @@ module txs_top_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  // One configuration packet; the scoreboards take its writes unless it is to be lost
+  // One configuration packet, whose writes the scoreboards take unless it is to be lost
   function automatic void cfg_send(int target, logic [15:0] address, word_queue_t data,
                                    bit applied = 1'b1);
     cfg_packet_t packet;
@@ -542,7 +542,7 @@ module txs_top_tb;
   // ----------------------------------------------------------------
 
   // Power virus on every slice: 4,096-byte segments at full rate, completion
-  // bus saturated. VIRUS_QPS queue pairs a slice keep every slice busy; all
+  // bus saturated. VIRUS_QPS queue pairs a slice keep every slice busy. All
   // 256 would take 1,280 configuration writes, about 33,000 cycles.
   task automatic run_workload();
     set_pattern(PATTERN_ALTERNATE);
