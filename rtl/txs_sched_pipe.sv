@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module txs_sched_pipe #(
-  parameter int NUM_QP = 256
+  parameter int NUM_QP = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,

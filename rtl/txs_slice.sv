@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module txs_slice #(
-  parameter int NUM_QP = 256
+  parameter int NUM_QP = 128
 ) (
   input  logic           clk_core,
   input  logic           rst_core_n,

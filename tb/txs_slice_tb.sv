@@ -10,7 +10,7 @@ module txs_slice_tb;
   import txs_bench_pkg::*;
 
   // Must match the slice's NUM_QP
-  localparam int RESIDENT_QPS = 256;
+  localparam int RESIDENT_QPS = 128;
 
   localparam int SLICE_INDEX = 0;
   localparam int WATCHDOG    = 60000;
