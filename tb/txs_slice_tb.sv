@@ -778,6 +778,15 @@ module txs_slice_tb;
     qps.push_back(10);
     wait_drained(qps, 4000);
 
+    // Doorbells and rate updates beyond NUM_QP are dropped with their credits returned
+    for (int qp = RESIDENT_QPS; qp < 256; qp += 16) begin
+      doorbell(qp + 9, 16'd9);
+      doorbell(qp + 10, 16'd7);
+      rate_update(qp + 9, 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    doorbell(9, 16'd6);
+    wait_drained(qps, 2000);
+
     weight_sweep();
   endtask
 

@@ -709,22 +709,22 @@ module txs_top_tb;
 
     // Queued in reset, offered from the first cycle after release
     for (int s = 0; s < SLICES; s++) begin
-      doorbell(s, 180 + s, 16'd3);
-      rate_update(s, 201, 1'b1, 1'b0, 1'b0, 0, 0);
-      doorbell(s, 190, 16'd1);
+      doorbell(s, 80 + s, 16'd3);
+      rate_update(s, 91, 1'b1, 1'b0, 1'b0, 0, 0);
+      doorbell(s, 90, 16'd1);
     end
     release_core_reset();
 
     // A queue pair configured at once shows each slice's quiet time
     qps.delete();
-    commit_open(CFG_BROADCAST, 190, make_context(scoreboard[0], SLICES, 190, 36, 6, 2, 1));
+    commit_open(CFG_BROADCAST, 90, make_context(scoreboard[0], SLICES, 90, 36, 6, 2, 1));
     setup_registers();
     for (int s = 0; s < SLICES; s++) begin
-      commit_open(s, 180 + s, context_for(s, 180 + s, 600, 10, 2, 1));
-      commit_open(s, 201, context_for(s, 201, 36, 6, 3, 1));
-      doorbell(s, 201, 16'd5);
-      qps.push_back((s << 8) | (180 + s));
-      qps.push_back((s << 8) | 190);
+      commit_open(s, 80 + s, context_for(s, 80 + s, 600, 10, 2, 1));
+      commit_open(s, 91, context_for(s, 91, 36, 6, 3, 1));
+      doorbell(s, 91, 16'd5);
+      qps.push_back((s << 8) | (80 + s));
+      qps.push_back((s << 8) | 90);
     end
     wait_cycles(1300);
     for (int s = 0; s < SLICES; s++) begin
@@ -736,11 +736,11 @@ module txs_top_tb;
     end
     wait_drained(qps, 20000);
     for (int s = 0; s < SLICES; s++) begin
-      if (scoreboard[s].qp_packets[201] != 0) begin
-        report_error($sformatf("slice %0d queue pair 201 sent although paused in the first cycle after reset", s));
+      if (scoreboard[s].qp_packets[91] != 0) begin
+        report_error($sformatf("slice %0d queue pair 91 sent although paused in the first cycle after reset", s));
       end
-      rate_update(s, 201, 1'b0, 1'b0, 1'b0, 0, 0);
-      qps.push_back((s << 8) | 201);
+      rate_update(s, 91, 1'b0, 1'b0, 1'b0, 0, 0);
+      qps.push_back((s << 8) | 91);
     end
     wait_drained(qps, 20000);
     $display("core_reset: %0d words", total_words());
