@@ -83,6 +83,17 @@ foreach lib $synth_libs {
 }
 abc -D $synth_period_ps {*}$lib_args {*}$dont_use_args -constr $constraint_file
 
+# Instances of a hardened block keep no parameters, because its netlist
+# module has none.
+foreach module $synth_blackboxes {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach name [lsort -unique [regexp -all -inline {parameter \\(\S+)} $cells]] {
+    if {![string match parameter* $name]} {
+      setparam -unset $name t:$module
+    }
+  }
+}
+
 setundef -zero
 splitnets
 opt_clean -purge

@@ -5,6 +5,11 @@
 source flow/open.tcl
 source flow/util.tcl
 
+# ABC buffers wide nets as chains of BUFx2, four deep on some paths. They
+# are removed here so that placement sees the nets whole and the flow
+# buffers them by location.
+remove_buffers
+
 # ----------------------------------------------------------------
 # Outline, macros, pins and keep-outs
 # ----------------------------------------------------------------

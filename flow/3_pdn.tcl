@@ -12,8 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 source flow/$level.pdn.tcl
 
-pdngen
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
+foreach net $grid_check_nets {
+  check_power_grid -net $net -floorplanning {*}$grid_check_options
 }
 write_db $out_dir/3_pdn.odb

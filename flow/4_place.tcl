@@ -4,14 +4,16 @@
 
 source flow/open.tcl
 source flow/util.tcl
+source flow/fanout.tcl
 
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
 
+buffer_wide_nets $tree_fanout BUFx4_ASAP7_75t_L
+estimate_parasitics -placement
 repair_design
 report_floating_nets
 
@@ -31,4 +33,5 @@ global_connect
 estimate_parasitics -placement
 set stage 4_place
 source flow/report.tcl
+write_def $out_dir/4_place.def
 write_db $out_dir/4_place.odb

@@ -84,6 +84,8 @@ verdict macro_placement $illegal
 # Supplies
 # ----------------------------------------------------------------
 
+# Cells are not on rows before legalization, so the grid is checked alone
+# and each cell's supply pins by their nets.
 set unconnected {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -93,7 +95,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning {*}$grid_check_options} message]} {
     lappend unconnected "$net: $message"
   }
 }

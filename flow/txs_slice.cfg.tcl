@@ -21,7 +21,7 @@ set block_libs  {slow {} fast {} typical {}}
 # Floorplan
 # ----------------------------------------------------------------
 
-set die_size          {234.16 118.26}
+set die_size          {278.64 140.67}
 set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0
@@ -31,13 +31,16 @@ set token_ram_offset  20.0
 # Power grid
 # ----------------------------------------------------------------
 
-set supply_pin_pitch  10.8
+set supply_pin_pitch    10.8
+set grid_check_nets     {VDD VSS}
+set grid_check_options  {}
 
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
 
 set signal_layers     M2-M6
+set tree_fanout       24
 set place_density     0.62
 set scan_domains      {0 8 clk_core}
 set scan_exclude      {*u_reset_sync.*}

@@ -32,3 +32,5 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The memories' supply pins are M4 bars, reached by the M5 straps above.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram*} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen

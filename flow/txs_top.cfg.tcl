@@ -35,14 +35,21 @@ set monitor_blocked_layers  {M1 M2 M3 M4 M5 M6 M7}
 # Power grid
 # ----------------------------------------------------------------
 
-set supply_pin_pitch  10.8
-set bump_pitch        50.0
+set supply_pin_pitch    10.8
+set bump_pitch          50.0
+
+# check_power_grid took over seven minutes a net on the top's grid, so the
+# top's grid is left to sign-off. The top has no supply pins because its
+# bumps feed M9 at sign-off.
+set grid_check_nets     {}
+set grid_check_options  {-dont_require_terminals}
 
 # ----------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------
 
 set signal_layers     M2-M7
+set tree_fanout       24
 set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}
 set scan_exclude      {*_sync.stage1*}

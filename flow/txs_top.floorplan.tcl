@@ -63,6 +63,37 @@ set monitor_box [list \
 
 create_blockage -region $monitor_box
 set block [ord::get_db_block]
+
+# tapcell cuts rows only at macros, so the rows through the keep-out are
+# cut here and keep no taps or cells inside it.
+set cut_west [ord::microns_to_dbu [expr {[lindex $monitor_box 0] - $macro_row_halo}]]
+set cut_east [ord::microns_to_dbu [expr {[lindex $monitor_box 2] + $macro_row_halo}]]
+set cut_low  [ord::microns_to_dbu [lindex $monitor_box 1]]
+set cut_high [ord::microns_to_dbu [lindex $monitor_box 3]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cut_low || [$box yMin] >= $cut_high ||
+      [$box xMax] <= $cut_west || [$box xMin] >= $cut_east} {
+    continue
+  }
+  set name   [$row getName]
+  set site   [$row getSite]
+  set step   [$site getWidth]
+  set orient [$row getOrient]
+  set west   [$box xMin]
+  set east   [$box xMax]
+  set y      [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($cut_west - $west) / $step}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $west $y $orient HORIZONTAL $west_sites $step
+  }
+  set east_start [expr {$west + (($cut_east - $west + $step - 1) / $step) * $step}]
+  set east_sites [expr {($east - $east_start) / $step}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+  }
+}
 foreach layer $monitor_blocked_layers {
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
   odb::dbObstruction_create $block $tech_layer {*}[lmap value $monitor_box {ord::microns_to_dbu $value}]

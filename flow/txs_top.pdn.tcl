@@ -46,9 +46,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Stock V6 and V8 arrays stand closer than the deck's cut spacing.
+# Stock V6 and V8 arrays stand closer than the deck's cut spacing. A full
+# V8 array under every crossing held the grid build for many minutes, and
+# 36 cuts already take a crossing's resistance below a milliohm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 6 -max_columns 6
 
 # ----------------------------------------------------------------
 # Slices
@@ -58,3 +60,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # array, which is where the slice is fed.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells txs_slice -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M7 M8}
+
+pdngen
+
+# ----------------------------------------------------------------
+# Routing over the slices
+# ----------------------------------------------------------------
+
+# The slice's abstract leaves M7 open between its supply pins, and top
+# signals take M7 only in the spine and the channels.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+foreach slice $slices {
+  set box [$slice getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
