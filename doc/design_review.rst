@@ -74,9 +74,10 @@ is the Murphi model of the scheduler frame. No requirement was eased.
          slice. Side by side, the context RAM's            north edge about 20 um east, both with
          pins face the token RAM's back.                   pins east.
    R13   From a west-edge clock pin the          medium    ``clk_core`` enters on the north edge       clock insertion and skew
-         farthest slice pin is at least 860 um             between slices 1 and 2 (about 610 um to     script; flat timing
-         of route, about 326 ps against a                  the farthest slice pin). The banks take an  script
-         300 ps share.                                     early tap instead of hold buffers.
+         farthest slice pin is at least 860 um             between slices 1 and 2 (about 710 um to     script; flat timing
+         of route, about 326 ps against a                  the farthest slice pin at the present       script
+         300 ps share.                                     outline). The banks take an
+                                                           early tap instead of hold buffers.
    ====  ======================================  ========  ==========================================  ==========================
 
 2. Second review
@@ -112,4 +113,25 @@ table.
          first doorbell can send thousands of              context reaches the RAM, is needed for      slice ``test=doorbell``
          stale messages.                                   eligibility. Doorbells before it stay
                                                            pending.
+   ====  ======================================  ========  ==========================================  ==========================
+
+3. Findings of the unit work
+============================
+
+A datapath unit test at a 64-cycle host latency found the fault in the
+following table in the plan's full-rate condition.
+
+.. table:: Findings of the unit work
+
+   ====  ======================================  ========  ==========================================  ==========================
+   No.   Failing case                            Severity  Fix                                         Covered by
+   ====  ======================================  ========  ==========================================  ==========================
+   U1    The plan asks only that a slice's       high      The specification states the full-rate      slice ``test=workload``
+         beats average one in four cycles. At              condition as each request's beats at three  (beats at three in four);
+         4,096-byte MTU a segment's 33 beats               in every four cycles and a round trip of    slice ``test=burst``
+         then take 129 cycles, longer than the             up to about 70 cycles at the slice pins,
+         130-word packet less the slice's own              and gives the rates at one beat in four
+         latency, so the slice sends about 630             and under back-to-back bursts.
+         words per kilocycle (626 measured),
+         not 1,000.
    ====  ======================================  ========  ==========================================  ==========================

@@ -9,8 +9,12 @@ Cloudberry-TXS Integration Notes
 1. Block
 ========
 
-``txs_top`` is delivered as one hardened block of 986 x 376 um that contains
-eight placed copies of the hardened slice ``txs_slice``. It connects to the
+``txs_top`` is delivered as one hardened block that contains eight placed
+copies of the hardened slice ``txs_slice``, each serving 128 queue pairs.
+With the present slice outline the block is 1,172.56 x 425.34 um. The slice
+outline is still the one sized for 256 queue pairs and is expected to
+shrink to about 261 x 130 um of core, which would make the block about
+1,110 x 410 um (an estimate). It connects to the
 host interface and the configuration source on its west edge, to the egress
 arbiter of port 0 on its north edge (slices 0 to 3) and to that of port 1 on
 its south edge (slices 4 to 7). Ports, formats and ordering rules are given
@@ -20,7 +24,7 @@ in the interface specification and are not repeated here.
 ====================
 
 ``clk_core`` (900 MHz) enters on the north edge, in the channel between
-slices 1 and 2 (x about 493 um). ``clk_cfg`` (250 MHz) enters on the west
+slices 1 and 2 (x about 586 um). ``clk_cfg`` (250 MHz) enters on the west
 edge and is asynchronous to ``clk_core``. The block's I/O budgets count from
 the mean clock arrival at its registers, so the chip's clock tree must
 deliver ``clk_core`` to the block's partners with the same insertion delay
@@ -39,21 +43,31 @@ of the stream, as listed in the following table.
    configuration source                    ``rst_cfg_n``    a configuration reset discards a packet in progress
    ======================================  ===============  ==================================================
 
+Both resets may be asserted asynchronously, and their release passes
+synchronizers inside the block. ``rst_core_n`` must be held low for at
+least four cycles of a running ``clk_core``, because the spine's column
+registers enter reset up to three cycles after the slices. A shorter pulse
+can let a doorbell or register write that was already in the spine reach a
+slice that has left reset.
+
 A core reset drops any packet in flight on egress, and the egress arbiter
 must discard the partial packet and release its grant. After a core reset
 the block issues no read request for ``quiet_cycles`` cycles (1,024 after
 reset), which must exceed the host's longest completion latency. A core
-reset also clears every queue pair's configured bit, so software must write
-every queue pair's configuration again. Both resets may be asserted
-asynchronously, and their release passes synchronizers inside the block.
+reset also clears every queue pair's configured bit and producer index.
+Software must therefore commit every queue pair's configuration again and
+ring a doorbell with the absolute producer index, in either order. The
+header registers and the destination table keep no reset value and must be
+written again after power-up.
 
 3. Host interface
 =================
 
 The completion bus has no ready. Every beat offered is taken, one a cycle,
-and a beat for a line that is not waiting is discarded. The host must return
-each request's beats once each and in increasing beat order, and it must
-accept at most one read request a cycle.
+and a beat for a line that is not waiting is discarded. The host must
+return the beats of each request exactly once and in increasing beat order,
+because a slice starts a packet as soon as its last line has arrived. The
+host must accept at most one read request a cycle.
 
 The host's round trip sets the rates that the block reaches. The bounds are
 derived in the specification (section 5) at the slice pins, and the spine
@@ -72,8 +86,9 @@ pins in the following table.
    ===============================================  ==============================  =====================
 
 The 4,096-byte case also needs each request's beats to arrive at three in
-every four cycles, never more densely. A run of *n* back-to-back beats to one
-slice costs that slice *n* - 4 cycles. The round trip is counted from the
+every four cycles. One beat in four gives only about 620 words per kilocycle,
+and a run of *n* back-to-back beats to one slice costs that slice *n* - 4
+cycles. The round trip is counted from the
 cycle in which the host takes a request on ``host_rdreq_*`` to the first beat
 of that request on ``host_cpl_*``. These figures are estimates until the
 testbenches measure them.
@@ -91,7 +106,7 @@ The pin sides are listed in the following table.
    ================================================  =============  ============================================
    Ports                                             Edge           Position
    ================================================  =============  ============================================
-   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           spine's west end (y 128 to 248 um), M4, M6
+   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           spine's west end (y 153 to 273 um), M4, M6
    ``clk_core``                                      north          channel between slices 1 and 2
    ``egress0_*`` to ``egress3_*``                    north          above the builder channel of each slice
    ``egress4_*`` to ``egress7_*``                    south          below the builder channel of each slice
@@ -110,10 +125,11 @@ rail under its 16 um pad. The block is signed off with these points as its
 supply sources, so the chip's bumps must land on them.
 
 The chip's voltage and temperature monitor is placed in the 20 x 30 um
-keep-out centred at (440, 188) um in the spine, next to the builder channels
-of slices 1 and 5. The keep-out has no cells and no wires on M1 to M7. The
-two bump sites of each rail nearest it belong to the monitor's own supply and
-are not connected to the block's grid.
+keep-out on the spine's centre line under the builder channel of slice 1,
+at about (532, 213) um with the present outline, next to the builder
+channels of slices 1 and 5. The keep-out has no cells and no wires on M1 to
+M7. The two bump sites of each rail nearest it belong to the monitor's own
+supply and are not connected to the block's grid.
 
 The estimated virus power is 530 mW (57 mW a slice and 70 mW for the spine),
 about 760 mA a rail at 0.70 V. The block's static drop is at most 2.4% of the
@@ -148,32 +164,38 @@ The reset synchronizer flops are not on any chain.
 Memory BIST runs with ``mbist_en`` held at 1, ``test_mode`` and ``scan_en``
 at 0 and both clocks at their functional frequencies. No host or
 configuration traffic may be offered during the run. A rising edge on
-``mbist_start`` starts March C- on all 48 memories at once. ``mbist_done``
-rises after about 2,600 cycles, and ``mbist_fail`` is then valid and stays
-set until the next start. BIST overwrites the context and token memories, so
-``mbist_en`` must return to 0 and a core reset must follow before functional
-use.
+``mbist_start`` starts March C- on all 48 memories. The start reaches
+slice column *c* *c* cycles after column 0 and clears the previous done and
+fail. ``mbist_done`` and ``mbist_fail`` are masked for 16 cycles after the
+start edge. ``mbist_done`` rises about 2,576 cycles after the edge on the
+pin, and ``mbist_fail`` is then valid and stays set until the next start.
+Setting ``mbist_en`` to 0 aborts a run. BIST overwrites the context and
+token memories, so ``mbist_en`` must return to 0 and a core reset must
+follow before functional use.
 
 6. Hand-off views
 =================
 
 The ``make`` targets of the repository build the views in the following
-table for each level from a clean checkout.
+table. The flow ends at placement so far, so the routed views are not built
+yet and the slice views are written from the placed slice with placement
+parasitics.
 
 .. table:: Hand-off views
 
-   =======  ======================================  ====================================
-   View     Slice                                   Top
-   =======  ======================================  ====================================
-   GDS      ``build/handoff/txs_slice.gds``         ``build/handoff/txs_top.gds``
-   LEF      ``build/handoff/txs_slice.lef``         ``build/handoff/txs_top.lef``
-   Liberty  ``build/handoff/txs_slice_CORNER.lib``  ``build/handoff/txs_top_CORNER.lib``
-   Netlist  ``build/handoff/txs_slice.v``           ``build/handoff/txs_top.v``
-   SPEF     ``build/handoff/txs_slice.spef``        ``build/handoff/txs_top.spef``
-   SDC      ``constraints/txs_slice_MODE.sdc``      ``constraints/txs_top_MODE.sdc``
-   =======  ======================================  ====================================
+   ========  =================================================  ===================================  ===============
+   View      Slice                                              Top                                  Target
+   ========  =================================================  ===================================  ===============
+   Netlist   ``build/txs_slice/1_synth.v`` (synthesized)        ``build/txs_top/1_synth.v``          ``synth-*``
+   LEF       ``build/txs_slice/views/txs_slice.lef``            not built yet                        ``slice-views``
+   Liberty   ``build/txs_slice/views/txs_slice_slow.lib``,      not built yet                        ``slice-views``
+             ``build/txs_slice/views/txs_slice_fast.lib``
+   SDC       ``constraints/txs_slice_MODE.sdc``                 ``constraints/txs_top_MODE.sdc``     in the source
+   GDS       not built yet                                      not built yet
+   SPEF      not built yet                                      not built yet
+   ========  =================================================  ===================================  ===============
 
-CORNER is ``ss``, ``tt`` or ``ff`` and MODE is ``func``, ``shift`` or
-``mbist``. The Liberty views are written from an SDC without the clock port's
-driving cell, one corner a session. Figures that rest on the SRAM macros'
-typical-only models are estimates.
+MODE is ``func``, ``shift`` or ``mbist``. Each Liberty view is written in a
+session of its own corner from a copy of the SDC without the clock port's
+driving cell. Figures that rest on the SRAM macros' typical-only models are
+estimates.

@@ -125,6 +125,8 @@ buffer.
 
 The doorbell, rate and register write queues of a slice are four entries
 deep. The sender starts with four credits for each queue after a core reset.
+Every register that carries a credit pulse between a slice and the spine is
+reset with ``rst_core_n`` together with the spine's credit counters.
 
 4. Host messages
 ================
@@ -134,7 +136,8 @@ deep. The sender starts with four credits for each queue after a core reset.
 
 A doorbell names a queue pair and gives its new send-queue producer index.
 It is written straight into the queue pair's flip-flops and sets its active
-bit. Reserved bits are ignored.
+bit. The top clears the reserved bits of doorbells and rate updates, so they
+reach the slices as zero.
 
 .. table:: Doorbell format
 
@@ -147,8 +150,9 @@ bit. Reserved bits are ignored.
    63:32    reserved
    =======  ===================  ================================================
 
-A doorbell whose local queue pair is at or above ``NUM_QP`` is discarded
-and its credit returned.
+``NUM_QP`` is 128. A doorbell, rate update, commit or weight write whose
+local queue pair is from 128 to 255 is discarded, and its credit is
+returned.
 
 4.2 Rate update
 ---------------
@@ -184,8 +188,9 @@ cycle.
 4.4 Completion beat
 -------------------
 
-A completion beat carries one line. Beats of one request arrive in
-increasing beat order, possibly interleaved with beats of other requests.
+A completion beat carries one line. The beats of one request must arrive
+exactly once and in increasing beat order, and they may be interleaved with
+beats of other requests.
 ``host_cpl_last`` marks the final beat of a request. The completion bus has
 no ready. Beat *b* of the request tagged ``{s, l}`` is written into staging
 line ``(l + b) mod 64`` of slice *s*. A beat whose staging line is not
@@ -195,8 +200,8 @@ waiting for data (after a core reset, or a duplicate) is discarded.
 ================
 
 Every segment becomes one RoCEv2 packet: a 54-byte header, the payload,
-0 to 3 pad bytes that bring the payload to a multiple of four bytes, and the
-4-byte invariant CRC. Word *w* of the packet holds bytes 32w to 32w+31.
+0 to 3 zero pad bytes that bring the payload to a multiple of four bytes,
+and the 4-byte invariant CRC. Word *w* of the packet holds bytes 32w to 32w+31.
 ``tkeep`` is all ones except on the last word, where it marks the valid
 bytes from byte 0 upward.
 
@@ -250,7 +255,7 @@ land in the addressed slice as 32-bit writes. There is no read path.
    Address          Name                  Function
    ===============  ====================  =============================================================
    0x0000-0x07FF    ``qp_config``         [10:3] queue pair, [2:0] word: 0 to 3 context words, 4 token word
-   0x0800-0x08FF    ``qp_weight``         [7:0] queue pair; data[3:0] round-robin weight, 0 reads as 1
+   0x0800-0x08FF    ``qp_weight``         [7:0] queue pair; data[3:0] round-robin weight, 0 counts as 1
    0x1000           ``src_mac_lo``        source MAC [31:0]
    0x1001           ``src_mac_hi``        source MAC [47:32] in data[15:0]
    0x1002           ``src_ip``            source IPv4 address
@@ -263,11 +268,16 @@ land in the addressed slice as 32-bit writes. There is no read path.
    ===============  ====================  =============================================================
 
 Writes to ``qp_config`` words 0 to 3 are held in four staging registers of
-the slice. A write to word 4 commits the queue pair: one maintenance
-operation writes the staged 128-bit context and the token word, and sets the
-queue pair's configured bit. A queue pair is eligible for a pick only when
-configured. A core reset clears every configured bit. Unmapped addresses
-are ignored.
+the slice, shared by all queue pairs, so their queue-pair field has no
+effect. A write to word 4 commits the queue pair that it names: one
+maintenance operation writes the staged 128-bit context and the tokens and
+rate of the token word, stamps the bucket with the current tick and sets
+the queue pair's configured bit (specification section 3.6). A queue pair
+is eligible for a pick only when configured. A core reset clears every
+configured bit and sets every weight to 0. ``src_mac_lo``, ``src_mac_hi``,
+``src_ip``, ``udp_src_port``, the destination table and the staging
+registers have no reset value and are undefined until written. Unmapped
+addresses are ignored.
 
 .. table:: Context word (256 x 128)
 
@@ -281,7 +291,7 @@ are ignored.
    75:60     ``msg_len``      message length in bytes, 1 to 2^slot_log2
    91:76     ``seg_offset``   byte offset of the next segment within the message
    115:92    ``psn``          next packet sequence number
-   118:116   ``pmtu``         path MTU: 1 = 256, 2 = 512, 3 = 1,024, 4 = 2,048, 5 = 4,096 bytes
+   118:116   ``pmtu``         path MTU: 1 = 256, 2 = 512, 3 = 1,024, 4 = 2,048, other = 4,096 bytes
    122:119   ``dest``         destination table entry
    127:123   ``credit``       packets that may still be sent; 31 is unlimited
    ========  ===============  ===========================================================
@@ -296,7 +306,8 @@ Every message of a queue pair has the queue pair's ``msg_len``. Message
    ========  ===============  ===========================================================
    13:0      ``tokens``       64-byte units, saturating at 16,383
    21:14     ``rate``         refill per tick in 64-byte units; 255 is unlimited
-   31:22     ``stamp``        tick of the last refill, modulo 1,024
+   31:22     ``stamp``        tick of the last refill, modulo 1,024; ignored by a commit
+
    ========  ===============  ===========================================================
 
 A tick is 64 core cycles.
@@ -324,6 +335,13 @@ A configuration packet is 3 to 10 words on ``cfg_tdata``, the last marked by
 
 A packet whose code, target or count is out of range, or whose ``tlast`` is
 not on word N+1, is discarded up to its ``tlast`` and applies no write.
+
+The decoder takes the words of a packet at one a cycle. After a good
+packet's ``tlast`` it hands the writes one at a time through the crossing
+into ``clk_core``, and ``cfg_tready`` stays low until the last one has been
+acknowledged. That takes about 5.7 ``clk_cfg`` cycles a write. A write with
+target 15 leaves the spine only when all eight slices have a free register
+queue entry.
 
 8. Send queue in host memory
 ============================
@@ -413,8 +431,9 @@ address or resource, the outcome or the statement that the order is free.
 The frame and the pick rules are given in the specification (sections 3.1
 to 3.6). In the following table a pick of queue pair *q* runs in frame *k*.
 It is read at 3k, merged at 3k+1 and checked at 3k+2, its update is applied
-at 3k+3 and it is written back at 3k+4. A doorbell is applied in the cycle in
-which it leaves the slice's doorbell queue and writes the flip-flops.
+at 3k+3 and it is written back at 3k+4. A doorbell is applied in the cycle at
+whose end it writes the producer index, which is the cycle after it leaves
+the slice's doorbell queue.
 
 .. table:: Meetings of two operations on one queue pair
 
@@ -435,14 +454,20 @@ which it leaves the slice's doorbell queue and writes the flip-flops.
                                                    old rate, then writes the rate, and ``set_credit`` replaces the
                                                    credit that the pick decremented. ``paused`` takes the update's
                                                    value.
-   rate update in frame k, pick in frame k+1       if the update set ``paused``, the pick is idle and writes nothing.
-                                                   Otherwise it uses the new rate and credit.
+   rate update in frame k, pick in frame k+1       if the update set ``paused``, the pick is voided and writes
+                                                   nothing. Otherwise it uses the new rate and credit.
+
    pick in frame k, commit in frame k+1            the commit replaces the context and the token word, so the pick's
                                                    changes are overwritten. The pick's packet is still sent.
-   commit in frame k, pick in frame k+1            the pick uses the committed context. A first commit makes *q*
+   commit in frame k, pick in frame k+1            the pick uses the committed context and a bucket stamped with
+                                                   the tick sampled by the commit. A first commit makes *q*
                                                    eligible from frame k+2.
    two maintenance operations in frames k, k+1     applied in frame order, the second on the first's result.
-   failed token check and a tick                   a tick after the merge leaves ``throttled`` clear.
+   rate update, then commit (any later frame)      the commit replaces rate and credit. ``paused`` keeps the
+                                                   update's value.
+   failed token check and a tick                   a tick from 3k+1 to 3k+3 leaves ``throttled`` clear.
+   update and an age wrap                          a wrap from 3k+1 to 3k+3 writes ``seen`` as 0 and clears
+                                                   ``old``.
    ==============================================  ==================================================================
 
 Seen at the ports, these rules mean that every message up to the last
@@ -477,16 +502,20 @@ The top takes doorbells and rate updates in two independent streams.
   read goes first and the beat's word enters the bank's write queue. The two
   never name the same address, because a line is either waiting for data or
   readable, never both.
-* A full write queue: if the bank that the builder must read has a full
-  queue while a beat is present, the read waits one cycle. The completion
-  beat is always taken. The rule for full rate is given in the
-  specification (section 4.3).
+* A full write queue and a new beat in a cycle in which the bank is not
+  read: the queued word is written and the new word takes its place, so
+  each bank writes in arrival order. If the bank that the builder must read
+  has a full queue while a beat is in the input register, the read waits
+  one cycle, even when that beat is then discarded. The completion beat is
+  always taken. The rule for full rate is given in the specification
+  (section 4.3).
 * A beat whose staging line is not waiting (a repeated beat, or a beat of a
   request issued before a core reset) is discarded and changes no line. A
   beat beyond a request's length, or a late beat after the quiet time, can
   land in a line that waits for another request, which the slice cannot
-  detect. The builder also starts a packet when the segment's last line has
-  been written. The host must therefore return each request's beats exactly
+  detect. The builder also starts a packet when the segment's last line is
+  neither waiting nor has a word in a write queue, without checking the
+  earlier lines. The host must therefore return each request's beats exactly
   once and in increasing beat order, with its longest completion latency
   below ``quiet_cycles``.
 * Beats of different requests and different slices may interleave in any
@@ -505,7 +534,9 @@ unique among outstanding requests.
 --------------------------------
 
 Register writes to a slice are applied in the order in which the top
-receives them, and a write with target 15 reaches every slice.
+receives them. A write with target 15 reaches every slice, and it waits in
+the spine, with every write behind it, until all eight slices have a free
+register queue entry.
 
 * Header registers (``src_mac_lo``, ``src_mac_hi``, ``src_ip``,
   ``udp_src_port``, ``pkey``, ``ip_fields``) and the destination table take
@@ -516,9 +547,9 @@ receives them, and a write with target 15 reaches every slice.
 * A ``qp_weight`` write takes effect no later than the queue pair's next
   turn.
 * ``qp_config`` words 0 to 3 are only staged. A write to word 4 commits the
-  queue pair in a maintenance frame, with the outcomes of section 10.1. A
-  further ``qp_config`` write waits until a pending commit has taken the
-  staged words.
+  queue pair in a maintenance frame, with the outcomes of section 10.1.
+  Every ``qp_config`` write waits at the head of the register queue while a
+  commit is pending, and the writes behind it wait too.
 * ``quiet_cycles`` is compared with the count of cycles since the last core
   reset until the quiet time ends, so a write during the quiet time moves its
   end and a later write has no effect until the next core reset.
@@ -542,15 +573,23 @@ clock after the pin rises.
                     ``tlast``. Doorbells and rate updates not yet applied are lost, every queue-pair
                     flip-flop is cleared, and no queue pair is picked until it is committed again.
                     Context and token RAMs keep their contents, ``quiet_cycles``, ``pkey`` and
-                    ``ip_fields`` return to their reset values, and other registers are undefined until
-                    written. No read request is issued for ``quiet_cycles`` cycles after release.
+                    ``ip_fields`` return to their reset values, weights to 0, and the registers
+                    without a reset value (section 6) are undefined until written. No read request is
+                    issued for ``quiet_cycles`` cycles after release.
+
                     Configuration writes in the crossing follow the specification (section 7.2).
    ``rst_cfg_n``    ``cfg_tready`` is 0 from the cycle in which the pin falls until release. A
                     configuration packet in progress is discarded, and a write in the crossing follows
                     the specification (section 7.2). Core traffic is not affected.
    ===============  ======================================================================================
 
+``rst_core_n`` must be held low for at least four cycles of a running
+``clk_core`` (specification section 7.2). After a core reset each queue pair
+needs a commit and a doorbell with its absolute producer index, in either
+order, before it sends.
+
 In the first cycle after release every port behaves as in any other cycle.
+
 A transfer offered from then on is taken when the ready is 1. A doorbell
 taken in that cycle is applied, a configuration word taken in that cycle is
 decoded as the first word of a packet, and a completion beat in that cycle

@@ -39,12 +39,19 @@ and registers are specified in the interface specification
    Core clock ``clk_core``         900 MHz (1.111 ns)
    Slice output                    one 256-bit word a cycle (230 Gb/s)
    Slice packet rate               one new packet every three cycles at most
-   Resident queue pairs            ``NUM_QP`` a slice, 256 planned, 128 to 256 allowed
+   Resident queue pairs            ``NUM_QP`` = 128 a slice (local queue pairs 0 to 127)
    Memories                        six a slice, 48 in all
-   Cells (estimate)                26,000 a slice, 15,000 in the spine, 223,000 in all
-   Slice outline (first core)      232 x 116 um
-   Die (first floorplan)           986 x 376 um
+   Slice cells after synthesis     58,473 (26,000 planned)
+   Slice core (present outline)    276.48 x 138.51 um, sized at ``NUM_QP`` = 256
+   Die (present outline)           1,172.56 x 425.34 um
    ==============================  =========================================================
+
+``NUM_QP`` is set to 128, the lowest setting allowed, because the first
+synthesis at 256 gave 69,784 cells a slice (section 9.1). The slice stays
+far above the planned 26,000 cells at 128 too, because the datapath alone
+maps to about 34,000 cells. The context and token RAMs stay 256 deep. A
+doorbell, rate update, commit or weight write to a local queue pair from 128
+to 255 is discarded, and its credit is returned.
 
 2. Slice
 ========
@@ -119,8 +126,15 @@ at 3k+4. Frame k+1 reads at 3k+3, before that write, so the result of frame
 *k* is forwarded into frame k+1 when both name the same queue pair. A queue
 pair can therefore be picked in consecutive frames. The picker chooses frame
 k+1's queue pair at 3k+2, before frame *k*'s update reaches the flops, so a
-pick is carried out only if its queue pair is still eligible in S2 of its own
-frame. Otherwise the frame is idle and writes nothing.
+pick is carried out only if its queue pair is still eligible (active,
+configured, not paused and not throttled) in S2 of its own frame. Otherwise
+the pick is voided: the frame is idle and writes nothing back, not even the
+refill. A rate update that pauses a queue pair therefore stops the very next
+pick of it.
+
+In the following sections the flag write of an operation is the S0 cycle
+after its S2 (3k+3), in which its changes to the queue-pair flip-flops take
+effect.
 
 3.2 Queue-pair state
 --------------------
@@ -136,7 +150,7 @@ clears all of them, but not the RAMs.
    ``producer_index``  16     send-queue producer index from the last doorbell
    ``active``          1      a doorbell has arrived since the queue pair last ran dry
    ``paused``          1      set by a rate update or by running out of credit
-   ``configured``      1      set when a commit of its context reaches the RAMs
+   ``configured``      1      set by the flag write of a commit
    ``throttled``       1      set by a failed token check, cleared by the next tick
    ``weight``          4      round-robin weight, 0 taken as 1
    ``seen``            1      the stamp was refreshed in the current age epoch
@@ -144,6 +158,8 @@ clears all of them, but not the RAMs.
    ==================  =====  ===========================================================
 
 These 26 bits a queue pair are the main structure that ``NUM_QP`` scales.
+A core reset clears the producer index, ``seen`` and ``old`` with the other
+flags, and sets every weight to 0.
 The context word (send-queue address, consumer index, message length,
 segment offset, PSN, path MTU, destination and credit) and the token word
 (tokens, rate, stamp) are in the RAMs, with the layouts of interface
@@ -155,10 +171,13 @@ section 6.
 A queue pair is eligible when it is active, configured, not paused and not
 throttled. The picker is a two-level find-first over the eligible bits from
 a rotating pointer, spread over the three cycles of the frame. A queue pair
-keeps the turn for ``weight`` picks in a row, which one counter for the
-current holder counts, and the pointer then moves past it. Across queue pairs
-the order of picks is free within this rule. A pick is started only when the
-fetch unit can take its descriptor, so no descriptor is ever dropped.
+keeps the turn for ``weight`` picks in a row (weight 0 counts as 1), and the
+search then starts just past it. The picks are counted by one turn counter
+for the current holder, not by a deficit for each queue pair, so a holder
+that stops being eligible loses the rest of its turn. Every pick counts,
+including one that turns out idle. Across queue pairs the order of picks is
+free within this rule. A pick is started only when the fetch unit can take
+its descriptor, so no descriptor is ever dropped.
 
 3.4 Pick update
 ---------------
@@ -167,13 +186,12 @@ A pick that is carried out applies the following steps in order, to the
 state merged in S1.
 
 #. The bucket is refilled (section 3.5).
-#. The number of pending messages is ``(producer_index - ci) mod 65536``.
-   The producer index is sampled in S0 and follows later doorbells to the
-   same queue pair up to S1, so a doorbell applied up to two cycles before
-   the update is seen. With none pending the frame is idle and ``active`` is
-   cleared.
+#. The number of pending messages is ``(producer_index - ci) mod 65536``,
+   with the producer index as it stands at the end of S1. With none pending
+   the frame is idle and ``active`` is cleared.
 #. With credit 0 the frame is idle and ``paused`` is set.
-#. The segment length is ``min(MTU, msg_len - seg_offset)`` and its cost is
+#. The segment length is ``min(MTU, msg_len - seg_offset)``, where ``pmtu``
+   values other than 1 to 5 are taken as 4,096 bytes, and its cost is
    ``ceil(len / 64)`` tokens. With fewer tokens than the cost,
    ``throttled`` is set and the frame is idle. Rate 255 always passes and is
    never charged.
@@ -185,10 +203,12 @@ state merged in S1.
    31. Credit reaching 0 sets ``paused``. If the new ``ci`` equals the
    producer index, ``active`` is cleared.
 
-A doorbell to the same queue pair in the cycle before the update or in the
-update cycle is not seen by the pick, and ``active`` then stays set, so a
-later pick sends the new messages. An idle frame writes back the refilled
-bucket and the bits that its step names.
+A doorbell is applied in the cycle in which it writes the producer index.
+One applied in S2 of a pick on the same queue pair is not seen by that pick,
+and the pick then leaves ``active`` set. One applied in the flag write wins
+over a clear of ``active`` in the same cycle. In both cases a later pick
+sends the new messages. A pick that ends in step 2, 3 or 4 writes back the
+refilled bucket and the bits that its step names.
 
 The opcode is *only* for a segment that is both first (``seg_offset`` 0) and
 last, else *first*, *last* or *middle*.
@@ -197,30 +217,45 @@ last, else *first*, *last* or *middle*.
 -----------------------------------
 
 A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances and
-every ``throttled`` bit is cleared. A failed token check whose frame has seen
-a tick since ``now_tick`` was sampled in S1 leaves ``throttled`` clear,
-because its refill is already out of date.
+every ``throttled`` bit is cleared. An operation samples ``now_tick`` and
+its ``old`` bit in S1. If a tick falls in any cycle from that sample to the
+flag write, a failed token check does not set ``throttled``, because its
+refill is already a tick old. A tick therefore clears ``throttled`` even
+when an update would set it in the same cycle.
 
 Every pick that is carried out, whatever its outcome, and every rate update
-refills the bucket at the current rate before anything else. The refill adds
-``elapsed * rate`` tokens, saturating at 16,383, and sets the stamp to
-``now_tick``. The elapsed time is ``(now_tick - stamp) mod 1024``, or 1023
-when the queue pair's ``old`` bit is set. A rate update therefore applies
-its new rate from its own frame onward.
+refill the bucket before anything else, at the rate that the bucket holds.
+The refill adds ``elapsed * rate`` tokens, saturating at 16,383, and writes
+``stamp := now_tick``. The elapsed time is ``(now_tick - stamp) mod 1024``,
+or 1023 when ``old`` is set. A rate update therefore refills at the old
+rate and then writes the new one, which applies from the next refill.
 
-The 10-bit stamp wraps every 1,024 ticks (65,536 cycles), so a queue pair
-that waits longer would be refilled too little. The two age bits prevent
-this. Whenever ``now_tick[8:0]`` returns to 0 (every 512 ticks), every queue
-pair takes ``old <= ~seen`` and ``seen <= 0``. Every operation of a frame
-refreshes the stamp (a commit writes the stamp that it is given), so its
-update sets ``seen`` and clears ``old``. When an epoch boundary falls
-between the sample of ``now_tick`` and the update, ``seen`` is left clear,
-as if the update had come before the boundary. If ``old`` is clear, the
-stamp was refreshed after the start of the previous epoch, so the true
-elapsed time is below 1,024 ticks and the modulo is exact. If ``old`` is
-set, at least 512 ticks have passed and the refill uses 1023. That refill can
-be too generous by at most 511 ticks of rate, which the bucket limit
-bounds.
+The stamp wraps every 1,024 ticks (65,536 cycles), and two age bits keep
+the 10-bit difference exact. An age wrap comes with every tick that returns
+``now_tick[8:0]`` to 0 (every 512 ticks), and every queue pair then takes
+``old <= ~seen`` and ``seen <= 0``. The flag write of every pick, rate
+update and commit clears ``old`` and writes ``seen`` as 1, or as 0 when an
+age wrap fell in any cycle from the S1 sample to the flag write. The
+operation is then counted in the period in which its stamp was taken.
+
+This never gives a false 0 elapsed. Let the stamp be *s*. With no wrap
+between the sample and the flag write, ``seen`` stays set until the end of
+the period that contains *s*, so ``old`` is set at the earliest by the
+second wrap after *s*, which is more than 512 and at most 1,024 ticks after
+it. A wrap between the sample and the flag write can only be the first tick
+after *s*, because the flag write follows the sample within three cycles.
+Then ``seen`` is written as 0 and ``old`` is set by the next wrap, 513 ticks
+after *s*. Both ``old`` and ``now_tick`` change on the tick edge, so while
+``old`` is clear the true elapsed time is at most 1,023 ticks and the
+difference is exact. A queue pair untouched for 1,024 ticks already has
+``old`` set. With ``old`` set the refill uses 1,023 ticks, which can be too
+generous by at most 511 ticks of rate, and the bucket limit bounds that.
+
+A core reset clears ``seen`` and ``old``, so the first refill after it can
+use a stamp from before the reset. Only a rate update before the first
+commit does so, and the commit then replaces the whole token word with a
+fresh stamp, so no pick uses such a refill.
+
 
 A rate of *r* gives *r* bytes a cycle (7.2 Gb/s for each unit at 900 MHz),
 so rates 1 to 32 cover the slice's range up to its 230 Gb/s.
@@ -232,14 +267,22 @@ A rate update takes one frame. In its update stage ``paused`` takes the
 update's ``pause`` bit, ``set_rate`` writes the rate into the token word and
 ``set_credit`` writes the credit into the context.
 
-A write to word 4 of ``qp_config`` commits a queue pair. Its frame writes the
-staged 128-bit context and the token word as given, sets ``configured``,
-clears ``throttled``, sets ``seen`` and clears ``old``. Register writes are
-applied in order, and a ``qp_config`` write waits at the head of the queue
-until a pending commit's frame has taken the staged words, so a commit always
-uses the words written before it. Doorbells that arrive
-before the first commit after a core reset set ``active`` and keep their
-producer index, and the queue pair becomes eligible when the commit lands.
+A write to word 4 of ``qp_config`` commits a queue pair. Its frame reads no
+RAM and writes the staged 128-bit context and the tokens and rate of the
+token word, with ``stamp := now_tick``. The staged stamp bits are ignored,
+because software cannot know the tick. The flag write sets ``configured``,
+clears ``throttled`` and writes the age bits as in section 3.5. A commit
+does not refill, and it changes neither ``active``, ``paused`` nor the
+producer index. Register writes are applied in order, and every
+``qp_config`` write waits at the head of the queue while a commit is
+pending, so a commit always uses the words written before it.
+
+A core reset clears the producer index and ``configured``. Each queue pair
+then needs a commit and a doorbell, in either order, before it is picked,
+and the doorbell must carry the absolute producer index. A doorbell before
+the commit sets ``active`` and its producer index, and the queue pair
+becomes eligible when the commit lands. A rate update before the commit
+sets ``paused``, but the commit replaces its rate and credit.
 
 Maintenance takes at most one frame in four while some queue pair is
 eligible, and any free frame otherwise. Picks therefore keep at least three
@@ -251,10 +294,11 @@ free.
 3.7 Idle frames
 ---------------
 
-A frame is idle when no queue pair is eligible, when its pick's queue pair
-is no longer eligible in S2, or when a pick ends in step 2, 3 or 4 of
-section 3.4. An idle frame sends nothing. Idle frames are not counted at any
-port, because the design has no register read path (section 14).
+A frame is idle when no queue pair is eligible, when its pick is voided in
+S2, or when a pick ends in step 2, 3 or 4 of section 3.4. An idle frame
+sends nothing. Idle frames are not counted at any port, because the design
+has no register read path (section 14).
+
 
 4. Fetch, staging and builder
 =============================
@@ -280,20 +324,23 @@ completion beat waits in the slice's input register and is written as four
 words, one into each bank. The builder reads packet words in order, so its
 reads rotate over the four banks at one word a cycle. Reads have priority. A
 bank that is read in the cycle of a beat moves the beat's word into its
-one-word write queue, which drains in the next cycle in which that bank is
-neither read nor written by a new beat. If the bank that the builder must
-read has a full queue and a beat is present, the read waits a cycle. The
-completion bus is never stalled. A line becomes readable when all four of
-its words are in the banks.
+one-word write queue. A full queue writes its word into the bank in the next
+cycle in which the bank is not read. If a new beat arrives in that cycle,
+its word takes the queue's place, so each bank writes in arrival order. If
+the bank that the builder must read has a full queue while a beat is in the
+input register, the read waits a cycle. The beat is counted here before the
+waiting check, so a beat that is then discarded can also stall a read. The
+completion bus is never stalled.
 
 4.3 Full-rate condition and burst rate
 --------------------------------------
 
 At full rate a slice sends one word a cycle and so consumes one line every
-four cycles, so over a long run its own beats average one in four cycles, as
-on a bus shared with three other active slices. How densely the beats of one
-request may arrive is set by the banks, as follows. How densely they must
-arrive is set by the round trip (section 5.1).
+four cycles, so over a long run its own beats average one in four cycles.
+That average is not enough at 4,096-byte MTU, because each segment's beats
+must all arrive while the previous packet is sent. The beats of one request
+must arrive at three in every four cycles (section 5.1), and the banks set
+how densely they may arrive, as follows.
 
 The banks never stall the builder while no four consecutive cycles carry
 more than three beats for the slice. A queue fills only when its bank is
@@ -307,22 +354,45 @@ cycles when the builder has words to send. The first four beats fill the
 four queues, and from then on every bank must take a write in every cycle.
 At 4,096-byte MTU, when every segment's 33 beats arrive in one run while the
 previous packet is sent, each 130-word packet takes 159 cycles, which gives
-818 words per kilocycle.
+818 words per kilocycle. The slice bench's burst run measures 822.
+
 
 4.4 Builder and egress
 ----------------------
 
-The builder takes descriptors in order. It waits until the last line of a
-segment has been written, which means that all its lines are readable
-because a request's beats arrive in increasing order, and then sends the
-54-byte header, the payload, 0 to 3 pad bytes and the 4-byte ICRC at one
-word a cycle (interface section 5). The payload starts at byte ``a mod 128``
-of the first line, so the aligner shifts by ``(54 - (a mod 128)) mod 32``
-bytes. A line is freed after its last word has been read. A message of at
-most 36 bytes gives a packet of at most 96 bytes (3 words), so a short
-packet can start every three cycles. The egress stream leaves through an
-output register and a two-entry skid buffer whose only enable is
-``egress_tready``.
+The builder takes descriptors in order. A packet is offered when the last
+line of its segment is neither waiting for a beat nor has a word in a write
+queue. The earlier lines are then complete as well, because the beats of a
+request arrive in increasing order and every bank writes in arrival order.
+The builder sends the 54-byte header, the payload, 0 to 3 zero pad bytes
+and the 4-byte ICRC at one word a cycle (interface section 5). The payload
+starts at byte ``a mod 128`` of the first line, so the aligner shifts by
+``(54 - (a mod 128)) mod 32`` bytes. Lines are freed one at a time, each as
+soon as its last word has been read, so the next segment can be fetched
+while a long packet is still being sent.
+
+A message of at most 36 bytes gives a packet of at most 96 bytes (3 words),
+so a short packet can start every three cycles. Packets of 2 words sent
+back to back leave one idle cycle after each, so they also run at one
+packet every three cycles. The egress stream leaves through an output
+register and a two-entry skid buffer whose only enable is ``egress_tready``.
+
+Besides the host round trip, a descriptor spends about 11 to 12 cycles in
+the slice, made up as shown in the following table. The round-trip bounds
+of section 5 use these terms.
+
+.. table:: Slice latency outside the round trip
+
+   ==========================================  ===========
+   Step                                        Cycles
+   ==========================================  ===========
+   Line allocation to request at the pin       2
+   Beat at the pin to packet offered           2
+   Packet offered to first bank read           5
+   Last word of a line read to line freed      2
+   Total                                       11
+   ==========================================  ===========
+
 
 5. Throughput and host round trip
 =================================
@@ -350,20 +420,25 @@ does not start on a line boundary.
    Two lines of the current packet freed               up to 10
    Allocation to request at the pin                    2
    33 beats at three in every four cycles              43
-   Last beat to line readable                          3
-   Left for the round trip *R*                         about 72
+   Last beat to packet offered                         2
+   Packet offered to first bank read                   5
+   Left for the round trip *R*                         about 68
    ==================================================  ===========
 
 Full rate therefore holds up to a round trip of about 70 cycles. A segment
 that starts on a line boundary has 32 lines and fits beside the current one,
 so it is requested as the current packet starts and the bound is about 80.
-The beats of a request must arrive at least as densely as three in four
-cycles. Back-to-back beats arrive in time up to about R = 85 but cost 29
-stall cycles a packet (section 4.3). At one beat in four cycles a segment
-takes 129 cycles to arrive, longer than the packet, so 4,096-byte packets
-cannot reach full rate at any round trip with that spacing. The rate is then
-130 words in about 10 + 2 + R + 129 + 3 cycles, or about 630 words per
-kilocycle at R = 64. The host model of the testbench uses R = 64.
+The full-rate condition at 4,096-byte MTU is therefore that the beats of
+each request arrive at three in every four cycles and that the round trip
+stays within about 70 cycles. Back-to-back beats arrive in time up to about
+R = 80 but cost 29 stall cycles a packet (section 4.3). At one beat in four
+cycles a segment takes 129 cycles to arrive, longer than the packet, so
+4,096-byte packets cannot reach full rate at any round trip with that
+spacing. The rate is then 130 words in about 10 + 2 + R + 129 + 7 cycles,
+or about 620 words per kilocycle at R = 64. A datapath unit test at a
+64-cycle host latency measured 819 words per kilocycle with back-to-back
+beats and 626 at one beat in four. The host model of the testbench uses
+R = 64 and three beats in four.
 
 5.2 Short packets
 -----------------
@@ -371,9 +446,9 @@ kilocycle at R = 64. The host model of the testbench uses R = 64.
 A message of at most 36 bytes lies in one line, because every slot starts on
 a 64-byte boundary. At one packet every three cycles the 64 lines turn over
 every 192 cycles, so each line must be allocated, requested, filled, read and
-freed within 192 cycles. About 9 of those cycles are spent in the slice
-(allocation, request, write, readable, read and free), which leaves a round
-trip of about 183 cycles at the slice pins.
+freed within 192 cycles. About 12 of those cycles are spent in the slice
+(section 4.4), which leaves a round trip of about 180 cycles at the slice
+pins.
 
 5.3 Top
 -------
@@ -399,7 +474,9 @@ The rates and bounds are summarized in the following table.
    Case                                Rate                             Round trip for the rate
    ==================================  ===============================  ========================
    Slice, 4,096-byte MTU               1,000 words per kilocycle        about 70 cycles
-   Slice, back-to-back beats           818 words per kilocycle          about 85 cycles
+   Slice, back-to-back beats           818 words per kilocycle          about 80 cycles
+   Slice, one beat in four             about 620 words per kilocycle    64 cycles
+
    Slice, short packets                333 packets per kilocycle        about 180 cycles
    Top, 4,096-byte MTU, 8 slices       about 4,060 words per kilocycle  set by the host
    Top, short packets                  1,000 packets per kilocycle      about 500 cycles
@@ -469,20 +546,24 @@ section 9).
 
 A core reset alone does the following.
 
-* Every queue-pair flip-flop is cleared, including ``configured``, so no
-  queue pair is picked until it is committed again. The context and token
-  RAMs keep their contents.
+* Every queue-pair flip-flop is cleared, including ``configured`` and the
+  producer index, so no queue pair is picked until it has been committed
+  and rung again (section 3.6). The context and token RAMs keep their
+  contents.
 * The intake queues, descriptor queue, staging allocation and builder return
-  to empty, and the spine's credit counters return to four.
+  to empty, and the spine's credit counters return to four. Every register
+  that carries a credit pulse between a slice and the spine is reset with
+  the counters, so a pulse in flight at the reset is never counted after it.
 * A packet in flight on egress is dropped. ``tvalid`` falls without
   ``tlast``, so the egress arbiter must be reset with the same domain.
 * Outstanding read requests are forgotten. Their beats are discarded when
   they arrive, and no request is issued until ``quiet_cycles`` (reset value
   1,024) have passed, which must exceed the host's longest completion
   latency.
-* ``quiet_cycles``, ``pkey`` and the IP fields return to their reset values.
-  The other registers and the staged configuration words are undefined until
-  written.
+* ``quiet_cycles``, ``pkey`` and ``ip_fields`` return to their reset
+  values, and every weight to 0. ``src_mac``, ``src_ip``, ``udp_src_port``,
+  the destination table and the staged configuration words have no reset
+  value and are undefined until written.
 * The configuration decoder keeps running. A write held in the crossing is
   handled as described below.
 
@@ -516,10 +597,18 @@ undefined, software must configure again after a core reset and should not
 send configuration packets while the core is in reset.
 
 The spine registers the core reset again at each column east of column 0,
-so column *c* leaves reset *c* cycles after the west edge, and each slice has
-its own synchronizer behind that. Every path from the host pins to a slice
-has enough registers that a transfer taken in the spine's first cycle after
-release reaches a slice after the slice has left reset.
+so column *c* of the spine enters and leaves reset *c* cycles after column
+0. Each slice takes ``rst_core_n`` from the pin through its own
+synchronizer. Every path from the host pins to a slice has enough registers
+that a transfer taken in the spine's first cycle after release reaches a
+slice after the slice has left reset.
+
+``rst_core_n`` must be held low for at least four cycles of a running
+``clk_core``. The column registers enter reset up to three cycles after the
+pin falls, while a slice enters reset at once, so with a shorter pulse a
+transfer already in the spine can reach a slice that has left reset.
+
+
 
 7.3 Modes
 ---------
@@ -580,26 +669,28 @@ The resulting budgets of both levels are listed in interface section 9.
 9.1 Slice area and outline
 --------------------------
 
-The flip-flops of a slice are estimated in the following table. They are
-ASAP7 scan flops (``SDFHx1``, 1.35 x 0.27 um, 0.365 um2).
+The plan estimated about 11,600 flip-flops and 26,000 cells a slice at
+``NUM_QP`` = 128, or about 6,500 um2 of standard cells after scan, clock
+tree and repair. The first synthesis (LVT cells, slow corner, 1,111 ps,
+before the scan swap) gave the figures in the following table. Cell counts
+leave out the six macros.
 
-.. table:: Flip-flop estimate of a slice
+.. table:: Slice synthesis against the plan
 
-   ==========================================================  =============  =============
-   Group                                                       NUM_QP = 128   NUM_QP = 256
-   ==========================================================  =============  =============
-   Completion input register and write queues                  2,100          2,100
-   Builder (header, aligner, ICRC, egress skid buffer)         2,100          2,100
-   Queue-pair state (26 bits a queue pair)                     3,328          6,656
-   Fetch, intake, registers, destination table, pipeline       4,100          4,100
-   Total                                                       11,628         14,956
-   ==========================================================  =============  =============
+   ==========================  ============  ==============  ==============
+   Figure                      Plan (128)    NUM_QP = 256    NUM_QP = 128
+   ==========================  ============  ==============  ==============
+   Standard cells              26,000        69,784          58,473
+   Flip-flops                  11,628        19,063          15,727
+   Clock gates                 --            444             316
+   Cell area (um2)             5,100         10,338          8,576
+   ==========================  ============  ==============  ==============
 
-At 256 queue pairs the flops take 5,450 um2, and about 11,000 other cells at
-about 0.08 um2 bring the standard cells to about 6,300 um2 (26,000 cells).
-At 128 queue pairs the estimate is about 5,100 um2. The first core is sized
-for 6,500 um2, which leaves some room for clock tree and repair buffers at
-256.
+Only the queue-pair state and the picker scale with ``NUM_QP``. The fetch
+unit (64 line states, the descriptor queue and a 64-entry packet table) and
+the register block (destination table and staging registers) hold more
+flip-flops than planned, and the logic between flip-flops adds about 2.7
+cells to each. ``NUM_QP`` = 128 is the setting nearest the plan.
 
 The six macros cover 7,980 um2, as the following table shows.
 
@@ -614,10 +705,22 @@ The six macros cover 7,980 um2, as the following table shows.
    Total                                  6                        7,980
    ===============  ====================  =====  ================  ==========
 
-At 54% utilization (standard cells, taps and macros over the core) the core
-is (7,980 + 6,500) / 0.54 = 26,815 um2. At 2:1 that gives a first core of
-232 x 116 um (26,912 um2, 53.8%). The outline is resized after the first
-synthesis so that the placed slice lands at 54%.
+The utilization target is 54% (standard cells, taps and macros over the
+core). The first core of 232 x 116 um opened at 68.6% with the
+``NUM_QP`` = 256 netlist, so the outline was derived again from that
+netlist. Its 10,338 um2 grow by 1,390 um2 when the 19,063 flip-flops become
+``SDFHx1`` scan flops and by about 6% for repair buffers, which gives
+about 12,600 um2. With 100 um2 of taps and the macros, 54% needs about
+38,300 um2. The present core is 276.48 x 138.51 um (513 rows), and the die
+with its 1.08 um margin is 278.64 x 140.67 um. The placed slice reached
+52.1% after repair, at a setup WNS of -351 ps with ideal clocks.
+
+At ``NUM_QP`` = 128 the same steps give about 10,300 um2 of standard cells
+and 18,400 um2 in all, which is 48% of the present core. A core of about
+261 x 130 um would bring it back to 54%. That outline is an estimate until
+the ``NUM_QP`` = 128 netlist is placed, and the figures below that depend
+on the outline (die, clock route, power density) are given for the present
+outline.
 
 9.2 Slice placement and pins
 ----------------------------
@@ -636,7 +739,8 @@ narrower than 14 um is left beside them.
   is mirrored and the east column is flush with the east edge, so that all
   pins face a central channel of about 30 um that holds the write queues, the
   read port, the aligner and the ICRC. The banks of a column are flush with
-  the north and south edges and leave 116 - 2 x 46.8 = 22.4 um between them.
+  the north and south edges and leave 138.51 - 2 x 46.8 = 44.9 um between
+  them.
 
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
 south edge the ``db_``, ``rate_`` and ``csr_`` pins lie at the west end,
@@ -651,8 +755,10 @@ channel, on every second M5 track over about 28 um.
 The eight slices stand in two rows of four. The north row (``u_slice0`` to
 ``u_slice3``, west to east) is placed R0 and the south row (``u_slice4`` to
 ``u_slice7``) MX, so every inner edge faces the spine. Channels between
-slices are 10 um (at most 12 um is allowed). The die is 4 x 232 + 3 x 10 +
-2 x 14 = 986 um wide and 2 x 116 + 120 + 2 x 12 = 376 um high.
+slices are 10 um (at most 12 um is allowed). The floorplan script takes the
+slice size from its abstract, so with the present slice die the top die is
+4 x 278.64 + 3 x 10 + 2 x 14 = 1,172.56 um wide and
+2 x 140.67 + 120 + 2 x 12 = 425.34 um high.
 
 The spine height follows from the horizontal wires that it must carry, which
 are counted in the following table for the west end and for the x position
@@ -727,9 +833,9 @@ estimates from typical models only.
    ===================================  ==========  ===================================
    SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
    Logic of a slice                     35          builder channel and scheduler
-   Slice                                57          2.1 W/mm2 over 26,912 um2
+   Slice                                57          1.5 W/mm2 over 38,295 um2
    Spine                                70          completion bus 46 to 56 mW
-   Die                                  530         1.43 W/mm2 over 0.371 mm2
+   Die                                  530         1.06 W/mm2 over 0.499 mm2
    ===================================  ==========  ===================================
 
 The completion bus switches 1,024 wires of about 250 fF on every beat under
@@ -745,7 +851,7 @@ runs each slice at about half rate (section 5.3).
 
 Each rail has its own bump array at 50 um pitch over the whole die, and the
 VSS array is offset from the VDD array by 25 um in x and y. That gives about
-150 bumps a rail. The two sites of each rail nearest the monitor belong to
+190 bumps a rail. The two sites of each rail nearest the monitor belong to
 the monitor's own supply and are not sources. Each bump feeds the M9 straps
 under its 16 um pad, and these points are the top's sources.
 
@@ -756,10 +862,11 @@ together, and every slice origin sits on the same M8 phase, so all eight
 copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
-Over a slice, each VDD bump carries 2,500 um2 at 2.1 W/mm2, or 5.3 mW.
+Over a slice, each VDD bump carries 2,500 um2 at 1.5 W/mm2, or 3.7 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
-(1.3% at 4.0 mW a bump), that is about 1.7%, close to the top's whole share
-before the monitor removes any site. M8 and M9 are therefore sized from the
+(1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
+1.9% share before the monitor removes any site. M8 and M9 are therefore
+sized from the
 slice density and not left at stock widths. The hot spots are the slices'
 builder channels and the spine's completion pipeline, where the monitor also
 removes four sites. The straps over the builder channel leave the aligner's
@@ -794,9 +901,10 @@ supply noise trends).
 ``clk_core`` enters on the north edge between slices 1 and 2, runs down that
 channel on a non-default-rule trunk with double spacing to a root at the
 spine's centre, and is then balanced to the eight slice clock pins and the
-spine registers. The farthest slice pin is about 610 um of route from the
-port (188 um down to the root, 363 um along the spine and 60 um to the
-slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
+spine registers. With the present outline the farthest slice pin is about
+706 um of route from the port (213 um down to the root, 433 um along the
+spine and 60 um to the slice's inner edge). Double spacing keeps crosstalk
+off the trunk, which has
 the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
 and di/dt noise*, section on crosstalk noise trends).
 
@@ -813,9 +921,12 @@ The insertion delay budget is shown in the following table.
    Total, limit                                          595
    ====================================================  ===========
 
-At about 0.38 ps a micrometre of buffered LVT route, the 610 um to the
-farthest slice pin take about 230 ps, or 245 ps with derates, within the
-300 ps share. The spine registers are delayed by the slice's own insertion
+At about 0.38 ps a micrometre of buffered LVT route, the 706 um to the
+farthest slice pin take about 270 ps, or 285 ps with derates, within the
+300 ps share but with only 15 ps left. The estimated outline at
+``NUM_QP`` = 128 shortens the route to about 675 um (about 275 ps with
+derates). The spine registers are delayed by the slice's own insertion
+
 so that both sides of every spine-to-slice path are clocked together.
 
 Skew is at most 80 ps within a slice and 100 ps across the hierarchy, which
@@ -845,11 +956,20 @@ outputs tied low and are stitched by the flow.
 With ``mbist_en`` at 1 the SRAM wrappers connect each memory to
 ``txs_mbist``. A rising edge on ``mbist_start`` runs March C- on all six
 memories in parallel at 900 MHz over addresses 0 to 255, with the staging
-banks disabled above address 63. A run takes about 2,600 cycles (ten
-operations an address). ``mbist_done`` rises at the end and ``mbist_fail``
-is sticky. The top starts every slice together, ANDs the done outputs and
-ORs the fail outputs. BIST overwrites the context and token RAMs, so a core
-reset must follow before functional use.
+banks disabled above address 63. The start edge is taken only while
+``mbist_en`` is 1, and it clears ``mbist_done`` and ``mbist_fail``. A run is
+ten operations an address and takes 2,561 cycles from the slice's start
+register to its ``mbist_done``. ``mbist_fail`` is sticky until the next
+start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
+stays low.
+
+The top registers ``mbist_start`` and passes it east along the spine, so it
+reaches column *c* *c* cycles after column 0. The top ANDs the done outputs
+and ORs the fail outputs along the spine. A previous result takes 12 cycles
+from the start edge to be replaced, so the top masks ``mbist_done`` and
+``mbist_fail`` for 16 cycles from that edge. From the ``mbist_start`` pin to
+``mbist_done`` a run takes about 2,576 cycles. BIST overwrites the context
+and token RAMs, so a core reset must follow before functional use.
 
 13. Verification
 ================
@@ -857,19 +977,12 @@ reset must follow before functional use.
 A reference model (a SystemVerilog package used by the testbench's
 scoreboard) is written from this specification before the RTL.
 
-Two Murphi models check the protocol at the smallest size at which requests
-collide. The message-flow model follows a slice from doorbell to packet with
-two queue pairs, two staging lines (and so two tags), segments of up to two
-lines, messages of two segments, indices and PSNs modulo 4 and one core
-reset. It checks that intake credits are conserved, that the staging ring
-stays consistent, that packets leave in PSN order with their own payload,
-and that configured work drains once the reset has been used. It leaves out
-rates, tokens, weights, pause, the configuration crossing and the bank
-conflicts of section 4.2, which the testbench covers. The pipeline model
-follows the frame of section 3.1 cycle by cycle, with the RAMs, the
-forwarding path and the queue-pair flip-flops, for two queue pairs, and
-checks every meeting of two operations on one queue pair listed in interface
-section 10.1. ``make model`` runs both outside CI.
+Two Murphi models check the message flow of a slice and the scheduler frame
+at two queue pairs and two tags, and ``make model`` runs both outside CI.
+Their sizes, what they leave out and the rules that they fixed are given in
+*Cloudberry-TXS Protocol Model Checks*. The rules are stated in sections 3,
+4 and 7 of this document and in interface section 10.1.
+
 
 Each level has a self-checking testbench written from this specification.
 The slice bench's workload is the virus for one slice, with every request's
@@ -900,11 +1013,16 @@ The design has the following known limitations.
 * The consumer index is not reported to the host, which must learn by other
   means (for example the transport's acknowledgements) when a slot can be
   reused.
-* A queue pair whose stamp is older than 512 ticks is refilled as if 1,023
-  ticks had passed (section 3.5).
+* A slice serves 128 queue pairs, and local queue pairs 128 to 255 are out
+  of range (section 1).
+* A queue pair left untouched for more than 512 to 1,024 ticks, depending on
+  where its stamp lies in the age period, is refilled as if 1,023 ticks had
+  passed (section 3.5).
 * Rates are set in steps of 7.2 Gb/s.
 * At 4,096-byte MTU a slice reaches full rate only when each request's beats
-  arrive at three in every four cycles (section 5.1).
+  arrive at three in every four cycles and the round trip stays within about
+  70 cycles (section 5.1).
+
 * Dynamic supply noise is not analysed.
 
 15. References
