@@ -827,7 +827,7 @@ module txs_slice_tb;
 
     scoreboard.record = 1'b1;
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
-      doorbell(qp, 16'd16);
+      doorbell(qp, 16'(16 - qp % 2));
     end
     wait_drained(qps, 20000);
 
@@ -859,7 +859,7 @@ module txs_slice_tb;
       csr_write(qp_weight_address(qp), 32'((weight[qp] + 8) % 16));
     end
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
-      doorbell(qp, 16'd24);
+      doorbell(qp, 16'(24 - qp % 3));
     end
     wait_drained(qps, 20000);
   endtask
