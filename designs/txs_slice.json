@@ -55,7 +55,8 @@
       "+test=config",
       "+test=doorbell",
       "+test=reset",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=sched"
     ]
   },
   "spec": "doc/specification.rst",

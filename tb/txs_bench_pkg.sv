@@ -95,6 +95,8 @@ package txs_bench_pkg;
     logic [5:0]       ring_next;
     bit               record;
     int               pick_order [$];
+    txs_slice_config  previous;
+    longint           mixed;
 
     function new(int slice_index);
       slice        = slice_index;
@@ -103,6 +105,8 @@ package txs_bench_pkg;
       packets      = 0;
       ring_started = 1'b0;
       record       = 1'b0;
+      previous     = null;
+      mixed        = 0;
       foreach (qp_packets[i]) begin
         newest[i]      = null;
         qp_packets[i]  = 0;
@@ -122,6 +126,67 @@ package txs_bench_pkg;
       if (commit.valid) begin
         add_epoch(int'(commit.qp), commit.context_word);
       end
+    endfunction
+
+    // Header writes in mid-traffic: until settle() a packet may carry the
+    // old or the new value of each register word
+    function void hold_header();
+      previous = new();
+      previous.src_mac      = cfg.src_mac;
+      previous.src_ip       = cfg.src_ip;
+      previous.udp_src_port = cfg.udp_src_port;
+      previous.pkey         = cfg.pkey;
+      previous.ttl          = cfg.ttl;
+      previous.dscp         = cfg.dscp;
+      previous.dest_mac     = cfg.dest_mac;
+      previous.dest_ip      = cfg.dest_ip;
+      previous.dest_qpn     = cfg.dest_qpn;
+    endfunction
+
+    function void settle();
+      previous = null;
+    endfunction
+
+    // Byte ranges of the header that one register word sets
+    function bit header_matches(byte_queue_t got, byte_queue_t now, byte_queue_t older);
+      int starts  [8] = '{0, 2, 6, 8, 26, 30, 34, 44};
+      int lengths [8] = '{2, 4, 2, 4, 4, 4, 2, 2};
+      logic [15:0] checksum;
+
+      // DSCP and TTL come from one word
+      if (!(got[15] == now[15] && got[22] == now[22]) && !(got[15] == older[15] && got[22] == older[22])) begin
+        return 1'b0;
+      end
+
+      for (int f = 0; f < 8; f++) begin
+        bit same_now;
+        bit same_older;
+        same_now    = 1'b1;
+        same_older = 1'b1;
+        for (int i = starts[f]; i < starts[f] + lengths[f]; i++) begin
+          same_now    &= got[i] == now[i];
+          same_older &= got[i] == older[i];
+        end
+        if (!same_now && !same_older) begin
+          return 1'b0;
+        end
+      end
+      for (int i = 0; i < HEADER_BYTES; i++) begin
+        if (i inside {[0:11], 15, 22, [24:35], 44, 45}) continue;
+        if (got[i] != now[i]) begin
+          return 1'b0;
+        end
+      end
+      checksum = ipv4_checksum(got);
+      if ({got[24], got[25]} != checksum) begin
+        return 1'b0;
+      end
+      for (int i = HEADER_BYTES; i < now.size() - ICRC_BYTES; i++) begin
+        if (got[i] != now[i]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function void add_epoch(int qp, qp_context_t state);
@@ -271,6 +336,21 @@ package txs_bench_pkg;
           end
         end
       end
+      // A packet mixed from old and new header words needs its own ICRC
+      if (mismatches != 0 && previous != null && got.size() == expected.size()) begin
+        byte_queue_t older;
+        byte_queue_t body;
+        logic [31:0] crc;
+        older  = expected_packet(seg, previous, pattern);
+        body   = got[0 : got.size() - ICRC_BYTES - 1];
+        crc    = icrc(body);
+        if (header_matches(got, expected, older)
+            && {got[got.size() - 1], got[got.size() - 2], got[got.size() - 3], got[got.size() - 4]} == crc) begin
+          mismatches = 0;
+          mixed++;
+        end
+      end
+
       if (got.size() != expected.size()) begin
         report_error($sformatf("egress %0d: queue pair %0d PSN %06h has %0d bytes, expected %0d (segment %012h length %0d)",
                                port, epoch.qp, psn, got.size(), expected.size(), seg.addr, seg.len));

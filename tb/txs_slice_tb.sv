@@ -13,7 +13,8 @@ module txs_slice_tb;
   localparam int RESIDENT_QPS = 128;
 
   localparam int SLICE_INDEX = 0;
-  localparam int WATCHDOG    = 60000;
+
+  int watchdog = 60000;
 
   // ----------------------------------------------------------------
   // Clock, reset and ports
@@ -148,6 +149,9 @@ module txs_slice_tb;
   longint        release_cycle  = 0;
   longint        first_request  = -1;
   int            qp_requests [256];
+  longint        qp_last_request [256];
+  int            watch_qp       = -1;
+  longint        watch_gap      = 0;
   bit            rdreq_held     = 1'b0;
   logic [66:0]   rdreq_word;
 
@@ -198,6 +202,11 @@ module txs_slice_tb;
         host.request(rdreq_addr, int'(rdreq_len), {3'(SLICE_INDEX), rdreq_line});
         scoreboard.check_request(rdreq_addr, int'(rdreq_len), rdreq_line);
         qp_requests[rdreq_addr[43:36]]++;
+        if (int'(rdreq_addr[43:36]) == watch_qp && qp_last_request[watch_qp] >= 0
+            && cycle - qp_last_request[watch_qp] > watch_gap) begin
+          watch_gap = cycle - qp_last_request[watch_qp];
+        end
+        qp_last_request[rdreq_addr[43:36]] = cycle;
         if (first_request < 0) begin
           first_request = cycle;
         end
@@ -286,7 +295,7 @@ module txs_slice_tb;
     if (error_count >= 20) begin
       finish_run();
     end
-    if (cycle > WATCHDOG) begin
+    if (cycle > watchdog) begin
       report_error("watchdog: the run did not finish");
       finish_run();
     end
@@ -481,6 +490,42 @@ module txs_slice_tb;
     measure(6000, 300);
     $display("FIGURE tx_packets_per_kcycle %0d", window_packets * 1000 / 6000);
     $display("short: %0d packets, %0d words in 6000 cycles", window_packets, window_words);
+
+    // Rate updates beyond NUM_QP are dropped at the intake and take no frame
+    for (int k = 0; k < 400; k++) begin
+      rate_update(RESIDENT_QPS + k % 128, 1'b1, 1'b1, 1'b1, 0, 0);
+    end
+    measure(1200, 20);
+    if (window_packets * 1000 / 1200 < 330) begin
+      report_error($sformatf("short: %0d packets in 1200 cycles while rate updates beyond NUM_QP were sent",
+                             window_packets));
+    end
+    wait_queues_empty();
+
+    // Header registers rewritten while every queue pair keeps sending. Each
+    // packet carries the old or the new value of each register word, and only
+    // the new ones once the writes have landed.
+    scoreboard.hold_header();
+    csr_write(REG_PKEY, 32'h0000_7A31);
+    csr_write(REG_IP_FIELDS, 32'h0000_1B3F);
+    csr_write(REG_SRC_IP, 32'h0A02_0909);
+    csr_write(REG_UDP_SRC_PORT, 32'h0000_C777);
+    csr_write(REG_SRC_MAC_LO, 32'h1122_3344);
+    csr_write(REG_SRC_MAC_HI, 32'h0000_0266);
+    for (int entry = 0; entry < 16; entry++) begin
+      csr_write(dest_address(entry, 0), 32'h6100_0000 | 32'(entry));
+      csr_write(dest_address(entry, 1), 32'h0000_0300 | 32'(entry));
+      csr_write(dest_address(entry, 2), 32'hC0A8_0200 | 32'(entry));
+    end
+    wait_queues_empty();
+    wait_cycles(300);
+    scoreboard.settle();
+    window_packets = egress.packets;
+    wait_cycles(600);
+    if (egress.packets - window_packets < 150) begin
+      report_error($sformatf("short: %0d packets after the header writes", egress.packets - window_packets));
+    end
+    $display("short: %0d packets carried old header words", scoreboard.mixed);
   endtask
 
   // Random tready and rdreq_ready with mixed segment sizes
@@ -811,10 +856,12 @@ module txs_slice_tb;
     wait_cycles(8);
     release_reset();
 
-    // Committed after the reset with no doorbell, nothing may be sent
+    // Committed after the reset with no doorbell, nothing may be sent. The
+    // weights are 2 to 15 and the last register write carries 0 in the weight
+    // bits, so a weight written to the wrong queue pair changes a turn.
     setup_registers();
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
-      weight[qp] = (qp * 7) % 16;
+      weight[qp] = 2 + (qp * 7) % 14;
       csr_write(qp_weight_address(qp), 32'(weight[qp]));
       commit_open(qp, make_context(qp, 33 + qp % 4, 6, 5, 1));
       qps.push_back(qp);
@@ -986,6 +1033,31 @@ module txs_slice_tb;
     rate_update(Y, 1'b0, 1'b0, 1'b0, 0, 0);
     qps.push_back(Y);
     wait_drained(qps, 3000);
+
+    // Core reset in the cycle after the slice takes a doorbell, with the
+    // queue full and credits on their way back
+    for (int delay = 0; delay < 3; delay++) begin
+      for (int k = 0; k < 6; k++) begin
+        doorbell(30 + k, 16'd1);
+      end
+      while (!db_valid) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(delay);
+      assert_reset();
+      wait_cycles(5);
+      release_reset();
+    end
+
+    // Doorbells back to back from the first cycle after release
+    qps.delete();
+    for (int k = 0; k < 8; k++) begin
+      doorbell(30 + k, 16'(2 + k));
+      commit_open(30 + k, make_context(30 + k, 36, 6, 4, 1));
+      qps.push_back(30 + k);
+    end
+    setup_registers();
+    wait_drained(qps, 4000);
     $display("reset: %0d packets, %0d dropped in flight", egress.packets, egress.dropped);
   endtask
 
@@ -995,11 +1067,21 @@ module txs_slice_tb;
     int waited;
     @(negedge clk_core);
     mbist_start = 1'b1;
-    wait_cycles(4);
-    @(negedge clk_core);
-    mbist_start = 1'b0;
-    wait_cycles(12);
-    waited = 16;
+    waited = 0;
+
+    // The previous result must be gone, or masked, within 4 cycles of the edge
+    while (waited < 16) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 5) begin
+        @(negedge clk_core);
+        mbist_start = 1'b0;
+      end
+      if (waited >= 4 && (mbist_done || mbist_fail)) begin
+        report_error($sformatf("mbist_done %b, mbist_fail %b %0d cycles after mbist_start rose",
+                               mbist_done, mbist_fail, waited));
+      end
+    end
     while (!mbist_done && waited < 20000) begin
       @(posedge clk_core);
       waited++;
@@ -1030,6 +1112,20 @@ module txs_slice_tb;
     end
     march();
     march();
+
+    // mbist_start held high through a core reset. Whether the slice counts
+    // the release as an edge is not specified, so only the next edge is judged.
+    @(negedge clk_core);
+    mbist_start = 1'b1;
+    wait_cycles(40);
+    assert_reset();
+    wait_cycles(8);
+    release_reset();
+    wait_cycles(60);
+    @(negedge clk_core);
+    mbist_start = 1'b0;
+    wait_cycles(4);
+    march();
     @(negedge clk_core);
     mbist_en = 1'b0;
 
@@ -1047,6 +1143,164 @@ module txs_slice_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Scheduler frame cases
+  // ----------------------------------------------------------------
+
+  // Cycle in which now_tick takes the given value, from the slice's own
+  // reset synchronizer, which releases two cycles after the pin
+  function automatic longint tick_edge(int tick);
+    return release_cycle + 2 + longint'(tick) * TICK_CYCLES;
+  endfunction
+
+  function automatic int tick_now();
+    return int'((cycle - release_cycle - 2) / TICK_CYCLES) % 1024;
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic expect_requests(int qp, int first, int expected, string text);
+    if (qp_requests[qp] - first != expected) begin
+      report_error($sformatf("sched: queue pair %0d issued %0d requests %s, expected %0d",
+                             qp, qp_requests[qp] - first, text, expected));
+    end
+  endtask
+
+  // Requests of a queue pair over a number of ticks, at one cost per packet
+  task automatic expect_rate(int qp, int rate, int cost, int ticks);
+    int first;
+    int count;
+    int expected;
+    first    = qp_requests[qp];
+    watch_qp  = qp;
+    watch_gap = 0;
+    wait_cycles(ticks * TICK_CYCLES);
+    watch_qp = -1;
+    count    = qp_requests[qp] - first;
+    expected = rate * ticks / cost;
+    if (count < expected - 1 - rate / cost || count > expected + 1 + rate / cost) begin
+      report_error($sformatf("sched: queue pair %0d at rate %0d sent %0d packets of cost %0d in %0d ticks, expected %0d",
+                             qp, rate, count, cost, ticks, expected));
+    end
+    $display("sched: rate %0d, cost %0d: %0d packets in %0d ticks, longest gap %0d cycles",
+             rate, cost, count, ticks, watch_gap);
+  endtask
+
+  task automatic run_sched();
+    int B = 11;
+    int C = 12;
+    int P = 13;
+    int Q = 14;
+    int AGED = 40;
+    int AGED_COUNT = 10;
+    int first;
+    int stamp;
+    int qps [$];
+
+    watchdog = 120000;
+    setup_registers();
+    wait_cycles(1100);
+
+    // Commit with a staged stamp that is not now: the bucket starts empty, so
+    // one packet a tick at rate 1 and cost 1
+    doorbell(C, 16'd3000);
+    wait_queues_empty();
+    stamp = (tick_now() + 300) % 1024;
+    commit(C, make_context(C, 64, 6, 12, 1), make_token(0, 1, stamp));
+    first = qp_requests[C];
+    wait_queues_empty();
+    wait_cycles(4 * TICK_CYCLES);
+    if (qp_requests[C] - first > 5) begin
+      report_error($sformatf("sched: commit with stamp %0d gave %0d packets in 4 ticks at rate 1",
+                             stamp, qp_requests[C] - first));
+    end
+
+    // A throttled queue pair is picked again within the next tick
+    expect_rate(C, 1, 1, 24);
+    if (watch_gap > TICK_CYCLES + 12) begin
+      report_error($sformatf("sched: %0d cycles between packets at rate 1 and cost 1", watch_gap));
+    end
+    $display("sched: request phase %0d cycles after the tick", (qp_last_request[C] - tick_edge(0)) % TICK_CYCLES);
+
+    // Refill amounts at rates of mixed bits
+    rate_update(C, 1'b0, 1'b1, 1'b0, 17, 0);
+    wait_cycles(2 * TICK_CYCLES);
+    expect_rate(C, 17, 1, 16);
+    rate_update(C, 1'b1, 1'b0, 1'b0, 0, 0);
+    commit(P, make_context(P, 150, 8, 12, 1), make_token(0, 5, 0));
+    doorbell(P, 16'd3000);
+    wait_queues_empty();
+    wait_cycles(2 * TICK_CYCLES);
+    expect_rate(P, 5, 3, 36);
+    rate_update(P, 1'b0, 1'b1, 1'b0, 24, 0);
+    wait_cycles(2 * TICK_CYCLES);
+    expect_rate(P, 24, 3, 18);
+    rate_update(P, 1'b1, 1'b0, 1'b0, 0, 0);
+
+    // Two rate updates back to back on a paused queue pair: the second must
+    // see the credit that the first wrote
+    commit_open(B, make_context(B, 64, 6, 12, 1));
+    doorbell(B, 16'd3000);
+    wait_queues_empty();
+    wait_cycles(200);
+    rate_update(B, 1'b1, 1'b0, 1'b0, 0, 0);
+    wait_cycles(300);
+    first = qp_requests[B];
+    rate_update(B, 1'b0, 1'b0, 1'b1, 0, 5);
+    rate_update(B, 1'b0, 1'b0, 1'b0, 0, 0);
+    wait_cycles(400);
+    expect_requests(B, first, 5, "on a credit of 5 set just before another rate update");
+
+    // Pause with a new credit while picked every frame: the pick in the
+    // frame after the pause is voided, so the whole credit is left
+    rate_update(B, 1'b0, 1'b0, 1'b1, 0, CREDIT_UNLIMITED);
+    wait_cycles(150);
+    rate_update(B, 1'b1, 1'b0, 1'b1, 0, 6);
+    wait_cycles(300);
+    first = qp_requests[B];
+    rate_update(B, 1'b0, 1'b0, 1'b0, 0, 0);
+    wait_cycles(400);
+    expect_requests(B, first, 6, "after a pause that set a credit of 6");
+    rate_update(B, 1'b1, 1'b0, 1'b1, 0, CREDIT_UNLIMITED);
+
+    // Age sweep boundary. Rate updates run in consecutive frames across the
+    // tick that ends the first sweep period, so one of them takes its stamp in
+    // tick 511 and writes its age bits after the wrap. In tick 1535 every
+    // bucket must refill for 1,023 ticks.
+    for (int k = 0; k < AGED_COUNT; k++) begin
+      commit(AGED + k, make_context(AGED + k, 4096, 12, 6, 5), make_token(0, 0, 0));
+    end
+    wait_queues_empty();
+    if (cycle > tick_edge(512) - 200) begin
+      report_error("sched: the age sweep case started too late");
+    end
+    wait_until(tick_edge(512) - 3 * AGED_COUNT / 2 - 4);
+    for (int k = 0; k < AGED_COUNT; k++) begin
+      rate_update(AGED + k, 1'b0, 1'b1, 1'b0, 1, 0);
+    end
+    wait_until(tick_edge(1535) + 2);
+    for (int k = 0; k < AGED_COUNT; k++) begin
+      rate_update(AGED + k, 1'b0, 1'b1, 1'b0, 0, 0);
+    end
+    wait_until(tick_edge(1536) + 8);
+
+    // With rate 0 from then on, 1,023 tokens give each queue pair one
+    // 4,096-byte packet at once and fifteen in all
+    for (int k = 0; k < AGED_COUNT; k++) begin
+      doorbell(AGED + k, 16'd1);
+      qps.push_back(AGED + k);
+    end
+    wait_drained(qps, 3000);
+    first = qp_requests[AGED];
+    doorbell(AGED, 16'd17);
+    wait_cycles(2500);
+    expect_requests(AGED, first, 14, "from 1,023 ticks of refill at rate 1");
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -1056,7 +1310,8 @@ module txs_slice_tb;
     egress = new(0, scoreboard);
     host   = new();
     foreach (qp_requests[i]) begin
-      qp_requests[i] = 0;
+      qp_requests[i]     = 0;
+      qp_last_request[i] = -1;
     end
     model_self_test();
 
@@ -1098,6 +1353,7 @@ module txs_slice_tb;
       "doorbell":    run_doorbell();
       "reset":       run_reset();
       "mbist":       run_mbist();
+      "sched":       run_sched();
       default:       report_error($sformatf("unknown test %s", test));
     endcase
 

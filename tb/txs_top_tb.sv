@@ -683,6 +683,30 @@ module txs_top_tb;
                                lost[i]));
       end
     end
+
+    // Configuration reset just after the tlast of a good packet. At most the
+    // first write can have been captured, so the commit must not land.
+    sent = cfg_words;
+    cfg_send(3, qp_config_address(112, 0),
+             commit_words(context_for(3, 112, 400, 9, 2, 1), make_token(0, RATE_UNLIMITED, 0)), 1'b0);
+    doorbell(3, 112, 16'd2);
+    while (cfg_words < sent + 7) begin
+      @(posedge clk_cfg);
+    end
+    assert_cfg_reset();
+    repeat (4) @(posedge clk_cfg);
+    release_cfg_reset();
+    wait_cycles(600);
+    if (qp_requests[3][112] != 0) begin
+      report_error("slice 3 queue pair 112 sent after a configuration reset cut its commit");
+    end
+
+    // The same commit sent again is applied once
+    lost.delete();
+    qps.delete();
+    commit_open(3, 112, context_for(3, 112, 400, 9, 2, 1));
+    qps.push_back((3 << 8) | 112);
+    wait_drained(qps, 10000);
     $display("cfg_reset: %0d words, %0d configuration words", total_words(), cfg_words);
   endtask
 
@@ -743,6 +767,37 @@ module txs_top_tb;
       qps.push_back((s << 8) | 91);
     end
     wait_drained(qps, 20000);
+
+    // Core resets while a broadcast of register writes is in the crossing, at
+    // its first, middle and last write. Each of pkey and ip_fields then holds
+    // its reset value or the value sent, and later writes are applied normally.
+    for (int delay = 0; delay < 3; delay++) begin
+      word_queue_t data;
+      longint      sent;
+      data = '{32'h0000_C123, 32'd1024, 32'h0000_5A50 | 32'(delay), 32'h0000_2A30 | 32'(delay)};
+      sent = cfg_words;
+      cfg_send(CFG_BROADCAST, REG_UDP_SRC_PORT, data, 1'b0);
+      while (cfg_words < sent + 6) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(1 + 40 * delay);
+      assert_core_reset();
+      wait_cycles(6);
+      release_core_reset();
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      scoreboard[s].hold_header();
+      scoreboard[s].write(REG_PKEY, 32'h0000_5A52);
+      scoreboard[s].write(REG_IP_FIELDS, 32'h0000_2A32);
+    end
+    setup_registers();
+    qps.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      commit_open(s, 70, context_for(s, 70, 200, 8, 2, 1));
+      doorbell(s, 70, 16'd3);
+      qps.push_back((s << 8) | 70);
+    end
+    wait_drained(qps, 20000);
     $display("core_reset: %0d words", total_words());
   endtask
 
@@ -752,11 +807,21 @@ module txs_top_tb;
     int waited;
     @(negedge clk_core);
     mbist_start = 1'b1;
-    wait_cycles(4);
-    @(negedge clk_core);
-    mbist_start = 1'b0;
-    wait_cycles(12);
-    waited = 16;
+    waited = 0;
+
+    // The previous result must be gone, or masked, within 3 cycles of the edge
+    while (waited < 16) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited == 5) begin
+        @(negedge clk_core);
+        mbist_start = 1'b0;
+      end
+      if (waited >= 3 && (mbist_done || mbist_fail)) begin
+        report_error($sformatf("mbist_done %b, mbist_fail %b %0d cycles after mbist_start rose",
+                               mbist_done, mbist_fail, waited));
+      end
+    end
     while (!mbist_done && waited < 20000) begin
       @(posedge clk_core);
       waited++;
@@ -786,6 +851,20 @@ module txs_top_tb;
       report_error($sformatf("mbist_done %b, mbist_fail %b before mbist_start", mbist_done, mbist_fail));
     end
     march();
+    march();
+
+    // mbist_start held high through a core reset. Whether the slice counts
+    // the release as an edge is not specified, so only the next edge is judged.
+    @(negedge clk_core);
+    mbist_start = 1'b1;
+    wait_cycles(40);
+    assert_core_reset();
+    wait_cycles(8);
+    release_core_reset();
+    wait_cycles(60);
+    @(negedge clk_core);
+    mbist_start = 1'b0;
+    wait_cycles(4);
     march();
     @(negedge clk_core);
     mbist_en = 1'b0;
