@@ -2,7 +2,8 @@
 # Makefile  implementation flow of Cloudberry-TXS
 # ----------------------------------------------------------------
 
-NUM_QP     ?= 256
+# Empty keeps the RTL's default, as the sign-off RTL sees it.
+NUM_QP     ?=
 BUILD      ?= build
 SLICE      := $(BUILD)/txs_slice
 TOP        := $(BUILD)/txs_top

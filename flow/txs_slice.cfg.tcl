@@ -6,7 +6,7 @@
 # Synthesis
 # ----------------------------------------------------------------
 
-set synth_parameters  [list NUM_QP $::env(NUM_QP)]
+set synth_parameters  [expr {$::env(NUM_QP) eq "" ? {} : [list NUM_QP $::env(NUM_QP)]}]
 set synth_blackboxes  {}
 set synth_period_ps   1111
 
@@ -21,7 +21,7 @@ set block_libs  {slow {} fast {} typical {}}
 # Floorplan
 # ----------------------------------------------------------------
 
-set die_size          {278.64 140.67}
+set die_size          {259.74 130.95}
 set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0

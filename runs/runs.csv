@@ -1,0 +1,11 @@
+run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,util_pct,record
+01,txs_slice,256,synth failed,,,,,,,,,01_abc_library_order.rst
+02a,txs_slice,256,synth,69784,,,,,,10338,,02_slice_synthesis_num_qp.rst
+02b,txs_slice,128,synth,58473,,,,,,8576,,02_slice_synthesis_num_qp.rst
+03,txs_slice,256,global place stopped,,,,,,,,68.6,03_slice_outline.rst
+04a,txs_slice,256,place,71800,-1307.1,-6015071,-10.0,,,12338,53.4,04_slice_wide_nets.rst
+04b,txs_slice,256,place,71575,-484.3,-26702,-10.0,,,12104,52.8,04_slice_wide_nets.rst
+04c,txs_slice,256,place,67054,-351.1,-54266,-10.7,,,11853,52.1,04_slice_wide_nets.rst
+05,txs_slice,128,place,56451,-332.4,-47760,-11.8,,,9860,54.1,05_slice_num_qp_128.rst
+06a,txs_top,256,place,34722,-2054.0,-1203781,-9.6,,,7383,65.0,06_top_place.rst
+06b,txs_top,128,place,34988,-1973.7,-739124,-9.8,,,7069,63.3,06_top_place.rst
