@@ -18,6 +18,7 @@ global_connect
 # ----------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers
+
 # Timing-driven mode took over ten minutes on the slice, more than CI can
 # spend, so placement is wirelength-driven and repair follows it.
 global_placement -density $place_density

@@ -36,8 +36,8 @@ proc ports_matching {patterns} {
   return $found
 }
 
-# Pins go on every track from the first fit at two tracks apart, centred in
-# the span, so that a pin order stays put when the outline moves.
+# Pins are spread evenly over the span on their layer's tracks, two to four
+# tracks apart, and the row is centred in the span.
 proc place_pin_row {names side from to} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
