@@ -36,7 +36,8 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 
-# spine inputs
+# Spine inputs. The scan ports keep this core budget, because at the top every chain passes from slice to slice
+# flop to flop on clk_core, and func times those links too.
 set spine_inputs [get_ports {db_valid db_data* rate_valid rate_data* csr_valid csr_addr* csr_data* cpl_valid cpl_data* cpl_line* cpl_beat* cpl_last mbist_start scan_in*}]
 set_input_delay {*}$core_outside -max 550 $spine_inputs
 set_input_delay {*}$core_outside -min 0   $spine_inputs
@@ -51,16 +52,33 @@ set spine_outputs [get_ports {db_credit rate_credit csr_credit rdreq_valid rdreq
 set_output_delay {*}$core_outside -max 550 $spine_outputs
 set_output_delay {*}$core_outside -min 0   $spine_outputs
 
-# Test controls stay free so that repair sees the scan paths, the reset bypass and the BIST muxes together. They
-# come from the spine's test control and settle early, so they get a shorter budget than the functional inputs.
-set test_inputs [get_ports {test_mode scan_en mbist_en}]
-set_input_delay {*}$core_outside -max 200 $test_inputs
-set_input_delay {*}$core_outside -min 0   $test_inputs
-
 # egress stream
 set egress_outputs [get_ports {egress_tdata* egress_tkeep* egress_tlast egress_tvalid}]
 set_output_delay {*}$core_outside -max 600 $egress_outputs
 set_output_delay {*}$core_outside -min 0   $egress_outputs
+
+# ================================================================
+# Test controls
+# ================================================================
+
+# Mode pins stay free of case analysis so that repair sees the reset bypass and the BIST muxes
+set mode_inputs [get_ports {test_mode mbist_en}]
+set_input_delay {*}$core_outside -max 0 $mode_inputs
+set_input_delay {*}$core_outside -min 0 $mode_inputs
+
+# No path from test_mode or mbist_en is timed at sign-off, because func, shift and mbist each hold both pins by
+# case analysis (0 and 0, 1 and 0, 0 and 1). They change only between modes, so neither setup nor hold from them
+# has a meaning here.
+set_false_path -from $mode_inputs
+
+# The shift enable is timed against the 100 MHz shift clock with the 2 ns budget of the shift mode. It drives only
+# the SE pins of the scan flops and clock gates, func and mbist hold it at 0, and it changes only between shift and
+# capture while the tester clocks at 10 ns. Nine core cycles are 9999 ps, and hold stays on the launch edge.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0    [get_ports scan_en]
+set_multicycle_path 9 -setup -from [get_ports scan_en]
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -from [get_ports scan_en]
 
 # ================================================================
 # Reset

@@ -60,12 +60,6 @@ set test_outputs [get_ports {mbist_done mbist_fail scan_out[0] scan_out[1] scan_
 set_output_delay {*}$core_outside -max 450 $test_outputs
 set_output_delay {*}$core_outside -min 0   $test_outputs
 
-# Test controls stay free so that repair sees the scan paths, the reset bypass and the BIST muxes together. They
-# settle long before use, so they get a shorter budget than the functional inputs.
-set test_controls [get_ports {test_mode scan_en mbist_en}]
-set_input_delay {*}$core_outside -max 200 $test_controls
-set_input_delay {*}$core_outside -min 0   $test_controls
-
 # ================================================================
 # Interfaces on clk_cfg
 # ================================================================
@@ -81,9 +75,51 @@ set cfg_outputs [get_ports {cfg_tready scan_out[8]}]
 set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 
-# test controls of the clk_cfg flops
-set_input_delay {*}$cfg_outside -max 200 -add_delay [get_ports {test_mode scan_en}]
-set_input_delay {*}$cfg_outside -min 0   -add_delay [get_ports {test_mode scan_en}]
+# ================================================================
+# Test controls
+# ================================================================
+
+# Mode pins stay free of case analysis so that repair sees the reset bypasses and the BIST muxes
+set mode_inputs [get_ports {test_mode mbist_en}]
+set_input_delay {*}$core_outside -max 0 $mode_inputs
+set_input_delay {*}$core_outside -min 0 $mode_inputs
+
+# No path from test_mode or mbist_en is timed at sign-off, because func, shift and mbist each hold both pins by
+# case analysis (0 and 0, 1 and 0, 0 and 1). They change only between modes, so neither setup nor hold from them
+# has a meaning here.
+set_false_path -from $mode_inputs
+
+# The shift enable is timed against each 100 MHz shift clock with the 2 ns budget of the shift mode. It drives only
+# the SE pins of the scan flops and clock gates, func and mbist hold it at 0, and it changes only between shift and
+# capture while the tester clocks at 10 ns. Nine core cycles are 9999 ps, and hold stays on the launch edge. Chain 8
+# keeps one clk_cfg cycle, which its flops beside the west edge meet.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0    [get_ports scan_en]
+set_input_delay {*}$cfg_outside  -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside  -min 0    -add_delay [get_ports scan_en]
+set_multicycle_path 9 -setup -from [get_ports scan_en] -to [get_clocks clk_core]
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -from [get_ports scan_en] -to [get_clocks clk_core]
+
+# Each chain sees scan_en in its own clock, so the arrival on the other clock is no path. Without this the crossing
+# bound below would take the 2 ns arrival.
+set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# same reason, chain 8
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+
+# The chain ends carry data only in shift. Each scan_in reaches only the SI pin of its first flop, which scan_en
+# selects in shift alone, and the tester strobes each scan_out only in shift. Shift runs at 10 ns and nine core
+# cycles are 9999 ps, so the ends are timed over nine cycles with hold on the launch edge.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_multicycle_path 9 -setup -from $chain_inputs
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -from $chain_inputs
+
+# same proof for the chain outputs
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_multicycle_path 9 -setup -to $chain_outputs
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -to $chain_outputs
 
 # ================================================================
 # Configuration crossing

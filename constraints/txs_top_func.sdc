@@ -71,6 +71,20 @@ set test_outputs [get_ports {mbist_done mbist_fail scan_out[0] scan_out[1] scan_
 set_output_delay {*}$core_outside -max 450 $test_outputs
 set_output_delay {*}$core_outside -min 0   $test_outputs
 
+# The chain ends carry data only in shift. Each scan_in reaches only the SI pin of its first flop, which scan_en
+# selects in shift alone, and the tester strobes each scan_out only in shift, at 10 ns. Nine core cycles are
+# 9999 ps, so the ends are timed over nine cycles with hold on the launch edge.
+set chain_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_multicycle_path 9 -setup -from $chain_inputs
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -from $chain_inputs
+
+# same proof for the chain outputs
+set chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_multicycle_path 9 -setup -to $chain_outputs
+# same proof, hold back on the launch edge
+set_multicycle_path 8 -hold  -to $chain_outputs
+
 # ================================================================
 # Interfaces on clk_cfg
 # ================================================================
