@@ -101,11 +101,11 @@ set_multicycle_path 9 -setup -from [get_ports scan_en] -to [get_clocks clk_core]
 # same proof, hold back on the launch edge
 set_multicycle_path 8 -hold  -from [get_ports scan_en] -to [get_clocks clk_core]
 
-# Each chain sees scan_en in its own clock, so the arrival on the other clock is no path. Without this the crossing
-# bound below would take the 2 ns arrival.
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Each chain sees scan_en in its own clock, so its arrival on the other clock is bounded by the 10 ns shift cycle
+# and not by the one-cycle bound of the configuration crossing, which would take the 2 ns arrival.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 # same reason, chain 8
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
 
 # The chain ends carry data only in shift. Each scan_in reaches only the SI pin of its first flop, which scan_en
 # selects in shift alone, and the tester strobes each scan_out only in shift. Shift runs at 10 ns and nine core

@@ -92,11 +92,11 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 set_input_delay {*}$cfg_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0    -add_delay [get_ports scan_en]
 
-# Each chain sees scan_en in its own clock, so the arrival on the other clock is no path. Without this the crossing
-# bound would take the 2 ns arrival.
-set_false_path -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
+# Each chain sees scan_en in its own clock, so its arrival on the other clock is bounded by the 10 ns shift cycle
+# and not by the one-cycle bound of the configuration crossing, which would take the 2 ns arrival.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_cfg] -through [get_ports scan_en] -to [get_clocks clk_core]
 # same reason, chain 8
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_cfg]
 
 # ================================================================
 # Configuration crossing
