@@ -40,12 +40,34 @@ module txs_aligner (
   assign coarse_8 = seq_shift[3] ? {rd_data[191:0], rd_data[255:192]} : rd_data;
   assign coarse   = seq_shift[4] ? {coarse_8[127:0], coarse_8[255:128]} : coarse_8;
 
+  // ----------------------------------------------------------------
+  // Byte sources of the merge
+  // ----------------------------------------------------------------
+
+  // Payload bytes are sorted into current and previous word before the
+  // rotate register, so the merge is one AND-OR level ahead of the CRC terms.
+  logic [31:0] source_fine;
+  logic [31:0] source_previous;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      source_fine[index]     = 1'b0;
+      source_previous[index] = 1'b0;
+      if (!seq_first && !(seq_second && index < SECOND_HEADER_BYTES) && index < seq_zero) begin
+        source_fine[index]     = (index >= seq_shift);
+        source_previous[index] = (index < seq_shift);
+      end
+    end
+  end
+
   logic         rotate_valid;
   logic [255:0] rotate_data;
   logic         rotate_first;
   logic         rotate_second;
-  logic [4:0]   rotate_shift;
-  logic [5:0]   rotate_zero;
+  logic [2:0]   rotate_shift;
+  logic         rotate_high;
+  logic [31:0]  rotate_fine;
+  logic [31:0]  rotate_previous;
   logic         rotate_crc_last;
   logic         rotate_tail;
   logic [2:0]   rotate_crc_end;
@@ -70,8 +92,10 @@ module txs_aligner (
     rotate_data     <= coarse;
     rotate_first    <= seq_first;
     rotate_second   <= seq_second;
-    rotate_shift    <= seq_shift;
-    rotate_zero     <= seq_zero;
+    rotate_shift    <= seq_shift[2:0];
+    rotate_high     <= seq_second & ~seq_first;
+    rotate_fine     <= source_fine;
+    rotate_previous <= source_previous;
     rotate_crc_last <= seq_crc_last;
     rotate_tail     <= seq_tail;
     rotate_crc_end  <= seq_crc_end;
@@ -132,16 +156,11 @@ module txs_aligner (
   // previous word, those above it from the current one.
   always_comb begin
     for (int index = 0; index < 32; index++) begin
-      if (rotate_first) begin
-        merge_data[8*index +: 8] = header[8*index +: 8];
-      end else if (rotate_second && index < SECOND_HEADER_BYTES) begin
-        merge_data[8*index +: 8] = header[256 + 8*index +: 8];
-      end else if (index >= rotate_zero) begin
-        merge_data[8*index +: 8] = 8'h00;
-      end else if (index >= rotate_shift) begin
-        merge_data[8*index +: 8] = fine[8*index +: 8];
-      end else begin
-        merge_data[8*index +: 8] = previous[8*index +: 8];
+      merge_data[8*index +: 8] = ({8{rotate_first}}           & header[8*index +: 8])
+                               | ({8{rotate_fine[index]}}     & fine[8*index +: 8])
+                               | ({8{rotate_previous[index]}} & previous[8*index +: 8]);
+      if (index < SECOND_HEADER_BYTES) begin
+        merge_data[8*index +: 8] = merge_data[8*index +: 8] | ({8{rotate_high}} & header[256 + 8*index +: 8]);
       end
     end
   end

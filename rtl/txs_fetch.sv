@@ -99,7 +99,6 @@ module txs_fetch #(
 
   assign seg_ready  = (queue_count != 3'd4);
   assign queue_push = seg_valid & seg_ready;
-  assign head       = queue[queue_read];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_queue
     logic        entry_load;
@@ -139,21 +138,56 @@ module txs_fetch #(
   end
 
   // ----------------------------------------------------------------
+  // Head register
+  // ----------------------------------------------------------------
+
+  // The head entry is copied into its own register, so the pop decision
+  // starts from flops and not from the queue read mux. Both candidates are
+  // ready before the pop is known.
+  logic [1:0]  queue_next;
+  descriptor_t head_stay;
+  descriptor_t head_after_pop;
+  logic        head_clk;
+
+  assign queue_next     = queue_read + 2'd1;
+  assign head_stay      = (queue_push & (queue_write == queue_read)) ? incoming : queue[queue_read];
+  assign head_after_pop = (queue_push & (queue_write == queue_next)) ? incoming : queue[queue_next];
+
+  txs_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (queue_push | queue_pop),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= queue_pop ? head_after_pop : head_stay;
+  end
+
+  // ----------------------------------------------------------------
   // Line allocation
   // ----------------------------------------------------------------
 
   logic [5:0]   alloc_line;
   logic [6:0]   free_lines;
-  logic [TABLE_BITS:0] packet_count;
+  logic         packet_empty;
+  logic         packet_full;
   logic         request_space;
   logic [63:0]  alloc_run;
   logic [127:0] alloc_shifted;
   logic [63:0]  alloc_mask;
   logic [63:0]  waiting;
 
+  logic [7:0]   lines_left;
+  logic [6:0]   free_kept;
+  logic [6:0]   free_taken;
+
+  // A borrow out of lines_left means the head does not fit.
+  assign lines_left = {1'b0, free_lines} - {2'd0, head.lines};
+
   assign queue_pop = (queue_count != 3'd0) & quiet_done & request_space
-                   & ({1'b0, head.lines} <= free_lines)
-                   & (packet_count != PACKET_ENTRIES[TABLE_BITS:0]);
+                   & ~lines_left[7]
+                   & ~packet_full;
 
   // lines alloc_line to alloc_line + lines - 1, modulo 64
   assign alloc_run     = ~(64'hFFFFFFFFFFFFFFFF << head.lines);
@@ -164,17 +198,19 @@ module txs_fetch #(
   logic        build_size;
   logic [5:0]  build_lines;
 
+  // Both outcomes of the pop are summed ahead, so the late pop only selects.
+  assign free_kept  = free_lines + {6'd0, free_valid};
+  assign free_taken = lines_left[6:0] + {6'd0, free_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_line   <= '0;
-      free_lines   <= 7'd64;
-      packet_count <= '0;
+      alloc_line <= '0;
+      free_lines <= 7'd64;
     end else begin
       if (queue_pop) begin
         alloc_line <= alloc_line + head.lines;
       end
-      free_lines   <= free_lines - (queue_pop ? {1'b0, head.lines} : 7'd0) + {6'd0, free_valid};
-      packet_count <= packet_count + (TABLE_BITS + 1)'(queue_pop) - (TABLE_BITS + 1)'(build_load);
+      free_lines <= queue_pop ? free_taken : free_kept;
     end
   end
 
@@ -279,8 +315,8 @@ module txs_fetch #(
   } packet_t;
 
   packet_t               table_entry [PACKET_ENTRIES];
-  logic [TABLE_BITS-1:0] table_write;
-  logic [TABLE_BITS-1:0] table_read;
+  logic [TABLE_BITS:0]   table_write;
+  logic [TABLE_BITS:0]   table_read;
   packet_t               written;
 
   always_comb begin
@@ -296,7 +332,7 @@ module txs_fetch #(
     logic    entry_clk;
     packet_t entry_q;
 
-    assign entry_load = queue_pop & (table_write == TABLE_BITS'(entry));
+    assign entry_load = queue_pop & (table_write[TABLE_BITS-1:0] == TABLE_BITS'(entry));
 
     txs_clock_gate u_entry_gate (
       .clk       (clk),
@@ -311,6 +347,11 @@ module txs_fetch #(
 
     assign table_entry[entry] = entry_q;
   end
+
+  // The pointers carry one wrap bit, so occupancy needs no counter on the
+  // late pop and build enables.
+  assign packet_empty = (table_write == table_read);
+  assign packet_full  = (table_write == {~table_read[TABLE_BITS], table_read[TABLE_BITS-1:0]});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -342,7 +383,7 @@ module txs_fetch #(
   logic [5:0]  build_last;
   logic        build_clk;
 
-  assign build_load  = (packet_count != '0) & (~build_valid | (pkt_valid & pkt_ready));
+  assign build_load  = ~packet_empty & (~build_valid | (pkt_valid & pkt_ready));
   assign build_size  = build_valid & ~build_sized;
   assign build_lines = 6'(({6'd0, build.offset} + build.len + 13'd127) >> 7);
 
@@ -374,7 +415,7 @@ module txs_fetch #(
   );
 
   always_ff @(posedge build_clk) begin
-    build <= table_entry[table_read];
+    build <= table_entry[table_read[TABLE_BITS-1:0]];
   end
 
   always_ff @(posedge clk) begin

@@ -62,6 +62,7 @@ module txs_hdr_gen (
   logic [7:0]  packet_ttl;
   logic [5:0]  packet_dscp;
   logic [15:0] packet_total;
+  logic [18:0] packet_fixed_sum;
   logic [18:0] packet_sum;
   logic        packet_move;
   logic        packet_clk;
@@ -108,6 +109,16 @@ module txs_hdr_gen (
     packet_total  <= {3'd0, pkt_len + 13'd47} & 16'hFFFC;
   end
 
+  // Checksum words that come from constants and configuration are summed
+  // as the packet loads, to halve the adder tree of the next cycle.
+  always_ff @(posedge packet_clk) begin
+    packet_fixed_sum <= {3'd0, 8'h45, cfg_dscp, 2'b00}
+                      + {3'd0, 16'h4000}
+                      + {3'd0, cfg_ttl, 8'd17}
+                      + {3'd0, cfg_src_ip[31:16]}
+                      + {3'd0, cfg_src_ip[15:0]};
+  end
+
   // IPv4 header sum, identification and checksum fields zero
   logic sum_clk;
 
@@ -119,12 +130,8 @@ module txs_hdr_gen (
   );
 
   always_ff @(posedge sum_clk) begin
-    packet_sum <= {3'd0, 8'h45, packet_dscp, 2'b00}
+    packet_sum <= packet_fixed_sum
                 + {3'd0, packet_total}
-                + {3'd0, 16'h4000}
-                + {3'd0, packet_ttl, 8'd17}
-                + {3'd0, packet_src_ip[31:16]}
-                + {3'd0, packet_src_ip[15:0]}
                 + {3'd0, packet_ip[31:16]}
                 + {3'd0, packet_ip[15:0]};
   end
