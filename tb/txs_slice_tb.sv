@@ -843,6 +843,7 @@ module txs_slice_tb;
     int run_qp [$];
     int run_length [$];
     int mismatches;
+    int sparse [5] = '{5, 18, 25, 37, 44};
 
     assert_reset();
     wait_cycles(8);
@@ -857,15 +858,16 @@ module txs_slice_tb;
     release_reset();
 
     // Committed after the reset with no doorbell, nothing may be sent. The
-    // weights are 2 to 15 and the last register write carries 0 in the weight
-    // bits, so a weight written to the wrong queue pair changes a turn.
+    // weights are 2 to 15 and the last weight write, beyond NUM_QP, carries 0,
+    // so a weight written to the wrong queue pair changes a turn.
     setup_registers();
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
-      weight[qp] = 2 + (qp * 7) % 14;
+      weight[qp] = 2 + (qp * 5) % 14;
       csr_write(qp_weight_address(qp), 32'(weight[qp]));
       commit_open(qp, make_context(qp, 33 + qp % 4, 6, 5, 1));
       qps.push_back(qp);
     end
+    csr_write(qp_weight_address(255), 32'd0);
     wait_queues_empty();
     wait_cycles(400);
     if (first_request >= 0) begin
@@ -909,6 +911,41 @@ module txs_slice_tb;
       doorbell(qp, 16'(24 - qp % 3));
     end
     wait_drained(qps, 20000);
+
+    // Sparse queue pairs at weight 1. Once all are rung, each pick goes to
+    // the next of them in index order, also into a group of sixteen below
+    // the holder's offset.
+    qps.delete();
+    scoreboard.pick_order.delete();
+    scoreboard.record = 1'b1;
+    foreach (sparse[i]) begin
+      csr_write(qp_weight_address(sparse[i]), 32'd1);
+      qps.push_back(sparse[i]);
+    end
+    foreach (sparse[i]) begin
+      doorbell(sparse[i], 16'(scoreboard.producer[sparse[i]] + 16'd5));
+    end
+    wait_drained(qps, 5000);
+    mismatches = 0;
+    for (int i = 5; i < scoreboard.pick_order.size(); i++) begin
+      int previous;
+      int position;
+      position = 0;
+      previous = scoreboard.pick_order[i - 1];
+      foreach (sparse[k]) begin
+        if (sparse[k] == previous) begin
+          position = k;
+        end
+      end
+      if (scoreboard.pick_order[i] != sparse[(position + 1) % 5]) begin
+        if (mismatches < 2) begin
+          report_error($sformatf("pick %0d went to queue pair %0d after queue pair %0d, expected %0d",
+                                 i, scoreboard.pick_order[i], previous, sparse[(position + 1) % 5]));
+        end
+        mismatches++;
+      end
+    end
+    scoreboard.record = 1'b0;
   endtask
 
   // Doorbells in every cycle of the scheduler frame on a queue pair being picked
