@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# 4_place.tcl  electrical repair and detailed placement
+# 4_place.tcl  electrical and setup repair, detailed placement
 # ----------------------------------------------------------------
 
 source flow/open.tcl
@@ -9,13 +9,24 @@ source flow/fanout.tcl
 set_routing_layers -signal $signal_layers
 
 # ----------------------------------------------------------------
-# Repair
+# Electrical repair
 # ----------------------------------------------------------------
 
 buffer_wide_nets $tree_fanout BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 report_floating_nets
+
+# ----------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------
+
+# Setup binds at the slow corner. Hold is repaired after the clock tree,
+# because ideal clocks give it no meaning here.
+repair_timing -setup \
+  -setup_margin $setup_margin \
+  -max_passes $setup_repair_passes \
+  -max_utilization $setup_repair_utilization
 
 # ----------------------------------------------------------------
 # Legalization

@@ -24,7 +24,7 @@ foreach corner $stage_corners {
     read_liberty -corner $corner $lib
   }
   foreach lib [dict get $block_libs $corner] {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [file join [file dirname $out_dir] $lib]
   }
 }
 
@@ -36,12 +36,16 @@ if {[info exists ::env(IN_DB)]} {
   read_db $::env(IN_DB)
 } else {
   read_lef $tech_lef
-  foreach lef [concat $cell_lefs $sram_lefs $block_lefs] {
+  foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
+  }
+  foreach lef $block_lefs {
+    read_lef [file join [file dirname $out_dir] $lef]
   }
   read_verilog $::env(IN_NETLIST)
   link_design $level
 }
+set_dont_use $dont_use_cells
 
 # The SDC's messages are kept, so that a check can reject a constraint that
 # matches nothing.

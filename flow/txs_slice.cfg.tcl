@@ -44,3 +44,14 @@ set tree_fanout       24
 set place_density     0.62
 set scan_domains      {0 8 clk_core}
 set scan_exclude      {*u_reset_sync.*}
+
+# ----------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------
+
+# The margin covers the slack that legalization and routing take from
+# placement estimates. Passes bound the run time, and the utilization bound
+# keeps repair from filling the free area.
+set setup_margin              20.0
+set setup_repair_passes       100
+set setup_repair_utilization  70

@@ -14,9 +14,10 @@ set synth_period_ps   1111
 # Views of hardened blocks
 # ----------------------------------------------------------------
 
-set block_lefs  {build/txs_slice/views/txs_slice.lef}
-set block_libs  {slow    {build/txs_slice/views/txs_slice_slow.lib}
-                 fast    {build/txs_slice/views/txs_slice_fast.lib}
+# Paths count from the build folder that holds both levels.
+set block_lefs  {txs_slice/views/txs_slice.lef}
+set block_libs  {slow    {txs_slice/views/txs_slice_slow.lib}
+                 fast    {txs_slice/views/txs_slice_fast.lib}
                  typical {}}
 
 # ----------------------------------------------------------------
@@ -53,3 +54,14 @@ set tree_fanout       24
 set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}
 set scan_exclude      {*_sync.stage1*}
+
+# ----------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------
+
+# The margin covers the slack that legalization and routing take from
+# placement estimates. Passes bound the run time, and the utilization bound
+# keeps repair from filling the free area.
+set setup_margin              20.0
+set setup_repair_passes       100
+set setup_repair_utilization  70
