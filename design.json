@@ -67,7 +67,8 @@
       "+test=ready",
       "+test=cfg_reset",
       "+test=core_reset",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

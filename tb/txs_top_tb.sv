@@ -801,6 +801,42 @@ module txs_top_tb;
     $display("core_reset: %0d words", total_words());
   endtask
 
+  // Queue pairs 0 to 71 of every slice, each rung to its own producer index,
+  // one paused by a rate update and one refilled at rate 8, so a doorbell,
+  // update or tick that lands on the wrong queue pair or slice is seen
+  task automatic run_sweep();
+    int qps [$];
+    setup_registers();
+    for (int qp = 0; qp < 72; qp++) begin
+      qp_context_t state;
+      state = make_context(scoreboard[0], SLICES, qp, 36, 6, 4, 1);
+      commit(CFG_BROADCAST, qp, state, make_token(0, qp == 71 ? 8 : RATE_UNLIMITED, 0));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      rate_update(s, 70, 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    for (int qp = 0; qp < 72; qp++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        doorbell(s, qp, 16'(qp == 71 ? 14 : (qp * 3 + s) % 5 + 1));
+        if (qp != 70) begin
+          qps.push_back((s << 8) | qp);
+        end
+      end
+    end
+    wait_cfg_sent();
+    wait_drained(qps, 20000);
+    qps.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      if (qp_requests[s][70] != 0) begin
+        report_error($sformatf("slice %0d queue pair 70 sent while paused", s));
+      end
+      rate_update(s, 70, 1'b0, 1'b0, 1'b0, 0, 0);
+      qps.push_back((s << 8) | 70);
+    end
+    wait_drained(qps, 3000);
+    $display("sweep: %0d words, %0d configuration words", total_words(), cfg_words);
+  endtask
+
   // One March C- run: at ten operations an address over 256 addresses,
   // mbist_done may not rise within 2,500 cycles of the start
   task automatic march();
@@ -866,8 +902,21 @@ module txs_top_tb;
     mbist_start = 1'b0;
     wait_cycles(4);
     march();
+
+    // mbist_en low in mid-run aborts it, and mbist_done stays low
     @(negedge clk_core);
-    mbist_en = 1'b0;
+    mbist_start = 1'b1;
+    wait_cycles(600);
+    @(negedge clk_core);
+    mbist_en    = 1'b0;
+    mbist_start = 1'b0;
+    for (int waited = 0; waited < 2600; waited++) begin
+      @(posedge clk_core);
+      if (mbist_done) begin
+        report_error($sformatf("mbist_done %0d cycles after mbist_en fell in mid-run", waited));
+        break;
+      end
+    end
 
     // BIST leaves the RAMs overwritten, so a core reset comes before traffic
     wait_cycles(4);
@@ -894,7 +943,7 @@ module txs_top_tb;
       end
     end
     host         = new();
-    dest_entries = 4;
+    dest_entries = 8;
     model_self_test();
 
     test = "workload";
@@ -934,6 +983,7 @@ module txs_top_tb;
       "cfg_reset":  run_cfg_reset();
       "core_reset": run_core_reset();
       "mbist":      run_mbist();
+      "sweep":      run_sweep();
       default:      report_error($sformatf("unknown test %s", test));
     endcase
 
