@@ -48,24 +48,37 @@ module txs_picker #(
   // ----------------------------------------------------------------
 
   // The holder keeps the turn until it has had weight picks in a row.
-  logic [7:0] holder;
-  logic [7:0] holder_copy;
-  logic [3:0] turn_count;
-  logic [3:0] holder_weight;
-  logic       turn_over;
+  logic [7:0]  holder;
+  logic [15:0] holder_high;
+  logic [15:0] holder_low;
+  logic [3:0]  turn_count;
+  logic [3:0]  weight_group [16];
+  logic [3:0]  weight_read;
+  logic [3:0]  holder_weight;
+  logic        turn_over;
 
-  assign holder_weight = weight_all[holder] == 4'd0 ? 4'd1 : weight_all[holder];
+  // The weight is read through AND-OR trees on one-hot copies of the
+  // holder, because a binary select fans out from each holder flop to
+  // every weight bit.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      weight_group[g] = 4'd0;
+      for (int i = 0; i < 16; i++) begin
+        weight_group[g] = weight_group[g] | (weight_all[16*g + i] & {4{holder_low[i]}});
+      end
+    end
+    weight_read = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      weight_read = weight_read | (weight_group[g] & {4{holder_high[g]}});
+    end
+  end
+
+  assign holder_weight = weight_read == 4'd0 ? 4'd1 : weight_read;
 
   always_ff @(posedge clk) begin
     if (frame_phase[0]) begin
       turn_over <= turn_count >= holder_weight;
     end
-  end
-
-  // S1 and S2 work from a copy of the holder, valid from S1 on,
-  // because the holder itself drives the whole weight multiplexer.
-  always_ff @(posedge clk) begin
-    holder_copy <= holder;
   end
 
   // ----------------------------------------------------------------
@@ -88,16 +101,16 @@ module txs_picker #(
 
   always_comb begin
     if (!turn_over) begin
-      groups_after = 16'hFFFE << holder_copy[7:4];
-      group_start  = 16'h0001 << holder_copy[7:4];
-      offset_mask  = 16'hFFFF << holder_copy[3:0];
-    end else if (holder_copy[3:0] != 4'hF) begin
-      groups_after = 16'hFFFE << holder_copy[7:4];
-      group_start  = 16'h0001 << holder_copy[7:4];
-      offset_mask  = 16'hFFFE << holder_copy[3:0];
+      groups_after = 16'hFFFE << holder[7:4];
+      group_start  = 16'h0001 << holder[7:4];
+      offset_mask  = 16'hFFFF << holder[3:0];
+    end else if (holder[3:0] != 4'hF) begin
+      groups_after = 16'hFFFE << holder[7:4];
+      group_start  = 16'h0001 << holder[7:4];
+      offset_mask  = 16'hFFFE << holder[3:0];
     end else begin
-      groups_after = 16'hFFFC << holder_copy[7:4];
-      group_start  = 16'h0002 << holder_copy[7:4];
+      groups_after = 16'hFFFC << holder[7:4];
+      group_start  = 16'h0002 << holder[7:4];
       offset_mask  = 16'hFFFF;
     end
   end
@@ -138,18 +151,29 @@ module txs_picker #(
   // Eligible bits only rise between S1 and S2, because every clear is
   // applied at the end of S0, so the chosen group is never empty here.
   logic [15:0] group_bits;
+  logic [15:0] below_holder;
+  logic        pick_holder;
 
   assign group_bits = eligible_all[16*chosen_group +: 16] & (chosen_masked ? offset_mask_copy : 16'hFFFF);
   assign pick_valid = found;
   assign pick_qp    = {chosen_group, first_set(group_bits)};
 
+  // The pick is the holder when the holder's bit is the lowest one in
+  // the group, which is decided beside the bit search instead of after it.
+  assign below_holder = ~(16'hFFFF << holder[3:0]);
+  assign pick_holder  = chosen_group == holder[7:4] && (|(group_bits & holder_low)) && !(|(group_bits & below_holder));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      holder     <= 8'd0;
-      turn_count <= 4'd0;
+      holder      <= 8'd0;
+      holder_high <= 16'd1;
+      holder_low  <= 16'd1;
+      turn_count  <= 4'd0;
     end else if (frame_phase[2] && pick_take) begin
-      holder     <= pick_qp;
-      turn_count <= (pick_qp == holder_copy && !turn_over) ? turn_count + 4'd1 : 4'd1;
+      holder      <= pick_qp;
+      holder_high <= 16'd1 << pick_qp[7:4];
+      holder_low  <= 16'd1 << pick_qp[3:0];
+      turn_count  <= (pick_holder && !turn_over) ? turn_count + 4'd1 : 4'd1;
     end
   end
 

@@ -361,6 +361,8 @@ module txs_sched_pipe #(
   logic [15:0] ci_slot;
   logic [29:0] slot_offset;
   logic [29:0] msg_offset;
+  logic [9:0]  addr_low_sum;
+  logic [17:0] base_high_plus;
   logic [17:0] refill_full;
   logic [13:0] refill;
 
@@ -386,6 +388,12 @@ module txs_sched_pipe #(
   assign slot_offset = 30'(ci_slot) << state_context.slot_log2;
   assign msg_offset  = slot_offset | 30'(state_context.seg_offset);
 
+  // The address add is split at address bit 21. The low nine bits and
+  // the increment above bit 29 are summed here and the middle in the
+  // second update cycle. sq_base keeps its merged value through both.
+  assign addr_low_sum   = 10'(state_context.sq_base[8:0]) + 10'(msg_offset[20:12]);
+  assign base_high_plus = state_context.sq_base[35:18] + 18'd1;
+
   // refill, saturated before the add
   assign refill_full = 18'(merge_elapsed) * 18'(state_token.rate);
   assign refill      = (|refill_full[17:14]) ? TOKENS_MAX : refill_full[13:0];
@@ -405,7 +413,10 @@ module txs_sched_pipe #(
   logic [13:0] wb_refill;
   logic        wb_tokens_enough;
   logic [6:0]  wb_tokens_short;
-  logic [29:0] wb_msg_offset;
+  logic [11:0] wb_offset_byte;
+  logic [9:0]  wb_addr_low;
+  logic [8:0]  wb_offset_high;
+  logic [17:0] wb_base_plus;
 
   // The picker chose this queue pair before the previous frame was
   // applied. If that frame left it ineligible, the pick is dropped and
@@ -445,7 +456,10 @@ module txs_sched_pipe #(
     wb_refill        <= refill;
     wb_tokens_enough <= state_token.tokens >= 14'(seg_cost);
     wb_tokens_short  <= seg_cost - state_token.tokens[6:0];
-    wb_msg_offset    <= msg_offset;
+    wb_offset_byte   <= msg_offset[11:0];
+    wb_addr_low      <= addr_low_sum;
+    wb_offset_high   <= msg_offset[29:21];
+    wb_base_plus     <= base_high_plus;
   end
 
   // ----------------------------------------------------------------
@@ -537,15 +551,15 @@ module txs_sched_pipe #(
     end
   end
 
-  // segment address, carry-selected above bit 29
-  logic [18:0] addr_low_sum;
-  logic [17:0] base_high_plus;
+  // Segment address, carry-selected above bit 29. The incremented base
+  // comes from a register, because Yosys folds a select between a and
+  // a + 1 into an add of the carry, which ripples after the middle sum.
+  logic [9:0]  addr_middle_sum;
   logic [47:0] segment_addr;
 
-  assign addr_low_sum   = 19'(state_context.sq_base[17:0]) + 19'(wb_msg_offset[29:12]);
-  assign base_high_plus = state_context.sq_base[35:18] + 18'd1;
-  assign segment_addr   = {addr_low_sum[18] ? base_high_plus : state_context.sq_base[35:18],
-                           addr_low_sum[17:0], wb_msg_offset[11:0]};
+  assign addr_middle_sum = 10'(state_context.sq_base[17:9]) + 10'(wb_offset_high) + 10'(wb_addr_low[9]);
+  assign segment_addr    = {addr_middle_sum[9] ? wb_base_plus : state_context.sq_base[35:18],
+                            addr_middle_sum[8:0], wb_addr_low[8:0], wb_offset_byte};
 
   // ----------------------------------------------------------------
   // State registers

@@ -10,3 +10,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 06a,txs_top,256,place,34722,-2054.0,-1203781,-9.6,,,7383,65.0,06_top_place.rst
 06b,txs_top,128,place,34988,-1973.7,-739124,-9.8,,,7069,63.3,06_top_place.rst
 07,txs_slice,128,synth,59105,,,,,,8672,,07_slice_rtl_paths.rst
+08,txs_slice,128,synth,58957,,,,,,8684,,08_sched_paths.rst
