@@ -858,8 +858,9 @@ module txs_slice_tb;
     release_reset();
 
     // Committed after the reset with no doorbell, nothing may be sent. The
-    // weights are 2 to 15 and the last weight write, beyond NUM_QP, carries 0,
-    // so a weight written to the wrong queue pair changes a turn.
+    // weights are 2 to 15 and the last four writes, weights beyond NUM_QP,
+    // carry 0, so a weight taken by the wrong queue pair, even from a stale
+    // entry of the register queue, changes a turn.
     setup_registers();
     for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
       weight[qp] = 2 + (qp * 5) % 14;
@@ -867,7 +868,9 @@ module txs_slice_tb;
       commit_open(qp, make_context(qp, 33 + qp % 4, 6, 5, 1));
       qps.push_back(qp);
     end
-    csr_write(qp_weight_address(255), 32'd0);
+    for (int qp = 252; qp < 256; qp++) begin
+      csr_write(qp_weight_address(qp), 32'd0);
+    end
     wait_queues_empty();
     wait_cycles(400);
     if (first_request >= 0) begin
