@@ -56,7 +56,7 @@ $(BUILD)/$(1)/4_1_global_place.odb: $(BUILD)/$(1)/3_pdn.odb FORCE
 	  openroad -no_splash -exit flow/4_1_global_place.tcl
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/4_1_global_place.odb FORCE
-	@$(STAGE) $$@ "flow/4_place.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
+	@$(STAGE) $$@ "flow/4_place.tcl flow/report.tcl flow/fanout.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(3) $(4) $$<" \
 	  "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(3) IN_DB=$$< \
 	  openroad -no_splash -exit flow/4_place.tcl

@@ -12,6 +12,10 @@ set_routing_layers -signal $signal_layers
 # Electrical repair
 # ----------------------------------------------------------------
 
+set block_masters [lmap lef $block_lefs {file rootname [file tail $lef]}]
+if {[llength $block_masters] > 0} {
+  buffer_block_outputs $block_masters $block_output_span BUFx4_ASAP7_75t_L
+}
 buffer_wide_nets $tree_fanout BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design

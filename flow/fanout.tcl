@@ -91,3 +91,60 @@ proc buffer_wide_nets {size master} {
   }
   utl::info FLW 30 "[llength $wide] wide nets buffered with $tree_buffers buffers"
 }
+
+# ----------------------------------------------------------------
+# Block outputs
+# ----------------------------------------------------------------
+
+# A hardened block's view gives its output pins no capacitance limit, so
+# repair sees no fault on a long net that such a pin drives and leaves it
+# bare (174 fF and a 1.5 ns slew on a chain link across the die). Each long
+# one gets a buffer at the pin, which repair can then size and extend.
+proc buffer_block_outputs {masters length master} {
+  set block     [ord::get_db_block]
+  set db_master [[ord::get_db] findMaster $master]
+  set count     0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      set ports [$net getBTerms]
+      set xs {}
+      set ys {}
+      foreach pin [concat [$net getITerms] $ports] {
+        set box [$pin getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[um $span] <= $length} {
+        continue
+      }
+
+      incr count
+      set buffer [odb::dbInst_create $block $db_master block_output_$count]
+      set output [odb::dbNet_create $block block_output_$count]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      foreach port $ports {
+        $port disconnect
+        $port connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set pin [$iterm getBBox]
+      $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 31 "$count long block outputs buffered"
+}

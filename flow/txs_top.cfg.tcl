@@ -54,6 +54,7 @@ set tree_fanout       24
 set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}
 set scan_exclude      {*_sync.stage1*}
+set block_output_span 100.0
 
 # ----------------------------------------------------------------
 # Setup repair
