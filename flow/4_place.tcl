@@ -18,7 +18,11 @@ if {[llength $block_masters] > 0} {
 }
 buffer_wide_nets $tree_fanout BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
-repair_design
+
+# With the platform's wire RC the resizer finds repeaters delay-optimal from
+# 151 um apart (RSZ-0065). Long nets get one every 160 um at most, because a
+# net into a slice pin has no slew limit to start repair on its own.
+repair_design -max_wire_length 160
 report_floating_nets
 
 # ----------------------------------------------------------------
