@@ -11,3 +11,10 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 06b,txs_top,128,place,34988,-1973.7,-739124,-9.8,,,7069,63.3,06_top_place.rst
 07,txs_slice,128,synth,59105,,,,,,8672,,07_slice_rtl_paths.rst
 08,txs_slice,128,synth,58957,,,,,,8684,,08_sched_paths.rst
+09,txs_slice,128,place,56514,0.6,0,-11.8,0.099,,9886,54.2,09_setup_repair.rst
+10a,txs_slice,128,place,57190,-13.4,-16,-9.8,0.099,,9992,54.5,10_slice_place.rst
+10b,txs_slice,128,place,57073,4.5,0,-9.9,0.099,,10005,54.5,10_slice_place.rst
+11a,txs_top,128,place,39823,-1008.7,-12304,-9.8,0.099,,8322,63.6,11_top_place.rst
+11b,txs_top,128,place,39896,-535.1,-8221,-9.8,0.099,,8333,63.6,11_top_place.rst
+11c,txs_top,128,place,45502,-477.4,-5025,-9.8,0.099,,9622,63.9,11_top_place.rst
+11d,txs_top,128,place,40414,-527.9,-5557,-9.8,0.099,,8473,63.6,11_top_place.rst
