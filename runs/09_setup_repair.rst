@@ -52,8 +52,8 @@ lines show (run 05 first, then run 09).
 Legalization took 20 ps of it in this run (+20.3 ps after repair, +0.6 ps
 after ``detailed_placement``). Repair is bounded to 100 passes and to 70%
 utilization. ``flow/open.tcl`` now also bars the kit's excluded cells
-(``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*`` and the flops without a scan
-twin) from the resizer. Only synthesis had barred them before. The figures
+(``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*`` and the flops that synthesis
+avoids) from the resizer. Only synthesis had barred them before. The figures
 before and after are shown in the following table (slow corner, placement
 parasitics, ideal clocks).
 
