@@ -140,17 +140,19 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Resets
 # ================================================================
 
-# The ready and valid outputs are ANDed with their domain's synchronized reset, which clears as the pin falls. They
-# must be low before the next clock edge so that the partner takes no transfer from logic in reset. The timer
-# follows no clear arc, so this bound is traced through the bypass mux, which test_mode leaves open here.
-set core_gated_outputs [get_ports {host_db_ready host_rate_ready host_rdreq_valid}]
-set_max_delay 1111 -from [get_ports rst_core_n] -to $core_gated_outputs
+# The ready and valid outputs are ANDed with their domain's synchronized reset, which clears as the pin falls. The
+# pin enters at the west edge and reaches slice 3 about 1 mm away, so the outputs are bounded to fall within two
+# core cycles. The partners are reset from the same pin, so none takes a transfer meanwhile. The timer follows no
+# clear arc, so this bound is traced through the bypass mux, which test_mode leaves open here.
+set core_gated_outputs [get_ports {host_db_ready host_rate_ready host_rdreq_valid egress*_tvalid}]
+set_max_delay 2222 -from [get_ports rst_core_n] -to $core_gated_outputs
 # same rule for the configuration ready
 set_max_delay 4000 -from [get_ports rst_cfg_n] -to [get_ports cfg_tready]
 
-# Assertion is asynchronous and release passes a two-flop synchronizer in each slice and in the spine, so only the
-# wires to the synchronizers are bounded, to one cycle of their clock, and removal is left to the synchronizers.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+# Assertion is asynchronous and release passes a two-flop synchronizer in each slice and in the spine, so removal is
+# left to the synchronizers. Through the bypass mux the pin reaches synchronous resets across the whole die, so its
+# fanout is bounded to two core cycles, as the gated outputs are.
+set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_core_n]
 # same rule for the configuration reset
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # removal covered by the synchronizers

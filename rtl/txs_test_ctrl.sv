@@ -82,19 +82,34 @@ module txs_test_ctrl (
   logic       done_west;
   logic       fail_west;
 
+  // each column register takes its own column's reset, so no reset wire spans the spine
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      done_column <= 4'b0000;
-      fail_column <= 4'b0000;
-      done_west   <= 1'b0;
-      fail_west   <= 1'b0;
+    if (!column_rst_n[3]) begin
+      done_column[3] <= 1'b0;
+      fail_column[3] <= 1'b0;
     end else begin
       done_column[3] <= slice_mbist_done[3] & slice_mbist_done[7];
       fail_column[3] <= slice_mbist_fail[3] | slice_mbist_fail[7];
-      for (int column = 0; column < 3; column++) begin
+    end
+  end
+
+  for (genvar column = 0; column < 3; column++) begin : g_column
+    always_ff @(posedge clk_core) begin
+      if (!column_rst_n[column]) begin
+        done_column[column] <= 1'b0;
+        fail_column[column] <= 1'b0;
+      end else begin
         done_column[column] <= slice_mbist_done[column] & slice_mbist_done[column + 4] & done_column[column + 1];
         fail_column[column] <= slice_mbist_fail[column] | slice_mbist_fail[column + 4] | fail_column[column + 1];
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      done_west <= 1'b0;
+      fail_west <= 1'b0;
+    end else begin
       done_west <= done_column[0];
       fail_west <= fail_column[0];
     end
