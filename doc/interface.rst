@@ -16,11 +16,15 @@ valid/ready interface transfers in each cycle in which both are 1 at the
 rising edge of its clock. A credit interface returns one credit for every
 entry that the receiver has taken out of its queue, as a one-cycle pulse.
 
-Every ready, credit and valid output is 0 while its clock domain is in reset
-and in the first cycle of reset assertion, because it is gated by the
-domain's synchronized reset, which asserts asynchronously. It becomes 1 at
-the earliest in the first cycle after the synchronized reset is released. No
-port accepts a transfer while the logic behind it is in reset.
+Every ready, credit and valid output is 0 while its clock domain is in reset,
+because it is gated by the domain's synchronized reset, which asserts
+asynchronously. At the top it falls within two core cycles (2.222 ns) of
+``rst_core_n`` falling, and at a slice pin within one (1.111 ns), because the
+west reset pin lies about 1 mm from slice 3. Every partner of such a port is
+reset from the same pin (integration notes), so it takes no transfer in that
+time. An output becomes 1 at the earliest in the first cycle after the
+synchronized reset is released. No port accepts a transfer while the logic
+behind it is in reset.
 
 2. Top ports (``txs_top``)
 ==========================

@@ -539,8 +539,9 @@ asserted asynchronously and released through a two-flop synchronizer in its
 own domain. The spine and every slice have their own synchronizer for
 ``rst_core_n``. Registers behind a synchronizer use synchronous reset,
 because the ASAP7 scan flops have none. Every ready, credit and valid output
-is gated by its domain's synchronized reset, so it falls with the reset pin
-and rises at the earliest in the first cycle after release. The path from
+is gated by its domain's synchronized reset, so it falls within two core
+cycles of the top's reset pin (one at a slice pin) and rises at the earliest
+in the first cycle after release. The path from
 each reset pin to those outputs is bounded by a maximum delay (interface
 section 9).
 
