@@ -120,9 +120,16 @@ matter of where the reset enters.
 
 The clock-domain paths start at ``u_test_ctrl.u_core_reset_sync`` on the
 west side and end at ``done_column`` and ``fail_column`` of columns 2 and
-3, about 900 um away, in one cycle. A register stage for each column, as
-the completion bus has, or the synchronizer at the middle of the spine
-would remove them. Every other ``clk_core`` path has at least 13 ps.
+3, about 900 um away, in one cycle. Every other ``clk_core`` path has at
+least 13 ps.
+
+Run 11e fixed the two synchronizer flops at the middle of the spine in the
+floorplan. Columns 2 and 3 then met, but the reset-gated outputs on the
+west edge (``mbist_done``, ``mbist_fail`` and the host ready outputs)
+missed by up to 299 ps, and the worst slack fell from -527.9 to -575.2 ps,
+so the change was not kept. The synchronized reset reaches both ends of
+the spine, so it needs a register stage for each column in the RTL, as the
+completion bus has.
 
 4. Not checked
 ==============
