@@ -27,8 +27,8 @@ circuit and physical design methodology for processors*, sections 4.1 and
 4.3).
 
 The main figures are listed in the following table. Ports, message formats
-and registers are specified in the interface specification
-(``doc/interface.rst``), which this document cites by section.
+and registers are specified in the *Cloudberry-TXS Interface
+Specification*, which this document cites by section.
 
 .. table:: Main figures
 
