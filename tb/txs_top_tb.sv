@@ -834,7 +834,85 @@ module txs_top_tb;
       qps.push_back((s << 8) | 70);
     end
     wait_drained(qps, 3000);
+    check_turns();
+
+    // Queue pairs 72 to 127 were never committed, so their doorbells must
+    // not make them send. Queue pair 60 is rung twice among them, and the
+    // later producer index must hold.
+    qps.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int qp = 72; qp < 126; qp++) begin
+        doorbell(s, qp, 16'd1);
+      end
+      doorbell(s, 60, scoreboard[s].producer[60] + 16'd1);
+      doorbell(s, 60, scoreboard[s].producer[60] + 16'd1);
+      doorbell(s, 126, 16'd1);
+      doorbell(s, 127, 16'd1);
+      qps.push_back((s << 8) | 60);
+    end
+    wait_drained(qps, 3000);
+    wait_cycles(200);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int qp = 72; qp < 128; qp++) begin
+        if (qp_requests[s][qp] != 0 || scoreboard[s].qp_packets[qp] != 0) begin
+          report_error($sformatf("slice %0d queue pair %0d sent without a commit", s, qp));
+        end
+      end
+    end
     $display("sweep: %0d words, %0d configuration words", total_words(), cfg_words);
+  endtask
+
+  // Weights 2 to 15 on queue pairs 0 to 71, each rung for one message more
+  // than its weight. Every slice is rung in index order faster than it
+  // picks, so its first round gives each queue pair exactly its weight.
+  task automatic check_turns();
+    int              qps [$];
+    int              weight [72];
+    register_write_t writes;
+
+    for (int qp = 0; qp < 72; qp++) begin
+      weight[qp] = 2 + (qp * 5) % 14;
+      writes.push_back({qp_weight_address(qp), 32'(weight[qp])});
+    end
+    send_writes(CFG_BROADCAST, writes);
+    wait_cfg_sent();
+    wait_cycles(100);
+
+    for (int s = 0; s < SLICES; s++) begin
+      scoreboard[s].pick_order.delete();
+      scoreboard[s].record = 1'b1;
+      for (int qp = 0; qp < 72; qp++) begin
+        doorbell(s, qp, scoreboard[s].producer[qp] + 16'(weight[qp] + 1));
+        qps.push_back((s << 8) | qp);
+      end
+    end
+    wait_drained(qps, 20000);
+
+    for (int s = 0; s < SLICES; s++) begin
+      int run_qp [$];
+      int run_length [$];
+      int mismatches;
+      scoreboard[s].record = 1'b0;
+      foreach (scoreboard[s].pick_order[i]) begin
+        if (run_qp.size() != 0 && run_qp[run_qp.size() - 1] == scoreboard[s].pick_order[i]) begin
+          run_length[run_length.size() - 1]++;
+        end else begin
+          run_qp.push_back(scoreboard[s].pick_order[i]);
+          run_length.push_back(1);
+        end
+      end
+      mismatches = 0;
+      for (int i = 0; i < 72; i++) begin
+        if (i >= run_qp.size() || run_qp[i] != i || run_length[i] != weight[i]) begin
+          if (mismatches < 2) begin
+            report_error($sformatf("slice %0d turn %0d went to queue pair %0d for %0d picks, expected queue pair %0d for %0d",
+                                   s, i, i < run_qp.size() ? run_qp[i] : -1,
+                                   i < run_length.size() ? run_length[i] : 0, i, weight[i]));
+          end
+          mismatches++;
+        end
+      end
+    end
   endtask
 
   // One March C- run: at ten operations an address over 256 addresses,
@@ -889,6 +967,39 @@ module txs_top_tb;
     march();
     march();
 
+    // A start edge with mbist_en low is not taken, so the result stays and
+    // the top's mask alone hides it, for 16 cycles from the registered edge
+    @(negedge clk_core);
+    mbist_en = 1'b0;
+    wait_cycles(4);
+    if (!mbist_done) begin
+      report_error("mbist_done fell when mbist_en fell after a finished March C-");
+    end
+    begin
+      int masked;
+      int returned;
+      @(negedge clk_core);
+      mbist_start = 1'b1;
+      masked   = 0;
+      returned = -1;
+      for (int waited = 1; waited <= 24 && returned < 0; waited++) begin
+        @(posedge clk_core);
+        if (!mbist_done) begin
+          masked++;
+        end else if (masked != 0) begin
+          returned = waited;
+        end
+      end
+      if (masked != 16 || returned != 18) begin
+        report_error($sformatf("mbist_done masked for %0d cycles and back %0d cycles after an untaken start edge, expected 16 and 18",
+                               masked, returned));
+      end
+      @(negedge clk_core);
+      mbist_start = 1'b0;
+      mbist_en    = 1'b1;
+      wait_cycles(4);
+    end
+
     // mbist_start held high through a core reset. Whether the slice counts
     // the release as an edge is not specified, so only the next edge is judged.
     @(negedge clk_core);
@@ -926,6 +1037,20 @@ module txs_top_tb;
     setup_registers();
     configure_mixed(qps, 1, 1, 8'h81);
     wait_drained(qps, 20000);
+
+    // Two slices at a time, each request's beats back to back while the
+    // builder sends the previous packet
+    host.beats_in_four = 4;
+    commit_open(CFG_BROADCAST, 40, make_context(scoreboard[0], SLICES, 40, 16384, 14, 1, 5));
+    wait_cfg_sent();
+    for (int s = 0; s < SLICES / 2; s++) begin
+      qps.delete();
+      doorbell(s, 40, 16'd1);
+      doorbell(s + 4, 40, 16'd1);
+      qps.push_back((s << 8) | 40);
+      qps.push_back(((s + 4) << 8) | 40);
+      wait_drained(qps, 3000);
+    end
   endtask
 
   // ----------------------------------------------------------------
