@@ -224,7 +224,7 @@ bytes from byte 0 upward.
    20      2      flags, fragment offset        0x4000 (do not fragment)
    22      1      TTL                           register ``ttl``
    23      1      protocol                      17 (UDP)
-   24      2      header checksum               ones' complement sum of the IPv4 header
+   24      2      header checksum               standard IPv4 header checksum
    26      4      source address                register ``src_ip``
    30      4      destination address           destination table entry ``dest``
    34      2      UDP source port               register ``udp_src_port``
