@@ -20,3 +20,5 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 11d,txs_top,128,place,40414,-527.9,-5557,-9.8,0.099,,8473,63.6,11_top_place.rst
 11e,txs_top,128,place,40490,-575.2,-8504,-9.7,0.100,,8491,63.6,11_top_place.rst
 12,txs_top,128,place,40727,-81.9,-163.5,-9.9,0.099,,8558,63.7,12_top_reset_bounds.rst
+13a,txs_slice,128,cts,71974,21.6,0,-54.4,,,11471,59.0,13_slice_cts_route.rst
+13b,txs_slice,128,global route stopped,,,,,,,,,13_slice_cts_route.rst

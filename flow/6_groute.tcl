@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------
+# 6_groute.tcl  global route and congestion report
+# ----------------------------------------------------------------
+
+source flow/open.tcl
+source flow/util.tcl
+set_thread_count $::env(THREADS)
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------
+
+# M1 holds the cell pins and rails and M7 the supply pins, so signals use
+# M2 to M6. The tree keeps to M4 and above, as its wire estimate assumed.
+set_routing_layers -signal $signal_layers -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+
+# ----------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------
+
+# Congestion is allowed so that the run ends with a count of overflowing
+# gcell edges, which the route stage then refuses.
+set congestion_report $out_dir/reports/6_groute_congestion.rpt
+file delete $congestion_report
+global_route \
+  -congestion_report_file $congestion_report \
+  -allow_congestion \
+  -verbose
+
+set overflow 0
+if {[file exists $congestion_report]} {
+  set handle [open $congestion_report]
+  set overflow [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+# The SDC takes the port budgets from the tree's arrivals when it is read,
+# so it is read again once the routed wires are estimated.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set stage 6_groute
+source flow/report.tcl
+set handle [open $report a]
+puts $handle [format "%-24s %d" overflow $overflow]
+close $handle
+utl::info FLW 60 "global route overflow $overflow"
+
+report_clock_skew -scenes slow > $out_dir/reports/6_groute_clock.rpt
+report_clock_latency -scenes slow >> $out_dir/reports/6_groute_clock.rpt
+write_db $out_dir/6_groute.odb

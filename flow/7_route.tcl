@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------
+# 7_route.tcl  detailed route, fill, final database
+# ----------------------------------------------------------------
+
+source flow/open.tcl
+source flow/util.tcl
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------
+# Entry conditions
+# ----------------------------------------------------------------
+
+# Detailed route is the longest stage, so it runs only on a global route
+# without overflow and within 50 ps of setup. Routed slack on ASAP7 blocks
+# has come out 20 to 45 ps above the global-route estimate.
+set groute_figures [dict create]
+set handle [open $out_dir/reports/6_groute.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] == 2} {
+    dict set groute_figures {*}$line
+  }
+}
+close $handle
+if {[dict get $groute_figures overflow] > 0} {
+  utl::error FLW 70 "global route left [dict get $groute_figures overflow] overflow"
+}
+if {[dict get $groute_figures setup_wns_ps] < -50.0} {
+  utl::error FLW 71 "setup misses by [dict get $groute_figures setup_wns_ps] ps at global route"
+}
+
+# ----------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock M4-M6
+set drc_report $out_dir/reports/7_route_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+utl::info FLW 72 "$violations router violations"
+
+# ----------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+write_db $out_dir/7_final.odb
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+# Fill comes out again, so the figures count logic as at earlier stages.
+remove_fillers
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set stage 7_route
+source flow/report.tcl
+set handle [open $report a]
+puts $handle [format "%-24s %d" router_violations $violations]
+close $handle
+
+report_clock_skew -scenes slow > $out_dir/reports/7_route_clock.rpt
+report_clock_latency -scenes slow >> $out_dir/reports/7_route_clock.rpt
