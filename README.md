@@ -54,9 +54,13 @@ Open:
   handshake in slice 7 (top draw, mutant 107) is reachable in principle
   and has no test yet.
 - Clock trees, hold repair, routing, GDS, power and IR drop, and the full
-  sign-off in every mode at both levels. Clock-tree and routing stages of
-  the slice are being written (`mk/route.mk`), and none of their figures is
-  claimed here.
+  sign-off in every mode at both levels. The slice's clock tree was built
+  once (run 13): insertion 400 ps against the slice's 270 ps share, skew
+  85 ps against 80 ps, and hold repair stopped at -54 ps when it ran out of
+  buffers, because the 317 clock gates put gated flops seven to nine
+  buffers deep. The tree under the gates must be made shallower before
+  routing. Global routing was stopped unfinished and detailed routing has
+  not run.
 - The project's own scripts for scan shift simulation, four-state reset
   simulation, flat timing, skew and insertion across the hierarchy, SLVT
   share and hierarchical IR drop.
@@ -82,10 +86,10 @@ clocks and the typical-only SRAM models, so they are estimates.
 | Slice utilization | 54% | 54.5% | run 10b |
 | Slice setup at placement | within 56 ps of 1.111 ns | +4.5 ps | run 10b |
 | Top setup at placement | within 56 ps of 1.111 ns | -81.9 ps | run 12 |
-| Setup and hold in every mode | closed | not run (no clock tree yet) | |
+| Setup and hold in every mode | closed | slice after its clock tree: setup +21.6 ps, hold -54.4 ps (flow SDC, slow and fast corners); no sign-off run | run 13 |
 | Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | not run | |
-| Clock skew | 80 ps in a slice, 100 ps across | not run | |
-| Clock insertion delay | 595 ps | not run | |
+| Clock skew | 80 ps in a slice, 100 ps across | 85 ps in the slice (flow's own query), top not built | run 13 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 400 ps inside the slice (flow's own query) | run 13 |
 | SLVT share | 35% of cells | 0.1% slice, 0.2% top | runs 10b, 12 |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants` |
@@ -106,6 +110,8 @@ be a link to a folder elsewhere.
 | `make slice-views` | slice LEF and slow and fast Liberty for the top                     |
 | `make top-place`   | top floorplan, power grid and placement, `build/txs_top/4_place.odb` |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
+| `make slice-cts`   | slice clock tree with setup and hold repair, `build/txs_slice/5_cts.odb` |
+| `make slice-route` | slice global and detailed routing (stops while hold or overflow is open) |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
 
