@@ -969,8 +969,10 @@ reaches column *c* *c* cycles after column 0. The top ANDs the done outputs
 and ORs the fail outputs along the spine. A previous result takes 12 cycles
 from the start edge to be replaced, so the top masks ``mbist_done`` and
 ``mbist_fail`` for 16 cycles from that edge. From the ``mbist_start`` pin to
-``mbist_done`` a run takes about 2,576 cycles. BIST overwrites the context
-and token RAMs, so a core reset must follow before functional use.
+``mbist_done`` a run takes about 2,576 cycles. Both top outputs come from
+registers that a core reset clears at its first clock edge. BIST overwrites
+the context and token RAMs, so a core reset must follow before functional
+use.
 
 13. Verification
 ================

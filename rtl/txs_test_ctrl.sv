@@ -135,7 +135,9 @@ module txs_test_ctrl (
 
   assign result_masked = start_edge | (mask_count != 4'd0);
 
-  assign mbist_done = done_west & ~result_masked & core_rst_n;
-  assign mbist_fail = fail_west & ~result_masked & core_rst_n;
+  // done_west and fail_west clear on the first edge of a core reset, so the
+  // ports need no gate from the reset tree, which cost 82 ps at the pins.
+  assign mbist_done = done_west & ~result_masked;
+  assign mbist_fail = fail_west & ~result_masked;
 
 endmodule
