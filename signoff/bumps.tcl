@@ -41,8 +41,8 @@ lassign $monitor monitor_x monitor_y
 # Bump sites
 # ================================================================
 
-# VDD sites start half a pitch in from the die corner and VSS sites a further 25 um in x and y. A site whose pad
-# would overhang the die is left out.
+# VSS sites start half a pitch in from the die corner and VDD sites a further 25 um in x and y, as the top's M9
+# straps do. A site whose pad would overhang the die is left out.
 proc sites {x0 y0} {
   global die_x0 die_y0 die_x1 die_y1 pitch pad monitor_x monitor_y lost_sites
   set found {}
@@ -98,8 +98,8 @@ proc feed_points {net_name site_list} {
   return $points
 }
 
-set vdd_points [feed_points VDD [sites 25.0 25.0]]
-set vss_points [feed_points VSS [sites 50.0 50.0]]
+set vss_points [feed_points VSS [sites 25.0 25.0]]
+set vdd_points [feed_points VDD [sites 50.0 50.0]]
 
 # ================================================================
 # Output
@@ -110,7 +110,7 @@ puts $handle "# ----------------------------------------------------------------
 puts $handle "# txs_top.bumps.toml  bump feed points of the top's supply grid"
 puts $handle "# ----------------------------------------------------------------"
 puts $handle ""
-puts $handle "# Written by signoff/bumps.tcl from $grid_odb. Each rail has its own 50 um bump array over the die, VSS offset"
+puts $handle "# Written by signoff/bumps.tcl from $grid_odb. Each rail has its own 50 um bump array over the die, VDD offset"
 puts $handle "# by 25 um in x and y, and the two sites of each rail nearest the monitor at ([format %.1f $monitor_x], [format %.1f $monitor_y]) feed its own"
 puts $handle "# supply. Every bump feeds the M9 straps of its rail under its 16 um pad."
 puts $handle ""
