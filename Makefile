@@ -16,6 +16,7 @@ SLICE_RTL   := $(call rtl_of,designs/txs_slice.json)
 TOP_RTL     := $(call rtl_of,design.json)
 SLICE_SDC   ?= constraints/txs_slice_flow.sdc
 TOP_SDC     ?= constraints/txs_top_flow.sdc
+SLICE_VIEW_DB ?= $(SLICE)/7_final.odb
 SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
 
 .PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images FORCE
@@ -69,12 +70,12 @@ $(eval $(call level_stages,txs_top,$(TOP_RTL),$(TOP_SDC),$(SLICE_VIEWS)))
 # Slice views for the top
 # ================================================================
 
-$(SLICE)/views/txs_slice.lef: $(SLICE)/4_place.odb FORCE
+$(SLICE)/views/txs_slice.lef: $(SLICE_VIEW_DB) FORCE
 	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lef CORNERS=slow \
 	  openroad -no_splash -exit flow/views.tcl
 
-$(SLICE)/views/txs_slice_%.lib: $(SLICE)/4_place.odb FORCE
+$(SLICE)/views/txs_slice_%.lib: $(SLICE_VIEW_DB) FORCE
 	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lib CORNERS=$* \
 	  openroad -no_splash -exit flow/views.tcl

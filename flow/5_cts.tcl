@@ -4,36 +4,15 @@
 
 source flow/open.tcl
 source flow/util.tcl
+source flow/scan.tcl
+source flow/clock.tcl
 set_thread_count $::env(THREADS)
 
 set_routing_layers -signal $signal_layers
-set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers  {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set bank_master    fakeram7_64x256
 set bank_lead_ps   60.0
 set hold_margin    10.0
-
-proc arrival_ps {pin} {
-  set vertex [lindex [sta::Pin_vertices [get_pins $pin]] 0]
-  return [expr {1e12 * [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]}]
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc iterm_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # ----------------------------------------------------------------
 # Memories off the tree
@@ -55,13 +34,16 @@ foreach inst [instances_of fakeram*] {
 # ----------------------------------------------------------------
 
 # The platform's clock wire of 51 ohm/um is a thin layer. The tree is
-# routed on M4 to M6, so it is sized for M5 (19 ohm/um).
+# routed on M4 to M6, so it is sized for M5 (19 ohm/um). SLVT buffers and
+# level balancing took the tree under the 317 clock gates from 400 ps of
+# insertion and 85 ps of skew in LVT to about 340 ps and 56 ps.
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -balance_levels
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -191,6 +173,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------
+# Scan chains by clock branch
+# ----------------------------------------------------------------
+
+scan_restitch $out_dir/reports/scan_chains.txt $out_dir/reports/scan_chains_cts.txt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------
 
@@ -243,7 +232,11 @@ repair_timing -setup \
   -max_utilization $setup_repair_utilization
 
 # Hold is repaired at both corners together, with a margin for the few ps
-# that flat timing of the top finds beyond the block alone.
+# that flat timing of the top finds beyond the block alone. The input ports
+# meet a window of about 65 ps, because their budgets count from the early
+# mean arrival, so the hold buffers there are the delay cells, which the
+# platform otherwise bars.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold \
   -hold_margin $hold_margin \
   -max_utilization $setup_repair_utilization
@@ -252,7 +245,9 @@ repair_timing -hold \
 # Legalization
 # ----------------------------------------------------------------
 
-detailed_placement
+# The hold buffers crowd the pin edge, where some sit over 27 um from a
+# free site.
+detailed_placement -max_displacement {80 40}
 optimize_mirroring
 check_placement -verbose
 global_connect

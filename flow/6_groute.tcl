@@ -12,10 +12,11 @@ set_propagated_clock [all_clocks]
 # Layers
 # ----------------------------------------------------------------
 
-# M1 holds the cell pins and rails and M7 the supply pins, so signals use
-# M2 to M6. The tree keeps to M4 and above, as its wire estimate assumed.
+# M1 holds the cell pins and rails, so signals start at M2. The slice
+# keeps M7 for its supply pins and the top keeps M8 and M9 for its grid.
+# The tree keeps to M4 to M6, as its wire estimate assumed.
 set_routing_layers -signal $signal_layers -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment $signal_layers 0.25
 
 # ----------------------------------------------------------------
 # Global route
@@ -30,6 +31,34 @@ global_route \
   -allow_congestion \
   -verbose
 
+# ----------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------
+
+# The SDC takes the port budgets from the tree's arrivals when it is read,
+# so it is read again once the routed wires are estimated.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup \
+  -setup_margin 10.0 \
+  -max_passes $setup_repair_passes \
+  -max_utilization $setup_repair_utilization
+repair_timing -hold \
+  -hold_margin 5.0 \
+  -max_utilization $setup_repair_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+file delete $congestion_report
+global_route -end_incremental \
+  -congestion_report_file $congestion_report \
+  -allow_congestion
+
 set overflow 0
 if {[file exists $congestion_report]} {
   set handle [open $congestion_report]
@@ -41,12 +70,6 @@ if {[file exists $congestion_report]} {
 # Reports
 # ----------------------------------------------------------------
 
-# The SDC takes the port budgets from the tree's arrivals when it is read,
-# so it is read again once the routed wires are estimated.
-estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set stage 6_groute
 source flow/report.tcl

@@ -33,11 +33,12 @@ if {[dict get $groute_figures setup_wns_ps] < -50.0} {
 # ----------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock M4-M6
+lassign [split $signal_layers -] bottom_layer top_layer
 set drc_report $out_dir/reports/7_route_drc.rpt
 detailed_route \
   -output_drc $drc_report \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
+  -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer \
   -verbose 1
 
 set violations 0

@@ -28,12 +28,25 @@ proc location_groups {loads size} {
   return $groups
 }
 
+proc drives_port {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# With direct_port_loads set, a gate that drives an output port stays on the
+# net's own driver. At a tree's leaf, the top's MBIST result gates missed
+# their output budget by 82 ps behind eight buffers of the spine reset.
 proc buffer_tree {net size master} {
-  global tree_buffers
-  set block [ord::get_db_block]
-  set loads {}
+  global tree_buffers direct_port_loads
+  set block  [ord::get_db_block]
+  set direct [expr {[info exists direct_port_loads] && $direct_port_loads}]
+  set loads  {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && !($direct && [drives_port [$iterm getInst]])} {
       lappend loads $iterm
     }
   }

@@ -154,3 +154,77 @@ proc scan_stitch {flops first_chain chains report} {
   }
   close $handle
 }
+
+# ----------------------------------------------------------------
+# Restitching by clock branch
+# ----------------------------------------------------------------
+
+# Once the tree is built, each chain is reordered so that flops on one leaf
+# net follow each other. A link between leaves can meet most of the tree's
+# skew in hold, and one inside a leaf meets almost none. The chain keeps its
+# flops, its first and its last flop, so the scan ports stay as stitched.
+proc scan_restitch {chain_report new_report} {
+  set block  [ord::get_db_block]
+  set chains {}
+  set handle [open $chain_report]
+  while {[gets $handle line] >= 0} {
+    regexp {^(\S+) (.*)$} $line -> chain name
+    dict lappend chains $chain $name
+  }
+  close $handle
+
+  set handle [open $new_report w]
+  set moved  0
+  dict for {chain names} $chains {
+    set flops [lmap name $names {$block findInst $name}]
+    if {"NULL" in $flops} {
+      utl::error FLW 14 "chain $chain names a flop that the design lacks"
+    }
+    set first [lindex $flops 0]
+    set last  [lindex $flops end]
+    set groups {}
+    foreach flop [lrange $flops 1 end-1] {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [list $first]
+    dict for {leaf members} $groups {
+      lappend order {*}$members
+    }
+    lappend order $last
+
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set flop     [lindex $order $index]
+      set previous [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+      set scan_in  [$flop findITerm SI]
+      if {[$scan_in getNet] ne $previous} {
+        $scan_in disconnect
+        $scan_in connect $previous
+        incr moved
+      }
+    }
+    foreach flop $order {
+      puts $handle "$chain [$flop getName]"
+    }
+  }
+  close $handle
+
+  # Buffers that fed only a moved link drive nothing now
+  set removed 1
+  set buffers 0
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match {BUF*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set removed 1
+        incr buffers
+      }
+    }
+  }
+  utl::info FLW 13 "$moved scan links moved by clock branch, $buffers idle buffers removed"
+}

@@ -19,6 +19,11 @@ set block_lefs  {txs_slice/views/txs_slice.lef}
 set block_libs  {slow    {txs_slice/views/txs_slice_slow.lib}
                  fast    {txs_slice/views/txs_slice_fast.lib}
                  typical {}}
+set block_gdss  {txs_slice/final.gds}
+
+# The top delays its spine flops by the slice's insertion, which the slice's
+# clock tree stage reports.
+set block_clock_report  txs_slice/reports/5_cts_clock.rpt
 
 # ----------------------------------------------------------------
 # Floorplan
@@ -55,6 +60,7 @@ set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}
 set scan_exclude      {*_sync.stage1*}
 set block_output_span 100.0
+set direct_port_loads 1
 
 # ----------------------------------------------------------------
 # Setup repair

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# views.tcl  abstract and timing views of the placed slice
+# views.tcl  abstract and timing views of the slice
 # ----------------------------------------------------------------
 
 # write_timing_model counts the driving cell of the clock port into every
@@ -10,8 +10,20 @@ set view_sdc $view_dir/txs_slice_views.sdc
 exec grep -v set_driving_cell $::env(SDC) > $view_sdc
 set ::env(SDC) $view_sdc
 
+# A database with a clock tree gives views with its insertion, and a routed
+# one gives them with extracted wires.
+set source_stage [file rootname [file tail $::env(IN_DB)]]
+set ::clock_tree_built [expr {$source_stage ne "4_place"}]
+
 source flow/open.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$source_stage eq "7_final"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------
 # Views

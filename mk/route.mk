@@ -1,37 +1,53 @@
 # ----------------------------------------------------------------
-# route.mk  clock tree and routing stages of the slice
+# route.mk  clock tree, routing and GDS stages of both levels
 # ----------------------------------------------------------------
 
 # The thread count is one of each stage's settings, because the detailed
 # router's result depends on it.
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 ROUTE_SETTINGS = NUM_QP=$(NUM_QP) THREADS=$(ROUTE_THREADS)
-ROUTE_ENV      = env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) THREADS=$(ROUTE_THREADS)
 
-.PHONY: slice-cts slice-groute slice-route
+.PHONY: slice-cts slice-groute slice-route slice-gds top-cts top-groute top-route top-gds
 
 slice-cts:    $(SLICE)/5_cts.odb
 slice-groute: $(SLICE)/6_groute.odb
 slice-route:  $(SLICE)/7_final.odb
+slice-gds:    $(SLICE)/final.gds
+top-cts:      $(TOP)/5_cts.odb
+top-groute:   $(TOP)/6_groute.odb
+top-route:    $(TOP)/7_final.odb
+top-gds:      $(TOP)/final.gds
 
 # ================================================================
 # Stages
 # ================================================================
 
-$(SLICE)/5_cts.odb: $(SLICE)/4_place.odb FORCE
-	@$(STAGE) $@ "flow/5_cts.tcl flow/report.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" \
+# $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks
+define route_stages
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(4) FORCE
+	@$(STAGE) $$@ "$(3) flow/clock.tcl flow/scan.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
 	  "$(ROUTE_SETTINGS)" \
-	  $(ROUTE_ENV) IN_DB=$< \
-	  openroad -no_splash -exit flow/5_cts.tcl
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
+	  openroad -no_splash -exit $(3)
 
-$(SLICE)/6_groute.odb: $(SLICE)/5_cts.odb FORCE
-	@$(STAGE) $@ "flow/6_groute.tcl flow/report.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" \
+$(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(4) FORCE
+	@$(STAGE) $$@ "flow/6_groute.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
 	  "$(ROUTE_SETTINGS)" \
-	  $(ROUTE_ENV) IN_DB=$< \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
 	  openroad -no_splash -exit flow/6_groute.tcl
 
-$(SLICE)/7_final.odb: $(SLICE)/6_groute.odb FORCE
-	@$(STAGE) $@ "flow/7_route.tcl flow/report.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" \
+$(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
+	@$(STAGE) $$@ "flow/7_route.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
 	  "$(ROUTE_SETTINGS)" \
-	  $(ROUTE_ENV) IN_DB=$< \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
 	  openroad -no_splash -exit flow/7_route.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
+	@$(STAGE) $$@ "flow/8_gds.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
+	  "$(ROUTE_SETTINGS)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< CORNERS=slow \
+	  openroad -no_splash -exit flow/8_gds.tcl
+endef
+
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds))
