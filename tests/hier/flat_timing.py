@@ -59,14 +59,19 @@ def read_report(path, mode, corner):
 
 
 def read_log(path):
+    """Errors, and warnings other than the kit Liberty's own and black boxes of physical-only cells."""
     errors = []
-    spef_misses = 0
+    warnings = []
     for line in path.read_text(errors="replace").splitlines():
         if line.startswith("Error"):
             errors.append(line)
-        elif re.match(r"Warning \d+: .*\.spef line \d+", line):
-            spef_misses += 1
-    return errors, spef_misses
+        elif line.startswith("Warning"):
+            if re.match(r"Warning 1212: \S+/asap7sc7p5t_\w+\.lib(\.gz)? line \d+, timing group from output port", line):
+                continue
+            if re.match(r"Warning 198: .* module (TAPCELL|FILLER|DECAP)\w* not found", line):
+                continue
+            warnings.append(line)
+    return errors, warnings
 
 
 def main():
@@ -91,7 +96,7 @@ def main():
             key = f"flat_{mode}_{corner}"
             try:
                 status = stem.with_suffix(".status").read_text().strip()
-                errors, spef_misses = read_log(stem.with_suffix(".log"))
+                errors, warnings = read_log(stem.with_suffix(".log"))
                 if status == "124":
                     raise Unreadable(f"the session timed out, see {stem}.log")
                 if status != "0":
@@ -99,8 +104,8 @@ def main():
                                      + (f": {errors[0]}" if errors else f", see {stem}.log"))
                 if errors:
                     raise Unreadable(f"{stem}.log: {errors[0]}")
-                if spef_misses:
-                    raise Unreadable(f"{spef_misses} SPEF lines name pins that the netlists lack, see {stem}.log")
+                if warnings:
+                    raise Unreadable(f"{len(warnings)} unexpected warnings, first: {warnings[0]}")
                 header, figures, listed = read_report(stem.with_suffix(".rpt"), mode, corner)
             except (OSError, Unreadable) as problem:
                 result(False, key, f"can't be judged: {problem}")
