@@ -135,3 +135,24 @@ following table in the plan's full-rate condition.
          words per kilocycle (626 measured),
          not 1,000.
    ====  ======================================  ========  ==========================================  ==========================
+
+4. Findings of the layout
+=========================
+
+The first global routes of the slice found the fault in the following table
+in the plan's pin order.
+
+.. table:: Findings of the layout
+
+   ====  ======================================  ========  ==========================================  ==========================
+   No.   Failing case                            Severity  Fix                                         Covered by
+   ====  ======================================  ========  ==========================================  ==========================
+   L1    With the 1,038 ``cpl_`` pins under the  high      No south pin stands under a macro. The      floorplan check script
+         south staging banks, which are flush              ``cpl_`` pins fill the south edge from the  (``pins_clear``);
+         with the south edge, every wire must              test pins to the west bank column on both   slice global route
+         escape along the 1 um core margin.                sides of the clock pin, which stays at the
+         Global route overflowed 6,085 gcell               centre, and the rest go to the builder
+         edges there, under the banks, while               channel.
+         the whole slice used 32% of its
+         tracks.
+   ====  ======================================  ========  ==========================================  ==========================

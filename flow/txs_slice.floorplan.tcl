@@ -64,16 +64,28 @@ foreach inst [instances_of fake*] {
 # Pins
 # ----------------------------------------------------------------
 
-set centre       [expr {($core_west + $core_east) / 2.0}]
 set channel_west [expr {$west_column + $bank_width}]
 set intake_east  [expr {$token_west + $token_width}]
 
+# No pin stands under a bank. With the completion pins under the south
+# banks, 1,038 wires had only the core margin to escape along, and global
+# route overflowed 6,085 gcell edges there. They now fill the edge from the
+# test pins to the west banks on both sides of the clock pin, and the few
+# left over go to the builder channel.
+set centre    [expr {($core_west + $core_east) / 2.0}]
+set cpl_pins  [ports_matching {cpl_*}]
+set cpl_west  [expr {$intake_east + 13.0}]
+set cpl_first [expr {int(($centre - 1.0 - $cpl_west) / 0.096)}]
+set cpl_next  [expr {$cpl_first + int(($west_column - 0.5 - $centre - 1.0) / 0.096)}]
+
 place_pin_row [ports_matching {db_* rate_* csr_*}] south $core_west $intake_east
-place_pin_row [ports_matching {rdreq_*}] south $intake_east [expr {$intake_east + 20.0}]
+place_pin_row [ports_matching {rdreq_*}] south $intake_east [expr {$intake_east + 8.0}]
 place_pin_row [ports_matching {rst_core_n test_mode scan_* mbist_*}] south \
-  [expr {$intake_east + 20.0}] [expr {$centre - 5.0}]
-place_pin_row [ports_matching {clk_core}] south [expr {$centre - 1.0}] [expr {$centre + 1.0}]
-place_pin_row [ports_matching {cpl_*}] south [expr {$west_column - 10.0}] $core_east
+  [expr {$intake_east + 8.0}] [expr {$intake_east + 12.5}]
+place_pin_row [ports_matching {clk_core}] south [expr {$centre - 0.5}] [expr {$centre + 0.5}]
+place_pin_row [lrange $cpl_pins 0 [expr {$cpl_first - 1}]] south $cpl_west [expr {$centre - 1.0}]
+place_pin_row [lrange $cpl_pins $cpl_first [expr {$cpl_next - 1}]] south [expr {$centre + 1.0}] [expr {$west_column - 0.5}]
+place_pin_row [lrange $cpl_pins $cpl_next end] south [expr {$channel_west + 1.0}] [expr {$east_column - 1.0}]
 
 place_pin_row [ports_matching {egress_*}] north \
   [expr {$channel_west - 10.0}] [expr {$east_column + 10.0}]

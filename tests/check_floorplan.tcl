@@ -310,11 +310,29 @@ set cpl_span   [span {cpl_}]
 set ok [expr {[llength $host_span] && [llength $rdreq_span] && [llength $cpl_span]}]
 if {$ok} {
   set ok [expr {[lindex $host_span 1] < [lindex $rdreq_span 0] && [lindex $rdreq_span 1] < [lindex $cpl_span 0]}]
-  if {[info exists channel_low]} {
-    set ok [expr {$ok && [lindex $cpl_span 0] >= $middle}]
-  }
 }
 result pin_order $ok "db/rate/csr $host_span, rdreq $rdreq_span, cpl $cpl_span um"
+
+# no south pin under a macro that stands on the south edge
+set covered {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+    if {[near $my0 $core_y0]} {
+      foreach prefix $spine_prefixes {
+        if {[dict exists $::pin_x $prefix]} {
+          foreach x [dict get $::pin_x $prefix] {
+            if {$x > $mx0 && $x < $mx1} {
+              lappend covered "$prefix at [fmt $x] um under [$inst getName]"
+            }
+          }
+        }
+      }
+    }
+  }
+}
+result pins_clear [expr {[llength $covered] == 0}] \
+  "[llength $covered] south pins under macros[expr {[llength $covered] ? ", first [lindex $covered 0]" : ""}]"
 
 # egress over the builder channel
 set egress_span [span {egress_}]
