@@ -42,12 +42,17 @@ foreach inst [instances_of txs_slice] {
 
 # The builder's latency balancing chained 205 delay buffers behind the
 # spine's clock gates and clocked flops up to 2.2 ns late, and level
-# balancing changed nothing, so both are off here.
+# balancing changed nothing, so both are off here. Repeaters 100 um apart
+# and wider clusters took the spine's flops from 348 to 843 ps to 288 to
+# 749 ps before the balance below.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $root_buffer \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 80 \
+  -distance_between_buffers 100 \
   -no_insertion_delay
 
 # ----------------------------------------------------------------

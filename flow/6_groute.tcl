@@ -16,7 +16,11 @@ set_propagated_clock [all_clocks]
 # keeps M7 for its supply pins and the top keeps M8 and M9 for its grid.
 # The tree keeps to M4 to M6, as its wire estimate assumed.
 set_routing_layers -signal $signal_layers -clock M4-M6
-set_global_routing_layer_adjustment $signal_layers 0.25
+# With 25% of every layer held back, the slice overflowed 1,068 gcell edges
+# in the gap between the west banks, at 36% usage overall. Three rounds
+# left 128 at 10% and 12 with nothing held back, and 50 rounds at 10% did
+# not clear it, so the router gets every track.
+set_global_routing_layer_adjustment $signal_layers 0.0
 
 # ----------------------------------------------------------------
 # Global route

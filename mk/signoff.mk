@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------
+# signoff.mk  both levels to GDS, sign-off and own checks
+# ----------------------------------------------------------------
+
+SIGNOFF_OUT  ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+# Sign-off exits 0 on an open result, so every step runs and the
+# verdicts stand at the end of each log. Run as make -k to reach the
+# own checks past a failed level.
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: $(SLICE)/final.gds
+	signoff run signoff/txs_slice.toml --out $(SIGNOFF_OUT)/txs_slice -j $(SIGNOFF_JOBS)
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/txs_top.toml --out $(SIGNOFF_OUT)/txs_top -j $(SIGNOFF_JOBS)
+
+own-checks: scan-shift-slice scan-shift-top reset-x flat-timing clock-figures slvt-share utilization hier-ir
