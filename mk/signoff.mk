@@ -15,7 +15,9 @@ signoff: signoff-slice signoff-top own-checks
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/txs_slice.toml --out $(SIGNOFF_OUT)/txs_slice -j $(SIGNOFF_JOBS)
 
-signoff-top: $(TOP)/final.gds
+# The typical view serves only the top's power figure, so the top's own
+# stages don't wait on it.
+signoff-top: $(TOP)/final.gds $(SLICE)/views/txs_slice_typical.lib
 	signoff run signoff/txs_top.toml --out $(SIGNOFF_OUT)/txs_top -j $(SIGNOFF_JOBS)
 
 own-checks: scan-shift-slice scan-shift-top reset-x flat-timing clock-figures slvt-share utilization hier-ir
