@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import shutil
 import subprocess
 import sys
@@ -56,6 +57,11 @@ def netlist(source, name, out, edit, threads):
     return str(target)
 
 
+def scan_width(path):
+    widths = re.findall(r"output\s*\[(\d+):0\]\s*scan_out\s*;", open(path).read())
+    return int(widths[0]) + 1 if len(widths) == 1 else None
+
+
 # Cell models come from the kit's Liberty, so every threshold flavour is covered.
 def cell_models(out):
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -101,7 +107,6 @@ def main():
     if options.level == "slice":
         chains = SLICES
         expected = [own[chain] for chain in range(chains)]
-        reported = set(own)
     else:
         if not options.slice_design or not options.slice_chains:
             fail("the top needs --slice-design and --slice-chains")
@@ -110,23 +115,23 @@ def main():
         if set(inner) != set(range(SLICES)):
             fail(f"slice report holds chains {sorted(inner)}, expected 0 to {SLICES - 1}")
         expected = [own[chain] + SLICES * inner[chain] for chain in range(SLICES)] + [own[SLICES]]
-        reported = set(own)
-    if reported != set(range(chains)):
-        fail(f"chain report holds chains {sorted(reported)}, expected 0 to {chains - 1}")
+    if set(own) != set(range(chains)):
+        fail(f"chain report holds chains {sorted(own)}, expected 0 to {chains - 1}")
 
     # ------------------------------------------------------------
     # Netlists and models
     # ------------------------------------------------------------
 
     sources = [netlist(options.design, options.level, out, options.edit, options.threads)]
+    if scan_width(sources[0]) != chains:
+        fail(f"{sources[0]} has {scan_width(sources[0])} scan outputs, expected {chains}")
     if options.level == "top":
         sources.append(netlist(options.slice_design, "slice", out, None, options.threads))
-        instances = sum(line.lstrip().startswith("txs_slice ") for line in open(sources[0]))
+        if scan_width(sources[1]) != SLICES:
+            fail(f"{sources[1]} has {scan_width(sources[1])} scan outputs, expected {SLICES}")
+        instances = len(re.findall(r"^\s*txs_slice\s", open(sources[0]).read(), re.MULTILINE))
         if instances != SLICES:
             fail(f"top netlist holds {instances} slice instances, expected {SLICES}")
-    ports = [line for line in open(sources[0]) if line.strip().startswith("output") and " scan_out;" in line]
-    if ports != [f" output [{chains - 1}:0] scan_out;\n"]:
-        fail(f"scan_out of the netlist is {ports}, expected {chains} bits")
     models = [cell_models(out), str(HERE / "asap7_icg.v")] + sorted(str(path) for path in (REPOSITORY / "macros").glob("*.sv"))
 
     # ------------------------------------------------------------
@@ -159,11 +164,18 @@ def main():
             out / "iverilog.log")
         run(["vvp", "-n", str(out / "scan_shift.vvp")], out / "simulation.log")
     else:
-        # The model runs for about a second, so its C++ is built without
-        # optimization, which takes less than half the build time.
+        # The model runs for seconds, so its C++ is built without optimization,
+        # which halves the build. The data-flow optimizer is left out because
+        # it took most of an hour on the top.
         build = out / "verilator"
-        run(["verilator", "--binary", "--timing", "-j", str(options.threads), "--threads", "1",
-             "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+        flags = ["-fno-dfg", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+
+        # The slice is built once as a block of its own and placed eight times.
+        if options.level == "top":
+            blocks = out / "blocks.vlt"
+            blocks.write_text('`verilator_config\nhier_block -module "txs_slice"\n')
+            flags += ["--hierarchical", str(blocks)]
+        run(["verilator", "--binary", "--timing", "-j", str(options.threads), "--threads", "1", *flags,
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
              "--top-module", "scan_shift_tb", "--Mdir", str(build), *defines, *files], out / "verilator.log")
         run([str(build / "Vscan_shift_tb")], out / "simulation.log")
