@@ -35,14 +35,18 @@ scan-shift-top:
 # Reset
 # ================================================================
 
-# A slice database or netlist in RESET_SLICE_DB adds a gate-level run.
+# A slice database or netlist in RESET_SLICE_DB adds a gate-level run of the
+# slice, and RESET_TOP_DB with it one of the top, which takes about six minutes.
 RESET_SLICE_DB    ?=
+RESET_TOP_DB      ?=
 RESET             := python3 tests/reset/reset_x.py
 
 reset-x:
 	$(RESET) --level slice --out $(SIM_CHECKS)/reset/slice
 	$(RESET) --level top --out $(SIM_CHECKS)/reset/top
 	$(if $(RESET_SLICE_DB),$(RESET) --level slice --design $(RESET_SLICE_DB) --out $(SIM_CHECKS)/reset/slice_netlist)
+	$(if $(RESET_TOP_DB),$(RESET) --level top --design $(RESET_TOP_DB) --slice-design $(RESET_SLICE_DB) \
+	  --out $(SIM_CHECKS)/reset/top_netlist)
 
 # ================================================================
 # Rejected cases

@@ -2,7 +2,7 @@
 // reset_x_tb.sv  four-state reset bench of the control outputs
 // ----------------------------------------------------------------
 
-`timescale 1ps/1ps
+`timescale 1ps/100fs
 
 module reset_x_tb;
 
@@ -17,8 +17,8 @@ module reset_x_tb;
   int   cycle      = 0;
   int   unknown    = 0;
 
-  always #556  clk_core = ~clk_core;
-  always #2000 clk_cfg  = ~clk_cfg;
+  always #555.5 clk_core = ~clk_core;
+  always #2000  clk_cfg  = ~clk_cfg;
 
   // ----------------------------------------------------------------
   // Design with every input idle
@@ -26,7 +26,7 @@ module reset_x_tb;
 
 `ifdef TOP
   localparam int OUTPUTS = 14;
-  string NAMES [OUTPUTS] = '{
+  string output_names [OUTPUTS] = '{
     "host_db_ready", "host_rate_ready", "host_rdreq_valid", "cfg_tready", "mbist_done", "mbist_fail",
     "egress0_tvalid", "egress1_tvalid", "egress2_tvalid", "egress3_tvalid",
     "egress4_tvalid", "egress5_tvalid", "egress6_tvalid", "egress7_tvalid"};
@@ -111,7 +111,7 @@ module reset_x_tb;
   assign control[13:6] = egress_tvalid;
 `else
   localparam int OUTPUTS = 7;
-  string NAMES [OUTPUTS] = '{
+  string output_names [OUTPUTS] = '{
     "db_credit", "rate_credit", "csr_credit", "rdreq_valid", "egress_tvalid", "mbist_done", "mbist_fail"};
   logic [OUTPUTS-1:0] control;
 
@@ -162,6 +162,7 @@ module reset_x_tb;
   // that a core reset needs. Both pins rise together between core edges,
   // after at least four cycles of each clock.
   initial begin
+    $timeformat(-12, 1, " ps", 0);
     repeat (4) @(posedge clk_core);
     checking = 1'b1;
     repeat (RESET_CYCLES - 4) @(posedge clk_core);
@@ -187,7 +188,7 @@ module reset_x_tb;
       for (int index = 0; index < OUTPUTS; index++) begin
         if ($isunknown(control[index])) begin
           if (unknown < 20) begin
-            $display("reset_x: %s is %b at %0t ps, core cycle %0d", NAMES[index], control[index], $time, cycle);
+            $display("reset_x: %s is %b at %0t, core cycle %0d", output_names[index], control[index], $time, cycle);
           end
           unknown++;
         end
