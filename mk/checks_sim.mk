@@ -9,11 +9,12 @@ SIM_THREADS       := 2
 # Scan shift
 # ================================================================
 
-# The chain report of the scan stage serves every later database, because
-# the restitching at the clock tree keeps each chain's flops.
-SCAN_SLICE_DB     ?= $(SLICE)/4_place.odb
-SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains.txt
-SCAN_TOP_DB       ?= $(TOP)/4_place.odb
+# The routed databases are checked by default. Either chain report of the
+# slice serves any of its databases, because the restitching at the clock
+# tree keeps each chain's flops.
+SCAN_SLICE_DB     ?= $(SLICE)/7_final.odb
+SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains_cts.txt
+SCAN_TOP_DB       ?= $(TOP)/7_final.odb
 SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
 
 # verilator, or icarus for four states at about ten minutes a slice
@@ -52,10 +53,13 @@ reset-x:
 # Rejected cases
 # ================================================================
 
+BAD_SCAN_DB       ?= $(SLICE)/4_place.odb
+BAD_SCAN_CHAINS   ?= $(SLICE)/reports/scan_chains.txt
+
 # Each check must fail on its case, and for the planted fault.
 check-bad-sim:
 	@mkdir -p $(SIM_CHECKS)/scan/bad $(SIM_CHECKS)/reset/bad
-	@if $(SCAN) --level slice --design $(SCAN_SLICE_DB) --chains $(SCAN_SLICE_CHAINS) \
+	@if $(SCAN) --level slice --design $(BAD_SCAN_DB) --chains $(BAD_SCAN_CHAINS) \
 	  --edit tests/cases/scan_broken_links.tcl --out $(SIM_CHECKS)/scan/bad > $(SIM_CHECKS)/scan/bad/result.txt; then \
 	  echo "scan_shift accepted tests/cases/scan_broken_links.tcl"; exit 1; fi
 	@cat $(SIM_CHECKS)/scan/bad/result.txt
