@@ -224,8 +224,9 @@ module txs_top (
   // Slices
   // ================================================================
   // Slices 0 to 3 form the north row and 4 to 7 the south row, so slices s and s + 4 share column s.
-  // Chain i runs from scan_in[i] through chain i of every slice in order. The flow adds the spine's
-  // own segment at the head of chains 0 to 7 and stitches chain 8 from the clk_cfg flops.
+  // Chain i runs from scan_in[i] through chain i of slices 0 to 3 and then 7 to 4, so no link crosses the
+  // die from slice 3 to slice 4. The flow adds the spine's own segment at the head of chains 0 to 7 and
+  // stitches chain 8 from the clk_cfg flops.
 
   assign chain[0]       = scan_in[7:0];
   assign scan_out[7:0]  = chain[8];
@@ -413,8 +414,8 @@ module txs_top (
     .egress_tready     (egress4_tready),
     .test_mode         (slice_test_mode[4]),
     .scan_en           (scan_en),
-    .scan_in           (chain[4]),
-    .scan_out          (chain[5]),
+    .scan_in           (chain[7]),
+    .scan_out          (chain[8]),
     .mbist_en          (mbist_en),
     .mbist_start       (slice_mbist_start[4]),
     .mbist_done        (slice_mbist_done[4]),
@@ -451,8 +452,8 @@ module txs_top (
     .egress_tready     (egress5_tready),
     .test_mode         (slice_test_mode[5]),
     .scan_en           (scan_en),
-    .scan_in           (chain[5]),
-    .scan_out          (chain[6]),
+    .scan_in           (chain[6]),
+    .scan_out          (chain[7]),
     .mbist_en          (mbist_en),
     .mbist_start       (slice_mbist_start[5]),
     .mbist_done        (slice_mbist_done[5]),
@@ -489,8 +490,8 @@ module txs_top (
     .egress_tready     (egress6_tready),
     .test_mode         (slice_test_mode[6]),
     .scan_en           (scan_en),
-    .scan_in           (chain[6]),
-    .scan_out          (chain[7]),
+    .scan_in           (chain[5]),
+    .scan_out          (chain[6]),
     .mbist_en          (mbist_en),
     .mbist_start       (slice_mbist_start[6]),
     .mbist_done        (slice_mbist_done[6]),
@@ -527,8 +528,8 @@ module txs_top (
     .egress_tready     (egress7_tready),
     .test_mode         (slice_test_mode[7]),
     .scan_en           (scan_en),
-    .scan_in           (chain[7]),
-    .scan_out          (chain[8]),
+    .scan_in           (chain[4]),
+    .scan_out          (chain[5]),
     .mbist_en          (mbist_en),
     .mbist_start       (slice_mbist_start[7]),
     .mbist_done        (slice_mbist_done[7]),
