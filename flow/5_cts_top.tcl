@@ -110,56 +110,13 @@ estimate_parasitics -placement
 sta::find_timing
 
 # ----------------------------------------------------------------
-# Spine leaf balance
-# ----------------------------------------------------------------
-
-# The builder leaves the spine's leaves about 460 ps apart, the latest at
-# the west end, 550 um from the root. Each leaf driver whose flops come
-# early gets a chain of small buffers ahead of it, so that every leaf meets
-# the latest leaf's mean. Two rounds take up the chains' own wire delay.
-set core_pins [flop_clock_pins clk_core]
-set leaf_step 20.0
-set leaf_count 0
-for {set round 0} {$round < 2} {incr round} {
-  set groups [dict create]
-  foreach pin $core_pins {
-    set inst  [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set iterm [$inst findITerm CLK]
-    dict lappend groups [[net_driver [$iterm getNet]] getInst] [arrival_ps $pin]
-  }
-  set latest [tcl::mathfunc::max {*}[lmap {driver arrivals} $groups {mean $arrivals}]]
-  dict for {driver arrivals} $groups {
-    set steps [expr {int(round(($latest - [mean $arrivals]) / $leaf_step))}]
-    if {$steps < 1} {
-      continue
-    }
-    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    set net   [$input getNet]
-    lassign [iterm_centre $input] input_x input_y
-    for {set step 0} {$step < $steps} {incr step} {
-      incr leaf_count
-      set buffer [place_buffer leaf_delay_$leaf_count $delay_buffer $input_x $input_y]
-      [$buffer findITerm A] connect $net
-      set net [[$buffer findITerm Y] getNet]
-    }
-    $input disconnect
-    $input connect $net
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  sta::find_timing
-}
-set spine_arrivals [lmap pin $core_pins {arrival_ps $pin}]
-utl::info FLW 59 [format "%d leaf delay buffers, spine flops %.1f to %.1f ps" \
-  $leaf_count [tcl::mathfunc::min {*}$spine_arrivals] [tcl::mathfunc::max {*}$spine_arrivals]]
-
-# ----------------------------------------------------------------
 # Spine and slice balance
 # ----------------------------------------------------------------
 
 # The slices' flops sit a slice insertion behind the slice pins. Whichever
 # of them and the spine's flops come early get a chain of small buffers
 # between the port and their roots, until the two means agree.
+set core_pins   [flop_clock_pins clk_core]
 # repair_clock_nets may have put repeaters after the port, so each load of
 # the port's net is followed through buffers to see which tree it feeds.
 proc feeds_inst {iterm target} {
