@@ -13,8 +13,29 @@ if {![info exists block_gdss]} {
 set block_gds   [lmap gds $block_gdss {file join [file dirname $out_dir] $gds}]
 set block_lefs  [lmap lef $block_lefs {file join [file dirname $out_dir] $lef}]
 
+# ----------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------
+
+# Verilog gives instances and nets one name space, and write_verilog joins
+# a net named like a port to that port. Buffers that the flow names after
+# their output net, and scan nets left with a port's name after stitching,
+# would make the netlist illegal or short a port, so those nets are renamed.
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name  [$net getName]
+  set bterm [$block findBTerm $name]
+  if {[$block findInst $name] ne "NULL" || ($bterm ne "NULL" && [$bterm getNet] ne $net)} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+utl::info FLW 81 "$renamed nets renamed"
+write_db $out_dir/final.odb
+
 write_def $def_file
-write_verilog $out_dir/7_final.v
+write_verilog $out_dir/final.v
 
 # ----------------------------------------------------------------
 # Stream

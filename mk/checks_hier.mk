@@ -22,8 +22,8 @@ HIER_CLOCKS     ?= ideal
 else
 HIER_TOP_DIR    ?= $(BUILD)/signoff/txs_top
 HIER_SLICE_DIR  ?= $(BUILD)/signoff/txs_slice
-HIER_TOP_ODB    ?= $(TOP)/7_final.odb
-HIER_SLICE_ODB  ?= $(SLICE)/7_final.odb
+HIER_TOP_ODB    ?= $(TOP)/final.odb
+HIER_SLICE_ODB  ?= $(SLICE)/final.odb
 HIER_CLOCKS     ?= propagated
 endif
 

@@ -12,9 +12,9 @@ SIM_THREADS       := 2
 # The routed databases are checked by default. Either chain report of the
 # slice serves any of its databases, because the restitching at the clock
 # tree keeps each chain's flops.
-SCAN_SLICE_DB     ?= $(SLICE)/7_final.odb
+SCAN_SLICE_DB     ?= $(SLICE)/final.odb
 SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains_cts.txt
-SCAN_TOP_DB       ?= $(TOP)/7_final.odb
+SCAN_TOP_DB       ?= $(TOP)/final.odb
 SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
 
 # verilator, or icarus for four states at about ten minutes a slice

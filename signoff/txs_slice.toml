@@ -8,7 +8,7 @@ patience = 2
 
 [files]
 synth = "build/txs_slice/1_synth.v"
-odb   = "build/txs_slice/7_final.odb"
+odb   = "build/txs_slice/final.odb"
 gds   = "build/txs_slice/final.gds"
 
 # ================================================================

@@ -12,7 +12,7 @@ slice = "views"
 
 [files]
 synth = "build/txs_top/1_synth.v"
-odb   = "build/txs_top/7_final.odb"
+odb   = "build/txs_top/final.odb"
 gds   = "build/txs_top/final.gds"
 
 # ================================================================
