@@ -26,7 +26,10 @@ close $handle
 if {[dict get $groute_figures overflow] > 5} {
   utl::error FLW 70 "global route left [dict get $groute_figures overflow] overflow"
 }
-if {[dict get $groute_figures setup_wns_ps] < -50.0} {
+# A first pass may lower the floor (SETUP_FLOOR_PS) to learn what a routed
+# level misses.
+set setup_floor [expr {[info exists ::env(SETUP_FLOOR_PS)] ? $::env(SETUP_FLOOR_PS) : -50.0}]
+if {[dict get $groute_figures setup_wns_ps] < $setup_floor} {
   utl::error FLW 71 "setup misses by [dict get $groute_figures setup_wns_ps] ps at global route"
 }
 

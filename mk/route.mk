@@ -22,7 +22,8 @@ top-gds:      $(TOP)/final.gds
 # Stages
 # ================================================================
 
-# $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks
+# $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks,
+# $(5) their GDS, $(6) settings of the detailed route
 define route_stages
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(4) FORCE
 	@$(STAGE) $$@ "$(3) flow/clock.tcl flow/scan.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
@@ -38,8 +39,8 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(4) FORCE
 
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
 	@$(STAGE) $$@ "flow/7_route.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
-	  "$(ROUTE_SETTINGS)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
+	  "$(ROUTE_SETTINGS) $(6)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< $(6) \
 	  openroad -no_splash -exit flow/7_route.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
@@ -49,5 +50,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
 	  openroad -no_splash -exit flow/8_gds.tcl
 endef
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds))
+# The top's floor for detailed routing can be lowered on the command line
+TOP_SETUP_FLOOR_PS ?= -50
+
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS)))
