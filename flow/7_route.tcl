@@ -38,9 +38,13 @@ if {[dict get $groute_figures setup_wns_ps] < $setup_floor} {
 # ----------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock M4-M6
+# A first pass may stop the router after a few rounds (DROUTE_END_ITER) and
+# take its violations to sign-off.
 set drc_report $out_dir/reports/7_route_drc.rpt
+set end_iter   [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $drc_report \
+  -droute_end_iter $end_iter \
   -verbose 1
 
 set violations 0
