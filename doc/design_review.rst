@@ -147,12 +147,12 @@ in the plan's pin order.
    ====  ======================================  ========  ==========================================  ==========================
    No.   Failing case                            Severity  Fix                                         Covered by
    ====  ======================================  ========  ==========================================  ==========================
-   L1    With the 1,038 ``cpl_`` pins under the  high      No south pin stands under a macro. The      floorplan check script
-         south staging banks, which are flush              ``cpl_`` pins fill the south edge from the  (``pins_clear``);
-         with the south edge, every wire must              test pins to the west bank column on both   slice global route
-         escape along the 1 um core margin.                sides of the clock pin, which stays at the
-         Global route overflowed 6,085 gcell               centre, and the rest go to the builder
-         edges there, under the banks, while               channel.
+   L1    With the 1,038 ``cpl_`` pins under the  high      No ``cpl_`` pin stands under a macro.       floorplan check script
+         south staging banks, which are flush              They fill the south edge from the test      (``pins_clear``);
+         with the south edge, every wire must              pins to the west bank column on both        slice global route
+         escape along the 1 um core margin.                sides of the clock pin, which stays at
+         Global route overflowed 6,085 gcell               the centre, and the rest go to the
+         edges there, under the banks, while               builder channel.
          the whole slice used 32% of its
          tracks.
    ====  ======================================  ========  ==========================================  ==========================

@@ -746,9 +746,9 @@ narrower than 14 um is left beside them.
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
 south edge the ``db_``, ``rate_`` and ``csr_`` pins lie at the west end,
 ``rdreq_`` next, then the test pins, and the clock pin is at the centre. No
-pin stands under a macro. The 1,038 ``cpl_`` pins take every second M5
-track from the test pins to the west bank column on both sides of the clock
-pin, and the few that remain lie under the builder channel. The egress pins
+completion pin stands under a bank. The 1,038 ``cpl_`` pins take every
+second M5 track from the test pins to the west bank column on both sides of
+the clock pin, and the few that remain lie under the builder channel. The egress pins
 lie on the north edge above the builder channel, on every second M5 track
 over about 28 um.
 

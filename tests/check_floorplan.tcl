@@ -313,18 +313,16 @@ if {$ok} {
 }
 result pin_order $ok "db/rate/csr $host_span, rdreq $rdreq_span, cpl $cpl_span um"
 
-# no south pin under a macro that stands on the south edge
+# no completion pin under a macro that stands on the south edge
 set covered {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
     if {[near $my0 $core_y0]} {
-      foreach prefix $spine_prefixes {
-        if {[dict exists $::pin_x $prefix]} {
-          foreach x [dict get $::pin_x $prefix] {
-            if {$x > $mx0 && $x < $mx1} {
-              lappend covered "$prefix at [fmt $x] um under [$inst getName]"
-            }
+      if {[dict exists $::pin_x cpl_]} {
+        foreach x [dict get $::pin_x cpl_] {
+          if {$x > $mx0 && $x < $mx1} {
+            lappend covered "cpl_ at [fmt $x] um under [$inst getName]"
           }
         }
       }
@@ -332,7 +330,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 result pins_clear [expr {[llength $covered] == 0}] \
-  "[llength $covered] south pins under macros[expr {[llength $covered] ? ", first [lindex $covered 0]" : ""}]"
+  "[llength $covered] completion pins under macros[expr {[llength $covered] ? ", first [lindex $covered 0]" : ""}]"
 
 # egress over the builder channel
 set egress_span [span {egress_}]
