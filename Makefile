@@ -19,7 +19,7 @@ TOP_SDC     ?= constraints/txs_top_flow.sdc
 SLICE_VIEW_DB ?= $(SLICE)/7_final.odb
 SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
 
-.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images FORCE
+.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images gds-images FORCE
 
 synth-slice: $(SLICE)/1_synth.v
 slice-place: $(SLICE)/4_place.odb
@@ -95,6 +95,10 @@ ci-place: $(SLICE)/4_1_global_place.odb
 images: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 	klayout -zz -rd level=txs_slice -rd build=$(BUILD) -r flow/image.py
 	klayout -zz -rd level=txs_top -rd build=$(BUILD) -r flow/image.py
+
+gds-images:
+	klayout -zz -rd level=txs_slice -rd build=$(BUILD) -r flow/gds_image.py
+	klayout -zz -rd level=txs_top -rd build=$(BUILD) -r flow/gds_image.py
 
 FORCE:
 

@@ -100,29 +100,50 @@ clocks and the typical-only SRAM models, so they are estimates.
 
 The flow is the project's own Yosys and OpenROAD Tcl, one script a stage, with
 a database saved after each stage (`build/LEVEL/N_stage.odb`). A stage is
-rerun when the content of its inputs changes, not their dates. `build/` may
-be a link to a folder elsewhere.
+rerun when the content of its inputs or its settings changes, not their
+dates. `build/` may be a link to a folder elsewhere.
 
 | Command            | Result                                                              |
 |--------------------|---------------------------------------------------------------------|
 | `make synth-slice` | synthesized slice netlist, `build/txs_slice/1_synth.v`              |
 | `make slice-place` | slice floorplan, power grid and placement, `build/txs_slice/4_place.odb` |
-| `make slice-views` | slice LEF and slow and fast Liberty for the top                     |
-| `make top-place`   | top floorplan, power grid and placement, `build/txs_top/4_place.odb` |
-| `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make slice-cts`   | slice clock tree with setup and hold repair, `build/txs_slice/5_cts.odb` |
-| `make slice-route` | slice global and detailed routing (stops while hold or overflow is open) |
+| `make slice-groute`| slice global route with repair, `build/txs_slice/6_groute.odb`       |
+| `make slice-route` | slice detailed route and fill, `build/txs_slice/7_final.odb`         |
+| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds`          |
+| `make slice-views` | slice LEF and slow and fast Liberty for the top, from `SLICE_VIEW_DB` (default the routed slice) |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-gds` | the same stages of the top |
+| `make signoff`     | both levels to GDS, `signoff run` of each and the own checks (hours; run as `make -k`) |
+| `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
+
+Settings for a first pass: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER`
+stop the detailed router after that many rounds, and `TOP_SETUP_FLOOR_PS`
+lowers the setup slack below which the top's detailed route refuses to
+start (-50 ps by default).
+
+The project's own checks, each with a rejected bad case:
+
+| Command                  | Check                                                             |
+|--------------------------|-------------------------------------------------------------------|
+| `make scan-shift-slice`, `scan-shift-top` | a pattern through every scan chain of the final netlist, length and polarity against the chain report |
+| `make reset-x`           | four-state Icarus run: no control output unknown after reset (RTL of both levels) |
+| `make flat-timing`       | OpenSTA across the hierarchy, every mode at SS and FF              |
+| `make clock-figures`     | insertion and skew in a slice and across the hierarchy             |
+| `make slvt-share`        | SLVT share of cells, at most 35%                                   |
+| `make utilization`       | utilization of the slice and the top                               |
+| `make hier-ir`           | top drop at each slice plus the slice's own, at most 2.4%          |
+| `make check-bad-sim`, `check-bad-hier` | each check above rejects its bad case             |
 
 Tools needed: OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`), Debian's `rumur` for `make model`, and the
 sign-off command `signoff`, which is the project's sign-off: only its
-`SIGNOFF PASS` counts as signed off. `.ci/run` runs the function checks of
-both levels (lock, design, bench, mutants of the slice), the slice flow
-through global placement, the early constraint checks of both levels and the
-floorplan and scan target check.
+`SIGNOFF PASS` counts as signed off. `.ci/run` runs lock, design, bench,
+coverage and mutants of both levels, the slice flow through global
+placement, the early constraint checks of both levels and the floorplan and
+scan target check with its rejected case.
 
 ## Contents
 
@@ -133,8 +154,8 @@ floorplan and scan target check.
 | `model/`        | reference model package and the Murphi models                    |
 | `tb/`           | self-checking testbenches of the slice and the top               |
 | `constraints/`  | SDC by level and mode (`func`, `shift`, `mbist`, and the flow's) |
-| `flow/`         | synthesis, floorplan, power grid, placement and scan scripts     |
+| `flow/`         | synthesis, floorplan, power grid, placement, scan, clock tree, routing and GDS scripts |
 | `signoff/`      | sign-off configurations, locked limits and the pending list      |
 | `doc/`          | specification, interface, design review, model checking, integration notes |
 | `runs/`         | table of runs and a record of each run that decided something    |
-| `tests/`        | floorplan and scan target check and its rejected case            |
+| `tests/`        | the project's own checks (floorplan, scan shift, reset, hierarchy figures) and their rejected cases |
