@@ -22,3 +22,9 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 12,txs_top,128,place,40727,-81.9,-163.5,-9.9,0.099,,8558,63.7,12_top_reset_bounds.rst
 13a,txs_slice,128,cts,71974,21.6,0,-54.4,,,11471,59.0,13_slice_cts_route.rst
 13b,txs_slice,128,global route stopped,,,,,,,,,13_slice_cts_route.rst
+14a,txs_slice,128,place,57852,18.2,0,-9.9,,,10163,55.0,14_slice_tree_pins.rst
+14b,txs_slice,128,cts,64366,1.8,0,7.0,,,11415,58.8,14_slice_tree_pins.rst
+14c,txs_slice,128,global route,64642,-2.8,-2.8,-15.0,1,,11436,58.8,14_slice_tree_pins.rst
+15a,txs_top,128,place,40433,22.7,0,-9.8,,,8032,63.5,15_top_tree.rst
+15b,txs_top,128,cts,50503,-105.0,-3266.2,-47.8,,,9491,63.9,15_top_tree.rst
+15c,txs_top,128,global route,51647,-148.8,-3872.8,-10.0,8,,,,15_top_tree.rst
