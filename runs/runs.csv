@@ -28,3 +28,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 15a,txs_top,128,place,40433,22.7,0,-9.8,,,8032,63.5,15_top_tree.rst
 15b,txs_top,128,cts,50503,-105.0,-3266.2,-47.8,,,9491,63.9,15_top_tree.rst
 15c,txs_top,128,global route,51647,-148.8,-3872.8,-10.0,8,,,,15_top_tree.rst
+16,txs_slice,128,detailed route stopped,,,,,,14442,,,16_slice_route.rst

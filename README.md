@@ -18,32 +18,51 @@ keep-out in red. The placed slice is in `doc/images/txs_slice_place.png`.
 
 ## Status
 
-The design is not signed off. Both levels are built at full size and carried
-through placement. Clock trees, routing, GDS, power, IR drop and a full
-`signoff run` are not done yet. The figures below come from the runs named
-in the table (records in `runs/`), made on the sources of commit bff02c2,
-which the flow confirms by the content hashes of each stage's inputs.
+The design is not signed off. Both levels are carried through clock tree
+and global route, and the slice through two rounds of detailed routing.
+Neither level has a routed database, a GDS or a full `signoff run` yet.
+The figures below come from the runs named in the table (records in
+`runs/`), made on the sources of commit dde46cf, which the flow confirms by
+the content hashes of each stage's inputs.
 
 Closed:
 
 - Specification, interface, design review (R1 to R13, four second-review
-  cases and one further finding), integration notes, model-checking record.
+  cases, one finding of the unit work and one of the layout), integration
+  notes, model-checking record.
 - Both Murphi models pass in `make model` (message flow 1.6 M states in
   17 s, scheduler pipeline 3.4 M states in 33 s), and each of eleven
   planted faults is found.
 - Full RTL of both levels, `NUM_QP` = 128 set from the first synthesis.
-- Both benches pass every run under `signoff run --only bench`, and both
-  levels pass their mutants; the slice also passes coverage.
-- Both levels placed on the planned floorplan with all 48 SRAMs; the slice
-  meets setup at placement.
-- CI: lock, design, bench, coverage and mutants, the slice flow through
-  global placement, early constraint checks of both levels and the
-  floorplan and scan target check.
+- Both benches pass every run, both levels pass their mutants and their
+  coverage (slice 100% of lines and 99.7% of branches, top 99.6% and
+  98.7%), all in CI.
+- Both levels placed on the planned floorplan with all 48 SRAMs (the
+  slice's completion pins moved off the staging banks, design review L1),
+  and both meet setup at placement (slice +18.2 ps, top +22.7 ps).
+- Slice clock tree in SLVT with the staging banks on an early tap, skew
+  76 ps, hold met after the tree; slice global route with one gcell edge
+  one track over.
+- The project's own checks exist and each rejects its bad case: scan
+  shift through every chain, four-state reset simulation, flat timing,
+  clock figures, SLVT share, utilization, hierarchical IR drop, and the
+  floorplan and scan target check. Scan shift passes on the global-route
+  databases of both levels, and the reset simulation passes on both RTLs.
 
-Open:
+Open (each miss is also a row of `signoff/pending`):
 
-- The top misses setup at placement by 81.9 ps on `mbist_done` and
-  `mbist_fail` (run 12), 26 ps beyond the 56 ps allowed at this stage.
+- The slice's detailed route left 14,442 violations after two rounds of
+  about an hour each (run 16), mostly end-of-line keep-outs and shorts on
+  M2 and M3 where the pins are reached, and was stopped. There is no
+  routed slice, GDS or sign-off run of the slice yet.
+- The top's spine tree spreads its flops over 495 to 817 ps (run 15):
+  insertion misses 595 ps and skew misses 100 ps across the hierarchy, and
+  the top's global route misses setup by 148.8 ps from that spread. The
+  top is not routed in detail, so it has no GDS and no sign-off run.
+- Slice insertion is 332.5 ps against its 270 ps share.
+- Flat timing, clock figures across the hierarchy and hierarchical IR drop
+  have run only on placed databases, and the top's scan shift only up to
+  its tree, because the top is not routed.
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
@@ -53,47 +72,36 @@ Open:
   last-address case masked by the column's other slice. A lost commit
   handshake in slice 7 (top draw, mutant 107) is reachable in principle
   and has no test yet.
-- Clock trees, hold repair, routing, GDS, power and IR drop, and the full
-  sign-off in every mode at both levels. The slice's clock tree was built
-  once (run 13): insertion 400 ps against the slice's 270 ps share, skew
-  85 ps against 80 ps, and hold repair stopped at -54 ps when it ran out of
-  buffers, because the 317 clock gates put gated flops seven to nine
-  buffers deep. The tree under the gates must be made shallower before
-  routing. Global routing was stopped unfinished and detailed routing has
-  not run.
-- The project's own scripts for scan shift simulation, four-state reset
-  simulation, flat timing, skew and insertion across the hierarchy, SLVT
-  share and hierarchical IR drop.
 - The slice is 2.3 times its planned 26,000 cells, and the die grew to
   1,097 x 406 um from the planned 986 x 376 um.
 - A message of a queue pair has one configured length (fixed-size message
   slots); variable-length messages would need a send-queue entry fetch.
-
+- RTL is not frozen: the top's tree and the slice's routing may still call
+  for RTL changes.
 
 ## Targets and results
 
 The requirements' targets and the measured results are compared in the
-following table. Timing figures are at SS with placement parasitics, ideal
-clocks and the typical-only SRAM models, so they are estimates.
+following table. Timing figures are at SS with placement or global-route
+parasitics and the typical-only SRAM models, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Slice throughput, power virus | 1,000 words per kilocycle | 1,000 | slice bench `test=workload` |
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 57,073 placed | runs 08, 10b |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,727 placed, with repair buffers | run 12 |
-| Slice utilization | 54% | 54.5% | run 10b |
-| Slice setup at placement | within 56 ps of 1.111 ns | +4.5 ps | run 10b |
-| Top setup at placement | within 56 ps of 1.111 ns | -81.9 ps | run 12 |
-| Setup and hold in every mode | closed | slice after its clock tree: setup +21.6 ps, hold -54.4 ps (flow SDC, slow and fast corners); no sign-off run | run 13 |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,642 at global route | runs 08, 14c |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,433 placed, 51,647 at global route | runs 15a, 15c |
+| Slice utilization | 54% | 55.0% placed, 58.8% at global route | runs 14a, 14c |
+| Slice setup and hold | met in every mode | setup -2.8 ps, hold -15.0 ps at global route; not routed (14,442 router violations after two rounds) | runs 14c, 16 |
+| Top setup and hold | met in every mode | setup -148.8 ps, hold -10.0 ps at global route | run 15c |
 | Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | not run | |
-| Clock skew | 80 ps in a slice, 100 ps across | 85 ps in the slice (flow's own query), top not built | run 13 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 400 ps inside the slice (flow's own query) | run 13 |
-| SLVT share | 35% of cells | 0.1% slice, 0.2% top | runs 10b, 12 |
+| Clock skew | 80 ps in a slice, 100 ps across | 76 ps in the slice, spine alone 323 ps | runs 14b, 15b |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 332.5 ps inside the slice, 817 ps to the latest spine flop | runs 14b, 15b |
+| SLVT share | 35% of cells | 3.8% slice, 2.8% top | runs 14b, 15b |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants` |
-| Slice coverage | 90% of lines and branches | pass | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 98.7% | `signoff run --only coverage` |
 
 
 ## Building
