@@ -41,6 +41,7 @@ repair_timing -setup \
 # ----------------------------------------------------------------
 
 detailed_placement
+improve_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

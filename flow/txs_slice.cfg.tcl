@@ -41,7 +41,14 @@ set grid_check_options  {}
 
 set signal_layers     M2-M6
 set tree_fanout       24
-set place_density     0.62
+# Global placement sees 42% of the free area taken (GPL-0019). At a density
+# of 0.62 it packed the logic into the middle, repair grew it in place, and
+# 10 um bins reached 70 to 87% while a third of the area stayed empty; the
+# first detailed route left 52,187 violations after its first round. At
+# 0.50 the logic spreads over the whole core, with room for repair. A free
+# site each side of every cell at legalization was tried as well, and
+# pushed the banks' write-data gates away from their pins (-357.9 ps).
+set place_density     0.50
 set scan_domains      {0 8 clk_core}
 set scan_exclude      {*u_reset_sync.*}
 
