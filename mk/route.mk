@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------
 
 # The thread count is one of each stage's settings, because the detailed
-# router's result depends on it.
-ROUTE_THREADS ?= 8
-ROUTE_SETTINGS = NUM_QP=$(NUM_QP) THREADS=$(ROUTE_THREADS)
+# router's result depends on it. The top runs beside a slice's detailed
+# route, so the two counts fill the machine's 15 cores together.
+ROUTE_THREADS     ?= 8
+TOP_ROUTE_THREADS ?= 6
 
 .PHONY: slice-cts slice-groute slice-route slice-gds top-cts top-groute top-route top-gds
 
@@ -23,30 +24,30 @@ top-gds:      $(TOP)/final.gds
 # ================================================================
 
 # $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks,
-# $(5) their GDS, $(6) settings of the detailed route
+# $(5) their GDS, $(6) settings of the detailed route, $(7) threads
 define route_stages
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(4) FORCE
 	@$(STAGE) $$@ "$(3) flow/clock.tcl flow/scan.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
-	  "$(ROUTE_SETTINGS)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< \
 	  openroad -no_splash -exit $(3)
 
 $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(4) FORCE
 	@$(STAGE) $$@ "flow/6_groute.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
-	  "$(ROUTE_SETTINGS)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< \
 	  openroad -no_splash -exit flow/6_groute.tcl
 
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
 	@$(STAGE) $$@ "flow/7_route.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
-	  "$(ROUTE_SETTINGS) $(6)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< $(6) \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) \
 	  openroad -no_splash -exit flow/7_route.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
 	@$(STAGE) $$@ "flow/8_gds.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
-	  "$(ROUTE_SETTINGS)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(ROUTE_THREADS) IN_DB=$$< CORNERS=slow \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< CORNERS=slow \
 	  openroad -no_splash -exit flow/8_gds.tcl
 endef
 
@@ -56,5 +57,5 @@ TOP_SETUP_FLOOR_PS    ?= -50
 SLICE_DROUTE_END_ITER ?= 64
 TOP_DROUTE_END_ITER   ?= 64
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER)))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS)))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS)))
