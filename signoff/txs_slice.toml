@@ -146,3 +146,35 @@ scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func", "mbist"]
 reason = "raw core reset, asserted asynchronously and released through the slice's own two-flop synchronizer"
+
+# ================================================================
+# Structure
+# ================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["db_data[8]", "db_data[9]", "db_data[10]", "db_data[11]", "db_data[12]", "db_data[13]",
+          "db_data[14]", "db_data[15]", "db_data[32]", "db_data[33]", "db_data[34]", "db_data[35]",
+          "db_data[36]", "db_data[37]", "db_data[38]", "db_data[39]", "db_data[40]", "db_data[41]",
+          "db_data[42]", "db_data[43]", "db_data[44]", "db_data[45]", "db_data[46]", "db_data[47]",
+          "db_data[48]", "db_data[49]", "db_data[50]", "db_data[51]", "db_data[52]", "db_data[53]",
+          "db_data[54]", "db_data[55]", "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]",
+          "db_data[60]", "db_data[61]", "db_data[62]", "db_data[63]"]
+reason = "the doorbell's slice number (bits 10:8) is decoded by the top, and bits 15:11 and 63:32 are reserved and arrive as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rate_data[8]", "rate_data[9]", "rate_data[10]", "rate_data[14]", "rate_data[15]", "rate_data[29]",
+          "rate_data[30]", "rate_data[31]", "rate_data[32]", "rate_data[33]", "rate_data[34]",
+          "rate_data[35]", "rate_data[36]", "rate_data[37]", "rate_data[38]", "rate_data[39]",
+          "rate_data[40]", "rate_data[41]", "rate_data[42]", "rate_data[43]", "rate_data[44]",
+          "rate_data[45]", "rate_data[46]", "rate_data[47]", "rate_data[48]", "rate_data[49]",
+          "rate_data[50]", "rate_data[51]", "rate_data[52]", "rate_data[53]", "rate_data[54]",
+          "rate_data[55]", "rate_data[56]", "rate_data[57]", "rate_data[58]", "rate_data[59]",
+          "rate_data[60]", "rate_data[61]", "rate_data[62]", "rate_data[63]"]
+reason = "the rate update's slice number (bits 10:8) is decoded by the top, and bits 15:14 and 63:29 are reserved and arrive as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cpl_last"]
+reason = "a segment is complete once its last staging line is no longer waiting for a beat, so the slice never reads the last-beat flag"

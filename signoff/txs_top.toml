@@ -149,3 +149,33 @@ reason = "handshake acknowledge from clk_core, a level that falls only after the
 scheme = "qualified"
 from   = ["u_cfg_decoder.hold*_reg"]
 reason = "write held stable in clk_cfg from one cycle before the request rises until the acknowledge is seen, and captured by a clock gate enabled from the synchronized request"
+
+# ================================================================
+# Structure
+# ================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_db_data[11]", "host_db_data[12]", "host_db_data[13]", "host_db_data[14]", "host_db_data[15]",
+          "host_db_data[32]", "host_db_data[33]", "host_db_data[34]", "host_db_data[35]", "host_db_data[36]",
+          "host_db_data[37]", "host_db_data[38]", "host_db_data[39]", "host_db_data[40]", "host_db_data[41]",
+          "host_db_data[42]", "host_db_data[43]", "host_db_data[44]", "host_db_data[45]", "host_db_data[46]",
+          "host_db_data[47]", "host_db_data[48]", "host_db_data[49]", "host_db_data[50]", "host_db_data[51]",
+          "host_db_data[52]", "host_db_data[53]", "host_db_data[54]", "host_db_data[55]", "host_db_data[56]",
+          "host_db_data[57]", "host_db_data[58]", "host_db_data[59]", "host_db_data[60]", "host_db_data[61]",
+          "host_db_data[62]", "host_db_data[63]"]
+reason = "reserved doorbell bits, which the top clears before the broadcast"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_rate_data[14]", "host_rate_data[15]", "host_rate_data[29]", "host_rate_data[30]",
+          "host_rate_data[31]", "host_rate_data[32]", "host_rate_data[33]", "host_rate_data[34]",
+          "host_rate_data[35]", "host_rate_data[36]", "host_rate_data[37]", "host_rate_data[38]",
+          "host_rate_data[39]", "host_rate_data[40]", "host_rate_data[41]", "host_rate_data[42]",
+          "host_rate_data[43]", "host_rate_data[44]", "host_rate_data[45]", "host_rate_data[46]",
+          "host_rate_data[47]", "host_rate_data[48]", "host_rate_data[49]", "host_rate_data[50]",
+          "host_rate_data[51]", "host_rate_data[52]", "host_rate_data[53]", "host_rate_data[54]",
+          "host_rate_data[55]", "host_rate_data[56]", "host_rate_data[57]", "host_rate_data[58]",
+          "host_rate_data[59]", "host_rate_data[60]", "host_rate_data[61]", "host_rate_data[62]",
+          "host_rate_data[63]"]
+reason = "reserved rate-update bits, which the top clears before the broadcast"
