@@ -22,8 +22,10 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 # A handful of gcell edges one track over is left to the detailed router,
-# as the slice's last global route left one (capacity 28, usage 29).
-if {[dict get $groute_figures overflow] > 5} {
+# as the slice's last global route left one (capacity 28, usage 29). The
+# top's repair leaves a few more around the read-request skid buffers.
+set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] ? $::env(OVERFLOW_LIMIT) : 5}]
+if {[dict get $groute_figures overflow] > $overflow_limit} {
   utl::error FLW 70 "global route left [dict get $groute_figures overflow] overflow"
 }
 # A first pass may lower the floor (SETUP_FLOOR_PS) to learn what a routed

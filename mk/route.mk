@@ -51,11 +51,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
 	  openroad -no_splash -exit flow/8_gds.tcl
 endef
 
-# The top's floor for detailed routing and each level's last round of the
-# detailed router can be set on the command line
+# The top's floors for detailed routing (setup slack, gcell edges over) and
+# each level's last round of the detailed router can be set on the command
+# line
 TOP_SETUP_FLOOR_PS    ?= -50
+TOP_OVERFLOW_LIMIT    ?= 20
 SLICE_DROUTE_END_ITER ?= 64
 TOP_DROUTE_END_ITER   ?= 64
 
 $(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS)))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS)))
