@@ -13,15 +13,16 @@ set core_south [um [$core yMin]]
 
 # VDD on M8 runs along the spine's centre line, so the mirrored south row
 # meets the same pattern as the north row. Each rail's M9 straps lie under
-# its own bump column. pdngen lays VSS first, so VSS runs from 25 um in and
-# VDD 25 um further, and an offset counts to the strap's centre.
+# its own bump column. pdngen lays VSS first and an offset counts to the
+# strap's centre, so VSS runs from 25 um in on M9 and VDD 25 um further,
+# and VSS on M8 starts half a pitch off the centre line.
 set slices [instances_of txs_slice]
 set spine_south [um [[[lindex $slices 4] getBBox] yMax]]
 set spine_north [um [[[lindex $slices 0] getBBox] yMin]]
 set spine_centre [expr {($spine_south + $spine_north) / 2.0}]
 
 set m8_width   1.6
-set m8_offset  [expr {fmod($spine_centre - $core_south, $supply_pin_pitch) - $m8_width / 2.0}]
+set m8_offset  [expr {fmod($spine_centre - $core_south + $supply_pin_pitch / 2.0, $supply_pin_pitch)}]
 set m9_width   4.0
 set m9_offset  [expr {$bump_pitch / 2.0 - $core_west}]
 

@@ -2,7 +2,7 @@
 # txs_slice.toml  sign-off configuration of the transmit slice
 # ----------------------------------------------------------------
 
-include  = "signoff/txs_slice.limits.toml"
+include  = ["signoff/txs_slice.limits.toml", "signoff/txs_slice.feeds.toml"]
 design   = "designs/txs_slice.json"
 patience = 2
 
