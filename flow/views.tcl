@@ -31,6 +31,10 @@ if {$source_stage eq "7_final"} {
 
 # Each Liberty view is written in a session with its corner alone, because
 # with several corners loaded every view takes the slow clock-to-output.
+# Functional test mode is held, or the reset pin's scan bypass gives the
+# views combinational arcs from rst_core_n to seven outputs, which the top
+# then sees as its raw reset reaching the spine's logic.
+set_case_analysis 0 [get_ports test_mode]
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 } else {
