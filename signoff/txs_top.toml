@@ -137,7 +137,7 @@ reason = "raw resets, asserted asynchronously and released through a two-flop sy
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_decoder.req"]
+from   = ["u_cfg_decoder.req_reg"]
 reason = "handshake request from clk_cfg, a level that stays high until the acknowledge returns"
 
 [[crossing]]
