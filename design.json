@@ -68,7 +68,8 @@
       "+test=cfg_reset",
       "+test=core_reset",
       "+test=mbist",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=commits +cfg_period_ns=2.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,13 +12,13 @@ module txs_top_tb;
   localparam int  SLICES        = 8;
   localparam int  VIRUS_QPS     = 32;
   localparam int  WATCHDOG      = 100000;
-  localparam real CFG_PERIOD_NS = 4.0;
 
   // ----------------------------------------------------------------
   // Clocks, resets and ports
   // ----------------------------------------------------------------
 
-  real  period_ns = 1.111;
+  real  period_ns     = 1.111;
+  real  cfg_period_ns = 4.0;
   logic clk_core  = 1'b0;
   logic clk_cfg   = 1'b0;
   logic rst_core_n;
@@ -139,8 +139,9 @@ module txs_top_tb;
   end
 
   initial begin
-    #(CFG_PERIOD_NS / 4.0);
-    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
+    #(cfg_period_ns / 4.0);
+    forever #(cfg_period_ns / 2.0) clk_cfg = ~clk_cfg;
   end
 
   // The host and the configuration source are reset with their domains,
@@ -862,6 +863,52 @@ module txs_top_tb;
     $display("sweep: %0d words, %0d configuration words", total_words(), cfg_words);
   endtask
 
+  // Queue pairs 16 to 23 of slice 7 are each committed three times in a
+  // row, twice with no tokens and no rate, so each sends only if its last
+  // commit is applied after the others. Busy queue pairs and a stream of rate
+  // updates keep a commit waiting for its maintenance frame, and the next
+  // commit reaches the head of the register queue in that time only when
+  // clk_cfg runs faster than 250 MHz. This run therefore sets cfg_period_ns.
+  task automatic run_commits();
+    int qps [$];
+    int idle;
+    setup_registers();
+    for (int qp = 0; qp < 4; qp++) begin
+      commit_open(7, qp, context_for(7, qp, 36, 6, 9, 1));
+      doorbell(7, qp, 16'd160);
+      qps.push_back((7 << 8) | qp);
+    end
+    wait_cfg_sent();
+    wait_first_word(3000);
+
+    for (int qp = 16; qp < 24; qp++) begin
+      word_queue_t data;
+      data = commit_words(context_for(7, qp, 36, 6, 2, 1), make_token(0, 0, 0));
+      doorbell(7, qp, 16'd2);
+      cfg_send(7, qp_config_address(qp, 0), data, 1'b0);
+      for (int word = 0; word < 4; word++) begin
+        scoreboard[7].write(qp_config_address(qp, word), data[word]);
+      end
+      cfg_send(7, qp_config_address(qp, 4), '{make_token(0, 0, 0)}, 1'b0);
+      cfg_send(7, qp_config_address(qp, 4), '{make_token(0, RATE_UNLIMITED, 0)});
+      qps.push_back((7 << 8) | qp);
+    end
+
+    // Rate updates to an idle queue pair until the last commit has landed
+    idle = 0;
+    while (idle < 200) begin
+      if (cfg_queue.size() == 0) begin
+        idle++;
+      end
+      if (rate_queue.size() < 2) begin
+        rate_update(7, 126, 1'b0, 1'b0, 1'b0, 0, 0);
+      end
+      @(posedge clk_core);
+    end
+    wait_drained(qps, 4000);
+    $display("commits: %0d words, %0d configuration words", total_words(), cfg_words);
+  endtask
+
   // Weights 2 to 15 on queue pairs 0 to 71, each rung for one message more
   // than its weight. Every slice is rung in index order faster than it
   // picks, so its first round gives each queue pair exactly its weight.
@@ -1109,6 +1156,7 @@ module txs_top_tb;
       "core_reset": run_core_reset();
       "mbist":      run_mbist();
       "sweep":      run_sweep();
+      "commits":    run_commits();
       default:      report_error($sformatf("unknown test %s", test));
     endcase
 
