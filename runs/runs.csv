@@ -29,3 +29,9 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 15b,txs_top,128,cts,50503,-105.0,-3266.2,-47.8,,,9491,63.9,15_top_tree.rst
 15c,txs_top,128,global route,51647,-148.8,-3872.8,-10.0,8,,,,15_top_tree.rst
 16,txs_slice,128,detailed route stopped,,,,,,14442,,,16_slice_route.rst
+17a,txs_slice,128,place,58141,-29.1,-32.0,-10.0,,,10188,55.1,17_slice_spread.rst
+17b,txs_slice,128,cts,64390,26.0,0,0.7,,,11423,58.8,17_slice_spread.rst
+17c,txs_slice,128,global route,64436,-15.0,-15.0,-17.5,0,,11427,58.8,17_slice_spread.rst
+18a,txs_top,128,place,40150,-2.8,-5.4,-9.7,,,7991,63.5,18_top_trunk.rst
+18b,txs_top,128,cts,47191,12.4,0,-49.5,,,9165,63.8,18_top_trunk.rst
+18c,txs_top,128,global route,47306,-32.0,-84.9,-11.7,15,,9178,63.8,18_top_trunk.rst
