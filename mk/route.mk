@@ -56,8 +56,8 @@ endef
 # line
 TOP_SETUP_FLOOR_PS    ?= -50
 TOP_OVERFLOW_LIMIT    ?= 20
-SLICE_DROUTE_END_ITER ?= 64
-TOP_DROUTE_END_ITER   ?= 1
+SLICE_DROUTE_END_ITER ?= 0
+TOP_DROUTE_END_ITER   ?= 0
 
 $(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS)))
 $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS)))
