@@ -61,7 +61,8 @@ utl::info FLW 72 "$violations router violations"
 # Fill
 # ----------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so each gets its own fillers.
+filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
