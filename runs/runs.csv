@@ -35,3 +35,5 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 18a,txs_top,128,place,40150,-2.8,-5.4,-9.7,,,7991,63.5,18_top_trunk.rst
 18b,txs_top,128,cts,47191,12.4,0,-49.5,,,9165,63.8,18_top_trunk.rst
 18c,txs_top,128,global route,47306,-32.0,-84.9,-11.7,15,,9178,63.8,18_top_trunk.rst
+19a,txs_slice,128,route (one round) and sign-off,64436,-25.9,-120.3,-15.7,,1039,11427,58.8,19_first_signoff.rst
+19b,txs_top,128,route (one round) stopped in its reports,,,,,,,,,19_first_signoff.rst
