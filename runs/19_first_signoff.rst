@@ -43,7 +43,8 @@ are not the design's.
 ``signoff run signoff/txs_slice.toml`` ran in full on the routed slice
 with eight jobs. Lock, design, bench, coverage, mutants, gatesim, size,
 equiv, rtl, structure (81 unread inputs listed with their reasons),
-crossings, placement, macros, grid, power, parasitics and corners pass.
+crossings, placement, macros, grid, power, parasitics, corners, sdc,
+constrained, exceptions and goals pass (21 checks).
 The layout checks fail as a one-round route must:
 
 .. code-block:: text

@@ -67,7 +67,8 @@ Open (each miss is also a row of `signoff/pending`):
   layers or fewer cells to route clean.
 - Slice sign-off (run 19, full run on the one-round route): lock, design,
   bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-  crossings, placement, macros, grid, power, parasitics and corners pass.
+  crossings, placement, macros, grid, power, parasitics, corners, sdc,
+  constrained, exceptions and goals pass.
   Routing, LVS (2,398 shorts), DRC (13 of 16 rule items), slack (setup
   -25.9 ps, hold -15.7 ps), electrical (665 pins over the slew limit) and
   IR drop (1.27% against the slice's 0.5%) fail, and clocks fails on port
