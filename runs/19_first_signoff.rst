@@ -108,7 +108,7 @@ does. The run's figures are in ``runs/signoff.csv`` (written with
 ===============
 
 The top's route stage wrote its routed and filled database, but the
-stage had not ended 40 minutes later: fill had placed 5,237,054 filler
+stage had not ended 40 minutes later (it was stopped after 80): fill had placed 5,237,054 filler
 cells in the spine and channels, and the stage's reports, which remove
 the fill and extract the wires, ran on one thread. The stage was
 stopped, so the top has no GDS, no flow report of its routed timing and
@@ -128,5 +128,8 @@ mended, and equiv and rtl fail on the rewired ``scan_in`` pins of
 The top has no routed timing, GDS, DRC, LVS, IR or power figure. The
 project's flat timing, clock figures across the hierarchy and
 hierarchical IR drop read the sign-off runs of both levels, so they did
-not run on routed levels. The slice's scan shift passed on its final
-netlist (8 chains of 1,991 to 1,992 flops, 4,112 cycles, 142 s).
+not run on routed levels. Scan shift passed on the slice's final
+netlist (8 chains of 1,991 to 1,992 flops, 4,112 cycles, 142 s), and on
+the top's routed database ``7_final.odb`` with the slice's final netlist
+(8 chains of 17,029 to 17,038 flops and chain 8 of 345, 34,204 cycles,
+680 s).

@@ -90,9 +90,10 @@ Open (each miss is also a row of `signoff/pending`):
   are 668 um of route from the port, so the trunk alone takes about
   360 ps.
 - Flat timing, clock figures across the hierarchy and hierarchical IR drop
-  have run only on placed databases, and the top's scan shift only up to
-  its tree. The slice's scan shift passes on its final netlist (8 chains
-  of 1,991 to 1,992 flops, 4,112 cycles).
+  have run only on placed databases. Scan shift passes on the slice's
+  final netlist (8 chains of 1,991 to 1,992 flops, 4,112 cycles) and on
+  the top's routed database with it (9 chains, 34,204 cycles); the top's
+  final netlist is not written yet.
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
