@@ -108,19 +108,21 @@ does. The run's figures are in ``runs/signoff.csv`` (written with
 ===============
 
 The top's route stage wrote its routed and filled database, but the
-stage had not ended 40 minutes later (it was stopped after 80): fill had placed 5,237,054 filler
-cells in the spine and channels, and the stage's reports, which remove
-the fill and extract the wires, ran on one thread. The stage was
-stopped, so the top has no GDS, no flow report of its routed timing and
-no sign-off run in this pass. Fill at the top needs another approach,
-for example extraction of the filled database without removing the
-fill.
+stage had not ended 40 minutes after the database was written. Fill had
+placed 5,237,054 filler cells in the spine and channels, and the stage's
+reports, which remove the fill and extract the wires, ran on one thread.
+The stage was stopped, so the top has no GDS, no flow report of its
+routed timing and no sign-off run in this pass. Fill at the top needs
+another approach, for example extraction of the filled database without
+removing the fill.
 
-A trial of the top's logic checks on a database streamed from its global
-route (section 3 of run 18) is the only sign-off result of the top so
-far: size and structure passed, crossings passed once the views were
-mended, and equiv and rtl fail on the rewired ``scan_in`` pins of
-``u_slice0``.
+Trials of the top's logic checks on a database streamed from an earlier
+global route (run 18, section 3) are the only sign-off results of the top
+so far. Size and structure passed. The synchronizer and qualified
+crossing entries passed once the request was named by its register, and
+the reset entry failed on the slice views' bypass arcs, which the views
+no longer have (not rerun since). Equiv and rtl fail on the rewired
+``scan_in`` pins of ``u_slice0``.
 
 4. Not checked
 ==============
