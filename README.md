@@ -22,10 +22,10 @@ The design is not signed off. Both levels are routed in detail for one
 round of the router. The slice is streamed to GDS and run through
 `signoff` in full as it stands, so that every class of its misses is
 known. The top's route stage did not finish its reports, so the top has
-no GDS or sign-off run yet. The figures below
-come from the runs named in the table (records in `runs/`), made on the
-sources of commit ff38abd, which the flow confirms by the content hashes of
-each stage's inputs.
+no GDS or sign-off run yet. The figures below come from the runs named
+in the table (records in `runs/`), made on the sources of commit
+ff38abd, which the flow confirms by the content hashes of each stage's
+inputs.
 
 Closed:
 
@@ -72,8 +72,10 @@ Open (each miss is also a row of `signoff/pending`):
   Routing, LVS (2,398 shorts), DRC (13 of 16 rule items), slack (setup
   -25.9 ps, hold -15.7 ps), electrical (665 pins over the slew limit) and
   IR drop (1.27% against the slice's 0.5%) fail, and clocks fails on port
-  skew (87 ps against 55.6 ps); each is a row of `signoff/pending`. The
-  slice draws 62.7 mW at the workload, 38.1 mW of it in the SRAMs.
+  skew (87 ps against 55.6 ps). Each is now a row of `signoff/pending`;
+  the run's verdict read SIGNOFF FAIL because the rows were added after
+  it, and it was not run again. The slice draws 62.7 mW at the workload,
+  38.1 mW of it in the SRAMs.
 - The top's route stage wrote its routed database but was stopped in its
   reports, which ran on one thread after fill placed 5.2 million filler
   cells (run 19). The top has no GDS and no full `signoff run` yet. A logic
