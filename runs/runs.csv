@@ -37,3 +37,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 18c,txs_top,128,global route,47306,-32.0,-84.9,-11.7,15,,9178,63.8,18_top_trunk.rst
 19a,txs_slice,128,route (one round) and sign-off,64436,-25.9,-120.3,-15.7,,1039,11427,58.8,19_first_signoff.rst
 19b,txs_top,128,route (one round) stopped in its reports,,,,,,,,,19_first_signoff.rst
+17x,txs_slice,128,global route with one-site padding (dropped),64521,-357.9,-2341.2,-12.7,0,,11433,58.8,17_slice_spread.rst
+17y,txs_slice,128,global route holding back M2 and M3 stopped,,,,,,,,,17_slice_spread.rst
+17d,txs_slice,128,detailed route stopped in round 2,,,,,,10398,,,17_slice_spread.rst

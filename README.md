@@ -12,9 +12,11 @@ holds six SRAM macros, 48 in all.
 
 ![Placed top](doc/images/txs_top_place.png)
 
-The placed top is shown above: eight slices in two rows (the south row
-mirrored) around the spine, with the voltage and temperature monitor
-keep-out in red. The placed slice is in `doc/images/txs_slice_place.png`.
+The placed top of run 18 is shown above: eight slices in two rows (the
+south row mirrored) around the spine, with the voltage and temperature
+monitor keep-out in red. The placed slice of run 17 is in
+`doc/images/txs_slice_place.png`, and its GDS after one router round
+(run 19) in `doc/images/txs_slice_gds.png`.
 
 ## Status
 
