@@ -62,7 +62,15 @@ utl::info FLW 72 "$violations router violations"
 # ----------------------------------------------------------------
 
 # Each threshold voltage has its own implant, so each gets its own fillers.
-filler_placement [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+# Decaps come first, as in the kit's own list: the widest is 22 times the
+# narrowest filler, and the top took 5.2 million fillers without them.
+set fill_masters {}
+foreach vt $vt_flavours {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
@@ -73,8 +81,9 @@ write_db $out_dir/7_final.odb
 # Reports
 # ----------------------------------------------------------------
 
-# Fill comes out again, so the figures count logic as at earlier stages.
-remove_fillers
+# Fill stays in (removing millions of fillers at the top ran single-threaded
+# for over 40 minutes); the figures leave spacers out, so they count logic as
+# at earlier stages.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

@@ -120,35 +120,47 @@ proc free_output {bterm} {
   }
 }
 
-# A chain is inserted between a scan input and whatever that input fed (a
-# slice's chain at the top), or else ends at the scan output of its index.
+# The net on a scan output when a hardened block drives it (a slice's chain
+# at the top), or else NULL.
+proc block_driven {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# A chain is appended after the hardened block that drives the scan output
+# of its index (the slices' chains at the top), so that the blocks keep the
+# scan inputs that the RTL gives them; or else it runs from the scan input
+# to the scan output of its index.
 proc scan_stitch {flops first_chain chains report} {
   set block  [ord::get_db_block]
   set handle [open $report a]
   set chain  $first_chain
   foreach order [chain_orders $flops $chains] {
-    set previous [port_net "scan_in\[$chain\]"]
-    set fed      {}
-    foreach iterm [$previous getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend fed $iterm
-        $iterm disconnect
-      }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL"} {
+      utl::error FLW 15 "no port scan_out\[$chain\]"
+    }
+    set previous [block_driven $scan_out]
+    if {$previous ne "NULL"} {
+      $scan_out disconnect
+    } else {
+      set previous [port_net "scan_in\[$chain\]"]
+      free_output $scan_out
     }
     foreach flop $order {
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
       puts $handle "$chain [$flop getName]"
     }
-    if {[llength $fed] > 0} {
-      foreach iterm $fed {
-        $iterm connect $previous
-      }
-    } else {
-      set scan_out [$block findBTerm "scan_out\[$chain\]"]
-      free_output $scan_out
-      $scan_out connect $previous
-    }
+    $scan_out connect $previous
     utl::info FLW 12 "chain $chain holds [llength $order] flops"
     incr chain
   }

@@ -225,7 +225,7 @@ module txs_top (
   // ================================================================
   // Slices 0 to 3 form the north row and 4 to 7 the south row, so slices s and s + 4 share column s.
   // Chain i runs from scan_in[i] through chain i of slices 0 to 3 and then 7 to 4, so no link crosses the
-  // die from slice 3 to slice 4. The flow adds the spine's own segment at the head of chains 0 to 7 and
+  // die from slice 3 to slice 4. The flow adds the spine's own segment at the tail of chains 0 to 7 and
   // stitches chain 8 from the clk_cfg flops.
 
   assign chain[0]       = scan_in[7:0];
