@@ -91,7 +91,26 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set stage 7_route
 source flow/report.tcl
-set handle [open $report a]
+# report.tcl counts fill in its threshold voltage mix; the line is written
+# again here over logic cells alone.
+set vt_count {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE_SPACER" && [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+    dict incr vt_count $vt
+  }
+}
+set vt_total [expr {max(1, [dict get $vt_count L] + [dict get $vt_count R] + [dict get $vt_count SL])}]
+set handle [open $report]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set handle [open $report w]
+foreach line $lines {
+  if {[lindex $line 0] eq "slvt_pct"} {
+    set line [format "%-24s %.1f" slvt_pct [expr {100.0 * [dict get $vt_count SL] / $vt_total}]]
+  }
+  puts $handle $line
+}
 puts $handle [format "%-24s %d" router_violations $violations]
 close $handle
 
