@@ -59,7 +59,7 @@ def read_report(path, mode, corner):
 
 
 def read_log(path):
-    """Errors, and warnings other than the kit Liberty's own and black boxes of physical-only cells."""
+    """Errors, and warnings other than the kit Liberty's own, black boxes of physical-only cells and the two clocks' period."""
     errors = []
     warnings = []
     for line in path.read_text(errors="replace").splitlines():
@@ -69,6 +69,12 @@ def read_log(path):
             if re.match(r"Warning 1212: \S+/asap7sc7p5t_\w+\.lib(\.gz)? line \d+, timing group from output port", line):
                 continue
             if re.match(r"Warning 198: .* module (TAPCELL|FILLER|DECAP)\w* not found", line):
+                continue
+            # The two clocks' periods (1.111 and 4 ns) have no common multiple
+            # within OpenSTA's search; their crossings are timed by the SDC's
+            # set_max_delay -ignore_clock_latency and false hold paths, which
+            # need none.
+            if line == "Warning 1010: No common period was found between clocks clk_core and clk_cfg.":
                 continue
             warnings.append(line)
     return errors, warnings
