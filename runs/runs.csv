@@ -40,3 +40,11 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 17x,txs_slice,128,global route with one-site padding (dropped),64521,-357.9,-2341.2,-12.7,0,,11433,58.8,17_slice_spread.rst
 17y,txs_slice,128,global route holding back M2 and M3 stopped,,,,,,,,,17_slice_spread.rst
 17d,txs_slice,128,detailed route stopped in round 2,,,,,,10398,,,17_slice_spread.rst
+20a,txs_slice,128,place,58141,-29.1,-32.0,-10.0,,,10188,55.1,20_top_gds.rst
+20b,txs_slice,128,cts,64390,26.0,0,0.7,,,11423,58.8,20_top_gds.rst
+20c,txs_slice,128,global route,64436,-15.0,-15.0,-17.5,0,,11427,58.8,20_top_gds.rst
+20d,txs_slice,128,route (one round) and sign-off,64436,-25.9,-120.3,-15.7,,1039,11427,58.8,20_top_gds.rst
+20e,txs_top,128,place,40162,2.1,0,-9.6,,,7819,63.5,20_top_gds.rst
+20f,txs_top,128,cts,52509,4.9,0,6.9,,,9477,63.9,20_top_gds.rst
+20g,txs_top,128,global route,52606,-46.4,-186.9,-9.0,9,,9487,63.9,20_top_gds.rst
+20h,txs_top,128,route (one round) and sign-off,52606,-25.0,-40.2,-3.6,,,9487,63.9,20_top_gds.rst
