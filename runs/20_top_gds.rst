@@ -113,9 +113,10 @@ Equiv and rtl pass now that the spine's segments end the chains. The
 reset crossing passes on the views written with ``test_mode`` held at 0.
 
 The run did not end. Its DRC cut the die into 902 windows, and the
-sign-off process grew while they ran, to 46 GB resident and 176 GB
-virtual at window 531, when the kernel killed it for want of memory
-(48 GB of memory and 77 GB of swap). Lvs, routing and levels had not
+sign-off process, which held the routing trace as well, grew while they
+ran, to 46 GB resident and 176 GB virtual at window 531, when the kernel
+killed it for want of memory (48 GB of memory and 77 GB of swap). Which
+of the two checks grew is not known, since DRC was not run on its own. Lvs, routing and levels had not
 reported, and no report.json was written. See section 5 for the checks
 run again on their own.
 
@@ -147,9 +148,11 @@ full run the same stage had run for 97 minutes without a result. LVS and
 levels were not reached. The one-round route leaves tens of thousands of
 shorts, which may weigh on the trace; that was not examined.
 
-The top's DRC, LVS and routing therefore have no result. DRC and routing
-are listed in the pending list as sign-off that can't serve the design on
-this machine (rows beginning 'tool:'). A trial of the kit's own KLayout
+The top's DRC, LVS and routing therefore have no result. Routing is
+listed in the pending list as sign-off that can't serve the design on
+this machine (a row beginning 'tool:'), from its growth in virtual size of
+about 1.9 GB a minute when run without DRC. DRC is a plain open row, since it was not
+run on its own. A trial of the kit's own KLayout
 deck on the slice's GDS, as a possible stand-in, reached 13 of its 272
 rule outputs in five minutes and was stopped, so no check of the top's
 own wiring stands in.

@@ -47,4 +47,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 20e,txs_top,128,place,40162,2.1,0,-9.6,,,7819,63.5,20_top_gds.rst
 20f,txs_top,128,cts,52509,4.9,0,6.9,,,9477,63.9,20_top_gds.rst
 20g,txs_top,128,global route,52606,-46.4,-186.9,-9.0,9,,9487,63.9,20_top_gds.rst
-20h,txs_top,128,route (one round) and sign-off,52606,-25.0,-40.2,-3.6,,,9487,63.9,20_top_gds.rst
+20h,txs_top,128,route (one round) and sign-off killed for want of memory,52606,-25.0,-40.2,-3.6,,,9487,63.9,20_top_gds.rst
+20i,txs_top,128,power and IR alone with the slices' power,,,,,,,,,20_top_gds.rst
+20j,txs_top,128,LVS routing and levels alone stopped,,,,,,,,,20_top_gds.rst

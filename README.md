@@ -26,7 +26,7 @@ The design is not signed off. Both levels are routed for one round of
 the detailed router, filled and streamed to GDS, and both have been run
 through `signoff` (run 20). The slice's run is complete and reads
 SIGNOFF OPEN: every check that fails is a row of `signoff/pending`. The
-top's full run was killed for want of memory in its DRC, after 24 of its
+top's full run was killed for want of memory during its DRC, after 24 of its
 checks had reported. Power and IR were run again once the slice's power
 was on record, and LVS, routing and levels on their own, which were
 stopped without a result (run 20, section 5). The figures below come from the runs named
@@ -103,15 +103,17 @@ Open (each miss is also a row of `signoff/pending`):
   run's power check had read the slices as drawing nothing while the
   slice's own run was still in progress; `make signoff` now runs the top
   after the slice).
-- The top's DRC, LVS and routing checks have no result (run 20). Sign-off's
-  DRC of the top grew to 46 GB resident over 531 of its 902 windows and
-  was killed for want of memory, and its routing trace ran 97 and 45
-  minutes in two runs, past 39 GB resident, without a result. Both are
-  listed as sign-off that can't serve the design on this machine (rows
-  beginning 'tool:'); the one-round route's shorts may weigh on the trace.
-  No check of the top's own wiring stands in: each slice's layout is
-  covered by the slice's own run, and the router's report counts 52,624
-  violations at the top.
+- The top's DRC, LVS and routing checks have no result (run 20). The
+  full run's process, running DRC's windows and the routing trace
+  together, grew to 46 GB resident and was killed at DRC window 531 of
+  902. The routing trace, run again without DRC, grew in virtual size by
+  about 1.9 GB a minute, to 39 GB resident and 86 GB virtual in 45
+  minutes, without a result and was stopped. Routing is listed as sign-off that can't serve the design on
+  this machine (a row beginning 'tool:'); DRC was not run on its own, so
+  it stays a plain open row. The one-round route's shorts may weigh on
+  the trace. No check of the top's own wiring stands in: each slice's
+  layout is covered by the slice's own run, and the router's report
+  counts 52,624 violations at the top.
 - Clock figures: slice insertion 352.0 ps against its 270 ps share and
   slice skew 86.9 ps against 80 ps (run 17); the spine's flops at 620.0
   to 727.5 ps against 595 ps of insertion and 100 ps of skew across the
@@ -180,7 +182,7 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds`          |
 | `make slice-views` | slice LEF and slow and fast Liberty for the top, from `SLICE_VIEW_DB` (default the routed slice) |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-gds` | the same stages of the top |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run is killed in its DRC, run 20) |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run was killed for want of memory, run 20) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
