@@ -84,7 +84,13 @@ write_db $out_dir/7_final.odb
 # Fill stays in (removing millions of fillers at the top ran single-threaded
 # for over 40 minutes); the figures leave spacers out, so they count logic as
 # at earlier stages.
+# Extracted wires reach the timer only through a SPEF read back, once for
+# each corner. Runs up to 20 reported this stage with pin loads alone.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/7_route.spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $out_dir/7_route.spef
+}
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -19,8 +19,16 @@ source flow/open.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$source_stage eq "7_final"} {
+# Extracted wires reach the timer only through a SPEF read back. Without
+# it every net was timed with its pin loads alone, which put the fast
+# view's clock 56 ps early. The abstract needs no parasitics.
+if {$::env(VIEW) eq "lef"} {
+  # no timing
+} elseif {$source_stage eq "7_final"} {
+  set view_spef $view_dir/${level}_$::env(CORNERS).spef
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $view_spef
+  read_spef $view_spef
 } else {
   estimate_parasitics -placement
 }
