@@ -34,6 +34,7 @@ set edge_margin             {14.0 12.0}
 set slice_channel           10.0
 set spine_height            120.0
 set macro_row_halo          1.0
+set pin_band_depth          8.0
 set monitor_size_um         {20.0 30.0}
 set monitor_blocked_layers  {M1 M2 M3 M4 M5 M6 M7}
 
@@ -43,6 +44,7 @@ set monitor_blocked_layers  {M1 M2 M3 M4 M5 M6 M7}
 
 set supply_pin_pitch    10.8
 set bump_pitch          50.0
+set bump_pad            16.0
 
 # check_power_grid took over seven minutes a net on the top's grid, so the
 # top's grid is left to sign-off. The top has no supply pins because its

@@ -12,19 +12,25 @@ set core_south [um [$core yMin]]
 # ----------------------------------------------------------------
 
 # VDD on M8 runs along the spine's centre line, so the mirrored south row
-# meets the same pattern as the north row. Each rail's M9 straps lie under
-# its own bump column. pdngen lays VSS first and an offset counts to the
-# strap's centre, so VSS runs from 25 um in on M9 and VDD 25 um further,
-# and VSS on M8 starts half a pitch off the centre line.
+# meets the same pattern as the north row, and VSS on M8 starts half a
+# pitch off it. Each rail's M9 straps lie under its own bump columns. The
+# two arrays together are centred on the die, VDD to the west and VSS
+# 25 um further, so that each rail has the same number of columns and an
+# edge column within about 11 um of the die's side. pdngen's offset counts
+# to the first strap's centre.
 set slices [instances_of txs_slice]
 set spine_south [um [[[lindex $slices 4] getBBox] yMax]]
 set spine_north [um [[[lindex $slices 0] getBBox] yMin]]
 set spine_centre [expr {($spine_south + $spine_north) / 2.0}]
 
+set die_width  [um [[$block getDieArea] dx]]
+set bump_columns [expr {int(($die_width - $bump_pad - $bump_pitch / 2.0) / $bump_pitch) + 1}]
+set vdd_bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0) / 2.0}]
+
 set m8_width   1.6
 set m8_offset  [expr {fmod($spine_centre - $core_south + $supply_pin_pitch / 2.0, $supply_pin_pitch)}]
 set m9_width   4.0
-set m9_offset  [expr {$bump_pitch / 2.0 - $core_west}]
+set m9_offset  [expr {$vdd_bump_x - $core_west}]
 
 # ----------------------------------------------------------------
 # Core grid
@@ -41,7 +47,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $supply_pin_pitch \
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $supply_pin_pitch \
   -spacing [expr {$supply_pin_pitch / 2.0 - $m8_width}] -offset $m8_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-  -spacing [expr {$bump_pitch / 2.0 - $m9_width}] -offset $m9_offset
+  -spacing [expr {$bump_pitch / 2.0 - $m9_width}] -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

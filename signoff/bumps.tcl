@@ -41,8 +41,8 @@ lassign $monitor monitor_x monitor_y
 # Bump sites
 # ================================================================
 
-# VSS sites start half a pitch in from the die corner and VDD sites a further 25 um in x and y, as the top's M9
-# straps do. A site whose pad would overhang the die is left out.
+# The two arrays together are centred on the die, VDD to the south-west and VSS 25 um further in x and y, as the
+# top's M9 straps are. A site whose pad would overhang the die is left out.
 proc sites {x0 y0} {
   global die_x0 die_y0 die_x1 die_y1 pitch pad monitor_x monitor_y lost_sites
   set found {}
@@ -98,8 +98,15 @@ proc feed_points {net_name site_list} {
   return $points
 }
 
-set vss_points [feed_points VSS [sites 25.0 25.0]]
-set vdd_points [feed_points VDD [sites 50.0 50.0]]
+proc first_site {span} {
+  global pitch pad
+  set count [expr {int(($span - $pad - $pitch / 2.0) / $pitch) + 1}]
+  return [expr {($span - ($count - 1) * $pitch - $pitch / 2.0) / 2.0}]
+}
+set vdd_x [first_site [expr {$die_x1 - $die_x0}]]
+set vdd_y [first_site [expr {$die_y1 - $die_y0}]]
+set vdd_points [feed_points VDD [sites $vdd_x $vdd_y]]
+set vss_points [feed_points VSS [sites [expr {$vdd_x + $pitch / 2.0}] [expr {$vdd_y + $pitch / 2.0}]]]
 
 # ================================================================
 # Output
@@ -110,8 +117,8 @@ puts $handle "# ----------------------------------------------------------------
 puts $handle "# txs_top.bumps.toml  bump feed points of the top's supply grid"
 puts $handle "# ----------------------------------------------------------------"
 puts $handle ""
-puts $handle "# Written by signoff/bumps.tcl from $grid_odb. Each rail has its own 50 um bump array over the die, VDD offset"
-puts $handle "# by 25 um in x and y, and the two sites of each rail nearest the monitor at ([format %.1f $monitor_x], [format %.1f $monitor_y]) feed its own"
+puts $handle "# Written by signoff/bumps.tcl from $grid_odb. Each rail has its own 50 um bump array over the die, VSS offset"
+puts $handle "# by 25 um in x and y from VDD, and the two sites of each rail nearest the monitor at ([format %.1f $monitor_x], [format %.1f $monitor_y]) feed its own"
 puts $handle "# supply. Every bump feeds the M9 straps of its rail under its 16 um pad."
 puts $handle ""
 puts $handle "\[power.sources\]"
