@@ -14,6 +14,14 @@ set delay_buffer  BUFx2_ASAP7_75t_L
 set hold_margin   10.0
 set block         [ord::get_db_block]
 
+# ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+
+# Each input meets a buffer at its pin before any logic or slice, so that
+# the port's load is one known gate. Clock ports are left to the trees.
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Slice insertion from its pin to the mean flop, from the slice's tree stage
 set handle [open [file join [file dirname $out_dir] $block_clock_report]]
 set figures [dict create]

@@ -17,6 +17,36 @@ set die_width  [expr {2 * $edge_x + 4 * $slice_width + 3 * $slice_channel}]
 set die_height [expr {2 * $edge_y + 2 * $slice_height + $spine_height}]
 initialize_outline $die_width $die_height $core_margin
 
+# tapcell cuts rows only at macros, so rows through a keep-out are cut
+# here and keep no taps or cells inside it.
+proc cut_rows {cut_west cut_east cut_low cut_high} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_low || [$box yMin] >= $cut_high ||
+        [$box xMax] <= $cut_west || [$box xMin] >= $cut_east} {
+      continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set orient [$row getOrient]
+    set west   [$box xMin]
+    set east   [$box xMax]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_west - $west) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $west $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$west + (($cut_east - $west + $step - 1) / $step) * $step}]
+    set east_sites [expr {($east - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
 # ----------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------
@@ -34,6 +64,33 @@ foreach slice $slices {
     place_macro -macro_name [$slice getName] -orientation MX -location [list $x $edge_y]
   }
   $slice setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------
+# Pin bands
+# ----------------------------------------------------------------
+
+# A slice's spine pins stand on M5 about 0.12 um apart. The rows in a band
+# in front of them are cut, so that the router has M2 to M4 free to turn
+# wires onto the pins. In run 20, 56% of the top's router violations lay
+# within 10 um of these edges.
+foreach slice $slices {
+  set box [$slice getBBox]
+  set spine_edge [expr {[$slice getOrient] eq "R0" ? [$box yMin] : [$box yMax]}]
+  set xs {}
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {abs([$pin yMin] - $spine_edge) < 1000 || abs([$pin yMax] - $spine_edge) < 1000} {
+      lappend xs [$pin xMin] [$pin xMax]
+    }
+  }
+  set band_far [expr {$spine_edge + ([$slice getOrient] eq "R0" ? -1 : 1) * [ord::microns_to_dbu $pin_band_depth]}]
+  set margin [ord::microns_to_dbu 2.0]
+  cut_rows [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+    [expr {min($spine_edge, $band_far)}] [expr {max($spine_edge, $band_far)}]
 }
 
 # ----------------------------------------------------------------
@@ -64,36 +121,9 @@ set monitor_box [list \
 create_blockage -region $monitor_box
 set block [ord::get_db_block]
 
-# tapcell cuts rows only at macros, so the rows through the keep-out are
-# cut here and keep no taps or cells inside it.
-set cut_west [ord::microns_to_dbu [expr {[lindex $monitor_box 0] - $macro_row_halo}]]
-set cut_east [ord::microns_to_dbu [expr {[lindex $monitor_box 2] + $macro_row_halo}]]
-set cut_low  [ord::microns_to_dbu [lindex $monitor_box 1]]
-set cut_high [ord::microns_to_dbu [lindex $monitor_box 3]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $cut_low || [$box yMin] >= $cut_high ||
-      [$box xMax] <= $cut_west || [$box xMin] >= $cut_east} {
-    continue
-  }
-  set name   [$row getName]
-  set site   [$row getSite]
-  set step   [$site getWidth]
-  set orient [$row getOrient]
-  set west   [$box xMin]
-  set east   [$box xMax]
-  set y      [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($cut_west - $west) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $west $y $orient HORIZONTAL $west_sites $step
-  }
-  set east_start [expr {$west + (($cut_east - $west + $step - 1) / $step) * $step}]
-  set east_sites [expr {($east - $east_start) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
-  }
-}
+cut_rows [ord::microns_to_dbu [expr {[lindex $monitor_box 0] - $macro_row_halo}]] \
+  [ord::microns_to_dbu [expr {[lindex $monitor_box 2] + $macro_row_halo}]] \
+  [ord::microns_to_dbu [lindex $monitor_box 1]] [ord::microns_to_dbu [lindex $monitor_box 3]]
 foreach layer $monitor_blocked_layers {
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
   odb::dbObstruction_create $block $tech_layer {*}[lmap value $monitor_box {ord::microns_to_dbu $value}]
