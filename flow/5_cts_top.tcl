@@ -20,7 +20,7 @@ set block         [ord::get_db_block]
 
 # Each input meets a buffer at its pin before any logic or slice, so that
 # the port's load is one known gate. Clock ports are left to the trees.
-buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Slice insertion from its pin to the mean flop, from the slice's tree stage
 set handle [open [file join [file dirname $out_dir] $block_clock_report]]
