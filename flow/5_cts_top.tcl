@@ -18,8 +18,8 @@ set block         [ord::get_db_block]
 # Port buffers
 # ----------------------------------------------------------------
 
-# Each input meets a buffer at its pin before any logic or slice, so that
-# the port's load is one known gate. Clock ports are left to the trees.
+# Every port meets one buffer at its pin, between it and any logic or
+# slice pin. Clock ports are left to the trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Slice insertion from its pin to the mean flop, from the slice's tree stage
