@@ -19,7 +19,7 @@ TOP_SDC     ?= constraints/txs_top_flow.sdc
 SLICE_VIEW_DB ?= $(SLICE)/7_final.odb
 SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
 
-.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images gds-images FORCE
+.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images gds-images ir-maps FORCE
 
 synth-slice: $(SLICE)/1_synth.v
 slice-place: $(SLICE)/4_place.odb
@@ -99,6 +99,20 @@ images: $(SLICE)/4_place.odb $(TOP)/4_place.odb
 gds-images:
 	klayout -zz -rd level=txs_slice -rd build=$(BUILD) -r flow/gds_image.py
 	klayout -zz -rd level=txs_top -rd build=$(BUILD) -r flow/gds_image.py
+
+# Static drop of each rail from the sign-off runs' ir folders, at the limits
+# of the locked files: the slice's 0.5% share and the top's 1.9%
+SLICE_IR ?= $(BUILD)/signoff/txs_slice/ir
+TOP_IR   ?= $(BUILD)/signoff/txs_top/ir
+
+ir-maps:
+	for rail in VDD VSS; do \
+	  kind=$$([ $$rail = VDD ] && echo power || echo ground); \
+	  python3 flow/ir_map.py $(SLICE_IR)/$$rail.voltage.csv doc/images/txs_slice_ir_$$rail.png \
+	    --rail $$kind --supply 0.7 --limit-pct 0.5 --bin-um 1 --scale 3 || exit 1; \
+	  python3 flow/ir_map.py $(TOP_IR)/$$rail.voltage.csv doc/images/txs_top_ir_$$rail.png \
+	    --rail $$kind --supply 0.7 --limit-pct 1.9 --bin-um 2 --scale 1 || exit 1; \
+	done
 
 FORCE:
 

@@ -50,3 +50,13 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 20h,txs_top,128,route (one round) and sign-off killed for want of memory,52606,-25.0,-40.2,-3.6,,,9487,63.9,20_top_gds.rst
 20i,txs_top,128,power and IR alone with the slices' power,,,,,,,,,20_top_gds.rst
 20j,txs_top,128,LVS routing and levels alone stopped,,,,,,,,,20_top_gds.rst
+21a,txs_top,128,full sign-off of run 20's top stopped in its routing trace,52606,-25.0,-40.2,-3.6,,,9487,63.9,21_views_bumps_bands.rst
+21b,txs_top,128,drc alone on run 20's layout,,,,,,11461,,,21_views_bumps_bands.rst
+21c,txs_top,128,lvs alone on run 20's layout stopped,,,,,,,,,21_views_bumps_bands.rst
+21d,txs_top,128,place,40206,0.7,0,-9.9,,,7987,63.5,21_views_bumps_bands.rst
+21e,txs_top,128,cts,48518,13.8,0,5.1,,,9301,63.8,21_views_bumps_bands.rst
+21f,txs_top,128,global route,48899,-41.2,-92.5,-44.8,5,,9331,63.8,21_views_bumps_bands.rst
+21g,txs_top,128,route (one round) and sign-off of power ir slack electrical clocks,48899,-14.7,-14.7,-33.1,,,9331,63.8,21_views_bumps_bands.rst
+22a,txs_top,128,cts with outputs buffered,50923,13.8,0,5.1,,,9546,63.9,21_views_bumps_bands.rst
+22b,txs_top,128,global route,51316,-41.7,-97.9,-10.8,1,,9577,63.9,21_views_bumps_bands.rst
+22c,txs_top,128,route (one round) and sign-off of power ir slack electrical clocks,51316,16.9,0,-33.5,,,9577,63.9,21_views_bumps_bands.rst

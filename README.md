@@ -12,7 +12,7 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 20 is shown above, streamed from its GDS with the
+The routed top of run 22 is shown above, streamed from its GDS with the
 metals alone: eight slices in two rows (the south row mirrored) around
 the spine, the slices' M6 wiring in orange, the M8 and M9 grid drawn
 hollow, and the voltage and temperature monitor's keep-out at the centre.
@@ -23,19 +23,27 @@ and `doc/images/txs_slice_place.png`.
 ## Status
 
 The design is not signed off. Both levels are routed for one round of
-the detailed router, filled and streamed to GDS, and both have been run
-through `signoff` (run 20). The slice's run is complete and reads
-SIGNOFF OPEN: every check that fails is a row of `signoff/pending`. The
-top's full run was killed for want of memory during its DRC, after 24 of its
-checks had reported. Power and IR were run again once the slice's power
-was on record, and LVS, routing and levels on their own, which were
-stopped without a result (run 20, section 5). The figures below come from the runs named
-in the table (records in `runs/`), made on the sources of commit
-e1f212e, which the flow confirms by the content hashes of each stage's
-inputs. Later commits change only the layout picture script, the order
-of the two sign-off runs in `make signoff`, the flat-timing judge (one
-warning of OpenSTA accepted by its text, run 20, section 6) and
-documents.
+the detailed router, filled and streamed to GDS. The slice's full
+`signoff` run (run 20) reads SIGNOFF OPEN: every check that fails is a
+row of `signoff/pending`. The top has no complete run: in two full runs
+(runs 20 and 21) sign-off's layout trace, which its routing and LVS
+checks share, grew past this machine's memory without a result, so those
+two are listed as sign-off that can't serve the design here (rows
+beginning 'tool:'). Every other check of the top has reported: DRC on its
+own (run 21, on run 20's layout), and power, IR, slack, electrical and
+clocks on the rebuilt top (run 22).
+
+The slice's figures come from run 20, made on the sources of commit
+e1f212e. Later commits change the slice's route stage reports and its
+views (section 3 of the run 21 record), not its layout. The top's
+figures come from run 22, made on the sources of commit ff7652e, where
+no other run is named: its power, IR, slack, electrical and clocks
+checks, its stages from the tree on, and its layout picture. Run 21
+(commit ff5a7a6, inputs buffered but not outputs) gave the own checks'
+figures, the pin bands' effect and the stages up to placement, which
+run 22 shares. The flow
+confirms both levels by the content hashes of each stage's inputs. The
+only later change of the flow is a comment in the top's tree stage.
 
 Closed:
 
@@ -57,23 +65,31 @@ Closed:
   At the specified 250 MHz the loss can't occur, since a commit is taken
   within 26 core cycles and the next one arrives at least 28 later.
 - Both levels placed, routed for one round, filled and streamed to GDS
-  with all 48 SRAMs (run 20). The slice's sign-off passes lock, design,
-  bench, coverage, mutants, gatesim (every bench run, MBIST included, on
-  the final netlist), size, equiv, rtl, structure, crossings, placement,
-  macros, grid, power, parasitics, corners, sdc, constrained, exceptions
-  and goals (21 checks).
+  with all 48 SRAMs (runs 20 and 21). The slice's sign-off passes lock,
+  design, bench, coverage, mutants, gatesim (every bench run, MBIST
+  included, on the final netlist), size, equiv, rtl, structure,
+  crossings, placement, macros, grid, power, parasitics, corners, sdc,
+  constrained, exceptions and goals (21 checks).
 - The top's sign-off passes size, structure, design, equiv, bench,
   crossings, coverage, placement, rtl, gatesim, parasitics, corners,
-  power, grid, macros, exceptions, constrained, sdc and mutants (run 20).
-  Equiv and rtl pass since the spine's scan segments were moved to the
-  ends of the chains; the reset crossing passes on slice views written
-  with `test_mode` held at 0.
+  power, grid, macros, exceptions, constrained, sdc and mutants (run 20,
+  and again in run 21 up to corners).
+- IR drop at the top meets its 1.9% on both rails: VSS 1.59% and VDD
+  1.15% (runs 21 and 22), since the two bump arrays were centred on the
+  die and each rail got 22 columns by 8 rows. The hierarchical drop (top
+  drop at each slice plus the slice's own) is at most 2.216% on VDD and
+  2.000% on VSS against 2.4% (`make hier-ir`, run 22). The maps are
+  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 22) and
+  `txs_slice_ir_VDD.png` and `txs_slice_ir_VSS.png` (run 20), made by
+  `make ir-maps` from sign-off's `ir/` folders: blue is no drop, red the
+  limit and magenta over it; the bar below each map runs from no drop to
+  the limit, then over it.
+- Port skew at the top passes (25.4 ps at SS against 55.6 ps), and so does
+  setup in every mode (+16.9 ps at SS), and every port meets a buffer
+  (run 22).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
-  cycles) and the top's 9 chains with eight slices (34,204 cycles, run
-  20). The SLVT share is 4.1% of the chip's standard cells (run 20).
-- The top's clock tree, built by hand to 16 spine taps and the eight
-  slice pins, puts the spine's flops at a mean of 670.1 ps and the
-  slices' at 666.0 ps on the routed slice views (run 20).
+  cycles, run 20) and the top's 9 chains with eight slices, through its
+  port buffers (34,204 cycles, run 22). The SLVT share is 4.1% of the chip's standard cells (run 20).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
@@ -81,52 +97,49 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
-- Routing: one router round leaves 47,598 violations in the slice and
-  52,624 in the top (run 20), mostly M2 end-of-line keep-outs, shorts and
-  cut spacing where pins are reached; the top's lie mostly in the spine's
-  west half, around the read-request skid buffers. A slice route with no
-  limit still held about 10,000 violations in its third round after 2.3
-  hours (run 17). The slice needs more signal layers or fewer cells to
-  route clean.
+- Routing: one router round leaves 47,598 violations in the slice (run
+  20) and 52,466 in the top (run 22), mostly M2 end-of-line keep-outs,
+  shorts and cut spacing where pins are reached. The top's lie within
+  15 um of the slices' spine edges, where each slice has 1,313 M5 pins in
+  155 um. Cutting the rows in an 8 um band there moved them inward
+  without reducing them (run 21). A slice route with no limit still held
+  about 10,000 violations in its third round after 2.3 hours (run 17).
+  The slice needs more signal layers or fewer cells to route clean.
 - Slice sign-off (run 20): routing, LVS (2,398 shorts), DRC (13 of 16
   rule items), slack (setup -25.9 ps, hold -15.7 ps), electrical (665
   pins over the slew limit), clocks (port skew 87 ps against 55.6 ps) and
-  IR drop (1.30% on VSS against the slice's 0.5%) are open. The slice
-  draws 62.7 mW at the workload, 38.1 mW of it in the SRAMs.
-- Top sign-off (run 20): slack (setup -25.0 ps on five read-request
-  endpoints, hold -3.6 ps on five scan links), electrical (733 pins over
-  the slew limit, and 46 inputs that meet logic with no buffer, since the
-  top's flow buffers no port), clocks (port skew 68.5 ps, clock slew
-  115 ps at TT on nine flops) and IR drop fail. With each slice drawing
-  the 62.7 mW of its own run, the top draws 568.7 mW and drops 2.06% on
-  VDD against 1.9% (a run of power and IR on their own, after the full
-  run's power check had read the slices as drawing nothing while the
-  slice's own run was still in progress; `make signoff` now runs the top
-  after the slice).
-- The top's DRC, LVS and routing checks have no result (run 20). The
-  full run's process, running DRC's windows and the routing trace
-  together, grew to 46 GB resident and was killed at DRC window 531 of
-  902. The routing trace, run again without DRC, grew in virtual size by
-  about 1.9 GB a minute, to 39 GB resident and 86 GB virtual in 45
-  minutes, without a result and was stopped. Routing is listed as sign-off that can't serve the design on
-  this machine (a row beginning 'tool:'); DRC was not run on its own, so
-  it stays a plain open row. The one-round route's shorts may weigh on
-  the trace. No check of the top's own wiring stands in: each slice's
-  layout is covered by the slice's own run, and the router's report
-  counts 52,624 violations at the top.
+  IR drop (1.30% on VSS against the slice's 0.5%) are open. The drop
+  gathers in the channel between the bank columns and at the banks' pin
+  edges (`doc/images/txs_slice_ir_VSS.png`). The slice draws 62.7 mW at
+  the workload, 38.1 mW of it in the SRAMs.
+- Top sign-off (run 22): slack (hold -33.5 ps at FF on `egress0_tready`
+  into slice 0's pin, 28 endpoints; setup passes), electrical (875 pins
+  over the slew limit on long spine nets) and clocks (clock slew 171 ps
+  at TT against 60 ps on completion-column flops) are open. The top draws
+  573.9 mW with each slice at the 62.7 mW of its own run.
+- The top's routing and LVS have no result: the layout trace grew to
+  103 GB in 63 minutes in a full run and past 36 GB in 16 minutes in an
+  LVS run of its own (run 21), as in run 20. DRC on its own (run 20's
+  layout, 902 of 4,510 windows): 21 of 24 rule items fail with 11,461
+  markers, mostly M4 bends and spacing and V4 spacing at the spine's
+  north edge in front of slice 1's pins.
+- Slice views: until run 21 the views were timed without wires (the
+  extracted parasitics never reached the timer), so run 20's top sign-off
+  saw the slices' outputs up to 185 ps early and their input hold up to
+  37 ps short. The views and the route stage's reports now read the SPEF
+  back.
 - Clock figures: slice insertion 352.0 ps against its 270 ps share and
-  slice skew 86.9 ps against 80 ps (run 17); the spine's flops at 620.0
-  to 727.5 ps against 595 ps of insertion and 100 ps of skew across the
-  hierarchy (run 20). The south slice pins are 668 um of route from the
-  port, so the trunk alone takes about 360 ps.
-- Own checks on the routed levels (run 20): flat timing fails with setup
-  -27.4 ps at SS (the raw reset's maximum delay into slice 3's reset
-  tree) and hold -34.3 ps at FF (`egress0_tready` into slice 0), and one
-  unconstrained endpoint in shift; clock figures fail on every limit
-  (slice pins 359.8 to 399.1 ps after the port, 789.5 ps to the latest
-  flop, 203.7 ps of skew across the hierarchy); hierarchical IR drop on
-  VDD reaches 2.47% at slice 3 against 2.4%; the slice's utilization is
-  58.82% against 54% within 3 points. Scan shift and SLVT share pass.
+  slice skew 86.9 ps against 80 ps (run 17); the spine's flops at 623.9
+  to 771.7 ps after the tree against 595 ps of insertion and 100 ps of
+  skew across the hierarchy (run 21). The south slice pins are 668 um of
+  route from the port, so the trunk alone takes about 360 ps.
+- Own checks (run 21's top with run 20's slice): flat timing fails with
+  setup -43.5 ps at SS (slice 4's staging queue into the spine's
+  read-request skid register) and hold -36.9 ps at FF (`egress0_tready`
+  into slice 0), and one unconstrained endpoint in shift; clock figures
+  fail on every limit (slice pins 327.6 to 400.0 ps after the port, 790.3
+  ps to the latest flop, 206.5 ps of skew across the hierarchy). The
+  slice's utilization is 58.82% against 54% within 3 points (run 20).
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
@@ -152,14 +165,15 @@ models, so they are estimates.
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
 | Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,436 routed | runs 08, 17c |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,162 placed, 52,606 routed | run 20 |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 51,316 routed | runs 21, 22 |
 | Slice utilization | 54% | 55.1% placed, 58.8% routed | run 20 |
 | Slice setup and hold | met in every mode | setup -25.9 ps, hold -15.7 ps at sign-off after one router round | run 20 |
-| Top setup and hold | met in every mode | setup -25.0 ps, hold -3.6 ps at sign-off after one router round (slices as their views) | run 20 |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.30% (VSS) and 1.14% (VDD), top 2.06% (VDD), hierarchy 2.47% (VDD, slice 3) at virus power | run 20 |
-| Clock skew | 80 ps in a slice, 100 ps across | 86.9 ps in the slice after its tree, 127 ps at sign-off; spine 620.0 to 727.5 ps | runs 17b, 20 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 352.0 ps inside the slice, 727.5 ps to the latest spine flop | runs 17b, 20 |
+| Top setup and hold | met in every mode | setup +16.9 ps, hold -33.5 ps at sign-off after one router round (slices as their views, now with wires) | run 22 |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.30% (VSS) and 1.14% (VDD), top 1.59% (VSS) and 1.15% (VDD), hierarchy 2.216% (VDD, slice 3) at virus power | runs 20, 22 |
+| Clock skew | 80 ps in a slice, 100 ps across | 86.9 ps in the slice after its tree, 127 ps at sign-off; spine 623.9 to 771.7 ps; 206.5 ps across, flat | runs 17b, 20, 21 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 352.0 ps inside the slice, 771.7 ps to the latest spine flop, 790.3 ps to the latest flop, flat | runs 17b, 21 |
 | Slice power at the workload | about 57 mW planned | 62.7 mW (38.1 mW SRAM) | run 20 |
+| Chip power at the workload | about 530 mW planned | 573.9 mW (eight slices at 62.7 mW) | run 22 |
 | SLVT share | 35% of cells | 4.1% slice, 4.0% top, 4.1% chip | run 20 (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 100% and 90% of the control draw | run 19 |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | run 20 |
@@ -182,10 +196,11 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds`          |
 | `make slice-views` | slice LEF and slow and fast Liberty for the top, from `SLICE_VIEW_DB` (default the routed slice) |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-gds` | the same stages of the top |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run was killed for want of memory, run 20) |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine with 80 GB of swap the top's run does not end, runs 20 and 21) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
+| `make ir-maps`     | IR drop maps in `doc/images/` from sign-off's `ir/` folders (`SLICE_IR`, `TOP_IR`) |
 
 Settings for a first pass: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER`
 stop the detailed router after that many rounds (0, one round, by
