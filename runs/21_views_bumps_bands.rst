@@ -114,6 +114,10 @@ no parasitics and skips them. The new views differ widely from the old:
    cpl_line[2]         fast      setup           -12.7   -116.9
    ==================  ========  ==============  ======  ======
 
+Over all pins, clock-to-output grew by 47 to 153 ps at the fast corner
+and by 54 to 185 ps at the slow one, and the largest hold requirement
+grew by 108 ps (``cpl_line[2]``, fast).
+
 Run 20's top sign-off and both of its attempts timed the slices with the
 old views, so their slack across slice pins is optimistic. Flat timing
 (run 20, section 6) reads the slices' own netlists and SPEF and is the

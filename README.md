@@ -41,9 +41,9 @@ no other run is named: its power, IR, slack, electrical and clocks
 checks, its stages from the tree on, and its layout picture. Run 21
 (commit ff5a7a6, inputs buffered but not outputs) gave the own checks'
 figures, the pin bands' effect and the stages up to placement, which
-run 22 shares. The flow
-confirms both levels by the content hashes of each stage's inputs. The
-only later change of the flow is a comment in the top's tree stage.
+run 22 shares. The flow confirms both levels by the content hashes of
+each stage's inputs. The only later change of the flow is a comment in
+the top's tree stage.
 
 Closed:
 
@@ -65,15 +65,16 @@ Closed:
   At the specified 250 MHz the loss can't occur, since a commit is taken
   within 26 core cycles and the next one arrives at least 28 later.
 - Both levels placed, routed for one round, filled and streamed to GDS
-  with all 48 SRAMs (runs 20 and 21). The slice's sign-off passes lock,
+  with all 48 SRAMs (runs 20 and 22). The slice's sign-off passes lock,
   design, bench, coverage, mutants, gatesim (every bench run, MBIST
   included, on the final netlist), size, equiv, rtl, structure,
   crossings, placement, macros, grid, power, parasitics, corners, sdc,
   constrained, exceptions and goals (21 checks).
 - The top's sign-off passes size, structure, design, equiv, bench,
   crossings, coverage, placement, rtl, gatesim, parasitics, corners,
-  power, grid, macros, exceptions, constrained, sdc and mutants (run 20,
-  and again in run 21 up to corners).
+  power, grid, macros, exceptions, constrained, sdc and mutants (run 20;
+  the second attempt on the same database, run 21, passed those of them
+  that reported before it was stopped).
 - IR drop at the top meets its 1.9% on both rails: VSS 1.59% and VDD
   1.15% (runs 21 and 22), since the two bump arrays were centred on the
   die and each rail got 22 columns by 8 rows. The hierarchical drop (top
@@ -89,7 +90,8 @@ Closed:
   (run 22).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
   cycles, run 20) and the top's 9 chains with eight slices, through its
-  port buffers (34,204 cycles, run 22). The SLVT share is 4.1% of the chip's standard cells (run 20).
+  port buffers (34,204 cycles, run 22). The SLVT share is 4.1% of the
+  chip's standard cells (run 20).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
@@ -125,8 +127,8 @@ Open (each miss is also a row of `signoff/pending`):
   north edge in front of slice 1's pins.
 - Slice views: until run 21 the views were timed without wires (the
   extracted parasitics never reached the timer), so run 20's top sign-off
-  saw the slices' outputs up to 185 ps early and their input hold up to
-  37 ps short. The views and the route stage's reports now read the SPEF
+  saw the slices' outputs 47 to 185 ps early and their inputs' hold
+  requirements up to 108 ps short. The views and the route stage's reports now read the SPEF
   back.
 - Clock figures: slice insertion 352.0 ps against its 270 ps share and
   slice skew 86.9 ps against 80 ps (run 17); the spine's flops at 623.9
