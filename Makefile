@@ -16,14 +16,20 @@ SLICE_RTL   := $(call rtl_of,designs/txs_slice.json)
 TOP_RTL     := $(call rtl_of,design.json)
 SLICE_SDC   ?= constraints/txs_slice_flow.sdc
 TOP_SDC     ?= constraints/txs_top_flow.sdc
-SLICE_VIEW_DB ?= $(SLICE)/7_final.odb
+# The top is built on views of the globally routed slice, so that both
+# levels' detailed routes can run side by side; its sign-off times the
+# slices with views of the routed slice (views_final).
+SLICE_VIEW_DB ?= $(SLICE)/6_groute.odb
 SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
+SLICE_FINAL_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib \
+  $(SLICE)/views_final/txs_slice_typical.lib
 
-.PHONY: synth-slice slice-place slice-views ci-place synth-top top-place images gds-images ir-maps FORCE
+.PHONY: synth-slice slice-place slice-views slice-final-views ci-place synth-top top-place images gds-images ir-maps FORCE
 
 synth-slice: $(SLICE)/1_synth.v
 slice-place: $(SLICE)/4_place.odb
 slice-views: $(SLICE_VIEWS)
+slice-final-views: $(SLICE_FINAL_VIEWS)
 synth-top:   $(TOP)/1_synth.v
 top-place:   $(TOP)/4_place.odb
 
@@ -79,6 +85,11 @@ $(SLICE)/views/txs_slice_%.lib: $(SLICE_VIEW_DB) FORCE
 	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lib CORNERS=$* \
 	  openroad -no_splash -exit flow/views.tcl
+
+$(SLICE)/views_final/txs_slice_%.lib: $(SLICE)/8_eco.odb FORCE
+	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
+	  env LEVEL=txs_slice OUT_DIR=$(SLICE) VIEW_DIR=$(SLICE)/views_final NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) \
+	  IN_DB=$< VIEW=lib CORNERS=$* openroad -no_splash -exit flow/views.tcl
 
 # ================================================================
 # Continuous integration

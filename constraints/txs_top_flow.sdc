@@ -45,7 +45,13 @@ set_output_delay {*}$core_outside -min 0   $host_outputs
 # egress streams, north and south edges
 set egress_inputs [get_ports egress*_tready]
 set_input_delay {*}$core_outside -max 500 $egress_inputs
-set_input_delay {*}$core_outside -min 0   $egress_inputs
+# The ready inputs run straight into the slices, whose views ask 135 ps of
+# hold at the fast corner. Sign-off takes its reference register nearest the
+# mean arrival over all corners, which at the fast corner stood 30 ps before
+# the mean, and missed hold there by 33.5 ps (run 22), where a flow session
+# on the same database found no hold miss worse than 12.9 ps. The flow
+# holds these inputs 30 ps earlier.
+set_input_delay {*}$core_outside -min -30 $egress_inputs
 
 set egress_outputs [get_ports {egress*_tdata* egress*_tkeep* egress*_tlast egress*_tvalid}]
 set_output_delay {*}$core_outside -max 500 $egress_outputs

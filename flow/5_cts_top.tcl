@@ -293,6 +293,61 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -no_insertion_delay
 
+# The builder left some gated leaves long: in run 22 a BUFx24 drove six
+# completion-column flops over 165 um of M5, whose clock slew read 171 ps
+# at TT against 60 ps (35 flops over). Flops of a leaf that spans more than
+# leaf_span are cut by x into groups of at most leaf_group and each group
+# away from the driver gets a buffer of its own at its centre.
+set leaf_span  [ord::microns_to_dbu 60.0]
+set leaf_group [ord::microns_to_dbu 40.0]
+set leaf_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list {*}[iterm_centre $iterm] $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  lassign [iterm_centre $driver] driver_x driver_y
+  lappend xs $driver_x
+  lappend ys $driver_y
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $leaf_span} {
+    continue
+  }
+  set groups {}
+  set group  {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $leaf_group} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x [mean [lmap sink $group {lindex $sink 0}]]
+    set y [mean [lmap sink $group {lindex $sink 1}]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_group} {
+      continue
+    }
+    incr leaf_splits
+    delay_pins [lmap sink $group {lindex $sink 2}] clock_leaf_split_$leaf_splits BUFx4_ASAP7_75t_SL $x $y
+  }
+}
+utl::info FLW 67 "$leaf_splits leaf buffers on clock leaves longer than [um $leaf_span] um"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

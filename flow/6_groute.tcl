@@ -19,8 +19,14 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 # With 25% of every layer held back, the slice overflowed 1,068 gcell edges
 # in the gap between the west banks, at 36% usage overall. Three rounds
 # left 128 at 10% and 12 with nothing held back, and 50 rounds at 10% did
-# not clear it, so the router gets every track.
-set_global_routing_layer_adjustment $signal_layers 0.0
+# not clear it, so runs up to 22 gave the router every track. The detailed
+# router then met every layer filled to the last track where pins crowd:
+# its first round left 47,598 violations in the slice and 52,466 in the
+# top, spread over the whole core (runs 20 and 22). Each level now holds
+# back a share of each layer (groute_adjustment of its config).
+dict for {layers adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ----------------------------------------------------------------
 # Global route
@@ -47,21 +53,37 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-global_route -start_incremental
-repair_timing -setup \
-  -setup_margin 10.0 \
-  -max_passes $setup_repair_passes \
-  -max_utilization $setup_repair_utilization
-repair_timing -hold \
-  -hold_margin 5.0 \
-  -max_utilization $setup_repair_utilization
-detailed_placement
-check_placement -verbose
-global_connect
-file delete $congestion_report
-global_route -end_incremental \
-  -congestion_report_file $congestion_report \
-  -allow_congestion
+# A repair round: the repairs, legalization and the incremental route of
+# the nets that they changed
+proc repair_round {setup} {
+  global setup_repair_passes setup_repair_utilization congestion_report
+  global_route -start_incremental
+  if {$setup} {
+    repair_timing -setup \
+      -setup_margin 10.0 \
+      -max_passes $setup_repair_passes \
+      -max_utilization $setup_repair_utilization
+  }
+  repair_timing -hold \
+    -hold_margin 5.0 \
+    -max_utilization $setup_repair_utilization
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  file delete $congestion_report
+  global_route -end_incremental \
+    -congestion_report_file $congestion_report \
+    -allow_congestion
+}
+
+repair_round 1
+
+# The routes of the repaired nets change the estimate: in run 21 hold read
+# +5.1 ps after the repair and -44.8 ps once the incremental route was
+# estimated again (-10.8 ps in run 22). A second hold repair works on the
+# new estimate.
+estimate_parasitics -global_routing
+repair_round 0
 
 set overflow 0
 if {[file exists $congestion_report]} {

@@ -21,7 +21,12 @@ set block_libs  {slow {} fast {} typical {}}
 # Floorplan
 # ----------------------------------------------------------------
 
-set die_size          {259.74 130.95}
+# The outline was sized for 26,000 cells. With 58,951 from synthesis the
+# routed slice stood at 58.8% against 54% within 3 points (run 20), and
+# 53.6% after global placement. A core of 4,871 sites by 486 rows (4% more
+# area) puts global placement at 51.5% and, with run 20's growth through
+# the tree and repair, the routed slice near 56.5%, both inside the band.
+set die_size          {265.194 133.38}
 set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0
@@ -40,6 +45,16 @@ set grid_check_options  {}
 # ----------------------------------------------------------------
 
 set signal_layers     M2-M6
+# Share of each signal layer that global route leaves to the detailed
+# router (see 6_groute.tcl). The banks block M1 to M4 and their write data
+# crosses the west banks to reach the pins on the channel side, so M5 and
+# M6 carry it there. Before any rip-up, global route overflowed 3,477
+# gcell edges with every track given, 5,009 with 10% held back on M2 to
+# M5 and 5,358 with 15% (run 23, M6 given whole in all three); earlier
+# runs cleared the first but not 10%. M2, where the router's first round
+# met most of its end-of-line faults at cell pins (19,542 of 40,300 in run
+# 20), holds back 15%, whose overflow there was 15 edges.
+set groute_adjustment {M2 0.15 M3-M6 0.0}
 set tree_fanout       24
 # Global placement sees 42% of the free area taken (GPL-0019). At a density
 # of 0.62 it packed the logic into the middle, repair grew it in place, and
@@ -62,3 +77,7 @@ set scan_exclude      {*u_reset_sync.*}
 set setup_margin              20.0
 set setup_repair_passes       100
 set setup_repair_utilization  70
+# Hold margin of the repair on the routed database: the flow times the slow
+# and fast corners, sign-off the typical one as well, where run 20's slice
+# and run 22's top missed hold by 4.7 and 6.3 ps.
+set eco_hold_margin           10.0

@@ -16,9 +16,12 @@ set synth_period_ps   1111
 
 # Paths count from the build folder that holds both levels.
 set block_lefs  {txs_slice/views/txs_slice.lef}
-set block_libs  {slow    {txs_slice/views/txs_slice_slow.lib}
-                 fast    {txs_slice/views/txs_slice_fast.lib}
-                 typical {}}
+# The stages up to the route read views of the globally routed slice; the
+# ECO stage reads those of the routed slice (BLOCK_VIEWS=views_final).
+set block_views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "views"}]
+set block_libs  [list slow    [list txs_slice/$block_views/txs_slice_slow.lib] \
+                      fast    [list txs_slice/$block_views/txs_slice_fast.lib] \
+                      typical {}]
 set block_gdss  {txs_slice/final.gds}
 
 # The top delays its spine flops by the slice's insertion, which the slice's
@@ -57,6 +60,10 @@ set grid_check_options  {-dont_require_terminals}
 # ----------------------------------------------------------------
 
 set signal_layers     M2-M7
+# As in the slice, M2 holds back 15% for the cell pins' end-of-line room
+# and the rest is given whole: the top's global route has needed every
+# track at the slices' spine edges (runs 20 to 22).
+set groute_adjustment {M2 0.15 M3-M7 0.0}
 set tree_fanout       24
 set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}
@@ -74,3 +81,7 @@ set direct_port_loads 1
 set setup_margin              20.0
 set setup_repair_passes       100
 set setup_repair_utilization  70
+# Hold margin of the repair on the routed database: the flow times the slow
+# and fast corners, sign-off the typical one as well, where run 20's slice
+# and run 22's top missed hold by 4.7 and 6.3 ps.
+set eco_hold_margin           10.0

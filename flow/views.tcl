@@ -4,14 +4,19 @@
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the views are written from a copy of the SDC without drivers.
-set view_dir $::env(OUT_DIR)/views
+# The top's own stages read views of the globally routed slice, so that the
+# top can be built while the slice is in detailed route; the top's sign-off
+# reads views of the routed slice, written to a folder of their own
+# (VIEW_DIR).
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$::env(OUT_DIR)/views"}]
 file mkdir $view_dir
 set view_sdc $view_dir/txs_slice_views.sdc
 exec grep -v set_driving_cell $::env(SDC) > $view_sdc
 set ::env(SDC) $view_sdc
 
-# A database with a clock tree gives views with its insertion, and a routed
-# one gives them with extracted wires.
+# A database with a clock tree gives views with its insertion, a globally
+# routed one with the wires that global route estimates, and a routed one
+# with extracted wires.
 set source_stage [file rootname [file tail $::env(IN_DB)]]
 set ::clock_tree_built [expr {$source_stage ne "4_place"}]
 
@@ -24,11 +29,13 @@ if {$::clock_tree_built} {
 # view's clock 56 ps early. The abstract needs no parasitics.
 if {$::env(VIEW) eq "lef"} {
   # no timing
-} elseif {$source_stage eq "7_final"} {
+} elseif {$source_stage in {7_final 8_eco}} {
   set view_spef $view_dir/${level}_$::env(CORNERS).spef
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $view_spef
   read_spef $view_spef
+} elseif {$source_stage eq "6_groute"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

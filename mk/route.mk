@@ -5,18 +5,20 @@
 # The thread count is one of each stage's settings, because the detailed
 # router's result depends on it. The top runs beside a slice's detailed
 # route, so the two counts fill the machine's 15 cores together.
-ROUTE_THREADS     ?= 8
+ROUTE_THREADS     ?= 9
 TOP_ROUTE_THREADS ?= 6
 
-.PHONY: slice-cts slice-groute slice-route slice-gds top-cts top-groute top-route top-gds
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-gds
 
 slice-cts:    $(SLICE)/5_cts.odb
 slice-groute: $(SLICE)/6_groute.odb
 slice-route:  $(SLICE)/7_final.odb
+slice-eco:    $(SLICE)/8_eco.odb
 slice-gds:    $(SLICE)/final.gds
 top-cts:      $(TOP)/5_cts.odb
 top-groute:   $(TOP)/6_groute.odb
 top-route:    $(TOP)/7_final.odb
+top-eco:      $(TOP)/8_eco.odb
 top-gds:      $(TOP)/final.gds
 
 # ================================================================
@@ -24,7 +26,8 @@ top-gds:      $(TOP)/final.gds
 # ================================================================
 
 # $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks,
-# $(5) their GDS, $(6) settings of the detailed route, $(7) threads
+# $(5) their GDS, $(6) settings of the detailed route, $(7) threads, $(8) the
+# blocks' views of their routed state, $(9) settings of the ECO stage
 define route_stages
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(4) FORCE
 	@$(STAGE) $$@ "$(3) flow/clock.tcl flow/scan.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
@@ -39,12 +42,18 @@ $(BUILD)/$(1)/6_groute.odb: $(BUILD)/$(1)/5_cts.odb $(4) FORCE
 	  openroad -no_splash -exit flow/6_groute.tcl
 
 $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
-	@$(STAGE) $$@ "flow/7_route.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
+	@$(STAGE) $$@ "flow/7_route.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
 	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) \
 	  openroad -no_splash -exit flow/7_route.tcl
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/7_final.odb $(4) $(5) FORCE
+$(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_final.odb $(8) FORCE
+	@$(STAGE) $$@ "flow/8_eco.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(8) $$<" \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(9) \
+	  openroad -no_splash -exit flow/8_eco.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_eco.odb $(4) $(5) FORCE
 	@$(STAGE) $$@ "flow/8_gds.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
 	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< CORNERS=slow \
@@ -56,8 +65,11 @@ endef
 # line
 TOP_SETUP_FLOOR_PS    ?= -50
 TOP_OVERFLOW_LIMIT    ?= 20
-SLICE_DROUTE_END_ITER ?= 0
-TOP_DROUTE_END_ITER   ?= 0
+SLICE_DROUTE_END_ITER ?= 64
+TOP_DROUTE_END_ITER   ?= 64
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS)))
+# The top's ECO stage times the slices with the routed slice's views.
+TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
+
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final))

@@ -15,11 +15,11 @@ signoff: signoff-slice signoff-top own-checks
 signoff-slice: $(SLICE)/final.gds
 	signoff run signoff/txs_slice.toml --out $(SIGNOFF_OUT)/txs_slice -j $(SIGNOFF_JOBS)
 
-# The typical view serves only the top's power figure, so the top's own
-# stages don't wait on it. The top's power check counts each slice with the
+# Sign-off times the slices with views of the routed slice, which the
+# top's own stages don't wait on. The top's power check counts each slice with the
 # power of the slice's own run, which a run in progress has not written yet
 # (its folder is emptied at the start), so the top's run waits for it.
-signoff-top: $(TOP)/final.gds $(SLICE)/views/txs_slice_typical.lib | signoff-slice
+signoff-top: $(TOP)/final.gds $(SLICE_FINAL_VIEWS) | signoff-slice
 	signoff run signoff/txs_top.toml --out $(SIGNOFF_OUT)/txs_top -j $(SIGNOFF_JOBS)
 
 own-checks: scan-shift-slice scan-shift-top reset-x flat-timing clock-figures slvt-share utilization hier-ir

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------
+# 8_eco.tcl  timing repair on the routed database
+# ----------------------------------------------------------------
+
+# The top is built on views of the globally routed slice, and both levels
+# are timed at the route stage with extracted wires for the first time. This
+# stage repairs what that timing misses (hold first) on the routed database:
+# the ECO round of 'signoff help closing'. Fill is taken out, the repairs
+# are legalized with every unchanged cell locked, the wires of each net
+# whose pins changed are taken up and the router connects them again.
+
+source flow/open.tcl
+source flow/util.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/8_eco_before.spef
+foreach corner $stage_corners {
+  read_spef -corner $corner $out_dir/8_eco_before.spef
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_slacks {when} {
+  utl::info FLW 80 [format "ECO %s: setup %.1f ps, hold %.1f ps" $when [worst_slack -max] [worst_slack -min]]
+}
+eco_slacks before
+
+# A level that meets timing here keeps its routed database as it is.
+if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= $eco_hold_margin} {
+  utl::info FLW 83 "ECO: timing met on the routed database, nothing repaired"
+  write_db $out_dir/8_eco.odb
+  set stage 8_eco
+  source flow/report.tcl
+  exit
+}
+
+# ----------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+global_route -start_incremental
+repair_timing -hold \
+  -hold_margin $eco_hold_margin \
+  -max_utilization $setup_repair_utilization
+repair_timing -setup \
+  -setup_margin 0.0 \
+  -max_passes $setup_repair_passes \
+  -max_utilization $setup_repair_utilization
+
+# Only new and resized cells move: the rest is locked while they are
+# legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Every net on a new, resized or moved cell is routed again.
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  set now  [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 81 "ECO: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------
+
+source flow/droute.tcl
+set violations [detailed_route_counted $out_dir/reports/8_eco_drc.rpt 64]
+utl::info FLW 82 "$violations router violations"
+
+set stage    8_eco
+set final_db $out_dir/8_eco.odb
+source flow/route_finish.tcl
+eco_slacks after
