@@ -22,8 +22,9 @@ set_routing_layers -signal $signal_layers -clock M4-M6
 # not clear it, so runs up to 22 gave the router every track. The detailed
 # router then met every layer filled to the last track where pins crowd:
 # its first round left 47,598 violations in the slice and 52,466 in the
-# top, spread over the whole core (runs 20 and 22). Each level now holds
-# back a share of each layer (groute_adjustment of its config).
+# top, spread over the whole core (runs 20 and 22). The share that each
+# layer holds back is a setting of the level (groute_adjustment); holding
+# back 15% of M2 took the slice's estimate to -1,176.8 ps (run 23).
 dict for {layers adjustment} $groute_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
@@ -53,17 +54,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
-# A repair round: the repairs, legalization and the incremental route of
-# the nets that they changed
-proc repair_round {setup} {
-  global setup_repair_passes setup_repair_utilization congestion_report
+# The routes of the repaired nets change the estimate, so repair runs in
+# rounds, each on the estimate that the last incremental route left, until
+# setup is within 10 ps and hold is met (three rounds at most). In run 23
+# the slice's first round left +2.3 ps, and its incremental route then
+# moved one bank's write data round the crowded south-west bank, where it
+# drove 40.8 fF (about 200 um): -837.1 ps. A second round took that to
+# -41.3 ps and a third to -12.4 ps. In run 21 the top's hold went from
+# +5.1 ps after its repair to -44.8 ps on the next estimate.
+for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
-  if {$setup} {
-    repair_timing -setup \
-      -setup_margin 10.0 \
-      -max_passes $setup_repair_passes \
-      -max_utilization $setup_repair_utilization
-  }
+  repair_timing -setup \
+    -setup_margin 10.0 \
+    -max_passes $setup_repair_passes \
+    -max_utilization $setup_repair_utilization
   repair_timing -hold \
     -hold_margin 5.0 \
     -max_utilization $setup_repair_utilization
@@ -74,16 +78,12 @@ proc repair_round {setup} {
   global_route -end_incremental \
     -congestion_report_file $congestion_report \
     -allow_congestion
+  estimate_parasitics -global_routing
+  utl::info FLW 63 [format "repair round %d: setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
+  if {[worst_slack -max] >= -10.0 && [worst_slack -min] >= 0.0} {
+    break
+  }
 }
-
-repair_round 1
-
-# The routes of the repaired nets change the estimate: in run 21 hold read
-# +5.1 ps after the repair and -44.8 ps once the incremental route was
-# estimated again (-10.8 ps in run 22). A second hold repair works on the
-# new estimate.
-estimate_parasitics -global_routing
-repair_round 0
 
 set overflow 0
 if {[file exists $congestion_report]} {

@@ -106,8 +106,11 @@ global_route -end_incremental -allow_congestion
 # Detailed route
 # ----------------------------------------------------------------
 
+# The router keeps the wires of the untouched nets and runs as many rounds
+# as the route stage did (DROUTE_END_ITER).
 source flow/droute.tcl
-set violations [detailed_route_counted $out_dir/reports/8_eco_drc.rpt 64]
+set end_iter   [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+set violations [detailed_route_counted $out_dir/reports/8_eco_drc.rpt $end_iter]
 utl::info FLW 82 "$violations router violations"
 
 set stage    8_eco

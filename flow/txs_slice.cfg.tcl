@@ -47,14 +47,15 @@ set grid_check_options  {}
 set signal_layers     M2-M6
 # Share of each signal layer that global route leaves to the detailed
 # router (see 6_groute.tcl). The banks block M1 to M4 and their write data
-# crosses the west banks to reach the pins on the channel side, so M5 and
-# M6 carry it there. Before any rip-up, global route overflowed 3,477
-# gcell edges with every track given, 5,009 with 10% held back on M2 to
-# M5 and 5,358 with 15% (run 23, M6 given whole in all three); earlier
-# runs cleared the first but not 10%. M2, where the router's first round
-# met most of its end-of-line faults at cell pins (19,542 of 40,300 in run
-# 20), holds back 15%, whose overflow there was 15 edges.
-set groute_adjustment {M2 0.15 M3-M6 0.0}
+# crosses the west banks to reach the pins on the channel side, so it runs
+# through the bank gap or over the banks on M6. Before any rip-up, global
+# route overflowed 3,477 gcell edges with every track given, 5,009 with 10%
+# held back on M2 to M5 and 5,358 with 15% (run 23, M6 given whole in all
+# three). With 15% held back on M2 alone, its rounds cleared the overflow
+# by detours round the south-west bank, and the estimate read -1,176.8 ps
+# of setup into its write data (run 23), where every track given read
+# -15.0 ps (run 20). The slice gives every track.
+set groute_adjustment {M2-M6 0.0}
 set tree_fanout       24
 # Global placement sees 42% of the free area taken (GPL-0019). At a density
 # of 0.62 it packed the logic into the middle, repair grew it in place, and

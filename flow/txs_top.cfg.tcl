@@ -60,10 +60,9 @@ set grid_check_options  {-dont_require_terminals}
 # ----------------------------------------------------------------
 
 set signal_layers     M2-M7
-# As in the slice, M2 holds back 15% for the cell pins' end-of-line room
-# and the rest is given whole: the top's global route has needed every
-# track at the slices' spine edges (runs 20 to 22).
-set groute_adjustment {M2 0.15 M3-M7 0.0}
+# The top's global route has needed every track at the slices' spine
+# edges (runs 20 to 22).
+set groute_adjustment {M2-M7 0.0}
 set tree_fanout       24
 set place_density     0.55
 set scan_domains      {0 8 clk_core 8 1 clk_cfg}

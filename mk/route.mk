@@ -49,8 +49,8 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
 
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_final.odb $(8) FORCE
 	@$(STAGE) $$@ "flow/8_eco.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(8) $$<" \
-	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
-	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(9) \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) $(9) \
 	  openroad -no_splash -exit flow/8_eco.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_eco.odb $(4) $(5) FORCE
@@ -60,16 +60,20 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_eco.odb $(4) $(5) FORCE
 	  openroad -no_splash -exit flow/8_gds.tcl
 endef
 
-# The top's floors for detailed routing (setup slack, gcell edges over) and
-# each level's last round of the detailed router can be set on the command
-# line
+# The floors for detailed routing (setup slack, gcell edges over) and each
+# level's last round of the detailed router can be set on the command line.
+# Two rounds (the router's first two full passes) end in about two hours
+# at each level; the router's first round alone left 47,598 violations in
+# the slice and 52,466 in the top (runs 20 and 22), and a slice route with
+# no limit still held about 10,000 in its third round (run 17).
 TOP_SETUP_FLOOR_PS    ?= -50
+SLICE_SETUP_FLOOR_PS  ?= -50
 TOP_OVERFLOW_LIMIT    ?= 20
-SLICE_DROUTE_END_ITER ?= 64
-TOP_DROUTE_END_ITER   ?= 64
+SLICE_DROUTE_END_ITER ?= 1
+TOP_DROUTE_END_ITER   ?= 1
 
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,))
 $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final))
