@@ -611,5 +611,18 @@ VSS = [
   ["M7", 252.180, 107.400],
   ["M7", 252.180, 118.200],
   ["M7", 252.180, 129.000],
+  ["M7", 262.980,   0.100],
+  ["M7", 262.980,  10.200],
+  ["M7", 262.980,  21.000],
+  ["M7", 262.980,  31.800],
+  ["M7", 262.980,  42.600],
+  ["M7", 262.980,  53.400],
+  ["M7", 262.980,  64.200],
+  ["M7", 262.980,  75.000],
+  ["M7", 262.980,  85.800],
+  ["M7", 262.980,  96.600],
+  ["M7", 262.980, 107.400],
+  ["M7", 262.980, 118.200],
+  ["M7", 262.980, 129.000],
 ]
 
