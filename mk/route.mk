@@ -72,6 +72,9 @@ TOP_OVERFLOW_LIMIT    ?= 20
 SLICE_DROUTE_END_ITER ?= 1
 TOP_DROUTE_END_ITER   ?= 1
 
+# The slice's tree report, which the top's tree reads, comes with its stage.
+$(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
+
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
