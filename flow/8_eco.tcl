@@ -14,10 +14,14 @@ source flow/util.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/8_eco_before.spef
+# Timing reads the route stage's SPEF: extracting again here would drop the
+# router's patches from the database that this stage writes.
+set route_spef [file rootname $::env(IN_DB)].spef
+if {![file exists $route_spef]} {
+  utl::error FLW 84 "ECO: no SPEF of the routed database at $route_spef"
+}
 foreach corner $stage_corners {
-  read_spef -corner $corner $out_dir/8_eco_before.spef
+  read_spef -corner $corner $route_spef
 }
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -106,8 +110,8 @@ global_route -end_incremental -allow_congestion
 # Detailed route
 # ----------------------------------------------------------------
 
-# The router keeps the wires of the untouched nets and runs as many rounds
-# as the route stage did (DROUTE_END_ITER).
+# The router keeps the wires of the untouched nets and runs the rounds that
+# the ECO stage's own DROUTE_END_ITER gives.
 source flow/droute.tcl
 set end_iter   [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 set violations [detailed_route_counted $out_dir/reports/8_eco_drc.rpt $end_iter]

@@ -49,7 +49,7 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
 
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_final.odb $(8) FORCE
 	@$(STAGE) $$@ "flow/8_eco.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(8) $$<" \
-	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6)" \
+	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6) $(9)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) $(9) \
 	  openroad -no_splash -exit flow/8_eco.tcl
 
@@ -72,11 +72,17 @@ TOP_OVERFLOW_LIMIT    ?= 20
 SLICE_DROUTE_END_ITER ?= 1
 TOP_DROUTE_END_ITER   ?= 1
 
+# The ECO stage's router starts from the routed database and keeps the
+# wires of untouched nets; one round serves it, since the nets that it
+# reroutes are few (the settings of $(9) come after those of $(6)).
+SLICE_ECO_DROUTE_END_ITER ?= 0
+TOP_ECO_DROUTE_END_ITER   ?= 0
+
 # The slice's tree report, which the top's tree reads, comes with its stage.
 $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER)))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER)))
