@@ -293,6 +293,64 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -no_insertion_delay
 
+# The tree builder clones clock gates and buffers whose sinks lie far apart.
+# In run 23 it cloned spine tap 10 and a completion-column gate behind it:
+# the cloned gate drove 42 flops without a tree (768 ps of clock slew at SS,
+# the flops 300 ps after the rest), and the cloned tap escaped the tap
+# trims below, which delay the original alone. Each cloned tap buffer is
+# merged back into its original. Each clock net that still drives more
+# flops directly than the builder's clusters hold (30) has them cut by x
+# into equal groups of at most 30, each behind a buffer at its centre.
+set tap_merges 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_[0-9]+_(spine_clock_tap_[0-9]+)$} [$inst getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    utl::error FLW 68 "cloned tap buffer [$inst getName] has no original"
+  }
+  set clone_net [output_net $inst]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect [output_net $original]
+    }
+  }
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  incr tap_merges
+}
+set cluster_limit 30
+set crowd_splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list {*}[iterm_centre $iterm] $iterm]
+    }
+  }
+  if {[llength $sinks] <= $cluster_limit + 2} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $sinks] / double($cluster_limit)))}]
+  set size   [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set sorted [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+    set group [lrange $sorted $first [expr {$first + $size - 1}]]
+    set x [mean [lmap sink $group {lindex $sink 0}]]
+    set y [mean [lmap sink $group {lindex $sink 1}]]
+    incr crowd_splits
+    delay_pins [lmap sink $group {lindex $sink 2}] clock_crowd_split_$crowd_splits BUFx12f_ASAP7_75t_SL $x $y
+  }
+}
+utl::info FLW 69 "$tap_merges cloned tap buffers merged back, $crowd_splits buffers on clock nets with more than [expr {$cluster_limit + 2}] flops"
+
 # The builder left some gated leaves long: in run 22 a BUFx24 drove six
 # completion-column flops over 165 um of M5, whose clock slew read 171 ps
 # at TT against 60 ps (35 flops over). Flops of a leaf that spans more than
