@@ -195,23 +195,26 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-cts`   | slice clock tree with setup and hold repair, `build/txs_slice/5_cts.odb` |
 | `make slice-groute`| slice global route with repair, `build/txs_slice/6_groute.odb`       |
 | `make slice-route` | slice detailed route and fill, `build/txs_slice/7_final.odb`         |
-| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds`          |
-| `make slice-views` | slice LEF and slow and fast Liberty for the top, from `SLICE_VIEW_DB` (default the routed slice) |
-| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-gds` | the same stages of the top |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine with 80 GB of swap the top's run does not end, runs 20 and 21) |
+| `make slice-eco`   | slice timing repair on the routed database (`8_eco.odb`): hold and setup repair, the changed nets routed again, or the routed database unchanged where timing is met |
+| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from the ECO stage |
+| `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
+| `make slice-final-views` | slow, fast and typical Liberty of the ECO database (`views_final/`), one corner a session, for the top's ECO stage and sign-off |
+| `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine with 80 GB of swap the top's run did not end in runs 20 and 21) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
 | `make ir-maps`     | IR drop maps in `doc/images/` from sign-off's `ir/` folders (`SLICE_IR`, `TOP_IR`) |
 
-Settings for a first pass: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER`
-stop the detailed router after that many rounds (0, one round, by
-default in this pass), `TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set
-the setup slack and the count of gcell edges over below which the top's
-detailed route refuses to start (-50 ps and 20), and `ROUTE_THREADS` and
-`TOP_ROUTE_THREADS` pin each level's thread count (8 and 6), which is
-part of every stage's settings. The top's stages read the slice views
-made from `SLICE_VIEW_DB`, by default the routed slice (run 20).
+Settings: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER` stop the
+detailed router after that many rounds beyond the first (1, two rounds,
+by default), and `SLICE_ECO_DROUTE_END_ITER` and `TOP_ECO_DROUTE_END_ITER`
+do the same in the ECO stage (0, one round). `SLICE_SETUP_FLOOR_PS`,
+`TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set the setup slack and the
+count of gcell edges over below which detailed route refuses to start
+(-50 ps, -50 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
+each level's thread count (9 and 6, which fill 15 cores when both levels
+route side by side); the thread count is part of every stage's settings.
 
 The project's own checks, each with a rejected bad case:
 
