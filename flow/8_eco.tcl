@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 
 # Timing reads the route stage's SPEF: extracting again here would drop the
 # router's patches from the database that this stage writes.
-set route_spef [file rootname $::env(IN_DB)].spef
+set route_spef $out_dir/7_route.spef
 if {![file exists $route_spef]} {
   utl::error FLW 84 "ECO: no SPEF of the routed database at $route_spef"
 }

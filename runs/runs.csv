@@ -60,3 +60,15 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 22a,txs_top,128,cts with outputs buffered,50923,13.8,0,5.1,,,9546,63.9,21_views_bumps_bands.rst
 22b,txs_top,128,global route,51316,-41.7,-97.9,-10.8,1,,9577,63.9,21_views_bumps_bands.rst
 22c,txs_top,128,route (one round) and sign-off of power ir slack electrical clocks,51316,16.9,0,-33.5,,,9577,63.9,21_views_bumps_bands.rst
+23a,txs_slice,128,place,57997,42.5,0,-10.0,,,10176,52.9,23_two_rounds_eco.rst
+23b,txs_slice,128,cts,64106,3.7,0,7.9,,,11395,56.4,23_two_rounds_eco.rst
+23c,txs_slice,128,global route,64486,-4.6,-4.6,5.2,0,,11423,56.5,23_two_rounds_eco.rst
+23d,txs_slice,128,route (two rounds; router violations),64486,3.1,0,-39.1,,13599,11423,56.5,23_two_rounds_eco.rst
+23e,txs_slice,128,sign-off placement routing slack electrical on the routed database (markers),64486,-31.2,,,,12281,11423,56.5,23_two_rounds_eco.rst
+23f,txs_slice,128,eco stopped in its router round,,,,,,,,,23_two_rounds_eco.rst
+23g,txs_top,128,place,39575,-10.1,-11.8,-9.8,,,8024,63.9,23_two_rounds_eco.rst
+23h,txs_top,128,cts with a cloned clock gate (replaced),50005,18.0,0,-27.5,,,9558,64.3,23_two_rounds_eco.rst
+23i,txs_top,128,global route on that tree (replaced),50118,11.0,0,4.6,3,,9567,64.3,23_two_rounds_eco.rst
+23j,txs_top,128,cts,49937,18.4,0,-27.9,,,9551,64.3,23_two_rounds_eco.rst
+23k,txs_top,128,global route,50101,11.0,0,2.2,9,,9564,64.3,23_two_rounds_eco.rst
+23l,txs_top,128,route stopped in its first round,,,,,,,,,23_two_rounds_eco.rst

@@ -22,28 +22,36 @@ and `doc/images/txs_slice_place.png`.
 
 ## Status
 
-The design is not signed off. Both levels are routed for one round of
-the detailed router, filled and streamed to GDS. The slice's full
-`signoff` run (run 20) reads SIGNOFF OPEN: every check that fails is a
-row of `signoff/pending`. The top has no complete run: in two full runs
-(runs 20 and 21) sign-off's layout trace, which its routing and LVS
-checks share, grew past this machine's memory without a result, so those
-two are listed as sign-off that can't serve the design here (rows
-beginning 'tool:'). Every other check of the top has reported: DRC on its
-own (run 21, on run 20's layout), and power, IR, slack, electrical and
-clocks on the rebuilt top (run 22).
+The design is not signed off. Two layouts stand behind the figures here.
 
-The slice's figures come from run 20, made on the sources of commit
-e1f212e. Later commits change the slice's route stage reports and its
-views (section 3 of the run 21 record), not its layout. The top's
-figures come from run 22, made on the sources of commit ff7652e, where
-no other run is named: its power, IR, slack, electrical and clocks
-checks, its stages from the tree on, and its layout picture. Run 21
-(commit ff5a7a6, inputs buffered but not outputs) gave the own checks'
-figures, the pin bands' effect and the stages up to placement, which
-run 22 shares. The flow confirms both levels by the content hashes of
-each stage's inputs. The only later change of the flow is a comment in
-the top's tree stage.
+Run 22 (slice of run 20, top of run 22) is the last that reached GDS at
+both levels, each routed for one round of the detailed router. The
+slice's full `signoff` run on it (run 20) reads SIGNOFF OPEN: every check
+that fails is a row of `signoff/pending`. The top has no complete run: in
+two full runs (runs 20 and 21) sign-off's layout trace, which its routing
+and LVS checks share, grew past this machine's memory without a result,
+so those two are listed as sign-off that can't serve the design here
+(rows beginning 'tool:'). Every other check of the top has reported: DRC
+on its own (run 21, on run 20's layout), and power, IR, slack, electrical
+and clocks on the rebuilt top (run 22). The slice's figures of that
+layout come from run 20, made on the sources of commit e1f212e, and the
+top's from run 22, made on the sources of commit ff7652e, where no other
+run is named. Run 21 (commit ff5a7a6) gave the own checks' figures.
+
+Run 23 rebuilt both levels from an empty folder on the sources of this
+commit's flow, with the slice's outline 4% larger, global-route repair in
+rounds, two rounds of the detailed router and a new ECO stage. It routed
+the slice to 13,599 router violations (47,598 after one round in run
+20); sign-off's placement, routing, slack and electrical checks on that
+routed database give 12,281 routing markers, setup -31.2 ps (func) and
+-88.8 ps (mbist) into the banks' write data with hold met everywhere, and
+947 pins over the slew limit. Its ECO stage, the top's route and full
+sign-off runs of both levels did not end within the run
+(`runs/23_two_rounds_eco.rst`, which also records the top tree's cloned
+clock gate and its fix). Where a figure below names no run, it comes from
+run 20 or run 22. The flow confirms each stage by the content hashes of
+its inputs, so a `make` from this commit rebuilds run 23's layout, not
+run 20's or 22's.
 
 Closed:
 
@@ -99,9 +107,11 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
-- Routing: one router round leaves 47,598 violations in the slice (run
-  20) and 52,466 in the top (run 22), mostly M2 end-of-line keep-outs,
-  shorts and cut spacing where pins are reached. The top's lie within
+- Routing: two router rounds leave 13,599 violations in the slice (run
+  23; sign-off's checker reads 12,281 markers, 5,511 of them end-of-line
+  keep-outs and 2,635 shorts, mostly on M2 and M3). One round left
+  47,598 in the slice (run 20) and 52,466 in the top (run 22), mostly M2
+  end-of-line keep-outs, shorts and cut spacing where pins are reached. The top's lie within
   15 um of the slices' spine edges, where each slice has 1,313 M5 pins in
   155 um. Cutting the rows in an 8 um band there moved them inward
   without reducing them (run 21). A slice route with no limit still held
@@ -166,14 +176,14 @@ models, so they are estimates.
 | Slice throughput, power virus | 1,000 words per kilocycle | 1,000 | slice bench `test=workload` |
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,436 routed | runs 08, 17c |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,486 routed | runs 08, 23 |
 | Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 51,316 routed | runs 21, 22 |
-| Slice utilization | 54% | 55.1% placed, 58.8% routed | run 20 |
-| Slice setup and hold | met in every mode | setup -25.9 ps, hold -15.7 ps at sign-off after one router round | run 20 |
+| Slice utilization | 54% | 52.9% placed, 56.5% at global route (run 23); 55.1% placed, 58.8% routed on the smaller outline (run 20) | runs 23, 20 |
+| Slice setup and hold | met in every mode | setup -31.2 ps (func) and -88.8 ps (mbist), hold met, at sign-off after two router rounds before the ECO stage (run 23); setup -25.9 ps, hold -15.7 ps after one round (run 20) | runs 23, 20 |
 | Top setup and hold | met in every mode | setup +16.9 ps, hold -33.5 ps at sign-off after one router round (slices as their views, now with wires) | run 22 |
 | Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.30% (VSS) and 1.14% (VDD), top 1.59% (VSS) and 1.15% (VDD), hierarchy 2.216% (VDD, slice 3) at virus power | runs 20, 22 |
-| Clock skew | 80 ps in a slice, 100 ps across | 86.9 ps in the slice after its tree, 127 ps at sign-off; spine 623.9 to 771.7 ps; 206.5 ps across, flat | runs 17b, 20, 21 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 352.0 ps inside the slice, 771.7 ps to the latest spine flop, 790.3 ps to the latest flop, flat | runs 17b, 21 |
+| Clock skew | 80 ps in a slice, 100 ps across | 109.3 ps in the slice after its tree (run 23; 86.9 ps in run 17b), 127 ps at sign-off (run 20); spine 659.1 to 778.3 ps after the tree (run 23); 206.5 ps across, flat (run 21) | runs 23, 17b, 20, 21 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 365.9 ps inside the slice (run 23; 352.0 ps in run 17b), 778.3 ps to the latest spine flop after the tree (run 23), 790.3 ps to the latest flop, flat (run 21) | runs 23, 17b, 21 |
 | Slice power at the workload | about 57 mW planned | 62.7 mW (38.1 mW SRAM) | run 20 |
 | Chip power at the workload | about 530 mW planned | 573.9 mW (eight slices at 62.7 mW) | run 22 |
 | SLVT share | 35% of cells | 4.1% slice, 4.0% top, 4.1% chip | run 20 (`make slvt-share`) |
