@@ -271,6 +271,14 @@ The slice's own trace (section 6) ran on sign-off 1.6d in under 15 GB
 for the whole run at four jobs; the top's trace held 103 GB after 63
 minutes in run 21, on version 1.6d as well.
 
+7.1 Pictures
+------------
+
+``make images`` drew the placed slice and top of this run
+(``doc/images/txs_slice_place.png``, ``txs_top_place.png``), and
+``flow/gds_image.py`` the routed slice from the scratch GDS of section 6
+(``doc/images/txs_slice_gds.png``). The top's picture stays run 22's.
+
 8. Not done in this run
 =======================
 

@@ -72,3 +72,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 23j,txs_top,128,cts,49937,18.4,0,-27.9,,,9551,64.3,23_two_rounds_eco.rst
 23k,txs_top,128,global route,50101,11.0,0,2.2,9,,9564,64.3,23_two_rounds_eco.rst
 23l,txs_top,128,route stopped in its first round,,,,,,,,,23_two_rounds_eco.rst
+23m,txs_top,128,one-round route in a scratch folder stopped (first start lacked its report; second stopped at 30% of its round),,,,,,,,,23_two_rounds_eco.rst

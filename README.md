@@ -16,9 +16,10 @@ The routed top of run 22 is shown above, streamed from its GDS with the
 metals alone: eight slices in two rows (the south row mirrored) around
 the spine, the slices' M6 wiring in orange, the M8 and M9 grid drawn
 hollow, and the voltage and temperature monitor's keep-out at the centre.
-The routed slice of run 20 is in `doc/images/txs_slice_gds.png`, and the
-placed top and slice of runs 18 and 17 in `doc/images/txs_top_place.png`
-and `doc/images/txs_slice_place.png`.
+The routed slice of run 23 (two router rounds, before its ECO stage,
+streamed by the GDS script into a scratch folder) is in
+`doc/images/txs_slice_gds.png`, and the placed top and slice of run 23 in
+`doc/images/txs_top_place.png` and `doc/images/txs_slice_place.png`.
 
 ## Status
 
@@ -38,8 +39,9 @@ layout come from run 20, made on the sources of commit e1f212e, and the
 top's from run 22, made on the sources of commit ff7652e, where no other
 run is named. Run 21 (commit ff5a7a6) gave the own checks' figures.
 
-Run 23 rebuilt both levels from an empty folder on the sources of this
-commit's flow, with the slice's outline 4% larger, global-route repair in
+Run 23 rebuilt both levels from an empty folder (slice to its route on
+the flow of commit 8114a03, top to global route on commit c4f1ebb; later
+commits change neither), with the slice's outline 4% larger, global-route repair in
 rounds, two rounds of the detailed router and a new ECO stage. It routed
 the slice to 13,599 router violations (47,598 after one round in run
 20); sign-off's placement, routing, slack and electrical checks on that
