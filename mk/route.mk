@@ -65,12 +65,15 @@ endef
 # Two rounds (the router's first two full passes) end in about two hours
 # at each level; the router's first round alone left 47,598 violations in
 # the slice and 52,466 in the top (runs 20 and 22), and a slice route with
-# no limit still held about 10,000 in its third round (run 17).
+# no limit still held about 10,000 in its third round (run 17). The top
+# runs one round: beside the slice's stages at six threads its first round
+# alone takes about an hour and a half (run 23), so two rounds with its ECO,
+# GDS and sign-off don't end within one run.
 TOP_SETUP_FLOOR_PS    ?= -50
 SLICE_SETUP_FLOOR_PS  ?= -50
 TOP_OVERFLOW_LIMIT    ?= 20
 SLICE_DROUTE_END_ITER ?= 1
-TOP_DROUTE_END_ITER   ?= 1
+TOP_DROUTE_END_ITER   ?= 0
 
 # The ECO stage's router starts from the routed database and keeps the
 # wires of untouched nets; one round serves it, since the nets that it

@@ -219,8 +219,8 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make ir-maps`     | IR drop maps in `doc/images/` from sign-off's `ir/` folders (`SLICE_IR`, `TOP_IR`) |
 
 Settings: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER` stop the
-detailed router after that many rounds beyond the first (1, two rounds,
-by default), and `SLICE_ECO_DROUTE_END_ITER` and `TOP_ECO_DROUTE_END_ITER`
+detailed router after that many rounds beyond the first (by default 1 in
+the slice, two rounds, and 0 in the top, one round), and `SLICE_ECO_DROUTE_END_ITER` and `TOP_ECO_DROUTE_END_ITER`
 do the same in the ECO stage (0, one round). `SLICE_SETUP_FLOOR_PS`,
 `TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set the setup slack and the
 count of gcell edges over below which detailed route refuses to start
