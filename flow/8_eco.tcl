@@ -15,14 +15,22 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
 # Timing reads the route stage's SPEF: extracting again here would drop the
-# router's patches from the database that this stage writes.
+# router's patches from the database that this stage writes. Nets named
+# like an instance are renamed first, in the database and in a copy of the
+# SPEF, so that the timer keeps all of their parasitics.
+source flow/net_names.tcl
 set route_spef $out_dir/7_route.spef
 if {![file exists $route_spef]} {
   utl::error FLW 84 "ECO: no SPEF of the routed database at $route_spef"
 }
+set renamed [rename_colliding_nets $block]
+set eco_spef $out_dir/8_eco_route.spef
+set entries [spef_with_renamed_nets $route_spef $eco_spef $renamed]
+utl::info FLW 86 "ECO: [llength $renamed] nets renamed, $entries of them in the SPEF"
 foreach corner $stage_corners {
-  read_spef -corner $corner $route_spef
+  read_spef -corner $corner $eco_spef
 }
+file delete $eco_spef
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

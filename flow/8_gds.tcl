@@ -17,20 +17,11 @@ set block_lefs  [lmap lef $block_lefs {file join [file dirname $out_dir] $lef}]
 # Net names
 # ----------------------------------------------------------------
 
-# Verilog gives instances and nets one name space, and write_verilog joins
-# a net named like a port to that port. Buffers that the flow names after
-# their output net, and scan nets left with a port's name after stitching,
-# would make the netlist illegal or short a port, so those nets are renamed.
+# Nets named like an instance or a port (net_names.tcl) are renamed; the ECO
+# stage has renamed most of them already.
+source flow/net_names.tcl
 set block   [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name  [$net getName]
-  set bterm [$block findBTerm $name]
-  if {[$block findInst $name] ne "NULL" || ($bterm ne "NULL" && [$bterm getNet] ne $net)} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
+set renamed [llength [rename_colliding_nets $block]]
 utl::info FLW 81 "$renamed nets renamed"
 write_db $out_dir/final.odb
 

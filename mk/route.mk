@@ -48,13 +48,13 @@ $(BUILD)/$(1)/7_final.odb: $(BUILD)/$(1)/6_groute.odb $(4) FORCE
 	  openroad -no_splash -exit flow/7_route.tcl
 
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_final.odb $(8) FORCE
-	@$(STAGE) $$@ "flow/8_eco.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(8) $$<" \
+	@$(STAGE) $$@ "flow/8_eco.tcl flow/net_names.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(8) $$<" \
 	  "NUM_QP=$(NUM_QP) THREADS=$(7) $(6) $(9)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) $(9) \
 	  openroad -no_splash -exit flow/8_eco.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_eco.odb $(4) $(5) FORCE
-	@$(STAGE) $$@ "flow/8_gds.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
+	@$(STAGE) $$@ "flow/8_gds.tcl flow/net_names.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
 	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< CORNERS=slow \
 	  openroad -no_splash -exit flow/8_gds.tcl
