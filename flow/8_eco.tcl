@@ -61,14 +61,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
 
+# Setup comes first: its rebuffering builds each net's tree from the global
+# routes, and a net that hold repair has just buffered has none yet
+# (RSZ-0074 stopped the stage on run 23's slice). A repair that stops
+# keeps what it changed, and the stage goes on to route it.
 global_route -start_incremental
-repair_timing -hold \
-  -hold_margin $eco_hold_margin \
-  -max_utilization $setup_repair_utilization
-repair_timing -setup \
-  -setup_margin 0.0 \
-  -max_passes $setup_repair_passes \
-  -max_utilization $setup_repair_utilization
+if {[catch {repair_timing -setup \
+              -setup_margin 0.0 \
+              -max_passes $setup_repair_passes \
+              -max_utilization $setup_repair_utilization} message]} {
+  utl::warn FLW 87 "ECO: setup repair stopped: $message"
+}
+eco_slacks "after setup repair"
+if {[catch {repair_timing -hold \
+              -hold_margin $eco_hold_margin \
+              -max_utilization $setup_repair_utilization} message]} {
+  utl::warn FLW 88 "ECO: hold repair stopped: $message"
+}
+eco_slacks "after hold repair"
 
 # Only new and resized cells move: the rest is locked while they are
 # legalized.
