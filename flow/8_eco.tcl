@@ -61,16 +61,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
 
-# Setup comes first: its rebuffering builds each net's tree from the global
-# routes, and a net that hold repair has just buffered has none yet
-# (RSZ-0074 stopped the stage on run 23's slice). A repair that stops
-# keeps what it changed, and the stage goes on to route it.
+# Setup comes first. Its rebuffering builds a net's tree from the global
+# routes, and on run 23's slice it stopped (RSZ-0074) on a net whose
+# routes reached one of its two pins. A repair that stops keeps what it
+# changed; setup repair then goes on without buffering (sizing, threshold
+# voltage, pin swaps, clones), and the stage routes what both changed.
 global_route -start_incremental
 if {[catch {repair_timing -setup \
               -setup_margin 0.0 \
               -max_passes $setup_repair_passes \
               -max_utilization $setup_repair_utilization} message]} {
   utl::warn FLW 87 "ECO: setup repair stopped: $message"
+  eco_slacks "after setup repair"
+  if {[catch {repair_timing -setup -skip_buffering \
+                -setup_margin 0.0 \
+                -max_passes $setup_repair_passes \
+                -max_utilization $setup_repair_utilization} message]} {
+    utl::warn FLW 87 "ECO: setup repair without buffering stopped: $message"
+  }
 }
 eco_slacks "after setup repair"
 if {[catch {repair_timing -hold \
