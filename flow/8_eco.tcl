@@ -138,9 +138,36 @@ global_route -end_incremental -allow_congestion
 
 # The router keeps the wires of the untouched nets and runs the rounds that
 # the ECO stage's own DROUTE_END_ITER gives.
+# On a routed block the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the repair did not touch: the top stopped so
+# on a reset synchronizer's SETN. The wires of each such pin's net are
+# taken up as well and the router runs again, up to three times.
 source flow/droute.tcl
 set end_iter   [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-set violations [detailed_route_counted $out_dir/reports/8_eco_drc.rpt $end_iter]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route_counted $out_dir/reports/8_eco_drc.rpt $end_iter} result]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    set violations $result
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt >= 3 || ![string match *DRT-1231* $result] || $pins eq {}} {
+    utl::error FLW 89 "ECO: detailed route stopped ($result) in attempt $attempt"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 90 "ECO: the router names pin $pin, which has no net in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 91 "ECO: $pin has no access point; the wires of [$net getName] are taken up"
+  }
+}
 utl::info FLW 82 "$violations router violations"
 
 set stage    8_eco
