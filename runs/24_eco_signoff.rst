@@ -1,0 +1,114 @@
+.. ---------------------------------------------------------------
+.. 24_eco_signoff.rst  ECO stages, GDS and sign-off of both levels
+.. ---------------------------------------------------------------
+
+=============================================================
+Run 24: ECO Stages, GDS and Sign-off of Both Levels
+=============================================================
+
+Short excerpts of the runs' reports are kept beside this record as
+``24_reports.txt``. Run 24 starts from run 23's build folder: the slice
+routed for two rounds and the top placed, tree-built and globally routed
+(section 2 of run 23's record). Each stage below names the commit of its
+sources.
+
+1. Changes
+==========
+
+- The ECO stage renames nets that share their name with an instance
+  (``fanout_N``, from the fanout buffers; 2,518 in the slice, 862 in the
+  top), in the database and in a copy of the route stage's SPEF, before it
+  times the routed database (commit 2e7df48). Without the rename the
+  timer read over 1,000 STA-1652 warnings and lost part of those nets'
+  parasitics: on run 23's routed slice it read setup +3.1 ps and hold
+  -39.1 ps, where sign-off reads -88.8 ps (mbist) and hold met. With the
+  rename a session on the same database read setup -88.81 ps at SS, the
+  figure of sign-off's slack check, and no STA-1652 warning; the ECO
+  stage then read hold +1.0 ps. The GDS stage shares the rename.
+- The ECO stage repairs setup before hold (commit eafbc87). Setup
+  rebuffering stopped with RSZ-0074 ('found route to 1 pins, expected
+  2') on ``u_staging.queue_valid[2]_reg/QN``; a repair that stops keeps
+  what it changed, and setup repair then goes on without buffering
+  (commit 6f88fb3).
+- Where the ECO stage's router stops with DRT-1231 (a pin without an
+  access point), the wires of each named pin's net are taken up and the
+  router runs again, up to three times (commit 009731e; section 4).
+- The top's detailed route runs one router round by default
+  (``TOP_DROUTE_END_ITER`` = 0, commit 94cc5f5): its first round alone
+  takes about an hour and a half beside the slice's stages.
+
+2. Slice ECO stage
+==================
+
+``make slice-eco`` on run 23's routed slice (sources of commit 6f88fb3,
+nine threads):
+
+.. table:: Slice ECO stage, run 24 (flow's timing at SS and FF)
+
+   ==============================  ====================================
+   Step                            Result
+   ==============================  ====================================
+   before                          setup -88.8 ps, hold +1.0 ps
+   setup repair                    stopped by RSZ-0074 at -53.5 ps
+   setup repair without buffers    +1.0 ps (20 resized, 12 of them Vt,
+                                   5 pin swaps, 1 clone, 1 buffer)
+   hold repair (10 ps margin)      296 endpoints, hold +10.0 ps
+   legalized and rerouted          330 cells, 682 nets
+   router round                    16,968 violations in 60 min,
+                                   peak 32.1 GB
+   after (route SPEF of the ECO)   setup -45.4 ps, hold +8.7 ps
+   ==============================  ====================================
+
+The router's single ECO round did not keep the two-round route's count:
+it reworked the whole block from its first-round settings and ended at
+16,968 violations, against 13,599 before. The setup repair had met
+timing with the global route's estimate on the 682 rerouted nets; after
+the round the worst path (``u_staging.queue_valid[2]_reg`` into bank 2's
+write data) ends in an ``AO21x1`` and a ``NAND2x1`` that drive 38.1 fF
+and 26.7 fF with 375 ps and 410 ps of slew. The stage repairs timing
+only, so the 931 pins over the slew limit (section 3) are not touched
+by it.
+
+The GDS stage took 31 s and each final view (one corner a session)
+about three minutes.
+
+3. Slice sign-off
+=================
+
+``signoff run signoff/txs_slice.toml`` (eight jobs, ``--record``) on the
+slice's final database and GDS read SIGNOFF OPEN in 2,623 s: 21 checks
+pass, and routing, IR, DRC, LVS, slack, clocks and electrical are open
+on their pending rows.
+
+.. table:: Open checks of the slice, run 24
+
+   ===========  =========================================================
+   Check        Figures
+   ===========  =========================================================
+   routing      31 of 34 items fail, 14,613 markers: end-of-line keep-outs
+                6,221, shorts 3,758, metal spacing 2,304, end-of-line
+                spacing 1,473, cut spacing 695, cut shorts 158, corner
+                spacing 3, minimum area 1 (run 23 before the ECO: 12,281)
+   lvs          6 of 7 items; 791 shorts (2,398 after one round in run 20)
+   drc          10 of 13 rule items, 696 markers, most at x 201 to 206 um
+                beside the east banks (M4 spacing 376, M4 bends 132)
+   slack        setup -45.4 ps at SS in func (6 endpoints, TNS -80.5 ps)
+                and -15.4 ps in mbist (4 endpoints); hold +8.7 ps at FF,
+                met everywhere
+   clocks       12 of 15 items: clock slew 150.2 ps at TT against 60 ps on
+                2 of 15,932 clock pins (``u_staging.read_last_bank[0]_reg``);
+                port registers within 37.9 ps of their mean arrival at SS
+                against 55.6 ps (failed in run 20 at 87 ps)
+   electrical   931 pins over the slew limit at SS (worst ``hold4817/A``
+                1.071 ns), 5 over capacitance (55.11 fF against 46.08 fF),
+                15 ports that meet logic with no buffer (``csr_credit``,
+                ``db_credit``, ``egress_tready``, ``egress_tvalid``,
+                ``mbist_done`` and 10 more)
+   ir           VDD 1.41%, VSS 0.98% against 0.5%, at the bank clock tap
+                ``memory_clock_tap_1``
+   ===========  =========================================================
+
+Power is 63.3 mW on the bench's workload (38.1 mW of it in the SRAMs).
+The five ports named under electrical were read in the route stage's
+database as well (``7_final.odb``): each is driven or loaded by logic
+there too, so the missing port buffers are not the ECO stage's doing.
