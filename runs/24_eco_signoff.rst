@@ -112,3 +112,80 @@ Power is 63.3 mW on the bench's workload (38.1 mW of it in the SRAMs).
 The five ports named under electrical were read in the route stage's
 database as well (``7_final.odb``): each is driven or loaded by logic
 there too, so the missing port buffers are not the ECO stage's doing.
+
+4. Top route and ECO stage
+==========================
+
+``make top-route`` (commit 94cc5f5, six threads, one router round) on
+run 23's globally routed top, beside the slice's ECO stage:
+
+.. table:: Top route, run 24
+
+   ==============================  ====================================
+   Step                            Result
+   ==============================  ====================================
+   router round                    106 min, peak 15.9 GB; 51,239
+                                   violations in the router's log at
+                                   the end of the round, 41,347 in its
+                                   report (run 22: 52,466)
+   flow's timing after fill        setup +13.9 ps, hold -92.4 ps (route
+                                   SPEF read back with the STA-1652
+                                   losses of section 1)
+   ==============================  ====================================
+
+The top's ECO stage (commit 009731e, run through ``flow/stage.sh`` with
+the input list that ``make top-eco`` gives, since ``make`` would first
+have run the slice's ECO stage again for its changed script) renamed
+862 nets, read setup -13.5 ps and hold -69.7 ps (the figures of sign-off
+in section 5), repaired setup to +7.0 ps (5 resized, 1 pin swap) and
+hold to +10.0 ps (1,071 endpoints), and took up the wires of 3,278 nets
+on 2,114 new, resized or moved cells. Its router then stopped three
+times with DRT-1231, each time on another pin without an access point:
+``u_test_ctrl.u_core_reset_sync.stage1_reg/SETN``, then
+``cpl_column_data[2299]_reg/SI``, then
+``u_rdreq_arb.g_slice[6].in_request[90]_reg/SI``. Taking up the named
+pin's net, as the stage now does, moved the stop to the next pin, so the
+stage ended without ``8_eco.odb`` after its third attempt. The two scan
+inputs are on nets that hold repair had buffered; the cause (access
+points that the router does not compute again for the cells beside the
+legalized repairs is one candidate) was not examined. The top's final
+GDS and its sign-off on the ECO database were therefore not made.
+
+5. Top sign-off on the one-round route
+======================================
+
+The route stage's database was streamed to GDS by the project's GDS
+script into a scratch folder (with the slice's final GDS of section 2
+inside), and ``signoff run`` was given a copy of
+``signoff/txs_top.toml`` whose ``[files]`` name that database and GDS and
+whose ``name`` is ``txs_top``, so its misses are judged against the
+pending list. It ran every check but routing, DRC, LVS and record (seven
+jobs, 3,300 s): 21 pass (lock, size, structure, design, equiv, bench,
+crossings, placement, coverage, rtl, gatesim, grid, macros, parasitics,
+corners, power, mutants, exceptions, constrained, sdc, goals).
+
+.. table:: Open and failed checks of the top, run 24 (one-round route)
+
+   ===========  =========================================================
+   Check        Figures
+   ===========  =========================================================
+   slack        setup -13.5 ps at SS in func and mbist (4 endpoints,
+                ``u_rdreq_arb.g_slice[6].main_valid[0]`` into
+                ``host_rdreq_len[3]``); hold -69.7 ps at SS, -56.6 ps at
+                TT, -53.9 ps at FF on 354, 419 and 618 endpoints, slice
+                5's read-request outputs into the arbiter's skid registers
+   electrical   643 pins over the slew limit at SS (worst
+                ``csr_column_addr[43]_reg/D`` 784 ps), 57 at TT, 45 at FF;
+                no capacitance miss; every port meets a buffer
+   clocks       21 of 24 items: clock slew 103.8 ps at TT against 60 ps on
+                39 of 9,164 clock pins (``cpl_column_data[3564]_reg``);
+                port skew 37.9 ps at SS against 55.6 ps
+   ir           FAIL: VSS 1.902% against 1.9% (13.3 mV at the completion
+                fan-out's clock buffer ``clkbuf_4_10`` on the die's west
+                edge, at 5.67, 225.18 um); VDD 1.24%
+   levels       the slice's run of section 3 is OPEN
+   ===========  =========================================================
+
+Power is 580.2 mW (506.7 mW of it in the slices as their own run gives
+them). The IR miss is new (run 22: 1.59% on VSS at 573.9 mW); it is a
+row of the pending list from this run.

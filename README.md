@@ -12,48 +12,53 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 22 is shown above, streamed from its GDS with the
-metals alone: eight slices in two rows (the south row mirrored) around
-the spine, the slices' M6 wiring in orange, the M8 and M9 grid drawn
-hollow, and the voltage and temperature monitor's keep-out at the centre.
-The routed slice of run 23 (two router rounds, before its ECO stage,
-streamed by the GDS script into a scratch folder) is in
-`doc/images/txs_slice_gds.png`, and the placed top and slice of run 23 in
-`doc/images/txs_top_place.png` and `doc/images/txs_slice_place.png`.
+The routed top of run 24 is shown above (its one-round route before the
+ECO stage, streamed by the GDS script into a scratch folder with the
+slice's final GDS inside), drawn from the GDS with the metals alone:
+eight slices in two rows (the south row mirrored) around the spine, the
+slices' M6 wiring in orange, the M8 and M9 grid drawn hollow, and the
+voltage and temperature monitor's keep-out at the centre. The routed
+slice of run 24 (two router rounds and its ECO stage, from its final GDS)
+is in `doc/images/txs_slice_gds.png`, and the placed top and slice of
+run 23 in `doc/images/txs_top_place.png` and
+`doc/images/txs_slice_place.png`.
 
 ## Status
 
-The design is not signed off. Two layouts stand behind the figures here.
+The design is not signed off. Three runs stand behind the figures here.
+
+Run 24 (`runs/24_eco_signoff.rst`) is the newest. It took run 23's
+routed slice through the ECO stage, its GDS and final views, and a full
+`signoff run` of the slice: SIGNOFF OPEN, 21 checks pass, and routing,
+LVS, DRC, slack, clocks, electrical and IR are open on their rows of
+`signoff/pending`. It routed the top for one round, and sign-off's checks
+other than routing, DRC and LVS ran on that database through a scratch
+copy of the top's configuration that points at it: 21 of them pass,
+slack (hold -69.7 ps), electrical, clocks and levels are open, and IR
+fails on VSS by 0.002 points (1.902% against 1.9%), a new row of the
+pending list. Sign-off's routing check of the top was tried again
+(rows beginning 'tool:'); see Open. The top's ECO stage stopped in its
+first start with a pin that the router could not reach (DRT-1231), and
+its second start, with that net's wires taken up, was still routing
+when these figures were written, so the top's final database has not
+reached sign-off. The slice's stages ran on the sources of commit 6f88fb3
+(its ECO stage) and the top's route on commit 94cc5f5; the own checks'
+figures come from run 24 where it is named.
 
 Run 22 (slice of run 20, top of run 22) is the last that reached GDS at
-both levels, each routed for one round of the detailed router. The
-slice's full `signoff` run on it (run 20) reads SIGNOFF OPEN: every check
-that fails is a row of `signoff/pending`. The top has no complete run: in
-two full runs (runs 20 and 21) sign-off's layout trace, which its routing
-and LVS checks share, grew past this machine's memory without a result,
-so those two are listed as sign-off that can't serve the design here
-(rows beginning 'tool:'). Every other check of the top has reported: DRC
-on its own (run 21, on run 20's layout), and power, IR, slack, electrical
-and clocks on the rebuilt top (run 22). The slice's figures of that
-layout come from run 20, made on the sources of commit e1f212e, and the
-top's from run 22, made on the sources of commit ff7652e, where no other
-run is named. Run 21 (commit ff5a7a6) gave the own checks' figures.
+both levels with the older flow. Its top gave DRC on its own (run 21, on
+run 20's layout), and the figures named after runs 20 to 22 below come
+from the sources of commits e1f212e (run 20), ff7652e (run 22) and
+ff5a7a6 (run 21).
 
-Run 23 rebuilt both levels from an empty folder (slice to its route on
-the flow of commit 8114a03, top to global route on commit c4f1ebb; later
-commits change neither), with the slice's outline 4% larger, global-route repair in
-rounds, two rounds of the detailed router and a new ECO stage. It routed
-the slice to 13,599 router violations (47,598 after one round in run
-20); sign-off's placement, routing, slack and electrical checks on that
-routed database give 12,281 routing markers, setup -31.2 ps (func) and
--88.8 ps (mbist) into the banks' write data with hold met everywhere, and
-947 pins over the slew limit. Its ECO stage, the top's route and full
-sign-off runs of both levels did not end within the run
-(`runs/23_two_rounds_eco.rst`, which also records the top tree's cloned
-clock gate and its fix). Where a figure below names no run, it comes from
-run 20 or run 22. The flow confirms each stage by the content hashes of
-its inputs, so a `make` from this commit rebuilds run 23's layout, not
-run 20's or 22's.
+Run 23 rebuilt both levels from an empty folder with the slice's outline
+4% larger, global-route repair in rounds, two rounds of the detailed
+router in the slice and the ECO stage (`runs/23_two_rounds_eco.rst`).
+The flow confirms each stage by the content hashes of its inputs. A
+`make` from this commit rebuilds run 23's slice route and run 24's top
+route; it reruns the slice's ECO stage, whose script has changed since
+run 24 ran it (the retry after DRT-1231, which the slice's run did not
+reach).
 
 Closed:
 
@@ -74,32 +79,37 @@ Closed:
   handshake of slice 7 (top mutant 107) on a 500 MHz configuration clock.
   At the specified 250 MHz the loss can't occur, since a commit is taken
   within 26 core cycles and the next one arrives at least 28 later.
-- Both levels placed, routed for one round, filled and streamed to GDS
-  with all 48 SRAMs (runs 20 and 22). The slice's sign-off passes lock,
-  design, bench, coverage, mutants, gatesim (every bench run, MBIST
-  included, on the final netlist), size, equiv, rtl, structure,
-  crossings, placement, macros, grid, power, parasitics, corners, sdc,
-  constrained, exceptions and goals (21 checks).
-- The top's sign-off passes size, structure, design, equiv, bench,
-  crossings, coverage, placement, rtl, gatesim, parasitics, corners,
-  power, grid, macros, exceptions, constrained, sdc and mutants (run 20;
-  the second attempt on the same database, run 21, passed those of them
-  that reported before it was stopped).
-- IR drop at the top meets its 1.9% on both rails: VSS 1.59% and VDD
-  1.15% (runs 21 and 22), since the two bump arrays were centred on the
-  die and each rail got 22 columns by 8 rows. The hierarchical drop (top
+- Both levels placed, routed, filled and streamed to GDS with all 48
+  SRAMs (runs 20 and 22 after one router round; the slice of run 24
+  after two rounds and its ECO stage). The slice's full sign-off on run
+  24's final database passes lock, design, bench, coverage, mutants,
+  gatesim (every bench run, MBIST included, on the final netlist), size,
+  equiv, rtl, structure, crossings, placement, macros, grid, power,
+  parasitics, corners, sdc, constrained, exceptions and goals (21
+  checks), as in run 20.
+- The top's sign-off passes lock, size, structure, design, equiv, bench,
+  crossings, coverage, placement, rtl, gatesim, grid, macros, parasitics,
+  corners, power, mutants, exceptions, constrained, sdc and goals on run
+  24's one-round route before its ECO stage (21 checks, through a scratch
+  copy of its configuration; routing, DRC and LVS left out of that run).
+- IR drop at the top met its 1.9% on both rails in runs 21 and 22 (VSS
+  1.59%, VDD 1.15%), since the two bump arrays were centred on the die
+  and each rail got 22 columns by 8 rows; run 24 reads VDD 1.24% and
+  misses on VSS (see Open). The hierarchical drop (top
   drop at each slice plus the slice's own) is at most 2.216% on VDD and
   2.000% on VSS against 2.4% (`make hier-ir`, run 22). The maps are
-  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 22) and
-  `txs_slice_ir_VDD.png` and `txs_slice_ir_VSS.png` (run 20), made by
+  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 24, the
+  top's one-round route) and `txs_slice_ir_VDD.png` and
+  `txs_slice_ir_VSS.png` (run 24, the slice's final database), made by
   `make ir-maps` from sign-off's `ir/` folders: blue is no drop, red the
   limit and magenta over it; the bar below each map runs from no drop to
   the limit, then over it.
-- Port skew at the top passes (25.4 ps at SS against 55.6 ps), and so does
-  setup in every mode (+16.9 ps at SS), and every port meets a buffer
-  (run 22).
+- Port skew passes at both levels: the top's port registers lie within
+  37.9 ps of their mean arrival at SS against 55.6 ps, the slice's within
+  37.9 ps (run 24; the slice missed at 87 ps in run 20). Every port of
+  the top meets a buffer (runs 22 and 24).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
-  cycles, run 20) and the top's 9 chains with eight slices, through its
+  cycles, runs 20 and 24) and the top's 9 chains with eight slices, through its
   port buffers (34,204 cycles, run 22). The SLVT share is 4.1% of the
   chip's standard cells (run 20).
 - The project's own checks exist and each rejects its bad case: scan
@@ -110,8 +120,11 @@ Closed:
 Open (each miss is also a row of `signoff/pending`):
 
 - Routing: two router rounds leave 13,599 violations in the slice (run
-  23; sign-off's checker reads 12,281 markers, 5,511 of them end-of-line
-  keep-outs and 2,635 shorts, mostly on M2 and M3). One round left
+  23), and the ECO stage's one round on them 16,968 (run 24): it reworks
+  the whole block from the router's first-round settings. Sign-off's
+  checker reads 14,613 markers on that final slice (6,221 end-of-line
+  keep-outs, 3,758 shorts, 2,304 metal spacing, mostly on M2 and M3). The
+  top's one round leaves 41,347 (run 24). One round left
   47,598 in the slice (run 20) and 52,466 in the top (run 22), mostly M2
   end-of-line keep-outs, shorts and cut spacing where pins are reached. The top's lie within
   15 um of the slices' spine edges, where each slice has 1,313 M5 pins in
@@ -119,18 +132,30 @@ Open (each miss is also a row of `signoff/pending`):
   without reducing them (run 21). A slice route with no limit still held
   about 10,000 violations in its third round after 2.3 hours (run 17).
   The slice needs more signal layers or fewer cells to route clean.
-- Slice sign-off (run 20): routing, LVS (2,398 shorts), DRC (13 of 16
-  rule items), slack (setup -25.9 ps, hold -15.7 ps), electrical (665
-  pins over the slew limit), clocks (port skew 87 ps against 55.6 ps) and
-  IR drop (1.30% on VSS against the slice's 0.5%) are open. The drop
-  gathers in the channel between the bank columns and at the banks' pin
-  edges (`doc/images/txs_slice_ir_VSS.png`). The slice draws 62.7 mW at
-  the workload, 38.1 mW of it in the SRAMs.
-- Top sign-off (run 22): slack (hold -33.5 ps at FF on `egress0_tready`
-  into slice 0's pin, 28 endpoints; setup passes), electrical (875 pins
-  over the slew limit on long spine nets) and clocks (clock slew 171 ps
-  at TT against 60 ps on completion-column flops) are open. The top draws
-  573.9 mW with each slice at the 62.7 mW of its own run.
+- Slice sign-off (run 24, after its ECO stage): routing, LVS (791
+  shorts; 2,398 in run 20), DRC (10 of 13 rule items, 696 markers beside
+  the east banks), slack (setup -45.4 ps in func and -15.4 ps in mbist
+  at SS into the banks' write data; hold met, +8.7 ps at FF),
+  electrical (931 pins over the slew limit at SS, 5 over capacitance,
+  15 ports that meet logic with no buffer), clocks (clock slew 150.2 ps
+  at TT on 2 flops against 60 ps) and IR drop (1.41% on VDD against the
+  slice's 0.5%) are open. The ECO stage repairs timing only: it met setup
+  on the global route's estimate of the nets that it reroutes and lost
+  it after its router round. The drop gathers in the channel between the
+  bank columns and at the banks' pin edges
+  (`doc/images/txs_slice_ir_VDD.png`). The slice draws 63.3 mW at the
+  workload, 38.1 mW of it in the SRAMs (run 24).
+- Top sign-off (run 24, one-round route before its ECO stage): slack
+  (setup -13.5 ps at SS; hold -69.7 ps at SS and -53.9 ps at FF on 354
+  to 618 endpoints, slice 5's read-request outputs into the arbiter's skid
+  registers), electrical (643 pins over the slew limit at SS), clocks
+  (clock slew 103.8 ps at TT against 60 ps on 39 completion-column
+  flops; 171 ps in run 22), IR (VSS 1.902% against 1.9% at a completion
+  fan-out clock buffer on the die's west edge) and levels (the slice's
+  run is OPEN) are open. The ECO stage's repair read the same -13.5 and
+  -69.7 ps and met both on the global route's estimate; its routed
+  database has not reached sign-off. The top draws 580.2 mW with each
+  slice at the 63.3 mW of its own run.
 - The top's routing and LVS have no result: the layout trace grew to
   103 GB in 63 minutes in a full run and past 36 GB in 16 minutes in an
   LVS run of its own (run 21), as in run 20. DRC on its own (run 20's
