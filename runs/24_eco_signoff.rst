@@ -189,3 +189,112 @@ corners, power, mutants, exceptions, constrained, sdc, goals).
 Power is 580.2 mW (506.7 mW of it in the slices as their own run gives
 them). The IR miss is new (run 22: 1.59% on VSS at 573.9 mW); it is a
 row of the pending list from this run.
+
+6. The rows marked 'tool:'
+==========================
+
+Both rows were tried again on the top's one-round route, each check on
+its own through the scratch configuration of section 5, under a memory
+guard that stops the run above a set size (resident and swap of the
+sign-off process and its children, sampled each minute).
+
+- ``--only routing`` (two jobs) ended in 5,478 s and held at most 13 GB:
+  34 of 38 items fail with 41,473 markers (14,596 end-of-line
+  keep-outs, 14,458 shorts, 5,019 metal spacing, 3,847 cut spacing,
+  3,186 end-of-line spacing, 346 cut shorts, 21 corner spacing; by
+  layer M2 15,062, M4 11,888, M3 7,054, V4 2,421, M5 2,247), and the
+  trace finds 10,129 shorts and no open net among 53,348 signal nets.
+  In runs 20 and 21 the same check outgrew this machine's memory without
+  a result. The row ``txs_top:routing`` therefore no longer begins with
+  'tool:' and carries these figures.
+- ``--only lvs`` (four jobs): see section 6.1.
+
+6.1 LVS of the top
+------------------
+
+``--only lvs`` (four jobs, started at 23:20) wrote the layout export and
+its routing trace folder and then grew at about 1 GB a minute: 27 GB
+after 29 minutes, 36 GB after 34, 45 GB resident with 10 GB in swap
+after 48, and 62 GB (44 GB resident, 17 GB in swap) after 49 minutes,
+when the guard stopped it. It gave no result, as in run 21 (stopped at
+36 GB after 16 minutes), so ``txs_top:lvs`` keeps its 'tool:' reason
+with this run's figures. The routing check's trace, which did end,
+stands in for connectivity (no open net, 10,129 shorts); the route's
+shorts very likely weigh on the LVS trace too, which was not examined.
+
+7. Own checks
+=============
+
+Run on the slice's final database (section 2) and the top's one-round
+route (section 5): the hierarchical checks read the slice's sign-off
+folder and the scratch sign-off folder of the top (``HIER_TOP_DIR`` and
+``HIER_TOP_ODB`` set on the command line), and the top's scan shift
+reads the scratch database.
+
+.. table:: Own checks, run 24
+
+   ===================  ======  =================================================
+   Check                Result  Figures
+   ===================  ======  =================================================
+   scan-shift-slice     PASS    8 chains, 4,112 cycles, 164 s
+   reset-x              PASS    slice and top RTL, and the slice's final netlist
+                                (7 outputs known from core cycle 4 of reset)
+   flat-timing          FAIL    18 items: setup -47.0 ps at SS in func inside
+                                slice 2 (staging queue into bank 2's write data)
+                                and -16.6 ps from the completion column into
+                                slice 6's staging input; hold -79.4 ps at SS and
+                                -60.8 ps at FF from the slices' read-request
+                                outputs into the arbiter's skid registers; one
+                                unconstrained endpoint in shift
+                                (``column_rst_n[1]_reg/D``); 527 to 659 s a
+                                session
+   clock-figures        FAIL    26 items: slice pins 324.0 to 352.2 ps after the
+                                port (300 ps), slice flops 254 to 427.6 ps after
+                                their pin (270 ps; skew 173.2 ps against 80 ps),
+                                slice memories 249 to 309 ps, spine flops 627.5
+                                to 762.2 ps, latest flop 779.8 ps (595 ps), skew
+                                201.7 ps across the hierarchy (100 ps)
+   slvt-share           PASS    slice 4.09%, top 3.96%, chip 4.08% (35%)
+   utilization          PASS    slice 56.59% (54% within 3 points); top 64.27%
+   hier-ir              FAIL    VDD: top 1.049 to 1.106% at the slices plus the
+                                slice's 1.410%, worst 2.516% at slice 3 (2.4%);
+                                VSS: at most 1.794% (slice 0), passes
+   scan-shift-top       SCAN_TOP_PLACEHOLDER
+   ===================  ======  =================================================
+
+The hierarchical drop fails on VDD because the slice's own VDD drop rose
+from 1.14% (run 20) to 1.41%; the top's drop at each slice is about 1.1%
+on VDD, as in run 22.
+
+8. Pictures
+===========
+
+``flow/gds_image.py`` drew the routed slice from its final GDS
+(``doc/images/txs_slice_gds.png``) and the routed top from the scratch
+GDS of section 5 (``doc/images/txs_top_gds.png``, with ``build`` set to
+the scratch folder). ``make ir-maps TOP_IR=build/signoff/txs_top_route/ir``
+drew the four IR maps from the slice's sign-off folder and the top's
+scratch sign-off folder. The placed pictures stay run 23's.
+
+9. Not done in this run, and what comes next
+============================================
+
+- The top's ECO stage ended without a database (section 4), so the top
+  has no final GDS from the flow, and its full ``signoff run`` on its
+  own configuration was not made; sections 5 and 6 judge the route
+  stage's database instead. Next: find every pin without an access
+  point before the ECO stage's router starts (the router's pin access
+  run on its own, then each such pin's net taken up), or keep the
+  repairs away from the pins beside them.
+- The ECO stage's router round raised the slice's count from 13,599 to
+  16,968, and its repair left the slews alone. Next: ``repair_design``
+  in the ECO stage before timing repair, and a router round that keeps
+  the earlier rounds' result (the router here starts every run from its
+  first-round settings).
+- The slice's setup miss (-45.4 ps) sits on nets that the ECO rerouted
+  with long detours: the write data into the banks, driven by ``AO21x1``
+  and ``NAND2x1`` cells, with 375 and 410 ps of slew.
+- DRC of the top was not run on run 24's layout; its row keeps run 21's
+  figures.
+- The top's scan shift ran on the scratch database of section 5, so the
+  ECO stage's hold buffers on the scan paths are not in it.

@@ -73,3 +73,10 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 23k,txs_top,128,global route,50101,11.0,0,2.2,9,,9564,64.3,23_two_rounds_eco.rst
 23l,txs_top,128,route stopped in its first round,,,,,,,,,23_two_rounds_eco.rst
 23m,txs_top,128,one-round route in a scratch folder stopped (first start lacked its report; second stopped at 30% of its round),,,,,,,,,23_two_rounds_eco.rst
+24a,txs_slice,128,eco (flow's timing after its router round; router violations),64785,-45.4,-105.0,8.7,,16968,11445,56.6,24_eco_signoff.rst
+24b,txs_slice,128,full sign-off on the final database (routing markers),64785,-45.4,-80.5,8.7,,14613,11445,56.6,24_eco_signoff.rst
+24c,txs_top,128,route (one round; violations in the router's report),50101,13.9,0,-92.4,,41347,9564,64.3,24_eco_signoff.rst
+24d,txs_top,128,eco stopped by DRT-1231 in three router starts,,,,,,,,,24_eco_signoff.rst
+24e,txs_top,128,sign-off of the one-round route without routing drc and lvs (scratch configuration),50101,-13.5,-24.4,-69.7,,,9564,64.3,24_eco_signoff.rst
+24f,txs_top,128,sign-off routing check alone on the one-round route (markers),50101,,,,,41473,9564,64.3,24_eco_signoff.rst
+24g,txs_top,128,sign-off lvs alone stopped by a memory guard at 62 GB,,,,,,,,,24_eco_signoff.rst

@@ -36,12 +36,14 @@ other than routing, DRC and LVS ran on that database through a scratch
 copy of the top's configuration that points at it: 21 of them pass,
 slack (hold -69.7 ps), electrical, clocks and levels are open, and IR
 fails on VSS by 0.002 points (1.902% against 1.9%), a new row of the
-pending list. Sign-off's routing check of the top was tried again
-(rows beginning 'tool:'); see Open. The top's ECO stage stopped in its
-first start with a pin that the router could not reach (DRT-1231), and
-its second start, with that net's wires taken up, was still routing
-when these figures were written, so the top's final database has not
-reached sign-off. The slice's stages ran on the sources of commit 6f88fb3
+pending list. Sign-off's routing check of the top, which had
+outgrown this machine's memory in runs 20 and 21, ended on its own in
+91 minutes (34 of 38 items fail, 41,473 markers), so its row is an
+ordinary open row now; the top's LVS grew past 62 GB in 49 minutes and
+was stopped, so it stays the one row beginning 'tool:'. The top's ECO stage met timing on the
+global route's estimate, but its router stopped three times, each time
+on another pin without an access point (DRT-1231), so the top has no
+final database from it and its ECO has not reached sign-off. The slice's stages ran on the sources of commit 6f88fb3
 (its ECO stage) and the top's route on commit 94cc5f5; the own checks'
 figures come from run 24 where it is named.
 
@@ -96,8 +98,9 @@ Closed:
   1.59%, VDD 1.15%), since the two bump arrays were centred on the die
   and each rail got 22 columns by 8 rows; run 24 reads VDD 1.24% and
   misses on VSS (see Open). The hierarchical drop (top
-  drop at each slice plus the slice's own) is at most 2.216% on VDD and
-  2.000% on VSS against 2.4% (`make hier-ir`, run 22). The maps are
+  drop at each slice plus the slice's own) was at most 2.216% on VDD and
+  2.000% on VSS against 2.4% in run 22; in run 24 it fails on VDD (see
+  Open). The maps are
   `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 24, the
   top's one-round route) and `txs_slice_ir_VDD.png` and
   `txs_slice_ir_VSS.png` (run 24, the slice's final database), made by
@@ -110,8 +113,8 @@ Closed:
   the top meets a buffer (runs 22 and 24).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
   cycles, runs 20 and 24) and the top's 9 chains with eight slices, through its
-  port buffers (34,204 cycles, run 22). The SLVT share is 4.1% of the
-  chip's standard cells (run 20).
+  port buffers (34,204 cycles, run 22). The SLVT share is 4.08% of the
+  chip's standard cells (run 24).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
@@ -156,12 +159,20 @@ Open (each miss is also a row of `signoff/pending`):
   -69.7 ps and met both on the global route's estimate; its routed
   database has not reached sign-off. The top draws 580.2 mW with each
   slice at the 63.3 mW of its own run.
-- The top's routing and LVS have no result: the layout trace grew to
-  103 GB in 63 minutes in a full run and past 36 GB in 16 minutes in an
-  LVS run of its own (run 21), as in run 20. DRC on its own (run 20's
-  layout, 902 of 4,510 windows): 21 of 24 rule items fail with 11,461
-  markers, mostly M4 bends and spacing and V4 spacing at the spine's
-  north edge in front of slice 1's pins.
+- The top's routing check has a result again (run 24: it ran on its own
+  in 91 minutes at two jobs and held at most 13 GB, where runs 20 and 21
+  outgrew this machine's memory): 34 of 38 items fail with 41,473
+  markers on the one-round route (14,596 end-of-line keep-outs, 14,458
+  shorts) and 10,129 shorts in its trace; no net is open. LVS of the top
+  has no result: run on its own it grew past 62 GB in 49 minutes and was
+  stopped by a memory guard (run 24; 36 GB in 16 minutes in run 21), so
+  its row begins 'tool:' as sign-off that can't serve the design on this
+  machine. The routing check's trace stands in for connectivity (no open
+  net, 10,129 shorts); the command itself was not changed or worked
+  round. DRC
+  on its own (run 20's layout, 902 of 4,510 windows): 21 of 24 rule
+  items fail with 11,461 markers, mostly M4 bends and spacing and V4
+  spacing at the spine's north edge in front of slice 1's pins.
 - Slice views: until run 21 the views were timed without wires (the
   extracted parasitics never reached the timer), so run 20's top sign-off
   saw the slices' outputs 47 to 185 ps early and their inputs' hold
@@ -172,13 +183,24 @@ Open (each miss is also a row of `signoff/pending`):
   to 771.7 ps after the tree against 595 ps of insertion and 100 ps of
   skew across the hierarchy (run 21). The south slice pins are 668 um of
   route from the port, so the trunk alone takes about 360 ps.
-- Own checks (run 21's top with run 20's slice): flat timing fails with
-  setup -43.5 ps at SS (slice 4's staging queue into the spine's
-  read-request skid register) and hold -36.9 ps at FF (`egress0_tready`
-  into slice 0), and one unconstrained endpoint in shift; clock figures
-  fail on every limit (slice pins 327.6 to 400.0 ps after the port, 790.3
-  ps to the latest flop, 206.5 ps of skew across the hierarchy). The
-  slice's utilization is 58.82% against 54% within 3 points (run 20).
+- Own checks (run 24: the slice's final database eight times in the
+  top's one-round route before its ECO stage): flat timing fails with
+  setup -47.0 ps at SS inside slice 2 (its staging queue into bank 2's
+  write data, as in the slice's own sign-off) and -16.6 ps from the
+  spine's completion column into slice 6's staging input, hold -79.4 ps
+  at SS and -60.8 ps at FF from the slices' read-request outputs into
+  the arbiter's skid registers (the top's hold miss before its ECO
+  stage), and one unconstrained endpoint in shift
+  (`column_rst_n[1]_reg/D`, as in run 21); clock figures fail on every
+  limit (slice pins 324.0 to 352.2 ps after the port against 300 ps,
+  slice flops up to 427.6 ps after their pin against 270 ps with 173.2
+  ps of skew against 80 ps, 779.8 ps to the latest flop against 595 ps
+  and 201.7 ps of skew across the hierarchy against 100 ps); the
+  hierarchical drop fails on VDD (top 1.106% at slice 3 plus the slice's
+  1.410%, 2.516% against 2.4%) and passes on VSS (1.794%). The slice's
+  utilization passes (56.59% against 54% within 3 points), and so do the
+  SLVT share (4.08% of the chip's cells) and the slice's scan shift and
+  reset checks (run 24).
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
@@ -203,17 +225,17 @@ models, so they are estimates.
 | Slice throughput, power virus | 1,000 words per kilocycle | 1,000 | slice bench `test=workload` |
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,486 routed | runs 08, 23 |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 51,316 routed | runs 21, 22 |
-| Slice utilization | 54% | 52.9% placed, 56.5% at global route (run 23); 55.1% placed, 58.8% routed on the smaller outline (run 20) | runs 23, 20 |
-| Slice setup and hold | met in every mode | setup -31.2 ps (func) and -88.8 ps (mbist), hold met, at sign-off after two router rounds before the ECO stage (run 23); setup -25.9 ps, hold -15.7 ps after one round (run 20) | runs 23, 20 |
-| Top setup and hold | met in every mode | setup +16.9 ps, hold -33.5 ps at sign-off after one router round (slices as their views, now with wires) | run 22 |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.30% (VSS) and 1.14% (VDD), top 1.59% (VSS) and 1.15% (VDD), hierarchy 2.216% (VDD, slice 3) at virus power | runs 20, 22 |
-| Clock skew | 80 ps in a slice, 100 ps across | 109.3 ps in the slice after its tree (run 23; 86.9 ps in run 17b), 127 ps at sign-off (run 20); spine 659.1 to 778.3 ps after the tree (run 23); 206.5 ps across, flat (run 21) | runs 23, 17b, 20, 21 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 365.9 ps inside the slice (run 23; 352.0 ps in run 17b), 778.3 ps to the latest spine flop after the tree (run 23), 790.3 ps to the latest flop, flat (run 21) | runs 23, 17b, 21 |
-| Slice power at the workload | about 57 mW planned | 62.7 mW (38.1 mW SRAM) | run 20 |
-| Chip power at the workload | about 530 mW planned | 573.9 mW (eight slices at 62.7 mW) | run 22 |
-| SLVT share | 35% of cells | 4.1% slice, 4.0% top, 4.1% chip | run 20 (`make slvt-share`) |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,785 in the final database | runs 08, 24 |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,101 routed | runs 21, 24 |
+| Slice utilization | 54% | 56.59% in the final database (`make utilization`, run 24); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 24, 23, 20 |
+| Slice setup and hold | met in every mode | setup -45.4 ps (func) and -15.4 ps (mbist), hold met (+8.7 ps at FF), at sign-off after the ECO stage (run 24); setup -31.2 ps and -88.8 ps before it (run 23) | runs 24, 23 |
+| Top setup and hold | met in every mode | setup -13.5 ps, hold -69.7 ps at sign-off on the one-round route before the ECO stage (run 24); setup +16.9 ps, hold -33.5 ps (run 22) | runs 24, 22 |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS), top 1.902% (VSS) and 1.24% (VDD), hierarchy 2.516% (VDD, slice 3) at virus power (run 24); run 22: top 1.59% (VSS), hierarchy 2.216% | runs 24, 22 |
+| Clock skew | 80 ps in a slice, 100 ps across | 173.2 ps in the slice and 201.7 ps across, flat at SS (`make clock-figures`, run 24); 164.3 ps in the slice at sign-off (run 24); 109.3 ps in the slice after its tree (run 23) | runs 24, 23 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 779.8 ps to the latest flop, slice pins at 324.0 to 352.2 ps and slice flops up to 427.6 ps after their pin, flat at SS (run 24); 365.9 ps inside the slice after its tree (run 23) | runs 24, 23 |
+| Slice power at the workload | about 57 mW planned | 63.3 mW (38.1 mW SRAM) | run 24 |
+| Chip power at the workload | about 530 mW planned | 580.2 mW (eight slices at 63.3 mW) | run 24 |
+| SLVT share | 35% of cells | 4.09% slice, 3.96% top, 4.08% chip | run 24 (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 100% and 90% of the control draw | run 19 |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | run 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 98.7% | `signoff run --only coverage` |
