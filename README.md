@@ -178,11 +178,12 @@ Open (each miss is also a row of `signoff/pending`):
   saw the slices' outputs 47 to 185 ps early and their inputs' hold
   requirements up to 108 ps short. The views and the route stage's reports now read the SPEF
   back.
-- Clock figures: slice insertion 352.0 ps against its 270 ps share and
-  slice skew 86.9 ps against 80 ps (run 17); the spine's flops at 623.9
-  to 771.7 ps after the tree against 595 ps of insertion and 100 ps of
-  skew across the hierarchy (run 21). The south slice pins are 668 um of
-  route from the port, so the trunk alone takes about 360 ps.
+- Clock figures: the slice's flops lie 254 to 427.6 ps after its pin
+  against its 270 ps share, with 173.2 ps of skew against 80 ps, and the
+  latest flop 779.8 ps after `clk_core` against 595 ps, with 201.7 ps of
+  skew across the hierarchy against 100 ps (flat at SS, run 24). The
+  south slice pins are 668 um of route from the port, so the trunk alone
+  takes about 360 ps.
 - Own checks (run 24: the slice's final database eight times in the
   top's one-round route before its ECO stage): flat timing fails with
   setup -47.0 ps at SS inside slice 2 (its staging queue into bank 2's
