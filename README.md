@@ -33,19 +33,21 @@ routed slice through the ECO stage, its GDS and final views, and a full
 LVS, DRC, slack, clocks, electrical and IR are open on their rows of
 `signoff/pending`. It routed the top for one round, and sign-off's checks
 other than routing, DRC and LVS ran on that database through a scratch
-copy of the top's configuration that points at it: 21 of them pass,
+copy of the top's configuration that points at it: 21 of them pass;
 slack (hold -69.7 ps), electrical, clocks and levels are open, and IR
 fails on VSS by 0.002 points (1.902% against 1.9%), a new row of the
-pending list. Sign-off's routing check of the top, which had
-outgrown this machine's memory in runs 20 and 21, ended on its own in
-91 minutes (34 of 38 items fail, 41,473 markers), so its row is an
-ordinary open row now; the top's LVS grew past 62 GB in 49 minutes and
-was stopped, so it stays the one row beginning 'tool:'. The top's ECO stage met timing on the
-global route's estimate, but its router stopped three times, each time
-on another pin without an access point (DRT-1231), so the top has no
-final database from it and its ECO has not reached sign-off. The slice's stages ran on the sources of commit 6f88fb3
-(its ECO stage) and the top's route on commit 94cc5f5; the own checks'
-figures come from run 24 where it is named.
+pending list. Sign-off's routing check of the top, which had outgrown
+this machine's memory in runs 20 and 21, ended on its own in 91 minutes
+(34 of 38 items fail, 41,473 markers), so its row is an ordinary open
+row now; the top's LVS grew past 62 GB in 49 minutes and was stopped,
+so it stays the one row beginning 'tool:'. The top's ECO stage met
+timing on the global route's estimate, but its router stopped three
+times, each time on another pin without an access point (DRT-1231), so
+the top has no final database from it and no full sign-off run on its
+own configuration. The slice's ECO stage ran on the sources of commit
+6f88fb3 and the top's route on commit 94cc5f5; the sign-off
+configurations and own checks that run 24 used are unchanged in this
+commit.
 
 Run 22 (slice of run 20, top of run 22) is the last that reached GDS at
 both levels with the older flow. Its top gave DRC on its own (run 21, on
