@@ -109,6 +109,8 @@ on their pending rows.
    ===========  =========================================================
 
 Power is 63.3 mW on the bench's workload (38.1 mW of it in the SRAMs).
+The run's ``--record`` wrote its figures to ``runs/signoff.csv`` (the
+slice's rows; committed with commit 009731e).
 The five ports named under electrical were read in the route stage's
 database as well (``7_final.odb``): each is driven or loaded by logic
 there too, so the missing port buffers are not the ECO stage's doing.
@@ -259,7 +261,10 @@ reads the scratch database.
    hier-ir              FAIL    VDD: top 1.049 to 1.106% at the slices plus the
                                 slice's 1.410%, worst 2.516% at slice 3 (2.4%);
                                 VSS: at most 1.794% (slice 0), passes
-   scan-shift-top       SCAN_TOP_PLACEHOLDER
+   scan-shift-top       PASS    9 chains with eight slices, 34,204 cycles, 788 s
+                                (a first start stopped when the linker died with
+                                a bus error while the LVS run of section 6.1
+                                held the machine's memory; run again after it)
    ===================  ======  =================================================
 
 The hierarchical drop fails on VDD because the slice's own VDD drop rose

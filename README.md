@@ -115,7 +115,7 @@ Closed:
   the top meets a buffer (runs 22 and 24).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
   cycles, runs 20 and 24) and the top's 9 chains with eight slices, through its
-  port buffers (34,204 cycles, run 22). The SLVT share is 4.08% of the
+  port buffers (34,204 cycles, runs 22 and 24). The SLVT share is 4.08% of the
   chip's standard cells (run 24).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
@@ -202,8 +202,8 @@ Open (each miss is also a row of `signoff/pending`):
   hierarchical drop fails on VDD (top 1.106% at slice 3 plus the slice's
   1.410%, 2.516% against 2.4%) and passes on VSS (1.794%). The slice's
   utilization passes (56.59% against 54% within 3 points), and so do the
-  SLVT share (4.08% of the chip's cells) and the slice's scan shift and
-  reset checks (run 24).
+  SLVT share (4.08% of the chip's cells), the scan shift of both levels
+  and the reset checks (run 24).
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
