@@ -60,8 +60,9 @@ nine threads):
    ==============================  ====================================
 
 The router's single ECO round did not keep the two-round route's count:
-it reworked the whole block from its first-round settings and ended at
-16,968 violations, against 13,599 before. The setup repair had met
+the router ran it as its first round (iteration 0, whose progress
+lines cover the whole block) and ended at 16,968 violations, against
+13,599 before; why the count rose was not examined further. The setup repair had met
 timing with the global route's estimate on the 682 rerouted nets; after
 the round the worst path (``u_staging.queue_valid[2]_reg`` into bank 2's
 write data) ends in an ``AO21x1`` and a ``NAND2x1`` that drive 38.1 fF
@@ -113,7 +114,8 @@ The run's ``--record`` wrote its figures to ``runs/signoff.csv`` (the
 slice's rows; committed with commit 009731e).
 The five ports named under electrical were read in the route stage's
 database as well (``7_final.odb``): each is driven or loaded by logic
-there too, so the missing port buffers are not the ECO stage's doing.
+there too, so for those five the missing buffer is not the ECO stage's
+doing; the other ten were not read.
 
 4. Top route and ECO stage
 ==========================
@@ -294,10 +296,9 @@ scratch sign-off folder. The placed pictures stay run 23's.
 - The ECO stage's router round raised the slice's count from 13,599 to
   16,968, and its repair left the slews alone. Next: ``repair_design``
   in the ECO stage before timing repair, and a router round that keeps
-  the earlier rounds' result (the router here starts every run from its
-  first-round settings).
-- The slice's setup miss (-45.4 ps) sits on nets that the ECO rerouted
-  with long detours: the write data into the banks, driven by ``AO21x1``
+  the earlier rounds' result (the router ran the ECO's round as its
+  iteration 0).
+- The slice's setup miss (-45.4 ps) sits on the write data into the banks, driven by ``AO21x1``
   and ``NAND2x1`` cells, with 375 and 410 ps of slew.
 - DRC of the top was not run on run 24's layout; its row keeps run 21's
   figures.

@@ -125,8 +125,8 @@ Closed:
 Open (each miss is also a row of `signoff/pending`):
 
 - Routing: two router rounds leave 13,599 violations in the slice (run
-  23), and the ECO stage's one round on them 16,968 (run 24): it reworks
-  the whole block from the router's first-round settings. Sign-off's
+  23), and the ECO stage's one round on them 16,968 (run 24): the router
+  runs it as its first round (iteration 0) over the whole block. Sign-off's
   checker reads 14,613 markers on that final slice (6,221 end-of-line
   keep-outs, 3,758 shorts, 2,304 metal spacing, mostly on M2 and M3). The
   top's one round leaves 41,347 (run 24). One round left
