@@ -40,6 +40,19 @@ sources.
 2. Slice ECO stage
 ==================
 
+Three earlier starts decided the changes of section 1 (rows 24h, 24i
+and 24k of ``runs.csv``). The first (commit 94cc5f5) read the route SPEF
+with over 1,000 STA-1652 warnings and was stopped right after, once the
+warnings were seen; a session on the same database with the nets renamed
+then read -88.8 ps where the flow had read +3.1 ps. The second (commit
+2e7df48, hold repair first) found 296 hold and 50 setup endpoints and
+stopped with RSZ-0074 in setup repair. The third (commit eafbc87, setup
+first, a stopped repair caught) stopped the same way on the same net,
+so the stop did not come from the hold buffers; it went on at -53.5 ps,
+repaired hold to +10.0 ps, and was stopped by hand in its router round so
+that commit 6f88fb3 could add setup repair without buffering after such
+a stop. The run below is the fourth start.
+
 ``make slice-eco`` on run 23's routed slice (sources of commit 6f88fb3,
 nine threads):
 
@@ -137,6 +150,9 @@ run 23's globally routed top, beside the slice's ECO stage:
                                    losses of section 1)
    ==============================  ====================================
 
+A first start of the top's ECO stage, from ``make top-gds`` on commit
+6f88fb3 (row 24j), stopped with DRT-1231 on
+``u_test_ctrl.u_core_reset_sync.stage1_reg/SETN`` after the same repair.
 The top's ECO stage (commit 009731e, run through ``flow/stage.sh`` with
 the input list that ``make top-eco`` gives, since ``make`` would first
 have run the slice's ECO stage again for its changed script) renamed

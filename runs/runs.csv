@@ -80,3 +80,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 24e,txs_top,128,sign-off of the one-round route without routing drc and lvs (scratch configuration),50101,-13.5,-24.4,-69.7,,,9564,64.3,24_eco_signoff.rst
 24f,txs_top,128,sign-off routing check alone on the one-round route (markers),50101,,,,,41473,9564,64.3,24_eco_signoff.rst
 24g,txs_top,128,sign-off lvs alone stopped by a memory guard at 62 GB,,,,,,,,,24_eco_signoff.rst
+24h,txs_slice,128,eco first start stopped by hand after reading the route SPEF with STA-1652 losses (on which run 23's ECO read +3.1 ps where sign-off reads -88.8 ps),,,,,,,,,24_eco_signoff.rst
+24i,txs_slice,128,eco second start (hold then setup repair) stopped by RSZ-0074 in setup repair,,,,,,,,,24_eco_signoff.rst
+24j,txs_top,128,eco first start (make top-gds at commit 6f88fb3) stopped by DRT-1231 on a reset synchronizer's SETN,,7.0,,10.0,,,,,24_eco_signoff.rst
+24k,txs_slice,128,eco third start (setup first) stopped by RSZ-0074 then by hand in its router round to add repair without buffering,,-53.5,,10.0,,,,,24_eco_signoff.rst
