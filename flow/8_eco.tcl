@@ -4,10 +4,12 @@
 
 # The top is built on views of the globally routed slice, and both levels
 # are timed at the route stage with extracted wires for the first time. This
-# stage repairs what that timing misses (hold first) on the routed database:
-# the ECO round of 'signoff help closing'. Fill is taken out, the repairs
-# are legalized with every unchanged cell locked, the wires of each net
-# whose pins changed are taken up and the router connects them again.
+# stage repairs what that timing misses on the routed database: the ECO
+# round of 'signoff help closing'. Fill is taken out, slew and capacitance
+# are repaired, then setup and hold; the repairs are legalized with every
+# unchanged cell locked, the wires of each net whose pins changed are taken
+# up (or, with ECO_REROUTE=all, the wires of every signal net) and the router
+# connects them again.
 
 source flow/open.tcl
 source flow/util.tcl
@@ -61,12 +63,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
 }
 
-# Setup comes first. Its rebuffering builds a net's tree from the global
+# Slew and capacitance come first: the route stage's sign-off read 931 slew
+# pins in the slice and 643 in the top (run 24), which timing repair alone
+# leaves. A repair that stops keeps what it changed.
+global_route -start_incremental
+if {[catch {repair_design} message]} {
+  utl::warn FLW 92 "ECO: electrical repair stopped: $message"
+}
+eco_slacks "after electrical repair"
+
+# Setup comes next. Its rebuffering builds a net's tree from the global
 # routes, and on run 23's slice it stopped (RSZ-0074) on a net whose
 # routes reached one of its two pins. A repair that stops keeps what it
 # changed; setup repair then goes on without buffering (sizing, threshold
 # voltage, pin swaps, clones), and the stage routes what both changed.
-global_route -start_incremental
 if {[catch {repair_timing -setup \
               -setup_margin 0.0 \
               -max_passes $setup_repair_passes \
@@ -123,6 +133,22 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# With ECO_REROUTE=all every signal net is routed again from its guides, as
+# the route stage routed it. On run 24's top the router, starting from the
+# routed database, stopped with DRT-1231 on pins of untouched nets with
+# wires, each of which had a preferred access point after pin access (a
+# probe on the legalized database); at the top the route stage itself runs
+# one round from no wires, so a round over all nets costs it no more.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+if {$reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+} elseif {$reroute ne "touched"} {
+  utl::error FLW 93 "ECO: ECO_REROUTE is '$reroute'; it takes touched or all"
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
