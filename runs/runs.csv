@@ -84,3 +84,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 24i,txs_slice,128,eco second start (hold then setup repair) stopped by RSZ-0074 in setup repair,,,,,,,,,24_eco_signoff.rst
 24j,txs_top,128,eco first start (make top-gds at commit 6f88fb3) stopped by DRT-1231 on a reset synchronizer's SETN,,7.0,,10.0,,,,,24_eco_signoff.rst
 24k,txs_slice,128,eco third start (setup first) stopped by RSZ-0074 then by hand in its router round to add repair without buffering,,-53.5,,10.0,,,,,24_eco_signoff.rst
+25a,txs_top,128,eco (every signal net rerouted from its guides; flow's timing after its router round; router violations),53023,-17.2,-35.5,-2.9,,41069,9779.1,64.3,25_top_eco_signoff.rst
+25b,txs_top,128,sign-off on the final database after the eco stage without lvs (routing markers),53023,-17.2,-35.5,-2.9,,41468,9779.1,64.3,25_top_eco_signoff.rst
+25c,txs_top,128,probe of run 24's eco database before its router (pin access alone; no signal pin without an access point),,7.0,,10.0,,,,,25_top_eco_signoff.rst
+25d,txs_slice,128,eco script of commit 832615b up to its router in a scratch folder (flow's estimate; not adopted),,-29.9,,10.0,,,,,25_top_eco_signoff.rst
