@@ -99,8 +99,9 @@ Closed:
 - The top's sign-off on its own configuration passes lock, size,
   structure, design, equiv, bench, crossings, coverage, placement, rtl,
   gatesim, grid, macros, parasitics, corners, power, mutants, exceptions,
-  constrained, sdc and goals on run 25's final database and GDS (21
-  checks; lvs left out of that run).
+  constrained and sdc on run 25's final database and GDS (20 checks;
+  lvs left out of that run, and goals, levels and faults not reached,
+  since the run was stopped during its DRC).
 - IR drop at the top met its 1.9% on both rails in runs 21 and 22 (VSS
   1.59%, VDD 1.15%), since the two bump arrays were centred on the die
   and each rail got 22 columns by 8 rows; runs 24 and 25 read VDD 1.24%
@@ -123,8 +124,8 @@ Closed:
   port buffers (34,204 cycles, runs 22, 24 and 25; run 25's on the final
   top with the ECO stage's hold buffers). The reset check passes on the
   RTL of both levels and on the final netlists of the slice and the top
-  (run 25). The SLVT share is 4.08% of the
-  chip's standard cells (run 24).
+  (run 25). The SLVT share is 4.07% of the
+  chip's standard cells (run 25).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
