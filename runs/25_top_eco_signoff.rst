@@ -250,7 +250,10 @@ placed pictures were not drawn again.
 
 - The top's DRC did not end (section 4): with six jobs shared with the
   routing check each job took about a minute a window. Next: run it on its
-  own with more jobs, as in run 21 (902 windows in 90 minutes).
+  own with more jobs, as in run 21 (902 windows in 90 minutes). A run of
+  ``--only drc`` on its own (twelve jobs) was started after the main run
+  was stopped and was stopped in turn after 22 minutes, still cutting
+  its windows, since it could not end within this run.
 - The top's LVS was not run (section 5).
 - The slice's ECO stage, GDS and views were not rebuilt with the new
   script (section 7); a ``make`` rebuilds them and then the top's ECO
