@@ -7,7 +7,8 @@ Run 25: The Top's ECO Stage, GDS and Sign-off
 =============================================================
 
 Short excerpts of the runs' reports are kept beside this record as
-``25_reports.txt``. Run 25 starts from run 24's build folder: the slice
+``25_reports.txt``, and its rows in ``runs.csv`` are 25a to 25f (the
+stopped DRC run and the slice's LVS probe among them). Run 25 starts from run 24's build folder: the slice
 through its ECO stage, GDS and final views (run 24, sources of commit
 6f88fb3), and the top routed for one round (run 24, commit 94cc5f5).
 The top's stages below ran on the sources of commit 832615b.

@@ -88,3 +88,5 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 25b,txs_top,128,sign-off on the final database after the eco stage without lvs (routing markers),53023,-17.2,-35.5,-2.9,,41468,9779.1,64.3,25_top_eco_signoff.rst
 25c,txs_top,128,probe of run 24's eco database before its router (pin access alone; no signal pin without an access point),,7.0,,10.0,,,,,25_top_eco_signoff.rst
 25d,txs_slice,128,eco script of commit 832615b up to its router in a scratch folder (flow's estimate; not adopted),,-29.9,,10.0,,,,,25_top_eco_signoff.rst
+25e,txs_top,128,sign-off drc alone (twelve jobs) stopped by hand after 22 minutes while cutting its windows,,,,,,,,,25_top_eco_signoff.rst
+25f,txs_slice,128,sign-off lvs alone on run 24's final GDS as a memory probe (one job; 4.5 GB peak in 3 min 48 s),,,,,,,,,25_top_eco_signoff.rst
