@@ -353,11 +353,32 @@ utl::info FLW 69 "$tap_merges cloned tap buffers merged back, $crowd_splits buff
 
 # The builder left some gated leaves long: in run 22 a BUFx24 drove six
 # completion-column flops over 165 um of M5, whose clock slew read 171 ps
-# at TT against 60 ps (35 flops over). Flops of a leaf that spans more than
-# leaf_span are cut by x into groups of at most leaf_group and each group
-# away from the driver gets a buffer of its own at its centre.
+# at TT against 60 ps (35 flops over). In run 25 the flops of a crowd split
+# lay 38 um apart in x and 102 um in y (104.7 ps at TT on
+# cpl_column_data[3564]_reg), and a tap drove a cloned clock gate 202 um
+# away. The sinks of a leaf whose span (x plus y, driver included) is over
+# leaf_span, clock gates among them, are halved along their longer side
+# until each group spans at most leaf_group, and every group gets a buffer
+# of its own at its centre, so that the driver's net carries buffer inputs
+# alone and the flops of one leaf stay one buffer deep.
 set leaf_span  [ord::microns_to_dbu 60.0]
 set leaf_group [ord::microns_to_dbu 40.0]
+proc span_of {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc span_groups {sinks limit} {
+  lassign [span_of $sinks] span_x span_y
+  if {[llength $sinks] < 2 || $span_x + $span_y <= $limit} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [span_groups [lrange $sorted $half end] $limit]]
+}
 set leaf_splits 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -368,40 +389,24 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks [list {*}[iterm_centre $iterm] $iterm]
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} {
+  if {$driver eq "" || [llength $sinks] == 0} {
     continue
   }
-  set xs [lmap sink $sinks {lindex $sink 0}]
-  set ys [lmap sink $sinks {lindex $sink 1}]
   lassign [iterm_centre $driver] driver_x driver_y
-  lappend xs $driver_x
-  lappend ys $driver_y
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $leaf_span} {
+  lassign [span_of [concat $sinks [list [list $driver_x $driver_y $driver]]]] span_x span_y
+  if {$span_x + $span_y <= $leaf_span} {
     continue
   }
-  set groups {}
-  set group  {}
-  foreach sink [lsort -integer -index 0 $sinks] {
-    if {[llength $group] > 0 && [lindex $sink 0] - [lindex $group 0 0] > $leaf_group} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-  foreach group $groups {
+  foreach group [span_groups $sinks $leaf_group] {
     set x [mean [lmap sink $group {lindex $sink 0}]]
     set y [mean [lmap sink $group {lindex $sink 1}]]
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_group} {
-      continue
-    }
+    set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
     incr leaf_splits
-    delay_pins [lmap sink $group {lindex $sink 2}] clock_leaf_split_$leaf_splits BUFx4_ASAP7_75t_SL $x $y
+    delay_pins [lmap sink $group {lindex $sink 2}] clock_leaf_split_$leaf_splits $master $x $y
   }
 }
 utl::info FLW 67 "$leaf_splits leaf buffers on clock leaves longer than [um $leaf_span] um"
@@ -551,13 +556,40 @@ if {$spine_mean < $slice_mean} {
   set chain_buffer $trunk_buffer
 }
 
+# A buffer that leaves the two means further apart than before is taken
+# out again: with 11.3 ps between them, one delay buffer of about 29 ps
+# put the spine 18.7 ps late, and every spine flop 29 ps later.
+proc undo_delay {buffer} {
+  set input  [[$buffer findITerm A] getNet]
+  set output [output_net $buffer]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
 set chain_count 0
 while {abs($slice_mean - $spine_mean) > 10.0 && [lindex [means] $early_index] < [lindex [means] [expr {1 - $early_index}]] && $chain_count < 40} {
+  set gap [expr {abs($slice_mean - $spine_mean)}]
   incr chain_count
-  delay_pins $early_pins clock_balance_$chain_count $chain_buffer $centre_x $centre_y
+  set buffer [delay_pins $early_pins clock_balance_$chain_count $chain_buffer $centre_x $centre_y]
   estimate_parasitics -placement
   sta::find_timing
   lassign [means] slice_mean spine_mean
+  set after [expr {abs($slice_mean - $spine_mean)}]
+  if {$after > $gap} {
+    undo_delay $buffer
+    incr chain_count -1
+    estimate_parasitics -placement
+    sta::find_timing
+    lassign [means] slice_mean spine_mean
+    utl::info FLW 58 [format "balance buffer taken out again: it left the means %.1f ps apart against %.1f ps" $after $gap]
+    break
+  }
 }
 detailed_placement
 estimate_parasitics -placement
