@@ -76,11 +76,13 @@ SLICE_DROUTE_END_ITER ?= 1
 TOP_DROUTE_END_ITER   ?= 0
 
 # The slice's ECO stage keeps the wires of untouched nets and runs one
-# router round from the routed database. The top's routes every signal net
+# router round from the routed database, with no electrical repair
+# (SLICE_ECO_ELECTRICAL=0; see 8_eco.tcl). The top's routes every signal net
 # again from its guides (ECO_REROUTE=all; see 8_eco.tcl), one round as in
 # its route stage, and runs alone, so it takes twelve threads. The settings
 # of $(9) come after those of $(6) and the thread count, and so win.
 SLICE_ECO_DROUTE_END_ITER ?= 0
+SLICE_ECO_ELECTRICAL      ?= 0
 TOP_ECO_DROUTE_END_ITER   ?= 0
 TOP_ECO_REROUTE           ?= all
 TOP_ECO_THREADS           ?= 12
@@ -91,5 +93,5 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER)))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL)))
 $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS)))
