@@ -90,3 +90,16 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 25d,txs_slice,128,eco script of commit 832615b up to its router in a scratch folder (flow's estimate; not adopted),,-29.9,,10.0,,,,,25_top_eco_signoff.rst
 25e,txs_top,128,sign-off drc alone (twelve jobs) stopped by hand after 22 minutes while cutting its windows,,,,,,,,,25_top_eco_signoff.rst
 25f,txs_slice,128,sign-off lvs alone on run 24's final GDS as a memory probe (one job; 4.5 GB peak in 3 min 48 s),,,,,,,,,25_top_eco_signoff.rst
+26a,txs_slice,128,place (rebuilt from an empty folder; as run 23),57997,42.5,0,-10.0,,,10175.8,52.9,26_rebuild_signoff.rst
+26b,txs_slice,128,cts (as run 23),64106,3.7,0,7.9,,,11394.8,56.4,26_rebuild_signoff.rst
+26c,txs_slice,128,global route (as run 23),64486,-4.6,-4.6,5.2,0,,11423.0,56.5,26_rebuild_signoff.rst
+26d,txs_slice,128,route (two rounds in 61 min; router violations; as run 23),64486,3.1,0,-39.1,,13599,11423.0,56.5,26_rebuild_signoff.rst
+26e,txs_slice,128,eco with electrical repair first (script of commit 832615b; flow's timing after its router round; router violations),65884,-827.3,-29448.5,-2.5,,32589,11534.8,56.9,26_rebuild_signoff.rst
+26f,txs_slice,128,eco without electrical repair up to its router in a scratch folder (flow's estimate; run 24's repair),,1.0,,10.0,,,,,26_rebuild_signoff.rst
+26g,txs_top,128,place (as run 23),39575,-10.1,-11.8,-9.8,,,8024.0,63.9,26_rebuild_signoff.rst
+26h,txs_top,128,cts (as run 23),49937,18.4,0,-27.9,,,9551.1,64.3,26_rebuild_signoff.rst
+26i,txs_top,128,global route (as run 23),50101,11.0,0,2.2,9,,9564.2,64.3,26_rebuild_signoff.rst
+26j,txs_top,128,route (one round in 38 min; router violations; as run 24),50101,13.9,0,-92.4,,41347,9564.2,64.3,26_rebuild_signoff.rst
+26k,txs_top,128,eco first start stopped after hold repair (its script edited in the checkout while it ran),,,,,,,,,26_rebuild_signoff.rst
+26l,txs_top,128,eco (every signal net rerouted; flow's timing after its router round; router violations),52883,-42.5,-83.5,-3.6,,41040,9768.9,64.3,26_rebuild_signoff.rst
+26m,txs_top,128,global route on the clock leaves of commit 3b6acc2 in a scratch folder (not routed),50378,-8.9,-8.9,5.0,7,,9592.2,64.3,26_rebuild_signoff.rst
