@@ -95,7 +95,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 26c,txs_slice,128,global route (as run 23),64486,-4.6,-4.6,5.2,0,,11423.0,56.5,26_rebuild_signoff.rst
 26d,txs_slice,128,route (two rounds in 61 min; router violations; as run 23),64486,3.1,0,-39.1,,13599,11423.0,56.5,26_rebuild_signoff.rst
 26e,txs_slice,128,eco with electrical repair first (script of commit 832615b; flow's timing after its router round; router violations),65884,-827.3,-29448.5,-2.5,,32589,11534.8,56.9,26_rebuild_signoff.rst
-26f,txs_slice,128,eco without electrical repair up to its router in a scratch folder (flow's estimate; run 24's repair),,1.0,,10.0,,,,,26_rebuild_signoff.rst
+26f,txs_slice,128,eco without electrical repair in a scratch folder: its repair before the router (flow's estimate; as run 24),,1.0,,10.0,,,,,26_rebuild_signoff.rst
 26g,txs_top,128,place (as run 23),39575,-10.1,-11.8,-9.8,,,8024.0,63.9,26_rebuild_signoff.rst
 26h,txs_top,128,cts (as run 23),49937,18.4,0,-27.9,,,9551.1,64.3,26_rebuild_signoff.rst
 26i,txs_top,128,global route (as run 23),50101,11.0,0,2.2,9,,9564.2,64.3,26_rebuild_signoff.rst
@@ -103,3 +103,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 26k,txs_top,128,eco first start stopped after hold repair (its script edited in the checkout while it ran),,,,,,,,,26_rebuild_signoff.rst
 26l,txs_top,128,eco (every signal net rerouted; flow's timing after its router round; router violations),52883,-42.5,-83.5,-3.6,,41040,9768.9,64.3,26_rebuild_signoff.rst
 26m,txs_top,128,global route on the clock leaves of commit 3b6acc2 in a scratch folder (not routed),50378,-8.9,-8.9,5.0,7,,9592.2,64.3,26_rebuild_signoff.rst
+26n,txs_slice,128,eco without electrical repair in a scratch folder (script of commit 67f5474; flow's timing after its router round; router violations; as run 24),64785,-45.4,-105.0,8.7,,16968,11445.5,56.6,26_rebuild_signoff.rst
+26o,txs_slice,128,full sign-off on the final database of row 26e (routing markers),65884,-827.3,,-2.5,,28119,11534.8,56.9,26_rebuild_signoff.rst
+26p,txs_top,128,sign-off of every check but lvs on the final database after the eco stage (routing markers),52883,-42.5,-83.5,-3.6,,41274,9768.9,64.3,26_rebuild_signoff.rst
+26q,txs_top,128,sign-off lvs alone stopped by hand at 77 GB of memory and swap after 20 minutes,,,,,,,,,26_rebuild_signoff.rst
