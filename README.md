@@ -12,8 +12,8 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 25 is shown above (its final GDS after the ECO
-stage, with the slice's final GDS of run 24 inside), drawn from the GDS
+The routed top of run 26 is shown above (its final GDS after the ECO
+stage, with run 26's slice GDS inside; `make gds-images`), drawn from the GDS
 with the metals alone: eight slices in two rows (the south row mirrored)
 around the spine, the slices' M6 wiring in orange, the M8 and M9 grid
 drawn hollow, and the voltage and temperature monitor's keep-out at the
