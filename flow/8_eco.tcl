@@ -75,9 +75,13 @@ set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] ? $::env(ECO_ELECTRICA
 if {$electrical ni {0 1}} {
   utl::error FLW 94 "ECO: ECO_ELECTRICAL is '$electrical'; it takes 0 or 1"
 }
+# A level's configuration may set margins for the repair (percent of the
+# slew limit, ps of setup); without them it repairs to the limits.
+set eco_slew [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 global_route -start_incremental
 if {$electrical} {
-  if {[catch {repair_design} message]} {
+  if {[catch {repair_design -slew_margin $eco_slew} message]} {
     utl::warn FLW 92 "ECO: electrical repair stopped: $message"
   }
   eco_slacks "after electrical repair"
@@ -89,13 +93,13 @@ if {$electrical} {
 # changed; setup repair then goes on without buffering (sizing, threshold
 # voltage, pin swaps, clones), and the stage routes what both changed.
 if {[catch {repair_timing -setup \
-              -setup_margin 0.0 \
+              -setup_margin $eco_setup \
               -max_passes $setup_repair_passes \
               -max_utilization $setup_repair_utilization} message]} {
   utl::warn FLW 87 "ECO: setup repair stopped: $message"
   eco_slacks "after setup repair"
   if {[catch {repair_timing -setup -skip_buffering \
-                -setup_margin 0.0 \
+                -setup_margin $eco_setup \
                 -max_passes $setup_repair_passes \
                 -max_utilization $setup_repair_utilization} message]} {
     utl::warn FLW 87 "ECO: setup repair without buffering stopped: $message"

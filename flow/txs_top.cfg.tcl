@@ -80,7 +80,13 @@ set direct_port_loads 1
 set setup_margin              20.0
 set setup_repair_passes       100
 set setup_repair_utilization  70
-# Hold margin of the repair on the routed database: the flow times the slow
+# Margins of the repair on the routed database. The flow times the slow
 # and fast corners, sign-off the typical one as well, where run 20's slice
-# and run 22's top missed hold by 4.7 and 6.3 ps.
-set eco_hold_margin           10.0
+# and run 22's top missed hold by 4.7 and 6.3 ps. The top's ECO stage routes
+# every signal net again after its repair, which met setup and hold on the
+# global route's estimate (+4.4 ps and +10.0 ps) and ended at -42.5 ps and
+# -3.6 ps after the router (run 26; -17.2 ps and -2.9 ps in run 25), with
+# 177 pins over the slew limit at SS (run 26). The margins cover that loss.
+set eco_hold_margin           16.0
+set eco_setup_margin          30.0
+set eco_slew_margin           20

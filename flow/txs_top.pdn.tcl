@@ -27,7 +27,11 @@ set die_width  [um [[$block getDieArea] dx]]
 set bump_columns [expr {int(($die_width - $bump_pad - $bump_pitch / 2.0) / $bump_pitch) + 1}]
 set vdd_bump_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0) / 2.0}]
 
-set m8_width   1.6
+# M8 carries each rail from its nearest M9 column to the die's sides. At
+# 1.6 um the VSS drop at the spine's west end read 1.918% against 1.9%
+# (run 26), 41 um from the first VSS column; 2.0 um is the deck's widest
+# M8 (M8.W.5).
+set m8_width   2.0
 set m8_offset  [expr {fmod($spine_centre - $core_south + $supply_pin_pitch / 2.0, $supply_pin_pitch)}]
 set m9_width   4.0
 set m9_offset  [expr {$vdd_bump_x - $core_west}]

@@ -78,12 +78,15 @@ TOP_DROUTE_END_ITER   ?= 0
 # The slice's ECO stage keeps the wires of untouched nets and runs one
 # router round from the routed database, with no electrical repair
 # (SLICE_ECO_ELECTRICAL=0; see 8_eco.tcl). The top's routes every signal net
-# again from its guides (ECO_REROUTE=all; see 8_eco.tcl), one round as in
-# its route stage, and runs alone, so it takes twelve threads. The settings
+# again from its guides (ECO_REROUTE=all; see 8_eco.tcl), and runs alone, so
+# it takes twelve threads. One round from no wires left about 41,000
+# violations at the slices' spine edges (runs 24 to 26), so it runs three
+# (TOP_ECO_DROUTE_END_ITER=2); the route stage's single round serves only
+# the extraction that the ECO stage's repair reads. The settings
 # of $(9) come after those of $(6) and the thread count, and so win.
 SLICE_ECO_DROUTE_END_ITER ?= 0
 SLICE_ECO_ELECTRICAL      ?= 0
-TOP_ECO_DROUTE_END_ITER   ?= 0
+TOP_ECO_DROUTE_END_ITER   ?= 2
 TOP_ECO_REROUTE           ?= all
 TOP_ECO_THREADS           ?= 12
 
