@@ -107,3 +107,13 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 26o,txs_slice,128,full sign-off on the final database of row 26e (routing markers),65884,-827.3,,-2.5,,28119,11534.8,56.9,26_rebuild_signoff.rst
 26p,txs_top,128,sign-off of every check but lvs on the final database after the eco stage (routing markers),52883,-42.5,-83.5,-3.6,,41274,9768.9,64.3,26_rebuild_signoff.rst
 26q,txs_top,128,sign-off lvs alone stopped by hand at 77 GB of memory and swap after 20 minutes,,,,,,,,,26_rebuild_signoff.rst
+27a,txs_slice,128,full sign-off on the final database of the committed flow (ECO stage without electrical repair; as run 24; routing markers),64785,-45.4,-105.0,8.7,,14613,11445.5,56.6,27_top_grid_rounds.rst
+27b,txs_slice,128,eco with the script of commit a66fa75 in a scratch folder (database identical to the build folder's; router violations),64785,-45.4,-105.0,8.7,,16968,11445.5,56.6,27_top_grid_rounds.rst
+27c,txs_top,128,place (M8 straps 2.0 um; as run 26),39575,-10.1,-11.8,-9.8,,,8024.0,63.9,27_top_grid_rounds.rst
+27d,txs_top,128,cts (clock leaves of commit 3b6acc2),50216,18.5,0,-24.6,,,9579.3,64.3,27_top_grid_rounds.rst
+27e,txs_top,128,global route (as run 26's scratch row 26m),50378,-8.9,-8.9,5.0,7,,9592.2,64.3,27_top_grid_rounds.rst
+27f,txs_top,128,route (one round in 46 min at six threads; router violations),50378,7.6,0,-92.5,,41827,9592.2,64.3,27_top_grid_rounds.rst
+27g,txs_top,128,eco (margins 20% slew / 30 ps setup / 16 ps hold; every signal net rerouted; three router rounds; flow's timing; router violations),55509,-95.7,-304.5,-28.1,,15514,9976.1,64.4,27_top_grid_rounds.rst
+27h,txs_top,128,sign-off of every check but lvs with --record on the final database after the eco stage (routing markers),55509,-94.1,-301.2,-28.1,,14246,9976.1,64.4,27_top_grid_rounds.rst
+27i,txs_top,128,sign-off lvs alone stopped by a memory guard at 100 GB of memory and swap in use after 33 minutes,,,,,,,,,27_top_grid_rounds.rst
+27j,txs_top,128,second eco pass on the routed top in a scratch folder (touched nets only; two router rounds; flow's timing; router violations),57002,26.1,0,-10.4,,16907,10086.4,64.4,27_top_grid_rounds.rst

@@ -12,8 +12,8 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 26 is shown above (its final GDS after the ECO
-stage, with run 26's slice GDS inside; `make gds-images`), drawn from the GDS
+The routed top of run 27 is shown above (its final GDS after the ECO
+stage, with the slice GDS of runs 24 and 27 inside; `make gds-images`), drawn from the GDS
 with the metals alone: eight slices in two rows (the south row mirrored)
 around the spine, the slices' M6 wiring in orange, the M8 and M9 grid
 drawn hollow, and the voltage and temperature monitor's keep-out at the
@@ -24,38 +24,39 @@ top and slice of run 23 in `doc/images/txs_top_place.png` and
 
 ## Status
 
-The design is not signed off. The figures here come from runs 26, 25 and
-24 unless another run is named.
+The design is not signed off. The figures here come from run 27 (commit
+a66fa75, whose record and figures were committed after it), and from
+runs 26, 25 and 24 where those are named.
 
-Run 26 (`runs/26_rebuild_signoff.rst`) is the newest. It rebuilt both
-levels from an empty folder on a new machine, on the sources of commit
-2c9d13c; every stage up to the detailed route gave runs 23 and 24's
-figures to the last digit. The slice's ECO stage then ran for the first
-time with electrical repair first and regressed: setup -827.3 ps and
-32,589 router violations, against -45.4 ps and 16,968 in run 24. Its full
-`signoff run` reads SIGNOFF FAIL on the record check alone (its figures
-against run 24's recorded ones), with routing, LVS, DRC, slack, clocks,
-electrical and IR open. The top's ECO stage and GDS ran on that slice's
-views, and `signoff run signoff/txs_top.toml` ran every check but lvs
-(`--only`, twelve jobs) to its verdict line, DRC included for the first
-time since run 21: 21 checks pass; slack (setup -42.5 ps, hold -3.6 ps at
-FF), electrical, clocks, IR (VSS 1.918% against 1.9%), routing, DRC
-(11,283 markers) and levels are open on their rows of `signoff/pending`,
-and record fails (the top has no recorded figures; its row is now in
-`signoff/pending` too). The top's lvs, tried again on its own, took the
-machine to 77 GB of memory and swap in 20 minutes without a result and
-was stopped, so its row still begins 'tool:'.
+Run 27 (`runs/27_top_grid_rounds.rst`) is the newest. Its slice is the
+committed flow's (the ECO stage without electrical repair): its full
+`signoff run` gave run 24's figures to the digit: 21 checks pass,
+record among them, and routing, LVS, DRC, slack, clocks, electrical and
+IR are open on their rows. Its verdict line read SIGNOFF FAIL only
+because the pending row written for run 26's regressed slice had
+nothing left to cover; that row is removed. The top was rebuilt from its grid on with
+three changes: the clock leaves of commit 3b6acc2, routed for the first
+time; M8 straps at 2.0 um in place of 1.6 um; and an ECO stage with
+repair margins (20% of slew, 30 ps of setup, 16 ps of hold) and three
+router rounds in place of one (commit a66fa75). Its `signoff run` of
+every check but lvs (`--only`, `--record`, twelve jobs) reached its
+verdict line in 4,626 s: clocks (clock slew 42.95 ps at TT against
+60 ps) and IR drop (VSS 1.787%, VDD 1.199% against 1.9%) now pass on
+every item, and the run wrote the top's first figures to
+`runs/signoff.csv` (the three checks failed only on their pending rows,
+which are removed); the router's count fell
+from 41,040 to 15,514, the routing check's markers from 41,274 to
+14,246 and DRC's from 11,283 to 4,630. Timing got worse: setup -94.1 ps
+and hold -28.1 ps at FF (-42.5 and -3.6 ps in run 26), after a repair
+that met its margins on the global route's estimate. Slack, electrical
+(46 slew pins at SS, 177 in run 26), routing, DRC and levels are open on
+their rows of `signoff/pending`. The top's lvs has no result (see Open).
 
-Two flow changes came out of run 26 and were committed after the stages
-that they change had run. The slice's ECO stage leaves electrical repair
-out (commit 67f5474): on the same routed slice, in a scratch folder, it
-then gave run 24's ECO stage exactly (-45.4 ps, +8.7 ps of hold, 16,968
-violations). The top's clock leaves are split in two dimensions with every
-group behind its own buffer (commit 3b6acc2): at global route the worst
-clock slew fell from 236.9 ps to 51.5 ps on the flow's estimate at SS,
-but the new tree has not been routed. A `make` from this commit therefore
-reruns the slice's ECO stage, its GDS and views, and the top from its
-tree; the stages are confirmed by the content hashes of their inputs.
+Run 26 (`runs/26_rebuild_signoff.rst`) rebuilt both levels from an
+empty folder on a new machine and matched runs 23 and 24 at every stage
+up to the detailed route; its slice ECO stage with electrical repair
+first regressed (setup -827.3 ps), and the flow has since left that
+repair out of the slice.
 
 Run 25 (`runs/25_top_eco_signoff.rst`) made the top's ECO stage route
 every signal net again from its guides and repair slew before timing
@@ -63,9 +64,8 @@ every signal net again from its guides and repair slew before timing
 -2.9 ps) was stopped during DRC. Run 24 (`runs/24_eco_signoff.rst`) took
 run 23's routed slice through the ECO stage of commit 6f88fb3 and a full
 `signoff run` of the slice: SIGNOFF OPEN, 21 checks pass. The slice
-figures below are run 24's (the ECO stage that the flow runs again now)
-with run 26's named beside them; the top's are run 26's unless another
-run is named.
+figures below are those of runs 24 and 27 (the same layout); the top's
+are run 27's unless another run is named.
 
 Run 22 (slice of run 20, top of run 22) is the last that reached GDS at
 both levels with the older flow. Its top gave DRC on its own (run 21, on
@@ -97,43 +97,48 @@ Closed:
 - Both levels placed, routed, filled and streamed to GDS with all 48
   SRAMs (runs 20 and 22 after one router round; the slice of run 24
   after two rounds and its ECO stage; the tops of runs 25 and 26 after
-  one round and their ECO stage's round; both levels again from an empty
-  folder in run 26). The slice's full sign-off on run
-  24's final database passes lock, design, bench, coverage, mutants,
+  one round and their ECO stage's round, and of run 27 after three ECO
+  rounds; both levels again from an empty folder in run 26). The slice's
+  full sign-off on the final database of runs 24 and 27 passes lock, design, bench, coverage, mutants,
   gatesim (every bench run, MBIST included, on the final netlist), size,
   equiv, rtl, structure, crossings, placement, macros, grid, power,
   parasitics, corners, sdc, constrained, exceptions and goals (21
-  checks), as in run 20.
+  checks), as in run 20, and record (run 27).
 - The top's sign-off on its own configuration passes lock, size,
   structure, design, equiv, bench, crossings, coverage, placement, rtl,
   gatesim, grid, macros, parasitics, corners, power, mutants, exceptions,
-  constrained, sdc and goals on run 26's final database and GDS (21
-  checks, in a run of every check but lvs that reached its verdict line;
-  lvs has no result, see Open).
-- IR drop at the top met its 1.9% on both rails in runs 21 and 22 (VSS
-  1.59%, VDD 1.15%), since the two bump arrays were centred on the die
-  and each rail got 22 columns by 8 rows; runs 24 to 26 read VDD 1.24%
-  and miss on VSS (see Open). The hierarchical drop (top
+  constrained, sdc and goals (21 checks, runs 26 and 27), and since run
+  27 clocks and IR on every item, on its final database and GDS, in
+  runs of every check but lvs that reached their verdict lines (lvs has
+  no result, see Open). Run 27 wrote the top's figures to
+  `runs/signoff.csv` (`--record`).
+- IR drop at the top meets its 1.9% on both rails: VSS 1.787% and VDD
+  1.199% (run 27, M8 straps at 2.0 um), after VSS missed at 1.918% with
+  1.6 um straps in runs 25 and 26; runs 21 and 22 read VSS 1.59% and VDD
+  1.15%, once the two bump arrays were centred on the die and each rail
+  got 22 columns by 8 rows. The hierarchical drop (top
   drop at each slice plus the slice's own) was at most 2.216% on VDD and
   2.000% on VSS against 2.4% in run 22; since run 24 it fails on VDD (see
   Open). The maps are
-  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 26, the
+  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 27, the
   top's final database) and `txs_slice_ir_VDD.png` and
-  `txs_slice_ir_VSS.png` (run 26, the slice's final database), made by
+  `txs_slice_ir_VSS.png` (run 27, the slice's final database), made by
   `make ir-maps` from sign-off's `ir/` folders: blue is no drop, red the
   limit and magenta over it; the bar below each map runs from no drop to
   the limit, then over it.
-- Port skew passes at both levels: the top's port registers lie within
-  37.9 ps of their mean arrival at SS against 55.6 ps, the slice's within
-  37.9 ps (run 24; the slice missed at 87 ps in run 20). Every port of
-  the top meets a buffer (runs 22, 24, 25 and 26).
+- The top's clocks pass: clock slew 42.95 ps at TT against 60 ps (run
+  27, the clock leaves of commit 3b6acc2; 104.4 ps on 39 pins in run 26),
+  and its port registers lie within 43.95 ps of their mean arrival at SS
+  against 55.6 ps. The slice's port registers lie within 37.9 ps (runs
+  24 and 27; 87 ps in run 20). Every port of the top meets a buffer
+  (runs 22 and 24 to 27).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
   cycles, runs 20, 24 and 26) and the top's 9 chains with eight slices, through its
-  port buffers (34,204 cycles, runs 22, 24, 25 and 26, the last two on the
+  port buffers (34,204 cycles, runs 22 and 24 to 27, the last three on the
   final top with the ECO stage's hold buffers). The reset check passes on
   the RTL of both levels and on the final netlists of the slice and the
-  top (runs 25 and 26). The SLVT share is 4.34% of the chip's standard
-  cells (run 26).
+  top (runs 25 and 26). The SLVT share is 4.14% of the chip's standard
+  cells (run 27).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
@@ -142,22 +147,24 @@ Closed:
 Open (each miss is also a row of `signoff/pending`):
 
 - Routing: two router rounds leave 13,599 violations in the slice (run
-  23), and the ECO stage's one round on them 16,968 (run 24): the router
-  runs it as its first round (iteration 0) over the whole block. Sign-off's
-  checker reads 14,613 markers on that final slice (6,221 end-of-line
-  keep-outs, 3,758 shorts, 2,304 metal spacing, mostly on M2 and M3). The
-  top's one round leaves 41,347 (run 24), and its ECO stage's round,
-  which routes every signal net again, 41,069 (run 25) and 41,040 (run
-  26). Run 26's slice ECO stage, with electrical repair first, left
-  32,589 and 28,119 markers at sign-off (see Status). One round left
-  47,598 in the slice (run 20) and 52,466 in the top (run 22), mostly M2
-  end-of-line keep-outs, shorts and cut spacing where pins are reached. The top's lie within
-  15 um of the slices' spine edges, where each slice has 1,313 M5 pins in
-  155 um. Cutting the rows in an 8 um band there moved them inward
-  without reducing them (run 21). A slice route with no limit still held
-  about 10,000 violations in its third round after 2.3 hours (run 17).
-  The slice needs more signal layers or fewer cells to route clean.
-- Slice sign-off (run 24, after its ECO stage): routing, LVS (791
+  23), and the ECO stage's one round on them 16,968 (runs 24 and 27):
+  the router runs it as its first round (iteration 0) over the whole
+  block. Sign-off's checker reads 14,613 markers on that final slice
+  (6,221 end-of-line keep-outs, 3,758 shorts, 2,304 metal spacing,
+  mostly on M2 and M3). The top's ECO stage routes every signal net
+  again from its guides; with three rounds it ends at 15,514 violations
+  (run 27: 51,370, 17,172, 15,514), where one round left 41,040 (run
+  26), and sign-off's checker reads 14,246 markers (5,954 end-of-line
+  keep-outs, 3,621 shorts; M4 4,747, M2 3,370, M3 2,050), against 41,274
+  in run 26. One round left 47,598 in the slice (run 20) and 52,466 in
+  the top (run 22), mostly M2 end-of-line keep-outs, shorts and cut
+  spacing where pins are reached. The top's lie within 15 um of the
+  slices' spine edges, where each slice has 1,313 M5 pins in 155 um.
+  Cutting the rows in an 8 um band there moved them inward without
+  reducing them (run 21). A slice route with no limit still held about
+  10,000 violations in its third round after 2.3 hours (run 17). The
+  slice needs more signal layers or fewer cells to route clean.
+- Slice sign-off (runs 24 and 27, after its ECO stage): routing, LVS (791
   shorts; 2,398 in run 20), DRC (10 of 13 rule items, 696 markers beside
   the east banks), slack (setup -45.4 ps in func and -15.4 ps in mbist
   at SS into the banks' write data; hold met, +8.7 ps at FF),
@@ -166,65 +173,67 @@ Open (each miss is also a row of `signoff/pending`):
   at TT on 2 flops against 60 ps) and IR drop (1.41% on VDD against the
   slice's 0.5%) are open. The ECO stage repairs timing only: it met setup
   on the global route's estimate of the nets that it reroutes and lost
-  it after its router round. The drop gathers in the channel between the
+  it after its router round; with electrical repair first it lost far
+  more (run 26: -827.3 ps). The drop gathers in the channel between the
   bank columns and at the banks' pin edges
   (`doc/images/txs_slice_ir_VDD.png`). The slice draws 63.3 mW at the
-  workload, 38.1 mW of it in the SRAMs (run 24). Run 26's slice, whose
-  ECO stage repaired slew first, is worse on every open check (setup
-  -827.3 ps, 664 slew pins, 28,119 routing and 1,228 DRC markers, 766
-  LVS shorts, VDD 1.411%) and fails record; the flow has since gone back
-  to run 24's ECO stage for the slice.
-- Top sign-off (run 26, final database after its ECO stage, on the
-  top's own configuration, every check but lvs): slack (setup -42.5 ps
-  at SS in func and mbist on 3 endpoints, slice 6's read-request arbiter
-  into the host read address, -17.2 ps in run 25; hold -3.6 ps at FF on
-  4 endpoints, slice 0's read-request address into the arbiter's skid
-  register), electrical (177 pins over the slew limit at SS), clocks
-  (clock slew 104.4 ps at TT against 60 ps on 39 completion-column
-  flops; 171 ps in run 22), IR (VSS 1.918% against 1.9% along the die's
-  west edge in front of the spine, 41 um west of the first VSS bump
-  column), routing (39 of 43 items fail with 41,274 markers: 14,503
-  end-of-line keep-outs, 14,481 shorts, 5,022 metal spacing; M2 14,677,
-  M4 11,851), DRC (20 of 23 rule items fail with 11,283 markers on 941
-  of 4,704 windows, mostly M4 bends and spacing at x 341 to 347 um on
-  the spine's edges; run 21 read 11,461 on run 20's layout) and levels
-  (the slice's run is not PASS) are open, and record fails, since the top
-  has no recorded figures. The top draws 587.5 mW with each slice at the
-  64.22 mW of its own run (its own cells 73.7 mW). The route's
-  violations lie within 15 um of the slices' spine edges, as in runs 20
-  to 25, since the ECO stage's round is again the router's first round
-  over the whole die.
-- LVS of the top has no result: run on its own it took the machine to
-  77 GB of memory and swap in 20 minutes and was stopped by hand so that
-  the main run could end (run 26), as at 62 GB after 49 minutes (run 24)
-  and 36 GB after 16 minutes (run 21), so its row begins 'tool:' as
-  sign-off that can't serve the design on this machine. The routing check
-  stands in for connectivity (run 24's trace: no open net, 10,129
-  shorts); the command itself was not changed or worked round.
+  workload, 38.1 mW of it in the SRAMs (run 24).
+- Top sign-off (run 27, final database after its ECO stage, on the
+  top's own configuration, every check but lvs): slack (setup -94.1 ps
+  at SS in func and mbist on 11 endpoints: `host_rdreq_ready` from the
+  die's west edge through three hold buffers over 200 um into the
+  arbiter's output clock gate, then slice 3's read-request arbiter into
+  the host read registers; hold -28.1 ps at FF on 106 endpoints, scan
+  and skid-register paths in the read-request arbiter, and -6.3 ps at TT
+  on 3), electrical (46 pins over the slew limit at SS, worst 398 ps
+  against 320 ps), routing (34 of 38 items, 14,246 markers), DRC (15 of
+  18 rule items fail with 4,630 markers on 941 of 4,704 windows, mostly
+  M4 spacing and bends at x 341 to 348 um on the spine's edges) and
+  levels (the slice's run is not PASS) are open. The ECO stage's repair
+  met setup +30.9 ps and hold +16.0 ps on the global route's estimate;
+  the routed timing is worse than run 26's (-42.5 and -3.6 ps), and
+  whether the margins' extra buffers or the later router rounds cost it
+  is not yet separated. The top draws 581.2 mW with each slice at the
+  63.3 mW of its own run.
+- LVS of the top has no result: run on its own on run 27's GDS it took
+  the machine to 100 GB of memory and swap in 33 minutes, printing
+  nothing, and a memory guard stopped it (run 27), as at 77 GB after 20
+  minutes (run 26), 62 GB after 49 minutes (run 24) and 36 GB after 16
+  minutes (run 21), so its row begins 'tool:' as sign-off that can't
+  serve the design on this machine. The routing check stands in for
+  connectivity (run 27: 3,621 shorts among 14,246 markers); the command
+  itself was not changed or worked round.
+- A second ECO pass on the routed top (the ECO script again on run 27's
+  final database, touched nets only, two router rounds; a scratch run,
+  not yet a stage of the flow and not signed off) took setup from
+  -95.7 ps to +26.1 ps and hold from -28.1 ps to -10.4 ps on the flow's
+  timing, for 16,907 router violations against 15,514.
 - Slice views: until run 21 the views were timed without wires (the
   extracted parasitics never reached the timer), so run 20's top sign-off
   saw the slices' outputs 47 to 185 ps early and their inputs' hold
   requirements up to 108 ps short. The views and the route stage's reports now read the SPEF
   back.
-- Clock figures: the slice's flops lie 258 to 434.0 ps after its pin
-  against its 270 ps share, with 175.9 ps of skew against 80 ps, and the
-  latest flop 788.9 ps after `clk_core` against 595 ps, with 204.7 ps of
-  skew across the hierarchy against 100 ps (flat at SS, run 26; run 25
-  read 427.6, 173.3, 780.5 and 202.2 ps). The south slice pins are 668 um of route
-  from the port, so the trunk alone takes about 360 ps.
-- Own checks (run 26: its final slice eight times in its final top):
-  flat timing fails with setup -828.8 ps at SS in func and -531.1 ps in
-  mbist inside the slices (run 26's slice ECO stage; run 25 read -47.0
-  and -17.2 ps on run 24's slice), -4.2 ps into a slice, hold -10.5 ps
-  at FF out of a slice (run 25: -11.2 ps), and one unconstrained endpoint
-  in shift (`column_rst_n[1]_reg/D`, as in run 21); clock figures fail on
-  every limit (slice pins 326.3 to 354.9 ps after the port against
+- Clock figures: the slice's flops lie 254 to 427.6 ps after its pin
+  against its 270 ps share, with 173.3 ps of skew against 80 ps, and the
+  latest flop 779.7 ps after `clk_core` against 595 ps, with 191.1 ps of
+  skew across the hierarchy against 100 ps (flat at SS, run 27; run 26
+  read 434.0, 175.9, 788.9 and 204.7 ps). The south slice pins are
+  668 um of route from the port, so the trunk alone takes about 360 ps.
+- Own checks (run 27: its final slice eight times in its final top):
+  flat timing fails with setup -65.2 ps at SS in func and mbist into
+  slice 3 (the raw reset `rst_core_n` through the top's reset buffers,
+  one of them a BUFx2 of the ECO stage's electrical repair at 249 ps of
+  slew), hold -2.2 ps at SS and -28.1 ps at FF (-13.2 ps out of a
+  slice), and one unconstrained endpoint in shift
+  (`column_rst_n[1]_reg/D`, as since run 21); clock figures fail on
+  every limit (slice pins 334.5 to 352.1 ps after the port against
   300 ps, and the figures of the bullet above); the hierarchical drop
-  fails on VDD (top 1.122% at slice 3 plus the slice's 1.411%, 2.533%
-  against 2.4%) and passes on VSS (1.808%). The slice's utilization
-  passes (56.85% against 54% within 3 points), and so do the SLVT share
-  (4.34% of the chip's cells), the scan shift of both levels and the
-  reset checks (run 26).
+  fails on VDD at six of eight slices (up to 2.440% at slice 3: top
+  1.030% plus the slice's 1.410%; 2.533% in run 26) and passes on VSS
+  (1.787%). The slice's utilization passes (56.59% against 54% within 3
+  points), and so do the SLVT share (4.14% of the chip's cells) and the
+  top's scan shift (run 27), the slice's scan shift and the reset checks
+  (run 26).
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
@@ -250,16 +259,16 @@ models, so they are estimates.
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
 | Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,785 in the final database | runs 08, 24 |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,101 routed, 52,883 after the ECO stage (53,023 in run 25) | runs 21, 24, 26 |
-| Slice utilization | 54% | 56.59% in the final database (`make utilization`, run 24); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 24, 23, 20 |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,378 routed, 55,509 after the ECO stage (52,883 in run 26) | runs 21, 27, 26 |
+| Slice utilization | 54% | 56.59% in the final database (`make utilization`, runs 24 and 27); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 24, 23, 20 |
 | Slice setup and hold | met in every mode | setup -45.4 ps (func) and -15.4 ps (mbist), hold met (+8.7 ps at FF), at sign-off after the ECO stage (run 24); setup -31.2 ps and -88.8 ps before it (run 23) | runs 24, 23 |
-| Top setup and hold | met in every mode | setup -42.5 ps (func and mbist), hold -3.6 ps (FF, 4 endpoints) at sign-off after the ECO stage (run 26; -17.2 and -2.9 ps in run 25); setup -13.5 ps, hold -65.3 ps before it (run 26) | runs 26, 25 |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS) (runs 24 and 26), top 1.918% (VSS) and 1.245% (VDD) (run 26), hierarchy 2.533% (VDD, slice 3; run 26) at virus power; run 22: top 1.59% (VSS), hierarchy 2.216% | runs 26, 24, 22 |
-| Clock skew | 80 ps in a slice, 100 ps across | 175.9 ps in the slice and 204.7 ps across, flat at SS (`make clock-figures`, run 26); 164.3 ps in the slice at sign-off (run 24); 109.3 ps in the slice after its tree (run 23) | runs 26, 24, 23 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 788.9 ps to the latest flop, slice pins at 326.3 to 354.9 ps and slice flops up to 434.0 ps after their pin, flat at SS (run 26); 365.9 ps inside the slice after its tree (run 23) | runs 26, 23 |
-| Slice power at the workload | about 57 mW planned | 63.3 mW (38.1 mW SRAM) | run 24 |
-| Chip power at the workload | about 530 mW planned | 587.5 mW at the top's sign-off (eight slices at run 26's 64.22 mW, the top's own cells 73.7 mW) | run 26 |
-| SLVT share | 35% of cells | 4.38% slice, 3.93% top, 4.34% chip | run 26 (`make slvt-share`) |
+| Top setup and hold | met in every mode | setup -94.1 ps (func and mbist, 11 endpoints), hold -28.1 ps (FF, 106 endpoints) and -6.3 ps (TT, 3) at sign-off after the ECO stage (run 27); -42.5 and -3.6 ps in run 26, -17.2 and -2.9 ps in run 25; setup -8.3 ps, hold -60.5 ps before the ECO stage (run 27) | runs 27, 26, 25 |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS) (runs 24 and 27), top 1.787% (VSS) and 1.199% (VDD) (run 27; 1.918% VSS in run 26), hierarchy 2.440% (VDD, slice 3; run 27) at virus power; run 22: top 1.59% (VSS), hierarchy 2.216% | runs 27, 24, 22 |
+| Clock skew | 80 ps in a slice, 100 ps across | 173.3 ps in the slice and 191.1 ps across, flat at SS (`make clock-figures`, run 27); 164.3 ps in the slice at sign-off (runs 24, 27); 109.3 ps in the slice after its tree (run 23) | runs 27, 24, 23 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 779.7 ps to the latest flop, slice pins at 334.5 to 352.1 ps and slice flops up to 427.6 ps after their pin, flat at SS (run 27); 365.9 ps inside the slice after its tree (run 23) | runs 27, 23 |
+| Slice power at the workload | about 57 mW planned | 63.3 mW (38.1 mW SRAM) | runs 24, 27 |
+| Chip power at the workload | about 530 mW planned | 581.2 mW at the top's sign-off (eight slices at 63.3 mW); 587.5 mW in run 26 | run 27 |
+| SLVT share | 35% of cells | 4.09% slice, 4.62% top, 4.14% chip | run 27 (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 100% and 90% of the control draw | run 19 |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | run 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 98.7% | `signoff run --only coverage` |
@@ -283,7 +292,7 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
 | `make slice-final-views` | slow, fast and typical Liberty of the ECO database (`views_final/`), one corner a session, for the top's ECO stage and sign-off |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 74 minutes at twelve jobs in run 26, and its lvs has not ended in runs 21, 24 and 26) |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 74 and 77 minutes at twelve jobs in runs 26 and 27, and its lvs has not ended in runs 21, 24, 26 and 27) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
@@ -292,12 +301,16 @@ dates. `build/` may be a link to a folder elsewhere.
 Settings: `SLICE_DROUTE_END_ITER` and `TOP_DROUTE_END_ITER` stop the
 detailed router after that many rounds beyond the first (by default 1 in
 the slice, two rounds, and 0 in the top, one round), and `SLICE_ECO_DROUTE_END_ITER` and `TOP_ECO_DROUTE_END_ITER`
-do the same in the ECO stage (0, one round). `TOP_ECO_REROUTE` (`all`)
+do the same in the ECO stage (0 in the slice, one round, and 2 in the
+top, three rounds, since run 27). `TOP_ECO_REROUTE` (`all`)
 has the top's ECO stage route every signal net again from its guides,
 where the slice's routes only the nets on new, resized or moved cells,
 and `TOP_ECO_THREADS` (12) pins that stage's threads.
 `SLICE_ECO_ELECTRICAL` (0) leaves slew and capacitance repair out of the
-slice's ECO stage (run 26). `SLICE_SETUP_FLOOR_PS`,
+slice's ECO stage (run 26). The ECO stage's repair margins are settings
+of each level's configuration (`eco_slew_margin`, `eco_setup_margin`,
+`eco_hold_margin` in `flow/LEVEL.cfg.tcl`: 20%, 30 ps and 16 ps at the
+top; none, none and 10 ps in the slice). `SLICE_SETUP_FLOOR_PS`,
 `TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set the setup slack and the
 count of gcell edges over below which detailed route refuses to start
 (-50 ps, -50 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
