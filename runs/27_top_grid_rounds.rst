@@ -68,21 +68,21 @@ grid script and the top's configuration changed; the tree is commit
 
 .. table:: Top stages, run 27 (flow's timing at SS and FF)
 
-   ================  ======  ============================================
-   Stage             Time    Result
-   ================  ======  ============================================
-   grid              17 s    M8 straps 2.0 um wide
-   placement         164 s   39,575 cells, setup -10.1 ps (as run 26)
-   tree              204 s   setup +18.5 ps, hold -24.6 ps
-   global route      380 s   setup -8.9 ps, hold +5.0 ps, 7 gcell edges
-                             over (as run 26's scratch global route of
-                             3b6acc2)
-   detailed route    2,789 s one round at six threads: 52,067 in the
-                             round, 41,827 in the report; setup +7.6 ps,
-                             hold -92.5 ps
-   ECO stage         4,645 s see below
+   ================  ========  ============================================
+   Stage             Time      Result
+   ================  ========  ============================================
+   grid              17 s      M8 straps 2.0 um wide
+   placement         164 s     39,575 cells, setup -10.1 ps (as run 26)
+   tree              204 s     setup +18.5 ps, hold -24.6 ps
+   global route      380 s     setup -8.9 ps, hold +5.0 ps, 7 gcell edges
+                               over (as run 26's scratch global route of
+                               3b6acc2)
+   detailed route    2,789 s   one round at six threads: 52,067 in the
+                               round, 41,827 in the report; setup +7.6 ps,
+                               hold -92.5 ps
+   ECO stage         4,645 s   see below
    GDS               39 s
-   ================  ======  ============================================
+   ================  ========  ============================================
 
 .. table:: Top ECO stage, run 27 (twelve threads)
 
