@@ -28,8 +28,9 @@ the recorded run 24), and routing (14,613 markers), IR (VDD 1.41%, VSS
 2 pins) and electrical (931 slew pins at SS) are open on their rows. The
 verdict line read SIGNOFF FAIL on record alone, because the pending row
 ``txs_slice:record`` (written for run 26's regressed slice) had nothing
-left to cover; the row is removed, so the same run now reads SIGNOFF
-OPEN. The slice draws 63.33 mW at the workload.
+left to cover. The row is removed, so that every check that this run
+failed has its row; the run was not repeated without it. The slice draws
+63.33 mW at the workload.
 
 Commit a66fa75 edits the ECO script that the slice's stage also runs.
 With the slice's settings the script issues the same commands as before
@@ -62,8 +63,9 @@ inputs was then brought up to the new script's hash by hand, so that a
 =============
 
 ``make -n top-gds``'s commands for the top, through ``flow/stage.sh``
-(the slice's stages were current), ran from the floorplan on, since the
-grid script and the top's configuration changed; the tree is commit
+(the slice's stages were current), ran from synthesis on (8 s, the
+same netlist), since the grid script and the top's configuration, an
+input of every stage, changed; the tree is commit
 3b6acc2's, routed here for the first time.
 
 .. table:: Top stages, run 27 (flow's timing at SS and FF)
@@ -247,8 +249,8 @@ SPEF; ``make flat-timing`` ran beside the lvs try of section 6:
   4.62%), PASS; slice utilization 56.59%, PASS.
 - Flat timing FAIL: setup -65.2 ps at SS in func and mbist into slice 3,
   on ``rst_core_n`` through the top's reset buffer chain to the slice's
-  reset synchronizer (a BUFx2 of the ECO stage's electrical repair
-  drives 37 fF in that chain, at 249 ps of slew; TNS -1,305.1 ps in
+  reset synchronizer (a BUFx2, ``wire28220``, drives 37 fF in that
+  chain at 249 ps of slew; TNS -1,305.1 ps in
   func); hold -2.2 ps at SS and -28.1 ps at FF, -13.2 ps out of a slice
   (TNS -786.0 ps); one unconstrained endpoint in shift
   (``column_rst_n[1]_reg/D``, as before).

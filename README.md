@@ -222,8 +222,7 @@ Open (each miss is also a row of `signoff/pending`):
 - Own checks (run 27: its final slice eight times in its final top):
   flat timing fails with setup -65.2 ps at SS in func and mbist into
   slice 3 (the raw reset `rst_core_n` through the top's reset buffers,
-  one of them a BUFx2 of the ECO stage's electrical repair at 249 ps of
-  slew), hold -2.2 ps at SS and -28.1 ps at FF (-13.2 ps out of a
+  one of them a BUFx2, `wire28220`, at 249 ps of slew), hold -2.2 ps at SS and -28.1 ps at FF (-13.2 ps out of a
   slice), and one unconstrained endpoint in shift
   (`column_rst_n[1]_reg/D`, as since run 21); clock figures fail on
   every limit (slice pins 334.5 to 352.1 ps after the port against
