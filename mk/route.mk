@@ -8,7 +8,7 @@
 ROUTE_THREADS     ?= 9
 TOP_ROUTE_THREADS ?= 6
 
-.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-gds
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-eco2 top-gds
 
 slice-cts:    $(SLICE)/5_cts.odb
 slice-groute: $(SLICE)/6_groute.odb
@@ -19,6 +19,7 @@ top-cts:      $(TOP)/5_cts.odb
 top-groute:   $(TOP)/6_groute.odb
 top-route:    $(TOP)/7_final.odb
 top-eco:      $(TOP)/8_eco.odb
+top-eco2:     $(TOP)/9_eco.odb
 top-gds:      $(TOP)/final.gds
 
 # ================================================================
@@ -27,7 +28,8 @@ top-gds:      $(TOP)/final.gds
 
 # $(1) level, $(2) SDC, $(3) clock tree script, $(4) inputs from hardened blocks,
 # $(5) their GDS, $(6) settings of the detailed route, $(7) threads, $(8) the
-# blocks' views of their routed state, $(9) settings of the ECO stage
+# blocks' views of their routed state, $(9) settings of the ECO stage, $(10)
+# the stage whose database the GDS streams (8_eco when empty)
 define route_stages
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/4_place.odb $(4) FORCE
 	@$(STAGE) $$@ "$(3) flow/clock.tcl flow/scan.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $$<" \
@@ -53,7 +55,7 @@ $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_final.odb $(8) FORCE
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< $(6) $(9) \
 	  openroad -no_splash -exit flow/8_eco.tcl
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/8_eco.odb $(4) $(5) FORCE
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/$(if $(10),$(10),8_eco).odb $(4) $(5) FORCE
 	@$(STAGE) $$@ "flow/8_gds.tcl flow/net_names.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(4) $(5) $$<" \
 	  "NUM_QP=$(NUM_QP) THREADS=$(7)" \
 	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) THREADS=$(7) IN_DB=$$< CORNERS=slow \
@@ -97,4 +99,24 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
 $(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS)))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),9_eco))
+
+# The top's second ECO pass runs the ECO script again on the first pass's
+# database and extraction (flow/eco_again.sh), where timing now reads the
+# wires of every net as routed. The first pass's repair met +30.9 ps of
+# setup and +16.0 ps of hold on the global route's estimate of the nets it
+# changed, and its rerouting of every signal net left -95.7 and -28.1 ps
+# (run 27). The second repairs what that left, reroutes only the nets that
+# its changes touch (ECO_REROUTE=touched) and runs two router rounds; on
+# run 27's database it gave +26.1 ps of setup and -10.4 ps of hold after
+# 1,152 hold and 341 slew buffers, and 16,907 router violations (run 28).
+TOP_ECO2_DROUTE_END_ITER ?= 1
+TOP_ECO2_REROUTE         ?= touched
+TOP_ECO2_THREADS         ?= 4
+
+$(TOP)/9_eco.odb: $(TOP)/8_eco.odb $(TOP_ECO_VIEWS) FORCE
+	@$(STAGE) $@ "flow/eco_again.sh flow/8_eco.tcl flow/net_names.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/8_eco.spef" \
+	  "NUM_QP=$(NUM_QP) THREADS=$(TOP_ECO2_THREADS) DROUTE_END_ITER=$(TOP_ECO2_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO2_REROUTE) BLOCK_VIEWS=views_final" \
+	  env NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) THREADS=$(TOP_ECO2_THREADS) BLOCK_VIEWS=views_final \
+	  DROUTE_END_ITER=$(TOP_ECO2_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO2_REROUTE) \
+	  sh flow/eco_again.sh $(BUILD) txs_top 8_eco 9_eco
