@@ -8,7 +8,7 @@
 ROUTE_THREADS     ?= 9
 TOP_ROUTE_THREADS ?= 6
 
-.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-eco2 top-gds
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-eco2 top-hold top-gds
 
 slice-cts:    $(SLICE)/5_cts.odb
 slice-groute: $(SLICE)/6_groute.odb
@@ -20,6 +20,7 @@ top-groute:   $(TOP)/6_groute.odb
 top-route:    $(TOP)/7_final.odb
 top-eco:      $(TOP)/8_eco.odb
 top-eco2:     $(TOP)/9_eco.odb
+top-hold:     $(TOP)/10_hold.odb
 top-gds:      $(TOP)/final.gds
 
 # ================================================================
@@ -99,7 +100,7 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
 $(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),9_eco))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),10_hold))
 
 # The top's second ECO pass runs the ECO script again on the first pass's
 # database and extraction (flow/eco_again.sh), where timing now reads the
@@ -120,3 +121,14 @@ $(TOP)/9_eco.odb: $(TOP)/8_eco.odb $(TOP_ECO_VIEWS) FORCE
 	  env NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) THREADS=$(TOP_ECO2_THREADS) BLOCK_VIEWS=views_final \
 	  DROUTE_END_ITER=$(TOP_ECO2_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO2_REROUTE) \
 	  sh flow/eco_again.sh $(BUILD) txs_top 8_eco 9_eco
+
+# The top's last stage mends the hold misses that the second pass leaves by
+# swapping threshold voltages alone (flow/eco_vt_hold.tcl), which changes
+# no wire: on run 28's database one endpoint missed by 10.4 ps at FF, and
+# three swaps (its launching flop and that flop's clock buffer to slower
+# flavours) left +2.6 ps of hold over the design and setup at +26.1 ps.
+$(TOP)/10_hold.odb: $(TOP)/9_eco.odb $(TOP_ECO_VIEWS) FORCE
+	@$(STAGE) $@ "flow/eco_vt_hold.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/9_eco.spef" \
+	  "NUM_QP=$(NUM_QP) BLOCK_VIEWS=views_final" \
+	  env LEVEL=txs_top OUT_DIR=$(TOP) NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) IN_DB=$< ECO_SPEF=$(TOP)/9_eco.spef \
+	  STAGE=10_hold BLOCK_VIEWS=views_final openroad -no_splash -exit flow/eco_vt_hold.tcl
