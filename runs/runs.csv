@@ -122,3 +122,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 28c,txs_top,128,vt hold stage 10_hold (three threshold-voltage swaps; no wire changed; flow's timing),57002,26.1,0,2.6,,,10086.4,64.4,28_top_second_eco.rst
 28d,txs_top,128,sign-off of every check but lvs with --record on the final database of 10_hold (routing markers),57002,26.1,0,2.6,,15532,10086.4,64.4,28_top_second_eco.rst
 28e,txs_slice,128,second eco pass on the routed slice in a scratch folder (touched nets only; two router rounds at three threads; flow's timing; router violations),64788,0.1,0,10.0,,16364,11446.0,56.6,28_top_second_eco.rst
+28f,txs_top,128,sign-off lvs alone on the final GDS of 10_hold stopped by a memory guard at 100 GB of memory and swap in use after 37 minutes,,,,,,,,,28_top_second_eco.rst

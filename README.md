@@ -12,8 +12,9 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 27 is shown above (its final GDS after the ECO
-stage, with the slice GDS of runs 24 and 27 inside; `make gds-images`), drawn from the GDS
+The routed top of run 28 is shown above (its final GDS after the two
+ECO passes and the Vt hold stage, with the slice GDS of runs 24 and 27
+inside; `make gds-images`), drawn from the GDS
 with the metals alone: eight slices in two rows (the south row mirrored)
 around the spine, the slices' M6 wiring in orange, the M8 and M9 grid
 drawn hollow, and the voltage and temperature monitor's keep-out at the
@@ -24,33 +25,46 @@ top and slice of run 23 in `doc/images/txs_top_place.png` and
 
 ## Status
 
-The design is not signed off. The figures here come from run 27 (commit
-a66fa75, whose record and figures were committed after it), and from
-runs 26, 25 and 24 where those are named.
+The design is not signed off. The figures here come from run 28 (the
+top's stages of commits cc89094 and 07d225d, whose record and figures
+were committed after them), and from runs 27, 26, 25 and 24 where those
+are named.
 
-Run 27 (`runs/27_top_grid_rounds.rst`) is the newest. Its slice is the
-committed flow's (the ECO stage without electrical repair): its full
-`signoff run` gave run 24's figures to the digit: 21 checks pass,
-record among them, and routing, LVS, DRC, slack, clocks, electrical and
-IR are open on their rows. Its verdict line read SIGNOFF FAIL only
-because the pending row written for run 26's regressed slice had
-nothing left to cover; that row is removed. The top was rebuilt from its grid on with
-three changes: the clock leaves of commit 3b6acc2, routed for the first
-time; M8 straps at 2.0 um in place of 1.6 um; and an ECO stage with
-repair margins (20% of slew, 30 ps of setup, 16 ps of hold) and three
-router rounds in place of one (commit a66fa75). Its `signoff run` of
-every check but lvs (`--only`, `--record`, twelve jobs) reached its
-verdict line in 4,626 s: clocks (clock slew 42.95 ps at TT against
-60 ps) and IR drop (VSS 1.787%, VDD 1.199% against 1.9%) now pass on
-every item, and the run wrote the top's first figures to
-`runs/signoff.csv` (the three checks failed only on their pending rows,
-which are removed); the router's count fell
-from 41,040 to 15,514, the routing check's markers from 41,274 to
-14,246 and DRC's from 11,283 to 4,630. Timing got worse: setup -94.1 ps
-and hold -28.1 ps at FF (-42.5 and -3.6 ps in run 26), after a repair
-that met its margins on the global route's estimate. Slack, electrical
-(46 slew pins at SS, 177 in run 26), routing, DRC and levels are open on
-their rows of `signoff/pending`. The top's lvs has no result (see Open).
+Run 28 (`runs/28_top_second_eco.rst`) is the newest. It adds two stages
+to the top on run 27's build: a second ECO pass (`9_eco`, the ECO script
+again on the first pass's routed database and extraction, with only the
+nets that it touches routed again and two router rounds) and a last
+stage (`10_hold`) that mends the remaining hold misses by swapping
+threshold voltages alone, which changes no wire. The top's `signoff
+run` of every check but lvs (`--only`, `--record`, twelve jobs) on the
+final database now passes every timing item in func, shift and mbist at
+SS, TT and FF: setup +26.1 ps, hold +2.6 ps at FF (run 27: -94.1 and
+-28.1 ps). Its verdict line read SIGNOFF FAIL only because the slack
+check's pending row had nothing left to cover; the row is removed. 23
+checks pass, clocks and IR among them; electrical (12 slew pins at SS,
+46 in run 27), routing (15,532 markers), DRC (4,751 markers) and levels
+are open on their rows, and lvs has no result (see Open). The
+project's flat timing across the hierarchy still fails where the
+sign-off run, which times the slices by their views, passes: setup
+-79.6 ps at SS on the raw reset's buffer chain into slice 3, and hold
+-13.4 ps at FF on a slice output into the spine. The slice is
+run 27's (runs 24 and 27: 21 checks pass, slack -45.4 ps among the open
+ones). A second ECO pass on the slice, run in a scratch folder and not
+yet a stage, met setup (+0.1 ps) and hold (+10.0 ps) on its routed
+database, and the slice's full sign-off of it, in the same scratch
+folder, passed every timing item (setup +0.14 ps in func and mbist,
+hold +10.0 ps at FF) with its other figures close to runs 24 and 27;
+adopting it rebuilds the top from its first ECO pass, which is left for
+the next run.
+
+Run 27 (`runs/27_top_grid_rounds.rst`) rebuilt the top from its grid on
+with the clock leaves of commit 3b6acc2, M8 straps at 2.0 um and an ECO
+stage with repair margins and three router rounds (commit a66fa75):
+clocks (clock slew 42.95 ps at TT) and IR drop (VSS 1.787%, VDD 1.199%
+against 1.9%) came to pass on every item, and the router's count fell
+from 41,040 to 15,514; its timing fell to setup -94.1 ps and hold
+-28.1 ps, which run 28 mended. Its slice sign-off repeated run 24's
+figures to the digit.
 
 Run 26 (`runs/26_rebuild_signoff.rst`) rebuilt both levels from an
 empty folder on a new machine and matched runs 23 and 24 at every stage
@@ -65,7 +79,7 @@ every signal net again from its guides and repair slew before timing
 run 23's routed slice through the ECO stage of commit 6f88fb3 and a full
 `signoff run` of the slice: SIGNOFF OPEN, 21 checks pass. The slice
 figures below are those of runs 24 and 27 (the same layout); the top's
-are run 27's unless another run is named.
+are run 28's unless another run is named.
 
 Run 22 (slice of run 20, top of run 22) is the last that reached GDS at
 both levels with the older flow. Its top gave DRC on its own (run 21, on
@@ -97,8 +111,10 @@ Closed:
 - Both levels placed, routed, filled and streamed to GDS with all 48
   SRAMs (runs 20 and 22 after one router round; the slice of run 24
   after two rounds and its ECO stage; the tops of runs 25 and 26 after
-  one round and their ECO stage's round, and of run 27 after three ECO
-  rounds; both levels again from an empty folder in run 26). The slice's
+  one round and their ECO stage's round, of run 27 after three ECO
+  rounds, and of run 28 after a second ECO pass of two rounds and a
+  threshold-voltage hold stage; both levels again from an empty folder
+  in run 26). The slice's
   full sign-off on the final database of runs 24 and 27 passes lock, design, bench, coverage, mutants,
   gatesim (every bench run, MBIST included, on the final netlist), size,
   equiv, rtl, structure, crossings, placement, macros, grid, power,
@@ -107,38 +123,40 @@ Closed:
 - The top's sign-off on its own configuration passes lock, size,
   structure, design, equiv, bench, crossings, coverage, placement, rtl,
   gatesim, grid, macros, parasitics, corners, power, mutants, exceptions,
-  constrained, sdc and goals (21 checks, runs 26 and 27), and since run
-  27 clocks and IR on every item, on its final database and GDS, in
-  runs of every check but lvs that reached their verdict lines (lvs has
-  no result, see Open). Run 27 wrote the top's figures to
+  constrained, sdc and goals (21 checks, runs 26 to 28), since run 27
+  clocks and IR on every item, and since run 28 every timing item of
+  slack (setup +26.1 ps at SS, hold +2.6 ps at FF and +12.2 ps at TT, in
+  func, shift and mbist), on its final database and GDS, in runs of
+  every check but lvs that reached their verdict lines (lvs has no
+  result, see Open). Run 28 wrote the top's figures to
   `runs/signoff.csv` (`--record`).
-- IR drop at the top meets its 1.9% on both rails: VSS 1.787% and VDD
-  1.199% (run 27, M8 straps at 2.0 um), after VSS missed at 1.918% with
+- IR drop at the top meets its 1.9% on both rails: VSS 1.789% and VDD
+  1.202% (run 28; 1.787% and 1.199% in run 27, M8 straps at 2.0 um), after VSS missed at 1.918% with
   1.6 um straps in runs 25 and 26; runs 21 and 22 read VSS 1.59% and VDD
   1.15%, once the two bump arrays were centred on the die and each rail
   got 22 columns by 8 rows. The hierarchical drop (top
   drop at each slice plus the slice's own) was at most 2.216% on VDD and
   2.000% on VSS against 2.4% in run 22; since run 24 it fails on VDD (see
   Open). The maps are
-  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 27, the
+  `doc/images/txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 28, the
   top's final database) and `txs_slice_ir_VDD.png` and
   `txs_slice_ir_VSS.png` (run 27, the slice's final database), made by
   `make ir-maps` from sign-off's `ir/` folders: blue is no drop, red the
   limit and magenta over it; the bar below each map runs from no drop to
   the limit, then over it.
-- The top's clocks pass: clock slew 42.95 ps at TT against 60 ps (run
-  27, the clock leaves of commit 3b6acc2; 104.4 ps on 39 pins in run 26),
-  and its port registers lie within 43.95 ps of their mean arrival at SS
-  against 55.6 ps. The slice's port registers lie within 37.9 ps (runs
+- The top's clocks pass: clock slew 42.79 ps at TT against 60 ps (run
+  28; 42.95 ps in run 27 on the clock leaves of commit 3b6acc2, 104.4 ps
+  on 39 pins in run 26), and its port registers lie within 43.79 ps of
+  their mean arrival at SS against 55.6 ps. The slice's port registers lie within 37.9 ps (runs
   24 and 27; 87 ps in run 20). Every port of the top meets a buffer
-  (runs 22 and 24 to 27).
+  (runs 22 and 24 to 28).
 - Scan shift passes on both final netlists: the slice's 8 chains (4,112
   cycles, runs 20, 24 and 26) and the top's 9 chains with eight slices, through its
-  port buffers (34,204 cycles, runs 22 and 24 to 27, the last three on the
-  final top with the ECO stage's hold buffers). The reset check passes on
+  port buffers (34,204 cycles, runs 22 and 24 to 28, the last four on the
+  final top with the ECO stages' hold buffers). The reset check passes on
   the RTL of both levels and on the final netlists of the slice and the
-  top (runs 25 and 26). The SLVT share is 4.14% of the chip's standard
-  cells (run 27).
+  top (runs 25 and 26). The SLVT share is 4.15% of the chip's standard
+  cells (run 28).
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, and the
@@ -151,12 +169,15 @@ Open (each miss is also a row of `signoff/pending`):
   the router runs it as its first round (iteration 0) over the whole
   block. Sign-off's checker reads 14,613 markers on that final slice
   (6,221 end-of-line keep-outs, 3,758 shorts, 2,304 metal spacing,
-  mostly on M2 and M3). The top's ECO stage routes every signal net
-  again from its guides; with three rounds it ends at 15,514 violations
-  (run 27: 51,370, 17,172, 15,514), where one round left 41,040 (run
-  26), and sign-off's checker reads 14,246 markers (5,954 end-of-line
-  keep-outs, 3,621 shorts; M4 4,747, M2 3,370, M3 2,050), against 41,274
-  in run 26. One round left 47,598 in the slice (run 20) and 52,466 in
+  mostly on M2 and M3). The top's first ECO pass routes every signal
+  net again from its guides; with three rounds it ends at 15,514
+  violations (run 27: 51,370, 17,172, 15,514), where one round left
+  41,040 (run 26), and its second pass, which routes only the nets it
+  touches, ends at 16,907 after two (run 28: 28,186, 16,907).
+  Sign-off's checker reads 15,532 markers on the final top (6,268
+  end-of-line keep-outs, 4,310 shorts; M4 5,472, M2 4,404, M3 3,279;
+  run 28), against 14,246 after the first pass alone (run 27) and
+  41,274 in run 26. One round left 47,598 in the slice (run 20) and 52,466 in
   the top (run 22), mostly M2 end-of-line keep-outs, shorts and cut
   spacing where pins are reached. The top's lie within 15 um of the
   slices' spine edges, where each slice has 1,313 M5 pins in 155 um.
@@ -178,61 +199,68 @@ Open (each miss is also a row of `signoff/pending`):
   bank columns and at the banks' pin edges
   (`doc/images/txs_slice_ir_VDD.png`). The slice draws 63.3 mW at the
   workload, 38.1 mW of it in the SRAMs (run 24).
-- Top sign-off (run 27, final database after its ECO stage, on the
-  top's own configuration, every check but lvs): slack (setup -94.1 ps
-  at SS in func and mbist on 11 endpoints: `host_rdreq_ready` from the
-  die's west edge through three hold buffers over 200 um into the
-  arbiter's output clock gate, then slice 3's read-request arbiter into
-  the host read registers; hold -28.1 ps at FF on 106 endpoints, scan
-  and skid-register paths in the read-request arbiter, and -6.3 ps at TT
-  on 3), electrical (46 pins over the slew limit at SS, worst 398 ps
-  against 320 ps), routing (34 of 38 items, 14,246 markers), DRC (15 of
-  18 rule items fail with 4,630 markers on 941 of 4,704 windows, mostly
-  M4 spacing and bends at x 341 to 348 um on the spine's edges) and
-  levels (the slice's run is not PASS) are open. The ECO stage's repair
-  met setup +30.9 ps and hold +16.0 ps on the global route's estimate;
-  the routed timing is worse than run 26's (-42.5 and -3.6 ps), and
-  whether the margins' extra buffers or the later router rounds cost it
-  is not yet separated. The top draws 581.2 mW with each slice at the
-  63.3 mW of its own run.
-- LVS of the top has no result: run on its own on run 27's GDS it took
-  the machine to 100 GB of memory and swap in 33 minutes, printing
-  nothing, and a memory guard stopped it (run 27), as at 77 GB after 20
-  minutes (run 26), 62 GB after 49 minutes (run 24) and 36 GB after 16
-  minutes (run 21), so its row begins 'tool:' as sign-off that can't
-  serve the design on this machine. The routing check stands in for
-  connectivity (run 27: 3,621 shorts among 14,246 markers); the command
-  itself was not changed or worked round.
-- A second ECO pass on the routed top (the ECO script again on run 27's
-  final database, touched nets only, two router rounds; a scratch run,
-  not yet a stage of the flow and not signed off) took setup from
-  -95.7 ps to +26.1 ps and hold from -28.1 ps to -10.4 ps on the flow's
-  timing, for 16,907 router violations against 15,514.
+- Top sign-off (run 28, final database after its two ECO passes and the
+  threshold-voltage hold stage, on the top's own configuration, every
+  check but lvs): electrical (12 pins over the slew limit at SS, worst
+  `wire3177/A` 418 ps against 320 ps, and 11 at FF, where the slews
+  hardly fall, so the wires' resistance sets them), routing (34 of 38
+  items, 15,532 markers, 4,310 of them shorts), DRC (16 of 19 rule items
+  fail with 4,751 markers on 941 of 4,704 windows, mostly M4 spacing and
+  bends at x 341 to 348 um on the spine's edges) and levels (the slice's
+  run is not PASS) are open. Slack passes; the first ECO pass, which
+  routes every signal net again, had met +30.9 ps of setup and +16.0 ps
+  of hold on the global route's estimate and ended at -95.7 and
+  -28.1 ps (run 27), and the second pass, which routes only what it
+  touches, kept its setup (+30.7 to +26.1 ps) and ended hold at -10.4 ps
+  on one scan path, which three threshold-voltage swaps mended. The top
+  draws 581.35 mW with each slice at the 63.3 mW of its own run.
+- LVS of the top has no result: run on its own on run 28's GDS it held
+  5 to 6 GB for twelve minutes, then grew to 44 GB resident with the
+  rest in swap, printing nothing, and a memory guard stopped it when
+  100 GB of memory and swap were in use, 37 minutes in (run 28), as at
+  100 GB after 33 minutes (run 27), 77 GB after 20 minutes (run 26),
+  62 GB after 49 minutes (run 24) and 36 GB after 16 minutes (run 21),
+  so its row begins 'tool:' as sign-off that can't serve the design on
+  this machine. The routing check stands in for connectivity (run 28:
+  4,037 shorts among 15,532 markers); the command itself was not
+  changed or worked round.
+- A second ECO pass on the slice (the ECO script again on its routed
+  database, touched nets only, two router rounds; a scratch run, not yet
+  a stage of the flow, run 28) met setup +0.1 ps and hold +10.0 ps
+  after routing, with 16,364 router violations (16,968 before);
+  the slice's full sign-off of it (scratch folder, four jobs) passed
+  every timing item (setup +0.14 ps in func and mbist) and read routing
+  14,165 markers, DRC 687, lvs 812 shorts and 919 slew pins, with IR and
+  clocks as before. Adopting it rebuilds the top from its first ECO
+  pass.
 - Slice views: until run 21 the views were timed without wires (the
   extracted parasitics never reached the timer), so run 20's top sign-off
   saw the slices' outputs 47 to 185 ps early and their inputs' hold
   requirements up to 108 ps short. The views and the route stage's reports now read the SPEF
   back.
-- Clock figures: the slice's flops lie 254 to 427.6 ps after its pin
+- Clock figures: the slice's flops lie 254.0 to 427.7 ps after its pin
   against its 270 ps share, with 173.3 ps of skew against 80 ps, and the
-  latest flop 779.7 ps after `clk_core` against 595 ps, with 191.1 ps of
-  skew across the hierarchy against 100 ps (flat at SS, run 27; run 26
+  latest flop 779.9 ps after `clk_core` against 595 ps, with 191.1 ps of
+  skew across the hierarchy against 100 ps (flat at SS, run 28; run 26
   read 434.0, 175.9, 788.9 and 204.7 ps). The south slice pins are
   668 um of route from the port, so the trunk alone takes about 360 ps.
-- Own checks (run 27: its final slice eight times in its final top):
-  flat timing fails with setup -65.2 ps at SS in func and mbist into
-  slice 3 (the raw reset `rst_core_n` through the top's reset buffers,
-  one of them a BUFx2, `wire28220`, at 249 ps of slew), hold -2.2 ps at SS and -28.1 ps at FF (-13.2 ps out of a
-  slice), and one unconstrained endpoint in shift
-  (`column_rst_n[1]_reg/D`, as since run 21); clock figures fail on
-  every limit (slice pins 334.5 to 352.1 ps after the port against
-  300 ps, and the figures of the bullet above); the hierarchical drop
-  fails on VDD at six of eight slices (up to 2.440% at slice 3: top
-  1.030% plus the slice's 1.410%; 2.533% in run 26) and passes on VSS
-  (1.787%). The slice's utilization passes (56.59% against 54% within 3
-  points), and so do the SLVT share (4.14% of the chip's cells) and the
-  top's scan shift (run 27), the slice's scan shift and the reset checks
-  (run 26).
+- Own checks (run 28: the slice of runs 24 and 27 eight times in run
+  28's final top): flat timing fails with setup -79.6 ps at SS in func
+  and mbist into slice 3 (the raw reset `rst_core_n` through the top's
+  reset buffer chain, two BUFx2 among its BUFx16f cells), hold -13.4 ps
+  at FF out of slice 1 (`csr_credit[1]` into the configuration
+  decoder's credit pipe, whose clock arrives 84 ps after the slice
+  flop's; the top's sign-off, which times the slices by their views,
+  reads +2.6 ps there) and +3.9 ps at SS, and one unconstrained endpoint
+  in shift (`column_rst_n[1]_reg/D`, as since run 21); clock figures
+  fail on every limit (slice pins 334.7 to 352.3 ps after the port
+  against 300 ps, and the figures of the bullet above); the
+  hierarchical drop fails on VDD at six of eight slices (up to 2.440% at
+  slice 3: top 1.030% plus the slice's 1.410%; 2.533% in run 26) and
+  passes on VSS (1.789%). The slice's utilization passes (56.59% against
+  54% within 3 points), and so do the SLVT share (4.15% of the chip's
+  cells) and the top's scan shift (run 28), the slice's scan shift and
+  the reset checks (run 26).
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
@@ -258,16 +286,16 @@ models, so they are estimates.
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
 | Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,785 in the final database | runs 08, 24 |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,378 routed, 55,509 after the ECO stage (52,883 in run 26) | runs 21, 27, 26 |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,378 routed, 55,509 after the first ECO pass (run 27), 57,002 after the second (run 28) | runs 21, 27, 28 |
 | Slice utilization | 54% | 56.59% in the final database (`make utilization`, runs 24 and 27); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 24, 23, 20 |
 | Slice setup and hold | met in every mode | setup -45.4 ps (func) and -15.4 ps (mbist), hold met (+8.7 ps at FF), at sign-off after the ECO stage (run 24); setup -31.2 ps and -88.8 ps before it (run 23) | runs 24, 23 |
-| Top setup and hold | met in every mode | setup -94.1 ps (func and mbist, 11 endpoints), hold -28.1 ps (FF, 106 endpoints) and -6.3 ps (TT, 3) at sign-off after the ECO stage (run 27); -42.5 and -3.6 ps in run 26, -17.2 and -2.9 ps in run 25; setup -8.3 ps, hold -60.5 ps before the ECO stage (run 27) | runs 27, 26, 25 |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS) (runs 24 and 27), top 1.787% (VSS) and 1.199% (VDD) (run 27; 1.918% VSS in run 26), hierarchy 2.440% (VDD, slice 3; run 27) at virus power; run 22: top 1.59% (VSS), hierarchy 2.216% | runs 27, 24, 22 |
-| Clock skew | 80 ps in a slice, 100 ps across | 173.3 ps in the slice and 191.1 ps across, flat at SS (`make clock-figures`, run 27); 164.3 ps in the slice at sign-off (runs 24, 27); 109.3 ps in the slice after its tree (run 23) | runs 27, 24, 23 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 779.7 ps to the latest flop, slice pins at 334.5 to 352.1 ps and slice flops up to 427.6 ps after their pin, flat at SS (run 27); 365.9 ps inside the slice after its tree (run 23) | runs 27, 23 |
+| Top setup and hold | met in every mode | met at sign-off in func, shift and mbist at SS, TT and FF: setup +26.1 ps (SS), hold +2.6 ps (FF) and +12.2 ps (TT) after the second ECO pass and the threshold-voltage hold stage (run 28); setup -94.1 ps and hold -28.1 ps after the first pass alone (run 27), -42.5 and -3.6 ps in run 26 | runs 28, 27, 26 |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS) (runs 24 and 27), top 1.789% (VSS) and 1.202% (VDD) (run 28; 1.918% VSS in run 26), hierarchy 2.440% (VDD, slice 3; runs 27 and 28) at virus power; run 22: top 1.59% (VSS), hierarchy 2.216% | runs 28, 27, 24, 22 |
+| Clock skew | 80 ps in a slice, 100 ps across | 173.3 ps in the slice and 191.1 ps across, flat at SS (`make clock-figures`, runs 27 and 28); 164.3 ps in the slice at sign-off (runs 24, 27); 109.3 ps in the slice after its tree (run 23) | runs 27, 24, 23 |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 779.9 ps to the latest flop, slice pins at 334.7 to 352.3 ps and slice flops up to 427.7 ps after their pin, flat at SS (run 28); 365.9 ps inside the slice after its tree (run 23) | runs 28, 23 |
 | Slice power at the workload | about 57 mW planned | 63.3 mW (38.1 mW SRAM) | runs 24, 27 |
-| Chip power at the workload | about 530 mW planned | 581.2 mW at the top's sign-off (eight slices at 63.3 mW); 587.5 mW in run 26 | run 27 |
-| SLVT share | 35% of cells | 4.09% slice, 4.62% top, 4.14% chip | run 27 (`make slvt-share`) |
+| Chip power at the workload | about 530 mW planned | 581.35 mW at the top's sign-off (eight slices at 63.3 mW); 581.2 mW in run 27, 587.5 mW in run 26 | run 28 |
+| SLVT share | 35% of cells | 4.09% slice, 4.68% top, 4.15% chip | run 28 (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 100% and 90% of the control draw | run 19 |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | run 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 98.7% | `signoff run --only coverage` |
@@ -291,7 +319,9 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
 | `make slice-final-views` | slow, fast and typical Liberty of the ECO database (`views_final/`), one corner a session, for the top's ECO stage and sign-off |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 74 and 77 minutes at twelve jobs in runs 26 and 27, and its lvs has not ended in runs 21, 24, 26 and 27) |
+| `make top-eco2`    | the top's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again |
+| `make top-hold`    | the top's last stage (`10_hold.odb`, which its GDS streams): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 72 to 77 minutes at twelve jobs in runs 26 to 28, and its lvs has not ended in runs 21, 24 and 26 to 28) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
@@ -306,7 +336,9 @@ has the top's ECO stage route every signal net again from its guides,
 where the slice's routes only the nets on new, resized or moved cells,
 and `TOP_ECO_THREADS` (12) pins that stage's threads.
 `SLICE_ECO_ELECTRICAL` (0) leaves slew and capacitance repair out of the
-slice's ECO stage (run 26). The ECO stage's repair margins are settings
+slice's ECO stage (run 26). `TOP_ECO2_DROUTE_END_ITER` (1),
+`TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (4) set the top's
+second ECO pass. The ECO stage's repair margins are settings
 of each level's configuration (`eco_slew_margin`, `eco_setup_margin`,
 `eco_hold_margin` in `flow/LEVEL.cfg.tcl`: 20%, 30 ps and 16 ps at the
 top; none, none and 10 ps in the slice). `SLICE_SETUP_FLOOR_PS`,
