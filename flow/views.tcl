@@ -29,7 +29,7 @@ if {$::clock_tree_built} {
 # view's clock 56 ps early. The abstract needs no parasitics.
 if {$::env(VIEW) eq "lef"} {
   # no timing
-} elseif {$source_stage in {7_final 8_eco}} {
+} elseif {$source_stage in {7_final 8_eco 9_eco 10_polish}} {
   set view_spef $view_dir/${level}_$::env(CORNERS).spef
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $view_spef

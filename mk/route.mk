@@ -8,19 +8,22 @@
 ROUTE_THREADS     ?= 9
 TOP_ROUTE_THREADS ?= 6
 
-.PHONY: slice-cts slice-groute slice-route slice-eco slice-gds top-cts top-groute top-route top-eco top-eco2 top-hold top-gds
+.PHONY: slice-cts slice-groute slice-route slice-eco slice-eco2 slice-polish slice-gds top-cts top-groute top-route top-eco top-eco2 top-polish top-hold top-gds
 
 slice-cts:    $(SLICE)/5_cts.odb
 slice-groute: $(SLICE)/6_groute.odb
 slice-route:  $(SLICE)/7_final.odb
 slice-eco:    $(SLICE)/8_eco.odb
+slice-eco2:   $(SLICE)/9_eco.odb
+slice-polish: $(SLICE)/10_polish.odb
 slice-gds:    $(SLICE)/final.gds
 top-cts:      $(TOP)/5_cts.odb
 top-groute:   $(TOP)/6_groute.odb
 top-route:    $(TOP)/7_final.odb
 top-eco:      $(TOP)/8_eco.odb
 top-eco2:     $(TOP)/9_eco.odb
-top-hold:     $(TOP)/10_hold.odb
+top-polish:   $(TOP)/10_polish.odb
+top-hold:     $(TOP)/11_hold.odb
 top-gds:      $(TOP)/final.gds
 
 # ================================================================
@@ -99,8 +102,8 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL)))
-$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),10_hold))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL),10_polish))
+$(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),11_hold))
 
 # The top's second ECO pass runs the ECO script again on the first pass's
 # database and extraction (flow/eco_again.sh), where timing now reads the
@@ -122,13 +125,55 @@ $(TOP)/9_eco.odb: $(TOP)/8_eco.odb $(TOP_ECO_VIEWS) FORCE
 	  DROUTE_END_ITER=$(TOP_ECO2_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO2_REROUTE) \
 	  sh flow/eco_again.sh $(BUILD) txs_top 8_eco 9_eco
 
-# The top's last stage mends the hold misses that the second pass leaves by
-# swapping threshold voltages alone (flow/eco_vt_hold.tcl), which changes
-# no wire: on run 28's database one endpoint missed by 10.4 ps at FF, and
-# three swaps (its launching flop and that flop's clock buffer to slower
-# flavours) left +2.6 ps of hold over the design and setup at +26.1 ps.
-$(TOP)/10_hold.odb: $(TOP)/9_eco.odb $(TOP_ECO_VIEWS) FORCE
-	@$(STAGE) $@ "flow/eco_vt_hold.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/9_eco.spef" \
+# Router rounds over the tiles that hold violations, on the second pass's
+# database (flow/route_polish.tcl): the ECO passes stop the router after
+# its rounds over every tile, which leave about as many violations as they
+# find. $(1) level, $(2) SDC, $(3) the stage it starts from, $(4) its own
+# name, $(5) threads, $(6) rounds over the tiles with violations, $(7)
+# inputs from hardened blocks, $(8) further settings.
+define polish_stage
+$(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/$(3).odb $(7) FORCE
+	@$(STAGE) $$@ "flow/route_polish.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/$(1).cfg.tcl $(2) $(7) $$<" \
+	  "NUM_QP=$(NUM_QP) THREADS=$(5) POLISH_ROUNDS=$(6) $(8)" \
+	  env LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) NUM_QP=$(NUM_QP) SDC=$(2) IN_DB=$$< THREADS=$(5) \
+	  POLISH_ROUNDS=$(6) STAGE=$(4) $(8) \
+	  openroad -no_splash -exit flow/route_polish.tcl
+endef
+
+TOP_POLISH_ROUNDS  ?= 12
+TOP_POLISH_THREADS ?= 8
+
+$(eval $(call polish_stage,txs_top,$(TOP_SDC),9_eco,10_polish,$(TOP_POLISH_THREADS),$(TOP_POLISH_ROUNDS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final))
+
+# The top's last stage mends the hold misses that the routed database still
+# has by swapping threshold voltages alone (flow/eco_vt_hold.tcl), which
+# changes no wire: on run 28's second-pass database one endpoint missed by
+# 10.4 ps at FF, and three swaps (its launching flop and that flop's clock
+# buffer to slower flavours) left +2.6 ps of hold over the design and setup
+# at +26.1 ps.
+$(TOP)/11_hold.odb: $(TOP)/10_polish.odb $(TOP_ECO_VIEWS) FORCE
+	@$(STAGE) $@ "flow/eco_vt_hold.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/10_polish.spef" \
 	  "NUM_QP=$(NUM_QP) BLOCK_VIEWS=views_final" \
-	  env LEVEL=txs_top OUT_DIR=$(TOP) NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) IN_DB=$< ECO_SPEF=$(TOP)/9_eco.spef \
-	  STAGE=10_hold BLOCK_VIEWS=views_final openroad -no_splash -exit flow/eco_vt_hold.tcl
+	  env LEVEL=txs_top OUT_DIR=$(TOP) NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) IN_DB=$< ECO_SPEF=$(TOP)/10_polish.spef \
+	  STAGE=11_hold BLOCK_VIEWS=views_final openroad -no_splash -exit flow/eco_vt_hold.tcl
+
+# The slice's second ECO pass and router rounds, as the top's. Its first
+# pass met setup on the global route's estimate of the nets that it
+# changed and lost it in its router round (-45.4 ps at SS, runs 24 and
+# 27); the second pass, timed with the first pass's extraction, repairs
+# what that left with no electrical repair and reroutes only the nets that
+# it touches. Run at three threads on run 27's database it met setup
+# (+0.1 ps) and hold (+10.0 ps) and left 16,364 router violations.
+SLICE_ECO2_DROUTE_END_ITER ?= 1
+SLICE_ECO2_THREADS         ?= 12
+SLICE_POLISH_ROUNDS        ?= 12
+SLICE_POLISH_THREADS       ?= 12
+
+$(SLICE)/9_eco.odb: $(SLICE)/8_eco.odb FORCE
+	@$(STAGE) $@ "flow/eco_again.sh flow/8_eco.tcl flow/net_names.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $< $(SLICE)/8_eco.spef" \
+	  "NUM_QP=$(NUM_QP) THREADS=$(SLICE_ECO2_THREADS) DROUTE_END_ITER=$(SLICE_ECO2_DROUTE_END_ITER) ECO_REROUTE=touched ECO_ELECTRICAL=0" \
+	  env NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) THREADS=$(SLICE_ECO2_THREADS) \
+	  DROUTE_END_ITER=$(SLICE_ECO2_DROUTE_END_ITER) ECO_REROUTE=touched ECO_ELECTRICAL=0 \
+	  sh flow/eco_again.sh $(BUILD) txs_slice 8_eco 9_eco
+
+$(eval $(call polish_stage,txs_slice,$(SLICE_SDC),9_eco,10_polish,$(SLICE_POLISH_THREADS),$(SLICE_POLISH_ROUNDS),,))

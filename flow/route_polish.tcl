@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------
+# route_polish.tcl  further router rounds on a routed database
+# ----------------------------------------------------------------
+
+# The route and ECO stages stop the router after its first rounds, which
+# rip up and route every tile of the die again: on a database that already
+# has wires the router runs its rounds 0 to 2 in that mode (about 50
+# minutes a round on the top at four threads, run 28), and each ECO pass
+# ended near where the one before began (16,907 violations on the top,
+# 16,364 on the slice). Only the later rounds, which route again just the
+# tiles that hold a violation, bring the count down. This stage runs those
+# on a routed database in single steps: one round over every tile, which
+# keeps the wires and finds the violations, then POLISH_ROUNDS rounds over
+# the tiles with violations, with the router's own settings for its rounds
+# 3 onwards. It stops early when no violation is left. No cell changes, so
+# timing changes only by the wires.
+#
+#   env LEVEL OUT_DIR IN_DB SDC THREADS POLISH_ROUNDS STAGE
+
+source flow/open.tcl
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+set stage  $::env(STAGE)
+set rounds $::env(POLISH_ROUNDS)
+if {![string is integer -strict $rounds] || $rounds < 1 || $rounds > 30} {
+  utl::error FLW 110 "Polish: POLISH_ROUNDS is '$rounds'; it takes 1 to 30"
+}
+
+# Fill goes out while the router works and comes back in route_finish.tcl,
+# as in the ECO stage.
+remove_fillers
+
+global signal_layers
+set_routing_layers -signal $signal_layers -clock M4-M6
+set drc_report $out_dir/reports/${stage}_drc.rpt
+file delete $drc_report
+detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+
+# The router's costs: a route shape costs 8 and a violation 32 (its
+# defaults). A round's arguments are: tile size in gcells, offset, maze
+# iterations, shape cost, violation cost, fixed-shape cost, violation
+# decay, rip-up mode (0 tiles with violations, 3 incremental) and whether
+# the route keeps to its guides.
+set shape  8
+set marker 32
+set schedule [list \
+  [list 7  0 3 $shape 0       $shape           0.95 3 1] \
+  [list 7  0 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -1 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -2 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -3 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -4 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -5 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7 -6 8 $shape $marker [expr {2*$shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.95 0 0] \
+  [list 7 -2 8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.95 0 0] \
+  [list 7 -3 8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.95 0 0] \
+  [list 7 -4 8 [expr {2*$shape}] $marker [expr {3*$shape}] 0.95 0 0] \
+  [list 7 -5 8 [expr {2*$shape}] $marker [expr {4*$shape}] 0.95 0 0] \
+  [list 7 -6 8 [expr {2*$shape}] $marker [expr {4*$shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {4*$shape}] $marker [expr {4*$shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {4*$shape}] $marker [expr {4*$shape}] 0.95 0 0] \
+  [list 7 -2 8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -3 8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -4 8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -5 8 $shape $marker [expr {10*$shape}] 0.95 2 0] \
+  [list 7 -6 8 [expr {4*$shape}] $marker [expr {10*$shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -2 8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -3 8 [expr {8*$shape}] [expr {2*$marker}] [expr {10*$shape}] 0.95 0 0] \
+  [list 7 -4 8 $shape $marker [expr {50*$shape}] 0.95 2 0] \
+  [list 7 -5 8 [expr {8*$shape}] [expr {2*$marker}] [expr {50*$shape}] 0.95 0 0] \
+  [list 7 -6 8 [expr {8*$shape}] [expr {2*$marker}] [expr {50*$shape}] 0.95 0 0] \
+  [list 7  0 8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.95 0 0] \
+  [list 7 -1 8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.95 0 0]]
+
+set violations -1
+for {set round 0} {$round <= $rounds} {incr round} {
+  set started [clock seconds]
+  drt::step_dr {*}[lindex $schedule $round]
+  set violations [drt::detailed_route_num_drvs]
+  utl::info FLW 111 [format "Polish round %d: %d router violations, %d s" \
+                       $round $violations [expr {[clock seconds] - $started}]]
+  if {$violations == 0} {
+    break
+  }
+}
+drt::step_end
+
+# The count is read back from the router's report, as droute.tcl reads it.
+set counted 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set counted [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+} elseif {$violations != 0} {
+  utl::error FLW 112 "Polish: the router wrote no report at $drc_report"
+}
+if {$counted != $violations} {
+  utl::warn FLW 113 "Polish: the report lists $counted violations, the router counted $violations"
+}
+set violations $counted
+utl::info FLW 82 "$violations router violations"
+
+set final_db $out_dir/$stage.odb
+source flow/route_finish.tcl

@@ -315,12 +315,15 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-groute`| slice global route with repair, `build/txs_slice/6_groute.odb`       |
 | `make slice-route` | slice detailed route and fill, `build/txs_slice/7_final.odb`         |
 | `make slice-eco`   | slice repair on the routed database (`8_eco.odb`): setup and hold repair (at the top slew and capacitance first), the changed nets routed again (at the top every signal net), or the routed database unchanged where timing is met |
-| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from the ECO stage |
+| `make slice-eco2`  | the slice's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again, no electrical repair |
+| `make slice-polish`| router rounds over the tiles with violations on the second pass's database (`10_polish.odb`, `flow/route_polish.tcl`), no cell changed |
+| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from `10_polish.odb` |
 | `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
-| `make slice-final-views` | slow, fast and typical Liberty of the ECO database (`views_final/`), one corner a session, for the top's ECO stage and sign-off |
+| `make slice-final-views` | slow, fast and typical Liberty of the slice's last stage (`10_polish.odb`, in `views_final/`), one corner a session, for the top's ECO stages and sign-off |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
 | `make top-eco2`    | the top's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again |
-| `make top-hold`    | the top's last stage (`10_hold.odb`, which its GDS streams): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
+| `make top-polish`  | router rounds over the tiles with violations on the top's second pass (`10_polish.odb`, `flow/route_polish.tcl`) |
+| `make top-hold`    | the top's last stage (`11_hold.odb`, which its GDS streams): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
 | `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 72 to 77 minutes at twelve jobs in runs 26 to 28, and its lvs has not ended in runs 21, 24 and 26 to 28) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
@@ -338,7 +341,13 @@ and `TOP_ECO_THREADS` (12) pins that stage's threads.
 `SLICE_ECO_ELECTRICAL` (0) leaves slew and capacitance repair out of the
 slice's ECO stage (run 26). `TOP_ECO2_DROUTE_END_ITER` (1),
 `TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (4) set the top's
-second ECO pass. The ECO stage's repair margins are settings
+second ECO pass, and `SLICE_ECO2_DROUTE_END_ITER` (1) and
+`SLICE_ECO2_THREADS` (12) the slice's. `SLICE_POLISH_ROUNDS` and
+`TOP_POLISH_ROUNDS` (12) set how many rounds over the tiles with
+violations follow the polish stage's first round, which keeps the wires
+and finds the violations; the stage stops early when none is left.
+`SLICE_POLISH_THREADS` (12) and `TOP_POLISH_THREADS` (8) pin its
+threads. The ECO stage's repair margins are settings
 of each level's configuration (`eco_slew_margin`, `eco_setup_margin`,
 `eco_hold_margin` in `flow/LEVEL.cfg.tcl`: 20%, 30 ps and 16 ps at the
 top; none, none and 10 ps in the slice). `SLICE_SETUP_FLOOR_PS`,
