@@ -34,8 +34,6 @@ remove_fillers
 global signal_layers
 set_routing_layers -signal $signal_layers -clock M4-M6
 set drc_report $out_dir/reports/${stage}_drc.rpt
-file delete $drc_report
-detailed_route -single_step_dr -output_drc $drc_report -verbose 1
 
 # The router's costs: a route shape costs 8 and a violation 32 (its
 # defaults). A round's arguments are: tile size in gcells, offset, maze
@@ -77,10 +75,47 @@ set schedule [list \
   [list 7  0 8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.95 0 0] \
   [list 7 -1 8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.95 0 0]]
 
+# The first round can stop with DRT-1231 (a pin without an access point)
+# on a net with wires, as the ECO stage's router can: on run 27's routed
+# top it stopped so on a scan input, cpl_column_data[993]_reg/SI, before
+# its first tile. As in 8_eco.tcl, the wires of each such pin's net are
+# taken up, the router starts again, and the first round routes that net
+# from its guides, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  set started [clock seconds]
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+    drt::step_dr {*}[lindex $schedule 0]
+  } result]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt >= 3 || ![string match *DRT-1231* $result] || $pins eq {}} {
+    utl::error FLW 114 "Polish: the router stopped ($result) in attempt $attempt"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 115 "Polish: the router names pin $pin, which has no net in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 116 "Polish: $pin has no access point; the wires of [$net getName] are taken up"
+  }
+}
+
 set violations -1
 for {set round 0} {$round <= $rounds} {incr round} {
-  set started [clock seconds]
-  drt::step_dr {*}[lindex $schedule $round]
+  if {$round > 0} {
+    set started [clock seconds]
+    drt::step_dr {*}[lindex $schedule $round]
+  }
   set violations [drt::detailed_route_num_drvs]
   utl::info FLW 111 [format "Polish round %d: %d router violations, %d s" \
                        $round $violations [expr {[clock seconds] - $started}]]
