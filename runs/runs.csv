@@ -123,3 +123,12 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 28d,txs_top,128,sign-off of every check but lvs with --record on the final database of 10_hold (routing markers),57002,26.1,0,2.6,,15532,10086.4,64.4,28_top_second_eco.rst
 28e,txs_slice,128,second eco pass on the routed slice in a scratch folder (touched nets only; two router rounds at three threads; flow's timing; router violations),64788,0.1,0,10.0,,16364,11446.0,56.6,28_top_second_eco.rst
 28f,txs_top,128,sign-off lvs alone on the final GDS of 10_hold stopped by a memory guard at 100 GB of memory and swap in use after 37 minutes,,,,,,,,,28_top_second_eco.rst
+29a,txs_slice,128,place (new machine; empty folder; as run 26),57997,42.5,0,-10.0,,,10175.8,52.9,29_rebuild_polish.rst
+29b,txs_slice,128,cts (as run 26),64106,3.7,0,7.9,,,11394.8,56.4,29_rebuild_polish.rst
+29c,txs_slice,128,global route (same inputs as run 26; differs),64470,5.6,0,5.2,0,,11422.2,56.5,29_rebuild_polish.rst
+29d,txs_slice,128,route (two rounds in 3.6 h at nine threads beside the top's route; router violations),64470,-9.6,-13.3,-37.0,,13998,11422.2,56.5,29_rebuild_polish.rst
+29e,txs_top,128,place (as run 27),39575,-10.1,-11.8,-9.8,,,8024.0,63.9,29_rebuild_polish.rst
+29f,txs_top,128,cts (as run 27),50216,18.5,0,-24.6,,,9579.3,64.3,29_rebuild_polish.rst
+29g,txs_top,128,global route (as run 27),50378,-8.9,-8.9,5.0,7,,9592.2,64.3,29_rebuild_polish.rst
+29h,txs_top,128,route (one round at six threads in 2.2 h; router violations; as run 27),50378,7.6,0,-92.5,,41827,9592.2,64.3,29_rebuild_polish.rst
+29i,txs_top,128,polish probe on the route database (six threads; stopped by DRT-1231 on a third scan input after three starts; no result),,,,,,,,,29_rebuild_polish.rst

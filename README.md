@@ -25,12 +25,25 @@ top and slice of run 23 in `doc/images/txs_top_place.png` and
 
 ## Status
 
-The design is not signed off. The figures here come from run 28 (the
+The design is not signed off. The sign-off figures here come from run 28 (the
 top's stages of commits cc89094 and 07d225d, whose record and figures
 were committed after them), and from runs 27, 26, 25 and 24 where those
 are named.
 
-Run 28 (`runs/28_top_second_eco.rst`) is the newest. It adds two stages
+Run 29 (`runs/29_rebuild_polish.rst`) is the newest. On a new machine it
+rebuilt both levels from an empty folder through their route stages (the
+top repeats run 27 to the digit; the slice repeats run 26 through its
+tree and differs from its global route on: 13,998 router violations
+after two rounds) and added stages that have not yet run through the
+chain (commits 0e02619 and b381773): the slice's second ECO pass
+(`9_eco`) and a router polish stage at both levels (`10_polish`), which
+routes again only the tiles with violations; the top's Vt hold stage is
+now `11_hold`. A probe of the polish stage on the top's route database
+stopped with DRT-1231 on a third scan input after three starts, so no
+polish figure exists yet. No sign-off ran in run 29; the sign-off
+figures below are runs 24, 27 and 28's.
+
+Run 28 (`runs/28_top_second_eco.rst`) added two stages
 to the top on run 27's build: a second ECO pass (`9_eco`, the ECO script
 again on the first pass's routed database and extraction, with only the
 nets that it touches routed again and two router rounds) and a last
