@@ -6,7 +6,8 @@
 Run 29: Both Levels Rebuilt to Their Route Stage, a Router Polish Probe
 =====================================================================
 
-Its rows in ``runs.csv`` are 29a to 29i. Run 29 started on a new machine
+Short excerpts of the runs' reports are kept beside this record as
+``29_reports.txt``, and its rows in ``runs.csv`` are 29a to 29i. Run 29 started on a new machine
 (15 cores of a 2.0 GHz Xeon, 47 GB) with an empty build folder, on the
 sources of commit b57ebf8; the flow changes of section 2 were committed
 during the run (0e02619 and b381773) and touch no stage that it ran.

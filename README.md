@@ -41,7 +41,9 @@ routes again only the tiles with violations; the top's Vt hold stage is
 now `11_hold`. A probe of the polish stage on the top's route database
 stopped with DRT-1231 on a third scan input after three starts, so no
 polish figure exists yet. No sign-off ran in run 29; the sign-off
-figures below are runs 24, 27 and 28's.
+figures below are runs 24, 27 and 28's. Run 29's rebuild figures come
+from the sources of commit b57ebf8 (`runs/29_reports.txt`); no new layout
+picture was made, since neither level reached GDS.
 
 Run 28 (`runs/28_top_second_eco.rst`) added two stages
 to the top on run 27's build: a second ECO pass (`9_eco`, the ECO script
