@@ -146,19 +146,22 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Resets
 # ================================================================
 
-# The ready and valid outputs are ANDed with their domain's synchronized reset, which clears as the pin falls. The
-# pin enters at the west edge and reaches slice 3 about 1 mm away, so the outputs are bounded to fall within two
-# core cycles. The partners are reset from the same pin, so none takes a transfer meanwhile. The timer follows no
-# clear arc, so this bound is traced through the bypass mux, which test_mode leaves open here.
+# The ready and valid outputs are ANDed with their domain's synchronized reset, which clears as the pin falls, so
+# each falls within one core cycle of the pin. The timer follows no clear arc, so the bound is traced through the
+# bypass muxes, which test_mode leaves open here. The partners are reset from the same pin.
 set core_gated_outputs [get_ports {host_db_ready host_rate_ready host_rdreq_valid egress*_tvalid}]
-set_max_delay 2222 -from [get_ports rst_core_n] -to $core_gated_outputs
+set_max_delay 1111 -from [get_ports rst_core_n] -to $core_gated_outputs
 # same rule for the configuration ready
 set_max_delay 4000 -from [get_ports rst_cfg_n] -to [get_ports cfg_tready]
 
 # Assertion is asynchronous and release passes a two-flop synchronizer in each slice and in the spine, so removal is
-# left to the synchronizers. Through the bypass mux the pin reaches synchronous resets across the whole die, so its
-# fanout is bounded to two core cycles, as the gated outputs are.
+# left to the synchronizers. The spine's bypass mux carries the pin to synchronous resets across the whole die, a
+# fanout that serves only scan test, where the tester holds the pin steady, so that fanout is bounded to two cycles.
 set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_core_n]
+# wires to the synchronizers, one cycle as in func
+set core_reset_synchronizers [concat [get_pins u_test_ctrl.u_core_reset_sync.stage*_reg/RESETN] \
+  [get_pins u_slice*/rst_core_n]]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_synchronizers
 # same rule for the configuration reset
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # removal covered by the synchronizers

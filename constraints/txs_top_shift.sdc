@@ -117,15 +117,20 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # ================================================================
 
 # In scan test each reset pin passes its synchronizer's bypass mux straight to the gated outputs and to every
-# synchronous reset. The flow's two-cycle bound for the core reset is kept so that the same wiring serves both modes.
+# synchronous reset. The gated outputs and the slices' pins keep the one-cycle bound of the flow, so the same wiring
+# serves both modes.
 set core_gated_outputs [get_ports {host_db_ready host_rate_ready host_rdreq_valid egress*_tvalid}]
-set_max_delay 2222 -from [get_ports rst_core_n] -to $core_gated_outputs
+set_max_delay 1111 -from [get_ports rst_core_n] -to $core_gated_outputs
 # same rule for the configuration ready
 set_max_delay 4000 -from [get_ports rst_cfg_n] -to [get_ports cfg_tready]
 
 # The tester holds the reset pins steady around every shift edge, so the reset fanout is bounded as in the flow and
 # not timed against the shift clocks.
 set_max_delay 2222 -ignore_clock_latency -from [get_ports rst_core_n]
+# wires to the synchronizers and slices, one cycle as in the flow
+set core_reset_synchronizers [concat [get_pins u_test_ctrl.u_core_reset_sync.stage*_reg/RESETN] \
+  [get_pins u_slice*/rst_core_n]]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_synchronizers
 # same rule for the configuration reset
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]
 # reset pins static during shift

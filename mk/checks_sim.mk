@@ -21,7 +21,7 @@ SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
 SCAN_SIMULATOR    ?= verilator
 SCAN              := python3 tests/scan/scan_shift.py --threads $(SIM_THREADS) --simulator $(SCAN_SIMULATOR)
 
-.PHONY: scan-shift-slice scan-shift-top reset-x check-bad-sim
+.PHONY: scan-shift-slice scan-shift-top reset-x reset-bound check-bad-sim
 
 scan-shift-slice:
 	$(SCAN) --level slice --design $(SCAN_SLICE_DB) --chains $(SCAN_SLICE_CHAINS) \
@@ -48,6 +48,12 @@ reset-x:
 	$(if $(RESET_SLICE_DB),$(RESET) --level slice --design $(RESET_SLICE_DB) --out $(SIM_CHECKS)/reset/slice_netlist)
 	$(if $(RESET_TOP_DB),$(RESET) --level top --design $(RESET_TOP_DB) --slice-design $(RESET_SLICE_DB) \
 	  --out $(SIM_CHECKS)/reset/top_netlist)
+
+# Every constraint file bounds the core reset at one cycle, and the case
+# eased to two cycles is rejected.
+reset-bound:
+	python3 tests/sdc/reset_bound.py constraints/*.sdc
+	python3 tests/sdc/reset_bound.py --expect-fail tests/cases/reset_bound_eased.sdc
 
 # ================================================================
 # Rejected cases
