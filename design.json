@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=mbist",
       "+test=sweep",
-      "+test=commits +cfg_period_ns=2.0"
+      "+test=commits +cfg_period_ns=2.0",
+      "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,8 @@
       "+test=doorbell",
       "+test=reset",
       "+test=mbist",
-      "+test=sched"
+      "+test=sched",
+      "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,25 @@ package txs_bench_pkg;
     end
   endfunction
 
+  // Packets of one queue pair over a window at a given rate and cost, within 4% or one packet
+  function automatic bit rate_matches(int count, int rate, int cost, int window);
+    int expected;
+    expected = window * rate / (cost * TICK_CYCLES);
+    return count * 100 >= expected * 96 - 100 && count * 100 <= expected * 104 + 100;
+  endfunction
+
+  // Words of a window against one word a cycle. The floor keeps 1% for the
+  // window's edges, less than one 130-word packet in 12,000 cycles, so
+  // losing a single pick in each pass over the queue pairs already fails.
+  function automatic void check_full_rate(string phase, longint words, int length);
+    longint rate;
+    rate = words * 1000 / length;
+    $display("%s: %0d words per kcycle", phase, rate);
+    if (rate < 990) begin
+      report_error($sformatf("%s: %0d words per kcycle, expected at least 990", phase, rate));
+    end
+  endfunction
+
   // ----------------------------------------------------------------
   // Model check against values computed outside the simulator
   // ----------------------------------------------------------------

@@ -761,7 +761,7 @@ module txs_slice_tb;
     check_rate(W, 13, 64, 6000);
   endtask
 
-  // Packets sent over a window at the given rate and cost, within 4% or one packet
+  // Packets sent over a window at the given rate and cost
   task automatic check_rate(int qp, int rate, int cost, int window);
     int count;
     int expected;
@@ -769,7 +769,7 @@ module txs_slice_tb;
     wait_cycles(window);
     count    = scoreboard.qp_packets[qp] - count;
     expected = window * rate / (cost * TICK_CYCLES);
-    if (count * 100 < expected * 96 - 100 || count * 100 > expected * 104 + 100) begin
+    if (!rate_matches(count, rate, cost, window)) begin
       report_error($sformatf("queue pair %0d at rate %0d sent %0d packets of cost %0d in %0d cycles, expected %0d",
                              qp, rate, count, cost, window, expected));
     end
@@ -1341,6 +1341,127 @@ module txs_slice_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Queue pairs without tokens beside an unlimited one
+  // ----------------------------------------------------------------
+
+  bit keep_rung = 1'b0;
+
+  // Keeps at least twelve messages of a queue pair ahead of its read requests
+  task automatic ring_ahead(int qp);
+    keep_rung = 1'b1;
+    fork
+      while (keep_rung) begin
+        if (16'(scoreboard.producer[qp] - 16'(qp_requests[qp])) < 16'd12) begin
+          doorbell(qp, 16'(qp_requests[qp] + 16));
+        end
+        @(posedge clk_core);
+      end
+    join_none
+  endtask
+
+  function automatic int requests_of(int qps[$]);
+    int total;
+    total = 0;
+    foreach (qps[i]) begin
+      total += qp_requests[qps[i]];
+    end
+    return total;
+  endfunction
+
+  // An unlimited queue pair beside 127 that fail their token check, at rate
+  // 0 and then at rate 1, with a few left to send at rate 1 at the end
+  task automatic run_starve();
+    int     U = 64;
+    int     others [$];
+    int     rated  [$];
+    int     paused [$];
+    int     packets [$];
+    string  counts;
+    int     window;
+
+    host.latency       = 64;
+    host.beats_in_four = 3;
+    setup_registers();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      if (qp == U) continue;
+      commit(qp, make_context(qp, 4096, 12, 3, 5), make_token(0, 0, 0));
+      others.push_back(qp);
+      if (qp % 16 == 5) begin
+        rated.push_back(qp);
+      end else begin
+        paused.push_back(qp);
+      end
+    end
+    commit(U, make_context(U, 4096, 12, 5, 5), make_token(0, RATE_UNLIMITED, 0));
+    wait_queues_empty();
+
+    // Unlimited queue pair alone
+    ring_ahead(U);
+    wait_first_word(3000);
+    measure(3000, 600);
+    check_full_rate($sformatf("starve: queue pair %0d alone", U), window_words, 3000);
+
+    // Every other queue pair rung, each at rate 0 with an empty bucket
+    foreach (others[i]) begin
+      doorbell(others[i], 16'd4);
+    end
+    wait_queues_empty();
+    measure(12000, 1200);
+    check_full_rate($sformatf("starve: queue pair %0d beside %0d at rate 0", U, others.size()),
+                    window_words, 12000);
+    if (requests_of(others) != 0) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs at rate 0", requests_of(others)));
+    end
+
+    // Committed again at rate 1 with an empty bucket: none holds a 4,096-byte
+    // segment's 64 tokens until 64 ticks after its commit
+    foreach (others[i]) begin
+      commit(others[i], make_context(others[i], 4096, 12, 3, 5), make_token(0, 1, 0));
+    end
+    measure(3000, 300);
+    check_full_rate($sformatf("starve: queue pair %0d beside %0d at rate 1", U, others.size()),
+                    window_words, 3000);
+    if (requests_of(others) != 0) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs at rate 1 within 64 ticks",
+                             requests_of(others)));
+    end
+
+    // Every queue pair but the rated ones is paused before its bucket fills.
+    // The pauses start 3,300 cycles after the first commit, when every commit
+    // has landed, and land about as far apart as the commits did, so each
+    // lands well inside the 63 ticks that its queue pair's bucket needs.
+    foreach (paused[i]) begin
+      rate_update(paused[i], 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    foreach (rated[i]) begin
+      doorbell(rated[i], 16'd8);
+    end
+    wait_queues_empty();
+    foreach (rated[i]) begin
+      packets.push_back(scoreboard.qp_packets[rated[i]]);
+    end
+    window = 4 * 64 * TICK_CYCLES;
+    measure(window, 100);
+    check_full_rate($sformatf("starve: queue pair %0d and %0d sending at rate 1", U, rated.size()),
+                    window_words, window);
+    foreach (rated[i]) begin
+      int count;
+      count = scoreboard.qp_packets[rated[i]] - packets[i];
+      if (!rate_matches(count, 1, 64, window)) begin
+        report_error($sformatf("starve: queue pair %0d at rate 1 sent %0d packets of cost 64 in %0d cycles, expected %0d",
+                               rated[i], count, window, window / (64 * TICK_CYCLES)));
+      end
+      counts = {counts, $sformatf(" %0d", count)};
+    end
+    if (requests_of(paused) != 0) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs paused before their buckets filled",
+                             requests_of(paused)));
+    end
+    $display("starve: packets of the queue pairs at rate 1 in %0d cycles:%s", window, counts);
+    keep_rung = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -1394,6 +1515,7 @@ module txs_slice_tb;
       "reset":       run_reset();
       "mbist":       run_mbist();
       "sched":       run_sched();
+      "starve":      run_starve();
       default:       report_error($sformatf("unknown test %s", test));
     endcase
 

@@ -11,6 +11,7 @@ module txs_top_tb;
 
   localparam int  SLICES        = 8;
   localparam int  VIRUS_QPS     = 32;
+  localparam int  RESIDENT_QPS  = 128;
   localparam int  WATCHDOG      = 100000;
 
   // ----------------------------------------------------------------
@@ -1101,6 +1102,165 @@ module txs_top_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Queue pairs without tokens beside an unlimited one
+  // ----------------------------------------------------------------
+
+  bit keep_rung = 1'b0;
+
+  // Keeps at least twelve messages of a queue pair ahead of its read requests
+  task automatic ring_ahead(int slice, int qp);
+    keep_rung = 1'b1;
+    fork
+      while (keep_rung) begin
+        if (16'(scoreboard[slice].producer[qp] - 16'(qp_requests[slice][qp])) < 16'd12) begin
+          doorbell(slice, qp, 16'(qp_requests[slice][qp] + 16));
+        end
+        @(posedge clk_core);
+      end
+    join_none
+  endtask
+
+  function automatic int slice_requests(int slice);
+    int total;
+    total = 0;
+    for (int qp = 0; qp < 256; qp++) begin
+      total += qp_requests[slice][qp];
+    end
+    return total;
+  endfunction
+
+  function automatic int requests_of(int slice, int qps[$]);
+    int total;
+    total = 0;
+    foreach (qps[i]) begin
+      total += qp_requests[slice][qps[i]];
+    end
+    return total;
+  endfunction
+
+  task automatic measure(int length, int delay);
+    wait_cycles(delay);
+    window_words   = 0;
+    window_start   = cycle + 1;
+    window_end     = window_start + length;
+    wait_cycles(length + 2);
+  endtask
+
+  // Every write through the crossing takes about 26 core cycles, so the
+  // queue pairs that must never send share one staged context and get only
+  // their token word. The rated ones get whole commits of their own.
+  function automatic void commit_others(int slice, int paused[$], int rated[$], int rate);
+    qp_context_t shared;
+    word_queue_t staged;
+    shared = make_context(scoreboard[slice], slice, 255, 4096, 12, 3, 5);
+    for (int word = 0; word < 4; word++) begin
+      staged.push_back(shared[32*word +: 32]);
+    end
+    cfg_send(slice, qp_config_address(0, 0), staged, 1'b0);
+    foreach (paused[i]) begin
+      cfg_send(slice, qp_config_address(paused[i], 4), '{make_token(0, rate, 0)}, 1'b0);
+    end
+    foreach (rated[i]) begin
+      commit(slice, rated[i], context_for(slice, rated[i], 4096, 12, 3, 5), make_token(0, rate, 0));
+    end
+  endfunction
+
+  // An unlimited queue pair of one slice beside 127 that fail their token
+  // check, as in the slice bench. The host answers 60 cycles after a request
+  // at the top's pins, because the spine's registers lengthen the round trip
+  // that the slice sees.
+  task automatic run_starve();
+    int          S = 3;
+    int          U = 64;
+    int          others [$];
+    int          rated  [$];
+    int          paused [$];
+    int          packets [$];
+    string       counts;
+    int          window;
+
+    host.latency       = 60;
+    host.beats_in_four = 3;
+    setup_registers();
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      if (qp == U) continue;
+      others.push_back(qp);
+      if (qp % 16 == 5) begin
+        rated.push_back(qp);
+      end else begin
+        paused.push_back(qp);
+      end
+    end
+    commit_others(S, paused, rated, 0);
+    commit(S, U, context_for(S, U, 4096, 12, 5, 5), make_token(0, RATE_UNLIMITED, 0));
+    wait_cfg_sent();
+
+    // Unlimited queue pair alone
+    ring_ahead(S, U);
+    wait_first_word(3000);
+    measure(3000, 600);
+    check_full_rate($sformatf("starve: slice %0d queue pair %0d alone", S, U), window_words, 3000);
+
+    // Every other queue pair rung, each at rate 0 with an empty bucket
+    foreach (others[i]) begin
+      doorbell(S, others[i], 16'd4);
+    end
+    wait_host_sent();
+    measure(12000, 1200);
+    check_full_rate($sformatf("starve: slice %0d queue pair %0d beside %0d at rate 0", S, U, others.size()),
+                    window_words, 12000);
+    if (slice_requests(S) != qp_requests[S][U]) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs at rate 0",
+                             slice_requests(S) - qp_requests[S][U]));
+    end
+
+    // Committed again at rate 1 with an empty bucket: none holds a 4,096-byte
+    // segment's 64 tokens until 64 ticks after its commit
+    commit_others(S, paused, rated, 1);
+    measure(3000, 300);
+    check_full_rate($sformatf("starve: slice %0d queue pair %0d beside %0d at rate 1", S, U, others.size()),
+                    window_words, 3000);
+    if (slice_requests(S) != qp_requests[S][U]) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs at rate 1 within 64 ticks",
+                             slice_requests(S) - qp_requests[S][U]));
+    end
+
+    // Every queue pair but the rated ones is paused before its bucket fills.
+    // The pauses start 3,300 cycles after the first commit and pass the rate
+    // queue faster than the commits passed the crossing, so each lands well
+    // inside the 63 ticks that its queue pair's bucket needs.
+    foreach (paused[i]) begin
+      rate_update(S, paused[i], 1'b1, 1'b0, 1'b0, 0, 0);
+    end
+    foreach (rated[i]) begin
+      doorbell(S, rated[i], 16'd8);
+    end
+    wait_host_sent();
+    foreach (rated[i]) begin
+      packets.push_back(scoreboard[S].qp_packets[rated[i]]);
+    end
+    window = 4 * 64 * TICK_CYCLES;
+    measure(window, 100);
+    check_full_rate($sformatf("starve: slice %0d queue pair %0d and %0d sending at rate 1", S, U, rated.size()),
+                    window_words, window);
+    foreach (rated[i]) begin
+      int count;
+      count = scoreboard[S].qp_packets[rated[i]] - packets[i];
+      if (!rate_matches(count, 1, 64, window)) begin
+        report_error($sformatf("starve: slice %0d queue pair %0d at rate 1 sent %0d packets of cost 64 in %0d cycles, expected %0d",
+                               S, rated[i], count, window, window / (64 * TICK_CYCLES)));
+      end
+      counts = {counts, $sformatf(" %0d", count)};
+    end
+    if (slice_requests(S) != qp_requests[S][U] + requests_of(S, rated)) begin
+      report_error($sformatf("starve: %0d read requests from queue pairs paused before their buckets filled",
+                             slice_requests(S) - qp_requests[S][U] - requests_of(S, rated)));
+    end
+    $display("starve: packets of the queue pairs at rate 1 in %0d cycles:%s", window, counts);
+    keep_rung = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -1157,6 +1317,7 @@ module txs_top_tb;
       "mbist":      run_mbist();
       "sweep":      run_sweep();
       "commits":    run_commits();
+      "starve":     run_starve();
       default:      report_error($sformatf("unknown test %s", test));
     endcase
 
