@@ -56,8 +56,7 @@
       "+test=doorbell",
       "+test=reset",
       "+test=mbist",
-      "+test=sched",
-      "+test=starve"
+      "+test=sched"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,9 +30,15 @@ module txs_qp_state #(
   input  logic                   upd_paused,
   input  logic                   upd_set_throttled,
   input  logic                   upd_commit,
+  input  logic                   upd_rate,
   input  logic                   upd_seen,
-  input  logic                   tick,
   input  logic                   age_wrap,
+
+  // wake ticks of throttled queue pairs
+  input  logic [5:0]             tick_count,
+  input  logic                   wake_we,
+  input  logic [7:0]             wake_qp,
+  input  logic [5:0]             wake_tick,
 
   // round-robin weights
   input  logic                   weight_we,
@@ -115,6 +121,11 @@ module txs_qp_state #(
   logic [NUM_QP-1:0] paused_write;
   logic [NUM_QP-1:0] throttle_set;
   logic [NUM_QP-1:0] commit_select;
+  logic [NUM_QP-1:0] rate_select;
+  logic [NUM_QP-1:0] timed;
+  logic [NUM_QP-1:0] wake_select;
+  logic [NUM_QP-1:0] due;
+  logic [5:0]        wake [NUM_QP];
   logic [NUM_QP-1:0] seen_aged;
   logic [NUM_QP-1:0] old_aged;
 
@@ -122,6 +133,7 @@ module txs_qp_state #(
   assign paused_write  = update_select & {NUM_QP{upd_paused_we}};
   assign throttle_set  = update_select & {NUM_QP{upd_set_throttled}};
   assign commit_select = update_select & {NUM_QP{upd_commit}};
+  assign rate_select   = update_select & {NUM_QP{upd_rate}};
   assign seen_aged     = age_wrap ? '0 : seen;
   assign old_aged      = age_wrap ? ~seen : old;
 
@@ -132,13 +144,15 @@ module txs_qp_state #(
       paused     <= '0;
       configured <= '0;
       throttled  <= '0;
+      timed      <= '0;
       seen       <= '0;
       old        <= '0;
     end else begin
       active     <= db_select | (active & ~clear_active);
       paused     <= (paused & ~paused_write) | (paused_write & {NUM_QP{upd_paused}});
       configured <= configured | commit_select;
-      throttled  <= (throttled & ~{NUM_QP{tick}} & ~commit_select) | throttle_set;
+      throttled  <= (throttled & ~due & ~commit_select & ~rate_select) | throttle_set;
+      timed      <= (timed & ~throttle_set) | wake_select;
       seen       <= (seen_aged & ~update_select) | (update_select & {NUM_QP{upd_seen}});
       old        <= old_aged & ~update_select;
     end
@@ -150,6 +164,23 @@ module txs_qp_state #(
         weight[q] <= 4'd0;
       end else if (weight_select[q]) begin
         weight[q] <= weight_value;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Wake ticks
+  // ----------------------------------------------------------------
+
+  // A throttled queue pair leaves the pick until the tick at which its
+  // refill covers the shortfall, so failed retries take no frames.
+  for (genvar q = 0; q < NUM_QP; q++) begin : g_wake
+    assign wake_select[q] = wake_we && wake_qp == 8'(q);
+    assign due[q]         = timed[q] && wake[q] == tick_count;
+
+    always_ff @(posedge clk) begin
+      if (wake_select[q]) begin
+        wake[q] <= wake_tick;
       end
     end
   end

@@ -29,9 +29,13 @@ module txs_sched_pipe #(
   output logic         upd_paused,
   output logic         upd_set_throttled,
   output logic         upd_commit,
+  output logic         upd_rate,
   output logic         upd_seen,
-  output logic         tick,
   output logic         age_wrap,
+  output logic [5:0]   tick_count,
+  output logic         wake_we,
+  output logic [7:0]   wake_qp,
+  output logic [5:0]   wake_tick,
 
   // rate updates
   input  logic         rate_head_valid,
@@ -116,6 +120,7 @@ module txs_sched_pipe #(
   logic       phase2;
   logic [5:0] tick_divider;
   logic [9:0] now_tick;
+  logic       tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -605,7 +610,121 @@ module txs_sched_pipe #(
   assign upd_paused        = is_rate ? wb_pause : 1'b1;
   assign upd_set_throttled = is_pick && pick_throttle && !ticked;
   assign upd_commit        = is_commit;
+  assign upd_rate          = is_rate;
   assign upd_seen          = !wrapped;
+
+  // ----------------------------------------------------------------
+  // Wake tick of a throttled queue pair
+  // ----------------------------------------------------------------
+
+  // The bucket was refilled and stamped at merge_now, so the shortfall
+  // left is covered after ceil(shortfall / rate) more ticks. The divide
+  // runs in two pipeline cycles, three quotient bits each, and the wake
+  // tick reaches the queue-pair flags four cycles after the update.
+  // That is before the same queue pair can be throttled again, two
+  // frames later, and at most one tick can pass meanwhile, which the
+  // flags' equality compare still catches. A wait beyond 63 ticks is
+  // cut to 63, which costs at most one early retry. At rate 0 nothing is
+  // written and the queue pair waits for a commit or rate update.
+  logic       wait_valid;
+  logic [7:0] wait_qp;
+  logic [6:0] wait_shortfall;
+  logic [7:0] wait_rate;
+  logic [5:0] wait_base;
+
+  always_ff @(posedge clk) begin
+    if (update_cycle) begin
+      wait_qp        <= wb_qp;
+      wait_shortfall <= wb_tokens_short - wb_refill[6:0];
+      wait_rate      <= state_token.rate;
+      wait_base      <= merge_now[5:0];
+    end
+  end
+
+  // A rate at or above the shortfall needs one tick. Below it the rate
+  // fits in six bits, and ceil(s / r) = floor((s - 1) / r) + 1.
+  logic       divide_one;
+  logic [5:0] divide_dividend;
+  logic [5:0] divide_divisor;
+  logic [6:0] high_remainder [4];
+  logic [6:0] low_remainder [3];
+  logic [5:0] divide_quotient;
+  logic       half_valid;
+  logic       half_one;
+  logic [7:0] half_qp;
+  logic [5:0] half_base;
+  logic [2:0] half_dividend;
+  logic [5:0] half_divisor;
+  logic [6:0] half_remainder;
+  logic [2:0] half_quotient;
+  logic [6:0] wait_ticks;
+  logic [5:0] wait_clamped;
+
+  assign divide_one      = wait_rate >= 8'(wait_shortfall);
+  assign divide_dividend = 6'(wait_shortfall - 7'd1);
+  assign divide_divisor  = wait_rate[5:0];
+
+  // quotient bits 5 to 3
+  assign high_remainder[0] = '0;
+  for (genvar step = 0; step < 3; step++) begin : g_divide_high
+    logic [6:0] shifted;
+    assign shifted = {high_remainder[step][5:0], divide_dividend[5 - step]};
+    assign divide_quotient[5 - step] = shifted >= 7'(divide_divisor);
+    assign high_remainder[step + 1]  = divide_quotient[5 - step] ? shifted - 7'(divide_divisor) : shifted;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_valid) begin
+      half_one       <= divide_one;
+      half_qp        <= wait_qp;
+      half_base      <= wait_base;
+      half_dividend  <= divide_dividend[2:0];
+      half_divisor   <= divide_divisor;
+      half_remainder <= high_remainder[3];
+      half_quotient  <= divide_quotient[5:3];
+    end
+  end
+
+  // quotient bits 2 to 0
+  assign low_remainder[0] = half_remainder;
+  for (genvar step = 0; step < 3; step++) begin : g_divide_low
+    logic [6:0] shifted;
+    assign shifted = {low_remainder[step][5:0], half_dividend[2 - step]};
+    assign divide_quotient[2 - step] = shifted >= 7'(half_divisor);
+    if (step < 2) begin : g_next
+      assign low_remainder[step + 1] = divide_quotient[2 - step] ? shifted - 7'(half_divisor) : shifted;
+    end
+  end
+
+  assign wait_ticks   = half_one ? 7'd1 : 7'({half_quotient, divide_quotient[2:0]}) + 7'd1;
+  assign wait_clamped = wait_ticks[6] ? 6'd63 : wait_ticks[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wake_we    <= 1'b0;
+    end else begin
+      wait_valid <= upd_valid && upd_set_throttled && state_token.rate != 8'd0;
+      wake_we    <= half_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_valid) begin
+      wake_qp   <= half_qp;
+      wake_tick <= half_base + wait_clamped;
+    end
+  end
+
+  assign tick_count = now_tick[5:0];
 
   // ----------------------------------------------------------------
   // Descriptor queue

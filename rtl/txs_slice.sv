@@ -124,8 +124,12 @@ module txs_slice #(
   logic                   upd_paused;
   logic                   upd_set_throttled;
   logic                   upd_commit;
+  logic                   upd_rate;
+  logic [5:0]             tick_count;
+  logic                   wake_we;
+  logic [7:0]             wake_qp;
+  logic [5:0]             wake_tick;
   logic                   upd_seen;
-  logic                   tick;
   logic                   age_wrap;
   logic [NUM_QP-1:0]      eligible;
   logic [NUM_QP-1:0][3:0] weight;
@@ -233,9 +237,13 @@ module txs_slice #(
     .upd_paused        (upd_paused),
     .upd_set_throttled (upd_set_throttled),
     .upd_commit        (upd_commit),
+    .upd_rate          (upd_rate),
     .upd_seen          (upd_seen),
-    .tick              (tick),
     .age_wrap          (age_wrap),
+    .tick_count        (tick_count),
+    .wake_we           (wake_we),
+    .wake_qp           (wake_qp),
+    .wake_tick         (wake_tick),
     .weight_we         (weight_we),
     .weight_qp         (weight_qp),
     .weight_value      (weight_value),
@@ -279,9 +287,13 @@ module txs_slice #(
     .upd_paused           (upd_paused),
     .upd_set_throttled    (upd_set_throttled),
     .upd_commit           (upd_commit),
+    .upd_rate             (upd_rate),
     .upd_seen             (upd_seen),
-    .tick                 (tick),
     .age_wrap             (age_wrap),
+    .tick_count           (tick_count),
+    .wake_we              (wake_we),
+    .wake_qp              (wake_qp),
+    .wake_tick            (wake_tick),
     .rate_head_valid      (rate_head_valid),
     .rate_head_qp         (rate_head_qp),
     .rate_head_pause      (rate_head_pause),

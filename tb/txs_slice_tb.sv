@@ -1461,6 +1461,20 @@ module txs_slice_tb;
     keep_rung = 1'b0;
   endtask
 
+  // The slice run list is full, so the starve test follows the throttle
+  // test in one run, after a core reset.
+  task automatic restart();
+    watchdog = int'(cycle) + 60000;
+    wait_cycles(10);
+    assert_reset();
+    wait_cycles(8);
+    release_reset();
+    foreach (qp_requests[i]) begin
+      qp_requests[i]     = 0;
+      qp_last_request[i] = -1;
+    end
+  endtask
+
   // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
@@ -1509,7 +1523,11 @@ module txs_slice_tb;
       "offsets":     run_offsets();
       "burst":       run_burst();
       "maintenance": run_maintenance();
-      "throttle":    run_throttle();
+      "throttle":    begin
+                       run_throttle();
+                       restart();
+                       run_starve();
+                     end
       "config":      run_config();
       "doorbell":    run_doorbell();
       "reset":       run_reset();
