@@ -76,11 +76,23 @@ set schedule [list \
   [list 7 -1 8 [expr {16*$shape}] [expr {4*$marker}] [expr {50*$shape}] 0.95 0 0]]
 
 # The first round can stop with DRT-1231 (a pin without an access point)
-# on a net with wires, as the ECO stage's router can: on run 27's routed
-# top it stopped so on a scan input, cpl_column_data[993]_reg/SI, before
-# its first tile. As in 8_eco.tcl, the wires of each such pin's net are
-# taken up, the router starts again, and the first round routes that net
-# from its guides, up to three times.
+# on a net with wires, as the ECO stage's router can. On run 29's routed
+# top it stopped so on a different scan input at each of three starts
+# (cpl_column_data[993]_reg/SI, cpl_column_data[2959]_reg/SI and
+# u_rdreq_arb.g_slice[6].in_request[90]_reg/SI), and each start costs
+# the router's whole pin access. So the wires of each named pin's net are
+# taken up, and once a scan input has been named, those of every net into
+# a scan input as well; the first round then routes those nets from their
+# guides. The router starts again up to four times.
+proc take_up_wires {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+set scan_nets_taken 0
 for {set attempt 1} {1} {incr attempt} {
   set started [clock seconds]
   file delete $drc_report
@@ -94,19 +106,37 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempt >= 3 || ![string match *DRT-1231* $result] || $pins eq {}} {
+  if {$attempt >= 4 || ![string match *DRT-1231* $result] || $pins eq {}} {
     utl::error FLW 114 "Polish: the router stopped ($result) in attempt $attempt"
   }
+  set scan_named 0
   foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 115 "Polish: the router names pin $pin, which has no net in the database"
     }
     set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    take_up_wires $net
     utl::warn FLW 116 "Polish: $pin has no access point; the wires of [$net getName] are taken up"
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set scan_named 1
+    }
+  }
+  if {$scan_named && !$scan_nets_taken} {
+    set taken 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          incr taken [take_up_wires $net]
+          break
+        }
+      }
+    }
+    set scan_nets_taken 1
+    utl::warn FLW 117 "Polish: the wires of $taken nets into scan inputs are taken up"
   }
 }
 
