@@ -74,10 +74,9 @@ is the Murphi model of the scheduler frame. No requirement was eased.
          slice. Side by side, the context RAM's            north edge about 20 um east, both with
          pins face the token RAM's back.                   pins east.
    R13   From a west-edge clock pin the          medium    ``clk_core`` enters on the north edge       clock insertion and skew
-         farthest slice pin is at least 860 um             between slices 1 and 2 (about 710 um to     script; flat timing
-         of route, about 326 ps against a                  the farthest slice pin at the present       script
-         300 ps share.                                     outline). The banks take an
-                                                           early tap instead of hold buffers.
+         farthest slice pin is at least 860 um             between slices 1 and 2 (about 680 um to     script; flat timing
+         of route, about 326 ps against a                  the farthest slice pin). The banks take     script
+         300 ps share.                                     an early tap instead of hold buffers.
    ====  ======================================  ========  ==========================================  ==========================
 
 2. Second review

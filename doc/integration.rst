@@ -11,20 +11,18 @@ Cloudberry-TXS Integration Notes
 
 ``txs_top`` is delivered as one hardened block that contains eight placed
 copies of the hardened slice ``txs_slice``, each serving 128 queue pairs.
-With the present slice outline the block is 1,172.56 x 425.34 um. The slice
-outline is still the one sized for 256 queue pairs and is expected to
-shrink to about 261 x 130 um of core, which would make the block about
-1,110 x 410 um (an estimate). It connects to the
-host interface and the configuration source on its west edge, to the egress
-arbiter of port 0 on its north edge (slices 0 to 3) and to that of port 1 on
-its south edge (slices 4 to 7). Ports, formats and ordering rules are given
-in the interface specification and are not repeated here.
+The block is 1,118.776 x 410.76 um, and each slice 265.194 x 133.38 um. It
+connects to the host interface and the configuration source on its west
+edge, to the egress arbiter of port 0 on its north edge (slices 0 to 3) and
+to that of port 1 on its south edge (slices 4 to 7). Ports, formats and
+ordering rules are given in the interface specification and are not repeated
+here.
 
 2. Clocks and resets
 ====================
 
 ``clk_core`` (900 MHz) enters on the north edge, in the channel between
-slices 1 and 2 (x about 586 um). ``clk_cfg`` (250 MHz) enters on the west
+slices 1 and 2 (x = 559.4 um). ``clk_cfg`` (250 MHz) enters on the west
 edge and is asynchronous to ``clk_core``. The block's I/O budgets count from
 the mean clock arrival at its registers, so the chip's clock tree must
 deliver ``clk_core`` to the block's partners with the same insertion delay
@@ -106,7 +104,7 @@ The pin sides are listed in the following table.
    ================================================  =============  ============================================
    Ports                                             Edge           Position
    ================================================  =============  ============================================
-   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           spine's west end (y 153 to 273 um), M4, M6
+   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           y 114.5 to 274.9 um, M4
    ``clk_core``                                      north          channel between slices 1 and 2
    ``egress0_*`` to ``egress3_*``                    north          above the builder channel of each slice
    ``egress4_*`` to ``egress7_*``                    south          below the builder channel of each slice
@@ -118,18 +116,20 @@ whole die, so the chip routes no signal over it.
 4.2 Bumps and monitor
 ---------------------
 
-Each rail has its own bump array at 50 um pitch over the whole block. VDD
-bumps sit at x = 25 + 50i and y = 25 + 50j um from the block origin, and VSS
-bumps are offset by 25 um in x and y. Each bump feeds the M9 straps of its
-rail under its 16 um pad. The block is signed off with these points as its
-supply sources, so the chip's bumps must land on them.
+Each rail has its own bump array at 50 um pitch over the whole block, and
+the two arrays together are centred on it. VDD bumps sit at
+x = 21.888 + 50i (i = 0 to 21) and y = 17.88 + 50j (j = 0 to 7) um from the
+block origin, and VSS bumps 25 um further in x and y. Each bump feeds the M9
+straps of its rail under its 16 um pad. The block is signed off with these
+points as its supply sources, so the chip's bumps must land on them.
 
-The chip's voltage and temperature monitor is placed in the 20 x 30 um
-keep-out on the spine's centre line under the builder channel of slice 1,
-at about (532, 213) um with the present outline, next to the builder
-channels of slices 1 and 5. The keep-out has no cells and no wires on M1 to
-M7. The two bump sites of each rail nearest it belong to the monitor's own
-supply and are not connected to the block's grid.
+The chip's voltage and temperature monitor is placed in the keep-out of 20
+um in x by 30 um in y centred at (505.1, 205.4) um. It lies on the spine's
+centre line, in line with the builder channels of slices 1 and 5. The
+keep-out has no cells and no wires on M1 to M7. The two bump sites of each
+rail nearest it belong to the monitor's own supply and are not connected to
+the block's grid. They are the VDD sites at (471.888, 217.88) and (521.888,
+217.88) um and the VSS sites at (496.888, 192.88) and (496.888, 242.88) um.
 
 The estimated virus power is 530 mW (57 mW a slice and 70 mW for the spine),
 about 760 mA a rail at 0.70 V. The block's static drop is at most 2.4% of the
@@ -177,25 +177,27 @@ follow before functional use.
 =================
 
 The ``make`` targets of the repository build the views in the following
-table. The flow ends at placement so far, so the routed views are not built
-yet and the slice views are written from the placed slice with placement
-parasitics.
+table. The routed views come from each level's last stage: the slice's
+router polish stage (``10_polish``) and the top's threshold-voltage hold
+stage (``11_hold``). The hold stage changes no wire, so the top's SPEF is
+that of its polish stage.
 
 .. table:: Hand-off views
 
-   ========  =================================================  ===================================  ===============
-   View      Slice                                              Top                                  Target
-   ========  =================================================  ===================================  ===============
-   Netlist   ``build/txs_slice/1_synth.v`` (synthesized)        ``build/txs_top/1_synth.v``          ``synth-*``
-   LEF       ``build/txs_slice/views/txs_slice.lef``            not built yet                        ``slice-views``
-   Liberty   ``build/txs_slice/views/txs_slice_slow.lib``,      not built yet                        ``slice-views``
-             ``build/txs_slice/views/txs_slice_fast.lib``
-   SDC       ``constraints/txs_slice_MODE.sdc``                 ``constraints/txs_top_MODE.sdc``     in the source
-   GDS       not built yet                                      not built yet
-   SPEF      not built yet                                      not built yet
-   ========  =================================================  ===================================  ===============
+   ========  =====================================================  ====================================  ==================================
+   View      Slice                                                  Top                                   Target
+   ========  =====================================================  ====================================  ==================================
+   Netlist   ``build/txs_slice/final.v``                            ``build/txs_top/final.v``             ``slice-gds``, ``top-gds``
+   DEF       ``build/txs_slice/7_final.def``                        ``build/txs_top/7_final.def``         ``slice-gds``, ``top-gds``
+   GDS       ``build/txs_slice/final.gds``                          ``build/txs_top/final.gds``           ``slice-gds``, ``top-gds``
+   SPEF      ``build/txs_slice/10_polish.spef``                     ``build/txs_top/10_polish.spef``      ``slice-polish``, ``top-polish``
+   LEF       ``build/txs_slice/views/txs_slice.lef``                not built                             ``slice-views``
+   Liberty   ``build/txs_slice/views_final/txs_slice_CORNER.lib``   not built                             ``slice-final-views``
+   SDC       ``constraints/txs_slice_MODE.sdc``                     ``constraints/txs_top_MODE.sdc``      in the source
+   ========  =====================================================  ====================================  ==================================
 
-MODE is ``func``, ``shift`` or ``mbist``. Each Liberty view is written in a
-session of its own corner from a copy of the SDC without the clock port's
-driving cell. Figures that rest on the SRAM macros' typical-only models are
-estimates.
+CORNER is ``slow``, ``fast`` or ``typical``, and MODE is ``func``,
+``shift`` or ``mbist``. The LEF abstract is written from the globally
+routed slice. Each Liberty view is written in a session of its own corner
+from a copy of the SDC without the clock port's driving cell. Figures that
+rest on the SRAM macros' typical-only models are estimates.

@@ -42,8 +42,8 @@ Specification*, which this document cites by section.
    Resident queue pairs            ``NUM_QP`` = 128 a slice (local queue pairs 0 to 127)
    Memories                        six a slice, 48 in all
    Slice cells after synthesis     58,473 (26,000 planned)
-   Slice core (present outline)    276.48 x 138.51 um, sized at ``NUM_QP`` = 256
-   Die (present outline)           1,172.56 x 425.34 um
+   Slice die                       265.194 x 133.38 um (section 9.1)
+   Die                             1,118.776 x 410.76 um (section 9.3)
    ==============================  =========================================================
 
 ``NUM_QP`` is set to 128, the lowest setting allowed, because the first
@@ -707,21 +707,13 @@ The six macros cover 7,980 um2, as the following table shows.
    ===============  ====================  =====  ================  ==========
 
 The utilization target is 54% (standard cells, taps and macros over the
-core). The first core of 232 x 116 um opened at 68.6% with the
-``NUM_QP`` = 256 netlist, so the outline was derived again from that
-netlist. Its 10,338 um2 grow by 1,390 um2 when the 19,063 flip-flops become
-``SDFHx1`` scan flops and by about 6% for repair buffers, which gives
-about 12,600 um2. With 100 um2 of taps and the macros, 54% needs about
-38,300 um2. The present core is 276.48 x 138.51 um (513 rows), and the die
-with its 1.08 um margin is 278.64 x 140.67 um. The placed slice reached
-52.1% after repair, at a setup WNS of -351 ps with ideal clocks.
-
-At ``NUM_QP`` = 128 the same steps give about 10,300 um2 of standard cells
-and 18,400 um2 in all, which is 48% of the present core. A core of about
-261 x 130 um would bring it back to 54%. That outline is an estimate until
-the ``NUM_QP`` = 128 netlist is placed, and the figures below that depend
-on the outline (die, clock route, power density) are given for the present
-outline.
+core), within 3 points. At ``NUM_QP`` = 128 the netlist's 8,576 um2 grow
+when its 15,727 flip-flops become ``SDFHx1`` scan flops and by about 6% for
+repair buffers, to about 10,300 um2, or 18,400 um2 with 100 um2 of taps and
+the macros. The clock tree and the repair on the routed database add
+further cells, so the core is sized for the routed slice to stay within the
+band. It is 263.034 x 131.22 um (4,871 sites by 486 rows), and the die with
+its 1.08 um margin is 265.194 x 133.38 um (35,371.6 um2).
 
 9.2 Slice placement and pins
 ----------------------------
@@ -740,7 +732,7 @@ narrower than 14 um is left beside them.
   is mirrored and the east column is flush with the east edge, so that all
   pins face a central channel of about 30 um that holds the write queues, the
   read port, the aligner and the ICRC. The banks of a column are flush with
-  the north and south edges and leave 138.51 - 2 x 46.8 = 44.9 um between
+  the north and south edges and leave 131.22 - 2 x 46.8 = 37.6 um between
   them.
 
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
@@ -759,9 +751,10 @@ The eight slices stand in two rows of four. The north row (``u_slice0`` to
 ``u_slice3``, west to east) is placed R0 and the south row (``u_slice4`` to
 ``u_slice7``) MX, so every inner edge faces the spine. Channels between
 slices are 10 um (at most 12 um is allowed). The floorplan script takes the
-slice size from its abstract, so with the present slice die the top die is
-4 x 278.64 + 3 x 10 + 2 x 14 = 1,172.56 um wide and
-2 x 140.67 + 120 + 2 x 12 = 425.34 um high.
+slice size from its abstract, with margins of 14 um on the west and east
+edges and 12 um on the north and south edges, so the die is
+4 x 265.194 + 3 x 10 + 2 x 14 = 1,118.776 um wide and
+2 x 133.38 + 120 + 2 x 12 = 410.76 um high (459,548 um2).
 
 The spine height follows from the horizontal wires that it must carry, which
 are counted in the following table for the west end and for the x position
@@ -800,14 +793,17 @@ The pin sides of the top are listed in the following table.
    =========================================  ========================  =====  ============================
    Ports                                      Edge                      Count  Placement
    =========================================  ========================  =====  ============================
-   ``host_*``, ``cfg_*``, resets, test        west                      1,307  spine's west end, M4 and M6
+   ``host_*``, ``cfg_*``, resets, test        west                      1,307  spine's west end, M4
    ``clk_core``                               north                     1      channel between slices 1, 2
    ``egress0_*`` to ``egress3_*``             north                     1,164  above each builder channel
    ``egress4_*`` to ``egress7_*``             south                     1,164  below each builder channel
    =========================================  ========================  =====  ============================
 
-The 1,307 west pins use 30% of the 4,375 M4 and M6 tracks of the spine's
-120 um.
+The west pins stand on M4. The 1,041 completion pins take every second track
+in the middle, the doorbell, rate and read-request pins every fourth track
+north of them, and the configuration, reset and test pins every fourth track
+at the south end. Their positions are given in the *Cloudberry-TXS
+Integration Notes*, section 4.1.
 
 9.4 Layers
 ----------
@@ -836,9 +832,9 @@ estimates from typical models only.
    ===================================  ==========  ===================================
    SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
    Logic of a slice                     35          builder channel and scheduler
-   Slice                                57          1.5 W/mm2 over 38,295 um2
+   Slice                                57          1.65 W/mm2 over 34,515 um2
    Spine                                70          completion bus 46 to 56 mW
-   Die                                  530         1.06 W/mm2 over 0.499 mm2
+   Die                                  530         1.15 W/mm2 over 0.460 mm2
    ===================================  ==========  ===================================
 
 The completion bus switches 1,024 wires of about 250 fF on every beat under
@@ -853,10 +849,11 @@ runs each slice at about half rate (section 5.3).
 ---------
 
 Each rail has its own bump array at 50 um pitch over the whole die, and the
-VSS array is offset from the VDD array by 25 um in x and y. That gives about
-190 bumps a rail. The two sites of each rail nearest the monitor belong to
-the monitor's own supply and are not sources. Each bump feeds the M9 straps
-under its 16 um pad, and these points are the top's sources.
+VSS array is offset from the VDD array by 25 um in x and y. The two arrays
+together are centred on the die, with 22 by 8 sites a rail. The two sites of
+each rail nearest the monitor belong to the monitor's own supply and are not
+sources. Each bump feeds the M9 straps under its 16 um pad, and these points
+are the top's sources.
 
 The slice grid is M1 and M2 rails, M5 and M6 straps, and M7 straps, which are
 the slice's supply pins. The top adds M8 and M9 over the whole die and M5 to
@@ -865,15 +862,14 @@ together, and every slice origin sits on the same M8 phase, so all eight
 copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
-Over a slice, each VDD bump carries 2,500 um2 at 1.5 W/mm2, or 3.7 mW.
+Over a slice, each VDD bump carries 2,500 um2 at 1.65 W/mm2, or 4.1 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
-(1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
+(1.3% at 4.0 mW a bump), that is about 1.3%, more than half of the top's
 1.9% share before the monitor removes any site. M8 and M9 are therefore
-sized from the
-slice density and not left at stock widths. The hot spots are the slices'
-builder channels and the spine's completion pipeline, where the monitor also
-removes four sites. The straps over the builder channel leave the aligner's
-tracks free, and the lost sites are compensated in M8 and M9.
+sized from the slice density and not left at stock widths. The hot spots are
+the slices' builder channels and the spine's completion pipeline, where the
+monitor also removes four sites. The straps over the builder channel leave
+the aligner's tracks free, and the lost sites are compensated in M8 and M9.
 
 10.3 IR budget
 --------------
@@ -904,10 +900,9 @@ supply noise trends).
 ``clk_core`` enters on the north edge between slices 1 and 2, runs down that
 channel on a non-default-rule trunk with double spacing to a root at the
 spine's centre, and is then balanced to the eight slice clock pins and the
-spine registers. With the present outline the farthest slice pin is about
-706 um of route from the port (213 um down to the root, 433 um along the
-spine and 60 um to the slice's inner edge). Double spacing keeps crosstalk
-off the trunk, which has
+spine registers. The farthest slice pin is about 678 um of route from the
+port (205 um down to the root, 413 um along the spine and 60 um to the
+slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
 the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
 and di/dt noise*, section on crosstalk noise trends).
 
@@ -924,12 +919,9 @@ The insertion delay budget is shown in the following table.
    Total, limit                                          595
    ====================================================  ===========
 
-At about 0.38 ps a micrometre of buffered LVT route, the 706 um to the
-farthest slice pin take about 270 ps, or 285 ps with derates, within the
-300 ps share but with only 15 ps left. The estimated outline at
-``NUM_QP`` = 128 shortens the route to about 675 um (about 275 ps with
-derates). The spine registers are delayed by the slice's own insertion
-
+At about 0.38 ps a micrometre of buffered LVT route, the 678 um to the
+farthest slice pin take about 258 ps, or 272 ps with derates, within the
+300 ps share. The spine registers are delayed by the slice's own insertion
 so that both sides of every spine-to-slice path are clocked together.
 
 Skew is at most 80 ps within a slice and 100 ps across the hierarchy, which

@@ -283,8 +283,8 @@ Open (each miss is also a row of `signoff/pending`):
   read enable stuck on, `mbist_fail` ungated with fault-free memories, a
   bank write on a read of a word that is never read again, and an MBIST
   last-address case masked by the column's other slice.
-- The slice is 2.3 times its planned 26,000 cells, and the die grew to
-  1,097 x 406 um from the planned 986 x 376 um.
+- The slice is 2.3 times its planned 26,000 cells, and the die is
+  1,118.8 x 410.8 um against the planned 986 x 376 um.
 - A message of a queue pair has one configured length (fixed-size message
   slots); variable-length messages would need a send-queue entry fetch.
 
