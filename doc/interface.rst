@@ -556,7 +556,7 @@ register queue entry.
   commit is pending, and the writes behind it wait too.
 * ``quiet_cycles`` is compared with the count of cycles since the last core
   reset until the quiet time ends, so a write during the quiet time moves its
-  end and a later write has no effect until the next core reset.
+  end and a later write has no effect.
 
 10.6 Resets
 -----------

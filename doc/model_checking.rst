@@ -216,19 +216,21 @@ specification, because the RTL and the testbench depend on it.
 10. Every register that carries a doorbell, rate or register-write credit
     pulse between the slice and the spine counter is reset by
     ``rst_core_n`` together with the counter.
-11. A core reset sets every ``old`` bit and clears every ``seen`` bit,
-    because the stamps in the token RAM date from before the reset. A
-    reset value of 0 lets the first refill use a stale stamp.
+11. A core reset clears every ``seen`` and ``old`` bit. The first refill
+    after the reset can then use a stamp from before it. Only a rate
+    update before the first commit does so, and the commit replaces the
+    whole token word with a fresh stamp, so no pick uses that refill.
 
 5. Counterexamples and directed tests
 =====================================
 
-Each counterexample below was found with a fault switch set false. The
-first three switches remove a mechanism that the plan already has. The
-others reproduce a reading of the plan that the models showed to be
-wrong, which led to rules 2 to 6, 10 and 11. Each counterexample becomes
-the directed testbench test in the last column. Steps count the rules
-fired from the start state.
+Each counterexample below was found with a fault switch set false. The first
+three switches remove a mechanism that the plan already has. The others,
+except ``RESET_SETS_OLD``, reproduce a reading of the plan that the models
+showed to be wrong, which led to rules 2 to 6 and 10. ``RESET_SETS_OLD`` set
+false gives the model the design's reset (rule 11). Each counterexample
+becomes the directed testbench test in the last column. Steps count the
+rules fired from the start state.
 
 .. table:: Counterexamples
 
@@ -260,9 +262,11 @@ fired from the start state.
                                   then holds five credits
    ======================  =====  ==========================================  =======================================
 
-The ``RESET_SETS_OLD`` counterexample is not visible at the ports while
-rule 6 holds, because the commit overwrites the whole token word, so it
-is covered by the model alone.
+The model's start state sets every ``old`` bit, which keeps its check of the
+elapsed time exact. With ``RESET_SETS_OLD`` set false it clears them, as the
+design does, and finds the refill of rule 11. That refill is not visible at
+the ports while rule 6 holds, because the commit overwrites the whole token
+word before any pick, so no test covers it.
 
 The stimulus and the expected outcome of each test are given in the
 following table. A tick is 64 cycles and a sweep is every 512 ticks.

@@ -286,8 +286,9 @@ sets ``paused``, but the commit replaces its rate and credit.
 
 Maintenance takes at most one frame in four while some queue pair is
 eligible, and any free frame otherwise. Picks therefore keep at least three
-frames in four, and a waiting maintenance operation starts within four
-frames. Other register writes (weights, header fields, destination table)
+frames in four. A waiting maintenance operation starts within four frames of
+the previous one, and rate updates and commits that wait together take
+turns. Other register writes (weights, header fields, destination table)
 need no frame. The order between the rate queue and the register queue is
 free.
 
