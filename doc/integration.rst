@@ -84,12 +84,12 @@ pins in the following table.
    ===============================================  ==============================  =====================
 
 The 4,096-byte case also needs each request's beats to arrive at three in
-every four cycles. One beat in four gives only about 620 words per kilocycle,
-and a run of *n* back-to-back beats to one slice costs that slice *n* - 4
-cycles. The round trip is counted from the
-cycle in which the host takes a request on ``host_rdreq_*`` to the first beat
-of that request on ``host_cpl_*``. These figures are estimates until the
-testbenches measure them.
+every four cycles. The beats of one request at a time at one beat in four
+give only about 620 words per kilocycle, and a run of *n* back-to-back beats
+to one slice costs that slice *n* - 4 cycles. The round trip is counted from
+the cycle in which the host takes a request on ``host_rdreq_*`` to the first
+beat of that request on ``host_cpl_*``. These figures are estimates until
+the testbenches measure them.
 
 4. Physical integration
 =======================

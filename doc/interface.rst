@@ -15,6 +15,8 @@ which are active low. Every bus carries its least significant byte in bits
 valid/ready interface transfers in each cycle in which both are 1 at the
 rising edge of its clock. A credit interface returns one credit for every
 entry that the receiver has taken out of its queue, as a one-cycle pulse.
+A valid output keeps its data and stays 1 until its transfer, unless its
+domain is reset.
 
 Every ready, credit and valid output is 0 while its clock domain is in reset,
 because it is gated by the domain's synchronized reset, which asserts
@@ -187,7 +189,7 @@ A read request asks for the host lines that hold one segment. The host
 returns ``ceil(((addr mod 128) + len) / 128)`` beats (1 to 33). Beat *b*
 carries the 128-byte host line at ``(addr & ~127) + 128 b``. Bytes of a line
 outside the segment are ignored. The host accepts at most one request a
-cycle.
+cycle. After a core reset the first request takes staging line 0.
 
 4.4 Completion beat
 -------------------
@@ -271,13 +273,14 @@ land in the addressed slice as 32-bit writes. There is no read path.
                                           2 IPv4 address, 3 destination QP [23:0]
    ===============  ====================  =============================================================
 
-Writes to ``qp_config`` words 0 to 3 are held in four staging registers of
-the slice, shared by all queue pairs, so their queue-pair field has no
-effect. A write to word 4 commits the queue pair that it names: one
+Bits above a register's field are ignored. Writes to ``qp_config`` words 0
+to 3 are held in four staging registers of the slice, shared by all queue
+pairs, so their queue-pair field has no effect. Word *i* holds context bits
+[32i+31:32i]. A write to word 4 commits the queue pair that it names: one
 maintenance operation writes the staged 128-bit context and the tokens and
-rate of the token word, stamps the bucket with the current tick and sets
-the queue pair's configured bit (specification section 3.6). A queue pair
-is eligible for a pick only when configured. A core reset clears every
+rate of the token word, stamps the bucket with the current tick and sets the
+queue pair's configured bit (specification section 3.6). A queue pair is
+eligible for a pick only when configured. A core reset clears every
 configured bit and sets every weight to 0. ``src_mac_lo``, ``src_mac_hi``,
 ``src_ip``, ``udp_src_port``, the destination table and the staging
 registers have no reset value and are undefined until written. Unmapped
@@ -329,16 +332,17 @@ A configuration packet is 3 to 10 words on ``cfg_tdata``, the last marked by
    =======  ========  ==============================================================
    0        31:24     code, 0xC5
    0        23:20     target: 0 to 7 a slice, 15 every slice
-   0        19:16     reserved, 0
+   0        19:16     reserved
    0        15:8      count N of data words, 1 to 8
    0        7:0       reserved
    1        15:0      address of the first data word
    1        31:16     reserved
-   2..N+1   31:0      data; word 2+i is written to address + i
+   2..N+1   31:0      data; word 2+i is written to (address + i) mod 65,536
    =======  ========  ==============================================================
 
-A packet whose code, target or count is out of range, or whose ``tlast`` is
-not on word N+1, is discarded up to its ``tlast`` and applies no write.
+Reserved bits are ignored. A packet whose code, target or count is out of
+range, or whose ``tlast`` is not on word N+1, is discarded up to its
+``tlast`` and applies no write.
 
 The decoder takes the words of a packet at one a cycle. After a good
 packet's ``tlast`` it hands the writes one at a time through the crossing
@@ -474,6 +478,10 @@ the slice's doorbell queue.
                                                    ``old``.
    ==============================================  ==================================================================
 
+Up to eight segments picked before a rate update's frame can still be
+requested after its credit returns (two in the scheduler's descriptor queue,
+four in the fetch queue and two in the request skid buffer).
+
 Seen at the ports, these rules mean that every message up to the last
 producer index is sent exactly once, in order, with consecutive PSNs, and
 that a queue pair with pending messages never stays idle while it is
@@ -496,6 +504,16 @@ The top takes doorbells and rate updates in two independent streams.
   discarded and its credit returned, as for a doorbell.
 * A doorbell for a queue pair that is not configured sets ``active`` and its
   producer index. Its messages are sent after the queue pair's commit.
+* The order between a doorbell and a commit of a queue pair that is already
+  configured is free. The doorbell is applied straight to the flip-flops,
+  while the commit waits for a maintenance frame, so a doorbell rung after a
+  new commit can be applied first, and a pick between them sends from the
+  old context with the new producer index. Every write of a configuration
+  packet has crossed into ``clk_core`` when ``cfg_tready`` rises at the end
+  of the packet. A commit then reaches its slice within 6 core cycles, waits
+  at most 21 for its frame and is written back 5 cycles later, so it has
+  landed 32 core cycles after that rise. A queue pair that is committed
+  again must not be rung before then.
 * A doorbell whose producer index equals the consumer index leads to an idle
   frame and sends nothing.
 

@@ -394,6 +394,9 @@ of section 5 use these terms.
    Total                                       11
    ==========================================  ===========
 
+From the last beat at the slice pins to the first egress word an idle slice
+takes 12 cycles.
+
 
 5. Throughput and host round trip
 =================================
@@ -435,8 +438,10 @@ stays within about 70 cycles. Back-to-back beats arrive in time up to about
 R = 80 but cost 29 stall cycles a packet (section 4.3). At one beat in four
 cycles a segment takes 129 cycles to arrive, longer than the packet, so
 4,096-byte packets cannot reach full rate at any round trip with that
-spacing. The rate is then 130 words in about 10 + 2 + R + 129 + 7 cycles,
-or about 620 words per kilocycle at R = 64. A datapath unit test at a
+spacing. With the beats of one request at a time at one beat in four, the
+rate is 130 words in about 10 + 2 + R + 129 + 7 cycles, or about 620 words
+per kilocycle at R = 64. Requests whose beats overlap, each at one beat in
+four, give the slice more. A datapath unit test at a
 64-cycle host latency measured 819 words per kilocycle with back-to-back
 beats and 626 at one beat in four. The host model of the testbench uses
 R = 64 and three beats in four.
@@ -471,17 +476,16 @@ The rates and bounds are summarized in the following table.
 
 .. table:: Rates and round-trip bounds
 
-   ==================================  ===============================  ========================
-   Case                                Rate                             Round trip for the rate
-   ==================================  ===============================  ========================
-   Slice, 4,096-byte MTU               1,000 words per kilocycle        about 70 cycles
-   Slice, back-to-back beats           818 words per kilocycle          about 80 cycles
-   Slice, one beat in four             about 620 words per kilocycle    64 cycles
-
-   Slice, short packets                333 packets per kilocycle        about 180 cycles
-   Top, 4,096-byte MTU, 8 slices       about 4,060 words per kilocycle  set by the host
-   Top, short packets                  1,000 packets per kilocycle      about 500 cycles
-   ==================================  ===============================  ========================
+   ==============================================  ===============================  ========================
+   Case                                            Rate                             Round trip for the rate
+   ==============================================  ===============================  ========================
+   Slice, 4,096-byte MTU                           1,000 words per kilocycle        about 70 cycles
+   Slice, back-to-back beats                       818 words per kilocycle          about 80 cycles
+   Slice, one request at a time, one beat in four  about 620 words per kilocycle    64 cycles
+   Slice, short packets                            333 packets per kilocycle        about 180 cycles
+   Top, 4,096-byte MTU, 8 slices                   about 4,060 words per kilocycle  set by the host
+   Top, short packets                              1,000 packets per kilocycle      about 500 cycles
+   ==============================================  ===============================  ========================
 
 The round trips are counted at the slice pins and rest on estimated
 pipeline depths, so they are estimates until the testbench measures them.
@@ -954,10 +958,11 @@ With ``mbist_en`` at 1 the SRAM wrappers connect each memory to
 ``txs_mbist``. A rising edge on ``mbist_start`` runs March C- on all six
 memories in parallel at 900 MHz over addresses 0 to 255, with the staging
 banks disabled above address 63. The start edge is taken only while
-``mbist_en`` is 1, and it clears ``mbist_done`` and ``mbist_fail``. A run is
-ten operations an address and takes 2,561 cycles from the slice's start
-register to its ``mbist_done``. ``mbist_fail`` is sticky until the next
-start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
+``mbist_en`` is 1, and it clears ``mbist_done`` and ``mbist_fail``. A start
+edge during a run starts it again. A run is ten operations an address. From
+the edge that first samples a rising ``mbist_start`` at the slice pin to the
+edge that first samples ``mbist_done`` high, a run takes 2,565 cycles.
+``mbist_fail`` is sticky until the next start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
 stays low.
 
 The top registers ``mbist_start`` and passes it east along the spine, so it
