@@ -97,11 +97,12 @@ table.
          kilocycle each, half the full rate.               for the spine alone.
          The slices' drop was understated.
    S2    A queue pair that ran out of tokens     high      A failed check sets ``throttled``, which    slice ``test=throttle``;
-         was never made eligible again, and                removes it from the pick. Every tick of 64  pipeline model
-         keeping it eligible wastes frames on              cycles clears all throttled bits, and the
-         failed checks.                                    bucket refills from the elapsed time, with
-                                                           two age bits that make the 10-bit stamp
-                                                           safe across its wrap.
+         was never made eligible again, and                removes it from the pick until the tick     pipeline model
+         keeping it eligible wastes frames on              at which its refill covers the shortfall,
+         failed checks.                                    or a commit or rate update. The bucket
+                                                           refills from the elapsed time, with two
+                                                           age bits that make the 10-bit stamp safe
+                                                           across its wrap.
    S3    The block had no way to learn a         high      Every queue pair has a ring of fixed-size   slice ``test=workload``;
          message's address or length.                      slots (``sq_base``, ``sq_log2``,            slice ``test=offsets``;
                                                            ``slot_log2``, ``msg_len`` in the           slice ``test=config``

@@ -473,7 +473,11 @@ the slice's doorbell queue.
    two maintenance operations in frames k, k+1     applied in frame order, the second on the first's result.
    rate update, then commit (any later frame)      the commit replaces rate and credit. ``paused`` keeps the
                                                    update's value.
-   failed token check and a tick                   a tick from 3k+1 to 3k+3 leaves ``throttled`` clear.
+   failed token check and a tick                   a tick from 3k+1 to 3k+3 leaves ``throttled`` clear. Otherwise *q*
+                                                   stays throttled until the tick at which its refill covers the
+                                                   shortfall, at most 63 ticks later, or a commit or rate update of
+                                                   *q* (specification section 3.5). At rate 0 only a commit or rate
+                                                   update clears it.
    update and an age wrap                          a wrap from 3k+1 to 3k+3 writes ``seen`` as 0 and clears
                                                    ``old``.
    ==============================================  ==================================================================

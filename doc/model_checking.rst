@@ -167,7 +167,8 @@ order. The model checks the following properties.
 * A queue pair whose producer index differs from its consumer index is
   active, so no doorbell is lost.
 * ``throttled`` is clear from the first tick after the update that set
-  it.
+  it, which at the model's sizes is the tick at which the refill covers the
+  shortfall (section 6).
 * In every update, ``old`` clear means that the stamp gives the true
   number of ticks since the last stamp, and ``old`` set means that more
   than one sweep period has passed.
@@ -185,9 +186,11 @@ specification, because the RTL and the testbench depend on it.
    set or whose ``configured`` bit is clear in the S2 cycle. The picker
    of frame k+1 cannot see a pause written by frame k, so without this
    rule one packet leaves after a pausing rate update.
-3. A tick clears ``throttled`` also when an update sets it in the same
-   cycle. The update refilled with the tick value before the increment,
-   so the queue pair must be tried again after the new tick.
+3. A failed token check is not recorded when a tick falls in any cycle
+   from the update's sample of ``now_tick`` to its flag write, so
+   ``throttled`` stays clear. The update refilled with the tick value
+   before the increment, so the queue pair must be tried again after the
+   new tick.
 4. Every frame, including an idle one and a maintenance operation,
    refills the bucket and writes the stamp with ``now_tick``. A rate
    update refills at the old rate before it writes the new rate.
@@ -314,12 +317,17 @@ the top are left out. The number of lines of a segment is chosen freely
 at the pick.
 
 The pipeline model picks any eligible queue pair, so weights and the
-deficit counter are not checked. The bound of one maintenance frame in
-four is not checked, and a run has at most two maintenance operations,
-the first normally the commit of queue pair 0. Messages have one
-segment, so the segment offset is not checked apart from the consumer
-index. Queue pair 1 keeps an unlimited configuration. Core reset is
-modelled only as the start state, and the descriptor handshake is left
+deficit counter are not checked. It clears every ``throttled`` bit at
+every tick. At its sizes (a cost of one token and rate 1) that is the
+tick at which the refill covers the shortfall, as in the design, but the
+design keeps a queue pair at rate 0 throttled until a commit or rate
+update, and the clearing of the bit by a rate update is not modelled.
+The bound of one maintenance frame in four is not checked, and a run has
+at most two maintenance operations, the first normally the commit of
+queue pair 0. Messages have one segment, so the segment offset is not
+checked apart from the consumer index. Queue pair 1 keeps an unlimited
+configuration. Core reset is modelled only as the start state, which
+sets every ``old`` bit (section 5), and the descriptor handshake is left
 out, so a frame without a descriptor slot is an empty frame. The token
 arithmetic is reduced to the sizes in section 3.1, so the saturation at
 16,383 tokens and costs above one are not checked.

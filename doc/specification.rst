@@ -151,16 +151,16 @@ clears all of them, but not the RAMs.
    ``active``          1      a doorbell has arrived since the queue pair last ran dry
    ``paused``          1      set by a rate update or by running out of credit
    ``configured``      1      set by the flag write of a commit
-   ``throttled``       1      set by a failed token check, cleared by the next tick
+   ``throttled``       1      set by a failed token check, cleared as in section 3.5
    ``weight``          4      round-robin weight, 0 taken as 1
    ``seen``            1      the stamp was refreshed in the current age epoch
    ``old``             1      the stamp was not refreshed in the last full epoch
    ==================  =====  ===========================================================
 
-These 26 bits a queue pair are the main structure that ``NUM_QP`` scales.
-A core reset clears the producer index, ``seen`` and ``old`` with the other
-flags, and sets every weight to 0.
-The context word (send-queue address, consumer index, message length,
+These flip-flops, with the tick that a throttled queue pair waits for
+(section 3.5), are the main structure that ``NUM_QP`` scales. A core reset
+clears the producer index, ``seen`` and ``old`` with the other flags, and
+sets every weight to 0. The context word (send-queue address, consumer index, message length,
 segment offset, PSN, path MTU, destination and credit) and the token word
 (tokens, rate, stamp) are in the RAMs, with the layouts of interface
 section 6.
@@ -216,12 +216,17 @@ last, else *first*, *last* or *middle*.
 3.5 Token refill, tick and age bits
 -----------------------------------
 
-A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances and
-every ``throttled`` bit is cleared. An operation samples ``now_tick`` and
-its ``old`` bit in S1. If a tick falls in any cycle from that sample to the
-flag write, a failed token check does not set ``throttled``, because its
-refill is already a tick old. A tick therefore clears ``throttled`` even
-when an update would set it in the same cycle.
+A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances.
+An operation samples ``now_tick`` and its ``old`` bit in S1.
+
+A failed token check sets ``throttled`` and records the tick at which the
+refill covers the shortfall. The wait is the shortfall left after the
+frame's own refill, divided by the rate and rounded up, and at most 63
+ticks. ``throttled`` is cleared at that tick, or by the flag write of a
+commit or rate update of the queue pair. At rate 0 it stays set until a
+commit or rate update. If a tick falls in any cycle from the sample to the
+flag write, the failed check is not recorded and ``throttled`` stays clear,
+because its refill is already a tick old.
 
 Every pick that is carried out, whatever its outcome, and every rate update
 refill the bucket before anything else, at the rate that the bucket holds.
@@ -265,7 +270,8 @@ so rates 1 to 32 cover the slice's range up to its 230 Gb/s.
 
 A rate update takes one frame. In its update stage ``paused`` takes the
 update's ``pause`` bit, ``set_rate`` writes the rate into the token word and
-``set_credit`` writes the credit into the context.
+``set_credit`` writes the credit into the context. Its flag write clears
+``throttled``.
 
 A write to word 4 of ``qp_config`` commits a queue pair. Its frame reads no
 RAM and writes the staged 128-bit context and the tokens and rate of the
@@ -297,7 +303,8 @@ free.
 
 A frame is idle when no queue pair is eligible, when its pick is voided in
 S2, or when a pick ends in step 2, 3 or 4 of section 3.4. An idle frame
-sends nothing. Idle frames are not counted at any port, because the design
+sends nothing. A throttled queue pair takes no frame, so a queue pair that
+can send is picked in every frame when it is the only one. Idle frames are not counted at any port, because the design
 has no register read path (section 14).
 
 
