@@ -18,15 +18,14 @@ entry that the receiver has taken out of its queue, as a one-cycle pulse.
 A valid output keeps its data and stays 1 until its transfer, unless its
 domain is reset.
 
-Every ready, credit and valid output is 0 while its clock domain is in reset,
-because it is gated by the domain's synchronized reset, which asserts
-asynchronously. At the top it falls within two core cycles (2.222 ns) of
-``rst_core_n`` falling, and at a slice pin within one (1.111 ns), because the
-west reset pin lies about 1 mm from slice 3. Every partner of such a port is
-reset from the same pin (integration notes), so it takes no transfer in that
-time. An output becomes 1 at the earliest in the first cycle after the
-synchronized reset is released. No port accepts a transfer while the logic
-behind it is in reset.
+Every ready, credit and valid output is 0 while its clock domain is in
+reset, because it is gated by the domain's synchronized reset, which asserts
+asynchronously. The path from the reset pin to the output is bounded to one
+cycle of the domain's clock at both levels (section 9), so the output is 0
+at every clock edge from the first after the pin falls. Every partner of
+such a port is reset from the same pin (integration notes). An output
+becomes 1 at the earliest in the first cycle after the synchronized reset is
+released. No port accepts a transfer while the logic behind it is in reset.
 
 2. Top ports (``txs_top``)
 ==========================
@@ -402,9 +401,13 @@ every port. The top's budgets are listed in the following table.
    ``scan_in[7:0]``, ``scan_out[7:0]``                 core      450 ps       628 ps
    ``egressN_*`` outputs, ``egressN_tready``           core      500 ps       578 ps
    ``cfg_*``, ``scan_in[8]``, ``scan_out[8]``          cfg       2,000 ps     1,967 ps
-   ``rst_core_n`` to the gated ``host_*`` outputs      --        --           1,111 ps
+   ``rst_core_n`` to the gated outputs, synchronizers  --        --           1,111 ps
    ``rst_cfg_n`` to ``cfg_tready``                     --        --           4,000 ps
    ==================================================  ========  ===========  ===========
+
+The gated core outputs of the top are ``host_db_ready``, ``host_rate_ready``,
+``host_rdreq_valid`` and every ``egressN_tvalid``, and the synchronizers are
+those of the spine and of every slice.
 
 The slice's budgets are derived from the top's in the specification
 (section 8) and are listed in the following table.
@@ -421,7 +424,7 @@ The slice's budgets are derived from the top's in the specification
    ``mbist_done``, ``mbist_fail``, ``scan_out``                550 ps       528 ps
    ``rdreq_ready``, ``egress_tready``                          600 ps       478 ps
    ``egress_*`` outputs                                        600 ps       478 ps
-   ``rst_core_n`` to the credits and valids                    --           1,111 ps
+   ``rst_core_n`` to the credits, valids and synchronizer      --           1,111 ps
    ==========================================================  ===========  ===========
 
 All slice ports are on ``clk_core``. In ``shift`` the same delays apply on
@@ -593,20 +596,21 @@ clock after the pin rises.
    ===============  ======================================================================================
    Reset            Outcome
    ===============  ======================================================================================
-   ``rst_core_n``   From the cycle in which the pin falls until release, ``host_db_ready``,
-                    ``host_rate_ready``, ``host_rdreq_valid`` and every ``egressN_tvalid`` are 0, and
-                    completion beats are discarded. A packet in flight on egress is cut without
-                    ``tlast``. Doorbells and rate updates not yet applied are lost, every queue-pair
-                    flip-flop is cleared, and no queue pair is picked until it is committed again.
-                    Context and token RAMs keep their contents, ``quiet_cycles``, ``pkey`` and
-                    ``ip_fields`` return to their reset values, weights to 0, and the registers
-                    without a reset value (section 6) are undefined until written. No read request is
-                    issued for ``quiet_cycles`` cycles after release.
+   ``rst_core_n``   At every clock edge from the first after the pin falls until release,
+                    ``host_db_ready``, ``host_rate_ready``, ``host_rdreq_valid`` and every
+                    ``egressN_tvalid`` are 0 (section 1), and completion beats are discarded. A packet in
+                    flight on egress is cut without ``tlast``. Doorbells and rate updates not yet applied
+                    are lost, every queue-pair flip-flop is cleared, and no queue pair is picked until it
+                    is committed again. Context and token RAMs keep their contents, ``quiet_cycles``,
+                    ``pkey`` and ``ip_fields`` return to their reset values, weights to 0, and the
+                    registers without a reset value (section 6) are undefined until written. No read
+                    request is issued for ``quiet_cycles`` cycles after release.
 
                     Configuration writes in the crossing follow the specification (section 7.2).
-   ``rst_cfg_n``    ``cfg_tready`` is 0 from the cycle in which the pin falls until release. A
-                    configuration packet in progress is discarded, and a write in the crossing follows
-                    the specification (section 7.2). Core traffic is not affected.
+   ``rst_cfg_n``    ``cfg_tready`` is 0 at every clock edge from the first after the pin falls
+                    until release. A configuration packet in progress is discarded, and a write in
+                    the crossing follows the specification (section 7.2). Core traffic is not
+                    affected.
    ===============  ======================================================================================
 
 ``rst_core_n`` must be held low for at least four cycles of a running

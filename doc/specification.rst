@@ -551,11 +551,11 @@ asserted asynchronously and released through a two-flop synchronizer in its
 own domain. The spine and every slice have their own synchronizer for
 ``rst_core_n``. Registers behind a synchronizer use synchronous reset,
 because the ASAP7 scan flops have none. Every ready, credit and valid output
-is gated by its domain's synchronized reset, so it falls within two core
-cycles of the top's reset pin (one at a slice pin) and rises at the earliest
-in the first cycle after release. The path from
-each reset pin to those outputs is bounded by a maximum delay (interface
-section 9).
+is gated by its domain's synchronized reset, so it is low at every clock edge
+from the first after its reset pin falls, at both levels, and rises at the
+earliest in the first cycle after release. The path from each reset pin to
+those outputs and to the synchronizers is bounded to one cycle of the
+domain's clock (section 8, and interface section 9 for ``rst_cfg_n``).
 
 A core reset alone does the following.
 
@@ -670,9 +670,10 @@ The slice's budgets follow from these.
 * Read-request ready. ``rdreq_ready`` comes from a register of the column's
   skid buffer and drives the enable of the slice's own skid buffer. The spine
   gets 600 ps and the slice keeps 478 ps for that enable.
-* Reset. The path from ``rst_core_n`` to every gated output is bounded to one
-  core cycle at each level, so a ready, credit or valid output is low before
-  the next clock edge after the pin falls.
+* Reset. The path from ``rst_core_n`` to every gated output and to every
+  synchronizer of the core reset is bounded to one core cycle (1,111 ps) at
+  each level, so a ready, credit or valid output is low before the next
+  clock edge after the pin falls.
 
 The resulting budgets of both levels are listed in interface section 9.
 
