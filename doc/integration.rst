@@ -152,7 +152,7 @@ following table.
    ======  ======================================================================  ============
    Chain   Order from ``scan_in`` to ``scan_out``                                  Clock
    ======  ======================================================================  ============
-   0 to 7  spine core segment *i*, then chain *i* of slices 0, 1, 2, 3, 7, 6, 5, 4  ``clk_core``
+   0 to 7  chain *i* of slices 0, 1, 2, 3, 7, 6, 5, 4, then spine segment *i*      ``clk_core``
    8       ``clk_cfg`` flops of the configuration decoder                          ``clk_cfg``
    ======  ======================================================================  ============
 

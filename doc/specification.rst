@@ -953,9 +953,9 @@ cover every flip-flop, and the bank offset is stated beside them.
 Scan uses ASAP7's ``SDFH`` flops, which have no reset and an inverting
 output. The reset synchronizer flops are not scanned. A slice has eight
 chains of about 2,000 flops each (``scan_in[7:0]``, ``scan_out[7:0]``). At
-the top, chain *i* (0 to 7) runs through the spine's own core segment *i*
-and then through chain *i* of ``u_slice0`` to ``u_slice3`` and of
-``u_slice7`` to ``u_slice4``, so no link crosses the die. Chain 8
+the top, chain *i* (0 to 7) runs through chain *i* of ``u_slice0`` to
+``u_slice3`` and of ``u_slice7`` to ``u_slice4``, so no link crosses the
+die, and then through the spine's own core segment *i*. Chain 8
 holds the ``clk_cfg`` flops. Scan ports are declared in the RTL with their
 outputs tied low and are stitched by the flow.
 
