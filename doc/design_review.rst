@@ -74,10 +74,9 @@ is the Murphi model of the scheduler frame. No requirement was eased.
          slice. Side by side, the context RAM's            north edge about 20 um east, both with
          pins face the token RAM's back.                   pins east.
    R13   From a west-edge clock pin the          medium    ``clk_core`` enters on the north edge       clock insertion and skew
-         farthest slice pin is at least 860 um             between slices 1 and 2 (about 710 um to     script; flat timing
-         of route, about 326 ps against a                  the farthest slice pin at the present       script
-         300 ps share.                                     outline). The banks take an
-                                                           early tap instead of hold buffers.
+         farthest slice pin is at least 860 um             between slices 1 and 2 (about 680 um to     script; flat timing
+         of route, about 326 ps against a                  the farthest slice pin). The banks take     script
+         300 ps share.                                     an early tap instead of hold buffers.
    ====  ======================================  ========  ==========================================  ==========================
 
 2. Second review
@@ -98,11 +97,12 @@ table.
          kilocycle each, half the full rate.               for the spine alone.
          The slices' drop was understated.
    S2    A queue pair that ran out of tokens     high      A failed check sets ``throttled``, which    slice ``test=throttle``;
-         was never made eligible again, and                removes it from the pick. Every tick of 64  pipeline model
-         keeping it eligible wastes frames on              cycles clears all throttled bits, and the
-         failed checks.                                    bucket refills from the elapsed time, with
-                                                           two age bits that make the 10-bit stamp
-                                                           safe across its wrap.
+         was never made eligible again, and                removes it from the pick until the tick     pipeline model
+         keeping it eligible wastes frames on              at which its refill covers the shortfall,
+         failed checks.                                    or a commit or rate update. The bucket
+                                                           refills from the elapsed time, with two
+                                                           age bits that make the 10-bit stamp safe
+                                                           across its wrap.
    S3    The block had no way to learn a         high      Every queue pair has a ring of fixed-size   slice ``test=workload``;
          message's address or length.                      slots (``sq_base``, ``sq_log2``,            slice ``test=offsets``;
                                                            ``slot_log2``, ``msg_len`` in the           slice ``test=config``

@@ -15,16 +15,17 @@ which are active low. Every bus carries its least significant byte in bits
 valid/ready interface transfers in each cycle in which both are 1 at the
 rising edge of its clock. A credit interface returns one credit for every
 entry that the receiver has taken out of its queue, as a one-cycle pulse.
+A valid output keeps its data and stays 1 until its transfer, unless its
+domain is reset.
 
-Every ready, credit and valid output is 0 while its clock domain is in reset,
-because it is gated by the domain's synchronized reset, which asserts
-asynchronously. At the top it falls within two core cycles (2.222 ns) of
-``rst_core_n`` falling, and at a slice pin within one (1.111 ns), because the
-west reset pin lies about 1 mm from slice 3. Every partner of such a port is
-reset from the same pin (integration notes), so it takes no transfer in that
-time. An output becomes 1 at the earliest in the first cycle after the
-synchronized reset is released. No port accepts a transfer while the logic
-behind it is in reset.
+Every ready, credit and valid output is 0 while its clock domain is in
+reset, because it is gated by the domain's synchronized reset, which asserts
+asynchronously. The path from the reset pin to the output is bounded to one
+cycle of the domain's clock at both levels (section 9), so the output is 0
+at every clock edge from the first after the pin falls. Every partner of
+such a port is reset from the same pin (integration notes). An output
+becomes 1 at the earliest in the first cycle after the synchronized reset is
+released. No port accepts a transfer while the logic behind it is in reset.
 
 2. Top ports (``txs_top``)
 ==========================
@@ -187,7 +188,7 @@ A read request asks for the host lines that hold one segment. The host
 returns ``ceil(((addr mod 128) + len) / 128)`` beats (1 to 33). Beat *b*
 carries the 128-byte host line at ``(addr & ~127) + 128 b``. Bytes of a line
 outside the segment are ignored. The host accepts at most one request a
-cycle.
+cycle. After a core reset the first request takes staging line 0.
 
 4.4 Completion beat
 -------------------
@@ -271,13 +272,14 @@ land in the addressed slice as 32-bit writes. There is no read path.
                                           2 IPv4 address, 3 destination QP [23:0]
    ===============  ====================  =============================================================
 
-Writes to ``qp_config`` words 0 to 3 are held in four staging registers of
-the slice, shared by all queue pairs, so their queue-pair field has no
-effect. A write to word 4 commits the queue pair that it names: one
+Bits above a register's field are ignored. Writes to ``qp_config`` words 0
+to 3 are held in four staging registers of the slice, shared by all queue
+pairs, so their queue-pair field has no effect. Word *i* holds context bits
+[32i+31:32i]. A write to word 4 commits the queue pair that it names: one
 maintenance operation writes the staged 128-bit context and the tokens and
-rate of the token word, stamps the bucket with the current tick and sets
-the queue pair's configured bit (specification section 3.6). A queue pair
-is eligible for a pick only when configured. A core reset clears every
+rate of the token word, stamps the bucket with the current tick and sets the
+queue pair's configured bit (specification section 3.6). A queue pair is
+eligible for a pick only when configured. A core reset clears every
 configured bit and sets every weight to 0. ``src_mac_lo``, ``src_mac_hi``,
 ``src_ip``, ``udp_src_port``, the destination table and the staging
 registers have no reset value and are undefined until written. Unmapped
@@ -329,16 +331,17 @@ A configuration packet is 3 to 10 words on ``cfg_tdata``, the last marked by
    =======  ========  ==============================================================
    0        31:24     code, 0xC5
    0        23:20     target: 0 to 7 a slice, 15 every slice
-   0        19:16     reserved, 0
+   0        19:16     reserved
    0        15:8      count N of data words, 1 to 8
    0        7:0       reserved
    1        15:0      address of the first data word
    1        31:16     reserved
-   2..N+1   31:0      data; word 2+i is written to address + i
+   2..N+1   31:0      data; word 2+i is written to (address + i) mod 65,536
    =======  ========  ==============================================================
 
-A packet whose code, target or count is out of range, or whose ``tlast`` is
-not on word N+1, is discarded up to its ``tlast`` and applies no write.
+Reserved bits are ignored. A packet whose code, target or count is out of
+range, or whose ``tlast`` is not on word N+1, is discarded up to its
+``tlast`` and applies no write.
 
 The decoder takes the words of a packet at one a cycle. After a good
 packet's ``tlast`` it hands the writes one at a time through the crossing
@@ -398,9 +401,13 @@ every port. The top's budgets are listed in the following table.
    ``scan_in[7:0]``, ``scan_out[7:0]``                 core      450 ps       628 ps
    ``egressN_*`` outputs, ``egressN_tready``           core      500 ps       578 ps
    ``cfg_*``, ``scan_in[8]``, ``scan_out[8]``          cfg       2,000 ps     1,967 ps
-   ``rst_core_n`` to the gated ``host_*`` outputs      --        --           1,111 ps
+   ``rst_core_n`` to the gated outputs, synchronizers  --        --           1,111 ps
    ``rst_cfg_n`` to ``cfg_tready``                     --        --           4,000 ps
    ==================================================  ========  ===========  ===========
+
+The gated core outputs of the top are ``host_db_ready``, ``host_rate_ready``,
+``host_rdreq_valid`` and every ``egressN_tvalid``, and the synchronizers are
+those of the spine and of every slice.
 
 The slice's budgets are derived from the top's in the specification
 (section 8) and are listed in the following table.
@@ -417,7 +424,7 @@ The slice's budgets are derived from the top's in the specification
    ``mbist_done``, ``mbist_fail``, ``scan_out``                550 ps       528 ps
    ``rdreq_ready``, ``egress_tready``                          600 ps       478 ps
    ``egress_*`` outputs                                        600 ps       478 ps
-   ``rst_core_n`` to the credits and valids                    --           1,111 ps
+   ``rst_core_n`` to the credits, valids and synchronizer      --           1,111 ps
    ==========================================================  ===========  ===========
 
 All slice ports are on ``clk_core``. In ``shift`` the same delays apply on
@@ -469,10 +476,18 @@ the slice's doorbell queue.
    two maintenance operations in frames k, k+1     applied in frame order, the second on the first's result.
    rate update, then commit (any later frame)      the commit replaces rate and credit. ``paused`` keeps the
                                                    update's value.
-   failed token check and a tick                   a tick from 3k+1 to 3k+3 leaves ``throttled`` clear.
+   failed token check and a tick                   a tick from 3k+1 to 3k+3 leaves ``throttled`` clear. Otherwise *q*
+                                                   stays throttled until the tick at which its refill covers the
+                                                   shortfall, at most 63 ticks later, or a commit or rate update of
+                                                   *q* (specification section 3.5). At rate 0 only a commit or rate
+                                                   update clears it.
    update and an age wrap                          a wrap from 3k+1 to 3k+3 writes ``seen`` as 0 and clears
                                                    ``old``.
    ==============================================  ==================================================================
+
+Up to eight segments picked before a rate update's frame can still be
+requested after its credit returns (two in the scheduler's descriptor queue,
+four in the fetch queue and two in the request skid buffer).
 
 Seen at the ports, these rules mean that every message up to the last
 producer index is sent exactly once, in order, with consecutive PSNs, and
@@ -496,6 +511,16 @@ The top takes doorbells and rate updates in two independent streams.
   discarded and its credit returned, as for a doorbell.
 * A doorbell for a queue pair that is not configured sets ``active`` and its
   producer index. Its messages are sent after the queue pair's commit.
+* The order between a doorbell and a commit of a queue pair that is already
+  configured is free. The doorbell is applied straight to the flip-flops,
+  while the commit waits for a maintenance frame, so a doorbell rung after a
+  new commit can be applied first, and a pick between them sends from the
+  old context with the new producer index. Every write of a configuration
+  packet has crossed into ``clk_core`` when ``cfg_tready`` rises at the end
+  of the packet. A commit then reaches its slice within 6 core cycles, waits
+  at most 21 for its frame and is written back 5 cycles later, so it has
+  landed 32 core cycles after that rise. A queue pair that is committed
+  again must not be rung before then.
 * A doorbell whose producer index equals the consumer index leads to an idle
   frame and sends nothing.
 
@@ -556,7 +581,7 @@ register queue entry.
   commit is pending, and the writes behind it wait too.
 * ``quiet_cycles`` is compared with the count of cycles since the last core
   reset until the quiet time ends, so a write during the quiet time moves its
-  end and a later write has no effect until the next core reset.
+  end and a later write has no effect.
 
 10.6 Resets
 -----------
@@ -571,20 +596,21 @@ clock after the pin rises.
    ===============  ======================================================================================
    Reset            Outcome
    ===============  ======================================================================================
-   ``rst_core_n``   From the cycle in which the pin falls until release, ``host_db_ready``,
-                    ``host_rate_ready``, ``host_rdreq_valid`` and every ``egressN_tvalid`` are 0, and
-                    completion beats are discarded. A packet in flight on egress is cut without
-                    ``tlast``. Doorbells and rate updates not yet applied are lost, every queue-pair
-                    flip-flop is cleared, and no queue pair is picked until it is committed again.
-                    Context and token RAMs keep their contents, ``quiet_cycles``, ``pkey`` and
-                    ``ip_fields`` return to their reset values, weights to 0, and the registers
-                    without a reset value (section 6) are undefined until written. No read request is
-                    issued for ``quiet_cycles`` cycles after release.
+   ``rst_core_n``   At every clock edge from the first after the pin falls until release,
+                    ``host_db_ready``, ``host_rate_ready``, ``host_rdreq_valid`` and every
+                    ``egressN_tvalid`` are 0 (section 1), and completion beats are discarded. A packet in
+                    flight on egress is cut without ``tlast``. Doorbells and rate updates not yet applied
+                    are lost, every queue-pair flip-flop is cleared, and no queue pair is picked until it
+                    is committed again. Context and token RAMs keep their contents, ``quiet_cycles``,
+                    ``pkey`` and ``ip_fields`` return to their reset values, weights to 0, and the
+                    registers without a reset value (section 6) are undefined until written. No read
+                    request is issued for ``quiet_cycles`` cycles after release.
 
                     Configuration writes in the crossing follow the specification (section 7.2).
-   ``rst_cfg_n``    ``cfg_tready`` is 0 from the cycle in which the pin falls until release. A
-                    configuration packet in progress is discarded, and a write in the crossing follows
-                    the specification (section 7.2). Core traffic is not affected.
+   ``rst_cfg_n``    ``cfg_tready`` is 0 at every clock edge from the first after the pin falls
+                    until release. A configuration packet in progress is discarded, and a write in
+                    the crossing follows the specification (section 7.2). Core traffic is not
+                    affected.
    ===============  ======================================================================================
 
 ``rst_core_n`` must be held low for at least four cycles of a running

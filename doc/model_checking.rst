@@ -167,7 +167,8 @@ order. The model checks the following properties.
 * A queue pair whose producer index differs from its consumer index is
   active, so no doorbell is lost.
 * ``throttled`` is clear from the first tick after the update that set
-  it.
+  it, which at the model's sizes is the tick at which the refill covers the
+  shortfall (section 6).
 * In every update, ``old`` clear means that the stamp gives the true
   number of ticks since the last stamp, and ``old`` set means that more
   than one sweep period has passed.
@@ -185,9 +186,11 @@ specification, because the RTL and the testbench depend on it.
    set or whose ``configured`` bit is clear in the S2 cycle. The picker
    of frame k+1 cannot see a pause written by frame k, so without this
    rule one packet leaves after a pausing rate update.
-3. A tick clears ``throttled`` also when an update sets it in the same
-   cycle. The update refilled with the tick value before the increment,
-   so the queue pair must be tried again after the new tick.
+3. A failed token check is not recorded when a tick falls in any cycle
+   from the update's sample of ``now_tick`` to its flag write, so
+   ``throttled`` stays clear. The update refilled with the tick value
+   before the increment, so the queue pair must be tried again after the
+   new tick.
 4. Every frame, including an idle one and a maintenance operation,
    refills the bucket and writes the stamp with ``now_tick``. A rate
    update refills at the old rate before it writes the new rate.
@@ -216,19 +219,21 @@ specification, because the RTL and the testbench depend on it.
 10. Every register that carries a doorbell, rate or register-write credit
     pulse between the slice and the spine counter is reset by
     ``rst_core_n`` together with the counter.
-11. A core reset sets every ``old`` bit and clears every ``seen`` bit,
-    because the stamps in the token RAM date from before the reset. A
-    reset value of 0 lets the first refill use a stale stamp.
+11. A core reset clears every ``seen`` and ``old`` bit. The first refill
+    after the reset can then use a stamp from before it. Only a rate
+    update before the first commit does so, and the commit replaces the
+    whole token word with a fresh stamp, so no pick uses that refill.
 
 5. Counterexamples and directed tests
 =====================================
 
-Each counterexample below was found with a fault switch set false. The
-first three switches remove a mechanism that the plan already has. The
-others reproduce a reading of the plan that the models showed to be
-wrong, which led to rules 2 to 6, 10 and 11. Each counterexample becomes
-the directed testbench test in the last column. Steps count the rules
-fired from the start state.
+Each counterexample below was found with a fault switch set false. The first
+three switches remove a mechanism that the plan already has. The others,
+except ``RESET_SETS_OLD``, reproduce a reading of the plan that the models
+showed to be wrong, which led to rules 2 to 6 and 10. ``RESET_SETS_OLD`` set
+false gives the model the design's reset (rule 11). Each counterexample
+becomes the directed testbench test in the last column. Steps count the
+rules fired from the start state.
 
 .. table:: Counterexamples
 
@@ -260,9 +265,11 @@ fired from the start state.
                                   then holds five credits
    ======================  =====  ==========================================  =======================================
 
-The ``RESET_SETS_OLD`` counterexample is not visible at the ports while
-rule 6 holds, because the commit overwrites the whole token word, so it
-is covered by the model alone.
+The model's start state sets every ``old`` bit, which keeps its check of the
+elapsed time exact. With ``RESET_SETS_OLD`` set false it clears them, as the
+design does, and finds the refill of rule 11. That refill is not visible at
+the ports while rule 6 holds, because the commit overwrites the whole token
+word before any pick, so no test covers it.
 
 The stimulus and the expected outcome of each test are given in the
 following table. A tick is 64 cycles and a sweep is every 512 ticks.
@@ -310,12 +317,17 @@ the top are left out. The number of lines of a segment is chosen freely
 at the pick.
 
 The pipeline model picks any eligible queue pair, so weights and the
-deficit counter are not checked. The bound of one maintenance frame in
-four is not checked, and a run has at most two maintenance operations,
-the first normally the commit of queue pair 0. Messages have one
-segment, so the segment offset is not checked apart from the consumer
-index. Queue pair 1 keeps an unlimited configuration. Core reset is
-modelled only as the start state, and the descriptor handshake is left
+deficit counter are not checked. It clears every ``throttled`` bit at
+every tick. At its sizes (a cost of one token and rate 1) that is the
+tick at which the refill covers the shortfall, as in the design, but the
+design keeps a queue pair at rate 0 throttled until a commit or rate
+update, and the clearing of the bit by a rate update is not modelled.
+The bound of one maintenance frame in four is not checked, and a run has
+at most two maintenance operations, the first normally the commit of
+queue pair 0. Messages have one segment, so the segment offset is not
+checked apart from the consumer index. Queue pair 1 keeps an unlimited
+configuration. Core reset is modelled only as the start state, which
+sets every ``old`` bit (section 5), and the descriptor handshake is left
 out, so a frame without a descriptor slot is an empty frame. The token
 arithmetic is reduced to the sizes in section 3.1, so the saturation at
 16,383 tokens and costs above one are not checked.

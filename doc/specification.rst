@@ -42,8 +42,8 @@ Specification*, which this document cites by section.
    Resident queue pairs            ``NUM_QP`` = 128 a slice (local queue pairs 0 to 127)
    Memories                        six a slice, 48 in all
    Slice cells after synthesis     58,473 (26,000 planned)
-   Slice core (present outline)    276.48 x 138.51 um, sized at ``NUM_QP`` = 256
-   Die (present outline)           1,172.56 x 425.34 um
+   Slice die                       265.194 x 133.38 um (section 9.1)
+   Die                             1,118.776 x 410.76 um (section 9.3)
    ==============================  =========================================================
 
 ``NUM_QP`` is set to 128, the lowest setting allowed, because the first
@@ -151,16 +151,16 @@ clears all of them, but not the RAMs.
    ``active``          1      a doorbell has arrived since the queue pair last ran dry
    ``paused``          1      set by a rate update or by running out of credit
    ``configured``      1      set by the flag write of a commit
-   ``throttled``       1      set by a failed token check, cleared by the next tick
+   ``throttled``       1      set by a failed token check, cleared as in section 3.5
    ``weight``          4      round-robin weight, 0 taken as 1
    ``seen``            1      the stamp was refreshed in the current age epoch
    ``old``             1      the stamp was not refreshed in the last full epoch
    ==================  =====  ===========================================================
 
-These 26 bits a queue pair are the main structure that ``NUM_QP`` scales.
-A core reset clears the producer index, ``seen`` and ``old`` with the other
-flags, and sets every weight to 0.
-The context word (send-queue address, consumer index, message length,
+These flip-flops, with the tick that a throttled queue pair waits for
+(section 3.5), are the main structure that ``NUM_QP`` scales. A core reset
+clears the producer index, ``seen`` and ``old`` with the other flags, and
+sets every weight to 0. The context word (send-queue address, consumer index, message length,
 segment offset, PSN, path MTU, destination and credit) and the token word
 (tokens, rate, stamp) are in the RAMs, with the layouts of interface
 section 6.
@@ -216,12 +216,17 @@ last, else *first*, *last* or *middle*.
 3.5 Token refill, tick and age bits
 -----------------------------------
 
-A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances and
-every ``throttled`` bit is cleared. An operation samples ``now_tick`` and
-its ``old`` bit in S1. If a tick falls in any cycle from that sample to the
-flag write, a failed token check does not set ``throttled``, because its
-refill is already a tick old. A tick therefore clears ``throttled`` even
-when an update would set it in the same cycle.
+A tick is 64 core cycles. At every tick the 10-bit ``now_tick`` advances.
+An operation samples ``now_tick`` and its ``old`` bit in S1.
+
+A failed token check sets ``throttled`` and records the tick at which the
+refill covers the shortfall. The wait is the shortfall left after the
+frame's own refill, divided by the rate and rounded up, and at most 63
+ticks. ``throttled`` is cleared at that tick, or by the flag write of a
+commit or rate update of the queue pair. At rate 0 it stays set until a
+commit or rate update. If a tick falls in any cycle from the sample to the
+flag write, the failed check is not recorded and ``throttled`` stays clear,
+because its refill is already a tick old.
 
 Every pick that is carried out, whatever its outcome, and every rate update
 refill the bucket before anything else, at the rate that the bucket holds.
@@ -265,7 +270,8 @@ so rates 1 to 32 cover the slice's range up to its 230 Gb/s.
 
 A rate update takes one frame. In its update stage ``paused`` takes the
 update's ``pause`` bit, ``set_rate`` writes the rate into the token word and
-``set_credit`` writes the credit into the context.
+``set_credit`` writes the credit into the context. Its flag write clears
+``throttled``.
 
 A write to word 4 of ``qp_config`` commits a queue pair. Its frame reads no
 RAM and writes the staged 128-bit context and the tokens and rate of the
@@ -286,8 +292,9 @@ sets ``paused``, but the commit replaces its rate and credit.
 
 Maintenance takes at most one frame in four while some queue pair is
 eligible, and any free frame otherwise. Picks therefore keep at least three
-frames in four, and a waiting maintenance operation starts within four
-frames. Other register writes (weights, header fields, destination table)
+frames in four. A waiting maintenance operation starts within four frames of
+the previous one, and rate updates and commits that wait together take
+turns. Other register writes (weights, header fields, destination table)
 need no frame. The order between the rate queue and the register queue is
 free.
 
@@ -296,7 +303,8 @@ free.
 
 A frame is idle when no queue pair is eligible, when its pick is voided in
 S2, or when a pick ends in step 2, 3 or 4 of section 3.4. An idle frame
-sends nothing. Idle frames are not counted at any port, because the design
+sends nothing. A throttled queue pair takes no frame, so a queue pair that
+can send is picked in every frame when it is the only one. Idle frames are not counted at any port, because the design
 has no register read path (section 14).
 
 
@@ -393,6 +401,9 @@ of section 5 use these terms.
    Total                                       11
    ==========================================  ===========
 
+From the last beat at the slice pins to the first egress word an idle slice
+takes 12 cycles.
+
 
 5. Throughput and host round trip
 =================================
@@ -434,8 +445,10 @@ stays within about 70 cycles. Back-to-back beats arrive in time up to about
 R = 80 but cost 29 stall cycles a packet (section 4.3). At one beat in four
 cycles a segment takes 129 cycles to arrive, longer than the packet, so
 4,096-byte packets cannot reach full rate at any round trip with that
-spacing. The rate is then 130 words in about 10 + 2 + R + 129 + 7 cycles,
-or about 620 words per kilocycle at R = 64. A datapath unit test at a
+spacing. With the beats of one request at a time at one beat in four, the
+rate is 130 words in about 10 + 2 + R + 129 + 7 cycles, or about 620 words
+per kilocycle at R = 64. Requests whose beats overlap, each at one beat in
+four, give the slice more. A datapath unit test at a
 64-cycle host latency measured 819 words per kilocycle with back-to-back
 beats and 626 at one beat in four. The host model of the testbench uses
 R = 64 and three beats in four.
@@ -470,17 +483,16 @@ The rates and bounds are summarized in the following table.
 
 .. table:: Rates and round-trip bounds
 
-   ==================================  ===============================  ========================
-   Case                                Rate                             Round trip for the rate
-   ==================================  ===============================  ========================
-   Slice, 4,096-byte MTU               1,000 words per kilocycle        about 70 cycles
-   Slice, back-to-back beats           818 words per kilocycle          about 80 cycles
-   Slice, one beat in four             about 620 words per kilocycle    64 cycles
-
-   Slice, short packets                333 packets per kilocycle        about 180 cycles
-   Top, 4,096-byte MTU, 8 slices       about 4,060 words per kilocycle  set by the host
-   Top, short packets                  1,000 packets per kilocycle      about 500 cycles
-   ==================================  ===============================  ========================
+   ==============================================  ===============================  ========================
+   Case                                            Rate                             Round trip for the rate
+   ==============================================  ===============================  ========================
+   Slice, 4,096-byte MTU                           1,000 words per kilocycle        about 70 cycles
+   Slice, back-to-back beats                       818 words per kilocycle          about 80 cycles
+   Slice, one request at a time, one beat in four  about 620 words per kilocycle    64 cycles
+   Slice, short packets                            333 packets per kilocycle        about 180 cycles
+   Top, 4,096-byte MTU, 8 slices                   about 4,060 words per kilocycle  set by the host
+   Top, short packets                              1,000 packets per kilocycle      about 500 cycles
+   ==============================================  ===============================  ========================
 
 The round trips are counted at the slice pins and rest on estimated
 pipeline depths, so they are estimates until the testbench measures them.
@@ -539,11 +551,11 @@ asserted asynchronously and released through a two-flop synchronizer in its
 own domain. The spine and every slice have their own synchronizer for
 ``rst_core_n``. Registers behind a synchronizer use synchronous reset,
 because the ASAP7 scan flops have none. Every ready, credit and valid output
-is gated by its domain's synchronized reset, so it falls within two core
-cycles of the top's reset pin (one at a slice pin) and rises at the earliest
-in the first cycle after release. The path from
-each reset pin to those outputs is bounded by a maximum delay (interface
-section 9).
+is gated by its domain's synchronized reset, so it is low at every clock edge
+from the first after its reset pin falls, at both levels, and rises at the
+earliest in the first cycle after release. The path from each reset pin to
+those outputs and to the synchronizers is bounded to one cycle of the
+domain's clock (section 8, and interface section 9 for ``rst_cfg_n``).
 
 A core reset alone does the following.
 
@@ -658,9 +670,10 @@ The slice's budgets follow from these.
 * Read-request ready. ``rdreq_ready`` comes from a register of the column's
   skid buffer and drives the enable of the slice's own skid buffer. The spine
   gets 600 ps and the slice keeps 478 ps for that enable.
-* Reset. The path from ``rst_core_n`` to every gated output is bounded to one
-  core cycle at each level, so a ready, credit or valid output is low before
-  the next clock edge after the pin falls.
+* Reset. The path from ``rst_core_n`` to every gated output and to every
+  synchronizer of the core reset is bounded to one core cycle (1,111 ps) at
+  each level, so a ready, credit or valid output is low before the next
+  clock edge after the pin falls.
 
 The resulting budgets of both levels are listed in interface section 9.
 
@@ -707,21 +720,13 @@ The six macros cover 7,980 um2, as the following table shows.
    ===============  ====================  =====  ================  ==========
 
 The utilization target is 54% (standard cells, taps and macros over the
-core). The first core of 232 x 116 um opened at 68.6% with the
-``NUM_QP`` = 256 netlist, so the outline was derived again from that
-netlist. Its 10,338 um2 grow by 1,390 um2 when the 19,063 flip-flops become
-``SDFHx1`` scan flops and by about 6% for repair buffers, which gives
-about 12,600 um2. With 100 um2 of taps and the macros, 54% needs about
-38,300 um2. The present core is 276.48 x 138.51 um (513 rows), and the die
-with its 1.08 um margin is 278.64 x 140.67 um. The placed slice reached
-52.1% after repair, at a setup WNS of -351 ps with ideal clocks.
-
-At ``NUM_QP`` = 128 the same steps give about 10,300 um2 of standard cells
-and 18,400 um2 in all, which is 48% of the present core. A core of about
-261 x 130 um would bring it back to 54%. That outline is an estimate until
-the ``NUM_QP`` = 128 netlist is placed, and the figures below that depend
-on the outline (die, clock route, power density) are given for the present
-outline.
+core), within 3 points. At ``NUM_QP`` = 128 the netlist's 8,576 um2 grow
+when its 15,727 flip-flops become ``SDFHx1`` scan flops and by about 6% for
+repair buffers, to about 10,300 um2, or 18,400 um2 with 100 um2 of taps and
+the macros. The clock tree and the repair on the routed database add
+further cells, so the core is sized for the routed slice to stay within the
+band. It is 263.034 x 131.22 um (4,871 sites by 486 rows), and the die with
+its 1.08 um margin is 265.194 x 133.38 um (35,371.6 um2).
 
 9.2 Slice placement and pins
 ----------------------------
@@ -740,7 +745,7 @@ narrower than 14 um is left beside them.
   is mirrored and the east column is flush with the east edge, so that all
   pins face a central channel of about 30 um that holds the write queues, the
   read port, the aligner and the ICRC. The banks of a column are flush with
-  the north and south edges and leave 138.51 - 2 x 46.8 = 44.9 um between
+  the north and south edges and leave 131.22 - 2 x 46.8 = 37.6 um between
   them.
 
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
@@ -759,9 +764,10 @@ The eight slices stand in two rows of four. The north row (``u_slice0`` to
 ``u_slice3``, west to east) is placed R0 and the south row (``u_slice4`` to
 ``u_slice7``) MX, so every inner edge faces the spine. Channels between
 slices are 10 um (at most 12 um is allowed). The floorplan script takes the
-slice size from its abstract, so with the present slice die the top die is
-4 x 278.64 + 3 x 10 + 2 x 14 = 1,172.56 um wide and
-2 x 140.67 + 120 + 2 x 12 = 425.34 um high.
+slice size from its abstract, with margins of 14 um on the west and east
+edges and 12 um on the north and south edges, so the die is
+4 x 265.194 + 3 x 10 + 2 x 14 = 1,118.776 um wide and
+2 x 133.38 + 120 + 2 x 12 = 410.76 um high (459,548 um2).
 
 The spine height follows from the horizontal wires that it must carry, which
 are counted in the following table for the west end and for the x position
@@ -800,14 +806,17 @@ The pin sides of the top are listed in the following table.
    =========================================  ========================  =====  ============================
    Ports                                      Edge                      Count  Placement
    =========================================  ========================  =====  ============================
-   ``host_*``, ``cfg_*``, resets, test        west                      1,307  spine's west end, M4 and M6
+   ``host_*``, ``cfg_*``, resets, test        west                      1,307  spine's west end, M4
    ``clk_core``                               north                     1      channel between slices 1, 2
    ``egress0_*`` to ``egress3_*``             north                     1,164  above each builder channel
    ``egress4_*`` to ``egress7_*``             south                     1,164  below each builder channel
    =========================================  ========================  =====  ============================
 
-The 1,307 west pins use 30% of the 4,375 M4 and M6 tracks of the spine's
-120 um.
+The west pins stand on M4. The 1,041 completion pins take every second track
+in the middle, the doorbell, rate and read-request pins every fourth track
+north of them, and the configuration, reset and test pins every fourth track
+at the south end. Their positions are given in the *Cloudberry-TXS
+Integration Notes*, section 4.1.
 
 9.4 Layers
 ----------
@@ -836,9 +845,9 @@ estimates from typical models only.
    ===================================  ==========  ===================================
    SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
    Logic of a slice                     35          builder channel and scheduler
-   Slice                                57          1.5 W/mm2 over 38,295 um2
+   Slice                                57          1.65 W/mm2 over 34,515 um2
    Spine                                70          completion bus 46 to 56 mW
-   Die                                  530         1.06 W/mm2 over 0.499 mm2
+   Die                                  530         1.15 W/mm2 over 0.460 mm2
    ===================================  ==========  ===================================
 
 The completion bus switches 1,024 wires of about 250 fF on every beat under
@@ -853,10 +862,11 @@ runs each slice at about half rate (section 5.3).
 ---------
 
 Each rail has its own bump array at 50 um pitch over the whole die, and the
-VSS array is offset from the VDD array by 25 um in x and y. That gives about
-190 bumps a rail. The two sites of each rail nearest the monitor belong to
-the monitor's own supply and are not sources. Each bump feeds the M9 straps
-under its 16 um pad, and these points are the top's sources.
+VSS array is offset from the VDD array by 25 um in x and y. The two arrays
+together are centred on the die, with 22 by 8 sites a rail. The two sites of
+each rail nearest the monitor belong to the monitor's own supply and are not
+sources. Each bump feeds the M9 straps under its 16 um pad, and these points
+are the top's sources.
 
 The slice grid is M1 and M2 rails, M5 and M6 straps, and M7 straps, which are
 the slice's supply pins. The top adds M8 and M9 over the whole die and M5 to
@@ -865,15 +875,14 @@ together, and every slice origin sits on the same M8 phase, so all eight
 copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
-Over a slice, each VDD bump carries 2,500 um2 at 1.5 W/mm2, or 3.7 mW.
+Over a slice, each VDD bump carries 2,500 um2 at 1.65 W/mm2, or 4.1 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
-(1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
+(1.3% at 4.0 mW a bump), that is about 1.3%, more than half of the top's
 1.9% share before the monitor removes any site. M8 and M9 are therefore
-sized from the
-slice density and not left at stock widths. The hot spots are the slices'
-builder channels and the spine's completion pipeline, where the monitor also
-removes four sites. The straps over the builder channel leave the aligner's
-tracks free, and the lost sites are compensated in M8 and M9.
+sized from the slice density and not left at stock widths. The hot spots are
+the slices' builder channels and the spine's completion pipeline, where the
+monitor also removes four sites. The straps over the builder channel leave
+the aligner's tracks free, and the lost sites are compensated in M8 and M9.
 
 10.3 IR budget
 --------------
@@ -904,10 +913,9 @@ supply noise trends).
 ``clk_core`` enters on the north edge between slices 1 and 2, runs down that
 channel on a non-default-rule trunk with double spacing to a root at the
 spine's centre, and is then balanced to the eight slice clock pins and the
-spine registers. With the present outline the farthest slice pin is about
-706 um of route from the port (213 um down to the root, 433 um along the
-spine and 60 um to the slice's inner edge). Double spacing keeps crosstalk
-off the trunk, which has
+spine registers. The farthest slice pin is about 678 um of route from the
+port (205 um down to the root, 413 um along the spine and 60 um to the
+slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
 the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
 and di/dt noise*, section on crosstalk noise trends).
 
@@ -924,12 +932,9 @@ The insertion delay budget is shown in the following table.
    Total, limit                                          595
    ====================================================  ===========
 
-At about 0.38 ps a micrometre of buffered LVT route, the 706 um to the
-farthest slice pin take about 270 ps, or 285 ps with derates, within the
-300 ps share but with only 15 ps left. The estimated outline at
-``NUM_QP`` = 128 shortens the route to about 675 um (about 275 ps with
-derates). The spine registers are delayed by the slice's own insertion
-
+At about 0.38 ps a micrometre of buffered LVT route, the 678 um to the
+farthest slice pin take about 258 ps, or 272 ps with derates, within the
+300 ps share. The spine registers are delayed by the slice's own insertion
 so that both sides of every spine-to-slice path are clocked together.
 
 Skew is at most 80 ps within a slice and 100 ps across the hierarchy, which
@@ -948,9 +953,9 @@ cover every flip-flop, and the bank offset is stated beside them.
 Scan uses ASAP7's ``SDFH`` flops, which have no reset and an inverting
 output. The reset synchronizer flops are not scanned. A slice has eight
 chains of about 2,000 flops each (``scan_in[7:0]``, ``scan_out[7:0]``). At
-the top, chain *i* (0 to 7) runs through the spine's own core segment *i*
-and then through chain *i* of ``u_slice0`` to ``u_slice3`` and of
-``u_slice7`` to ``u_slice4``, so no link crosses the die. Chain 8
+the top, chain *i* (0 to 7) runs through chain *i* of ``u_slice0`` to
+``u_slice3`` and of ``u_slice7`` to ``u_slice4``, so no link crosses the
+die, and then through the spine's own core segment *i*. Chain 8
 holds the ``clk_cfg`` flops. Scan ports are declared in the RTL with their
 outputs tied low and are stitched by the flow.
 
@@ -961,10 +966,11 @@ With ``mbist_en`` at 1 the SRAM wrappers connect each memory to
 ``txs_mbist``. A rising edge on ``mbist_start`` runs March C- on all six
 memories in parallel at 900 MHz over addresses 0 to 255, with the staging
 banks disabled above address 63. The start edge is taken only while
-``mbist_en`` is 1, and it clears ``mbist_done`` and ``mbist_fail``. A run is
-ten operations an address and takes 2,561 cycles from the slice's start
-register to its ``mbist_done``. ``mbist_fail`` is sticky until the next
-start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
+``mbist_en`` is 1, and it clears ``mbist_done`` and ``mbist_fail``. A start
+edge during a run starts it again. A run is ten operations an address. From
+the edge that first samples a rising ``mbist_start`` at the slice pin to the
+edge that first samples ``mbist_done`` high, a run takes 2,565 cycles.
+``mbist_fail`` is sticky until the next start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
 stays low.
 
 The top registers ``mbist_start`` and passes it east along the spine, so it
