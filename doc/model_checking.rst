@@ -32,8 +32,8 @@ The results of the committed models are given in the following table
    ==================  ==========  ============  ========  ==============
    Model               States      Rules fired   Time      Result
    ==================  ==========  ============  ========  ==============
-   ``txs_msgflow``     1,632,192   7,201,036     17 s      no error
-   ``txs_sched_pipe``  3,442,908   15,295,698    33 s      no error
+   ``txs_msgflow``     1,632,192   7,201,036     14 s      no error
+   ``txs_sched_pipe``  12,921,858  55,559,385    102 s     no error
    ==================  ==========  ============  ========  ==============
 
 2. Message flow model
@@ -123,7 +123,11 @@ new value is a multiple of the sweep period.
 
 Each queue pair holds a context (consumer index, segment, PSN, credit), a
 token word (tokens, rate, stamp) and the flags ``pi``, ``active``,
-``paused``, ``configured``, ``throttled``, ``seen`` and ``old``. Queue
+``paused``, ``configured``, ``throttled``, ``seen`` and ``old``. In place
+of the design's wake tick it holds ``ticks_left``, the number of ticks
+until its refill covers the cost. The update that sets ``throttled``
+writes it, every tick decrements it, and ``throttled`` clears when it
+reaches 0. At rate 0 it is 0 and ``throttled`` stays set. Queue
 pair 0 takes rate updates and limited commits. Queue pair 1 starts
 committed with unlimited rate and credit and serves to interleave. The
 sizes of the model are given in the following table.
@@ -138,17 +142,23 @@ sizes of the model are given in the following table.
    messages pending       0 to 2            up to 65,535
    segments per message   1                 msg_len / path MTU
    credit                 0, 1, unlimited   0 to 30, unlimited
-   tokens                 0 to 1            0 to 16,383
-   cost of a pick         1                 1 to 64
+   tokens                 0 to 2            0 to 16,383
+   cost of a pick         2                 1 to 64
    rate                   0, 1, unlimited   0 to 254, unlimited
-   tick modulus           2                 1,024
+   wait of a throttle     1 or 2 ticks      1 to 63 ticks
+   tick modulus           3                 1,024
    sweep period           1 tick            512 ticks
    maintenance per run    2                 any
    =====================  ================  ======================
 
 The rate updates are pause, resume with unlimited credit, resume with
 credit 1, rate 0 and unlimited rate. The commits are unlimited, limited
-(credit 1, no tokens, rate 1) and one token at rate 0.
+(credit 1, no tokens, rate 1) and a full bucket at rate 0.
+
+The tick modulus is the smallest that holds a wait of two ticks, so it is
+not two sweep periods as in the design. The age check therefore asserts
+the design's bound of two sweep periods directly, as well as the absence
+of a wrap in the model's own count.
 
 3.2 Properties
 --------------
@@ -166,11 +176,17 @@ order. The model checks the following properties.
   reference.
 * A queue pair whose producer index differs from its consumer index is
   active, so no doorbell is lost.
-* ``throttled`` is clear from the first tick after the update that set
-  it.
-* In every update, ``old`` clear means that the stamp gives the true
-  number of ticks since the last stamp, and ``old`` set means that more
-  than one sweep period has passed.
+* A throttled queue pair cannot send at the current tick. Its rate is
+  not unlimited, and its frame-order bucket refilled to ``now_tick`` holds
+  fewer tokens than the cost.
+* A queue pair that its last update left throttled is clear exactly from
+  the tick at which its refill covers the cost. It is therefore neither
+  held past that tick nor woken before it, and at rate 0 it stays
+  throttled.
+* In every update, ``old`` clear means that the stamp is less than two
+  sweep periods old and gives the true number of ticks since the last
+  stamp, and ``old`` set means that more than one sweep period has
+  passed.
 
 4. Rules for the specification
 ==============================
@@ -185,9 +201,13 @@ specification, because the RTL and the testbench depend on it.
    set or whose ``configured`` bit is clear in the S2 cycle. The picker
    of frame k+1 cannot see a pause written by frame k, so without this
    rule one packet leaves after a pausing rate update.
-3. A tick clears ``throttled`` also when an update sets it in the same
-   cycle. The update refilled with the tick value before the increment,
-   so the queue pair must be tried again after the new tick.
+3. A failed token check sets ``throttled`` unless a tick fell between
+   the S1 sample and the flag write. In that case the refill is already a
+   tick old, so ``throttled`` stays clear and the queue pair is tried
+   again. Otherwise, at a rate *r* other than 0, ``throttled`` clears at
+   the tick ``stamp + min(ceil(shortfall / r), 63)``, where the shortfall
+   is the cost less the refilled tokens. A commit or a rate update of the
+   queue pair also clears it, and at rate 0 only these do.
 4. Every frame, including an idle one and a maintenance operation,
    refills the bucket and writes the stamp with ``now_tick``. A rate
    update refills at the old rate before it writes the new rate.
@@ -228,7 +248,8 @@ first three switches remove a mechanism that the plan already has. The
 others reproduce a reading of the plan that the models showed to be
 wrong, which led to rules 2 to 6, 10 and 11. Each counterexample becomes
 the directed testbench test in the last column. Steps count the rules
-fired from the start state.
+fired from the start state in the shortest counterexample of repeated
+runs, because the length varies with the order of the four threads.
 
 .. table:: Counterexamples
 
@@ -242,8 +263,12 @@ fired from the start state.
                                   the S2 cycle, ``active`` lost
    ``RECHECK_PAUSED``      12     pause in frame k, pick of the same QP in    ``sched_pause_then_pick``
                                   frame k+1 sends a packet
-   ``TICK_WINS``           12     throttle set in a tick cycle holds the QP   ``sched_throttle_at_tick``
-                                  for a whole further tick
+   ``TICK_WINS``           12     throttle set in a tick cycle with a         ``sched_throttle_at_tick``
+                                  one-tick wait holds the QP through the
+                                  tick that covers its cost
+   ``WAKE_AT_REFILL``      13     every tick clears ``throttled``, so a QP    ``sched_throttle_wake``
+                                  with a two-tick wait is woken after one
+                                  tick and fails its check again
    ``AGE_AT_UPDATE``       12     stamp in the last tick of a period,         ``sched_age_sweep_boundary``
                                   write-back after the sweep, elapsed wraps
    ``SWEEP_SEES_UPDATE``   9      update in a sweep cycle, ``old`` set on a   ``sched_age_sweep_boundary``
@@ -283,6 +308,10 @@ following table. A tick is 64 cycles and a sweep is every 512 ticks.
                                         ``pause`` = 1, later ``pause`` = 0                               update's frame until the resume
    ``sched_throttle_at_tick``           commit with rate 1 and no tokens, 64-byte messages, the pick     the queue pair is picked again within the next tick
                                         timed so that its failing update falls in a tick cycle
+   ``sched_throttle_wake``              one queue pair with rate 1, no tokens and 128-byte messages,     the limited queue pair sends every two ticks. The
+                                        one that runs out of tokens at rate 0, and an unlimited queue    unlimited queue pair misses only two frames for each
+                                        pair with 36-byte messages, which take one frame each            limited packet, one for each packet at rate 0 and one for
+                                                                                                         the failed check at rate 0
    ``sched_age_sweep_boundary``         commit with rate 1 and no tokens, one pick whose update falls    the second message is sent in its first frame with the
                                         in the last cycle of tick 511 and write-back after the tick,     bucket refilled for 1,023 ticks
                                         the next doorbell 1,024 ticks after that update
@@ -318,4 +347,9 @@ index. Queue pair 1 keeps an unlimited configuration. Core reset is
 modelled only as the start state, and the descriptor handshake is left
 out, so a frame without a descriptor slot is an empty frame. The token
 arithmetic is reduced to the sizes in section 3.1, so the saturation at
-16,383 tokens and costs above one are not checked.
+16,383 tokens, costs above two and the cut of a wait to 63 ticks are not
+checked. The wake is a count of ticks written in the update, not the
+design's 6-bit wake tick written two cycles later and compared with
+``now_tick``. A pick of a queue pair that the frame before it throttled
+repeats the failed check instead of being voided, which leaves the same
+flags.

@@ -15,7 +15,8 @@ MODEL_FAULTS  ?= txs_msgflow:QUIET_TIME txs_msgflow:DISCARD_RULE txs_msgflow:CRE
                  txs_sched_pipe:FORWARDING txs_sched_pipe:DOORBELL_WINS \
                  txs_sched_pipe:RECHECK_PAUSED txs_sched_pipe:TICK_WINS \
                  txs_sched_pipe:AGE_AT_UPDATE txs_sched_pipe:SWEEP_SEES_UPDATE \
-                 txs_sched_pipe:COMMIT_STAMPS_NOW txs_sched_pipe:RESET_SETS_OLD
+                 txs_sched_pipe:COMMIT_STAMPS_NOW txs_sched_pipe:RESET_SETS_OLD \
+                 txs_sched_pipe:WAKE_AT_REFILL
 
 .PHONY: model model-faults
 

@@ -10,10 +10,10 @@ const
   MAX_POSTED:        2;
   CREDIT_UNLIMITED:  2;
   FULL_QP:           0;
-  TOKEN_MAX:         1;
+  TOKEN_MAX:         2;
   RATE_UNLIMITED:    2;
-  COST:              1;
-  TICK_MOD:          2;
+  COST:              2;
+  TICK_MOD:          3;
   SWEEP_PERIOD:      1;
   MAINTENANCE_OPS:   2;
 
@@ -26,6 +26,7 @@ const
   SWEEP_SEES_UPDATE: true;
   COMMIT_STAMPS_NOW: true;
   RESET_SETS_OLD:    true;
+  WAKE_AT_REFILL:    true;
 
 type
   Qp:                0..NUM_QP-1;
@@ -40,6 +41,7 @@ type
   RateChoice:        0..RATE_UNLIMITED+1;
   Tick:              0..TICK_MOD-1;
   Age:               0..TICK_MOD;
+  Wait:              0..COST;
   Phase:             0..2;
   MaintenanceCount:  0..MAINTENANCE_OPS;
   RateUpdateChoice:  0..4;
@@ -101,6 +103,7 @@ type
     write_paused:    boolean;
     paused:          boolean;
     set_throttled:   boolean;
+    clear_throttled: boolean;
     commit:          boolean;
   end;
 
@@ -115,6 +118,7 @@ var
   paused:            array [Qp] of boolean;
   configured:        array [Qp] of boolean;
   throttled:         array [Qp] of boolean;
+  ticks_left:        array [Qp] of Wait;
   seen:              array [Qp] of boolean;
   old:               array [Qp] of boolean;
   now_tick:          Tick;
@@ -129,7 +133,7 @@ var
   -- frame-order reference and its checks
   reference:         array [Qp] of QpState;
   stamp_age:         Age;
-  throttle_tick:     array [Qp] of Tick;
+  update_throttled:  array [Qp] of boolean;
 
 -- ----------------------------------------------------------------
 -- Operation semantics
@@ -161,6 +165,23 @@ begin
     tok.tokens := sum;
   endif;
   tok.stamp := now_tick;
+end;
+
+-- Ticks until the refill covers the cost, 0 at rate 0
+function wait_ticks(tok: TokenWord): Wait;
+begin
+  if tok.rate = 0 then
+    return 0;
+  endif;
+  return (COST - tok.tokens + tok.rate - 1) / tok.rate;
+end;
+
+function tokens_now(q: Qp): Tokens;
+var tok: TokenWord;
+begin
+  tok := reference[q].tok;
+  refill(tok, q);
+  return tok.tokens;
 end;
 
 -- Applies one frame's update to s. The reference runs it in frame order,
@@ -209,6 +230,7 @@ begin
 
   case OP_RATE:
     e.write_paused := true;
+    e.clear_throttled := true;
     e.paused := f.rate_update.pause;
     if f.rate_update.rate <= RATE_UNLIMITED then
       s.tok.rate := f.rate_update.rate;
@@ -221,6 +243,7 @@ begin
     -- Software restages the pointers it already holds, so only credit
     -- and the token word change.
     e.commit := true;
+    e.clear_throttled := true;
     s.ctx.credit := f.commit.credit;
     s.tok.tokens := f.commit.tokens;
     s.tok.rate := f.commit.rate;
@@ -289,7 +312,10 @@ begin
         if old[q] then
           assert stamp_age > SWEEP_PERIOD "old bit set on a recently stamped queue pair";
         else
-          assert (now_tick + TICK_MOD - frame.merged.tok.stamp) % TICK_MOD = stamp_age
+          -- The design's tick count spans two sweep periods, so a stamp
+          -- that old has wrapped there even where TICK_MOD is wider.
+          assert stamp_age < 2 * SWEEP_PERIOD
+            & (now_tick + TICK_MOD - frame.merged.tok.stamp) % TICK_MOD = stamp_age
             "elapsed ticks wrapped while the old bit is clear";
         endif;
         stamp_age := 0;
@@ -307,14 +333,18 @@ begin
       if e.write_paused then
         paused[q] := e.paused;
       endif;
-      if e.set_throttled then
+      -- A tick in this cycle comes after the refill's sample, so the queue
+      -- pair is left eligible and tried again.
+      if e.set_throttled & !tick then
         throttled[q] := true;
-        throttle_tick[q] := now_tick;
+        ticks_left[q] := wait_ticks(result.tok);
+      endif;
+      if e.clear_throttled then
+        throttled[q] := false;
+        ticks_left[q] := 0;
       endif;
       if e.commit then
         configured[q] := true;
-        throttled[q] := false;
-        undefine throttle_tick[q];
       endif;
 
       write_back.valid := true;
@@ -341,18 +371,30 @@ begin
   if tick then
     tick_gap := 0;
     for r: Qp do
-      throttled[r] := false;
-      undefine throttle_tick[r];
+      if !WAKE_AT_REFILL then
+        throttled[r] := false;
+        ticks_left[r] := 0;
+      elsif ticks_left[r] > 0 then
+        ticks_left[r] := ticks_left[r] - 1;
+        if ticks_left[r] = 0 then
+          throttled[r] := false;
+        endif;
+      endif;
     endfor;
     if !TICK_WINS & updated & e.set_throttled then
       throttled[q] := true;
-      throttle_tick[q] := now_tick;
+      ticks_left[q] := wait_ticks(result.tok);
     endif;
     if stamp_age < TICK_MOD then
       stamp_age := stamp_age + 1;
     endif;
     now_tick := (now_tick + 1) % TICK_MOD;
     sweep := now_tick % SWEEP_PERIOD = 0;
+  endif;
+
+  -- throttle left by the update
+  if updated then
+    update_throttled[q] := throttled[q];
   endif;
 
   -- age marking and sweep
@@ -449,9 +491,10 @@ begin
     paused[q] := false;
     configured[q] := q != FULL_QP;
     throttled[q] := false;
+    ticks_left[q] := 0;
+    update_throttled[q] := false;
     seen[q] := false;
     old[q] := RESET_SETS_OLD;
-    undefine throttle_tick[q];
     if q != FULL_QP then
       context_ram[q].credit := CREDIT_UNLIMITED;
       token_ram[q].tokens := TOKEN_MAX;
@@ -560,7 +603,14 @@ invariant "no doorbell lost"
     pi[q] != reference[q].ctx.ci -> active[q]
   endforall;
 
-invariant "throttle lasts until the next tick"
+invariant "a throttled queue pair cannot send"
   forall q: Qp do
-    throttled[q] -> throttle_tick[q] = now_tick
+    throttled[q] -> reference[q].tok.rate != RATE_UNLIMITED & tokens_now(q) < COST
+  endforall;
+
+-- A queue pair that its last update throttled is clear exactly from the
+-- tick whose refill covers the cost.
+invariant "throttle ends at the tick that covers the cost"
+  forall q: Qp do
+    update_throttled[q] -> (throttled[q] = (tokens_now(q) < COST))
   endforall;

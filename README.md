@@ -110,7 +110,7 @@ Closed:
   cases, one finding of the unit work and one of the layout), integration
   notes, model-checking record.
 - Both Murphi models pass in `make model` (message flow 1.6 M states in
-  17 s, scheduler pipeline 3.4 M states in 33 s), and each of eleven
+  14 s, scheduler pipeline 12.9 M states in 102 s), and each of twelve
   planted faults is found.
 - Full RTL of both levels, `NUM_QP` = 128 set from the first synthesis.
   RTL freeze is declared at commit 746a799: later RTL changes need a reason
