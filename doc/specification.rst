@@ -152,13 +152,15 @@ clears all of them, but not the RAMs.
    ``paused``          1      set by a rate update or by running out of credit
    ``configured``      1      set by the flag write of a commit
    ``throttled``       1      set by a failed token check, cleared as in section 3.5
+   ``wake``            6      tick count at which a throttled queue pair's refill covers
+                              its shortfall
+   ``timed``           1      ``wake`` was written for the current throttle (rate not 0)
    ``weight``          4      round-robin weight, 0 taken as 1
    ``seen``            1      the stamp was refreshed in the current age epoch
    ``old``             1      the stamp was not refreshed in the last full epoch
    ==================  =====  ===========================================================
 
-These flip-flops, with the tick that a throttled queue pair waits for
-(section 3.5), are the main structure that ``NUM_QP`` scales. A core reset
+These flip-flops are the main structure that ``NUM_QP`` scales. A core reset
 clears the producer index, ``seen`` and ``old`` with the other flags, and
 sets every weight to 0. The context word (send-queue address, consumer index, message length,
 segment offset, PSN, path MTU, destination and credit) and the token word
