@@ -97,8 +97,8 @@ table.
          kilocycle each, half the full rate.               for the spine alone.
          The slices' drop was understated.
    S2    A queue pair that ran out of tokens     high      A failed check sets ``throttled``, which    slice ``test=throttle``;
-         was never made eligible again, and                removes it from the pick until the tick     pipeline model
-         keeping it eligible wastes frames on              at which its refill covers the shortfall,
+         was never made eligible again, and                removes it from the pick until the tick     top ``test=starve``;
+         keeping it eligible wastes frames on              at which its refill covers the shortfall,   pipeline model
          failed checks.                                    or a commit or rate update. The bucket
                                                            refills from the elapsed time, with two
                                                            age bits that make the 10-bit stamp safe

@@ -114,9 +114,13 @@ Closed:
   planted faults is found.
 - Full RTL of both levels, `NUM_QP` = 128 set from the first synthesis.
   RTL freeze is declared at commit 746a799: later RTL changes need a reason
-  from a report, a review or a failing test. The only later RTL edit is a
-  comment in the top, which now says that the spine's scan segments end
-  the chains (the synthesized netlist is unchanged).
+  from a report, a review or a failing test. The scheduler's throttle rule
+  was changed after freeze (commit e556364) for the benches' `starve` test,
+  which the frozen RTL failed: an unlimited queue pair beside 127 that fail
+  their token check sent 337 words per kcycle in the slice bench where it
+  must send 1,000. A throttled queue pair now waits for the tick at which
+  its refill covers the shortfall, and the test reads 1,000. The other
+  later RTL edit is a comment in the top.
 - Both benches pass every run, both levels pass their mutants and their
   coverage (slice 100% of lines and 99.7% of branches, top 99.6% and
   98.7%), all in CI. The top's `commits` run catches the lost commit
@@ -381,6 +385,7 @@ The project's own checks, each with a rejected bad case:
 | `make flat-timing`       | OpenSTA across the hierarchy, every mode at SS and FF              |
 | `make clock-figures`     | insertion and skew in a slice and across the hierarchy             |
 | `make slvt-share`        | SLVT share of cells, at most 35%                                   |
+| `make reset-bound`       | every constraint file bounds `rst_core_n` to the gated outputs and synchronizers at 1,111 ps (CI) |
 | `make utilization`       | utilization of the slice and the top                               |
 | `make hier-ir`           | top drop at each slice plus the slice's own, at most 2.4%          |
 | `make check-bad-sim`, `check-bad-hier` | each check above rejects its bad case             |
@@ -391,8 +396,9 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. `.ci/run` runs lock, design, bench,
 coverage and mutants of both levels, the slice flow through global
-placement, the early constraint checks of both levels and the floorplan and
-scan target check with its rejected case.
+placement, the early constraint checks of both levels, the floorplan and
+scan target check with its rejected case, and the reset-bound check with
+its rejected case.
 
 ## Contents
 
