@@ -190,6 +190,7 @@ module txs_top_tb;
   longint      window_start   = -1;
   longint      window_end     = -1;
   longint      window_words   = 0;
+  longint      window_slice_words [SLICES];
   realtime     window_from_ns = 0;
   longint      cfg_cycle      = 0;
   longint      cfg_words      = 0;
@@ -232,6 +233,7 @@ module txs_top_tb;
         egress[s].sample(tvalid[s], tready[s], tdata[s], tkeep[s], tlast[s]);
         if (cycle >= window_start && cycle < window_end && tvalid[s] && tready[s]) begin
           window_words++;
+          window_slice_words[s]++;
         end
       end
 
@@ -501,14 +503,19 @@ module txs_top_tb;
     return total;
   endfunction
 
-  task automatic wait_first_word(int limit);
-    int waited;
+  // The first word of any slice, or of one slice when it is given
+  task automatic wait_first_word(int limit, int slice = -1);
+    int     waited;
+    longint words;
     waited = 0;
-    while (total_words() == 0 && waited < limit) begin
-      @(posedge clk_core);
-      waited++;
-    end
-    if (total_words() == 0) begin
+    do begin
+      words = slice < 0 ? total_words() : egress[slice].words;
+      if (words == 0) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (words == 0 && waited < limit);
+    if (words == 0) begin
       report_error("no packet word within the time limit");
     end
   endtask
@@ -1141,6 +1148,9 @@ module txs_top_tb;
   task automatic measure(int length, int delay);
     wait_cycles(delay);
     window_words   = 0;
+    foreach (window_slice_words[s]) begin
+      window_slice_words[s] = 0;
+    end
     window_start   = cycle + 1;
     window_end     = window_start + length;
     wait_cycles(length + 2);
@@ -1168,7 +1178,8 @@ module txs_top_tb;
   // An unlimited queue pair of one slice beside 127 that fail their token
   // check, as in the slice bench. The host answers 60 cycles after a request
   // at the top's pins, because the spine's registers lengthen the round trip
-  // that the slice sees.
+  // that the slice sees. The other slices first send at mixed rates while
+  // the slice's own commits pass the crossing.
   task automatic run_starve();
     int          S = 3;
     int          U = 64;
@@ -1176,6 +1187,10 @@ module txs_top_tb;
     int          rated  [$];
     int          paused [$];
     int          packets [$];
+    int          mixed_rate [int];
+    int          mixed_tokens [int];
+    int          mixed_packets [SLICES][int];
+    longint      mixed_end;
     string       counts;
     int          window;
 
@@ -1191,15 +1206,82 @@ module txs_top_tb;
         paused.push_back(qp);
       end
     end
+
+    // Rates 1, 2 and 4 on 1,024-byte segments of 16 tokens. The four queue
+    // pairs at rate 1 start 4 ticks apart, so a wake tick 16 ticks ahead is
+    // written every 4 ticks while the faster queue pairs wait out their own.
+    for (int qp = 5; qp < RESIDENT_QPS; qp += 32) begin
+      mixed_rate[qp]   = 1;
+      mixed_tokens[qp] = 4 * (qp / 32);
+    end
+    mixed_rate[17]   = 2;
+    mixed_tokens[17] = 0;
+    mixed_rate[81]   = 4;
+    mixed_tokens[81] = 0;
+
+    // Every slice takes them at rate 0, and the starved slice commits its own over them
+    foreach (mixed_rate[qp]) begin
+      commit(CFG_BROADCAST, qp, make_context(scoreboard[0], SLICES, qp, 1024, 10, 3, 3),
+             make_token(mixed_tokens[qp], 0, 0));
+    end
+    mixed_end = cfg_words + cfg_queue.size();
     commit_others(S, paused, rated, 0);
     commit(S, U, context_for(S, U, 4096, 12, 5, 5), make_token(0, RATE_UNLIMITED, 0));
+
+    // The rate updates wait until the last broadcast commit has crossed,
+    // because a commit that lands after them would set the rate back to 0
+    while (cfg_words < mixed_end) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(200);
+    foreach (mixed_rate[qp]) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (s == S) continue;
+        rate_update(s, qp, 1'b0, 1'b1, 1'b0, mixed_rate[qp], 0);
+        doorbell(s, qp, 16'd40);
+      end
+    end
+    wait_host_sent();
+
+    // Counted once the faster queue pairs are past their first segments
+    window = 64 * TICK_CYCLES;
+    wait_cycles(8 * TICK_CYCLES);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (mixed_rate[qp]) begin
+        mixed_packets[s][qp] = scoreboard[s].qp_packets[qp];
+      end
+    end
+    measure(window, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      string mixed_counts;
+      if (s == S) continue;
+      foreach (mixed_rate[qp]) begin
+        int count;
+        count = scoreboard[s].qp_packets[qp] - mixed_packets[s][qp];
+        if (!rate_matches(count, mixed_rate[qp], 16, window)) begin
+          report_error($sformatf("starve: slice %0d queue pair %0d at rate %0d sent %0d packets of cost 16 in %0d cycles, expected %0d",
+                                 s, qp, mixed_rate[qp], count, window,
+                                 window * mixed_rate[qp] / (16 * TICK_CYCLES)));
+        end
+        mixed_counts = {mixed_counts, $sformatf(" %0d:%0d", qp, count)};
+      end
+      $display("starve: slice %0d packets by queue pair at mixed rates in %0d cycles:%s", s, window, mixed_counts);
+    end
+
+    // Mixed rates paused before the starved slice is measured
+    foreach (mixed_rate[qp]) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (s == S) continue;
+        rate_update(s, qp, 1'b1, 1'b0, 1'b0, 0, 0);
+      end
+    end
     wait_cfg_sent();
 
     // Unlimited queue pair alone
     ring_ahead(S, U);
-    wait_first_word(3000);
+    wait_first_word(3000, S);
     measure(3000, 600);
-    check_full_rate($sformatf("starve: slice %0d queue pair %0d alone", S, U), window_words, 3000);
+    check_full_rate($sformatf("starve: slice %0d queue pair %0d alone", S, U), window_slice_words[S], 3000);
 
     // Every other queue pair rung, each at rate 0 with an empty bucket
     foreach (others[i]) begin
@@ -1208,7 +1290,7 @@ module txs_top_tb;
     wait_host_sent();
     measure(12000, 1200);
     check_full_rate($sformatf("starve: slice %0d queue pair %0d beside %0d at rate 0", S, U, others.size()),
-                    window_words, 12000);
+                    window_slice_words[S], 12000);
     if (slice_requests(S) != qp_requests[S][U]) begin
       report_error($sformatf("starve: %0d read requests from queue pairs at rate 0",
                              slice_requests(S) - qp_requests[S][U]));
@@ -1219,7 +1301,7 @@ module txs_top_tb;
     commit_others(S, paused, rated, 1);
     measure(3000, 300);
     check_full_rate($sformatf("starve: slice %0d queue pair %0d beside %0d at rate 1", S, U, others.size()),
-                    window_words, 3000);
+                    window_slice_words[S], 3000);
     if (slice_requests(S) != qp_requests[S][U]) begin
       report_error($sformatf("starve: %0d read requests from queue pairs at rate 1 within 64 ticks",
                              slice_requests(S) - qp_requests[S][U]));
@@ -1242,7 +1324,7 @@ module txs_top_tb;
     window = 4 * 64 * TICK_CYCLES;
     measure(window, 100);
     check_full_rate($sformatf("starve: slice %0d queue pair %0d and %0d sending at rate 1", S, U, rated.size()),
-                    window_words, window);
+                    window_slice_words[S], window);
     foreach (rated[i]) begin
       int count;
       count = scoreboard[S].qp_packets[rated[i]] - packets[i];
