@@ -283,10 +283,16 @@ Open (each miss is also a row of `signoff/pending`):
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
-  it before use); at the top, two extra register-queue credits, a token RAM
-  read enable stuck on, `mbist_fail` ungated with fault-free memories, a
-  bank write on a read of a word that is never read again, and an MBIST
-  last-address case masked by the column's other slice.
+  it before use); at the top (the draw of the RTL of commit e556364, CI
+  dry run of commit ffefd30: 26 of 30 and 18 of 20), slice 0's
+  register-write credit inverted and a constant bit of the configuration
+  decoder's credit pipe (extra register-queue credits that no port test
+  reaches), a token RAM read enable stuck on, the spine's column-2 copy of
+  the core reset stuck released (after a reset of the specified four
+  cycles or more, columns 2 and 3 end in the reset state anyway, because
+  their pipes refill with zeros and their skid buffers drain into column
+  1), a bank write on a read of a word that is never read again, and an
+  MBIST last-address case masked by the column's other slice.
 - The slice is 2.3 times its planned 26,000 cells, and the die is
   1,118.8 x 410.8 um against the planned 986 x 376 um.
 - A message of a queue pair has one configured length (fixed-size message
