@@ -283,7 +283,7 @@ Open (each miss is also a row of `signoff/pending`):
 - Mutants that survive within the bars, each with the reason no port test
   reaches it: the slice's header-sum gate enable stuck on (reloads the same
   value) and a producer index left out of reset (a doorbell always writes
-  it before use); at the top (the draw of the RTL of commit e556364, CI
+  it before use); at the top (the draw of the RTL of commit e556364, the
   mutants check of commit ffefd30: 26 of 30 and 18 of 20), slice 0's
   register-write credit inverted and a constant bit of the configuration
   decoder's credit pipe (extra register-queue credits that no port test
