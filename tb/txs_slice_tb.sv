@@ -150,6 +150,7 @@ module txs_slice_tb;
   longint        first_request  = -1;
   int            qp_requests [256];
   longint        qp_last_request [256];
+  longint        request_cycles [256][$];
   int            watch_qp       = -1;
   longint        watch_gap      = 0;
   bit            rdreq_held     = 1'b0;
@@ -207,6 +208,7 @@ module txs_slice_tb;
           watch_gap = cycle - qp_last_request[watch_qp];
         end
         qp_last_request[rdreq_addr[43:36]] = cycle;
+        request_cycles[rdreq_addr[43:36]].push_back(cycle);
         if (first_request < 0) begin
           first_request = cycle;
         end
@@ -1461,8 +1463,8 @@ module txs_slice_tb;
     keep_rung = 1'b0;
   endtask
 
-  // The slice run list is full, so the starve test follows the throttle
-  // test in one run, after a core reset.
+  // The slice run list is full, so the starve and wake tests follow the
+  // throttle test in one run, each after a core reset.
   task automatic restart();
     watchdog = int'(cycle) + 60000;
     wait_cycles(10);
@@ -1473,6 +1475,148 @@ module txs_slice_tb;
       qp_requests[i]     = 0;
       qp_last_request[i] = -1;
     end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Wake ticks of throttled queue pairs
+  // ----------------------------------------------------------------
+
+  // Each case starts from an empty bucket. A rate update in tick stamp
+  // writes its rate and stamp, and its doorbell rings delay ticks later,
+  // or before the update when delay is 0.
+  typedef struct {
+    int qp;
+    int rate;
+    int cost;
+    int delay;
+    int count;
+    int stamp;
+  } wake_case_t;
+
+  // Tick of the k-th request, the first in which the refill since the
+  // stamp covers k segments, and not before the doorbell
+  function automatic int wake_due(wake_case_t wake, int k);
+    int covered;
+    covered = wake.stamp + (k * wake.cost + wake.rate - 1) / wake.rate;
+    return covered > wake.stamp + wake.delay ? covered : wake.stamp + wake.delay;
+  endfunction
+
+  function automatic int tick_of(longint at);
+    return int'((at - release_cycle - 2) / TICK_CYCLES);
+  endfunction
+
+  // Stamps count from a base tick. A rate update is sent a few cycles into
+  // the tick of its stamp, so at most two cases share a stamp.
+  task automatic run_wake_cases(wake_case_t cases [$], string name);
+    int     base;
+    int     last;
+    int     latest;
+    int     requests;
+    longint at;
+
+    foreach (cases[i]) begin
+      commit(cases[i].qp,
+             make_context(cases[i].qp, cases[i].cost * 64, 12, 4, 5, 31, 0, int'(scoreboard.producer[cases[i].qp])),
+             make_token(0, 0, 0));
+      request_cycles[cases[i].qp].delete();
+    end
+    wait_queues_empty();
+    wait_cycles(100);
+
+    // rung at rate 0, so throttled until the rate update
+    foreach (cases[i]) begin
+      if (cases[i].delay == 0) begin
+        doorbell(cases[i].qp, scoreboard.producer[cases[i].qp] + 16'(cases[i].count));
+      end
+    end
+    wait_queues_empty();
+    wait_cycles(100);
+
+    base = tick_of(cycle) + 2;
+    last = 0;
+    foreach (cases[i]) begin
+      cases[i].stamp += base;
+      if (wake_due(cases[i], cases[i].count) > last) begin
+        last = wake_due(cases[i], cases[i].count);
+      end
+    end
+
+    // rate updates and late doorbells
+    for (int tick = base; tick <= last; tick++) begin
+      wait_until(tick_edge(tick) + 2);
+      foreach (cases[i]) begin
+        if (cases[i].stamp == tick) begin
+          rate_update(cases[i].qp, 1'b0, 1'b1, 1'b0, cases[i].rate, 0);
+        end
+        if (cases[i].delay > 0 && cases[i].stamp + cases[i].delay == tick) begin
+          doorbell(cases[i].qp, scoreboard.producer[cases[i].qp] + 16'(cases[i].count));
+        end
+      end
+    end
+    wait_until(tick_edge(last + 2));
+
+    // every request in its due tick
+    latest   = 0;
+    requests = 0;
+    foreach (cases[i]) begin
+      for (int k = 1; k <= cases[i].count; k++) begin
+        int due;
+        due = wake_due(cases[i], k);
+        if (request_cycles[cases[i].qp].size() < k) begin
+          report_error($sformatf("%s: queue pair %0d at rate %0d and cost %0d sent %0d of %0d requests, the next due in tick %0d",
+                                 name, cases[i].qp, cases[i].rate, cases[i].cost,
+                                 request_cycles[cases[i].qp].size(), cases[i].count, due - cases[i].stamp));
+          break;
+        end
+        at = request_cycles[cases[i].qp][k - 1];
+        if (tick_of(at) != due) begin
+          report_error($sformatf("%s: queue pair %0d at rate %0d and cost %0d sent request %0d in tick %0d after its stamp, expected %0d",
+                                 name, cases[i].qp, cases[i].rate, cases[i].cost, k,
+                                 tick_of(at) - cases[i].stamp, due - cases[i].stamp));
+        end else begin
+          requests++;
+          if (at - tick_edge(due) > latest) begin
+            latest = int'(at - tick_edge(due));
+          end
+        end
+      end
+      if (request_cycles[cases[i].qp].size() > cases[i].count) begin
+        report_error($sformatf("%s: queue pair %0d sent %0d requests, expected %0d",
+                               name, cases[i].qp, request_cycles[cases[i].qp].size(), cases[i].count));
+      end
+    end
+    $display("%s: %0d queue pairs, %0d requests on time, the latest %0d cycles into its tick",
+             name, cases.size(), requests, latest);
+  endtask
+
+  task automatic run_wake();
+    wake_case_t sweep   [$];
+    wake_case_t divides [$];
+    int         rates   [8] = '{1, 2, 3, 5, 1, 2, 4, 3};
+    int         costs   [8] = '{6, 7, 7, 8, 3, 5, 8, 8};
+    int         delays  [8] = '{4, 2, 2, 1, 0, 0, 1, 0};
+
+    setup_registers();
+    wait_cycles(1100);
+
+    // Every queue pair on its own wake tick, one stamp a tick. The first
+    // failed check after a late doorbell writes back a refill of 4 to 6
+    // tokens, and the next request has less than 4 tokens to spare.
+    for (int qp = 0; qp < RESIDENT_QPS; qp++) begin
+      sweep.push_back('{qp, rates[qp % 8], costs[qp % 8], delays[qp % 8], 2, qp});
+    end
+    run_wake_cases(sweep, "wake sweep");
+
+    // Shortfalls of 64 tokens wait 10, 13, 22 and 32 ticks, and at rate 1
+    // the wait is cut to 63 ticks and one more follows. The stamps keep at
+    // most two 4,096-byte segments due within four ticks, so the staging
+    // buffer never holds a request back.
+    divides.push_back('{  7, 7, 64, 0, 2,  0});
+    divides.push_back('{ 29, 3, 64, 0, 2,  1});
+    divides.push_back('{ 54, 2, 64, 0, 2,  2});
+    divides.push_back('{100, 1, 64, 0, 1,  0});
+    divides.push_back('{121, 5, 64, 0, 2, 20});
+    run_wake_cases(divides, "wake divide");
   endtask
 
   // ----------------------------------------------------------------
@@ -1527,6 +1671,8 @@ module txs_slice_tb;
                        run_throttle();
                        restart();
                        run_starve();
+                       restart();
+                       run_wake();
                      end
       "config":      run_config();
       "doorbell":    run_doorbell();
