@@ -28,9 +28,32 @@ top and slice of run 23 in `doc/images/txs_top_place.png` and
 The design is not signed off. The sign-off figures here come from run 28 (the
 top's stages of commits cc89094 and 07d225d, whose record and figures
 were committed after them), and from runs 27, 26, 25 and 24 where those
-are named.
+are named. Those layouts are of the RTL before commit e556364 and of the
+top's constraints before commit a7e276f: no layout of the current design
+has reached GDS or sign-off yet.
 
-Run 29 (`runs/29_rebuild_polish.rst`) is the newest. On a new machine it
+Run 30 (`runs/30_wake_reset_bound.rst`, from the sources of commit
+84f60ca) is the newest. Two changes were made to the laid-out design. The
+scheduler starved a queue pair that could send behind throttled ones (an
+unlimited queue pair beside 127 at rate 0 sent 337 words per kcycle of its
+1,000): every tick cleared every throttled bit, and the failed retries
+took every frame. A failed token check now holds its queue pair out of
+the pick until the tick at which its refill covers the shortfall (commit
+e556364), and the benches' `starve` tests read 1,000. The top's flow and
+shift constraints had eased the core reset to two cycles; they bound the
+gated outputs and the wires to the synchronizers at one cycle (1,111 ps)
+again, and only the spine's bypass-mux fanout at two (commit a7e276f).
+Both levels were rebuilt from an empty folder on a new machine through
+their route stages: the slice has 70,400 cells at global route and
+14,547 router violations after two rounds, and the top 40,520 after one.
+At the top's route stage the host outputs meet the reset bound (+71.1 ps)
+and the pin reaches slice 3's reset pin at 1,122 ps; the slice's timing
+view has no arc from `rst_core_n` to `egress_tvalid`, so the bound to the
+`egressN_tvalid` outputs is not timed at the top and stays a miss (see
+Open). The slice's ECO, polish and GDS stages were still running when
+these figures were committed; no sign-off ran in run 30.
+
+Run 29 (`runs/29_rebuild_polish.rst`) rebuilt the previous design. On a new machine it
 rebuilt both levels from an empty folder through their route stages (the
 top repeats run 27 to the digit; the slice repeats run 26 through its
 tree and differs from its global route on: 13,998 router violations
@@ -183,6 +206,17 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
+- Reset bound at the top: the `egressN_tvalid` outputs are not bounded
+  from `rst_core_n` in the top's timing, because the slice's view has no
+  arc from its `rst_core_n` to `egress_tvalid`. The pin reaches slice 3's
+  reset pin 1,122 ps after it falls (run 30, route stage, flow
+  constraints at SS), so `egress3_tvalid` and `egress7_tvalid` can stay
+  high on the second `clk_core` edge against the one cycle of the
+  specification. The host outputs meet it (+71.1 ps), as do the wires to
+  the spine's synchronizer.
+- The current design has no GDS and no sign-off: run 30 reached the route
+  stage at both levels.
+
 - Routing: two router rounds leave 13,599 violations in the slice (run
   23), and the ECO stage's one round on them 16,968 (runs 24 and 27):
   the router runs it as its first round (iteration 0) over the whole
@@ -310,9 +344,9 @@ models, so they are estimates.
 | Slice throughput, power virus | 1,000 words per kilocycle | 1,000 | slice bench `test=workload` |
 | Slice short-packet rate | 333 packets per kilocycle | 333 | slice bench `test=short` |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 | top bench `test=workload` |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 58,957 synthesized, 64,785 in the final database | runs 08, 24 |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 64,286 synthesized and 70,400 at global route with the wake ticks (run 30); 58,957 synthesized and 64,785 in the final database before them | runs 30, 08, 24 |
 | Top's own cells | 15,000 planned (sign-off limit 30,000) | 40,206 placed, 50,378 routed, 55,509 after the first ECO pass (run 27), 57,002 after the second (run 28) | runs 21, 27, 28 |
-| Slice utilization | 54% | 56.59% in the final database (`make utilization`, runs 24 and 27); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 24, 23, 20 |
+| Slice utilization | 54% | 58.9% at global route with the wake ticks (run 30, flow report); 56.59% in the final database (`make utilization`, runs 24 and 27); 52.9% placed (run 23); 58.8% routed on the smaller outline (run 20) | runs 30, 24, 23, 20 |
 | Slice setup and hold | met in every mode | setup -45.4 ps (func) and -15.4 ps (mbist), hold met (+8.7 ps at FF), at sign-off after the ECO stage (run 24); setup -31.2 ps and -88.8 ps before it (run 23) | runs 24, 23 |
 | Top setup and hold | met in every mode | met at sign-off in func, shift and mbist at SS, TT and FF: setup +26.1 ps (SS), hold +2.6 ps (FF) and +12.2 ps (TT) after the second ECO pass and the threshold-voltage hold stage (run 28); setup -94.1 ps and hold -28.1 ps after the first pass alone (run 27), -42.5 and -3.6 ps in run 26 | runs 28, 27, 26 |
 | Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | slice 1.41% (VDD) and 0.98% (VSS) (runs 24 and 27), top 1.789% (VSS) and 1.202% (VDD) (run 28; 1.918% VSS in run 26), hierarchy 2.440% (VDD, slice 3; runs 27 and 28) at virus power; run 22: top 1.59% (VSS), hierarchy 2.216% | runs 28, 27, 24, 22 |
