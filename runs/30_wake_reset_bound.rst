@@ -88,7 +88,9 @@ views of the global route) the bounds are met:
    ======================================  ========  ============  ========
 
 Two things remain. The slice's timing view has only a setup check at
-``rst_core_n`` and no arc from it to ``egress_tvalid``, so the top's bound
+``rst_core_n`` and no arc from it to ``egress_tvalid``: the views are
+written with ``test_mode`` held at 0, which closes the bypass mux, and the
+timer does not follow the synchronizer's clear arc. So the top's bound
 to the ``egressN_tvalid`` outputs matches no path in the top's own
 timing, and the pin still reaches slice 3's pin 1,122 ps after it falls.
 So ``egress3_tvalid`` and ``egress7_tvalid`` can still stay high on the
@@ -96,7 +98,9 @@ second edge, as before. The view's check at the slice pin counts the
 slice's clock latency (required 1,425.1 ps), which is why a 1,111 ps
 bound passes there. The flat timing across both levels, which times the
 pin to slice 3's synchronizer directly, needs both final layouts and was
-not run.
+not run. A budget for the wire from the pin to each slice's reset pin
+(one cycle less the slice's own pin-to-``egress_tvalid`` delay) would
+bound it at the top; it is not written yet.
 
 3. Rebuild
 ==========
