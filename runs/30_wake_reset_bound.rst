@@ -106,7 +106,7 @@ bound it at the top; it is not written yet.
 ==========
 
 ``make -j2 slice-route top-route``, then ``make slice-gds
-slice-final-views``. Stage times (``flow/stage.sh``) were about half of
+slice-final-views`` (still running at the end of the run). Stage times (``flow/stage.sh``) were about half of
 run 29's:
 
 .. table:: Stage times, run 30 (seconds)
@@ -128,3 +128,41 @@ flops a queue pair, and synthesis gave 64,286 cells. Its route ended
 after two rounds at 14,547 router violations (55,434 after the first),
 setup +7.6 ps and hold -64.6 ps in the flow's timing. The top's one
 round left 40,520 violations, setup -1.2 ps and hold -93.0 ps.
+
+4. Slice ECO passes
+===================
+
+The slice's first ECO pass (``8_eco``, 2,316 s) inserted 103 hold buffers
+and met setup (+0.1 ps) and hold (+10.0 ps) on the global route's
+estimate of its 299 rerouted nets; after its router round it read setup
+-84.0 ps and hold +9.1 ps (flow timing, extracted), with 17,189 router
+violations. Without propagated clocks the worst path is the MBIST
+compare into ``u_mbist.ctx_error_reg`` (an OR4x1 behind a 24-load
+fan-out buffer). The second pass (``9_eco``) repaired to -39.6 ps on
+the first pass's extraction, touched 30 cells and 67 nets, and its
+router round left 17,681 violations. The polish stage, GDS and final
+views were still running when this record was committed.
+
+5. Polish probe on the top's route database
+===========================================
+
+``flow/route_polish.tcl`` of commit 84f60ca ran from the top's
+``7_final.odb`` (40,520 violations) at six threads, beside the slice's
+stages, in a folder of its own:
+
+- Start 1 stopped with DRT-1231 on a D pin this time,
+  ``u_rdreq_arb.g_slice[2].main_request[25]_reg/D``, whose net's wires
+  were taken up.
+- Start 2 stopped on ``u_rdreq_arb.g_slice[6].in_request[90]_reg/SI``,
+  as in run 29, and the wires of all 9,157 nets into scan inputs were
+  taken up.
+- Start 3 got through. Its first round, which routes the nets without
+  wires from their guides and keeps the rest, took 2,666 s and ended at
+  63,833 violations. Its second round, over the tiles with violations,
+  had reached 62,420 when the probe was stopped to free the cores.
+
+So taking up every scan net costs far more violations than the polish
+rounds can remove at the top's density. The stage is not yet worth its
+time on the top's route database; whether it helps on an ECO pass's
+database, where few nets lack wires, is still to be seen in the slice's
+chain.
