@@ -50,8 +50,13 @@ At the top's route stage the host outputs meet the reset bound (+71.1 ps)
 and the pin reaches slice 3's reset pin at 1,122 ps; the slice's timing
 view has no arc from `rst_core_n` to `egress_tvalid`, so the bound to the
 `egressN_tvalid` outputs is not timed at the top and stays a miss (see
-Open). The slice's ECO, polish and GDS stages were still running when
-these figures were committed; no sign-off ran in run 30.
+Open). The slice's first ECO pass ended at setup -84.0 ps and hold
++9.1 ps after its router round (17,189 violations) and the second at
+17,681 violations; its polish, GDS and final views were still running
+when these figures were committed. A probe of the polish stage on the
+top's route database got through on its third start, after the wires of
+all 9,157 scan-input nets were taken up, and its first round rose to
+63,833 violations. No sign-off ran in run 30.
 
 Run 29 (`runs/29_rebuild_polish.rst`) rebuilt the previous design. On a new machine it
 rebuilt both levels from an empty folder through their route stages (the
