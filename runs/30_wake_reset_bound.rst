@@ -139,9 +139,13 @@ estimate of its 299 rerouted nets; after its router round it read setup
 violations. Without propagated clocks the worst path is the MBIST
 compare into ``u_mbist.ctx_error_reg`` (an OR4x1 behind a 24-load
 fan-out buffer). The second pass (``9_eco``) repaired to -39.6 ps on
-the first pass's extraction, touched 30 cells and 67 nets, and its
-router round left 17,681 violations. The polish stage, GDS and final
-views were still running when this record was committed.
+the first pass's extraction, touched 30 cells and 67 nets, and its two
+router rounds (3,222 s) left 16,142 violations (17,681 after the first),
+with setup -23.9 ps and hold +9.4 ps after routing. The polish stage
+started without DRT-1231 on that database; its first round, which keeps
+the wires and finds the violations, read 16,142 in 1,455 s. Its rounds
+over the tiles with violations, the GDS and the final views were still
+running when this record was committed.
 
 5. Polish probe on the top's route database
 ===========================================

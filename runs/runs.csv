@@ -141,5 +141,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 30g,txs_top,128,global route,50241,9.1,0,5.1,2,,9566.1,64.3,30_wake_reset_bound.rst
 30h,txs_top,128,route (one round in 1.1 h at six threads; router violations),50241,-1.2,-1.2,-93.0,,40520,9566.1,64.3,30_wake_reset_bound.rst
 30i,txs_slice,128,first ECO pass (103 hold buffers; one router round; flow timing after the round),70503,-84.0,-619.0,9.1,,17189,12254.9,58.9,30_wake_reset_bound.rst
-30j,txs_slice,128,second ECO pass (repair to -39.6 ps on the first pass's extraction; one router round),,,,,,17681,,,30_wake_reset_bound.rst
+30j,txs_slice,128,second ECO pass (repair to -39.6 ps on the first pass's extraction; two router rounds in 3222 s; flow timing after routing),,-23.9,,9.4,,16142,,,30_wake_reset_bound.rst
 30k,txs_top,128,polish probe on the route database (three starts; first round 63833 violations in 2666 s; stopped in its second round),,,,,,63833,,,30_wake_reset_bound.rst
+30l,txs_slice,128,polish first round on the second pass (no DRT-1231; 1455 s; later rounds still running),,,,,,16142,,,30_wake_reset_bound.rst

@@ -52,8 +52,9 @@ view has no arc from `rst_core_n` to `egress_tvalid`, so the bound to the
 `egressN_tvalid` outputs is not timed at the top and stays a miss (see
 Open). The slice's first ECO pass ended at setup -84.0 ps and hold
 +9.1 ps after its router round (17,189 violations) and the second at
-17,681 violations; its polish, GDS and final views were still running
-when these figures were committed. A probe of the polish stage on the
+setup -23.9 ps, hold +9.4 ps and 16,142 violations; its polish stage
+started cleanly on that database, and its rounds, GDS and final views
+were still running when these figures were committed. A probe of the polish stage on the
 top's route database got through on its third start, after the wires of
 all 9,157 scan-input nets were taken up, and its first round rose to
 63,833 violations. No sign-off ran in run 30.
