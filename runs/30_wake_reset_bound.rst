@@ -10,7 +10,7 @@ Run 30 rebuilt both levels from an empty folder on a new machine (15
 cores of an AMD EPYC, 47 GB) after two design changes: the scheduler's
 throttle rule (commit e556364) and the top's reset bound in its flow and
 shift constraints (commit a7e276f). Its rows in ``runs.csv`` are 30a to
-30h. The build ran from the sources of commit 84f60ca, whose later
+30l and 30x, and short excerpts of its reports are in ``30_reports.txt``. The build ran from the sources of commit 84f60ca, whose later
 commits change only benches, documents and this record. No sign-off run
 was made in run 30.
 

@@ -132,6 +132,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 29g,txs_top,128,global route (as run 27),50378,-8.9,-8.9,5.0,7,,9592.2,64.3,29_rebuild_polish.rst
 29h,txs_top,128,route (one round at six threads in 2.2 h; router violations; as run 27),50378,7.6,0,-92.5,,41827,9592.2,64.3,29_rebuild_polish.rst
 29i,txs_top,128,polish probe on the route database (six threads; stopped by DRT-1231 on a third scan input after three starts; no result),,,,,,,,,29_rebuild_polish.rst
+30x,txs_slice,128,global route of the first build (one-cycle wake divide; route refused by FLW-0071; RTL reworked),69181,-346.9,-1916.9,5.2,0,,12121.6,58.6,30_wake_reset_bound.rst
 30a,txs_slice,128,place (wake tick RTL of commit e556364; new machine; empty folder),62881,16.9,0,-10.0,,,10891.2,55.0,30_wake_reset_bound.rst
 30b,txs_slice,128,cts,69491,12.5,0,4.3,,,12178.6,58.7,30_wake_reset_bound.rst
 30c,txs_slice,128,global route,70400,11.2,0,5.4,0,,12247.1,58.9,30_wake_reset_bound.rst

@@ -19,9 +19,10 @@ with the metals alone: eight slices in two rows (the south row mirrored)
 around the spine, the slices' M6 wiring in orange, the M8 and M9 grid
 drawn hollow, and the voltage and temperature monitor's keep-out at the
 centre. The routed slice of run 24 (two router rounds and its ECO stage,
-from its final GDS) is in `doc/images/txs_slice_gds.png`, and the placed
-top and slice of run 23 in `doc/images/txs_top_place.png` and
-`doc/images/txs_slice_place.png`.
+from its final GDS) is in `doc/images/txs_slice_gds.png`; these are of
+the design before commit e556364. The placed top and slice of run 30, the
+current design, are in `doc/images/txs_top_place.png` and
+`doc/images/txs_slice_place.png` (`make images`).
 
 ## Status
 
