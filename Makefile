@@ -86,10 +86,11 @@ $(SLICE)/views/txs_slice_%.lib: $(SLICE_VIEW_DB) FORCE
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) IN_DB=$< VIEW=lib CORNERS=$* \
 	  openroad -no_splash -exit flow/views.tcl
 
+# The routed slice's views carry the reset's clear arcs (flow/views_final.tcl).
 $(SLICE)/views_final/txs_slice_%.lib: $(SLICE)/10_polish.odb FORCE
-	@$(STAGE) $@ "flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
+	@$(STAGE) $@ "flow/views_final.tcl flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) VIEW_DIR=$(SLICE)/views_final NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) \
-	  IN_DB=$< VIEW=lib CORNERS=$* openroad -no_splash -exit flow/views.tcl
+	  IN_DB=$< VIEW=lib CORNERS=$* openroad -no_splash -exit flow/views_final.tcl
 
 # ================================================================
 # Continuous integration

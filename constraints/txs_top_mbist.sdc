@@ -121,8 +121,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # Assertion is asynchronous and release passes a two-flop synchronizer in each slice and in the spine, so only the
 # wires to the synchronizers are bounded, to one cycle of their clock, and removal is left to the synchronizers. The
-# gated ready and valid outputs fall with the pins through the synchronizers' clear arcs, which the timer does not
-# follow, so those paths are bounded in shift and in the flow, where the bypass muxes carry the pins to the same gates.
+# gated ready and valid outputs fall with the pins through the synchronizers' clear arcs. The routed slice's timing
+# views carry those arcs, so this bound reaches each slice's credit, request and valid outputs and the egress*_tvalid
+# ports; the spine's own clear arcs are not followed here, so its host outputs are bounded in shift and in the flow,
+# where the bypass muxes carry the pins to the same gates.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
 # same rule for the configuration reset
 set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_cfg_n]

@@ -151,10 +151,19 @@ $(eval $(call polish_stage,txs_top,$(TOP_SDC),9_eco,10_polish,$(TOP_POLISH_THREA
 # 10.4 ps at FF, and three swaps (its launching flop and that flop's clock
 # buffer to slower flavours) left +2.6 ps of hold over the design and setup
 # at +26.1 ps.
-$(TOP)/11_hold.odb: $(TOP)/10_polish.odb $(TOP_ECO_VIEWS) FORCE
-	@$(STAGE) $@ "flow/eco_vt_hold.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/10_polish.spef" \
+#
+# The polish stage is left out of the top's chain: on run 30's routed top
+# its first start stopped on pins without access points until the wires of
+# all 9,157 scan-input nets were taken up, and its first round then rose
+# from 40,520 to 63,833 router violations. The hold stage reads the second
+# ECO pass (TOP_HOLD_FROM=9_eco); TOP_HOLD_FROM=10_polish puts the polish
+# stage back.
+TOP_HOLD_FROM ?= 9_eco
+
+$(TOP)/11_hold.odb: $(TOP)/$(TOP_HOLD_FROM).odb $(TOP_ECO_VIEWS) FORCE
+	@$(STAGE) $@ "flow/eco_vt_hold.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/$(TOP_HOLD_FROM).spef" \
 	  "NUM_QP=$(NUM_QP) BLOCK_VIEWS=views_final" \
-	  env LEVEL=txs_top OUT_DIR=$(TOP) NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) IN_DB=$< ECO_SPEF=$(TOP)/10_polish.spef \
+	  env LEVEL=txs_top OUT_DIR=$(TOP) NUM_QP=$(NUM_QP) SDC=$(TOP_SDC) IN_DB=$< ECO_SPEF=$(TOP)/$(TOP_HOLD_FROM).spef \
 	  STAGE=11_hold BLOCK_VIEWS=views_final openroad -no_splash -exit flow/eco_vt_hold.tcl
 
 # The slice's second ECO pass and router rounds, as the top's. Its first
@@ -163,10 +172,14 @@ $(TOP)/11_hold.odb: $(TOP)/10_polish.odb $(TOP_ECO_VIEWS) FORCE
 # 27); the second pass, timed with the first pass's extraction, repairs
 # what that left with no electrical repair and reroutes only the nets that
 # it touches. Run at three threads on run 27's database it met setup
-# (+0.1 ps) and hold (+10.0 ps) and left 16,364 router violations.
+# (+0.1 ps) and hold (+10.0 ps) and left 16,364 router violations. The
+# polish stage's first round, which keeps the wires and finds the
+# violations, took 1,455 s at twelve threads on run 30's second pass, so
+# six rounds over the tiles with violations follow it, to keep the
+# slice's chain inside one run beside the top's ECO passes.
 SLICE_ECO2_DROUTE_END_ITER ?= 1
 SLICE_ECO2_THREADS         ?= 12
-SLICE_POLISH_ROUNDS        ?= 12
+SLICE_POLISH_ROUNDS        ?= 6
 SLICE_POLISH_THREADS       ?= 12
 
 $(SLICE)/9_eco.odb: $(SLICE)/8_eco.odb FORCE

@@ -118,6 +118,13 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# The reset pin clears each synchronizer asynchronously, and the cleared
+# output gates the credit, request and valid outputs. The timer follows
+# those clear arcs only when told to, as the routed slice's views do
+# (flow/views_final.tcl), so that the pin's one-cycle bound to the gated
+# outputs is timed through the slices.
+sta::set_preset_clr_arcs_enabled 1
+
 # The top's SDCs see no memory, so the slice's derate of its typical-only
 # memories is applied here.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]

@@ -408,7 +408,7 @@ and `TOP_ECO_THREADS` (12) pins that stage's threads.
 slice's ECO stage (run 26). `TOP_ECO2_DROUTE_END_ITER` (1),
 `TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (4) set the top's
 second ECO pass, and `SLICE_ECO2_DROUTE_END_ITER` (1) and
-`SLICE_ECO2_THREADS` (12) the slice's. `SLICE_POLISH_ROUNDS` and
+`SLICE_ECO2_THREADS` (12) the slice's. `SLICE_POLISH_ROUNDS` (6) and
 `TOP_POLISH_ROUNDS` (12) set how many rounds over the tiles with
 violations follow the polish stage's first round, which keeps the wires
 and finds the violations; the stage stops early when none is left.
