@@ -114,9 +114,10 @@ $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) 
 # its changes touch (ECO_REROUTE=touched) and runs two router rounds; on
 # run 27's database it gave +26.1 ps of setup and -10.4 ps of hold after
 # 1,152 hold and 341 slew buffers, and 16,907 router violations (run 28).
+# It runs alone once the slice is signed off, so it takes twelve threads.
 TOP_ECO2_DROUTE_END_ITER ?= 1
 TOP_ECO2_REROUTE         ?= touched
-TOP_ECO2_THREADS         ?= 4
+TOP_ECO2_THREADS         ?= 12
 
 $(TOP)/9_eco.odb: $(TOP)/8_eco.odb $(TOP_ECO_VIEWS) FORCE
 	@$(STAGE) $@ "flow/eco_again.sh flow/8_eco.tcl flow/net_names.tcl flow/droute.tcl flow/route_finish.tcl flow/report.tcl $(FLOW_BASE) flow/txs_top.cfg.tcl $(TOP_SDC) $(TOP_ECO_VIEWS) $< $(TOP)/8_eco.spef" \

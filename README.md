@@ -385,11 +385,11 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-polish`| router rounds over the tiles with violations on the second pass's database (`10_polish.odb`, `flow/route_polish.tcl`), no cell changed |
 | `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from `10_polish.odb` |
 | `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
-| `make slice-final-views` | slow, fast and typical Liberty of the slice's last stage (`10_polish.odb`, in `views_final/`), one corner a session, for the top's ECO stages and sign-off |
+| `make slice-final-views` | slow, fast and typical Liberty of the slice's last stage (`10_polish.odb`, in `views_final/`), one corner a session, with the reset synchronizer's clear arcs (`flow/views_final.tcl`), for the top's ECO stages and sign-off |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
 | `make top-eco2`    | the top's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again |
-| `make top-polish`  | router rounds over the tiles with violations on the top's second pass (`10_polish.odb`, `flow/route_polish.tcl`) |
-| `make top-hold`    | the top's last stage (`11_hold.odb`, which its GDS streams): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
+| `make top-polish`  | router rounds over the tiles with violations on the top's second pass (`10_polish.odb`, `flow/route_polish.tcl`); not in the top's chain unless `TOP_HOLD_FROM=10_polish` |
+| `make top-hold`    | the top's last stage (`11_hold.odb`, which its GDS streams), on the second pass (`9_eco.odb`, `TOP_HOLD_FROM`): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
 | `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; on a 48 GB machine the top's run of every check but lvs took 72 to 77 minutes at twelve jobs in runs 26 to 28, and its lvs has not ended in runs 21, 24 and 26 to 28) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
@@ -406,7 +406,7 @@ where the slice's routes only the nets on new, resized or moved cells,
 and `TOP_ECO_THREADS` (12) pins that stage's threads.
 `SLICE_ECO_ELECTRICAL` (0) leaves slew and capacitance repair out of the
 slice's ECO stage (run 26). `TOP_ECO2_DROUTE_END_ITER` (1),
-`TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (4) set the top's
+`TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (12) set the top's
 second ECO pass, and `SLICE_ECO2_DROUTE_END_ITER` (1) and
 `SLICE_ECO2_THREADS` (12) the slice's. `SLICE_POLISH_ROUNDS` (6) and
 `TOP_POLISH_ROUNDS` (12) set how many rounds over the tiles with
