@@ -20,6 +20,8 @@ TOP_SDC     ?= constraints/txs_top_flow.sdc
 # levels' detailed routes can run side by side; its sign-off times the
 # slices with views of the routed slice (views_final).
 SLICE_VIEW_DB ?= $(SLICE)/6_groute.odb
+# The slice's stage whose database gives its GDS and final views (mk/route.mk).
+SLICE_FINAL_FROM ?= 9_eco
 SLICE_VIEWS := $(SLICE)/views/txs_slice.lef $(SLICE)/views/txs_slice_slow.lib $(SLICE)/views/txs_slice_fast.lib
 SLICE_FINAL_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib \
   $(SLICE)/views_final/txs_slice_typical.lib
@@ -87,7 +89,7 @@ $(SLICE)/views/txs_slice_%.lib: $(SLICE_VIEW_DB) FORCE
 	  openroad -no_splash -exit flow/views.tcl
 
 # The routed slice's views carry the reset's clear arcs (flow/views_final.tcl).
-$(SLICE)/views_final/txs_slice_%.lib: $(SLICE)/10_polish.odb FORCE
+$(SLICE)/views_final/txs_slice_%.lib: $(SLICE)/$(SLICE_FINAL_FROM).odb FORCE
 	@$(STAGE) $@ "flow/views_final.tcl flow/views.tcl $(FLOW_BASE) flow/txs_slice.cfg.tcl $(SLICE_SDC) $<" "NUM_QP=$(NUM_QP)" \
 	  env LEVEL=txs_slice OUT_DIR=$(SLICE) VIEW_DIR=$(SLICE)/views_final NUM_QP=$(NUM_QP) SDC=$(SLICE_SDC) \
 	  IN_DB=$< VIEW=lib CORNERS=$* openroad -no_splash -exit flow/views_final.tcl

@@ -18,6 +18,7 @@
 #   env LEVEL OUT_DIR IN_DB SDC THREADS POLISH_ROUNDS STAGE
 
 source flow/open.tcl
+source flow/util.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 

@@ -102,7 +102,8 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 # The top's ECO stage times the slices with the routed slice's views.
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL),10_polish))
+# The slice's GDS and final views come from SLICE_FINAL_FROM (see below).
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL),$(SLICE_FINAL_FROM)))
 $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),11_hold))
 
 # The top's second ECO pass runs the ECO script again on the first pass's
@@ -173,11 +174,17 @@ $(TOP)/11_hold.odb: $(TOP)/$(TOP_HOLD_FROM).odb $(TOP_ECO_VIEWS) FORCE
 # 27); the second pass, timed with the first pass's extraction, repairs
 # what that left with no electrical repair and reroutes only the nets that
 # it touches. Run at three threads on run 27's database it met setup
-# (+0.1 ps) and hold (+10.0 ps) and left 16,364 router violations. The
-# polish stage's first round, which keeps the wires and finds the
-# violations, took 1,455 s at twelve threads on run 30's second pass, so
-# six rounds over the tiles with violations follow it, to keep the
-# slice's chain inside one run beside the top's ECO passes.
+# (+0.1 ps) and hold (+10.0 ps) and left 16,364 router violations.
+#
+# The polish stage is left out of the slice's chain for now: its rounds
+# brought run 31's second pass from 16,142 router violations to 5,287,
+# 3,604, 3,259, 2,890 and 2,512 after its first five rounds over the
+# tiles with violations, but the six rounds with the first over every
+# tile took 2.4 hours at twelve threads, more than the top's ECO passes
+# and both sign-offs leave in a run. The GDS and the final views come from
+# the second pass (SLICE_FINAL_FROM=9_eco); SLICE_FINAL_FROM=10_polish
+# puts the polish stage back (the setting is in the Makefile, whose
+# final-view rules read it).
 SLICE_ECO2_DROUTE_END_ITER ?= 1
 SLICE_ECO2_THREADS         ?= 12
 SLICE_POLISH_ROUNDS        ?= 6

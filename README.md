@@ -383,9 +383,9 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make slice-eco`   | slice repair on the routed database (`8_eco.odb`): setup and hold repair (at the top slew and capacitance first), the changed nets routed again (at the top every signal net), or the routed database unchanged where timing is met |
 | `make slice-eco2`  | the slice's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again, no electrical repair |
 | `make slice-polish`| router rounds over the tiles with violations on the second pass's database (`10_polish.odb`, `flow/route_polish.tcl`), no cell changed |
-| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from `10_polish.odb` |
+| `make slice-gds`   | slice `final.odb`, `final.v`, `7_final.def` and `final.gds` from the second ECO pass (`9_eco.odb`; `SLICE_FINAL_FROM=10_polish` takes the polish stage's) |
 | `make slice-views` | slice LEF and slow and fast Liberty for the top's own stages, from `SLICE_VIEW_DB` (default the globally routed slice) |
-| `make slice-final-views` | slow, fast and typical Liberty of the slice's last stage (`10_polish.odb`, in `views_final/`), one corner a session, with the reset synchronizer's clear arcs (`flow/views_final.tcl`), for the top's ECO stages and sign-off |
+| `make slice-final-views` | slow, fast and typical Liberty of the slice's last stage (`SLICE_FINAL_FROM`, in `views_final/`), one corner a session, with the reset synchronizer's clear arcs (`flow/views_final.tcl`), for the top's ECO stages and sign-off |
 | `make top-place`, `top-cts`, `top-groute`, `top-route`, `top-eco`, `top-gds` | the same stages of the top |
 | `make top-eco2`    | the top's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again |
 | `make top-polish`  | router rounds over the tiles with violations on the top's second pass (`10_polish.odb`, `flow/route_polish.tcl`); not in the top's chain unless `TOP_HOLD_FROM=10_polish` |
