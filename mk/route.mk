@@ -178,9 +178,9 @@ $(TOP)/11_hold.odb: $(TOP)/$(TOP_HOLD_FROM).odb $(TOP_ECO_VIEWS) FORCE
 #
 # The polish stage is left out of the slice's chain for now: its rounds
 # brought run 31's second pass from 16,142 router violations to 5,287,
-# 3,604, 3,259, 2,890 and 2,512 after its first five rounds over the
-# tiles with violations, but the six rounds with the first over every
-# tile took 2.4 hours at twelve threads, more than the top's ECO passes
+# 3,604, 3,259, 2,890, 2,512 and 2,198 in its six rounds over the tiles
+# with violations, but those rounds with the first over every tile took
+# 2.4 hours at twelve threads, more than the top's ECO passes
 # and both sign-offs leave in a run. The GDS and the final views come from
 # the second pass (SLICE_FINAL_FROM=9_eco); SLICE_FINAL_FROM=10_polish
 # puts the polish stage back (the setting is in the Makefile, whose

@@ -145,3 +145,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 30j,txs_slice,128,second ECO pass (repair to -39.6 ps on the first pass's extraction; two router rounds in 3222 s; flow timing after routing),,-23.9,,9.4,,16142,,,30_wake_reset_bound.rst
 30k,txs_top,128,polish probe on the route database (three starts; first round 63833 violations in 2666 s; stopped in its second round),,,,,,63833,,,30_wake_reset_bound.rst
 30l,txs_slice,128,polish first round on the second pass (no DRT-1231; 1455 s; later rounds still running),,,,,,16142,,,30_wake_reset_bound.rst
+31a,txs_slice,128,polish (six rounds over the tiles with violations on 30j in 2.4 h at twelve threads; router's count after round 6; database lost to a rerun after its report step failed),,,,,,2198,,,31_reset_arcs_signoff.rst
+31b,txs_slice,128,full sign-off of the second ECO pass (30j) as the final database (routing markers; setup is mbist's; func +1.7 ps),70506,-23.9,-115.5,9.4,,13831,12256,58.9,31_reset_arcs_signoff.rst
+31c,txs_top,128,first ECO pass on 30h with views of 31b carrying the reset's clear arcs (flow timing after three router rounds; worst is rst_core_n to egress3_tvalid),54368,-588.1,-2655.4,-19.5,,13775,9877,64.3,31_reset_arcs_signoff.rst

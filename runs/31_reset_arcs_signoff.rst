@@ -1,0 +1,141 @@
+.. ---------------------------------------------------------------
+.. 31_reset_arcs_signoff.rst  reset arcs in the slice's views, ECO chain, sign-off
+.. ---------------------------------------------------------------
+
+=====================================================================
+Run 31: Reset Arcs in the Slice's Views, ECO Chain and Sign-Off
+=====================================================================
+
+Run 31 continued run 30's build (same machine, same build folder) from
+the slice's second ECO pass: the slice's polish stage, its GDS and final
+views, the slice's sign-off, the top's ECO passes, hold stage and GDS,
+the top's sign-off and the own checks across the hierarchy. Its rows in
+``runs.csv`` are 31a onwards, and short excerpts of its reports are in
+``31_reports.txt``. The flow changes of this run are commits ee5930e,
+30c767a and 7385f7c; the stages ran from the sources of commit 7385f7c,
+whose later commits change only documents, records and pictures.
+
+1. The reset bound to egressN_tvalid is now timed at the top
+============================================================
+
+The slice's views were written with ``test_mode`` held at 0, which
+closes the reset synchronizer's bypass mux, and the timer follows no
+preset or clear arc by default, so the views had no arc from
+``rst_core_n`` to ``egress_tvalid``. In function mode the falling pin
+clears the synchronizer's ``DFFASRHQNx1`` flops, whose output gates the
+credit, request and valid outputs: that clear arc is the real path.
+``flow/views_final.tcl`` writes the routed slice's Liberty views with
+the timer told to follow preset and clear arcs
+(``sta::set_preset_clr_arcs_enabled``; the Tcl variable of that name
+alone changed nothing), and stops when the arc from ``rst_core_n`` to a
+gated output is missing. Its check rejected a view of the globally
+routed slice, which has no such arc. The views now hold arcs from
+``rst_core_n`` to seven outputs (``csr_credit``, ``db_credit``,
+``egress_tvalid``, ``mbist_done``, ``mbist_fail``, ``rate_credit``,
+``rdreq_valid``). Inside the slice the pin reaches ``egress_tvalid`` in
+214.9 ps at SS (9_eco database, no parasitics read).
+
+A probe of run 30's routed top (flow and func constraints, SS, route
+SPEF) with a slow view so written:
+
+.. table:: Pin to egressN_tvalid at run 30's top route stage, with the clear arcs
+
+   ==============  ===========  ==========  ==========
+   Output          Arrival      Flow slack  Func slack
+   ==============  ===========  ==========  ==========
+   egress0_tvalid  419.9        +158.1      +191.1
+   egress1_tvalid  653.4        -75.4       -42.4
+   egress2_tvalid  1,046.9      -468.9      -435.9
+   egress3_tvalid  1,377.5      -799.5      -766.5
+   ==============  ===========  ==========  ==========
+
+The south row (4 to 7) reads within 20 ps of the north. The pin reaches
+the slices through one chain of ``BUFx16f`` wire buffers along the row,
+slice 0 at 176.5 ps and slice 3 at 1,122.2 ps, with wire slews up to
+456.6 ps between buffers. In func, the pin's one-cycle bound now also
+reaches spine registers through the slices' credit outputs
+(``u_cfg_decoder.credit_pipe[31]_reg/D`` -638.6 ps) and MBIST outputs
+(``u_test_ctrl.fail_column[3]_reg/D`` -388.0 ps), all through the same
+chain. The flat timing check follows the same clear arcs
+(``tests/hier/load_flat.tcl``).
+
+2. Slice polish stage
+=====================
+
+``make slice-polish`` (six rounds, twelve threads) on run 30's second
+pass:
+
+.. table:: Polish rounds on the slice's second pass
+
+   =====  ==========  ========
+   Round  Violations  Time (s)
+   =====  ==========  ========
+   0      16,142      1,340
+   1      5,287       2,138
+   2      3,604       1,510
+   3      3,259       1,375
+   4      2,890       1,076
+   5      2,512       846
+   6      2,198       (not logged)
+   =====  ==========  ========
+
+Round 0 routes every tile and keeps the wires; rounds 1 to 6 route only
+the tiles with violations. Round 6's count comes from the router's
+report (``reports/10_polish_drc.rpt``: 919 end-of-line keep-outs, 645
+shorts, 249 metal spacing, 222 end-of-line spacing, 133 cut spacing, 30
+cut shorts). The stage then wrote its database and stopped in its
+report step: ``route_polish.tcl`` did not source ``flow/util.tcl``,
+whose area procedure the stage report calls. The build chain that
+waited on it saw the database, ran ``make slice-gds``, and stage.sh,
+finding no record of the stage's inputs, started the stage again and
+removed the database; that start was stopped a minute in, and the
+stage's log was lost with it. ``route_polish.tcl`` now sources
+``util.tcl`` (commit 7385f7c), which has not yet run to its end. Since
+the six rounds took 2.4 hours, the slice's GDS and final views now come
+from the second ECO pass (``SLICE_FINAL_FROM=9_eco``), with 16,142
+router violations; the polish stage is left out of both levels' chains.
+
+3. Slice sign-off
+=================
+
+``make slice-gds slice-final-views`` (31 s for the GDS, about two
+minutes for each view), then ``signoff run signoff/txs_slice.toml``
+(every check, ``--record``, three jobs beside the top's first ECO pass)
+on the second ECO pass as the final database. It reached its verdict in
+4,934 s: SIGNOFF FAIL, 20 checks pass; rtl fails, and routing, ir, drc,
+lvs, slack, clocks and electrical are open on their pending rows.
+
+.. table:: Slice sign-off, run 31 (against runs 24 and 27)
+
+   ===========  ===============================================  =================
+   Check        Run 31                                           Runs 24 and 27
+   ===========  ===============================================  =================
+   slack        func +1.7 ps at SS; mbist -23.9 ps at SS          func -45.4 ps
+                (6 endpoints, bist_data into bank 1); hold
+                +9.4 ps at FF
+   electrical   918 slew pins at SS, 15 over capacitance          931, 5
+   clocks       clock slew 61.8 ps at TT on 6 pins                150.2 ps on 2
+   routing      13,831 markers, 29 of 32 items fail               14,613
+   drc          681 markers on 76 of 378 windows                  696
+   lvs          768 shorts                                        791
+   ir           VDD 1.18%, VSS 1.06% (share 0.5%)                 1.41%, 0.98%
+   power        65.3 mW                                           63.3 mW
+   rtl          82 of 17,120 registers differ (wake ticks)        pass
+   ===========  ===============================================  =================
+
+Bench (15 runs), coverage (100% of lines, 99.7% of branches), mutants
+(100% and 90%), gatesim (24 items), equiv, crossings, grid, macros,
+structure, constrained, exceptions, sdc, corners, parasitics, power,
+placement, size, design, lock and goals pass.
+
+The rtl check is new to this RTL. Synthesis names the 768 flops of the
+unpacked array ``wake[NUM_QP]`` in ``txs_qp_state`` as two 384-bit rows,
+``wake[0][0..383]`` and ``wake[1][0..383]``. The check pairs registers
+by name, so the RTL's ``wake[1][0..5]`` meets the netlist's
+``wake[1][0..5]``, which by its row belongs to another queue pair, and
+the netlist's ``wake[0][6..11]`` meets nothing; 82 registers whose next
+state reads them differ. The equivalence of the final and synthesized
+netlists and the bench on both netlists pass. Naming each queue pair's
+wake register inside its generate block would give one name per element;
+that changes the netlist and waits for the slice's next synthesis. It is
+a pending row (``txs_slice:rtl``), not a 'tool:' row.

@@ -26,12 +26,38 @@ current design, are in `doc/images/txs_top_place.png` and
 
 ## Status
 
-The design is not signed off. The sign-off figures here come from run 28 (the
-top's stages of commits cc89094 and 07d225d, whose record and figures
-were committed after them), and from runs 27, 26, 25 and 24 where those
-are named. Those layouts are of the RTL before commit e556364 and of the
-top's constraints before commit a7e276f: no layout of the current design
-has reached GDS or sign-off yet.
+The design is not signed off. The slice's sign-off figures here come
+from run 31 (`runs/31_reset_arcs_signoff.rst`, the stages of commit
+7385f7c), the first sign-off of the current design. The top's sign-off
+figures still come from run 28 (the top's stages of commits cc89094 and
+07d225d) and runs 24 to 27 where those are named: they are of the RTL
+before commit e556364, the top's constraints before commit a7e276f and
+slice views without the reset's clear arcs. The top of the current
+design had reached its second ECO pass when these figures were
+committed.
+
+Run 31 continued run 30's build. The routed slice's timing views now
+carry the arcs that the reset pin takes through the clear pins of the
+slice's reset synchronizer (`flow/views_final.tcl`), so the top times the
+one-cycle bound from `rst_core_n` to its `egressN_tvalid` outputs, which
+matched no path before. The slice's polish stage ran six rounds on its
+second ECO pass (16,142 router violations down to 2,198 in 2.4 hours) but
+stopped in its report step and its database was lost; the slice's GDS
+and final views now come from the second ECO pass, and the polish stage
+is out of both levels' chains. The slice's full sign-off on that
+database read SIGNOFF FAIL with 20 checks passing: func meets setup
+(+1.7 ps at SS) and hold (+9.4 ps at FF), mbist misses setup by
+23.9 ps; routing (13,831 markers), DRC (681 markers on the deck's
+sampled windows), lvs (768 shorts), electrical, clocks (61.8 ps of
+clock slew on 6 pins) and IR (1.18% on VDD against 0.5%) are open; and
+the rtl check fails on the new wake-tick registers, whose names
+synthesis lays out in two rows so that the check pairs two of them
+wrongly (equivalence and the bench on both netlists pass). The top's
+first ECO pass with those views brought the pin to slice 3's reset pin
+from 1,122 to 756 ps, but `egress3_tvalid` still misses the bound by
+588.1 ps at SS (the slice's own arc from the pin to `egress_tvalid` is
+442 ps at the slow slew that the top's chain delivers), and 13,775
+router violations remain after its three rounds.
 
 Run 30 (`runs/30_wake_reset_bound.rst`, from the sources of commit
 84f60ca) is the newest. Two changes were made to the laid-out design. The
@@ -213,16 +239,21 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
-- Reset bound at the top: the `egressN_tvalid` outputs are not bounded
-  from `rst_core_n` in the top's timing, because the slice's view has no
-  arc from its `rst_core_n` to `egress_tvalid`. The pin reaches slice 3's
-  reset pin 1,122 ps after it falls (run 30, route stage, flow
-  constraints at SS), so `egress3_tvalid` and `egress7_tvalid` can stay
-  high on the second `clk_core` edge against the one cycle of the
-  specification. The host outputs meet it (+71.1 ps), as do the wires to
-  the spine's synchronizer.
-- The current design has no GDS and no sign-off: run 30 reached the route
-  stage at both levels.
+- Reset bound at the top: `egress3_tvalid` misses the one-cycle bound
+  from `rst_core_n` by 588.1 ps at SS after the top's first ECO pass
+  (run 31, flow constraints): 756 ps from the pin to slice 3's reset pin
+  through a chain of twelve buffers along the north row, 442 ps through
+  the slice from its pin to `egress_tvalid` (the synchronizer's clear
+  arc and the gate, at the 202 ps slew that the chain delivers) and
+  35 ps of output buffer, against 578 ps (1,111 ps less 33 ps of
+  uncertainty and the 500 ps output budget). Slices 1, 2, 5 and 6 miss
+  too (-135.4 to -378.0 ps); slices 0 and 4 met it in a probe of the
+  route stage (+158.1 and +174.9 ps). Meeting it needs both levels: a faster
+  reset path inside the slice from its pin to its gated outputs, and a
+  reset distribution at the top on the upper layers. The host outputs
+  meet their bound (+71.1 ps in run 30).
+- The top of the current design has no GDS or sign-off yet (run 31
+  reached its second ECO pass).
 
 - Routing: two router rounds leave 13,599 violations in the slice (run
   23), and the ECO stage's one round on them 16,968 (runs 24 and 27):
