@@ -139,3 +139,56 @@ netlists and the bench on both netlists pass. Naming each queue pair's
 wake register inside its generate block would give one name per element;
 that changes the netlist and waits for the slice's next synthesis. It is
 a pending row (``txs_slice:rtl``), not a 'tool:' row.
+
+4. Top ECO passes, hold stage and GDS
+=====================================
+
+``make top-eco top-eco2 top-hold top-gds`` on run 30's routed top, with
+the slice's final views of section 3 (twelve threads each):
+
+.. table:: Top's stages after the route, run 31 (flow timing at SS and FF)
+
+   ================  ======  ==========  ========  ==========  ========
+   Stage             Time    Setup (ps)  TNS (ps)  Hold (ps)   Router
+   ================  ======  ==========  ========  ==========  ========
+   route (run 30)    4,013   -1.2        -1.2      -93.0       40,520
+   first ECO pass    5,330   -588.1      -2,655.4  -19.5       13,775
+   second ECO pass   3,078   -587.2      -2,270.4  -8.6        14,465
+   Vt hold stage     102     -587.2      -2,270.4  +3.2        14,465
+   GDS               46
+   ================  ======  ==========  ========  ==========  ========
+
+With the views' reset arcs, the first pass began at setup -1,006.0 ps
+and its repair reached -545.0 ps on the global route's estimate
+(4,371 cells new, resized or moved; every signal net routed again in
+three rounds: 40,126, 13,320 and 12,750 violations). The pin now
+reaches slice 3's reset pin at 756.1 ps (1,122.2 ps in run 30): the
+repair moved the chain's buffers to SLVT and added one, ``wire27953``.
+The second pass's repair found nothing more to gain on that path
+(708 cells touched, mostly for hold), and its first router round rose
+to 21,250 violations before its second ended at 14,465. The hold stage
+swapped three cells. Other than the reset paths, the worst flow setup
+path is ``u_rdreq_arb.g_slice[7].skid_request[226]_reg`` at -7.8 ps.
+
+.. table:: Reset paths after the Vt hold stage (flow constraints, SS)
+
+   ===================  ========  =======  ========
+   Endpoint             Required  Slack    Run 30
+   ===================  ========  =======  ========
+   egress3_tvalid       578.0     -587.2   untimed
+   egress7_tvalid       578.0     -569.3   untimed
+   egress2_tvalid       578.0     -377.3   untimed
+   egress6_tvalid       578.0     -360.3   untimed
+   egress1_tvalid       578.0     -135.7   untimed
+   egress5_tvalid       578.0     -118.3   untimed
+   u_slice3/rst_core_n  689.3     -65.9    +302.8
+   u_slice7/rst_core_n  689.3     -48.6    +321.6
+   ===================  ========  =======  ========
+
+The path to ``egress3_tvalid`` (first ECO pass): 688.9 ps through the
+input buffer and eleven wire buffers, 67.1 ps of wire to slice 3's pin
+at a 202.2 ps slew, 442.1 ps of the slice's arc to ``egress_tvalid``,
+and 35.1 ps to the port. The check at a slice's reset pin now reads
+the views' setup of -421.7 ps (the views of run 30 gave +314.1 ps), so
+those pins, which met their check in run 30 by the slice's clock
+latency, now miss it too.

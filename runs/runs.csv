@@ -148,3 +148,5 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 31a,txs_slice,128,polish (six rounds over the tiles with violations on 30j in 2.4 h at twelve threads; router's count after round 6; database lost to a rerun after its report step failed),,,,,,2198,,,31_reset_arcs_signoff.rst
 31b,txs_slice,128,full sign-off of the second ECO pass (30j) as the final database (routing markers; setup is mbist's; func +1.7 ps),70506,-23.9,-115.5,9.4,,13831,12256,58.9,31_reset_arcs_signoff.rst
 31c,txs_top,128,first ECO pass on 30h with views of 31b carrying the reset's clear arcs (flow timing after three router rounds; worst is rst_core_n to egress3_tvalid),54368,-588.1,-2655.4,-19.5,,13775,9877,64.3,31_reset_arcs_signoff.rst
+31d,txs_top,128,second ECO pass on 31c at twelve threads (flow timing after two router rounds over the 1317 nets it touched),55049,-587.2,-2270.4,-8.6,,14465,9927,64.4,31_reset_arcs_signoff.rst
+31e,txs_top,128,Vt hold stage on 31d (three swaps; no wire changed),55049,-587.2,-2270.4,3.2,,14465,9927,64.4,31_reset_arcs_signoff.rst
