@@ -188,7 +188,12 @@ path is ``u_rdreq_arb.g_slice[7].skid_request[226]_reg`` at -7.8 ps.
 The path to ``egress3_tvalid`` (first ECO pass): 688.9 ps through the
 input buffer and eleven wire buffers, 67.1 ps of wire to slice 3's pin
 at a 202.2 ps slew, 442.1 ps of the slice's arc to ``egress_tvalid``,
-and 35.1 ps to the port. The check at a slice's reset pin now reads
-the views' setup of -421.7 ps (the views of run 30 gave +314.1 ps), so
-those pins, which met their check in run 30 by the slice's clock
-latency, now miss it too.
+and 35.1 ps to the port. The check at a slice's reset pin moves the
+required time by -421.7 ps where the views of run 30 moved it by
++314.1 ps: with the clear arcs followed, the view's setup at
+``rst_core_n`` also holds the pin's path through the synchronizer's
+clear arc to the synchronous resets of the slice's flops. Slices 3 and
+7, whose pins met their check in run 30 by the slice's clock latency,
+now miss it. Those flops are held in reset for at least four cycles, so
+a first edge that the falling pin misses is taken at the next; no
+exception was written for it.
