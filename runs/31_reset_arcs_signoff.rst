@@ -197,3 +197,72 @@ clear arc to the synchronous resets of the slice's flops. Slices 3 and
 now miss it. Those flops are held in reset for at least four cycles, so
 a first edge that the falling pin misses is taken at the next; no
 exception was written for it.
+
+5. Top sign-off
+===============
+
+``signoff run signoff/txs_top.toml --only`` with every check but lvs and
+drc (32 names), ``--record`` and eleven jobs, from 07:21 on the GDS
+streamed from ``11_hold.odb``, beside a run of drc alone (its own
+``--out``, four jobs). The first reached its verdict in 3,362 s: SIGNOFF
+FAIL, 22 checks pass; slack and crossings fail; routing, electrical and
+levels are open. The drc run had checked 347 windows after about an hour
+and had not ended when this record was committed; lvs was not run (its
+row begins 'tool:').
+
+.. table:: Top sign-off, run 31 (against run 28)
+
+   ===========  ==================================================  ===============
+   Check        Run 31                                              Run 28
+   ===========  ==================================================  ===============
+   slack        setup -554.2 ps at SS in func (rst_core_n to        +26.1 ps, hold
+                egress3_tvalid), -587.2 ps in shift; 29 spine       +2.6 ps
+                registers through the slices' gated outputs
+                (-487.3 ps); one arbiter path -7.8 ps; hold +3.2 ps
+   crossings    rst_core_n reaches 44 clock-gate enables through    pass
+                the slices' rdreq_valid
+   electrical   12 slew pins at SS (wire1774/A 358.9 ps)            12
+   routing      13,014 markers, 30 of 34 items                      15,532
+   ir           1.806% (limit 1.9%)                                 1.789%
+   clocks       pass, clock slew 53.96 ps                           42.79 ps
+   power        596.4 mW (slices at 65.27 mW)                       581.4 mW
+   levels       the slice's run reads FAIL                          open
+   ===========  ==================================================  ===============
+
+Lock, size, structure, design, equiv, bench, coverage, rtl, placement,
+gatesim, power, parasitics, corners, grid, macros, mutants, ir, clocks,
+exceptions, constrained, sdc and goals pass.
+
+The crossings failure is new with the views' clear arcs. A slice in
+reset drops ``rdreq_valid`` as the pin falls, and the request arbiter
+takes it into the enables of its clock gates, so the reset's assertion
+reaches 44 of them with no synchronizer. A clock gate latches its
+enable while the clock is low, and an enable that changes near the edge
+is not covered by the reset scheme, so no crossing entry was written for
+it.
+
+6. Own checks
+=============
+
+On both final layouts (sign-off's netlists and SPEFs of this run):
+
+- Flat timing (``make flat-timing``, three threads, about six minutes a
+  session beside the sign-off runs): func SS setup -598.5 ps
+  (``egress3_tvalid``), hold -2.0 ps; func FF setup -303.0 ps, hold
+  -11.3 ps (out of the slices into ``u_cfg_decoder``'s credit pipe);
+  shift SS setup -528.3 ps, one unconstrained endpoint. Flat timing now
+  follows the clear arcs in the slices too, so its setup TNS
+  (-1,744,133.6 ps at SS in func) counts the pin's path through each
+  slice's synchronizer to the synchronous resets of its flops under the
+  one-cycle bound. The flat arbiter path reads -49.4 ps (-7.8 ps with
+  the views).
+- Utilization: the slice at 58.94% against 54% within 3 points, FAIL;
+  the top at 64.35%.
+- SLVT share: 3.94% of the slice's cells, 4.92% of the top's, 4.02% of
+  the chip's, PASS.
+- Scan shift of the slice's final netlist: 8 chains, 4,356 cycles, PASS
+  (98 s).
+- Reset check: both RTLs and the slice's final netlist, PASS.
+
+Clock figures, the hierarchical drop and the top's scan shift were not
+run on these layouts.

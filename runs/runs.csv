@@ -150,3 +150,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 31c,txs_top,128,first ECO pass on 30h with views of 31b carrying the reset's clear arcs (flow timing after three router rounds; worst is rst_core_n to egress3_tvalid),54368,-588.1,-2655.4,-19.5,,13775,9877,64.3,31_reset_arcs_signoff.rst
 31d,txs_top,128,second ECO pass on 31c at twelve threads (flow timing after two router rounds over the 1317 nets it touched),55049,-587.2,-2270.4,-8.6,,14465,9927,64.4,31_reset_arcs_signoff.rst
 31e,txs_top,128,Vt hold stage on 31d (three swaps; no wire changed),55049,-587.2,-2270.4,3.2,,14465,9927,64.4,31_reset_arcs_signoff.rst
+31f,txs_top,128,sign-off of every check but lvs and drc on 31e (routing markers; setup is rst_core_n to egress3_tvalid at SS in shift),55049,-587.2,,3.2,,13014,9927,64.4,31_reset_arcs_signoff.rst

@@ -26,15 +26,13 @@ current design, are in `doc/images/txs_top_place.png` and
 
 ## Status
 
-The design is not signed off. The slice's sign-off figures here come
-from run 31 (`runs/31_reset_arcs_signoff.rst`, the stages of commit
-7385f7c), the first sign-off of the current design. The top's sign-off
-figures still come from run 28 (the top's stages of commits cc89094 and
-07d225d) and runs 24 to 27 where those are named: they are of the RTL
-before commit e556364, the top's constraints before commit a7e276f and
-slice views without the reset's clear arcs. The top of the current
-design had reached its second ECO pass when these figures were
-committed.
+The design is not signed off. The sign-off figures here come from run 31
+(`runs/31_reset_arcs_signoff.rst`, the stages of commit 7385f7c), the
+first sign-off of the current design at both levels, and from runs 24
+to 28 where those are named (the RTL before commit e556364, the top's
+constraints before commit a7e276f and slice views without the reset's
+clear arcs). Run 31's top drc ran in a run of its own and had not ended
+when these figures were committed; the top's DRC figures are run 28's.
 
 Run 31 continued run 30's build. The routed slice's timing views now
 carry the arcs that the reset pin takes through the clear pins of the
@@ -44,20 +42,37 @@ matched no path before. The slice's polish stage ran six rounds on its
 second ECO pass (16,142 router violations down to 2,198 in 2.4 hours) but
 stopped in its report step and its database was lost; the slice's GDS
 and final views now come from the second ECO pass, and the polish stage
-is out of both levels' chains. The slice's full sign-off on that
-database read SIGNOFF FAIL with 20 checks passing: func meets setup
-(+1.7 ps at SS) and hold (+9.4 ps at FF), mbist misses setup by
-23.9 ps; routing (13,831 markers), DRC (681 markers on the deck's
-sampled windows), lvs (768 shorts), electrical, clocks (61.8 ps of
-clock slew on 6 pins) and IR (1.18% on VDD against 0.5%) are open; and
-the rtl check fails on the new wake-tick registers, whose names
-synthesis lays out in two rows so that the check pairs two of them
-wrongly (equivalence and the bench on both netlists pass). The top's
-first ECO pass with those views brought the pin to slice 3's reset pin
-from 1,122 to 756 ps, but `egress3_tvalid` still misses the bound by
-588.1 ps at SS (the slice's own arc from the pin to `egress_tvalid` is
-442 ps at the slow slew that the top's chain delivers), and 13,775
-router violations remain after its three rounds.
+is out of both levels' chains.
+
+- Slice (`signoff run`, every check): SIGNOFF FAIL, 20 checks pass. Func
+  meets setup (+1.7 ps at SS) and hold (+9.4 ps at FF); mbist misses
+  setup by 23.9 ps. Routing (13,831 markers), DRC (681 markers on the
+  deck's sampled windows), lvs (768 shorts), electrical, clocks (61.8 ps
+  of clock slew on 6 pins) and IR (1.18% on VDD against 0.5%) are open.
+  The rtl check fails on the new wake-tick registers: synthesis lays
+  their names out in two rows, so the check pairs some of them with
+  another queue pair's bits (equivalence and the bench on both netlists
+  pass).
+- Top (first and second ECO passes, Vt hold stage; `signoff run` of
+  every check but lvs and drc, and drc in a run of its own): SIGNOFF
+  FAIL, 22 checks pass, IR (1.81% against 1.9%) and clocks (53.96 ps of
+  clock slew) among them; hold meets (+3.2 ps). Slack fails on the core
+  reset's one-cycle bound: `egress3_tvalid` misses by 554.2 ps at SS in
+  func (587.2 in shift). The pin reaches slice 3's reset pin at 756 ps
+  (1,122 ps before the ECO passes), and the slice's own arc from the pin
+  to `egress_tvalid` takes 442 ps at the slow slew that the top's chain
+  delivers. One arbiter path misses by 7.8 ps. Crossings fails: through
+  the slices' `rdreq_valid`, the reset's assertion now reaches 44 clock
+  gate enables of the request arbiter. Routing (13,014 markers),
+  electrical (12 slew pins) and levels are open.
+- Own checks on both final layouts: flat timing fails (setup -598.5 ps
+  at SS on the same reset path, hold -11.3 ps at FF out of the slices
+  into the configuration decoder's credit pipe); the slice's utilization
+  fails (58.94% against 54% within 3 points); the SLVT share (4.02% of
+  the chip's cells), the slice's scan shift (8 chains, 4,356 cycles) and
+  the reset checks (both RTLs and the slice's netlist) pass. Clock
+  figures, hierarchical IR and the top's scan shift were not run on
+  these layouts.
 
 Run 30 (`runs/30_wake_reset_bound.rst`, from the sources of commit
 84f60ca) is the newest. Two changes were made to the laid-out design. The
@@ -189,24 +204,25 @@ Closed:
   one round and their ECO stage's round, of run 27 after three ECO
   rounds, and of run 28 after a second ECO pass of two rounds and a
   threshold-voltage hold stage; both levels again from an empty folder
-  in run 26). The slice's
-  full sign-off on the final database of runs 24 and 27 passes lock, design, bench, coverage, mutants,
-  gatesim (every bench run, MBIST included, on the final netlist), size,
-  equiv, rtl, structure, crossings, placement, macros, grid, power,
-  parasitics, corners, sdc, constrained, exceptions and goals (21
-  checks), as in run 20, and record (run 27).
-- The top's sign-off on its own configuration passes lock, size,
-  structure, design, equiv, bench, crossings, coverage, placement, rtl,
-  gatesim, grid, macros, parasitics, corners, power, mutants, exceptions,
-  constrained, sdc and goals (21 checks, runs 26 to 28), since run 27
-  clocks and IR on every item, and since run 28 every timing item of
-  slack (setup +26.1 ps at SS, hold +2.6 ps at FF and +12.2 ps at TT, in
-  func, shift and mbist), on its final database and GDS, in runs of
-  every check but lvs that reached their verdict lines (lvs has no
-  result, see Open). Run 28 wrote the top's figures to
-  `runs/signoff.csv` (`--record`).
-- IR drop at the top meets its 1.9% on both rails: VSS 1.789% and VDD
-  1.202% (run 28; 1.787% and 1.199% in run 27, M8 straps at 2.0 um), after VSS missed at 1.918% with
+  in run 26; the current design in run 31, the slice from its second ECO
+  pass, the top after two ECO passes and the hold stage). The slice's
+  full sign-off on run 31's final database passes lock, design, bench,
+  coverage, mutants, gatesim (every bench run, MBIST included, on the
+  final netlist), size, equiv, structure, crossings, placement, macros,
+  grid, power, parasitics, corners, sdc, constrained, exceptions and
+  goals (20 checks); rtl, which passed in runs 20 to 27, fails on the
+  wake ticks' names (see Open).
+- The top's sign-off of run 31 (every check but lvs; its drc in a run of
+  its own had not ended) passes lock, size, structure, design, equiv,
+  bench, coverage, rtl, placement, gatesim, power, parasitics, corners,
+  grid, macros, mutants, IR, clocks, exceptions, constrained, sdc and
+  goals (22 checks), and hold in every mode and corner (+3.2 ps). Slack
+  (the reset bound) and crossings fail on the reset's new arcs; run 28,
+  whose views had none, passed every timing item (setup +26.1 ps at SS,
+  hold +2.6 ps at FF). Runs 28 and 31 wrote the top's figures to
+  `runs/signoff.csv` (`--record`), as run 31 did the slice's.
+- IR drop at the top meets its 1.9% on both rails: worst 1.806% (run
+  31), VSS 1.789% and VDD 1.202% (run 28; 1.787% and 1.199% in run 27, M8 straps at 2.0 um), after VSS missed at 1.918% with
   1.6 um straps in runs 25 and 26; runs 21 and 22 read VSS 1.59% and VDD
   1.15%, once the two bump arrays were centred on the die and each rail
   got 22 columns by 8 rows. The hierarchical drop (top
@@ -252,8 +268,18 @@ Open (each miss is also a row of `signoff/pending`):
   reset path inside the slice from its pin to its gated outputs, and a
   reset distribution at the top on the upper layers. The host outputs
   meet their bound (+71.1 ps in run 30).
-- The top of the current design has no GDS or sign-off yet (run 31
-  reached its second ECO pass).
+- Crossings at the top (run 31): with the slice views' clear arcs, the
+  reset pin's assertion reaches 44 clock-gate enables of the request
+  arbiter through the slices' `rdreq_valid`, which falls asynchronously
+  with the pin. A clock gate's enable that changes near the clock edge
+  is not covered by the reset scheme, so no crossing entry names it;
+  gating those enables with a synchronized copy, or taking
+  `rdreq_valid` into the arbiter's clock gates only through a register,
+  is the next step.
+- The slice's rtl check (run 31): 82 of 17,120 registers differ by name
+  pairing on the wake ticks of `txs_qp_state`, whose unpacked array
+  synthesis names as two 384-bit rows. Naming each queue pair's register
+  inside its generate block waits for the slice's next synthesis.
 
 - Routing: two router rounds leave 13,599 violations in the slice (run
   23), and the ECO stage's one round on them 16,968 (runs 24 and 27):
@@ -276,35 +302,29 @@ Open (each miss is also a row of `signoff/pending`):
   reducing them (run 21). A slice route with no limit still held about
   10,000 violations in its third round after 2.3 hours (run 17). The
   slice needs more signal layers or fewer cells to route clean.
-- Slice sign-off (runs 24 and 27, after its ECO stage): routing, LVS (791
-  shorts; 2,398 in run 20), DRC (10 of 13 rule items, 696 markers beside
-  the east banks), slack (setup -45.4 ps in func and -15.4 ps in mbist
-  at SS into the banks' write data; hold met, +8.7 ps at FF),
-  electrical (931 pins over the slew limit at SS, 5 over capacitance,
-  15 ports that meet logic with no buffer), clocks (clock slew 150.2 ps
-  at TT on 2 flops against 60 ps) and IR drop (1.41% on VDD against the
-  slice's 0.5%) are open. The ECO stage repairs timing only: it met setup
-  on the global route's estimate of the nets that it reroutes and lost
-  it after its router round; with electrical repair first it lost far
-  more (run 26: -827.3 ps). The drop gathers in the channel between the
-  bank columns and at the banks' pin edges
-  (`doc/images/txs_slice_ir_VDD.png`). The slice draws 63.3 mW at the
-  workload, 38.1 mW of it in the SRAMs (run 24).
-- Top sign-off (run 28, final database after its two ECO passes and the
-  threshold-voltage hold stage, on the top's own configuration, every
-  check but lvs): electrical (12 pins over the slew limit at SS, worst
-  `wire3177/A` 418 ps against 320 ps, and 11 at FF, where the slews
-  hardly fall, so the wires' resistance sets them), routing (34 of 38
-  items, 15,532 markers, 4,310 of them shorts), DRC (16 of 19 rule items
-  fail with 4,751 markers on 941 of 4,704 windows, mostly M4 spacing and
-  bends at x 341 to 348 um on the spine's edges) and levels (the slice's
-  run is not PASS) are open. Slack passes; the first ECO pass, which
-  routes every signal net again, had met +30.9 ps of setup and +16.0 ps
-  of hold on the global route's estimate and ended at -95.7 and
-  -28.1 ps (run 27), and the second pass, which routes only what it
-  touches, kept its setup (+30.7 to +26.1 ps) and ended hold at -10.4 ps
-  on one scan path, which three threshold-voltage swaps mended. The top
-  draws 581.35 mW with each slice at the 63.3 mW of its own run.
+- Slice sign-off (run 31, the second ECO pass as final database):
+  routing (13,831 markers), LVS (768 shorts), DRC (12 of 15 rule items,
+  681 markers on the deck's 76 sampled windows, most beside the east
+  banks), slack (mbist setup -23.9 ps at SS, bist_data into bank 1's
+  write data; func +1.7 ps; hold +9.4 ps at FF), electrical (918 pins
+  over the slew limit at SS, 15 over capacitance), clocks (61.8 ps of
+  clock slew at TT on 6 pins against 60 ps) and IR drop (1.18% on VDD,
+  1.06% on VSS, against the slice's 0.5%) are open, and rtl fails (see
+  above). The ECO passes repair timing only: with electrical repair first
+  the slice lost far more setup (run 26: -827.3 ps). The slice draws
+  65.3 mW at the workload (63.3 mW in run 24).
+- Top sign-off (run 31, final database after its two ECO passes and the
+  threshold-voltage hold stage, every check but lvs): slack fails on the
+  reset bound (above) and on one arbiter path (-7.8 ps at SS,
+  `u_slice4` into `u_rdreq_arb.g_slice[7].skid_request[226]_reg`),
+  crossings fails (above); electrical (12 pins over the slew limit at
+  SS, worst `wire1774/A` 358.9 ps against 320 ps), routing (30 of 34
+  items, 13,014 markers, 3,547 of them shorts) and levels (the slice's
+  run is not PASS) are open. Its drc ran in a run of its own and had not
+  ended when these figures were committed; run 28's DRC read 4,751
+  markers in 16 of 19 rule items, mostly M4 spacing and bends at x 341
+  to 348 um on the spine's edges. The top draws 596.4 mW with each slice
+  at the 65.27 mW of its own run.
 - LVS of the top has no result: run on its own on run 28's GDS it held
   5 to 6 GB for twelve minutes, then grew to 44 GB resident with the
   rest in swap, printing nothing, and a memory guard stopped it when
@@ -315,15 +335,8 @@ Open (each miss is also a row of `signoff/pending`):
   this machine. The routing check stands in for connectivity (run 28:
   4,037 shorts among 15,532 markers); the command itself was not
   changed or worked round.
-- A second ECO pass on the slice (the ECO script again on its routed
-  database, touched nets only, two router rounds; a scratch run, not yet
-  a stage of the flow, run 28) met setup +0.1 ps and hold +10.0 ps
-  after routing, with 16,364 router violations (16,968 before);
-  the slice's full sign-off of it (scratch folder, four jobs) passed
-  every timing item (setup +0.14 ps in func and mbist) and read routing
-  14,165 markers, DRC 687, lvs 812 shorts and 919 slew pins, with IR and
-  clocks as before. Adopting it rebuilds the top from its first ECO
-  pass.
+  It was not tried again in run 31: the memory it reached before is
+  more than this machine's 47 GB and 40 GB of swap together.
 - Slice views: until run 21 the views were timed without wires (the
   extracted parasitics never reached the timer), so run 20's top sign-off
   saw the slices' outputs 47 to 185 ps early and their inputs' hold
@@ -335,8 +348,9 @@ Open (each miss is also a row of `signoff/pending`):
   skew across the hierarchy against 100 ps (flat at SS, run 28; run 26
   read 434.0, 175.9, 788.9 and 204.7 ps). The south slice pins are
   668 um of route from the port, so the trunk alone takes about 360 ps.
-- Own checks (run 28: the slice of runs 24 and 27 eight times in run
-  28's final top): flat timing fails with setup -79.6 ps at SS in func
+- Own checks of run 31 are in the run summary above. Those of run 28
+  (the slice of runs 24 and 27 eight times in run 28's final top): flat
+  timing failed with setup -79.6 ps at SS in func
   and mbist into slice 3 (the raw reset `rst_core_n` through the top's
   reset buffer chain, two BUFx2 among its BUFx16f cells), hold -13.4 ps
   at FF out of slice 1 (`csr_credit[1]` into the configuration
