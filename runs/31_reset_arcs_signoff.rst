@@ -206,8 +206,8 @@ drc (32 names), ``--record`` and eleven jobs, from 07:21 on the GDS
 streamed from ``11_hold.odb``, beside a run of drc alone (its own
 ``--out``, four jobs). The first reached its verdict in 3,362 s: SIGNOFF
 FAIL, 22 checks pass; slack and crossings fail; routing, electrical and
-levels are open. The drc run had checked 347 windows after about an hour
-and had not ended when this record was committed; lvs was not run (its
+levels are open. The drc run was stopped at 08:28, 67 minutes in, after 400 of its 941
+windows, to free the cores for the own checks and CI; it gave no figure; lvs was not run (its
 row begins 'tool:').
 
 .. table:: Top sign-off, run 31 (against run 28)

@@ -31,8 +31,9 @@ The design is not signed off. The sign-off figures here come from run 31
 first sign-off of the current design at both levels, and from runs 24
 to 28 where those are named (the RTL before commit e556364, the top's
 constraints before commit a7e276f and slice views without the reset's
-clear arcs). Run 31's top drc ran in a run of its own and had not ended
-when these figures were committed; the top's DRC figures are run 28's.
+clear arcs). Run 31's top drc ran in a run of its own and was stopped after 400 of
+its 941 windows (67 minutes), with no figure; the top's DRC figures are
+run 28's.
 
 Run 31 continued run 30's build. The routed slice's timing views now
 carry the arcs that the reset pin takes through the clear pins of the
@@ -213,7 +214,7 @@ Closed:
   goals (20 checks); rtl, which passed in runs 20 to 27, fails on the
   wake ticks' names (see Open).
 - The top's sign-off of run 31 (every check but lvs; its drc in a run of
-  its own had not ended) passes lock, size, structure, design, equiv,
+  its own was stopped unfinished) passes lock, size, structure, design, equiv,
   bench, coverage, rtl, placement, gatesim, power, parasitics, corners,
   grid, macros, mutants, IR, clocks, exceptions, constrained, sdc and
   goals (22 checks), and hold in every mode and corner (+3.2 ps). Slack
@@ -320,8 +321,8 @@ Open (each miss is also a row of `signoff/pending`):
   crossings fails (above); electrical (12 pins over the slew limit at
   SS, worst `wire1774/A` 358.9 ps against 320 ps), routing (30 of 34
   items, 13,014 markers, 3,547 of them shorts) and levels (the slice's
-  run is not PASS) are open. Its drc ran in a run of its own and had not
-  ended when these figures were committed; run 28's DRC read 4,751
+  run is not PASS) are open. Its drc ran in a run of its own and was
+  stopped after 400 of its 941 windows, with no figure; run 28's DRC read 4,751
   markers in 16 of 19 rule items, mostly M4 spacing and bends at x 341
   to 348 um on the spine's edges. The top draws 596.4 mW with each slice
   at the 65.27 mW of its own run.
