@@ -250,7 +250,8 @@ On both final layouts (sign-off's netlists and SPEFs of this run):
   session beside the sign-off runs): func SS setup -598.5 ps
   (``egress3_tvalid``), hold -2.0 ps; func FF setup -303.0 ps, hold
   -11.3 ps (out of the slices into ``u_cfg_decoder``'s credit pipe);
-  shift SS setup -528.3 ps, one unconstrained endpoint. Flat timing now
+  shift SS setup -528.3 ps, one unconstrained endpoint; mbist as func
+  (setup -598.5 ps at SS, hold -11.3 ps at FF). 22 items fail in all. Flat timing now
   follows the clear arcs in the slices too, so its setup TNS
   (-1,744,133.6 ps at SS in func) counts the pin's path through each
   slice's synchronizer to the synchronous resets of its flops under the
