@@ -177,24 +177,27 @@ follow before functional use.
 =================
 
 The ``make`` targets of the repository build the views in the following
-table. The routed views come from each level's last stage: the slice's
-router polish stage (``10_polish``) and the top's threshold-voltage hold
-stage (``11_hold``). The hold stage changes no wire, so the top's SPEF is
-that of its polish stage.
+table. By default the slice's netlist, DEF, GDS and final Liberty views
+are built from its second ECO pass (``9_eco``; ``SLICE_FINAL_FROM``), and
+its SPEF is that pass's extraction (``9_eco.spef``). The top's netlist, DEF
+and GDS are built from its threshold-voltage hold stage (``11_hold``), which
+reads the top's second ECO pass (``9_eco``; ``TOP_HOLD_FROM``) and changes no
+wire, so the top's SPEF is that of its second ECO pass (``9_eco.spef``).
+The router polish stage (``10_polish``) is in neither chain.
 
 .. table:: Hand-off views
 
-   ========  =====================================================  ====================================  ==================================
-   View      Slice                                                  Top                                   Target
-   ========  =====================================================  ====================================  ==================================
-   Netlist   ``build/txs_slice/final.v``                            ``build/txs_top/final.v``             ``slice-gds``, ``top-gds``
-   DEF       ``build/txs_slice/7_final.def``                        ``build/txs_top/7_final.def``         ``slice-gds``, ``top-gds``
-   GDS       ``build/txs_slice/final.gds``                          ``build/txs_top/final.gds``           ``slice-gds``, ``top-gds``
-   SPEF      ``build/txs_slice/10_polish.spef``                     ``build/txs_top/10_polish.spef``      ``slice-polish``, ``top-polish``
-   LEF       ``build/txs_slice/views/txs_slice.lef``                not built                             ``slice-views``
-   Liberty   ``build/txs_slice/views_final/txs_slice_CORNER.lib``   not built                             ``slice-final-views``
-   SDC       ``constraints/txs_slice_MODE.sdc``                     ``constraints/txs_top_MODE.sdc``      in the source
-   ========  =====================================================  ====================================  ==================================
+   ========  ===================================================================  =========================================================  ==================================
+   View      Slice (stage it is built from)                                        Top (stage it is built from)                               Target
+   ========  ===================================================================  =========================================================  ==================================
+   Netlist   ``build/txs_slice/final.v`` (``9_eco``)                              ``build/txs_top/final.v`` (``11_hold``)                    ``slice-gds``, ``top-gds``
+   DEF       ``build/txs_slice/7_final.def`` (``9_eco``)                          ``build/txs_top/7_final.def`` (``11_hold``)                ``slice-gds``, ``top-gds``
+   GDS       ``build/txs_slice/final.gds`` (``9_eco``)                            ``build/txs_top/final.gds`` (``11_hold``)                  ``slice-gds``, ``top-gds``
+   SPEF      ``build/txs_slice/9_eco.spef`` (``9_eco``)                           ``build/txs_top/9_eco.spef`` (``9_eco``, as ``11_hold``)   ``slice-eco2``, ``top-eco2``
+   LEF       ``build/txs_slice/views/txs_slice.lef`` (``6_groute``)               not built                                                  ``slice-views``
+   Liberty   ``build/txs_slice/views_final/txs_slice_CORNER.lib`` (``9_eco``)     not built                                                  ``slice-final-views``
+   SDC       ``constraints/txs_slice_MODE.sdc``                                   ``constraints/txs_top_MODE.sdc``                           in the source
+   ========  ===================================================================  =========================================================  ==================================
 
 CORNER is ``slow``, ``fast`` or ``typical``, and MODE is ``func``,
 ``shift`` or ``mbist``. The LEF abstract is written from the globally

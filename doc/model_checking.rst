@@ -343,22 +343,18 @@ the top are left out. The number of lines of a segment is chosen freely
 at the pick.
 
 The pipeline model picks any eligible queue pair, so weights and the
-deficit counter are not checked. It clears every ``throttled`` bit at
-every tick. At its sizes (a cost of one token and rate 1) that is the
-tick at which the refill covers the shortfall, as in the design, but the
-design keeps a queue pair at rate 0 throttled until a commit or rate
-update, and the clearing of the bit by a rate update is not modelled.
-The bound of one maintenance frame in four is not checked, and a run has
-at most two maintenance operations, the first normally the commit of
-queue pair 0. Messages have one segment, so the segment offset is not
-checked apart from the consumer index. Queue pair 1 keeps an unlimited
-configuration. Core reset is modelled only as the start state, which
-sets every ``old`` bit (section 5), and the descriptor handshake is left
-out, so a frame without a descriptor slot is an empty frame. The token
-arithmetic is reduced to the sizes in section 3.1, so the saturation at
-16,383 tokens, costs above two and the cut of a wait to 63 ticks are not
-checked. The wake is a count of ticks written in the update, not the
-design's 6-bit wake tick written two cycles later and compared with
-``now_tick``. A pick of a queue pair that the frame before it throttled
-repeats the failed check instead of being voided, which leaves the same
-flags.
+deficit counter are not checked. The bound of one maintenance frame in
+four is not checked, and a run has at most two maintenance operations,
+the first normally the commit of queue pair 0. Messages have one
+segment, so the segment offset is not checked apart from the consumer
+index. Queue pair 1 keeps an unlimited configuration. Core reset is
+modelled only as the start state, which sets every ``old`` bit (section
+5), and the descriptor handshake is left out, so a frame without a
+descriptor slot is an empty frame. The token arithmetic is reduced to
+the sizes in section 3.1, so the saturation at 16,383 tokens, costs
+above two and the cut of a wait to 63 ticks are not checked. The wake is
+a count of ticks written in the update, not the design's 6-bit wake
+tick, written at the third clock edge after the flag write that sets
+``throttled`` and compared with ``now_tick``. A pick of a queue pair
+that the frame before it throttled repeats the failed check instead of
+being voided, which leaves the same flags.
