@@ -21,12 +21,12 @@ set block_libs  {slow {} fast {} typical {}}
 # Floorplan
 # ----------------------------------------------------------------
 
-# The outline was sized for 26,000 cells. With 58,951 from synthesis the
-# routed slice stood at 58.8% against 54% within 3 points (run 20), and
-# 53.6% after global placement. A core of 4,871 sites by 486 rows (4% more
-# area) puts global placement at 51.5% and, with run 20's growth through
-# the tree and repair, the routed slice near 56.5%, both inside the band.
-set die_size          {265.194 133.38}
+# The core, 4,871 sites by 530 rows, is sized for the routed slice to
+# stand near 54% (specification section 9.1): at 486 rows the routed
+# slice with the scheduler's wake ticks read 58.94%, and 530 rows give it
+# 9% more area at the same width, so that the top's spine and the slices'
+# pin rows keep their length.
+set die_size          {265.194 145.26}
 set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0

@@ -125,7 +125,6 @@ module txs_qp_state #(
   logic [NUM_QP-1:0] timed;
   logic [NUM_QP-1:0] wake_select;
   logic [NUM_QP-1:0] due;
-  logic [5:0]        wake [NUM_QP];
   logic [NUM_QP-1:0] seen_aged;
   logic [NUM_QP-1:0] old_aged;
 
@@ -173,14 +172,18 @@ module txs_qp_state #(
   // ----------------------------------------------------------------
 
   // A throttled queue pair leaves the pick until the tick at which its
-  // refill covers the shortfall, so failed retries take no frames.
+  // refill covers the shortfall, so failed retries take no frames. Each
+  // queue pair's wake tick is a register of its own inside the generate
+  // block, so that synthesis keeps one name per queue pair.
   for (genvar q = 0; q < NUM_QP; q++) begin : g_wake
+    logic [5:0] wake_q;
+
     assign wake_select[q] = wake_we && wake_qp == 8'(q);
-    assign due[q]         = timed[q] && wake[q] == tick_count;
+    assign due[q]         = timed[q] && wake_q == tick_count;
 
     always_ff @(posedge clk) begin
       if (wake_select[q]) begin
-        wake[q] <= wake_tick;
+        wake_q <= wake_tick;
       end
     end
   end
