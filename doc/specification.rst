@@ -41,9 +41,9 @@ Specification*, which this document cites by section.
    Slice packet rate               one new packet every three cycles at most
    Resident queue pairs            ``NUM_QP`` = 128 a slice (local queue pairs 0 to 127)
    Memories                        six a slice, 48 in all
-   Slice cells after synthesis     58,473 (26,000 planned)
-   Slice die                       265.194 x 133.38 um (section 9.1)
-   Die                             1,118.776 x 410.76 um (section 9.3)
+   Slice cells after synthesis     63,954 and six macros (26,000 planned; run 32)
+   Slice die                       265.194 x 145.26 um (section 9.1)
+   Die                             1,118.776 x 434.52 um (section 9.3)
    ==============================  =========================================================
 
 ``NUM_QP`` is set to 128, the lowest setting allowed, because the first
@@ -687,8 +687,9 @@ The resulting budgets of both levels are listed in interface section 9.
 
 The plan estimated about 11,600 flip-flops and 26,000 cells a slice at
 ``NUM_QP`` = 128, or about 6,500 um2 of standard cells after scan, clock
-tree and repair. The first synthesis (LVT cells, slow corner, 1,111 ps,
-before the scan swap) gave the figures in the following table. Cell counts
+tree and repair. Synthesis (LVT cells, slow corner, 1,111 ps, before the
+scan swap) gives the figures in the following table: the first synthesis
+at ``NUM_QP`` = 256, and the current RTL at 128 (run 32). Cell counts
 leave out the six macros.
 
 .. table:: Slice synthesis against the plan
@@ -696,10 +697,10 @@ leave out the six macros.
    ==========================  ============  ==============  ==============
    Figure                      Plan (128)    NUM_QP = 256    NUM_QP = 128
    ==========================  ============  ==============  ==============
-   Standard cells              26,000        69,784          58,473
-   Flip-flops                  11,628        19,063          15,727
-   Clock gates                 --            444             316
-   Cell area (um2)             5,100         10,338          8,576
+   Standard cells              26,000        69,784          63,954
+   Flip-flops                  11,628        19,063          16,907
+   Clock gates                 --            444             317
+   Cell area (um2)             5,100         10,338          9,548
    ==========================  ============  ==============  ==============
 
 Only the queue-pair state and the picker scale with ``NUM_QP``. The fetch
@@ -722,13 +723,14 @@ The six macros cover 7,980 um2, as the following table shows.
    ===============  ====================  =====  ================  ==========
 
 The utilization target is 54% (standard cells, taps and macros over the
-core), within 3 points. At ``NUM_QP`` = 128 the netlist's 8,576 um2 grow
-when its 15,727 flip-flops become ``SDFHx1`` scan flops and by about 6% for
-repair buffers, to about 10,300 um2, or 18,400 um2 with 100 um2 of taps and
-the macros. The clock tree and the repair on the routed database add
-further cells, so the core is sized for the routed slice to stay within the
-band. It is 263.034 x 131.22 um (4,871 sites by 486 rows), and the die with
-its 1.08 um margin is 265.194 x 133.38 um (35,371.6 um2).
+core), within 3 points. At ``NUM_QP`` = 128 the netlist's 9,548 um2 grow
+when its 16,907 flip-flops become ``SDFHx1`` scan flops, with taps and
+placement repair, and again with the clock tree, its hold buffers and the
+repair on the routed database, so the core is sized for the routed slice to
+stay within the band. It is 263.034 x 143.1 um (4,871 sites by 530 rows),
+and the die with its 1.08 um margin is 265.194 x 145.26 um (38,522.1 um2).
+On that core the placed slice stands at 50.4%, the slice after its clock
+tree at 53.9% and the globally routed slice at 54.0% (run 32).
 
 9.2 Slice placement and pins
 ----------------------------
@@ -747,7 +749,7 @@ narrower than 14 um is left beside them.
   is mirrored and the east column is flush with the east edge, so that all
   pins face a central channel of about 30 um that holds the write queues, the
   read port, the aligner and the ICRC. The banks of a column are flush with
-  the north and south edges and leave 131.22 - 2 x 46.8 = 37.6 um between
+  the north and south edges and leave 143.1 - 2 x 46.8 = 49.5 um between
   them.
 
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
@@ -769,7 +771,7 @@ slices are 10 um (at most 12 um is allowed). The floorplan script takes the
 slice size from its abstract, with margins of 14 um on the west and east
 edges and 12 um on the north and south edges, so the die is
 4 x 265.194 + 3 x 10 + 2 x 14 = 1,118.776 um wide and
-2 x 133.38 + 120 + 2 x 12 = 410.76 um high (459,548 um2).
+2 x 145.26 + 120 + 2 x 12 = 434.52 um high (486,131 um2).
 
 The spine height follows from the horizontal wires that it must carry, which
 are counted in the following table for the west end and for the x position
@@ -847,9 +849,9 @@ estimates from typical models only.
    ===================================  ==========  ===================================
    SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
    Logic of a slice                     35          builder channel and scheduler
-   Slice                                57          1.65 W/mm2 over 34,515 um2
+   Slice                                57          1.51 W/mm2 over 37,640 um2
    Spine                                70          completion bus 46 to 56 mW
-   Die                                  530         1.15 W/mm2 over 0.460 mm2
+   Die                                  530         1.09 W/mm2 over 0.486 mm2
    ===================================  ==========  ===================================
 
 The completion bus switches 1,024 wires of about 250 fF on every beat under
@@ -877,9 +879,9 @@ together, and every slice origin sits on the same M8 phase, so all eight
 copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
-Over a slice, each VDD bump carries 2,500 um2 at 1.65 W/mm2, or 4.1 mW.
+Over a slice, each VDD bump carries 2,500 um2 at 1.51 W/mm2, or 3.8 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
-(1.3% at 4.0 mW a bump), that is about 1.3%, more than half of the top's
+(1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
 1.9% share before the monitor removes any site. M8 and M9 are therefore
 sized from the slice density and not left at stock widths. The hot spots are
 the slices' builder channels and the spine's completion pipeline, where the
@@ -915,8 +917,8 @@ supply noise trends).
 ``clk_core`` enters on the north edge between slices 1 and 2, runs down that
 channel on a non-default-rule trunk with double spacing to a root at the
 spine's centre, and is then balanced to the eight slice clock pins and the
-spine registers. The farthest slice pin is about 678 um of route from the
-port (205 um down to the root, 413 um along the spine and 60 um to the
+spine registers. The farthest slice pin is about 690 um of route from the
+port (217 um down to the root, 413 um along the spine and 60 um to the
 slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
 the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
 and di/dt noise*, section on crosstalk noise trends).
@@ -934,8 +936,8 @@ The insertion delay budget is shown in the following table.
    Total, limit                                          595
    ====================================================  ===========
 
-At about 0.38 ps a micrometre of buffered LVT route, the 678 um to the
-farthest slice pin take about 258 ps, or 272 ps with derates, within the
+At about 0.38 ps a micrometre of buffered LVT route, the 690 um to the
+farthest slice pin take about 262 ps, or 276 ps with derates, within the
 300 ps share. The spine registers are delayed by the slice's own insertion
 so that both sides of every spine-to-slice path are clocked together.
 

@@ -20,6 +20,8 @@ VDD = [
   ["M7",   9.180, 102.000],
   ["M7",   9.180, 112.800],
   ["M7",   9.180, 123.600],
+  ["M7",   9.180, 134.400],
+  ["M7",   9.180, 144.730],
   ["M7",  19.980,   4.800],
   ["M7",  19.980,  15.600],
   ["M7",  19.980,  26.400],
@@ -32,6 +34,8 @@ VDD = [
   ["M7",  19.980, 102.000],
   ["M7",  19.980, 112.800],
   ["M7",  19.980, 123.600],
+  ["M7",  19.980, 134.400],
+  ["M7",  19.980, 144.730],
   ["M7",  30.780,   4.800],
   ["M7",  30.780,  15.600],
   ["M7",  30.780,  26.400],
@@ -44,6 +48,8 @@ VDD = [
   ["M7",  30.780, 102.000],
   ["M7",  30.780, 112.800],
   ["M7",  30.780, 123.600],
+  ["M7",  30.780, 134.400],
+  ["M7",  30.780, 144.730],
   ["M7",  41.580,   4.800],
   ["M7",  41.580,  15.600],
   ["M7",  41.580,  26.400],
@@ -56,6 +62,8 @@ VDD = [
   ["M7",  41.580, 102.000],
   ["M7",  41.580, 112.800],
   ["M7",  41.580, 123.600],
+  ["M7",  41.580, 134.400],
+  ["M7",  41.580, 144.730],
   ["M7",  52.380,   4.800],
   ["M7",  52.380,  15.600],
   ["M7",  52.380,  26.400],
@@ -68,6 +76,8 @@ VDD = [
   ["M7",  52.380, 102.000],
   ["M7",  52.380, 112.800],
   ["M7",  52.380, 123.600],
+  ["M7",  52.380, 134.400],
+  ["M7",  52.380, 144.730],
   ["M7",  63.180,   4.800],
   ["M7",  63.180,  15.600],
   ["M7",  63.180,  26.400],
@@ -80,6 +90,8 @@ VDD = [
   ["M7",  63.180, 102.000],
   ["M7",  63.180, 112.800],
   ["M7",  63.180, 123.600],
+  ["M7",  63.180, 134.400],
+  ["M7",  63.180, 144.730],
   ["M7",  73.980,   4.800],
   ["M7",  73.980,  15.600],
   ["M7",  73.980,  26.400],
@@ -92,6 +104,8 @@ VDD = [
   ["M7",  73.980, 102.000],
   ["M7",  73.980, 112.800],
   ["M7",  73.980, 123.600],
+  ["M7",  73.980, 134.400],
+  ["M7",  73.980, 144.730],
   ["M7",  84.780,   4.800],
   ["M7",  84.780,  15.600],
   ["M7",  84.780,  26.400],
@@ -104,6 +118,8 @@ VDD = [
   ["M7",  84.780, 102.000],
   ["M7",  84.780, 112.800],
   ["M7",  84.780, 123.600],
+  ["M7",  84.780, 134.400],
+  ["M7",  84.780, 144.730],
   ["M7",  95.580,   4.800],
   ["M7",  95.580,  15.600],
   ["M7",  95.580,  26.400],
@@ -116,6 +132,8 @@ VDD = [
   ["M7",  95.580, 102.000],
   ["M7",  95.580, 112.800],
   ["M7",  95.580, 123.600],
+  ["M7",  95.580, 134.400],
+  ["M7",  95.580, 144.730],
   ["M7", 106.380,   4.800],
   ["M7", 106.380,  15.600],
   ["M7", 106.380,  26.400],
@@ -128,6 +146,8 @@ VDD = [
   ["M7", 106.380, 102.000],
   ["M7", 106.380, 112.800],
   ["M7", 106.380, 123.600],
+  ["M7", 106.380, 134.400],
+  ["M7", 106.380, 144.730],
   ["M7", 117.180,   4.800],
   ["M7", 117.180,  15.600],
   ["M7", 117.180,  26.400],
@@ -140,6 +160,8 @@ VDD = [
   ["M7", 117.180, 102.000],
   ["M7", 117.180, 112.800],
   ["M7", 117.180, 123.600],
+  ["M7", 117.180, 134.400],
+  ["M7", 117.180, 144.730],
   ["M7", 127.980,   4.800],
   ["M7", 127.980,  15.600],
   ["M7", 127.980,  26.400],
@@ -152,6 +174,8 @@ VDD = [
   ["M7", 127.980, 102.000],
   ["M7", 127.980, 112.800],
   ["M7", 127.980, 123.600],
+  ["M7", 127.980, 134.400],
+  ["M7", 127.980, 144.730],
   ["M7", 138.780,   4.800],
   ["M7", 138.780,  15.600],
   ["M7", 138.780,  26.400],
@@ -164,6 +188,8 @@ VDD = [
   ["M7", 138.780, 102.000],
   ["M7", 138.780, 112.800],
   ["M7", 138.780, 123.600],
+  ["M7", 138.780, 134.400],
+  ["M7", 138.780, 144.730],
   ["M7", 149.580,   4.800],
   ["M7", 149.580,  15.600],
   ["M7", 149.580,  26.400],
@@ -176,6 +202,8 @@ VDD = [
   ["M7", 149.580, 102.000],
   ["M7", 149.580, 112.800],
   ["M7", 149.580, 123.600],
+  ["M7", 149.580, 134.400],
+  ["M7", 149.580, 144.730],
   ["M7", 160.380,   4.800],
   ["M7", 160.380,  15.600],
   ["M7", 160.380,  26.400],
@@ -188,6 +216,8 @@ VDD = [
   ["M7", 160.380, 102.000],
   ["M7", 160.380, 112.800],
   ["M7", 160.380, 123.600],
+  ["M7", 160.380, 134.400],
+  ["M7", 160.380, 144.730],
   ["M7", 171.180,   4.800],
   ["M7", 171.180,  15.600],
   ["M7", 171.180,  26.400],
@@ -200,6 +230,8 @@ VDD = [
   ["M7", 171.180, 102.000],
   ["M7", 171.180, 112.800],
   ["M7", 171.180, 123.600],
+  ["M7", 171.180, 134.400],
+  ["M7", 171.180, 144.730],
   ["M7", 181.980,   4.800],
   ["M7", 181.980,  15.600],
   ["M7", 181.980,  26.400],
@@ -212,6 +244,8 @@ VDD = [
   ["M7", 181.980, 102.000],
   ["M7", 181.980, 112.800],
   ["M7", 181.980, 123.600],
+  ["M7", 181.980, 134.400],
+  ["M7", 181.980, 144.730],
   ["M7", 192.780,   4.800],
   ["M7", 192.780,  15.600],
   ["M7", 192.780,  26.400],
@@ -224,6 +258,8 @@ VDD = [
   ["M7", 192.780, 102.000],
   ["M7", 192.780, 112.800],
   ["M7", 192.780, 123.600],
+  ["M7", 192.780, 134.400],
+  ["M7", 192.780, 144.730],
   ["M7", 203.580,   4.800],
   ["M7", 203.580,  15.600],
   ["M7", 203.580,  26.400],
@@ -236,6 +272,8 @@ VDD = [
   ["M7", 203.580, 102.000],
   ["M7", 203.580, 112.800],
   ["M7", 203.580, 123.600],
+  ["M7", 203.580, 134.400],
+  ["M7", 203.580, 144.730],
   ["M7", 214.380,   4.800],
   ["M7", 214.380,  15.600],
   ["M7", 214.380,  26.400],
@@ -248,6 +286,8 @@ VDD = [
   ["M7", 214.380, 102.000],
   ["M7", 214.380, 112.800],
   ["M7", 214.380, 123.600],
+  ["M7", 214.380, 134.400],
+  ["M7", 214.380, 144.730],
   ["M7", 225.180,   4.800],
   ["M7", 225.180,  15.600],
   ["M7", 225.180,  26.400],
@@ -260,6 +300,8 @@ VDD = [
   ["M7", 225.180, 102.000],
   ["M7", 225.180, 112.800],
   ["M7", 225.180, 123.600],
+  ["M7", 225.180, 134.400],
+  ["M7", 225.180, 144.730],
   ["M7", 235.980,   4.800],
   ["M7", 235.980,  15.600],
   ["M7", 235.980,  26.400],
@@ -272,6 +314,8 @@ VDD = [
   ["M7", 235.980, 102.000],
   ["M7", 235.980, 112.800],
   ["M7", 235.980, 123.600],
+  ["M7", 235.980, 134.400],
+  ["M7", 235.980, 144.730],
   ["M7", 246.780,   4.800],
   ["M7", 246.780,  15.600],
   ["M7", 246.780,  26.400],
@@ -284,6 +328,8 @@ VDD = [
   ["M7", 246.780, 102.000],
   ["M7", 246.780, 112.800],
   ["M7", 246.780, 123.600],
+  ["M7", 246.780, 134.400],
+  ["M7", 246.780, 144.730],
   ["M7", 257.580,   4.800],
   ["M7", 257.580,  15.600],
   ["M7", 257.580,  26.400],
@@ -296,10 +342,12 @@ VDD = [
   ["M7", 257.580, 102.000],
   ["M7", 257.580, 112.800],
   ["M7", 257.580, 123.600],
+  ["M7", 257.580, 134.400],
+  ["M7", 257.580, 144.730],
 ]
 
 VSS = [
-  ["M7",   3.780,   0.100],
+  ["M7",   3.780,   0.200],
   ["M7",   3.780,  10.200],
   ["M7",   3.780,  21.000],
   ["M7",   3.780,  31.800],
@@ -312,7 +360,8 @@ VSS = [
   ["M7",   3.780, 107.400],
   ["M7",   3.780, 118.200],
   ["M7",   3.780, 129.000],
-  ["M7",  14.580,   0.100],
+  ["M7",   3.780, 139.800],
+  ["M7",  14.580,   0.200],
   ["M7",  14.580,  10.200],
   ["M7",  14.580,  21.000],
   ["M7",  14.580,  31.800],
@@ -325,7 +374,8 @@ VSS = [
   ["M7",  14.580, 107.400],
   ["M7",  14.580, 118.200],
   ["M7",  14.580, 129.000],
-  ["M7",  25.380,   0.100],
+  ["M7",  14.580, 139.800],
+  ["M7",  25.380,   0.200],
   ["M7",  25.380,  10.200],
   ["M7",  25.380,  21.000],
   ["M7",  25.380,  31.800],
@@ -338,7 +388,8 @@ VSS = [
   ["M7",  25.380, 107.400],
   ["M7",  25.380, 118.200],
   ["M7",  25.380, 129.000],
-  ["M7",  36.180,   0.100],
+  ["M7",  25.380, 139.800],
+  ["M7",  36.180,   0.200],
   ["M7",  36.180,  10.200],
   ["M7",  36.180,  21.000],
   ["M7",  36.180,  31.800],
@@ -351,7 +402,8 @@ VSS = [
   ["M7",  36.180, 107.400],
   ["M7",  36.180, 118.200],
   ["M7",  36.180, 129.000],
-  ["M7",  46.980,   0.100],
+  ["M7",  36.180, 139.800],
+  ["M7",  46.980,   0.200],
   ["M7",  46.980,  10.200],
   ["M7",  46.980,  21.000],
   ["M7",  46.980,  31.800],
@@ -364,7 +416,8 @@ VSS = [
   ["M7",  46.980, 107.400],
   ["M7",  46.980, 118.200],
   ["M7",  46.980, 129.000],
-  ["M7",  57.780,   0.100],
+  ["M7",  46.980, 139.800],
+  ["M7",  57.780,   0.200],
   ["M7",  57.780,  10.200],
   ["M7",  57.780,  21.000],
   ["M7",  57.780,  31.800],
@@ -377,7 +430,8 @@ VSS = [
   ["M7",  57.780, 107.400],
   ["M7",  57.780, 118.200],
   ["M7",  57.780, 129.000],
-  ["M7",  68.580,   0.100],
+  ["M7",  57.780, 139.800],
+  ["M7",  68.580,   0.200],
   ["M7",  68.580,  10.200],
   ["M7",  68.580,  21.000],
   ["M7",  68.580,  31.800],
@@ -390,7 +444,8 @@ VSS = [
   ["M7",  68.580, 107.400],
   ["M7",  68.580, 118.200],
   ["M7",  68.580, 129.000],
-  ["M7",  79.380,   0.100],
+  ["M7",  68.580, 139.800],
+  ["M7",  79.380,   0.200],
   ["M7",  79.380,  10.200],
   ["M7",  79.380,  21.000],
   ["M7",  79.380,  31.800],
@@ -403,7 +458,8 @@ VSS = [
   ["M7",  79.380, 107.400],
   ["M7",  79.380, 118.200],
   ["M7",  79.380, 129.000],
-  ["M7",  90.180,   0.100],
+  ["M7",  79.380, 139.800],
+  ["M7",  90.180,   0.200],
   ["M7",  90.180,  10.200],
   ["M7",  90.180,  21.000],
   ["M7",  90.180,  31.800],
@@ -416,7 +472,8 @@ VSS = [
   ["M7",  90.180, 107.400],
   ["M7",  90.180, 118.200],
   ["M7",  90.180, 129.000],
-  ["M7", 100.980,   0.100],
+  ["M7",  90.180, 139.800],
+  ["M7", 100.980,   0.200],
   ["M7", 100.980,  10.200],
   ["M7", 100.980,  21.000],
   ["M7", 100.980,  31.800],
@@ -429,7 +486,8 @@ VSS = [
   ["M7", 100.980, 107.400],
   ["M7", 100.980, 118.200],
   ["M7", 100.980, 129.000],
-  ["M7", 111.780,   0.100],
+  ["M7", 100.980, 139.800],
+  ["M7", 111.780,   0.200],
   ["M7", 111.780,  10.200],
   ["M7", 111.780,  21.000],
   ["M7", 111.780,  31.800],
@@ -442,7 +500,8 @@ VSS = [
   ["M7", 111.780, 107.400],
   ["M7", 111.780, 118.200],
   ["M7", 111.780, 129.000],
-  ["M7", 122.580,   0.100],
+  ["M7", 111.780, 139.800],
+  ["M7", 122.580,   0.200],
   ["M7", 122.580,  10.200],
   ["M7", 122.580,  21.000],
   ["M7", 122.580,  31.800],
@@ -455,7 +514,8 @@ VSS = [
   ["M7", 122.580, 107.400],
   ["M7", 122.580, 118.200],
   ["M7", 122.580, 129.000],
-  ["M7", 133.380,   0.100],
+  ["M7", 122.580, 139.800],
+  ["M7", 133.380,   0.200],
   ["M7", 133.380,  10.200],
   ["M7", 133.380,  21.000],
   ["M7", 133.380,  31.800],
@@ -468,7 +528,8 @@ VSS = [
   ["M7", 133.380, 107.400],
   ["M7", 133.380, 118.200],
   ["M7", 133.380, 129.000],
-  ["M7", 144.180,   0.100],
+  ["M7", 133.380, 139.800],
+  ["M7", 144.180,   0.200],
   ["M7", 144.180,  10.200],
   ["M7", 144.180,  21.000],
   ["M7", 144.180,  31.800],
@@ -481,7 +542,8 @@ VSS = [
   ["M7", 144.180, 107.400],
   ["M7", 144.180, 118.200],
   ["M7", 144.180, 129.000],
-  ["M7", 154.980,   0.100],
+  ["M7", 144.180, 139.800],
+  ["M7", 154.980,   0.200],
   ["M7", 154.980,  10.200],
   ["M7", 154.980,  21.000],
   ["M7", 154.980,  31.800],
@@ -494,7 +556,8 @@ VSS = [
   ["M7", 154.980, 107.400],
   ["M7", 154.980, 118.200],
   ["M7", 154.980, 129.000],
-  ["M7", 165.780,   0.100],
+  ["M7", 154.980, 139.800],
+  ["M7", 165.780,   0.200],
   ["M7", 165.780,  10.200],
   ["M7", 165.780,  21.000],
   ["M7", 165.780,  31.800],
@@ -507,7 +570,8 @@ VSS = [
   ["M7", 165.780, 107.400],
   ["M7", 165.780, 118.200],
   ["M7", 165.780, 129.000],
-  ["M7", 176.580,   0.100],
+  ["M7", 165.780, 139.800],
+  ["M7", 176.580,   0.200],
   ["M7", 176.580,  10.200],
   ["M7", 176.580,  21.000],
   ["M7", 176.580,  31.800],
@@ -520,7 +584,8 @@ VSS = [
   ["M7", 176.580, 107.400],
   ["M7", 176.580, 118.200],
   ["M7", 176.580, 129.000],
-  ["M7", 187.380,   0.100],
+  ["M7", 176.580, 139.800],
+  ["M7", 187.380,   0.200],
   ["M7", 187.380,  10.200],
   ["M7", 187.380,  21.000],
   ["M7", 187.380,  31.800],
@@ -533,7 +598,8 @@ VSS = [
   ["M7", 187.380, 107.400],
   ["M7", 187.380, 118.200],
   ["M7", 187.380, 129.000],
-  ["M7", 198.180,   0.100],
+  ["M7", 187.380, 139.800],
+  ["M7", 198.180,   0.200],
   ["M7", 198.180,  10.200],
   ["M7", 198.180,  21.000],
   ["M7", 198.180,  31.800],
@@ -546,7 +612,8 @@ VSS = [
   ["M7", 198.180, 107.400],
   ["M7", 198.180, 118.200],
   ["M7", 198.180, 129.000],
-  ["M7", 208.980,   0.100],
+  ["M7", 198.180, 139.800],
+  ["M7", 208.980,   0.200],
   ["M7", 208.980,  10.200],
   ["M7", 208.980,  21.000],
   ["M7", 208.980,  31.800],
@@ -559,7 +626,8 @@ VSS = [
   ["M7", 208.980, 107.400],
   ["M7", 208.980, 118.200],
   ["M7", 208.980, 129.000],
-  ["M7", 219.780,   0.100],
+  ["M7", 208.980, 139.800],
+  ["M7", 219.780,   0.200],
   ["M7", 219.780,  10.200],
   ["M7", 219.780,  21.000],
   ["M7", 219.780,  31.800],
@@ -572,7 +640,8 @@ VSS = [
   ["M7", 219.780, 107.400],
   ["M7", 219.780, 118.200],
   ["M7", 219.780, 129.000],
-  ["M7", 230.580,   0.100],
+  ["M7", 219.780, 139.800],
+  ["M7", 230.580,   0.200],
   ["M7", 230.580,  10.200],
   ["M7", 230.580,  21.000],
   ["M7", 230.580,  31.800],
@@ -585,7 +654,8 @@ VSS = [
   ["M7", 230.580, 107.400],
   ["M7", 230.580, 118.200],
   ["M7", 230.580, 129.000],
-  ["M7", 241.380,   0.100],
+  ["M7", 230.580, 139.800],
+  ["M7", 241.380,   0.200],
   ["M7", 241.380,  10.200],
   ["M7", 241.380,  21.000],
   ["M7", 241.380,  31.800],
@@ -598,7 +668,8 @@ VSS = [
   ["M7", 241.380, 107.400],
   ["M7", 241.380, 118.200],
   ["M7", 241.380, 129.000],
-  ["M7", 252.180,   0.100],
+  ["M7", 241.380, 139.800],
+  ["M7", 252.180,   0.200],
   ["M7", 252.180,  10.200],
   ["M7", 252.180,  21.000],
   ["M7", 252.180,  31.800],
@@ -611,7 +682,8 @@ VSS = [
   ["M7", 252.180, 107.400],
   ["M7", 252.180, 118.200],
   ["M7", 252.180, 129.000],
-  ["M7", 262.980,   0.100],
+  ["M7", 252.180, 139.800],
+  ["M7", 262.980,   0.200],
   ["M7", 262.980,  10.200],
   ["M7", 262.980,  21.000],
   ["M7", 262.980,  31.800],
@@ -624,5 +696,6 @@ VSS = [
   ["M7", 262.980, 107.400],
   ["M7", 262.980, 118.200],
   ["M7", 262.980, 129.000],
+  ["M7", 262.980, 139.800],
 ]
 
