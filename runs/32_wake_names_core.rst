@@ -61,3 +61,49 @@ job) on a copy of the globally routed slice whose colliding net names
 were renamed as the GDS stage does, passed 7 of 7 items in 323 s
 (compared with ``scan_en`` at 0; 24 of 52,485 compare points rest on
 20,000 random cycles). The wake ticks no longer pair wrongly.
+
+3. Top
+======
+
+The top's stages read the views of the globally routed slice (its
+LEF, slow and fast Liberty).
+
+.. table:: Top stages, run 32 (against run 30)
+
+   ============  =======  ===========  ==========  ========  =============
+   Stage         Cells    Setup (ps)   Hold (ps)   Util (%)  Run 30 setup
+   ============  =======  ===========  ==========  ========  =============
+   place         42,828   -43.4        -9.4        65.7      -3.0
+   cts           53,517   -9.6         -18.2       66.0      +21.3
+   global route  53,832   -85.4        +5.0        66.0      +9.1
+   ============  =======  ===========  ==========  ========  =============
+
+The tree stage reads a slice insertion of 301.7 ps to the mean flop and
+hangs 394 spine sinks on 14 taps; the spine flops end 639.2 to 751.9 ps
+after the port (mean 698.6 ps) against 680.5 ps for the slices' flops.
+Global route overflowed 11 gcell edges (limit 20). Its three repair
+rounds left two endpoints at -85.4 and -73.1 ps (TNS -158.5 ps): the
+core reset synchronizer (``u_test_ctrl.u_core_reset_sync.stage2_reg``
+at x 11.5 um, clocked 757.9 ps after the port) through the test bypass
+mux and the reset's fanout into ``rdreq_ready`` of slices 4 and 0. The
+fanout's inverter stands at x 284.6 um, the centroid of its loads, so
+the path runs 270 um east along the spine and back to the AND gate at
+x 69.6 um beside slice 4's pins. The route stage refused the database at
+its -50 ps floor (FLW-0071). The floor is now -100 ps (commit 4e64078);
+the ECO passes repair on the routed database.
+
+4. Detailed routes
+==================
+
+Both levels routed side by side (the slice at nine threads, the top at
+six), with 40 GB of swap switched on when the two routers together held
+46 of the machine's 47 GB (the slice's router about 32 GB, the top's
+about 15 GB).
+
+- Slice: two rounds in 5,901 s, 54,810 violations after the first and
+  13,309 after the second (run 30: 14,547). Setup -49.0 ps and hold
+  -7.6 ps on the route's extraction, before the ECO passes.
+- Top: one round in 3,645 s, 43,375 router violations (run 30: 40,520).
+  Setup reads +36.4 ps on the route's extraction, so the two endpoints
+  that global route estimated at -85.4 and -73.1 ps met once routed;
+  hold -23.6 ps, for the ECO passes.

@@ -154,3 +154,8 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 32a,txs_slice,128,place (wake tick one register per queue pair and the 530-row core of commit e305834; synthesis 63,960 cells),62732,-41.8,-262.1,-10.0,,,10892.6,50.4,32_wake_names_core.rst
 32b,txs_slice,128,cts,69503,15.8,0,1.7,,,12198.3,53.9,32_wake_names_core.rst
 32c,txs_slice,128,global route,69687,-5.4,-5.4,5.1,0,,12215.4,54.0,32_wake_names_core.rst
+32d,txs_slice,128,route (two rounds in 5901 s at nine threads beside the top's route; router violations),69687,-49.0,-106.2,-7.6,,13309,12215.4,54.0,32_wake_names_core.rst
+32e,txs_top,128,place (slice views of 32c; die 1118.776 x 434.52 um),42828,-43.4,-43.4,-9.4,,,8346.3,65.7,32_wake_names_core.rst
+32f,txs_top,128,cts,53517,-9.6,-9.6,-18.2,,,9909.8,66.0,32_wake_names_core.rst
+32g,txs_top,128,global route (route refused at the -50 ps floor; floor -100 ps from commit 4e64078),53832,-85.4,-158.5,5.0,11,,9933.0,66.0,32_wake_names_core.rst
+32h,txs_top,128,route (one round in 3645 s at six threads beside the slice's route; router violations),53832,36.4,0,-23.6,,43375,9933.0,66.0,32_wake_names_core.rst

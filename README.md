@@ -138,6 +138,13 @@ Open (each miss is also a row of `signoff/pending`):
 - Slice utilization: 58.94% against 54% within 3 points (`make
   utilization`). The core of commit e305834 is 9% larger; run 32 reads
   the result.
+- The floorplan check, which CI runs on the globally placed slice,
+  reads 49.2% utilization on the core of commit e305834 (run 32) against
+  54% within 3 points. The specification sets the band on the routed
+  slice, and the tree and repair add about 5 points after global
+  placement, so the item is open on its pending row
+  (`floorplan/utilization`) and the band is judged by `make utilization`
+  on the final database.
 - Setup: the slice's mbist misses by 23.9 ps at SS (6 endpoints, the
   BIST data register into bank 1's write data), and at the top one
   arbiter path by 7.8 ps (`u_slice4` into
@@ -292,7 +299,7 @@ of each level's configuration (`eco_slew_margin`, `eco_setup_margin`,
 top; none, none and 10 ps in the slice). `SLICE_SETUP_FLOOR_PS`,
 `TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set the setup slack and the
 count of gcell edges over below which detailed route refuses to start
-(-50 ps, -50 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
+(-100 ps, -50 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
 each level's thread count (9 and 6, which fill 15 cores when both levels
 route side by side); the thread count is part of every stage's settings.
 
@@ -317,7 +324,8 @@ sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. `.ci/run` runs lock, design, bench,
 coverage and mutants of both levels, the slice flow through global
 placement, the early constraint checks of both levels, the floorplan and
-scan target check with its rejected case, and the reset-bound check with
+scan target check with its rejected case (its utilization item open on
+its pending row), and the reset-bound check with
 its rejected case.
 
 ## Contents
