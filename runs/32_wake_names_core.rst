@@ -107,3 +107,28 @@ about 15 GB).
   Setup reads +36.4 ps on the route's extraction, so the two endpoints
   that global route estimated at -85.4 and -73.1 ps met once routed;
   hold -23.6 ps, for the ECO passes.
+
+5. Slice ECO passes, GDS and own checks
+=======================================
+
+- First ECO pass (2,374 s): repair from -136.9 ps and -7.6 ps of hold on
+  the route's extraction to -31.8 ps and +10.0 ps on the estimate (2
+  buffers, 34 hold buffers; 365 cells new, resized or moved and 816 nets
+  routed again in one router round, 18,335 violations), then -123.6 ps
+  and +9.7 ps on the flow's timing after the round (run 30: -84.0 ps).
+- Second ECO pass (3,645 s at twelve threads): repair to -43.5 ps on the
+  first pass's extraction (60 cells, 131 nets), two router rounds
+  (18,715 and 16,808 violations), then -69.5 ps and +9.7 ps after
+  routing (run 30: -23.9 ps and 16,142). Every path under -41 ps in the
+  report starts at ``bist_data_reg``, the one MBIST data flop that feeds
+  the write data of all four banks; the flow's constraints time every
+  mode at once, so this is mbist's path. With 49.5 um between the banks
+  of a column (37.6 um before) its wires are longer, and the miss grew
+  from run 30's -23.9 ps.
+- GDS in 30 s, and the final views (slow, fast, typical) in about two
+  minutes each, with the reset's clear arcs.
+- Own checks on the final slice: ``make utilization`` reads 54.02%
+  (69,911 cells, 12,235.7 um2 of cells, 116.5 um2 of taps and 7,980 um2
+  of macros over 37,640.2 um2), PASS against 54% within 3 points; the
+  scan shift passes (8 chains, 4,356 cycles, 92 s); the reset check
+  passes on both RTLs and on the slice's final netlist.
