@@ -132,3 +132,47 @@ about 15 GB).
   of macros over 37,640.2 um2), PASS against 54% within 3 points; the
   scan shift passes (8 chains, 4,356 cycles, 92 s); the reset check
   passes on both RTLs and on the slice's final netlist.
+
+6. Slice sign-off
+=================
+
+``signoff run signoff/txs_slice.toml`` (every check, ``--record``, three
+jobs beside the top's first ECO pass) on the second ECO pass as the
+final database, started at 18:37:
+
+- Pass: lock, placement, size, structure, design, grid, equiv,
+  crossings, power, coverage, parasitics, corners, macros, bench,
+  gatesim (24 items) and mutants (the control draw's survivors are the
+  header-sum gate enable stuck on and the producer index left out of
+  reset, as in run 31).
+- rtl: its seven items pass on the new names. The run lists the check as
+  failing on an eighth item, "nothing fails under the pending row
+  txs_slice:rtl": the run read the pending list at its start, and the
+  row of run 31's miss was removed during the run.
+- Open on their rows: lvs (799 shorts), electrical (1,024 slew pins at
+  SS, worst 0.753 ns; 4 over capacitance), slack (func -0.3 ps on one
+  endpoint, ``u_staging.queue_valid[3]_reg`` into
+  ``u_fetch.table_read[6]_reg``; mbist -69.5 ps on 34 endpoints from
+  ``bist_data_reg``), routing (29 of 32 items), IR (VDD 1.432%, VSS
+  1.202% against 0.5%; run 31: 1.18% and 1.06%) and drc (692 markers in
+  10 of 13 rule items on 81 of 405 windows).
+- The run reached its verdict in 5,270 s: SIGNOFF FAIL, 20 checks pass
+  (exceptions, constrained, sdc and goals among the last); routing reads
+  14,272 markers (29 of 32 items fail; run 31: 13,831), clocks a clock
+  slew of 81.5 ps at TT on 21 of 16,907 clock pins (run 31: 61.8 ps on
+  6), and power 65.31 mW. ``--record`` wrote 18 figures to
+  ``runs/signoff.csv``.
+- ``signoff run signoff/txs_slice.toml --only rtl`` (its own ``--out``,
+  one job) after the run, with the row removed: PASS, 7 of 7 items, in
+  259 s.
+
+7. Where the run stopped
+========================
+
+The top's first ECO pass started at 18:37 on the slice's final views.
+Its repair read the reset bound at -816.4 ps after electrical repair
+and -552.8 ps after setup repair, and hold +16.0 ps, on 4,047 cells and
+60,798 nets routed again; its router rounds read 56,053 and 20,837
+violations, and its third round was running when this record was
+written. The top's second ECO pass, hold stage, GDS and sign-off, and
+the checks across the hierarchy, have not run on this design.
