@@ -173,6 +173,9 @@ The top's first ECO pass started at 18:37 on the slice's final views.
 Its repair read the reset bound at -816.4 ps after electrical repair
 and -552.8 ps after setup repair, and hold +16.0 ps, on 4,047 cells and
 60,798 nets routed again; its router rounds read 56,053 and 20,837
-violations, and its third round was running when this record was
-written. The top's second ECO pass, hold stage, GDS and sign-off, and
-the checks across the hierarchy, have not run on this design.
+violations, and its third 18,997; it ended at 20:12 with setup
+-552.7 ps (the reset bound to ``egress3_tvalid``) and hold -7.6 ps on
+the flow's timing after the rounds (run 31: -588.1 ps, -19.5 ps and
+13,775 violations). The top's second ECO pass, hold stage, GDS and
+sign-off, and the checks across the hierarchy, have not run on this
+design.

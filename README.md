@@ -30,8 +30,9 @@ The design is not signed off. The slice's last sign-off is run 32's
 current design): SIGNOFF FAIL, 20 checks pass. The top's last sign-off is run 31's
 (`runs/31_reset_arcs_signoff.rst`, the stages of commit 7385f7c, with
 run 31's slice of 486 rows inside): SIGNOFF FAIL, 22 checks pass. Run
-32's top, on the current slice, reached its first ECO pass's repair (the reset bound at -552.8 ps and hold +16.0 ps on its estimate) and was in that pass's third router round (20,837 violations after the second) when these figures were committed, and
-has not been signed off. Below, the slice's figures are run 32's and the
+32's top, on the current slice, ended its first ECO pass (setup -552.7 ps on the reset bound, hold
+-7.6 ps and 18,997 router violations on the flow's timing) and has not
+been signed off. Below, the slice's figures are run 32's and the
 top's and the hierarchy's run 31's, unless another run is named.
 
 Commit e305834 changed the laid-out design in two ways since run 31:
@@ -119,7 +120,7 @@ Open (each miss is also a row of `signoff/pending`):
   and 7 also miss their reset pins' own check (-65.9 and -48.6 ps),
   which through the views' clear arcs now holds the pin's path to the
   slices' synchronous resets. Run 32's first ECO pass at the top reads
-  the same bound at -552.8 ps on its repair estimate.
+  the same bound at -552.7 ps.
 - Crossings at the top (run 31): the reset pin's assertion reaches 44
   clock-gate enables of the request arbiter through the slices'
   `rdreq_valid`, which falls asynchronously with the pin. A clock gate's
