@@ -9,7 +9,8 @@ Run 32: Wake Registers by Queue Pair and a Taller Slice Core
 Run 32 lays both levels out again from synthesis with the sources of
 commit e305834, which change the laid-out design in two ways, and reads
 the figures that run 31 failed on: the slice's rtl check and its
-utilization band. Its rows in ``runs.csv`` are 32a onwards. The run
+utilization band. Its rows in ``runs.csv`` are 32a onwards, and short
+excerpts of its reports are in ``32_reports.txt``. The run
 continued in run 31's build folder on the same machine; every stage from
 synthesis on ran again, since its inputs' content changed.
 
