@@ -167,16 +167,118 @@ final database, started at 18:37:
   one job) after the run, with the row removed: PASS, 7 of 7 items, in
   259 s.
 
-7. Where the run stopped
+7. Top ECO passes, hold stage and GDS
+=====================================
+
+- First ECO pass (started at 18:37 on the slice's final views, beside
+  the slice's first sign-off): its repair read the reset bound at
+  -816.4 ps after electrical repair and -552.8 ps after setup repair,
+  and hold +16.0 ps, on 4,047 cells and 60,798 nets routed again; its
+  router rounds read 56,053 and 20,837 violations, and its third
+  18,997; it ended at 20:12 with setup -552.7 ps (the reset bound to
+  ``egress3_tvalid``) and hold -7.6 ps on the flow's timing after the
+  rounds (run 31: -588.1 ps, -19.5 ps and 13,775 violations).
+- Second ECO pass (21:08 to 22:03, twelve threads, beside the slice's
+  second sign-off): no electrical or setup change (-552.7 ps stays,
+  the reset bound), 228 hold buffers (hold -7.6 ps to +16.0 ps on the
+  first pass's extraction); 441 cells new, resized or moved and 810
+  nets routed again in two router rounds (23,416 and 19,284 violations,
+  2,809 s); setup -552.9 ps and hold -4.0 ps after routing.
+- Hold stage: three flops from LVT to RVT by hold slack
+  (``u_rdreq_arb.g_slice[3].main_request[18]_reg``,
+  ``cpl_column_data[708]_reg`` and ``cpl_column_data[722]_reg``),
+  hold +4.4 ps, no wire changed. GDS in about two minutes.
+
+8. Slice sign-off again
+=======================
+
+The slice's run of every check was repeated (21:08 to 22:28, three
+jobs, ``--record``) with the rtl row gone from the pending list, so
+that its verdict is read on the current list: SIGNOFF OPEN, 21 checks
+pass (rtl 7 of 7 among them), and routing, ir, drc, lvs, slack, clocks
+and electrical fail on their rows with the figures of section 6.
+
+9. Top sign-off
+===============
+
+``signoff run signoff/txs_top.toml`` with every check but lvs and drc
+(eight jobs, ``--record``, 22:05 to 23:11): SIGNOFF PARTIAL, 22 checks
+pass (lock, size, structure, equiv, design, bench, coverage, rtl,
+gatesim, placement, power, parasitics, corners, grid, macros, ir,
+mutants, clocks, constrained, exceptions, sdc, goals).
+
+- slack: only the core reset pin's one-cycle bound misses:
+  ``egress3_tvalid`` -519.9 ps at SS in func and mbist, -552.9 ps in
+  shift, -242.7 ps at FF (6 outputs); 22 spine registers through the
+  slices' credit outputs (``u_cfg_decoder.credit_pipe[31]_reg/D``
+  -407.7 ps). The path: 700 ps from the pin to slice 3's reset pin
+  through twelve buffers, 392 ps through the slice's arc to
+  ``egress_tvalid``, 38 ps of output buffer, against 611 ps. The
+  arbiter path of run 31 (-7.8 ps) and the shift checks of slices 3
+  and 7's reset pins (-65.9 and -48.6 ps in run 31) meet (+66.4 ps).
+  Hold +4.4 ps at FF, +9.1 ps at SS.
+- crossings: the 44 arbiter clock-gate enables that the reset pin
+  reaches through the slices' ``rdreq_valid``, as in run 31.
+- electrical: 2 pins over the slew limit in every mode and corner
+  (``cpl_column_data[3827]_reg/D`` 342.1 ps at SS; run 31: 12).
+- routing: 17,735 markers, 32 of 36 items (7,180 end-of-line
+  keep-outs, 4,800 shorts, 2,523 metal spacing, 1,766 end-of-line
+  spacing, 1,308 cut spacing, 158 cut shorts), 17,425 of them in the
+  bands y 160 to 180 um and 250 to 280 um along the slices' spine
+  edges; no net open (run 31: 13,014).
+- levels: the slice's report was not there when the run read it, since
+  the slice's second run had emptied its folder and was still going;
+  the item said "no run of its own has judged this GDS". For the same
+  reason the run's power check counted no slice power (76.35 mW) and
+  its ir check read 1.271% on VSS and 1.046% on VDD.
+- Power, ir, levels and record again (``--only``, own ``--out``, two
+  jobs, after the slice's run had ended, ``--record``): power 598.8 mW
+  with each slice at its run's 65.31 mW, IR 1.393% on VSS and 1.389% on
+  VDD against 1.9% (PASS), and levels open on the slice's SIGNOFF OPEN.
+  ``runs/signoff.csv`` holds this power figure.
+- clocks pass: clock slew 48.4 ps at TT, port skew 46.1 ps at SS
+  against 55.6 ps.
+
+10. Own checks across the hierarchy
+===================================
+
+- ``make scan-shift-top``: PASS, 9 chains (the slices' 8 chains inside
+  the top's), 36,156 cycles, 613 s. The first run of this check on a
+  final top.
+- ``make reset-x`` with both final databases: PASS on both RTLs, the
+  slice's final netlist and the top's (271 s); the top netlist's run is
+  also the first on a final top.
+- ``make utilization``: slice 54.02%, top 66.11%, PASS.
+- ``make slvt-share``: 4.33% of the slice's cells, 4.15% of the top's
+  and 4.32% of the chip's, PASS.
+- ``make flat-timing`` (each mode in its own make run, side by side,
+  three threads each, then the judge over all six sessions): FAIL.
+  func and mbist: setup -543.2 ps at SS and -269.2 ps at FF on the
+  reset bound; hold -10.7 ps at FF and -6.5 ps at SS, slice 5's
+  ``u_intake.csr_pop_seen_reg`` into ``u_cfg_decoder.credit_pipe[13]_reg``
+  (the top's sign-off with the views: +4.4 ps); no unconstrained
+  endpoint. shift can't be judged: the shift SDC's bound to
+  ``u_slice*/rst_core_n`` names hierarchical pins that are no endpoints
+  in the flat netlist, and the check fails on the eight warnings (the
+  same in run 31, whose record gave shift figures from the report that
+  the judge had refused).
+- ``make clock-figures``: FAIL. Slice pins 338.6 to 380.1 ps after the
+  port (300 ps), slice flops 245.9 to 349.5 ps after their pin (270 ps)
+  with 102.7 ps of skew (80 ps), the latest flop 756.6 ps after the port
+  (595 ps) and 172.0 ps of skew across the hierarchy (100 ps).
+- ``make hier-ir`` on the top's second ir run: FAIL, 2.525% on VDD at
+  slice 3 (1.093% from the top, 1.432% the slice's own) against 2.4%,
+  and 2.478 to 2.510% at slices 0 to 2; VSS 1.950% at most. The same check
+  on the first run's ir, which left the slices' current out, read
+  PASS at 1.441% (the top's drop at the slices 0.004 to 0.009%); that
+  result is not used.
+
+11. Where the run stands
 ========================
 
-The top's first ECO pass started at 18:37 on the slice's final views.
-Its repair read the reset bound at -816.4 ps after electrical repair
-and -552.8 ps after setup repair, and hold +16.0 ps, on 4,047 cells and
-60,798 nets routed again; its router rounds read 56,053 and 20,837
-violations, and its third 18,997; it ended at 20:12 with setup
--552.7 ps (the reset bound to ``egress3_tvalid``) and hold -7.6 ps on
-the flow's timing after the rounds (run 31: -588.1 ps, -19.5 ps and
-13,775 violations). The top's second ECO pass, hold stage, GDS and
-sign-off, and the checks across the hierarchy, have not run on this
-design.
+Not done on this design: an RTL or ECO change for the slice's mbist
+and func misses, the top's reset bound and crossings (outside this
+run's sources), and a fix of the flat timing's shift session.
+The top's drc (its own run, four jobs) and lvs (its own run, one job,
+under a memory guard) were still going when this section was written.
+

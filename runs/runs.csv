@@ -163,3 +163,5 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 32j,txs_slice,128,second ECO pass (repair to -43.5 ps on the first pass's extraction; 60 cells and 131 nets; two router rounds in 3645 s; flow timing after routing),69911,-69.5,-902.5,9.7,,16808,12235.7,54.0,32_wake_names_core.rst
 32k,txs_slice,128,full sign-off of the second ECO pass (32j) as the final database (routing markers; setup is mbist's; func -0.3 ps),69911,-69.5,-902.5,9.7,,14272,12235.7,54.0,32_wake_names_core.rst
 32l,txs_top,128,first ECO pass on 32h with views of 32j (flow timing after three router rounds; worst is rst_core_n to egress3_tvalid),57569,-552.7,-2193.1,-7.6,,18997,10228.7,66.1,32_wake_names_core.rst
+32m,txs_top,128,second ECO pass (228 hold buffers; 441 cells and 810 nets; two router rounds in 2809 s at twelve threads; flow timing after routing; worst is rst_core_n to egress3_tvalid),58001,-552.9,-2193.2,-4.0,,19284,10260.9,66.1,32_wake_names_core.rst
+32n,txs_top,128,hold stage (three flops from LVT to RVT by hold slack; no new routing),58001,-552.9,-2193.2,4.4,,19284,10260.9,66.1,32_wake_names_core.rst

@@ -21,17 +21,17 @@ txs_top,bench_cycles,8593
 txs_top,bench_tx_words_per_kcycle,4051
 txs_top,bench_window_from_ns,6207
 txs_top,bench_window_to_ns,9545
-txs_top,cell_area_um2,9927.36
-txs_top,core_area_um2,456147
-txs_top,die_area_um2,459548
-txs_top,excepted_endpoints,29202
+txs_top,cell_area_um2,10260.9
+txs_top,core_area_um2,482678
+txs_top,die_area_um2,486131
+txs_top,excepted_endpoints,29199
 txs_top,exceptions,42
-txs_top,hold_slack_ns,0.003157
+txs_top,hold_slack_ns,0.004444
 txs_top,max_delays_ns,17.333
 txs_top,multicycles,17
 txs_top,period_ns,1.111
-txs_top,power_mw,596.368
-txs_top,setup_slack_ns,-0.587188
+txs_top,power_mw,598.834
+txs_top,setup_slack_ns,-0.552893
 txs_top,synth_cells,21011
-txs_top,timed_endpoints,99359
-txs_top,wire_length_um,2.16914e+06
+txs_top,timed_endpoints,99355
+txs_top,wire_length_um,2.16777e+06
