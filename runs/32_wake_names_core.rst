@@ -279,6 +279,24 @@ mutants, clocks, constrained, exceptions, sdc, goals).
 Not done on this design: an RTL or ECO change for the slice's mbist
 and func misses, the top's reset bound and crossings (outside this
 run's sources), and a fix of the flat timing's shift session.
-The top's drc (its own run, four jobs) and lvs (its own run, one job,
-under a memory guard) were still going when this section was written.
+A CI dry run of commit 0e62782 (a fresh clone, an empty HOME) passed
+10 of 10 steps in 1,649 s; the later commits change documents, run
+records and pending rows other than the floorplan row that CI reads.
+
+12. The top's drc and lvs
+=========================
+
+- drc (``--only drc``, its own ``--out``, four jobs, 22:05 to 00:54,
+  beside the sign-off and the other runs): 15 of 18 items fail with
+  5,314 markers on 986 of the die's 4,928 windows (M4 horizontal
+  spacing 1,689, M4 bends 1,269, M4 vertical spacing 1,136, V4 spacing
+  494, M5 spacing 326, V5 spacing 158); 3,741 lie in the bands y 160 to
+  180 um and 250 to 280 um along the slices' spine edges, 1,347 at x
+  340 to 400 um. The GDS matches the database (gds/wires, gds/cells).
+  Run 28 read 4,751 markers on 941 windows.
+- lvs (``--only lvs``, its own ``--out``, one job, from 23:36, beside
+  the drc): the process grew to 41.6 GB resident and 80.9 GB of memory
+  and swap in use with no line printed and no lvs folder written, and
+  a memory guard (80 GB, or 75 minutes) stopped it after 2,622 s. The
+  row stays a 'tool:' row.
 

@@ -12,43 +12,38 @@ holds six SRAM macros, 48 in all.
 
 ![Routed top](doc/images/txs_top_gds.png)
 
-The routed top of run 31 is shown above (its final GDS, `make
+The routed top of run 32 is shown above (its final GDS, `make
 gds-images`), drawn from the GDS with the metals alone: eight slices in
 two rows (the south row mirrored) around the spine, the slices' M6
 wiring in orange, the M8 and M9 grid drawn hollow, and the voltage and
-temperature monitor's keep-out at the centre. It holds run 31's slice of
-486 rows (the sources of commit 7385f7c). The routed slice of run 32, the
-current design (the sources of commit e305834), is in
-`doc/images/txs_slice_gds.png`, and the placed slice and top of run 32
-are in `doc/images/txs_slice_place.png` and `doc/images/txs_top_place.png`
-(`make images`).
+temperature monitor's keep-out at the centre. Run 32 built both levels
+from the sources of commit e305834, the current design, with the flow
+of commit 4e64078. The routed
+slice is in `doc/images/txs_slice_gds.png`, and the placed slice and
+top in `doc/images/txs_slice_place.png` and
+`doc/images/txs_top_place.png` (`make images`), all of run 32.
 
 ## Status
 
-The design is not signed off. The slice's last sign-off is run 32's
-(`runs/32_wake_names_core.rst`, the stages of commit e305834, the
-current design): SIGNOFF FAIL, 20 checks pass. The top's last sign-off is run 31's
-(`runs/31_reset_arcs_signoff.rst`, the stages of commit 7385f7c, with
-run 31's slice of 486 rows inside): SIGNOFF FAIL, 22 checks pass. Run
-32's top, on the current slice, ended its first ECO pass (setup -552.7 ps on the reset bound, hold
--7.6 ps and 18,997 router violations on the flow's timing) and has not
-been signed off. Below, the slice's figures are run 32's and the
-top's and the hierarchy's run 31's, unless another run is named.
+The design is not signed off. Both levels' last sign-offs are run 32's
+(`runs/32_wake_names_core.rst`: the sources of commit e305834, the
+current design, through the flow of commit 4e64078, which lowered the
+top's route floor; the top on the slice of the same run). The slice's run
+of every check reads SIGNOFF OPEN: 21 checks pass and the seven that
+fail are each on a row of `signoff/pending`. The top's run of every
+check but lvs and drc reads SIGNOFF PARTIAL: 22 checks pass and five
+fail on their rows; its drc and lvs ran on their own (below). Every
+figure below is run 32's unless another run is named.
 
-Commit e305834 changed the laid-out design in two ways since run 31:
-
-- Each queue pair's wake tick in `txs_qp_state` is a register of its own
-  inside its generate block. Synthesis had named the 768 flops of the
-  former unpacked array as two 384-bit rows, and sign-off's rtl check
-  paired one queue pair's bits with another's (run 31: 82 of 17,120
-  registers). In run 32 the check's seven items pass on the new names.
-  The full run's verdict still lists rtl as failing, on the pending row of run 31's miss, which the run read at its start and which was removed during it; `signoff run --only rtl` with the row removed passes its seven items (run 32).
-- The slice's core is 530 rows high instead of 486 (265.194 x 145.26 um
-  die), at the same width. The final slice stands at 54.02% (`make
-  utilization`) against 54% within 3 points. The top's die follows from
-  its floorplan script (1,118.776 x 434.52 um), and the specification
-  and the integration notes give the new die, bump, pin and monitor
-  figures.
+Two features of the current design serve its checks: each queue pair's
+wake tick in `txs_qp_state` is a register of its own inside its generate
+block, so that synthesis keeps a name by queue pair that sign-off's rtl
+check pairs with the RTL; and the slice's core is 530 rows high
+(265.194 x 145.26 um die), sized so that the routed slice stands in
+the utilization band (54.02%, `make utilization`, against 54% within 3
+points). The top's die follows from its floorplan script
+(1,118.776 x 434.52 um), and the specification and the integration
+notes give its die, bump, pin and monitor figures.
 
 Closed:
 
@@ -67,36 +62,42 @@ Closed:
   check (commit e305834).
 - Both benches pass every run, in CI and at sign-off. The slice passes
   its coverage (100% of lines, 99.7% of branches) and its mutants
-  (30 of 30, 18 of 20, run 32), the top its coverage (99.6% and 99.0%)
-  and mutants (26 of 30 and 18 of 20, run 31). The top's `commits` run
-  catches the lost commit handshake of slice 7 (top mutant 107) on a
-  500 MHz configuration clock; at the specified 250 MHz the loss can't
-  occur, since a commit is taken within 26 core cycles and the next one
-  arrives at least 28 later.
+  (30 of 30, 18 of 20), the top its coverage (99.6% and 99.0%) and
+  mutants (26 of 30 and 18 of 20). The top's `commits` run catches the
+  lost commit handshake of slice 7 (top mutant 107) on a 500 MHz
+  configuration clock; at the specified 250 MHz the loss can't occur,
+  since a commit is taken within 26 core cycles and the next one arrives
+  at least 28 later.
 - Both levels placed, routed and streamed to GDS with all 48 SRAMs: the
-  slice of run 32 from its second ECO pass, the top of run 31 after its
-  two ECO passes and the threshold-voltage hold stage.
-- Slice sign-off (run 32, every check): 20 checks pass, lock, placement, size, structure, design, grid, equiv, crossings, power, coverage, parasitics, corners, macros, bench, gatesim (every bench run, MBIST included, on the final netlist), mutants, exceptions, constrained, sdc and goals. Hold holds in
-  every mode (+9.7 ps at FF).
-- Top sign-off (run 31, every check but lvs and drc): 22 checks pass,
-  lock, size, structure, design, equiv, bench, coverage, rtl, placement,
-  gatesim, power, parasitics, corners, grid, macros, mutants, ir,
-  clocks, exceptions, constrained, sdc and goals. Hold holds in every
-  mode and corner (+3.2 ps). IR drop meets the top's 1.9%: 1.806% on
-  VSS (the spine's west end) and 1.159% on VDD. Clock slew is 53.96 ps
-  at TT against 60 ps.
-- Own checks on the final slice of run 32: utilization 54.02%, the scan
-  shift (8 chains, 4,356 cycles) and the reset check (both RTLs and the
-  slice's final netlist). On run 31's final layouts: the hierarchical
-  drop (the top's drop at each slice plus the slice's own) is at most
-  2.237% on VDD at slice 3 and 1.830% on VSS at slice 0 against 2.4%
-  (`make hier-ir`), and the SLVT share is 3.94% of the slice's cells,
-  4.92% of the top's and 4.02% of the chip's. The maps
-  `doc/images/txs_slice_ir_VDD.png` and `txs_slice_ir_VSS.png` (run 32)
-  and `txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` (run 31) are drawn
-  from the sign-off runs' `ir/` folders (`make ir-maps`): blue is no
-  drop, red the limit and magenta over it; the bar below each map runs
-  from no drop to the limit, then over it.
+  slice from its second ECO pass, the top after its two ECO passes and
+  the threshold-voltage hold stage.
+- Slice sign-off (every check): 21 checks pass, lock, placement, size,
+  structure, design, grid, equiv, crossings, power, parasitics, corners,
+  coverage, macros, bench, rtl, gatesim (every bench run, MBIST
+  included, on the final netlist), mutants, exceptions, constrained, sdc
+  and goals. Hold holds in every mode (+9.7 ps at FF).
+- Top sign-off (every check but lvs and drc): 22 checks pass, lock,
+  size, structure, equiv, design, bench, coverage, rtl, gatesim,
+  placement, power, parasitics, corners, grid, macros, ir, mutants,
+  clocks, constrained, exceptions, sdc and goals. Hold holds in every
+  mode and corner (+4.4 ps at FF). IR drop meets the top's 1.9%: 1.393%
+  on VSS and 1.389% on VDD, with each slice at its own run's 65.31 mW
+  (chip power 598.8 mW). Power and IR drop are those of a second run of
+  the top's power, ir, levels and record checks (`--only`, its own
+  `--out`) after the slice's run had ended: the run of every check had
+  read them while the slice's run was still going, without the slices'
+  power (76.35 mW, 1.271%). Clock slew is 48.4 ps at TT against 60 ps,
+  and only the reset bound misses setup (below).
+- Own checks on the final layouts: utilization 54.02% in the slice; the
+  scan shift of the slice (8 chains, 4,356 cycles) and of the top
+  (9 chains, 36,156 cycles, every slice's chains inside); the reset
+  check on both RTLs and both final netlists; the SLVT share (4.33% of
+  the slice's cells, 4.15% of the top's and 4.32% of the chip's). The
+  maps `doc/images/txs_slice_ir_VDD.png`, `txs_slice_ir_VSS.png`,
+  `txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` are drawn from the
+  sign-off runs' `ir/` folders (`make ir-maps`): blue is no drop, red
+  the limit and magenta over it; the bar below each map runs from no
+  drop to the limit, then over it.
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, the
@@ -105,99 +106,102 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
-- Reset bound at the top (run 31): `egress3_tvalid` misses the one-cycle
-  bound from `rst_core_n` by 554.2 ps at SS in func and mbist (587.2 ps
-  in shift). The pin reaches slice 3's reset pin after 756 ps through a
+- Reset bound at the top: `egress3_tvalid` misses the one-cycle bound
+  from `rst_core_n` by 519.9 ps at SS in func and mbist (552.9 ps in
+  shift). The pin reaches slice 3's reset pin after 700 ps through a
   chain of twelve buffers along the north row, and the slice's own arc
   from the pin to `egress_tvalid` (the synchronizer's clear arc and the
-  gate) takes 442 ps at the 202 ps slew that the chain delivers, against
-  the 578 ps that 1,111 ps leaves after 33 ps of uncertainty and the
-  500 ps output budget. The outputs of slices 1, 2, 5, 6 and 7 miss too,
-  and the same bound reaches 29 spine registers through the slices'
-  credit outputs (-487.3 ps). Meeting it needs both levels: a faster
-  path inside the slice from its reset pin to its gated outputs, and a
-  reset distribution on the upper layers at the top. In shift, slices 3
-  and 7 also miss their reset pins' own check (-65.9 and -48.6 ps),
-  which through the views' clear arcs now holds the pin's path to the
-  slices' synchronous resets. Run 32's first ECO pass at the top reads
-  the same bound at -552.7 ps.
-- Crossings at the top (run 31): the reset pin's assertion reaches 44
-  clock-gate enables of the request arbiter through the slices'
-  `rdreq_valid`, which falls asynchronously with the pin. A clock gate's
-  enable that changes near the clock edge is not covered by the reset
-  scheme, so no crossing entry names it; the arbiter's clock gates need
-  a synchronized copy of that enable or a register before them.
-- Slice setup (run 32): func misses by 0.3 ps on one endpoint
+  gate) takes 392 ps, then 38 ps of output buffer, against the 611 ps
+  that 1,111 ps leaves after the 500 ps output budget. The outputs of
+  slices 1, 2, 5, 6 and 7 miss too, and the same bound reaches 22
+  spine registers through the slices' credit outputs (-407.7 ps).
+  Meeting it needs both levels: a faster path inside the slice from its
+  reset pin to its gated outputs, and a reset distribution on the upper
+  layers at the top.
+- Crossings at the top: the reset pin's assertion reaches 44 clock-gate
+  enables of the request arbiter through the slices' `rdreq_valid`,
+  which falls asynchronously with the pin. A clock gate's enable that
+  changes near the clock edge is not covered by the reset scheme, so no
+  crossing entry names it; the arbiter's clock gates need a synchronized
+  copy of that enable or a register before them.
+- Slice setup: func misses by 0.3 ps on one endpoint
   (`u_staging.queue_valid[3]_reg` into `u_fetch.table_read[6]_reg`), and
   mbist by 69.5 ps on 34 endpoints, all from `bist_data_reg`, the one
   MBIST data flop that feeds the write data of all four banks, whose
-  columns now stand 49.5 um apart. Top setup (run 31): one arbiter path
-  misses by 7.8 ps (`u_slice4` into
-  `u_rdreq_arb.g_slice[7].skid_request[226]_reg`).
+  columns stand 49.5 um apart.
 - The floorplan check, which CI runs on the globally placed slice,
-  reads 49.2% utilization (run 32) against 54% within 3 points. The
+  reads 49.2% utilization against 54% within 3 points. The
   specification sets the band on the routed slice, and the tree and
   repair add about 5 points after global placement, so the item is open
   on its pending row (`floorplan/utilization`) and the band is judged by
   `make utilization` on the final database.
-- Routing: sign-off's checker reads 14,272 markers in the slice
-  (run 32; its second ECO pass's router left 16,808 violations) and
-  13,014 at the top (run 31; 5,260 end-of-line keep-outs and 3,547
-  shorts among them). The slice's router ends its route stage after two
-  rounds, its first ECO pass after one and its second after two; the
-  top's route runs one round, its first ECO pass routes every signal net
-  again in three and its second the nets it touches in two. The top's
-  markers lie mostly within 15 um of the slices' spine edges, where each
-  slice has 1,313 M5 pins in 155 um.
-- DRC: the slice's deck ran 81 of its 405 windows and found 692 markers in 10 of 13 rule items (M4 spacing and bends, most beside the east banks; run 32). The top's drc of run 31, run on its own with four
-  jobs, was stopped after 400 of its 941 windows to free the cores for
-  the other checks, so the top has no figure for its current layout.
-- LVS: the slice's lvs traces 799 shorts (run 32). The top's lvs has no
-  result on this machine: it grew past 100 GB of memory and swap,
-  printing nothing, in each try up to run 28 (the row begins 'tool:').
-  It was not tried in runs 31 and 32: that is more than this machine's
-  47 GB and 40 GB of swap, and the layout stages held most of the
-  memory. The routing check stands in for connectivity; the command
-  itself was not changed or worked round.
+- Routing: sign-off's checker reads 14,272 markers in the slice (its
+  second ECO pass's router left 16,808 violations) and 17,735 at the
+  top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
+  open). The slice's router ends its route stage after two rounds, its
+  first ECO pass after one and its second after two; the top's route
+  runs one round, its first ECO pass routes every signal net again in
+  three and its second the nets it touches in two. At the top, 17,425
+  of the markers lie in the bands y 160 to 180 um and 250 to 280 um,
+  along the slices' spine edges, where each slice has 1,313 M5 pins in
+  155 um.
+- DRC: the slice's deck ran 81 of its 405 windows and found 692 markers
+  in 10 of 13 rule items (M4 spacing and bends, most beside the east
+  banks). The top's deck, run on its own (four jobs, 10,139 s), ran 986
+  of the die's 4,928 windows and found 5,314 markers in 15 of 18 items
+  (M4 spacing and bends above all), 3,741 of them along the slices'
+  spine edges.
+- LVS: the slice's lvs traces 799 shorts. The top's lvs has no result
+  on this machine (the row begins 'tool:'): run on its own (one job,
+  beside the top's drc), it grew to 41.6 GB resident and 80.9 GB of
+  memory and swap in use, printing nothing, and was stopped by a memory
+  guard after 2,622 s; earlier tries stopped likewise. The routing
+  check stands in for connectivity (no net open, 4,464 shorts); the
+  command itself was not changed or worked round.
 - Electrical: 1,024 slice pins over the slew limit at SS (worst
-  0.753 ns against 0.32 ns) and 4 over capacitance (run 32); 12 top pins
-  over the slew limit (worst 358.9 ps against 320 ps, run 31). The ECO
-  passes repair timing only, since electrical repair first cost the
-  slice far more setup than it mended (run 26's record).
-- Slice clocks (run 32): clock slew 81.5 ps at TT against 60 ps on 21 of 16,907 clock pins (`u_fetch.g_table[57].entry_q[25]_reg/CLK`).
-- Slice IR drop (run 32): 1.432% on VDD and 1.202% on VSS against the
-  slice's 0.5% share.
+  0.753 ns against 0.32 ns) and 4 over capacitance; 2 top pins over the
+  slew limit (`cpl_column_data[3827]_reg/D`, 342.1 ps against 320 ps).
+  The ECO passes repair timing only in the slice, since electrical
+  repair first cost the slice far more setup than it mended (run 26's
+  record).
+- Slice clocks: clock slew 81.5 ps at TT against 60 ps on 21 of 16,907
+  clock pins (`u_fetch.g_table[57].entry_q[25]_reg/CLK`).
+- Slice IR drop: 1.432% on VDD and 1.202% on VSS against the slice's
+  0.5% share.
+- Hierarchical IR drop (`make hier-ir`): the top's drop at each slice
+  plus the slice's own reaches 2.525% on VDD at slice 3 (1.093% +
+  1.432%) against 2.4%, and 2.478 to 2.510% at slices 0 to 2; VSS is
+  1.950% at most.
 - Levels: the top's sign-off needs the slice's SIGNOFF PASS.
-- Flat timing across the hierarchy (run 31's layouts, `make
-  flat-timing`): setup -598.5 ps at SS in func and mbist on the reset
-  bound above and -528.3 ps in shift, with one unconstrained endpoint in
-  shift; the arbiter path reads -49.4 ps flat. Hold misses by 11.3 ps at
-  FF out of the slices into the configuration decoder's credit pipe,
-  where the top's sign-off, which times the slices by their views, reads
-  +3.2 ps.
-- Clock figures, flat at SS (run 31's layouts, `make clock-figures`):
-  the slice pins are 342.6 to 354.7 ps after `clk_core` against 300 ps;
-  the slices' flops are 261.8 to 429.0 ps after their pin against
-  270 ps, with 166.9 ps of skew against 80 ps; the latest flop is
-  783.6 ps after the port against 595 ps, with 179.2 ps of skew across
-  the hierarchy against 100 ps.
-- Not run: the checks across the hierarchy (flat timing, clock figures,
-  hierarchical drop, SLVT share), the top's scan shift and the reset
-  check of the top's netlist need run 32's final top; the top's scan
-  shift and the top netlist's reset check were not run on run 31's
-  layouts either.
+- Flat timing across the hierarchy (`make flat-timing`): setup -543.2 ps
+  at SS in func and mbist on the reset bound above. Hold misses by
+  10.7 ps at FF and 6.5 ps at SS out of slice 5 into the configuration
+  decoder's credit pipe, where the top's sign-off, which times the
+  slices by their views, reads +4.4 ps. Shift can't be judged: its SDC
+  bounds the slices' reset pins (`u_slice*/rst_core_n`), which are no
+  endpoints in a flat netlist, and the check fails on the eight warnings
+  that this gives.
+- Clock figures, flat at SS (`make clock-figures`): the slice pins are
+  338.6 to 380.1 ps after `clk_core` against 300 ps; the slices' flops
+  are 245.9 to 349.5 ps after their pin against 270 ps, with 102.7 ps
+  of skew against 80 ps; the latest flop is 756.6 ps after the port
+  against 595 ps, with 172.0 ps of skew across the hierarchy against
+  100 ps.
 - Mutants that survive within the bars, each with the reason no port
-  test reaches it: in the slice's control draw (run 32), the header-sum gate enable stuck on (it reloads the same value) and a producer index left out of reset (a doorbell always writes it before use); at the top (run 31), slice 0's
-  register-write credit inverted and a constant bit of the configuration
-  decoder's credit pipe (extra register-queue credits that no port test
-  reaches), a token RAM read enable stuck on, the spine's column-2 copy
-  of the core reset stuck released (after a reset of the specified four
-  cycles or more, columns 2 and 3 end in the reset state anyway, because
-  their pipes refill with zeros and their skid buffers drain into column
-  1), a bank write on a read of a word that is never read again, and an
-  MBIST last-address case masked by the column's other slice.
+  test reaches it: in the slice's control draw, the header-sum gate
+  enable stuck on (it reloads the same value) and a producer index left
+  out of reset (a doorbell always writes it before use); at the top,
+  slice 0's register-write credit inverted and a constant bit of the
+  configuration decoder's credit pipe (extra register-queue credits that
+  no port test reaches), a token RAM read enable stuck on, the spine's
+  column-2 copy of the core reset stuck released (after a reset of the
+  specified four cycles or more, columns 2 and 3 end in the reset state
+  anyway, because their pipes refill with zeros and their skid buffers
+  drain into column 1), a bank write on a read of a word that is never
+  read again, and an MBIST last-address case masked by the column's
+  other slice.
 - Size: the slice has 2.5 times its planned 26,000 cells (63,960 after
-  synthesis, 69,911 in its final database, run 32), and the die is
+  synthesis, 69,911 in its final database), and the die is
   1,118.8 x 434.5 um against the planned 986 x 376 um.
 - A message of a queue pair has one configured length (fixed-size
   message slots); variable-length messages would need a send-queue entry
@@ -212,31 +216,31 @@ which neither level's chain reads (`SLICE_FINAL_FROM`, `TOP_HOLD_FROM`).
 ## Targets and results
 
 The requirements' targets and the measured results of the last
-sign-offs (the slice's of run 32, the stages of commit e305834; the
-top's of run 31, the stages of commit 7385f7c) are compared in the
-following table. Timing figures are at SS at sign-off unless another
-corner is named, with the typical-only SRAM models, so they are
-estimates.
+sign-offs (run 32 at both levels, the sources of commit e305834
+through the flow of commit 4e64078) are
+compared in the following table. Timing figures are at SS at sign-off
+unless another corner is named, with the typical-only SRAM models, so
+they are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Slice throughput, power virus | 1,000 words per kilocycle | 1,000 (slice bench `test=workload`) | 32 |
-| Slice short-packet rate | 333 packets per kilocycle | 333 (slice bench `test=short`) | 32 |
-| Top throughput, power virus | 3,472 words per kilocycle | 4,051 (top bench `test=workload`) | 31 |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 63,960 after synthesis, 69,911 in the final database | 32 |
-| Top's own cells | 15,000 planned (sign-off limit 30,000) | 55,049 in the final database | 31 |
-| Slice utilization | 54% within 3 points | 54.02% in the final database (`make utilization`) | 32 |
-| Slice setup and hold | met in every mode | func setup -0.3 ps, mbist setup -69.5 ps, hold +9.7 ps at FF | 32 |
-| Top setup and hold | met in every mode | setup -554.2 ps in func and mbist and -587.2 ps in shift (the reset bound), hold +3.2 ps | 31 |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | at virus power: slice 1.432% (VDD) against 0.5%; top 1.806% (VSS) against 1.9% and hierarchy 2.237% (VDD, slice 3) against 2.4% (`make hier-ir`), both on run 31's layouts | 32, 31 |
-| Clock skew | 80 ps in a slice, 100 ps across | 166.9 ps in a slice and 179.2 ps across, flat on run 31's layouts (`make clock-figures`) | 31 |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 783.6 ps to the latest flop, slice flops up to 429.0 ps after their pin, flat on run 31's layouts | 31 |
-| Slice power at the workload | about 57 mW planned | 65.31 mW | 32 |
-| Chip power at the workload | about 530 mW planned | 596.4 mW at the top's sign-off (slices at run 31's 65.27 mW) | 31 |
-| SLVT share | 35% of cells | 3.94% slice, 4.92% top, 4.02% chip on run 31's layouts (`make slvt-share`) | 31 |
-| Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | 32 |
-| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 31 |
-| Coverage | 90% of lines and branches | slice 100% and 99.7% (run 32), top 99.6% and 99.0% (run 31) | 32, 31 |
+| Target | Limit | Measured (run 32) |
+|---|---|---|
+| Slice throughput, power virus | 1,000 words per kilocycle | 1,000 (slice bench `test=workload`) |
+| Slice short-packet rate | 333 packets per kilocycle | 333 (slice bench `test=short`) |
+| Top throughput, power virus | 3,472 words per kilocycle | 4,051 (top bench `test=workload`) |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 63,960 after synthesis, 69,911 in the final database |
+| Top's own cells | 15,000 planned (sign-off limit 30,000) | 21,011 after synthesis, 58,001 in the final database |
+| Slice utilization | 54% within 3 points | 54.02% in the final database (`make utilization`) |
+| Slice setup and hold | met in every mode | func setup -0.3 ps, mbist setup -69.5 ps, hold +9.7 ps at FF |
+| Top setup and hold | met in every mode | setup -519.9 ps in func and mbist and -552.9 ps in shift (the reset bound), hold +4.4 ps at FF |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | at virus power: slice 1.432% (VDD) against 0.5%; top 1.393% (VSS) against 1.9%; hierarchy 2.525% (VDD, slice 3) against 2.4% (`make hier-ir`) |
+| Clock skew | 80 ps in a slice, 100 ps across | 102.7 ps in a slice and 172.0 ps across, flat (`make clock-figures`) |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 756.6 ps to the latest flop, slice flops up to 349.5 ps after their pin, flat |
+| Slice power at the workload | about 57 mW planned | 65.31 mW |
+| Chip power at the workload | about 530 mW planned | 598.8 mW (the top with each slice at 65.31 mW) |
+| SLVT share | 35% of cells | 4.33% slice, 4.15% top, 4.32% chip (`make slvt-share`) |
+| Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 |
+| Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 99.0% |
 
 ## Building
 
@@ -262,7 +266,7 @@ dates. `build/` may be a link to a folder elsewhere.
 | `make top-eco2`    | the top's second ECO pass (`9_eco.odb`): the ECO script again on the first pass's database and extraction (`flow/eco_again.sh`), only the touched nets routed again |
 | `make top-polish`  | router rounds over the tiles with violations on the top's second pass (`10_polish.odb`, `flow/route_polish.tcl`); not in the top's chain unless `TOP_HOLD_FROM=10_polish` |
 | `make top-hold`    | the top's last stage (`11_hold.odb`, which its GDS streams), on the second pass (`9_eco.odb`, `TOP_HOLD_FROM`): hold misses mended by threshold-voltage swaps alone (`flow/eco_vt_hold.tcl`), no wire changed |
-| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; in run 31 the slice's run of every check took 82 minutes at three jobs and the top's run of every check but lvs and drc 56 minutes at eleven jobs on this 48 GB machine, and the top's lvs has no result within its memory) |
+| `make signoff`     | both levels to GDS, `signoff run` of each (the top after the slice) and the own checks (hours; run as `make -k`; in run 32 the slice's run of every check took 80 minutes at three jobs and the top's run of every check but lvs and drc 66 minutes at eight jobs on this 48 GB machine; the top's drc on its own 169 minutes at four jobs, and its lvs has no result within this machine's memory) |
 | `make ci-place`    | slice through global placement with the flow's own checks (CI)      |
 | `make model`       | both Murphi models and their planted faults (not in CI)             |
 | `make images`      | layout pictures in `doc/images/`                                    |
