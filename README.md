@@ -95,7 +95,8 @@ Closed:
   the slice's cells, 4.15% of the top's and 4.32% of the chip's). The
   maps `doc/images/txs_slice_ir_VDD.png`, `txs_slice_ir_VSS.png`,
   `txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` are drawn from the
-  sign-off runs' `ir/` folders (`make ir-maps`): blue is no drop, red
+  sign-off runs' `ir/` folders, the top's from its second run of power
+  and ir (`make ir-maps TOP_IR=build/signoff/txs_top_power/ir`): blue is no drop, red
   the limit and magenta over it; the bar below each map runs from no
   drop to the limit, then over it.
 - The project's own checks exist and each rejects its bad case: scan
