@@ -165,3 +165,8 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 32l,txs_top,128,first ECO pass on 32h with views of 32j (flow timing after three router rounds; worst is rst_core_n to egress3_tvalid),57569,-552.7,-2193.1,-7.6,,18997,10228.7,66.1,32_wake_names_core.rst
 32m,txs_top,128,second ECO pass (228 hold buffers; 441 cells and 810 nets; two router rounds in 2809 s at twelve threads; flow timing after routing; worst is rst_core_n to egress3_tvalid),58001,-552.9,-2193.2,-4.0,,19284,10260.9,66.1,32_wake_names_core.rst
 32n,txs_top,128,hold stage (three flops from LVT to RVT by hold slack; no new routing),58001,-552.9,-2193.2,4.4,,19284,10260.9,66.1,32_wake_names_core.rst
+32o,txs_slice,128,full sign-off again on the same database after the rtl row left the pending list (SIGNOFF OPEN; 21 pass with rtl; 4800 s at three jobs; routing markers),69911,-69.5,-902.5,9.7,,14272,12235.7,54.0,32_wake_names_core.rst
+32p,txs_top,128,sign-off of every check but lvs and drc on 32n (SIGNOFF PARTIAL; 22 pass; 3969 s at eight jobs; routing markers; setup is shift's reset bound; power and ir read without the slices' power),58001,-552.9,,4.4,,17735,10260.9,66.1,32_wake_names_core.rst
+32q,txs_top,128,power ir levels and record again after the slice's run (598.8 mW; IR 1.393% VSS and 1.389% VDD; levels open),58001,,,,,,10260.9,66.1,32_wake_names_core.rst
+32r,txs_top,128,drc on its own at four jobs (10139 s; 5314 markers in 15 of 18 items on 986 of 4928 windows),58001,,,,,5314,10260.9,66.1,32_wake_names_core.rst
+32s,txs_top,128,lvs failed: on its own at one job stopped by a memory guard at 80.9 GB of memory and swap after 2622 s with no output,58001,,,,,,10260.9,66.1,32_wake_names_core.rst
