@@ -151,7 +151,7 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 31d,txs_top,128,second ECO pass on 31c at twelve threads (flow timing after two router rounds over the 1317 nets it touched),55049,-587.2,-2270.4,-8.6,,14465,9927,64.4,31_reset_arcs_signoff.rst
 31e,txs_top,128,Vt hold stage on 31d (three swaps; no wire changed),55049,-587.2,-2270.4,3.2,,14465,9927,64.4,31_reset_arcs_signoff.rst
 31f,txs_top,128,sign-off of every check but lvs and drc on 31e (routing markers; setup is rst_core_n to egress3_tvalid at SS in shift),55049,-587.2,,3.2,,13014,9927,64.4,31_reset_arcs_signoff.rst
-32a,txs_slice,128,place (wake tick one register per queue pair and the 530-row core of commit e305834; synthesis 63,960 cells),62732,-41.8,-262.1,-10.0,,,10892.6,50.4,32_wake_names_core.rst
+32a,txs_slice,128,place (wake tick one register per queue pair and the 530-row core of commit e305834; synthesis 63960 cells),62732,-41.8,-262.1,-10.0,,,10892.6,50.4,32_wake_names_core.rst
 32b,txs_slice,128,cts,69503,15.8,0,1.7,,,12198.3,53.9,32_wake_names_core.rst
 32c,txs_slice,128,global route,69687,-5.4,-5.4,5.1,0,,12215.4,54.0,32_wake_names_core.rst
 32d,txs_slice,128,route (two rounds in 5901 s at nine threads beside the top's route; router violations),69687,-49.0,-106.2,-7.6,,13309,12215.4,54.0,32_wake_names_core.rst
