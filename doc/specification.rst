@@ -879,6 +879,12 @@ together, and every slice origin sits on the same M8 phase, so all eight
 copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
+The rails stop at each memory's 1 um halo, so their ends beside a memory
+are fed from one side only. Wherever such an end lies more than 1 um from
+the regular M5 straps, a pair of M5 straps is added inside the row ends and
+runs the height of the core. Without them, clock buffers at a staging
+bank's corner drew their current through up to 5 um of M1 and M2 rail.
+
 Over a slice, each VDD bump carries 2,500 um2 at 1.51 W/mm2, or 3.8 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
 (1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
@@ -976,6 +982,11 @@ the edge that first samples a rising ``mbist_start`` at the slice pin to the
 edge that first samples ``mbist_done`` high, a run takes 2,565 cycles.
 ``mbist_fail`` is sticky until the next start. Setting ``mbist_en`` to 0 aborts a run, and ``mbist_done`` then
 stays low.
+
+The controller writes each staging bank from a data register of its own,
+so that the register can be placed beside its bank. One register for all
+four banks must reach from one corner of the core to the other and misses
+setup in ``mbist``.
 
 The top registers ``mbist_start`` and passes it east along the spine, so it
 reaches column *c* *c* cycles after column 0. The top ANDs the done outputs

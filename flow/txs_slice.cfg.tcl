@@ -21,12 +21,13 @@ set block_libs  {slow {} fast {} typical {}}
 # Floorplan
 # ----------------------------------------------------------------
 
-# The core, 4,871 sites by 530 rows, is sized for the routed slice to
-# stand near 54% (specification section 9.1): at 486 rows the routed
-# slice with the scheduler's wake ticks read 58.94%, and 530 rows give it
-# 9% more area at the same width, so that the top's spine and the slices'
-# pin rows keep their length.
-set die_size          {265.194 145.26}
+# The core, 4,871 sites by 506 rows, holds the slice near 54% both at
+# global placement and when routed (specification section 9.1). At this
+# width utilization goes with the inverse of the height: 530 rows read
+# 49.2% placed and 54.02% routed, 486 rows 55.0% placed and 58.94% routed.
+# The width is kept, so that the top's spine and the slices' pin rows keep
+# their length.
+set die_size          {265.194 138.78}
 set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0

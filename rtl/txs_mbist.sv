@@ -13,6 +13,7 @@ module txs_mbist (
   output logic                 mbist_we,
   output logic [7:0]           mbist_addr,
   output logic                 mbist_data,
+  output logic [3:0]           mbist_bank_data,
   input  logic [127:0]         ctx_rdata,
   input  logic [31:0]          tok_rdata,
   input  logic [3:0][255:0]    bank_rdata
@@ -124,9 +125,17 @@ module txs_mbist (
 
   always_ff @(posedge clk) begin
     mbist_addr   <= address;
-    mbist_data   <= data_now;
-    issue_expect <= data_now;
     issue_bank   <= (address[7:6] == 2'b00);
+  end
+
+  // Each staging bank gets its own copy of the write data, placed beside it,
+  // because one flop for all four banks reaches across the core and misses
+  // setup. Keep stops synthesis from merging these flops.
+  (* keep *) always_ff @(posedge clk) mbist_data <= data_now;
+  (* keep *) always_ff @(posedge clk) issue_expect <= data_now;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_data
+    (* keep *) always_ff @(posedge clk) mbist_bank_data[bank] <= data_now;
   end
 
   // ----------------------------------------------------------------

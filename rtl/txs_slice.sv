@@ -546,6 +546,7 @@ module txs_slice #(
   logic       bist_we;
   logic [7:0] bist_addr;
   logic       bist_data;
+  logic [3:0] bist_bank_data;
   logic       bist_bank_ce;
 
   txs_mbist u_mbist (
@@ -559,6 +560,7 @@ module txs_slice #(
     .mbist_we   (bist_we),
     .mbist_addr (bist_addr),
     .mbist_data (bist_data),
+    .mbist_bank_data (bist_bank_data),
     .ctx_rdata  (ctx_rdata),
     .tok_rdata  (tok_rdata),
     .bank_rdata (bank_rdata)
@@ -607,7 +609,7 @@ module txs_slice #(
       .mbist_ce   (bist_bank_ce),
       .mbist_we   (bist_we),
       .mbist_addr (bist_addr[5:0]),
-      .mbist_data (bist_data)
+      .mbist_data (bist_bank_data[bank])
     );
   end
 

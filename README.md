@@ -35,15 +35,17 @@ check but lvs and drc reads SIGNOFF PARTIAL: 22 checks pass and five
 fail on their rows; its drc and lvs ran on their own (below). Every
 figure below is run 32's unless another run is named.
 
-Two features of the current design serve its checks: each queue pair's
-wake tick in `txs_qp_state` is a register of its own inside its generate
-block, so that synthesis keeps a name by queue pair that sign-off's rtl
-check pairs with the RTL; and the slice's core is 530 rows high
-(265.194 x 145.26 um die), sized so that the routed slice stands in
-the utilization band (54.02%, `make utilization`, against 54% within 3
-points). The top's die follows from its floorplan script
-(1,118.776 x 434.52 um), and the specification and the integration
-notes give its die, bump, pin and monitor figures.
+Run 32 built the sources of commit e305834. The current sources change
+three things, which run 33 builds at both levels
+(`runs/33_bank_data_core.rst`): each staging bank takes its MBIST write
+data from a register of its own, placed beside it; the slice's core is
+506 rows high (265.194 x 138.78 um die) instead of 530, so that both the
+globally placed and the routed slice stand in the utilization band; and
+the slice grid adds a pair of M5 straps wherever rails end beside a
+memory more than 1 um from the regular straps. Until run 33 reports,
+the figures below are run 32's, on the 530-row slice. The top's die
+follows from its floorplan script, and the specification and the
+integration notes give its die, bump, pin and monitor figures.
 
 Closed:
 
@@ -104,6 +106,10 @@ Closed:
   clock figures, SLVT share, utilization, hierarchical IR drop, the
   reset bound of every constraint file, and the floorplan and scan
   target check.
+- The floorplan and scan target check that CI runs passes on the
+  506-row core: the globally placed slice reads 51.5% utilization
+  against 54% within 3 points (run 33's placement of the current
+  sources).
 
 Open (each miss is also a row of `signoff/pending`):
 
@@ -130,12 +136,6 @@ Open (each miss is also a row of `signoff/pending`):
   mbist by 69.5 ps on 34 endpoints, all from `bist_data_reg`, the one
   MBIST data flop that feeds the write data of all four banks, whose
   columns stand 49.5 um apart.
-- The floorplan check, which CI runs on the globally placed slice,
-  reads 49.2% utilization against 54% within 3 points. The
-  specification sets the band on the routed slice, and the tree and
-  repair add about 5 points after global placement, so the item is open
-  on its pending row (`floorplan/utilization`) and the band is judged by
-  `make utilization` on the final database.
 - Routing: sign-off's checker reads 14,272 markers in the slice (its
   second ECO pass's router left 16,808 violations) and 17,735 at the
   top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
