@@ -880,10 +880,13 @@ copies (mirrored too) are fed at the same points. Those V7 crossings are the
 slice's own sources.
 
 The rails stop at each memory's 1 um halo, so their ends beside a memory
-are fed from one side only. Wherever such an end lies more than 1 um from
-the regular M5 straps, a pair of M5 straps is added inside the row ends and
-runs the height of the core. Without them, clock buffers at a staging
-bank's corner drew their current through up to 5 um of M1 and M2 rail.
+are fed from one side only. The M5 pairs are aligned so that one pair
+stands just inside the rows in front of the west staging banks' pins,
+where the banks' clock buffers sit, and the east banks' pins then face a
+pair within 1 um. Beside a memory's back, wherever the rail ends lie more
+than 1 um from a pair, an extra pair runs the height of the core. No pair
+is added in front of a memory's pins, because its via stacks would take
+the M4 tracks that reach them.
 
 Over a slice, each VDD bump carries 2,500 um2 at 1.51 W/mm2, or 3.8 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
