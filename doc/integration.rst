@@ -11,7 +11,7 @@ Cloudberry-TXS Integration Notes
 
 ``txs_top`` is delivered as one hardened block that contains eight placed
 copies of the hardened slice ``txs_slice``, each serving 128 queue pairs.
-The block is 1,118.776 x 434.52 um, and each slice 265.194 x 145.26 um. It
+The block is 1,118.776 x 421.56 um, and each slice 265.194 x 138.78 um. It
 connects to the host interface and the configuration source on its west
 edge, to the egress arbiter of port 0 on its north edge (slices 0 to 3) and
 to that of port 1 on its south edge (slices 4 to 7). Ports, formats and
@@ -104,7 +104,7 @@ The pin sides are listed in the following table.
    ================================================  =============  ============================================
    Ports                                             Edge           Position
    ================================================  =============  ============================================
-   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           y 126.4 to 286.8 um, M4
+   ``host_*``, ``cfg_*``, resets, ``clk_cfg``, test  west           y 119.9 to 280.3 um, M4
    ``clk_core``                                      north          channel between slices 1 and 2
    ``egress0_*`` to ``egress3_*``                    north          above the builder channel of each slice
    ``egress4_*`` to ``egress7_*``                    south          below the builder channel of each slice
@@ -118,18 +118,18 @@ whole die, so the chip routes no signal over it.
 
 Each rail has its own bump array at 50 um pitch over the whole block, and
 the two arrays together are centred on it. VDD bumps sit at
-x = 21.888 + 50i (i = 0 to 21) and y = 29.76 + 50j (j = 0 to 7) um from the
+x = 21.888 + 50i (i = 0 to 21) and y = 23.28 + 50j (j = 0 to 7) um from the
 block origin, and VSS bumps 25 um further in x and y. Each bump feeds the M9
 straps of its rail under its 16 um pad. The block is signed off with these
 points as its supply sources, so the chip's bumps must land on them.
 
 The chip's voltage and temperature monitor is placed in the keep-out of 20
-um in x by 30 um in y centred at (505.1, 217.3) um. It lies on the spine's
+um in x by 30 um in y centred at (505.1, 210.8) um. It lies on the spine's
 centre line, in line with the builder channels of slices 1 and 5. The
 keep-out has no cells and no wires on M1 to M7. The two bump sites of each
 rail nearest it belong to the monitor's own supply and are not connected to
-the block's grid. They are the VDD sites at (471.888, 229.76) and (521.888,
-229.76) um and the VSS sites at (496.888, 204.76) and (496.888, 254.76) um.
+the block's grid. They are the VDD sites at (471.888, 223.28) and (521.888,
+223.28) um and the VSS sites at (496.888, 198.28) and (496.888, 248.28) um.
 
 The estimated virus power is 530 mW (57 mW a slice and 70 mW for the spine),
 about 760 mA a rail at 0.70 V. The block's static drop is at most 2.4% of the

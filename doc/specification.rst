@@ -41,9 +41,9 @@ Specification*, which this document cites by section.
    Slice packet rate               one new packet every three cycles at most
    Resident queue pairs            ``NUM_QP`` = 128 a slice (local queue pairs 0 to 127)
    Memories                        six a slice, 48 in all
-   Slice cells after synthesis     63,954 and six macros (26,000 planned; run 32)
-   Slice die                       265.194 x 145.26 um (section 9.1)
-   Die                             1,118.776 x 434.52 um (section 9.3)
+   Slice cells after synthesis     64,011 and six macros (26,000 planned; run 33)
+   Slice die                       265.194 x 138.78 um (section 9.1)
+   Die                             1,118.776 x 421.56 um (section 9.3)
    ==============================  =========================================================
 
 ``NUM_QP`` is set to 128, the lowest setting allowed, because the first
@@ -689,7 +689,7 @@ The plan estimated about 11,600 flip-flops and 26,000 cells a slice at
 ``NUM_QP`` = 128, or about 6,500 um2 of standard cells after scan, clock
 tree and repair. Synthesis (LVT cells, slow corner, 1,111 ps, before the
 scan swap) gives the figures in the following table: the first synthesis
-at ``NUM_QP`` = 256, and the current RTL at 128 (run 32). Cell counts
+at ``NUM_QP`` = 256, and the current RTL at 128 (run 33). Cell counts
 leave out the six macros.
 
 .. table:: Slice synthesis against the plan
@@ -697,10 +697,10 @@ leave out the six macros.
    ==========================  ============  ==============  ==============
    Figure                      Plan (128)    NUM_QP = 256    NUM_QP = 128
    ==========================  ============  ==============  ==============
-   Standard cells              26,000        69,784          63,954
-   Flip-flops                  11,628        19,063          16,907
+   Standard cells              26,000        69,784          64,011
+   Flip-flops                  11,628        19,063          16,912
    Clock gates                 --            444             317
-   Cell area (um2)             5,100         10,338          9,548
+   Cell area (um2)             5,100         10,338          9,553
    ==========================  ============  ==============  ==============
 
 Only the queue-pair state and the picker scale with ``NUM_QP``. The fetch
@@ -723,14 +723,15 @@ The six macros cover 7,980 um2, as the following table shows.
    ===============  ====================  =====  ================  ==========
 
 The utilization target is 54% (standard cells, taps and macros over the
-core), within 3 points. At ``NUM_QP`` = 128 the netlist's 9,548 um2 grow
-when its 16,907 flip-flops become ``SDFHx1`` scan flops, with taps and
+core), within 3 points, and it applies both to the globally placed slice
+and to the routed slice. At ``NUM_QP`` = 128 the netlist's 9,553 um2 grow
+when its 16,912 flip-flops become ``SDFHx1`` scan flops, with taps and
 placement repair, and again with the clock tree, its hold buffers and the
-repair on the routed database, so the core is sized for the routed slice to
-stay within the band. It is 263.034 x 143.1 um (4,871 sites by 530 rows),
-and the die with its 1.08 um margin is 265.194 x 145.26 um (38,522.1 um2).
-On that core the placed slice stands at 50.4%, the slice after its clock
-tree at 53.9% and the globally routed slice at 54.0% (run 32).
+repair on the routed database. The core is 263.034 x 136.62 um (4,871
+sites by 506 rows), and the die with its 1.08 um margin is 265.194 x
+138.78 um (36,803.6 um2). On that core the globally placed slice stands at
+51.5%, the slice after its clock tree at 56.5% and the globally routed
+slice at 57.1% (run 33).
 
 9.2 Slice placement and pins
 ----------------------------
@@ -749,7 +750,7 @@ narrower than 14 um is left beside them.
   is mirrored and the east column is flush with the east edge, so that all
   pins face a central channel of about 30 um that holds the write queues, the
   read port, the aligner and the ICRC. The banks of a column are flush with
-  the north and south edges and leave 143.1 - 2 x 46.8 = 49.5 um between
+  the north and south edges and leave 136.62 - 2 x 46.8 = 43.02 um between
   them.
 
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
@@ -771,7 +772,7 @@ slices are 10 um (at most 12 um is allowed). The floorplan script takes the
 slice size from its abstract, with margins of 14 um on the west and east
 edges and 12 um on the north and south edges, so the die is
 4 x 265.194 + 3 x 10 + 2 x 14 = 1,118.776 um wide and
-2 x 145.26 + 120 + 2 x 12 = 434.52 um high (486,131 um2).
+2 x 138.78 + 120 + 2 x 12 = 421.56 um high (471,631 um2).
 
 The spine height follows from the horizontal wires that it must carry, which
 are counted in the following table for the west end and for the x position
@@ -849,9 +850,9 @@ estimates from typical models only.
    ===================================  ==========  ===================================
    SRAMs of a slice                     22          4 x 4 + 4 + 2 mW
    Logic of a slice                     35          builder channel and scheduler
-   Slice                                57          1.51 W/mm2 over 37,640 um2
+   Slice                                57          1.59 W/mm2 over 35,936 um2
    Spine                                70          completion bus 46 to 56 mW
-   Die                                  530         1.09 W/mm2 over 0.486 mm2
+   Die                                  530         1.12 W/mm2 over 0.472 mm2
    ===================================  ==========  ===================================
 
 The completion bus switches 1,024 wires of about 250 fF on every beat under
@@ -888,9 +889,9 @@ than 1 um from a pair, an extra pair runs the height of the core. No pair
 is added in front of a memory's pins, because its via stacks would take
 the M4 tracks that reach them.
 
-Over a slice, each VDD bump carries 2,500 um2 at 1.51 W/mm2, or 3.8 mW.
+Over a slice, each VDD bump carries 2,500 um2 at 1.59 W/mm2, or 4.0 mW.
 Scaled from an ASAP7 grid of stock widths with each rail's bumps 50 um apart
-(1.3% at 4.0 mW a bump), that is about 1.2%, more than half of the top's
+(1.3% at 4.0 mW a bump), that is about 1.3%, more than half of the top's
 1.9% share before the monitor removes any site. M8 and M9 are therefore
 sized from the slice density and not left at stock widths. The hot spots are
 the slices' builder channels and the spine's completion pipeline, where the
@@ -926,8 +927,8 @@ supply noise trends).
 ``clk_core`` enters on the north edge between slices 1 and 2, runs down that
 channel on a non-default-rule trunk with double spacing to a root at the
 spine's centre, and is then balanced to the eight slice clock pins and the
-spine registers. The farthest slice pin is about 690 um of route from the
-port (217 um down to the root, 413 um along the spine and 60 um to the
+spine registers. The farthest slice pin is about 684 um of route from the
+port (211 um down to the root, 413 um along the spine and 60 um to the
 slice's inner edge). Double spacing keeps crosstalk off the trunk, which has
 the fastest edges on the die (*Trends in inductance-induced noise: crosstalk
 and di/dt noise*, section on crosstalk noise trends).
@@ -945,8 +946,8 @@ The insertion delay budget is shown in the following table.
    Total, limit                                          595
    ====================================================  ===========
 
-At about 0.38 ps a micrometre of buffered LVT route, the 690 um to the
-farthest slice pin take about 262 ps, or 276 ps with derates, within the
+At about 0.38 ps a micrometre of buffered LVT route, the 684 um to the
+farthest slice pin take about 260 ps, or 274 ps with derates, within the
 300 ps share. The spine registers are delayed by the slice's own insertion
 so that both sides of every spine-to-slice path are clocked together.
 

@@ -21,7 +21,6 @@ VDD = [
   ["M7",   9.180, 112.800],
   ["M7",   9.180, 123.600],
   ["M7",   9.180, 134.400],
-  ["M7",   9.180, 144.730],
   ["M7",  19.980,   4.800],
   ["M7",  19.980,  15.600],
   ["M7",  19.980,  26.400],
@@ -35,7 +34,6 @@ VDD = [
   ["M7",  19.980, 112.800],
   ["M7",  19.980, 123.600],
   ["M7",  19.980, 134.400],
-  ["M7",  19.980, 144.730],
   ["M7",  30.780,   4.800],
   ["M7",  30.780,  15.600],
   ["M7",  30.780,  26.400],
@@ -49,7 +47,6 @@ VDD = [
   ["M7",  30.780, 112.800],
   ["M7",  30.780, 123.600],
   ["M7",  30.780, 134.400],
-  ["M7",  30.780, 144.730],
   ["M7",  41.580,   4.800],
   ["M7",  41.580,  15.600],
   ["M7",  41.580,  26.400],
@@ -63,7 +60,6 @@ VDD = [
   ["M7",  41.580, 112.800],
   ["M7",  41.580, 123.600],
   ["M7",  41.580, 134.400],
-  ["M7",  41.580, 144.730],
   ["M7",  52.380,   4.800],
   ["M7",  52.380,  15.600],
   ["M7",  52.380,  26.400],
@@ -77,7 +73,6 @@ VDD = [
   ["M7",  52.380, 112.800],
   ["M7",  52.380, 123.600],
   ["M7",  52.380, 134.400],
-  ["M7",  52.380, 144.730],
   ["M7",  63.180,   4.800],
   ["M7",  63.180,  15.600],
   ["M7",  63.180,  26.400],
@@ -91,7 +86,6 @@ VDD = [
   ["M7",  63.180, 112.800],
   ["M7",  63.180, 123.600],
   ["M7",  63.180, 134.400],
-  ["M7",  63.180, 144.730],
   ["M7",  73.980,   4.800],
   ["M7",  73.980,  15.600],
   ["M7",  73.980,  26.400],
@@ -105,7 +99,6 @@ VDD = [
   ["M7",  73.980, 112.800],
   ["M7",  73.980, 123.600],
   ["M7",  73.980, 134.400],
-  ["M7",  73.980, 144.730],
   ["M7",  84.780,   4.800],
   ["M7",  84.780,  15.600],
   ["M7",  84.780,  26.400],
@@ -119,7 +112,6 @@ VDD = [
   ["M7",  84.780, 112.800],
   ["M7",  84.780, 123.600],
   ["M7",  84.780, 134.400],
-  ["M7",  84.780, 144.730],
   ["M7",  95.580,   4.800],
   ["M7",  95.580,  15.600],
   ["M7",  95.580,  26.400],
@@ -133,7 +125,6 @@ VDD = [
   ["M7",  95.580, 112.800],
   ["M7",  95.580, 123.600],
   ["M7",  95.580, 134.400],
-  ["M7",  95.580, 144.730],
   ["M7", 106.380,   4.800],
   ["M7", 106.380,  15.600],
   ["M7", 106.380,  26.400],
@@ -147,7 +138,6 @@ VDD = [
   ["M7", 106.380, 112.800],
   ["M7", 106.380, 123.600],
   ["M7", 106.380, 134.400],
-  ["M7", 106.380, 144.730],
   ["M7", 117.180,   4.800],
   ["M7", 117.180,  15.600],
   ["M7", 117.180,  26.400],
@@ -161,7 +151,6 @@ VDD = [
   ["M7", 117.180, 112.800],
   ["M7", 117.180, 123.600],
   ["M7", 117.180, 134.400],
-  ["M7", 117.180, 144.730],
   ["M7", 127.980,   4.800],
   ["M7", 127.980,  15.600],
   ["M7", 127.980,  26.400],
@@ -175,7 +164,6 @@ VDD = [
   ["M7", 127.980, 112.800],
   ["M7", 127.980, 123.600],
   ["M7", 127.980, 134.400],
-  ["M7", 127.980, 144.730],
   ["M7", 138.780,   4.800],
   ["M7", 138.780,  15.600],
   ["M7", 138.780,  26.400],
@@ -189,7 +177,6 @@ VDD = [
   ["M7", 138.780, 112.800],
   ["M7", 138.780, 123.600],
   ["M7", 138.780, 134.400],
-  ["M7", 138.780, 144.730],
   ["M7", 149.580,   4.800],
   ["M7", 149.580,  15.600],
   ["M7", 149.580,  26.400],
@@ -203,7 +190,6 @@ VDD = [
   ["M7", 149.580, 112.800],
   ["M7", 149.580, 123.600],
   ["M7", 149.580, 134.400],
-  ["M7", 149.580, 144.730],
   ["M7", 160.380,   4.800],
   ["M7", 160.380,  15.600],
   ["M7", 160.380,  26.400],
@@ -217,7 +203,6 @@ VDD = [
   ["M7", 160.380, 112.800],
   ["M7", 160.380, 123.600],
   ["M7", 160.380, 134.400],
-  ["M7", 160.380, 144.730],
   ["M7", 171.180,   4.800],
   ["M7", 171.180,  15.600],
   ["M7", 171.180,  26.400],
@@ -231,7 +216,6 @@ VDD = [
   ["M7", 171.180, 112.800],
   ["M7", 171.180, 123.600],
   ["M7", 171.180, 134.400],
-  ["M7", 171.180, 144.730],
   ["M7", 181.980,   4.800],
   ["M7", 181.980,  15.600],
   ["M7", 181.980,  26.400],
@@ -245,7 +229,6 @@ VDD = [
   ["M7", 181.980, 112.800],
   ["M7", 181.980, 123.600],
   ["M7", 181.980, 134.400],
-  ["M7", 181.980, 144.730],
   ["M7", 192.780,   4.800],
   ["M7", 192.780,  15.600],
   ["M7", 192.780,  26.400],
@@ -259,7 +242,6 @@ VDD = [
   ["M7", 192.780, 112.800],
   ["M7", 192.780, 123.600],
   ["M7", 192.780, 134.400],
-  ["M7", 192.780, 144.730],
   ["M7", 203.580,   4.800],
   ["M7", 203.580,  15.600],
   ["M7", 203.580,  26.400],
@@ -273,7 +255,6 @@ VDD = [
   ["M7", 203.580, 112.800],
   ["M7", 203.580, 123.600],
   ["M7", 203.580, 134.400],
-  ["M7", 203.580, 144.730],
   ["M7", 214.380,   4.800],
   ["M7", 214.380,  15.600],
   ["M7", 214.380,  26.400],
@@ -287,7 +268,6 @@ VDD = [
   ["M7", 214.380, 112.800],
   ["M7", 214.380, 123.600],
   ["M7", 214.380, 134.400],
-  ["M7", 214.380, 144.730],
   ["M7", 225.180,   4.800],
   ["M7", 225.180,  15.600],
   ["M7", 225.180,  26.400],
@@ -301,7 +281,6 @@ VDD = [
   ["M7", 225.180, 112.800],
   ["M7", 225.180, 123.600],
   ["M7", 225.180, 134.400],
-  ["M7", 225.180, 144.730],
   ["M7", 235.980,   4.800],
   ["M7", 235.980,  15.600],
   ["M7", 235.980,  26.400],
@@ -315,7 +294,6 @@ VDD = [
   ["M7", 235.980, 112.800],
   ["M7", 235.980, 123.600],
   ["M7", 235.980, 134.400],
-  ["M7", 235.980, 144.730],
   ["M7", 246.780,   4.800],
   ["M7", 246.780,  15.600],
   ["M7", 246.780,  26.400],
@@ -329,7 +307,6 @@ VDD = [
   ["M7", 246.780, 112.800],
   ["M7", 246.780, 123.600],
   ["M7", 246.780, 134.400],
-  ["M7", 246.780, 144.730],
   ["M7", 257.580,   4.800],
   ["M7", 257.580,  15.600],
   ["M7", 257.580,  26.400],
@@ -343,7 +320,6 @@ VDD = [
   ["M7", 257.580, 112.800],
   ["M7", 257.580, 123.600],
   ["M7", 257.580, 134.400],
-  ["M7", 257.580, 144.730],
 ]
 
 VSS = [
@@ -360,7 +336,6 @@ VSS = [
   ["M7",   3.780, 107.400],
   ["M7",   3.780, 118.200],
   ["M7",   3.780, 129.000],
-  ["M7",   3.780, 139.800],
   ["M7",  14.580,   0.200],
   ["M7",  14.580,  10.200],
   ["M7",  14.580,  21.000],
@@ -374,7 +349,6 @@ VSS = [
   ["M7",  14.580, 107.400],
   ["M7",  14.580, 118.200],
   ["M7",  14.580, 129.000],
-  ["M7",  14.580, 139.800],
   ["M7",  25.380,   0.200],
   ["M7",  25.380,  10.200],
   ["M7",  25.380,  21.000],
@@ -388,7 +362,6 @@ VSS = [
   ["M7",  25.380, 107.400],
   ["M7",  25.380, 118.200],
   ["M7",  25.380, 129.000],
-  ["M7",  25.380, 139.800],
   ["M7",  36.180,   0.200],
   ["M7",  36.180,  10.200],
   ["M7",  36.180,  21.000],
@@ -402,7 +375,6 @@ VSS = [
   ["M7",  36.180, 107.400],
   ["M7",  36.180, 118.200],
   ["M7",  36.180, 129.000],
-  ["M7",  36.180, 139.800],
   ["M7",  46.980,   0.200],
   ["M7",  46.980,  10.200],
   ["M7",  46.980,  21.000],
@@ -416,7 +388,6 @@ VSS = [
   ["M7",  46.980, 107.400],
   ["M7",  46.980, 118.200],
   ["M7",  46.980, 129.000],
-  ["M7",  46.980, 139.800],
   ["M7",  57.780,   0.200],
   ["M7",  57.780,  10.200],
   ["M7",  57.780,  21.000],
@@ -430,7 +401,6 @@ VSS = [
   ["M7",  57.780, 107.400],
   ["M7",  57.780, 118.200],
   ["M7",  57.780, 129.000],
-  ["M7",  57.780, 139.800],
   ["M7",  68.580,   0.200],
   ["M7",  68.580,  10.200],
   ["M7",  68.580,  21.000],
@@ -444,7 +414,6 @@ VSS = [
   ["M7",  68.580, 107.400],
   ["M7",  68.580, 118.200],
   ["M7",  68.580, 129.000],
-  ["M7",  68.580, 139.800],
   ["M7",  79.380,   0.200],
   ["M7",  79.380,  10.200],
   ["M7",  79.380,  21.000],
@@ -458,7 +427,6 @@ VSS = [
   ["M7",  79.380, 107.400],
   ["M7",  79.380, 118.200],
   ["M7",  79.380, 129.000],
-  ["M7",  79.380, 139.800],
   ["M7",  90.180,   0.200],
   ["M7",  90.180,  10.200],
   ["M7",  90.180,  21.000],
@@ -472,7 +440,6 @@ VSS = [
   ["M7",  90.180, 107.400],
   ["M7",  90.180, 118.200],
   ["M7",  90.180, 129.000],
-  ["M7",  90.180, 139.800],
   ["M7", 100.980,   0.200],
   ["M7", 100.980,  10.200],
   ["M7", 100.980,  21.000],
@@ -486,7 +453,6 @@ VSS = [
   ["M7", 100.980, 107.400],
   ["M7", 100.980, 118.200],
   ["M7", 100.980, 129.000],
-  ["M7", 100.980, 139.800],
   ["M7", 111.780,   0.200],
   ["M7", 111.780,  10.200],
   ["M7", 111.780,  21.000],
@@ -500,7 +466,6 @@ VSS = [
   ["M7", 111.780, 107.400],
   ["M7", 111.780, 118.200],
   ["M7", 111.780, 129.000],
-  ["M7", 111.780, 139.800],
   ["M7", 122.580,   0.200],
   ["M7", 122.580,  10.200],
   ["M7", 122.580,  21.000],
@@ -514,7 +479,6 @@ VSS = [
   ["M7", 122.580, 107.400],
   ["M7", 122.580, 118.200],
   ["M7", 122.580, 129.000],
-  ["M7", 122.580, 139.800],
   ["M7", 133.380,   0.200],
   ["M7", 133.380,  10.200],
   ["M7", 133.380,  21.000],
@@ -528,7 +492,6 @@ VSS = [
   ["M7", 133.380, 107.400],
   ["M7", 133.380, 118.200],
   ["M7", 133.380, 129.000],
-  ["M7", 133.380, 139.800],
   ["M7", 144.180,   0.200],
   ["M7", 144.180,  10.200],
   ["M7", 144.180,  21.000],
@@ -542,7 +505,6 @@ VSS = [
   ["M7", 144.180, 107.400],
   ["M7", 144.180, 118.200],
   ["M7", 144.180, 129.000],
-  ["M7", 144.180, 139.800],
   ["M7", 154.980,   0.200],
   ["M7", 154.980,  10.200],
   ["M7", 154.980,  21.000],
@@ -556,7 +518,6 @@ VSS = [
   ["M7", 154.980, 107.400],
   ["M7", 154.980, 118.200],
   ["M7", 154.980, 129.000],
-  ["M7", 154.980, 139.800],
   ["M7", 165.780,   0.200],
   ["M7", 165.780,  10.200],
   ["M7", 165.780,  21.000],
@@ -570,7 +531,6 @@ VSS = [
   ["M7", 165.780, 107.400],
   ["M7", 165.780, 118.200],
   ["M7", 165.780, 129.000],
-  ["M7", 165.780, 139.800],
   ["M7", 176.580,   0.200],
   ["M7", 176.580,  10.200],
   ["M7", 176.580,  21.000],
@@ -584,7 +544,6 @@ VSS = [
   ["M7", 176.580, 107.400],
   ["M7", 176.580, 118.200],
   ["M7", 176.580, 129.000],
-  ["M7", 176.580, 139.800],
   ["M7", 187.380,   0.200],
   ["M7", 187.380,  10.200],
   ["M7", 187.380,  21.000],
@@ -598,7 +557,6 @@ VSS = [
   ["M7", 187.380, 107.400],
   ["M7", 187.380, 118.200],
   ["M7", 187.380, 129.000],
-  ["M7", 187.380, 139.800],
   ["M7", 198.180,   0.200],
   ["M7", 198.180,  10.200],
   ["M7", 198.180,  21.000],
@@ -612,7 +570,6 @@ VSS = [
   ["M7", 198.180, 107.400],
   ["M7", 198.180, 118.200],
   ["M7", 198.180, 129.000],
-  ["M7", 198.180, 139.800],
   ["M7", 208.980,   0.200],
   ["M7", 208.980,  10.200],
   ["M7", 208.980,  21.000],
@@ -626,7 +583,6 @@ VSS = [
   ["M7", 208.980, 107.400],
   ["M7", 208.980, 118.200],
   ["M7", 208.980, 129.000],
-  ["M7", 208.980, 139.800],
   ["M7", 219.780,   0.200],
   ["M7", 219.780,  10.200],
   ["M7", 219.780,  21.000],
@@ -640,7 +596,6 @@ VSS = [
   ["M7", 219.780, 107.400],
   ["M7", 219.780, 118.200],
   ["M7", 219.780, 129.000],
-  ["M7", 219.780, 139.800],
   ["M7", 230.580,   0.200],
   ["M7", 230.580,  10.200],
   ["M7", 230.580,  21.000],
@@ -654,7 +609,6 @@ VSS = [
   ["M7", 230.580, 107.400],
   ["M7", 230.580, 118.200],
   ["M7", 230.580, 129.000],
-  ["M7", 230.580, 139.800],
   ["M7", 241.380,   0.200],
   ["M7", 241.380,  10.200],
   ["M7", 241.380,  21.000],
@@ -668,7 +622,6 @@ VSS = [
   ["M7", 241.380, 107.400],
   ["M7", 241.380, 118.200],
   ["M7", 241.380, 129.000],
-  ["M7", 241.380, 139.800],
   ["M7", 252.180,   0.200],
   ["M7", 252.180,  10.200],
   ["M7", 252.180,  21.000],
@@ -682,7 +635,6 @@ VSS = [
   ["M7", 252.180, 107.400],
   ["M7", 252.180, 118.200],
   ["M7", 252.180, 129.000],
-  ["M7", 252.180, 139.800],
   ["M7", 262.980,   0.200],
   ["M7", 262.980,  10.200],
   ["M7", 262.980,  21.000],
@@ -696,6 +648,5 @@ VSS = [
   ["M7", 262.980, 107.400],
   ["M7", 262.980, 118.200],
   ["M7", 262.980, 129.000],
-  ["M7", 262.980, 139.800],
 ]
 
