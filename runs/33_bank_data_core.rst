@@ -1,0 +1,126 @@
+.. ---------------------------------------------------------------
+.. 33_bank_data_core.rst  per-bank BIST data, shorter slice core, rail ends
+.. ---------------------------------------------------------------
+
+=====================================================================
+Run 33: Per-Bank BIST Data, a 506-Row Slice Core and Fed Rail Ends
+=====================================================================
+
+Run 33 lays both levels out again from synthesis to mend three figures
+that the 530-row slice of run 32 lost: the placed slice's utilization
+band, the slice's setup in mbist and func, and the hierarchical IR
+drop. Its rows in ``runs.csv`` are 33a onwards, and short excerpts of
+its reports are in ``33_reports.txt``. The run continued in run 32's
+build folder on the same machine; every stage from synthesis on ran
+again, since its inputs' content changed.
+
+1. What changed
+===============
+
+- ``txs_mbist``: each staging bank's write data comes from a register
+  of its own (``g_bank_data[*]``), beside the register that feeds the
+  context and token RAMs and the compare's expected bit. One register
+  (``bist_data_reg``) drove the 1,024 write-data muxes of all four banks
+  and missed mbist setup by 69.5 ps on 34 endpoints in run 32, with the
+  banks of a column 49.5 um apart. The copies carry ``keep``, since
+  synthesis merges identical flops: it keeps six (the four bank copies
+  as ``g_bank[*].u_bank_ram.mbist_data_reg``, ``bist_data_reg`` and
+  ``u_mbist.issue_expect_reg``).
+- The slice's core is 506 rows of 4,871 sites (263.034 x 136.62 um,
+  die 265.194 x 138.78 um) instead of 530. Run 32's globally placed
+  slice read 49.2% against 54% within 3 points; at this width the
+  figure goes with the inverse of the height. The top's die becomes
+  1,118.776 x 421.56 um from its floorplan script, and the bank gap
+  43.02 um.
+- The slice's M5 pairs are aligned to the row start in front of the
+  west banks' pins (1.136 um from the core's west edge, from 0.3 um),
+  and an extra pair stands where rows end beside a memory's side
+  without pins (two pairs: the token RAM's and the west banks' west
+  sides).
+- The bump and feed points were written again from the new top grid
+  (``signoff/bumps.tcl`` and ``feeds.tcl``): 522 bump points a rail,
+  312 VDD and 325 VSS feed points a slice (336 VDD before).
+
+2. The cause of the slice's IR drop
+===================================
+
+Run 32's slice IR maps and voltage files were read rail by rail. The
+drop was under 0.26% on every VDD rail beside the west banks' pins
+except two: the rail at y 97.47 um (1.432%) and the one at y 143.91 um
+(1.428%), both at x 201.96 to 206.7 um. Their rows start at the bank's
+halo (x 201.906 um), and the first M5 pair east of it stood at
+206.712 um, so each rail end there was a 4.8 um stub of M1 and M2 fed
+from one side. The grid on the two rails is the same as on their
+neighbours; the load is not. Three clock buffers
+(``clkbuf_1_1__f_u_icrc.term_clk``, ``clkbuf_1_1__f_u_icrc.state_clk``,
+``clkbuf_leaf_45_clk_core``) drew 78.1 uW on the stub at y 97.47 um,
+where the next rail up drew 3.6 uW; ``memory_clock_tap_1`` and the
+egress output clock's root buffer drew 50.2 uW at y 143.91 um. The
+other row ends beside memories read at most 0.74% (west banks' west
+side, a 2.8 um stub) and 0.44% (east banks' pin side).
+
+.. table:: Worst VDD drop by region, run 32's slice
+
+   ====================================  ===========  ==========
+   Region                                Stub (um)    Drop (%)
+   ====================================  ===========  ==========
+   West banks' pin side                  4.8          1.432
+   West banks' west side                 2.8          0.741
+   Channel east of the stubs             --           0.575
+   East banks' pin side                  1.4          0.441
+   Context RAM's pin side                4.2          0.411
+   Token RAM's pin side                  2.9          0.394
+   Scheduler                             --           0.389
+   ====================================  ===========  ==========
+
+A first mend put a pair inside every row end more than 1 um from a
+pair, six in all (commit cf3ac6c). Its global route read -280.9 ps and
+-112.7 ps of hold after the first repair round, and the probe below
+timed the write data into the banks after global route on the same
+placed database (``5_cts.odb``) with each grid in turn:
+
+.. table:: Setup after global route by grid, before repair
+
+   ==============================================  ==========  ==========
+   Grid                                            WNS (ps)    TNS (ns)
+   ==============================================  ==========  ==========
+   Run 32's (pairs from 0.3 um, no extra pairs)    -277.2      -21.6
+   A pair inside every row end (6 extra pairs)     -367.2      -32.0
+   Pairs aligned to the banks' pins, 2 extra        -247.6      -11.7
+   ==============================================  ==========  ==========
+
+The extra pairs in front of the memories' pins put via stacks on the M4
+tracks that reach the pins. The run uses the third grid (commit
+51de4e2): with the pairs aligned so that one stands just inside the
+rows in front of the west banks' pins, the east banks' row ends, 30 um
+across the channel, lie within 1 um of a pair as well, and no pair is
+added in front of any pins. The context RAM's pin-side rows now end
+5.2 um from a pair and the token RAM's 3.9 um, both regions under 0.42%
+in run 32.
+
+3. Slice
+========
+
+Synthesis took 45 s: 64,017 cells with the six macros (64,011 standard
+cells), 16,912 flops, 317 clock gates, 9,553 um2 of standard cells.
+Sign-off's lock, design, bench, coverage and mutants checks pass on the
+new RTL (coverage 100% of lines and 99.7% of branches, mutants 30 of 30
+and 18 of 20 with the same two survivors as run 32).
+
+.. table:: Slice stages, run 33 (against run 32 on the 530-row core)
+
+   ============  =======  ===========  ==========  ========  ============
+   Stage         Cells    Setup (ps)   Hold (ps)   Util (%)  Run 32 util
+   ============  =======  ===========  ==========  ========  ============
+   place         62,681   +2.3         -11.3       52.8      50.4
+   cts           69,766   +7.3         +6.6        56.5      53.9
+   global route  72,699   +10.3        +5.0        57.1      54.0
+   ============  =======  ===========  ==========  ========  ============
+
+The floorplan check reads 51.5% at global placement, PASS. Global
+route overflowed 5 gcell edges, above the south-west bank in the bank
+gap (x 183 to 191 um, y 50.2 um), on the bank's write data. Its first
+repair round ended at -280.9 ps and -112.7 ps of hold, its second at
+-41.2 and -6.3 ps and its third at +10.3 and +5.0 ps; those rounds
+added 2,933 cells (218 um2), where run 32's added 184, and took the
+slice from 56.5% to 57.1%.
