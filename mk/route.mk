@@ -89,7 +89,9 @@ TOP_DROUTE_END_ITER   ?= 0
 
 # The slice's ECO stage keeps the wires of untouched nets and runs one
 # router round from the routed database, with no electrical repair
-# (SLICE_ECO_ELECTRICAL=0; see 8_eco.tcl). The top's routes every signal net
+# (SLICE_ECO_ELECTRICAL=0; see 8_eco.tcl). Both slice ECO passes run at
+# fourteen threads, because the top's stages wait for their views and
+# nothing else runs beside them. The top's routes every signal net
 # again from its guides (ECO_REROUTE=all; see 8_eco.tcl), and runs alone, so
 # it takes twelve threads. One round from no wires left about 41,000
 # violations at the slices' spine edges (runs 24 to 26), so it runs three
@@ -98,6 +100,7 @@ TOP_DROUTE_END_ITER   ?= 0
 # of $(9) come after those of $(6) and the thread count, and so win.
 SLICE_ECO_DROUTE_END_ITER ?= 0
 SLICE_ECO_ELECTRICAL      ?= 0
+SLICE_ECO_THREADS         ?= 14
 TOP_ECO_DROUTE_END_ITER   ?= 2
 TOP_ECO_REROUTE           ?= all
 TOP_ECO_THREADS           ?= 12
@@ -109,7 +112,7 @@ $(SLICE)/reports/5_cts_clock.rpt: $(SLICE)/5_cts.odb ;
 TOP_ECO_VIEWS := $(SLICE)/views_final/txs_slice_slow.lib $(SLICE)/views_final/txs_slice_fast.lib
 
 # The slice's GDS and final views come from SLICE_FINAL_FROM (see below).
-$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL),$(SLICE_FINAL_FROM)))
+$(eval $(call route_stages,txs_slice,$(SLICE_SDC),flow/5_cts.tcl,,,SETUP_FLOOR_PS=$(SLICE_SETUP_FLOOR_PS) DROUTE_END_ITER=$(SLICE_DROUTE_END_ITER),$(ROUTE_THREADS),,DROUTE_END_ITER=$(SLICE_ECO_DROUTE_END_ITER) ECO_ELECTRICAL=$(SLICE_ECO_ELECTRICAL) THREADS=$(SLICE_ECO_THREADS),$(SLICE_FINAL_FROM)))
 $(eval $(call route_stages,txs_top,$(TOP_SDC),flow/5_cts_top.tcl,$(SLICE_VIEWS) $(SLICE)/reports/5_cts_clock.rpt,$(SLICE)/final.gds,SETUP_FLOOR_PS=$(TOP_SETUP_FLOOR_PS) OVERFLOW_LIMIT=$(TOP_OVERFLOW_LIMIT) DROUTE_END_ITER=$(TOP_DROUTE_END_ITER),$(TOP_ROUTE_THREADS),$(TOP_ECO_VIEWS),BLOCK_VIEWS=views_final DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_REROUTE=$(TOP_ECO_REROUTE) THREADS=$(TOP_ECO_THREADS),11_hold))
 
 # The top's second ECO pass runs the ECO script again on the first pass's
@@ -192,7 +195,7 @@ $(TOP)/11_hold.odb: $(TOP)/$(TOP_HOLD_FROM).odb $(TOP_ECO_VIEWS) FORCE
 # puts the polish stage back (the setting is in the Makefile, whose
 # final-view rules read it).
 SLICE_ECO2_DROUTE_END_ITER ?= 1
-SLICE_ECO2_THREADS         ?= 12
+SLICE_ECO2_THREADS         ?= 14
 SLICE_POLISH_ROUNDS        ?= 6
 SLICE_POLISH_THREADS       ?= 12
 
