@@ -124,3 +124,47 @@ repair round ended at -280.9 ps and -112.7 ps of hold, its second at
 -41.2 and -6.3 ps and its third at +10.3 and +5.0 ps; those rounds
 added 2,933 cells (218 um2), where run 32's added 184, and took the
 slice from 56.5% to 57.1%.
+
+The global route stage took 1,350 s, where run 32's took about half as
+long, because of its three repair rounds.
+
+4. Top through detailed route
+=============================
+
+The top's stages read the views of the globally routed slice. Its die
+is 1,118.776 x 421.56 um, and ``signoff/bumps.tcl`` and ``feeds.tcl``
+were run on its ``3_pdn.odb`` (section 1).
+
+.. table:: Top stages, run 33 (against run 32)
+
+   ============  =======  ===========  ==========  ========  =============
+   Stage         Cells    Setup (ps)   Hold (ps)   Util (%)  Run 32 setup
+   ============  =======  ===========  ==========  ========  =============
+   place         42,280   -26.7        -9.9        64.8      -43.4
+   cts           52,999   +21.6        +2.3        65.1      -9.6
+   global route  53,122   -19.6        +5.1        65.1      -85.4
+   route         53,122   +8.6         -24.3       65.1      +36.4
+   ============  =======  ===========  ==========  ========  =============
+
+Global route overflowed 1 gcell edge (limit 20). The detailed route ran
+its one round in 3,301 s at six threads beside the slice's route and
+left 40,159 router violations (run 32: 43,375). The top's ECO passes
+need the views of the routed slice and had not started when this
+record was written.
+
+5. Slice detailed route
+=======================
+
+Two rounds in 6,414 s at nine threads: 78,418 violations after the
+first and 30,462 after the second (run 32: 54,810 and 13,309). Setup
+reads -84.7 ps and hold -104.1 ps on the route's extraction, before the
+ECO passes (run 32: -49.0 and -7.6 ps). The setup miss is a completion
+data input (``cpl_data[736]``) whose hold buffer, inserted at global
+route, drives 37 fF of wire to ``u_staging.g_input[2].word_q[224]_reg``
+(868 ps of slew); the hold miss is ``scan_en`` into the staging
+queues' scan enables at FF.
+
+A placement of a 510-row core (4 more rows, in a copy of the tree, not
+committed) read 51.1% at global placement and 56.0% after its tree,
+against 51.5% and 56.5% at 506 rows. It was stopped at global route to
+leave the machine to the ECO passes.
