@@ -170,3 +170,11 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 32q,txs_top,128,power ir levels and record again after the slice's run (598.8 mW; IR 1.393% VSS and 1.389% VDD; levels open),58001,,,,,,10260.9,66.1,32_wake_names_core.rst
 32r,txs_top,128,drc on its own at four jobs (10139 s; 5314 markers in 15 of 18 items on 986 of 4928 windows),58001,,,,,5314,10260.9,66.1,32_wake_names_core.rst
 32s,txs_top,128,lvs failed: on its own at one job stopped by a memory guard at 80.9 GB of memory and swap after 2622 s with no output,58001,,,,,,10260.9,66.1,32_wake_names_core.rst
+33a,txs_slice,128,place (per-bank BIST data and the 506-row core of commit cf3ac6c with the grid of commit 51de4e2; synthesis 64017 cells; 51.5% at global placement),62681,2.3,0,-11.3,,,10876.2,52.8,33_bank_data_core.rst
+33b,txs_slice,128,cts,69766,7.3,0,6.6,,,12197.3,56.5,33_bank_data_core.rst
+33c,txs_slice,128,global route (three repair rounds added 2933 cells),72699,10.3,0,5.0,5,,12415.4,57.1,33_bank_data_core.rst
+33d,txs_top,128,place (slice views of 33c; die 1118.776 x 421.56 um),42280,-26.7,-185.3,-9.9,,,8268.9,64.8,33_bank_data_core.rst
+33e,txs_top,128,cts,52999,21.6,0,2.3,,,9837.0,65.1,33_bank_data_core.rst
+33f,txs_top,128,global route,53122,-19.6,-30.1,5.1,1,,9847.1,65.1,33_bank_data_core.rst
+33g,txs_top,128,route (one round in 3301 s at six threads beside the slice's route; router violations),53122,8.6,0,-24.3,,40159,9847.1,65.1,33_bank_data_core.rst
+33h,txs_slice,128,route (two rounds in 6414 s at nine threads beside the top's route; router violations),72699,-84.7,-409.9,-104.1,,30462,12415.4,57.1,33_bank_data_core.rst
