@@ -168,3 +168,39 @@ A placement of a 510-row core (4 more rows, in a copy of the tree, not
 committed) read 51.1% at global placement and 56.0% after its tree,
 against 51.5% and 56.5% at 506 rows. It was stopped at global route to
 leave the machine to the ECO passes.
+
+6. Slice ECO passes, GDS and own checks
+=======================================
+
+Both passes ran at fourteen threads (commit of the ``SLICE_ECO_THREADS``
+setting), with nothing beside them.
+
+- First ECO pass (1,752 s): the route's extraction read -161.5 ps and
+  -13.2 ps of hold. Setup repair stopped at once on RSZ-0074 ("Failed to
+  build tree from global routes for pin 'fanout_847/Y' and net
+  'fanout_847_net' ... found route to 1 pins, expected 24"), and so did
+  its run without buffering; the net is one of the 2,732 that the stage
+  renames where a net's name equals an instance's. Hold repair added 250
+  buffers (+10.0 ps). 459 cells new, resized or moved, 952 nets routed
+  again in one round (33,683 violations); then -136.9 ps and +8.9 ps on
+  the flow's timing after the round (run 32: -123.6 ps).
+- Second ECO pass (2,494 s): repair from -136.9 ps to -28.6 ps before
+  RSZ-0074 stopped it on the same net, then to -13.1 ps without
+  buffering; 8 hold buffers; 48 cells and 116 nets; two router rounds
+  (40,670 and 39,097 violations over every tile, 33,090 at the end);
+  setup -120.2 ps (TNS -1,258.1 ps) and hold +9.7 ps after routing
+  (run 32: -69.5 ps). The worst paths now start at a bank's own BIST
+  data register (``g_bank[0].u_bank_ram.mbist_data_reg``): its fanout
+  buffer drives 24 of the write-data muxes, and the mux's last NAND2
+  drives 29 fF of wire to the bank's pin (509 ps of slew, 657 ps). The
+  register sits beside its bank as intended; the muxes' output wires
+  are long.
+- GDS in 21 s, and the final views (slow, fast, typical) in about 100 s
+  each.
+- ``make utilization`` on the final database: 57.15% (73,052 cells,
+  12,445.7 um2 of cells, 111.6 um2 of taps and 7,980 um2 of macros over
+  35,935.7 um2), FAIL against 54% within 3 points by 0.15 points. The
+  first ECO pass had read 57.15% as well. The globally placed slice
+  passes (51.5%).
+- The slice's scan shift passes (8 chains, 4,356 cycles, 87 s), and the
+  reset check passes on both RTLs.
