@@ -4,19 +4,19 @@ txs_slice,bench_tx_packets_per_kcycle,333
 txs_slice,bench_tx_words_per_kcycle,1000
 txs_slice,bench_window_from_ns,2178
 txs_slice,bench_window_to_ns,8851
-txs_slice,cell_area_um2,12235.7
-txs_slice,core_area_um2,37640.2
-txs_slice,die_area_um2,38522.1
+txs_slice,cell_area_um2,12445.7
+txs_slice,core_area_um2,35935.7
+txs_slice,die_area_um2,36803.6
 txs_slice,excepted_endpoints,7805
 txs_slice,exceptions,15
-txs_slice,hold_slack_ns,0.009657
+txs_slice,hold_slack_ns,0.009128
 txs_slice,max_delays_ns,1.111
 txs_slice,period_ns,1.111
-txs_slice,power_mw,65.3101
-txs_slice,setup_slack_ns,-0.069504
-txs_slice,synth_cells,63954
-txs_slice,timed_endpoints,124381
-txs_slice,wire_length_um,798916
+txs_slice,power_mw,68.0346
+txs_slice,setup_slack_ns,-0.120152
+txs_slice,synth_cells,64011
+txs_slice,timed_endpoints,124416
+txs_slice,wire_length_um,842026
 txs_top,bench_cycles,8593
 txs_top,bench_tx_words_per_kcycle,4051
 txs_top,bench_window_from_ns,6207
