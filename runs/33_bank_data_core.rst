@@ -172,8 +172,8 @@ leave the machine to the ECO passes.
 6. Slice ECO passes, GDS and own checks
 =======================================
 
-Both passes ran at fourteen threads (commit of the ``SLICE_ECO_THREADS``
-setting), with nothing beside them.
+Both passes ran at fourteen threads (``SLICE_ECO_THREADS``, commit
+60e4ead), with nothing beside them.
 
 - First ECO pass (1,752 s): the route's extraction read -161.5 ps and
   -13.2 ps of hold. Setup repair stopped at once on RSZ-0074 ("Failed to
@@ -204,3 +204,66 @@ setting), with nothing beside them.
   passes (51.5%).
 - The slice's scan shift passes (8 chains, 4,356 cycles, 87 s), and the
   reset check passes on both RTLs.
+
+7. Slice sign-off
+=================
+
+The five RTL checks had passed on these sources before the layout (its
+own ``--out``, three jobs): lock, design, bench, coverage and mutants.
+The layout checks then ran in one run (``--only`` every other check,
+``--record``, twelve jobs, 1,350 s from 06:30, with nothing beside it):
+
+- Pass: placement, size, structure, grid, equiv, crossings, parasitics,
+  corners, macros, gatesim (24 items), power (68.03 mW), rtl (7 of 7),
+  exceptions, constrained and sdc.
+- Open on their rows: ir (VDD 0.780% at ``hold5448``, 165.4, 18.6 um;
+  VSS 0.626% at ``_079279_``, 203.1, 136.6 um; run 32: 1.432% and
+  1.202%), slack (mbist -120.2 ps on 43 endpoints, func -11.3 ps on 11;
+  hold +9.1 ps at FF), routing (29 of 32 items: 34,639 markers in 28
+  rule items and 9,693 shorts), drc (1,946 markers in 13 of 16 items on
+  76 of 378 windows), lvs (923 shorts), clocks (slew 105.0 ps at TT on
+  5 pins; port skew 213.5 ps at SS on 295 of 1,783 port registers) and
+  electrical (1,395 slew pins at SS, 25 over capacitance, 33 completion
+  data inputs with no buffer).
+- goals failed because the run measured no bench figure; ``--only
+  bench,goals`` in its own ``--out`` passed it (1,000 words and 333
+  packets a kilocycle).
+
+.. table:: Slice sign-off, run 33 against run 32
+
+   ==========================  ====================  ====================
+   Figure                      Run 32 (530 rows)     Run 33 (506 rows)
+   ==========================  ====================  ====================
+   IR drop, VDD / VSS          1.432% / 1.202%       0.780% / 0.626%
+   Setup, mbist / func         -69.5 / -0.3 ps       -120.2 / -11.3 ps
+   Hold at FF                  +9.7 ps               +9.1 ps
+   Router violations           16,808                33,090
+   Routing markers             14,272                34,639
+   Power                       65.31 mW              68.03 mW
+   Utilization, routed         54.02%                57.15%
+   ==========================  ====================  ====================
+
+8. Checks across the hierarchy
+==============================
+
+- ``make hier-ir HIER_TOP_IR=build/signoff/txs_top_power/ir``: PASS at
+  1.873% on VDD at slice 3 (1.093% + 0.780%) and 1.374% on VSS at
+  slice 0. The top's part is run 32's, on 530-row slices at 65.31 mW, so
+  the figure is an estimate until the top is laid out on this slice.
+- ``make slvt-share``: 3.99% of the slice's 73,052 cells, 4.15% of run
+  32's top and 4.01% of the chip, PASS.
+- The reset check passes on run 33's slice netlist.
+- Flat timing, clock figures and the top's scan shift need the top on
+  this slice and were not run.
+
+9. What is left
+===============
+
+- The top's ECO passes, hold stage, GDS and sign-off on run 33's slice
+  views, and the checks across the hierarchy on both final layouts.
+- The slice's mbist and func setup, which the per-bank registers did not
+  mend on the shorter core: the write-data muxes' output wires are long,
+  and both ECO passes lost their buffering to RSZ-0074 on one net.
+- The routed utilization, 0.15 points over the band; a core of 509 or
+  510 rows, or a global route that adds fewer cells, would hold both
+  figures in the band, with the placed slice near 51%.

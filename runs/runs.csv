@@ -180,3 +180,4 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 33h,txs_slice,128,route (two rounds in 6414 s at nine threads beside the top's route; router violations),72699,-84.7,-409.9,-104.1,,30462,12415.4,57.1,33_bank_data_core.rst
 33i,txs_slice,128,first ECO pass at fourteen threads (setup repair stopped on RSZ-0074 at fanout_847_net; 250 hold buffers; 459 cells and 952 nets; one router round in 1752 s; flow timing after the round),73043,-136.9,-4183.9,8.9,,33683,12444.0,57.1,33_bank_data_core.rst
 33j,txs_slice,128,second ECO pass at fourteen threads (repair to -13.1 ps on the first pass's extraction before RSZ-0074 stopped it; 48 cells and 116 nets; two router rounds; 2494 s; flow timing after routing; worst is a bank's own BIST data register into its write data),73052,-120.2,-1258.1,9.7,,33090,12445.7,57.1,33_bank_data_core.rst
+33k,txs_slice,128,sign-off of the second ECO pass (33j) as the final database: layout checks in one run at twelve jobs and RTL checks in another (routing markers; setup is mbist's; func -11.3 ps; IR 0.780% VDD),73052,-120.2,-1246.0,9.1,,34639,12445.7,57.1,33_bank_data_core.rst

@@ -17,35 +17,43 @@ gds-images`), drawn from the GDS with the metals alone: eight slices in
 two rows (the south row mirrored) around the spine, the slices' M6
 wiring in orange, the M8 and M9 grid drawn hollow, and the voltage and
 temperature monitor's keep-out at the centre. Run 32 built both levels
-from the sources of commit e305834, the current design, with the flow
-of commit 4e64078. The routed
-slice is in `doc/images/txs_slice_gds.png`, and the placed slice and
-top in `doc/images/txs_slice_place.png` and
-`doc/images/txs_top_place.png` (`make images`), all of run 32.
+from the sources of commit e305834 with the flow of commit 4e64078, on
+a slice core of 530 rows. The routed slice in
+`doc/images/txs_slice_gds.png` and the placed slice and top in
+`doc/images/txs_slice_place.png` and `doc/images/txs_top_place.png`
+(`make images`) are run 33's, on the current sources.
 
 ## Status
 
-The design is not signed off. Both levels' last sign-offs are run 32's
-(`runs/32_wake_names_core.rst`: the sources of commit e305834, the
-current design, through the flow of commit 4e64078, which lowered the
-top's route floor; the top on the slice of the same run). The slice's run
-of every check reads SIGNOFF OPEN: 21 checks pass and the seven that
-fail are each on a row of `signoff/pending`. The top's run of every
-check but lvs and drc reads SIGNOFF PARTIAL: 22 checks pass and five
-fail on their rows; its drc and lvs ran on their own (below). Every
-figure below is run 32's unless another run is named.
+The design is not signed off. The current sources differ from run 32's
+in three ways, which run 33 built (`runs/33_bank_data_core.rst`; the
+sources of commit 51de4e2 and the flow of commit 60e4ead): each staging
+bank takes its MBIST write data from a register of its own, placed
+beside it; the slice's core is 506 rows high (265.194 x 138.78 um die)
+instead of 530; and the M5 straps of the slice grid are aligned so that
+rails ending in front of the west banks' pins are fed at both ends, with
+an extra pair beside each memory's side without pins. The slice of run
+33 was laid out to GDS and signed off: the layout checks in one run and
+the five RTL checks (lock, design, bench, coverage, mutants) in a run of
+their own on the same sources. 20 checks pass in those two runs and
+goals passes with bench in a third, and routing, ir, drc, lvs, slack, clocks and electrical
+are open on their rows of `signoff/pending`. The top of run 33 was
+placed and routed on the new slice (setup +8.6 ps, hold -24.3 ps,
+40,159 router violations after its one round); its ECO passes, GDS and
+sign-off have not run. The top's figures below are therefore run 32's,
+on the 530-row slice, and the slice's are run 33's unless run 32 is
+named.
 
-Run 32 built the sources of commit e305834. The current sources change
-three things, which run 33 builds at both levels
-(`runs/33_bank_data_core.rst`): each staging bank takes its MBIST write
-data from a register of its own, placed beside it; the slice's core is
-506 rows high (265.194 x 138.78 um die) instead of 530, so that both the
-globally placed and the routed slice stand in the utilization band; and
-the slice grid adds a pair of M5 straps wherever rails end beside a
-memory more than 1 um from the regular straps. Until run 33 reports,
-the figures below are run 32's, on the 530-row slice. The top's die
-follows from its floorplan script, and the specification and the
-integration notes give its die, bump, pin and monitor figures.
+Run 33 mended the slice's IR drop (0.780% on VDD and 0.626% on VSS,
+from 1.432% and 1.202%) and put the globally placed slice back in the
+utilization band (51.5%). It did not mend the slice's setup: mbist
+misses by 120.2 ps and func by 11.3 ps (run 32: 69.5 and 0.3 ps), and
+the routed slice reads 57.15% utilization, 0.15 points over the band.
+The shorter core left the banks' write data less room: the detailed
+route ended with 30,462 router violations where run 32's had 13,309.
+The top's die follows from its floorplan script (1,118.776 x 421.56
+um), and the specification and the integration notes give its die,
+bump, pin and monitor figures.
 
 Closed:
 
@@ -60,8 +68,9 @@ Closed:
   changed for the benches' `starve` test (commit e556364: a throttled
   queue pair waits for the tick at which its refill covers the
   shortfall, and an unlimited queue pair beside 127 throttled ones sends
-  1,000 words per kcycle), and its wake ticks were renamed for the rtl
-  check (commit e305834).
+  1,000 words per kcycle), its wake ticks were renamed for the rtl
+  check (commit e305834), and each staging bank got its own MBIST data
+  register for the mbist setup miss (commit cf3ac6c).
 - Both benches pass every run, in CI and at sign-off. The slice passes
   its coverage (100% of lines, 99.7% of branches) and its mutants
   (30 of 30, 18 of 20), the top its coverage (99.6% and 99.0%) and
@@ -71,14 +80,17 @@ Closed:
   since a commit is taken within 26 core cycles and the next one arrives
   at least 28 later.
 - Both levels placed, routed and streamed to GDS with all 48 SRAMs: the
-  slice from its second ECO pass, the top after its two ECO passes and
-  the threshold-voltage hold stage.
-- Slice sign-off (every check): 21 checks pass, lock, placement, size,
-  structure, design, grid, equiv, crossings, power, parasitics, corners,
-  coverage, macros, bench, rtl, gatesim (every bench run, MBIST
-  included, on the final netlist), mutants, exceptions, constrained, sdc
-  and goals. Hold holds in every mode (+9.7 ps at FF).
-- Top sign-off (every check but lvs and drc): 22 checks pass, lock,
+  slice of run 33 from its second ECO pass, the top of run 32 (on the
+  530-row slice) after its two ECO passes and the threshold-voltage hold
+  stage.
+- Slice sign-off (run 33): 21 checks pass, lock, design, bench,
+  coverage and mutants in a run of the RTL checks, placement, size,
+  structure, grid, equiv, crossings, parasitics, corners, macros,
+  gatesim (every bench run, MBIST included, on the final netlist),
+  power (68.03 mW), rtl, exceptions, constrained and sdc in a run of the
+  layout checks, and goals in a run with bench. Hold holds in every mode
+  (+9.1 ps at FF).
+- Top sign-off (run 32, every check but lvs and drc): 22 checks pass, lock,
   size, structure, equiv, design, bench, coverage, rtl, gatesim,
   placement, power, parasitics, corners, grid, macros, ir, mutants,
   clocks, constrained, exceptions, sdc and goals. Hold holds in every
@@ -90,17 +102,18 @@ Closed:
   read them while the slice's run was still going, without the slices'
   power (76.35 mW, 1.271%). Clock slew is 48.4 ps at TT against 60 ps,
   and only the reset bound misses setup (below).
-- Own checks on the final layouts: utilization 54.02% in the slice; the
-  scan shift of the slice (8 chains, 4,356 cycles) and of the top
-  (9 chains, 36,156 cycles, every slice's chains inside); the reset
-  check on both RTLs and both final netlists; the SLVT share (4.33% of
-  the slice's cells, 4.15% of the top's and 4.32% of the chip's). The
-  maps `doc/images/txs_slice_ir_VDD.png`, `txs_slice_ir_VSS.png`,
-  `txs_top_ir_VDD.png` and `txs_top_ir_VSS.png` are drawn from the
-  sign-off runs' `ir/` folders, the top's from its second run of power
-  and ir (`make ir-maps TOP_IR=build/signoff/txs_top_power/ir`): blue is no drop, red
-  the limit and magenta over it; the bar below each map runs from no
-  drop to the limit, then over it.
+- Own checks on the final layouts: the scan shift of run 33's slice
+  (8 chains, 4,356 cycles) and of run 32's top (9 chains, 36,156
+  cycles, every slice's chains inside); the reset check on both RTLs
+  (run 33), on run 33's slice netlist and on run 32's top netlist; the
+  SLVT share (3.99% of run 33's slice cells, 4.15% of run 32's top and
+  4.01% of the chip that they make). The maps
+  `doc/images/txs_slice_ir_VDD.png` and `txs_slice_ir_VSS.png` are
+  drawn from run 33's slice sign-off, and `txs_top_ir_VDD.png` and
+  `txs_top_ir_VSS.png` from run 32's second run of the top's power and
+  ir (`make ir-maps TOP_IR=build/signoff/txs_top_power/ir`): blue is
+  no drop, red the limit and magenta over it; the bar below each map
+  runs from no drop to the limit, then over it.
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, the
@@ -113,6 +126,11 @@ Closed:
 
 Open (each miss is also a row of `signoff/pending`):
 
+- The top on the 506-row slice: run 33's top ends at its detailed
+  route. Its ECO passes, hold stage, GDS and sign-off, and the checks
+  across the hierarchy that read it (flat timing, clock figures, the
+  top's scan shift and reset check, hierarchical IR), still stand on
+  run 32's top, whose slices are 530 rows high.
 - Reset bound at the top: `egress3_tvalid` misses the one-cycle bound
   from `rst_core_n` by 519.9 ps at SS in func and mbist (552.9 ps in
   shift). The pin reaches slice 3's reset pin after 700 ps through a
@@ -131,14 +149,24 @@ Open (each miss is also a row of `signoff/pending`):
   changes near the clock edge is not covered by the reset scheme, so no
   crossing entry names it; the arbiter's clock gates need a synchronized
   copy of that enable or a register before them.
-- Slice setup: func misses by 0.3 ps on one endpoint
-  (`u_staging.queue_valid[3]_reg` into `u_fetch.table_read[6]_reg`), and
-  mbist by 69.5 ps on 34 endpoints, all from `bist_data_reg`, the one
-  MBIST data flop that feeds the write data of all four banks, whose
-  columns stand 49.5 um apart.
-- Routing: sign-off's checker reads 14,272 markers in the slice (its
-  second ECO pass's router left 16,808 violations) and 17,735 at the
-  top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
+- Slice setup: mbist misses by 120.2 ps on 43 endpoints. They start at
+  each bank's own BIST data register, which stands beside its bank, but
+  the write-data muxes' last gates drive up to 29 fF of wire to the bank
+  pins (509 ps of slew). Func misses by 11.3 ps on 11 endpoints
+  (`u_aligner.rotate_shift[0]_reg` into `u_icrc.term_q[53]_reg`). Both
+  ECO passes stopped their setup repair on RSZ-0074 at one net whose
+  global route reaches 1 of its 24 pins (`fanout_847_net`), and went on
+  without buffering.
+- Slice utilization: the routed slice reads 57.15% (`make
+  utilization`) against 54% within 3 points; the globally placed slice
+  passes at 51.5%. Global route's three repair rounds added 2,933 cells
+  (56.5% after the tree, 57.1% after global route). A 510-row core
+  placed in a copy of the tree read 51.1% at global placement and 56.0%
+  after its tree.
+- Routing: sign-off's checker reads 34,639 markers and 9,693 shorts in
+  run 33's slice (its second ECO pass's router left 33,090 violations),
+  most beside the west banks' pins and in the bank gap, and 17,735
+  markers in run 32's top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
   open). The slice's router ends its route stage after two rounds, its
   first ECO pass after one and its second after two; the top's route
   runs one round, its first ECO pass routes every signal net again in
@@ -146,35 +174,42 @@ Open (each miss is also a row of `signoff/pending`):
   of the markers lie in the bands y 160 to 180 um and 250 to 280 um,
   along the slices' spine edges, where each slice has 1,313 M5 pins in
   155 um.
-- DRC: the slice's deck ran 81 of its 405 windows and found 692 markers
-  in 10 of 13 rule items (M4 spacing and bends, most beside the east
-  banks). The top's deck, run on its own (four jobs, 10,139 s), ran 986
+- DRC: the slice's deck ran 76 of its 378 windows and found 1,946
+  markers in 13 of 16 items (M4 spacing and bends above all, most at
+  x 196 to 207 um beside the west banks' pins). Run 32's top deck, run on its own (four jobs, 10,139 s), ran 986
   of the die's 4,928 windows and found 5,314 markers in 15 of 18 items
   (M4 spacing and bends above all), 3,741 of them along the slices'
   spine edges.
-- LVS: the slice's lvs traces 799 shorts. The top's lvs has no result
+- LVS: the slice's lvs traces 923 shorts. The top's lvs has no result
   on this machine (the row begins 'tool:'): run on its own (one job,
   beside the top's drc), it grew to 41.6 GB resident and 80.9 GB of
   memory and swap in use, printing nothing, and was stopped by a memory
   guard after 2,622 s; earlier tries stopped likewise. The routing
   check stands in for connectivity (no net open, 4,464 shorts); the
   command itself was not changed or worked round.
-- Electrical: 1,024 slice pins over the slew limit at SS (worst
-  0.753 ns against 0.32 ns) and 4 over capacitance; 2 top pins over the
+- Electrical: 1,395 slice pins over the slew limit at SS (worst
+  0.871 ns against 0.32 ns), 25 over capacitance, and 33 completion-data
+  inputs that reach logic with no buffer; 2 of run 32's top pins over the
   slew limit (`cpl_column_data[3827]_reg/D`, 342.1 ps against 320 ps).
   The ECO passes repair timing only in the slice, since electrical
   repair first cost the slice far more setup than it mended (run 26's
   record).
-- Slice clocks: clock slew 81.5 ps at TT against 60 ps on 21 of 16,907
-  clock pins (`u_fetch.g_table[57].entry_q[25]_reg/CLK`).
-- Slice IR drop: 1.432% on VDD and 1.202% on VSS against the slice's
-  0.5% share.
-- Hierarchical IR drop (`make hier-ir`): the top's drop at each slice
-  plus the slice's own reaches 2.525% on VDD at slice 3 (1.093% +
-  1.432%) against 2.4%, and 2.478 to 2.510% at slices 0 to 2; VSS is
-  1.950% at most.
+- Slice clocks: clock slew 105.0 ps at TT against 60 ps on 5 of 16,912
+  clock pins (`u_staging.g_queue[3].data_q[49]_reg/CLK`), and port skew
+  213.5 ps at SS against 55.6 ps on 295 of 1,783 port registers (the
+  completion-data registers `u_staging.g_input[2].word_q[*]` clocked up
+  to 535 ps against a mean of 321.5 ps).
+- Slice IR drop: 0.780% on VDD (a hold buffer at 165.4, 18.6 um, west
+  of the south-west bank) and 0.626% on VSS against the slice's 0.5%
+  share. Run 32's 1.432% sat on 4.8 um rail ends in front of the west
+  banks' pins, which the aligned M5 pairs now feed.
+- Hierarchical IR drop (`make hier-ir`): 1.873% on VDD at slice 3
+  (1.093% + 0.780%) and 1.374% on VSS, against 2.4%. The check passes,
+  but only as an estimate, because the top's part comes from run 32's
+  top on the 530-row slice.
 - Levels: the top's sign-off needs the slice's SIGNOFF PASS.
-- Flat timing across the hierarchy (`make flat-timing`): setup -543.2 ps
+- Flat timing across the hierarchy (`make flat-timing`, run 32's
+  layouts): setup -543.2 ps
   at SS in func and mbist on the reset bound above. Hold misses by
   10.7 ps at FF and 6.5 ps at SS out of slice 5 into the configuration
   decoder's credit pipe, where the top's sign-off, which times the
@@ -182,7 +217,8 @@ Open (each miss is also a row of `signoff/pending`):
   bounds the slices' reset pins (`u_slice*/rst_core_n`), which are no
   endpoints in a flat netlist, and the check fails on the eight warnings
   that this gives.
-- Clock figures, flat at SS (`make clock-figures`): the slice pins are
+- Clock figures, flat at SS on run 32's layouts (`make
+  clock-figures`): the slice pins are
   338.6 to 380.1 ps after `clk_core` against 300 ps; the slices' flops
   are 245.9 to 349.5 ps after their pin against 270 ps, with 102.7 ps
   of skew against 80 ps; the latest flop is 756.6 ps after the port
@@ -201,9 +237,9 @@ Open (each miss is also a row of `signoff/pending`):
   drain into column 1), a bank write on a read of a word that is never
   read again, and an MBIST last-address case masked by the column's
   other slice.
-- Size: the slice has 2.5 times its planned 26,000 cells (63,960 after
-  synthesis, 69,911 in its final database), and the die is
-  1,118.8 x 434.5 um against the planned 986 x 376 um.
+- Size: the slice has 2.5 times its planned 26,000 cells (64,017 after
+  synthesis, 73,052 in its final database), and the die is
+  1,118.8 x 421.6 um against the planned 986 x 376 um.
 - A message of a queue pair has one configured length (fixed-size
   message slots); variable-length messages would need a send-queue entry
   fetch.
@@ -217,28 +253,29 @@ which neither level's chain reads (`SLICE_FINAL_FROM`, `TOP_HOLD_FROM`).
 ## Targets and results
 
 The requirements' targets and the measured results of the last
-sign-offs (run 32 at both levels, the sources of commit e305834
-through the flow of commit 4e64078) are
-compared in the following table. Timing figures are at SS at sign-off
+sign-offs are compared in the following table: the slice's of run 33
+(the sources of commit 51de4e2 through the flow of commit 60e4ead), and
+the top's of run 32 (the sources of commit e305834 through the flow of
+commit 4e64078, with 530-row slices). Timing figures are at SS at sign-off
 unless another corner is named, with the typical-only SRAM models, so
 they are estimates.
 
-| Target | Limit | Measured (run 32) |
+| Target | Limit | Measured (slice run 33, top run 32) |
 |---|---|---|
 | Slice throughput, power virus | 1,000 words per kilocycle | 1,000 (slice bench `test=workload`) |
 | Slice short-packet rate | 333 packets per kilocycle | 333 (slice bench `test=short`) |
 | Top throughput, power virus | 3,472 words per kilocycle | 4,051 (top bench `test=workload`) |
-| Slice cells | 26,000 planned (sign-off limit 52,000) | 63,960 after synthesis, 69,911 in the final database |
+| Slice cells | 26,000 planned (sign-off limit 52,000) | 64,017 after synthesis, 73,052 in the final database |
 | Top's own cells | 15,000 planned (sign-off limit 30,000) | 21,011 after synthesis, 58,001 in the final database |
-| Slice utilization | 54% within 3 points | 54.02% in the final database (`make utilization`) |
-| Slice setup and hold | met in every mode | func setup -0.3 ps, mbist setup -69.5 ps, hold +9.7 ps at FF |
+| Slice utilization | 54% within 3 points | 51.5% at global placement (CI's floorplan check), 57.15% in the final database (`make utilization`) |
+| Slice setup and hold | met in every mode | func setup -11.3 ps, mbist setup -120.2 ps, hold +9.1 ps at FF |
 | Top setup and hold | met in every mode | setup -519.9 ps in func and mbist and -552.9 ps in shift (the reset bound), hold +4.4 ps at FF |
-| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | at virus power: slice 1.432% (VDD) against 0.5%; top 1.393% (VSS) against 1.9%; hierarchy 2.525% (VDD, slice 3) against 2.4% (`make hier-ir`) |
-| Clock skew | 80 ps in a slice, 100 ps across | 102.7 ps in a slice and 172.0 ps across, flat (`make clock-figures`) |
-| Clock insertion delay | 595 ps (270 ps inside a slice) | 756.6 ps to the latest flop, slice flops up to 349.5 ps after their pin, flat |
-| Slice power at the workload | about 57 mW planned | 65.31 mW |
-| Chip power at the workload | about 530 mW planned | 598.8 mW (the top with each slice at 65.31 mW) |
-| SLVT share | 35% of cells | 4.33% slice, 4.15% top, 4.32% chip (`make slvt-share`) |
+| Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | at virus power: slice 0.780% (VDD) against 0.5%; top 1.393% (VSS) against 1.9%; hierarchy 1.873% (VDD, slice 3) against 2.4% (`make hier-ir`, an estimate: run 32's top with run 33's slice) |
+| Clock skew | 80 ps in a slice, 100 ps across | 102.7 ps in a slice and 172.0 ps across, flat on run 32's layouts (`make clock-figures`) |
+| Clock insertion delay | 595 ps (270 ps inside a slice) | 756.6 ps to the latest flop, slice flops up to 349.5 ps after their pin, flat on run 32's layouts |
+| Slice power at the workload | about 57 mW planned | 68.03 mW (run 33) |
+| Chip power at the workload | about 530 mW planned | 598.8 mW (run 32's top with each slice at run 32's 65.31 mW) |
+| SLVT share | 35% of cells | 3.99% slice, 4.15% top, 4.01% chip (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 |
 | Top mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | slice 100% and 99.7%, top 99.6% and 99.0% |
