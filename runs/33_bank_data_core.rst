@@ -74,10 +74,10 @@ side, a 2.8 um stub) and 0.44% (east banks' pin side).
    ====================================  ===========  ==========
 
 A first mend put a pair inside every row end more than 1 um from a
-pair, six in all (commit cf3ac6c). Its global route read -280.9 ps and
--112.7 ps of hold after the first repair round, and the probe below
-timed the write data into the banks after global route on the same
-placed database (``5_cts.odb``) with each grid in turn:
+pair, six in all (commit cf3ac6c). Its global route read -267.0 ps and
+-101.8 ps of hold after the first repair round, and the stage was
+stopped there. The probe below then timed the write data into the
+banks after global route on the same placed database (``5_cts.odb``) with each grid in turn:
 
 .. table:: Setup after global route by grid, before repair
 

@@ -181,3 +181,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 33i,txs_slice,128,first ECO pass at fourteen threads (setup repair stopped on RSZ-0074 at fanout_847_net; 250 hold buffers; 459 cells and 952 nets; one router round in 1752 s; flow timing after the round),73043,-136.9,-4183.9,8.9,,33683,12444.0,57.1,33_bank_data_core.rst
 33j,txs_slice,128,second ECO pass at fourteen threads (repair to -13.1 ps on the first pass's extraction before RSZ-0074 stopped it; 48 cells and 116 nets; two router rounds; 2494 s; flow timing after routing; worst is a bank's own BIST data register into its write data),73052,-120.2,-1258.1,9.7,,33090,12445.7,57.1,33_bank_data_core.rst
 33k,txs_slice,128,sign-off of the second ECO pass (33j) as the final database: layout checks in one run at twelve jobs and RTL checks in another (routing markers; setup is mbist's; func -11.3 ps; IR 0.780% VDD),73052,-120.2,-1246.0,9.1,,34639,12445.7,57.1,33_bank_data_core.rst
+33l,txs_slice,128,global route stopped after its first repair round (first grid of commit cf3ac6c with six strap pairs at row ends; flow timing after the round),,-267.0,,-101.8,,,,,33_bank_data_core.rst
+33m,txs_slice,128,grid probe on 33b's database: global route with run 32's grid / six pairs / aligned pairs (setup before repair -277.2 / -367.2 / -247.6 ps; TNS -21.6 / -32.0 / -11.7 ns),69766,-247.6,-11675.2,,,,12197.3,56.5,33_bank_data_core.rst
+33n,txs_slice,128,510-row core in a scratch copy (not committed): place 52.3% and cts 56.0% (51.1% at global placement); stopped before global route,69604,20.3,0,4.7,,,,56.0,33_bank_data_core.rst
