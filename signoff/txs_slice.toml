@@ -178,3 +178,14 @@ reason = "the rate update's slice number (bits 10:8) is decoded by the top, and 
 what   = "unread_input"
 names  = ["cpl_last"]
 reason = "a segment is complete once its last staging line is no longer waiting for a beat, so the slice never reads the last-beat flag"
+
+# ================================================================
+# Planted faults
+# ================================================================
+
+# A ring base that is not 2 MB aligned, read from the wrong pages: the
+# benches give ring bases with low page bits set and check every read
+# request's address.
+[[fault]]
+patch = "tests/faults/ring_base_low_bit.patch"
+fails = "bench"

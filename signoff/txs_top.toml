@@ -179,3 +179,14 @@ names  = ["host_rate_data[14]", "host_rate_data[15]", "host_rate_data[29]", "hos
           "host_rate_data[59]", "host_rate_data[60]", "host_rate_data[61]", "host_rate_data[62]",
           "host_rate_data[63]"]
 reason = "reserved rate-update bits, which the top clears before the broadcast"
+
+# ================================================================
+# Planted faults
+# ================================================================
+
+# A ring base that is not 2 MB aligned, read from the wrong pages: the
+# benches give ring bases with low page bits set and check every read
+# request's address.
+[[fault]]
+patch = "tests/faults/ring_base_low_bit.patch"
+fails = "bench"

@@ -402,6 +402,25 @@ package txs_bench_pkg;
   // Destination table entries that the benches use
   int dest_entries = 16;
 
+  // Ring base pages below the 4 GB of an epoch. The slice adds the ring
+  // offset to the base in three parts (base pages 8:0, 17:9 and 35:18), so
+  // the low pages vary with the queue pair and epoch, and every fourth
+  // queue pair's base sits just below a 2 MB or a 1 GB boundary, where a
+  // slot past the first carries into the next part. Bits 19:18 stay clear,
+  // so a ring of up to 1 GB never carries into the epoch's bits.
+  function automatic logic [19:0] ring_base_pages(int slice, int qp, int epoch);
+    logic [8:0] low;
+    logic [8:0] middle;
+    low    = 9'((qp * 37 + epoch * 101 + slice * 13) % 512);
+    middle = 9'((qp * 11 + epoch * 59 + slice * 7) % 512);
+    case (qp % 4)
+      0:       return 20'h00000;
+      1:       return {2'b00, middle, low};
+      2:       return {2'b00, middle, 9'h1FF};
+      default: return {2'b00, 9'h1FF, 9'h1FF - 9'(epoch)};
+    endcase
+  endfunction
+
   // Every slice, queue pair and epoch gets its own 4 GB of host addresses and PSN range
   function automatic qp_context_t make_context(txs_scoreboard scoreboard, int slice, int qp,
                                                int msg_len, int slot_log2, int sq_log2, int pmtu,
@@ -409,7 +428,7 @@ package txs_bench_pkg;
     qp_context_t state;
     int          epoch;
     epoch            = scoreboard.epoch_count[qp] % 16;
-    state.sq_base    = {4'(slice), 8'(qp), 4'(epoch), 20'h00000};
+    state.sq_base    = {4'(slice), 8'(qp), 4'(epoch), ring_base_pages(slice, qp, epoch)};
     state.ci         = 16'(ci);
     state.sq_log2    = 4'(sq_log2);
     state.slot_log2  = 4'(slot_log2);
