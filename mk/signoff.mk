@@ -22,4 +22,4 @@ signoff-slice: $(SLICE)/final.gds
 signoff-top: $(TOP)/final.gds $(SLICE_FINAL_VIEWS) | signoff-slice
 	signoff run signoff/txs_top.toml --out $(SIGNOFF_OUT)/txs_top -j $(SIGNOFF_JOBS)
 
-own-checks: scan-shift-slice scan-shift-top reset-x flat-timing clock-figures slvt-share utilization hier-ir
+own-checks: scan-shift-slice scan-shift-top reset-x flat-timing clock-figures slvt-share utilization hier-ir drc-spacing

@@ -180,8 +180,15 @@ names  = ["cpl_last"]
 reason = "a segment is complete once its last staging line is no longer waiting for a beat, so the slice never reads the last-beat flag"
 
 # ================================================================
-# Planted faults
+# Own deck and planted faults
 # ================================================================
+
+# The kit's deck, which drc runs on sampled windows, measures no gap between
+# a wire's end and another wire on M1 to M3, and no gap between M4 to M9
+# edges that do not face each other: this deck measures each metal's least
+# spacing at every edge over the whole GDS (tests/drc/spacing.drc).
+[decks]
+own = ["tests/drc/spacing.drc"]
 
 # A ring base that is not 2 MB aligned, read from the wrong pages: the
 # benches give ring bases with low page bits set and check every read

@@ -181,8 +181,15 @@ names  = ["host_rate_data[14]", "host_rate_data[15]", "host_rate_data[29]", "hos
 reason = "reserved rate-update bits, which the top clears before the broadcast"
 
 # ================================================================
-# Planted faults
+# Own deck and planted faults
 # ================================================================
+
+# The kit's deck, which drc runs on sampled windows, measures no gap between
+# a wire's end and another wire on M1 to M3, and no gap between M4 to M9
+# edges that do not face each other: this deck measures each metal's least
+# spacing at every edge over the whole GDS (tests/drc/spacing.drc).
+[decks]
+own = ["tests/drc/spacing.drc"]
 
 # A ring base that is not 2 MB aligned, read from the wrong pages: the
 # benches give ring bases with low page bits set and check every read
