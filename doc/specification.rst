@@ -1023,13 +1023,20 @@ prints ``FIGURE tx_packets_per_kcycle``, and no other run prints it. Both
 count over a steady window of a multiple of 3,000 cycles, so one word a cycle
 gives 1,000 and one packet every three cycles gives 333. The top bench's
 workload is the full virus and prints ``FIGURE tx_words_per_kcycle`` for all
-eight slices together.
+eight slices together. Both benches check the address and length of every
+read request. Their send-queue bases are 4 KB aligned but not 2 MB aligned:
+the low base pages vary with the queue pair and epoch, one queue pair in
+four has its base just below a 2 MB boundary and one in four just below a
+1 GB boundary, so that the address add of section 3.4 carries out of base pages 8:0 and 17:9, where
+the slice splits it.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/txs_slice.toml``
 and ``signoff/txs_top.toml``. The project's own scripts cover scan shift
 through every chain, a four-state reset simulation, flat timing across the
 hierarchy, utilization, clock skew and insertion across the hierarchy, the
-SLVT share (at most 35% of cells) and hierarchical IR drop.
+SLVT share (at most 35% of cells), hierarchical IR drop and each metal's
+least spacing at every edge over the whole GDS, which sign-off also runs as
+an own deck.
 
 14. Limitations
 ===============

@@ -404,10 +404,11 @@ package txs_bench_pkg;
 
   // Ring base pages below the 4 GB of an epoch. The slice adds the ring
   // offset to the base in three parts (base pages 8:0, 17:9 and 35:18), so
-  // the low pages vary with the queue pair and epoch, and every fourth
-  // queue pair's base sits just below a 2 MB or a 1 GB boundary, where a
-  // slot past the first carries into the next part. Bits 19:18 stay clear,
-  // so a ring of up to 1 GB never carries into the epoch's bits.
+  // the low pages vary with the queue pair and epoch, and one queue pair in
+  // four has its base just below a 2 MB boundary and one in four just below
+  // a 1 GB boundary, where a slot past the first carries into the next
+  // part. Bits 19:18 stay clear, so a ring of up to 1 GB never carries into
+  // the epoch's bits.
   function automatic logic [19:0] ring_base_pages(int slice, int qp, int epoch);
     logic [8:0] low;
     logic [8:0] middle;
