@@ -184,3 +184,6 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 33l,txs_slice,128,global route stopped after its first repair round (first grid of commit cf3ac6c with six strap pairs at row ends; flow timing after the round),,-267.0,,-101.8,,,,,33_bank_data_core.rst
 33m,txs_slice,128,grid probe on 33b's database: global route with run 32's grid / six pairs / aligned pairs (setup before repair -277.2 / -367.2 / -247.6 ps; TNS -21.6 / -32.0 / -11.7 ns),69766,-247.6,-11675.2,,,,12197.3,56.5,33_bank_data_core.rst
 33n,txs_slice,128,510-row core in a scratch copy (not committed): place 52.3% and cts 56.0% (51.1% at global placement); stopped before global route,69604,20.3,0,4.7,,,,56.0,33_bank_data_core.rst
+34a,txs_slice,128,rebuild from synthesis in an empty build folder (sources of commit 51de4e2 and flow of commit 60e4ead; 213 minutes; every stage gave the figures of 33a to 33j; second ECO pass shown),73052,-120.2,-1258.1,9.7,,33090,12445.7,57.1,34_ring_bases_spacing.rst
+34b,txs_slice,128,own least-spacing deck (make drc-spacing-slice) on 34a's GDS over the whole die (markers on M1 to M6: 33 / 752 / 3671 / 1100 / 242 / 58),73052,,,,,5856,,,34_ring_bases_spacing.rst
+34c,txs_slice,128,sign-off of 34a with the benches of commit 549dc36: every check in one run at nine jobs (routing markers; the own deck's items read 5847 markers; power 68.07 mW),73052,-120.2,-1246.0,9.1,,34639,12445.7,57.1,34_ring_bases_spacing.rst

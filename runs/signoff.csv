@@ -12,7 +12,7 @@ txs_slice,exceptions,15
 txs_slice,hold_slack_ns,0.009128
 txs_slice,max_delays_ns,1.111
 txs_slice,period_ns,1.111
-txs_slice,power_mw,68.0346
+txs_slice,power_mw,68.0677
 txs_slice,setup_slack_ns,-0.120152
 txs_slice,synth_cells,64011
 txs_slice,timed_endpoints,124416

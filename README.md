@@ -32,17 +32,31 @@ bank takes its MBIST write data from a register of its own, placed
 beside it; the slice's core is 506 rows high (265.194 x 138.78 um die)
 instead of 530; and the M5 straps of the slice grid are aligned so that
 rails ending in front of the west banks' pins are fed at both ends, with
-an extra pair beside each memory's side without pins. The slice of run
-33 was laid out to GDS and signed off: the layout checks in one run and
-the five RTL checks (lock, design, bench, coverage, mutants) in a run of
-their own on the same sources. 20 checks pass in those two runs and
-goals passes with bench in a third, and routing, ir, drc, lvs, slack, clocks and electrical
-are open on their rows of `signoff/pending`. The top of run 33 was
-placed and routed on the new slice (setup +8.6 ps, hold -24.3 ps,
+an extra pair beside each memory's side without pins. The top of run
+33 was placed and routed on the new slice (setup +8.6 ps, hold -24.3 ps,
 40,159 router violations after its one round); its ECO passes, GDS and
 sign-off have not run. The top's figures below are therefore run 32's,
-on the 530-row slice, and the slice's are run 33's unless run 32 is
-named.
+on the 530-row slice, and the slice's are run 33's layout unless run 32
+is named.
+
+Run 34 (`runs/34_ring_bases_spacing.rst`) built run 33's slice again
+from synthesis, on the same sources and flow, and every stage gave run
+33's figures. It adds two checks (commit 549dc36 for the benches, the
+deck and the configurations that its figures come from). The benches
+give send-queue bases off the 2 MB grid, so that the slice's split
+address add takes its carries, and a dropped base bit in that add,
+planted as the fault `ring_base_low_bit`, fails every test of both
+benches (sign-off's faults check, in CI too); the earlier bases let it
+pass every slice test. A least-spacing deck (`tests/drc/spacing.drc`)
+measures each metal's least spacing in any direction at every edge over
+the whole GDS, where sign-off's drc runs the kit's deck on a fifth of
+the die's windows and that deck leaves out gaps at short edges on M1 to
+M3. Sign-off runs it as an own deck, and on the slice it sets 5,856
+markers on M1 to M6 (`make drc-spacing`; 5,847 in sign-off's run). The
+slice's sign-off of run 34 (every check in one run, nine jobs, 33
+minutes) passes 22 checks, faults among them, and leaves routing, ir,
+drc, lvs, slack, clocks and electrical open on their rows of
+`signoff/pending`.
 
 Run 33 mended the slice's IR drop (0.780% on VDD and 0.626% on VSS,
 from 1.432% and 1.202%) and put the globally placed slice back in the
@@ -71,25 +85,28 @@ Closed:
   1,000 words per kcycle), its wake ticks were renamed for the rtl
   check (commit e305834), and each staging bank got its own MBIST data
   register for the mbist setup miss (commit cf3ac6c).
-- Both benches pass every run, in CI and at sign-off. The slice passes
-  its coverage (100% of lines, 99.7% of branches) and its mutants
-  (30 of 30, 18 of 20), the top its coverage (99.6% and 99.0%) and
-  mutants (26 of 30 and 18 of 20). The top's `commits` run catches the
-  lost commit handshake of slice 7 (top mutant 107) on a 500 MHz
-  configuration clock; at the specified 250 MHz the loss can't occur,
-  since a commit is taken within 26 core cycles and the next one arrives
-  at least 28 later.
+- Both benches pass every run, in CI and at sign-off. They check the
+  address and length of every read request, with send-queue bases off
+  the 2 MB grid (one queue pair in four just below a 2 MB boundary and
+  one in four just below a 1 GB one), and the planted fault
+  `ring_base_low_bit` (`tests/faults/`) fails all 12 slice tests and all
+  8 top tests. The slice passes its coverage (100% of lines, 99.7% of
+  branches) and its mutants (30 of 30, 18 of 20), the top its coverage
+  (99.6% and 99.0%) and mutants (26 of 30 and 18 of 20). The top's
+  `commits` run catches the lost commit handshake of slice 7 (top mutant
+  107) on a 500 MHz configuration clock; at the specified 250 MHz the
+  loss can't occur, since a commit is taken within 26 core cycles and
+  the next one arrives at least 28 later.
 - Both levels placed, routed and streamed to GDS with all 48 SRAMs: the
   slice of run 33 from its second ECO pass, the top of run 32 (on the
   530-row slice) after its two ECO passes and the threshold-voltage hold
   stage.
-- Slice sign-off (run 33): 21 checks pass, lock, design, bench,
-  coverage and mutants in a run of the RTL checks, placement, size,
-  structure, grid, equiv, crossings, parasitics, corners, macros,
-  gatesim (every bench run, MBIST included, on the final netlist),
-  power (68.03 mW), rtl, exceptions, constrained and sdc in a run of the
-  layout checks, and goals in a run with bench. Hold holds in every mode
-  (+9.1 ps at FF).
+- Slice sign-off (run 34, on run 33's layout built again): 22 checks
+  pass in one run of every check, lock, design, bench, coverage,
+  mutants, faults, placement, size, structure, grid, equiv, crossings,
+  parasitics, corners, macros, gatesim (every bench run, MBIST
+  included, on the final netlist), power (68.07 mW), rtl, exceptions,
+  constrained, sdc and goals. Hold holds in every mode (+9.1 ps at FF).
 - Top sign-off (run 32, every check but lvs and drc): 22 checks pass, lock,
   size, structure, equiv, design, bench, coverage, rtl, gatesim,
   placement, power, parasitics, corners, grid, macros, ir, mutants,
@@ -117,8 +134,8 @@ Closed:
 - The project's own checks exist and each rejects its bad case: scan
   shift through every chain, four-state reset simulation, flat timing,
   clock figures, SLVT share, utilization, hierarchical IR drop, the
-  reset bound of every constraint file, and the floorplan and scan
-  target check.
+  reset bound of every constraint file, the floorplan and scan target
+  check, and least metal spacing over the whole GDS.
 - The floorplan and scan target check that CI runs passes on the
   506-row core: the globally placed slice reads 51.5% utilization
   against 54% within 3 points (run 33's placement of the current
@@ -174,12 +191,23 @@ Open (each miss is also a row of `signoff/pending`):
   of the markers lie in the bands y 160 to 180 um and 250 to 280 um,
   along the slices' spine edges, where each slice has 1,313 M5 pins in
   155 um.
-- DRC: the slice's deck ran 76 of its 378 windows and found 1,946
-  markers in 13 of 16 items (M4 spacing and bends above all, most at
-  x 196 to 207 um beside the west banks' pins). Run 32's top deck, run on its own (four jobs, 10,139 s), ran 986
-  of the die's 4,928 windows and found 5,314 markers in 15 of 18 items
-  (M4 spacing and bends above all), 3,741 of them along the slices'
-  spine edges.
+- DRC: the kit's deck ran 76 of the slice's 378 windows and found 1,946
+  markers in 13 of its 16 items (M4 spacing and bends above all, most at
+  x 196 to 207 um beside the west banks' pins). The own deck
+  (`tests/drc/spacing.drc`, run 34), over the whole slice, sets 33 M1,
+  752 M2, 3,663 M3, 1,099 M4, 242 M5 and 58 M6 markers under each
+  metal's least spacing at sign-off (5,856 in `make drc-spacing`, 2,868
+  of them at x 190 to 230 um). The own deck stands
+  in on a row that begins 'tool:' (`drc_sampling`): sign-off's drc
+  samples a fifth of a large die's windows, and the kit's M1 to M3
+  spacing rules leave out gaps at short edges, so that M1 gaps of 17 nm
+  between 7 nm edges were marked by no rule of the kit's deck in a draw
+  whose windows covered them (`--seed 3`). The command itself was not
+  changed or worked round. The own deck has not run on a top GDS. Run
+  32's top deck, run on its own (four jobs, 10,139 s), ran 986 of the
+  die's 4,928 windows and found 5,314 markers in 15 of 18 items (M4
+  spacing and bends above all), 3,741 of them along the slices' spine
+  edges.
 - LVS: the slice's lvs traces 923 shorts. The top's lvs has no result
   on this machine (the row begins 'tool:'): run on its own (one job,
   beside the top's drc), it grew to 41.6 GB resident and 80.9 GB of
@@ -253,8 +281,10 @@ which neither level's chain reads (`SLICE_FINAL_FROM`, `TOP_HOLD_FROM`).
 ## Targets and results
 
 The requirements' targets and the measured results of the last
-sign-offs are compared in the following table: the slice's of run 33
-(the sources of commit 51de4e2 through the flow of commit 60e4ead), and
+sign-offs are compared in the following table: the slice's of run 33's
+layout (the sources of commit 51de4e2 through the flow of commit
+60e4ead), signed off again in run 34 with the benches of commit 549dc36
+to the same figures but power, and
 the top's of run 32 (the sources of commit e305834 through the flow of
 commit 4e64078, with 530-row slices). Timing figures are at SS at sign-off
 unless another corner is named, with the typical-only SRAM models, so
@@ -273,7 +303,7 @@ they are estimates.
 | Static IR drop at 1.25x virus power | 3% per rail (slice 0.625%, top 2.375%) | at virus power: slice 0.780% (VDD) against 0.5%; top 1.393% (VSS) against 1.9%; hierarchy 1.873% (VDD, slice 3) against 2.4% (`make hier-ir`, an estimate: run 32's top with run 33's slice) |
 | Clock skew | 80 ps in a slice, 100 ps across | 102.7 ps in a slice and 172.0 ps across, flat on run 32's layouts (`make clock-figures`) |
 | Clock insertion delay | 595 ps (270 ps inside a slice) | 756.6 ps to the latest flop, slice flops up to 349.5 ps after their pin, flat on run 32's layouts |
-| Slice power at the workload | about 57 mW planned | 68.03 mW (run 33) |
+| Slice power at the workload | about 57 mW planned | 68.07 mW (run 34's sign-off of run 33's layout; 68.03 mW with run 33's benches) |
 | Chip power at the workload | about 530 mW planned | 598.8 mW (run 32's top with each slice at run 32's 65.31 mW) |
 | SLVT share | 35% of cells | 3.99% slice, 4.15% top, 4.01% chip (`make slvt-share`) |
 | Slice mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 |
@@ -349,18 +379,21 @@ The project's own checks, each with a rejected bad case:
 | `make reset-bound`       | every constraint file bounds `rst_core_n` to the gated outputs and synchronizers at 1,111 ps (CI) |
 | `make utilization`       | utilization of the slice and the top                               |
 | `make hier-ir`           | top drop at each slice plus the slice's own, at most 2.4%          |
-| `make check-bad-sim`, `check-bad-hier` | each check above rejects its bad case             |
+| `make drc-spacing`       | each metal's least spacing at every edge over each level's whole GDS (`tests/drc/spacing.drc`, which sign-off's drc also runs) |
+| `make check-bad-sim`, `check-bad-hier`, `check-bad-drc` | each check above rejects its bad case (`check-bad-drc` in CI) |
 
 Tools needed: OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`), Debian's `rumur` for `make model`, and the
 sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. `.ci/run` runs lock, design, bench,
-coverage and mutants of both levels, the slice flow through global
-placement, the early constraint checks of both levels, the floorplan and
-scan target check with its rejected case (its utilization item open on
-its pending row), and the reset-bound check with
-its rejected case.
+coverage, mutants and faults of both levels, the slice flow through
+global placement, the early constraint checks of both levels, the
+floorplan and scan target check with its rejected case, the reset-bound
+check with its rejected case, and the least-spacing deck on its drawn
+bad and clean cases. CI builds no GDS (the slice alone takes about
+three and a half hours to its GDS), so the spacing faults of a layout
+show only in `make drc-spacing` and at sign-off.
 
 ## Contents
 
@@ -375,4 +408,4 @@ its rejected case.
 | `signoff/`      | sign-off configurations, locked limits and the pending list      |
 | `doc/`          | specification, interface, design review, model checking, integration notes |
 | `runs/`         | table of runs and a record of each run that decided something    |
-| `tests/`        | the project's own checks (floorplan, scan shift, reset, hierarchy figures) and their rejected cases |
+| `tests/`        | the project's own checks (floorplan, scan shift, reset, hierarchy figures, least spacing), their rejected cases and the planted faults of sign-off's faults check |
