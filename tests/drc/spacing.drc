@@ -13,7 +13,8 @@
 # on the whole die: each metal's least spacing of the design rule manual,
 # in any direction (euclidian), between edges of any length. Each spacing
 # rule of the kit asks at least as much, so each marker here breaks one of
-# them.
+# them. The kit's wider bars at short edges (25 to 31 nm on M1 to M3, 20 nm
+# corner to corner) are not measured here.
 #
 #   M1 to M3   18 nm  (M1.S.1, M2.S.1, M3.S.1: the least; the kit's deck
 #                      asks 25 to 31 nm where an edge is 36 nm or shorter)

@@ -197,17 +197,19 @@ Open (each miss is also a row of `signoff/pending`):
   (`tests/drc/spacing.drc`, run 34), over the whole slice, sets 33 M1,
   752 M2, 3,663 M3, 1,099 M4, 242 M5 and 58 M6 markers under each
   metal's least spacing at sign-off (5,856 in `make drc-spacing`, 2,868
-  of them at x 190 to 230 um). The own deck stands
-  in on a row that begins 'tool:' (`drc_sampling`): sign-off's drc
-  samples a fifth of a large die's windows, and the kit's M1 to M3
-  spacing rules leave out gaps at short edges, so that M1 gaps of 17 nm
-  between 7 nm edges were marked by no rule of the kit's deck in a draw
-  whose windows covered them (`--seed 3`). The command itself was not
-  changed or worked round. The own deck has not run on a top GDS. Run
-  32's top deck, run on its own (four jobs, 10,139 s), ran 986 of the
-  die's 4,928 windows and found 5,314 markers in 15 of 18 items (M4
-  spacing and bends above all), 3,741 of them along the slices' spine
-  edges.
+  of them at x 190 to 230 um). The own deck stands in on a row that
+  begins 'tool:' (`drc_sampling`): sign-off's drc samples a fifth of a
+  large die's windows, and the kit's M1 to M3 spacing rules leave out
+  gaps at short edges, so that M1 gaps of 17 nm between 7 nm edges were
+  marked by no rule of the kit's deck in a draw whose windows covered
+  them (`--seed 3`). The command itself was not changed or worked round.
+  The own deck measures only each metal's least spacing: where the kit's
+  deck leaves a gap at a short edge out, its wider bars there (25 to 31
+  nm on M1 to M3, 20 nm corner to corner) stay unmeasured. The own deck
+  has not run on a top GDS. Run 32's top deck, run on its own (four
+  jobs, 10,139 s), ran 986 of the die's 4,928 windows and found 5,314
+  markers in 15 of 18 items (M4 spacing and bends above all), 3,741 of
+  them along the slices' spine edges.
 - LVS: the slice's lvs traces 923 shorts. The top's lvs has no result
   on this machine (the row begins 'tool:'): run on its own (one job,
   beside the top's drc), it grew to 41.6 GB resident and 80.9 GB of
