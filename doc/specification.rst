@@ -1024,11 +1024,11 @@ count over a steady window of a multiple of 3,000 cycles, so one word a cycle
 gives 1,000 and one packet every three cycles gives 333. The top bench's
 workload is the full virus and prints ``FIGURE tx_words_per_kcycle`` for all
 eight slices together. Both benches check the address and length of every
-read request. Their send-queue bases are 4 KB aligned but not 2 MB aligned:
-the low base pages vary with the queue pair and epoch, one queue pair in
-four has its base just below a 2 MB boundary and one in four just below a
-1 GB boundary, so that the address add of section 3.4 carries out of base pages 8:0 and 17:9, where
-the slice splits it.
+read request. Their send-queue bases are 4 KB aligned. One queue pair in
+four keeps a 4 GB aligned base, one has low base pages that vary with the
+queue pair and epoch, one a base just below a 2 MB boundary and one just
+below a 1 GB boundary, so that the address add of section 3.4 carries out of
+base pages 8:0 and 17:9, where the slice splits it.
 
 Sign-off is the ``signoff`` command, configured in ``signoff/txs_slice.toml``
 and ``signoff/txs_top.toml``. The project's own scripts cover scan shift

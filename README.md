@@ -365,7 +365,7 @@ of each level's configuration (`eco_slew_margin`, `eco_setup_margin`,
 top; none, none and 10 ps in the slice). `SLICE_SETUP_FLOOR_PS`,
 `TOP_SETUP_FLOOR_PS` and `TOP_OVERFLOW_LIMIT` set the setup slack and the
 count of gcell edges over below which detailed route refuses to start
-(-100 ps, -50 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
+(-50 ps, -100 ps and 20), and `ROUTE_THREADS` and `TOP_ROUTE_THREADS` pin
 each level's thread count (9 and 6, which fill 15 cores when both levels
 route side by side); the thread count is part of every stage's settings.
 
