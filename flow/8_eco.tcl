@@ -80,6 +80,13 @@ if {$electrical ni {0 1}} {
 set eco_slew [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
 global_route -start_incremental
+# On a database read from disk the router holds no routes until it is asked
+# for them, and rebuffering builds each net's tree from those routes without
+# asking: every tree then ended at its driver's gcell and setup repair
+# stopped (RSZ-0074). The saved guides are loaded before any repair.
+if {![grt::have_routes]} {
+  utl::error FLW 95 "ECO: the router has no global routes from the guides"
+}
 if {$electrical} {
   if {[catch {repair_design -slew_margin $eco_slew} message]} {
     utl::warn FLW 92 "ECO: electrical repair stopped: $message"
@@ -87,11 +94,11 @@ if {$electrical} {
   eco_slacks "after electrical repair"
 }
 
-# Setup comes next. Its rebuffering builds a net's tree from the global
-# routes, and on run 23's slice it stopped (RSZ-0074) on a net whose
-# routes reached one of its two pins. A repair that stops keeps what it
-# changed; setup repair then goes on without buffering (sizing, threshold
-# voltage, pin swaps, clones), and the stage routes what both changed.
+# Setup comes next. After detailed route some pins stand in another gcell
+# than their net's guides reach, and a rebuffering that meets one stops
+# (RSZ-0074). A repair that stops keeps what it changed; setup repair then
+# goes on without buffering (sizing, threshold voltage, pin swaps, clones),
+# and the stage routes what both changed.
 if {[catch {repair_timing -setup \
               -setup_margin $eco_setup \
               -max_passes $setup_repair_passes \
