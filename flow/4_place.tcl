@@ -16,6 +16,11 @@ set block_masters [lmap lef $block_lefs {file rootname [file tail $lef]}]
 if {[llength $block_masters] > 0} {
   buffer_block_outputs $block_masters $block_output_span BUFx4_ASAP7_75t_L
 }
+# Every slice port meets one buffer at its pin. The top buffers its ports
+# after its clock tree (5_cts_top.tcl).
+if {$port_buffers_at_place} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+}
 buffer_wide_nets $tree_fanout BUFx4_ASAP7_75t_L
 estimate_parasitics -placement
 
@@ -41,7 +46,10 @@ repair_timing -setup \
 # ----------------------------------------------------------------
 
 detailed_placement
-improve_placement
+# Global swaps are held to a few sites. Unbounded, they moved 500 of the
+# banks' write-data gates up to 100 um from their pins after repair, where
+# each drove 29 fF of wire (509 ps of slew).
+improve_placement -max_displacement {5 2}
 optimize_mirroring
 check_placement -verbose
 global_connect

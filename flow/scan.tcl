@@ -45,6 +45,7 @@ proc scan_swap {pairs exclude} {
     set orientation [$inst getOrient]
     set location    [$inst getLocation]
     set status      [$inst getPlacementStatus]
+    set group       [$inst getGroup]
     set nets        {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
@@ -61,6 +62,9 @@ proc scan_swap {pairs exclude} {
     $scan_flop setOrient $orientation
     $scan_flop setLocation {*}$location
     $scan_flop setPlacementStatus $status
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     incr count
   }
   utl::info FLW 11 "$count flops swapped to scan flops"

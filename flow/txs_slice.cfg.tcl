@@ -32,6 +32,7 @@ set core_margin       1.08
 set macro_row_halo    1.0
 set builder_channel   30.0
 set token_ram_offset  20.0
+set input_register_depth  20.0
 
 # ----------------------------------------------------------------
 # Power grid
@@ -66,6 +67,7 @@ set tree_fanout       24
 # site each side of every cell at legalization was tried as well, and
 # pushed the banks' write-data gates away from their pins (-357.9 ps).
 set place_density     0.50
+set port_buffers_at_place  1
 set scan_domains      {0 8 clk_core}
 set scan_exclude      {*u_reset_sync.*}
 

@@ -90,6 +90,34 @@ place_pin_row [lrange $cpl_pins $cpl_next end] south [expr {$channel_west + 1.0}
 place_pin_row [ports_matching {egress_*}] north \
   [expr {$channel_west - 10.0}] [expr {$east_column + 10.0}]
 
+# ----------------------------------------------------------------
+# Completion input registers
+# ----------------------------------------------------------------
+
+# The completion input registers are held in a band over their pins. Placed
+# freely, a third of one word's registers went east of the south-west bank
+# while the rest stayed west of it, and the gated tree that clocked both
+# sides was routed 240 um round the bank: those registers read 535 ps of
+# clock against a mean of 321.5 ps, and hold repair put delay chains on
+# their inputs.
+set block       [ord::get_db_block]
+set input_north [expr {$core_south + $input_register_depth}]
+set region [odb::dbRegion_create $block completion_inputs]
+odb::dbBox_create $region \
+  [ord::microns_to_dbu $cpl_west] [ord::microns_to_dbu $core_south] \
+  [ord::microns_to_dbu [expr {$west_column - $macro_row_halo}]] [ord::microns_to_dbu $input_north]
+set group [odb::dbGroup_create $region completion_inputs]
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match {u_staging.g_input*} [$inst getName]]} {
+    $group addInst $inst
+    incr held
+  }
+}
+if {$held < 1024} {
+  utl::error FLW 6 "only $held completion input cells found for their band"
+}
+
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
