@@ -129,19 +129,25 @@ foreach iterm $memory_pins {
     set target [expr {$flop_mean - $lead - $tap_delay}]
     set chosen NULL
     set nearest 1e18
-    foreach net [lrange $tree_nets 1 end] {
-      if {[dict exists $gated_nets $net] || $net in $tried} {
-        continue
+    # The window widens where no tree level arrives within 10 ps of the aim.
+    foreach window {10.0 20.0 40.0} {
+      foreach net [lrange $tree_nets 1 end] {
+        if {[dict exists $gated_nets $net] || $net in $tried} {
+          continue
+        }
+        set driver [net_driver $net]
+        if {abs([arrival_ps [iterm_name $driver]] - $target) > $window} {
+          continue
+        }
+        lassign [iterm_centre $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set chosen  $net
+        }
       }
-      set driver [net_driver $net]
-      if {abs([arrival_ps [iterm_name $driver]] - $target) > 10.0} {
-        continue
-      }
-      lassign [iterm_centre $driver] driver_x driver_y
-      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set chosen  $net
+      if {$chosen ne "NULL"} {
+        break
       }
     }
     if {$chosen eq "NULL"} {
