@@ -65,12 +65,8 @@ foreach inst [$block getInsts] {
 
 # Slew and capacitance come first: the route stage's sign-off read 931 slew
 # pins in the slice and 643 in the top (run 24), which timing repair alone
-# leaves. A repair that stops keeps what it changed. In the slice it put
-# 1,094 buffers on the staging banks' write-data nets, setup repair could
-# no longer rebuffer them (RSZ-0075) and ended at -29.9 ps, and after the
-# router round one write-data net of 86.7 fF gave -827.3 ps with 32,589
-# router violations (run 26), where setup and hold repair alone ended at
-# -45.4 ps and 16,968 (run 24). ECO_ELECTRICAL=0 leaves it out.
+# leaves. A repair that stops keeps what it changed. ECO_ELECTRICAL=0
+# leaves it out, as the second pass does.
 set electrical [expr {[info exists ::env(ECO_ELECTRICAL)] ? $::env(ECO_ELECTRICAL) : 1}]
 if {$electrical ni {0 1}} {
   utl::error FLW 94 "ECO: ECO_ELECTRICAL is '$electrical'; it takes 0 or 1"
