@@ -753,6 +753,13 @@ narrower than 14 um is left beside them.
   the north and south edges and leave 136.62 - 2 x 46.8 = 43.02 um between
   them.
 
+Two groups of registers are held in bands, so that none of their gated
+clock trees has registers on both sides of a bank. The 1,024 completion
+input registers lie in a band 20 um deep along the south edge, from the
+first completion pin to the west bank column. Each bank's write queue lies
+in a band 6 um wide beside that bank's pins, over the bank's height. Global
+placement keeps other cells out of the bands.
+
 The slice has 1,313 pins on its south edge and 291 on its north edge. On the
 south edge the ``db_``, ``rate_`` and ``csr_`` pins lie at the west end,
 ``rdreq_`` next, then the test pins, and the clock pin is at the centre. No

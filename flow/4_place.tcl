@@ -50,6 +50,9 @@ detailed_placement
 # banks' write-data gates up to 100 um from their pins after repair, where
 # each drove 29 fF of wire (509 ps of slew).
 improve_placement -max_displacement {5 2}
+# The swaps ignore placement regions, so cells of a band that they move
+# out are legalized back into it.
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

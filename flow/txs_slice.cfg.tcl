@@ -33,6 +33,7 @@ set macro_row_halo    1.0
 set builder_channel   30.0
 set token_ram_offset  20.0
 set input_register_depth  20.0
+set queue_band_width      6.0
 
 # ----------------------------------------------------------------
 # Power grid

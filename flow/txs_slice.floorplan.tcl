@@ -91,31 +91,51 @@ place_pin_row [ports_matching {egress_*}] north \
   [expr {$channel_west - 10.0}] [expr {$east_column + 10.0}]
 
 # ----------------------------------------------------------------
-# Completion input registers
+# Register bands
 # ----------------------------------------------------------------
 
-# The completion input registers are held in a band over their pins. Placed
-# freely, a third of one word's registers went east of the south-west bank
-# while the rest stayed west of it, and the gated tree that clocked both
-# sides was routed 240 um round the bank: those registers read 535 ps of
-# clock against a mean of 321.5 ps, and hold repair put delay chains on
-# their inputs.
-set block       [ord::get_db_block]
-set input_north [expr {$core_south + $input_register_depth}]
-set region [odb::dbRegion_create $block completion_inputs]
-odb::dbBox_create $region \
-  [ord::microns_to_dbu $cpl_west] [ord::microns_to_dbu $core_south] \
-  [ord::microns_to_dbu [expr {$west_column - $macro_row_halo}]] [ord::microns_to_dbu $input_north]
-set group [odb::dbGroup_create $region completion_inputs]
-set held 0
-foreach inst [$block getInsts] {
-  if {[string match {u_staging.g_input*} [$inst getName]]} {
-    $group addInst $inst
-    incr held
+# Registers whose placement would split them across a bank are held in a
+# band. Placed freely, a third of one completion word's registers went
+# east of the south-west bank while the rest stayed west of it, and the
+# gated tree that clocked both sides was routed 240 um round the bank:
+# those registers read 535 ps of clock against a mean of 321.5 ps, and hold
+# repair put delay chains on their inputs. The write queues split the same
+# way between the intake and their banks' pins.
+proc hold_in_band {name pattern least west south east north} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value [list $west $south $east $north] {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr held
+    }
+  }
+  if {$held < $least} {
+    utl::error FLW 6 "only $held cells of $pattern found for band $name"
   }
 }
-if {$held < 1024} {
-  utl::error FLW 6 "only $held completion input cells found for their band"
+
+# Completion input registers over their pins
+hold_in_band completion_inputs {u_staging.g_input*} 1024 \
+  $cpl_west $core_south [expr {$west_column - $macro_row_halo}] [expr {$core_south + $input_register_depth}]
+
+# Each write queue beside its bank's pins
+foreach bank $banks {
+  regexp {g_bank\\?\[(\d)\\?\]} [$bank getName] -> index
+  set box   [$bank getBBox]
+  set south [um [$box yMin]]
+  set north [um [$box yMax]]
+  if {[um [$box xMin]] < $channel_west} {
+    set west [expr {[um [$box xMax]] + $macro_row_halo}]
+    set east [expr {$west + $queue_band_width}]
+  } else {
+    set east [expr {[um [$box xMin]] - $macro_row_halo}]
+    set west [expr {$east - $queue_band_width}]
+  }
+  hold_in_band write_queue_$index "u_staging.g_queue\\\[$index\\\]*" 256 $west $south $east $north
 }
 
 set unplaced {}
