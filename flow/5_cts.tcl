@@ -36,12 +36,15 @@ foreach inst [instances_of fakeram*] {
 # The platform's clock wire of 51 ohm/um is a thin layer. The tree is
 # routed on M4 to M6, so it is sized for M5 (19 ohm/um). SLVT buffers and
 # level balancing took the tree under the 317 clock gates from 400 ps of
-# insertion and 85 ps of skew in LVT to about 340 ps and 56 ps.
+# insertion and 85 ps of skew in LVT to about 340 ps and 56 ps. The tree
+# builder puts its root buffer at the head of every branch, over 1,000 of
+# them, so a BUFx12f serves there: BUFx24 took 0.55 points more of the
+# core's utilization.
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
   -buf_list $clock_buffers \
-  -root_buf BUFx24_ASAP7_75t_SL \
+  -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
   -balance_levels
 
