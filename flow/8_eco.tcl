@@ -127,16 +127,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# Where a new cell finds no free site among locked neighbours (DPL-0036 on
-# two repeaters of the slice's write-queue nets), the neighbours are freed
-# and legalized with it; the cells that move are routed again below.
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 96 "ECO: legalization with unchanged cells locked failed ($message); they are freed"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_placement
-}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
