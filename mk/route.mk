@@ -88,11 +88,11 @@ SLICE_DROUTE_END_ITER ?= 1
 TOP_DROUTE_END_ITER   ?= 0
 
 # The slice's ECO stage keeps the wires of untouched nets and runs one
-# router round from the routed database, with electrical repair in its
-# first pass (SLICE_ECO_ELECTRICAL=1). That repair was left out from run 26,
-# where the slew buffers it put on the banks' write data could not be
-# rebuffered (RSZ-0075); that came from the router holding no routes in
-# the stage, which it now loads (see 8_eco.tcl). Both slice ECO passes run at
+# router round from the routed database, with no electrical repair
+# (SLICE_ECO_ELECTRICAL=0). With it, run 35's first pass found 201 slew
+# violations and put 293 buffers on them, and legalization then failed on
+# two of its repeaters (DPL-0036), with the unchanged cells locked and
+# again with every cell free. Both slice ECO passes run at
 # fourteen threads, because the top's stages wait for their views and
 # nothing else runs beside them. The top's routes every signal net
 # again from its guides (ECO_REROUTE=all; see 8_eco.tcl), and runs alone, so
@@ -102,7 +102,7 @@ TOP_DROUTE_END_ITER   ?= 0
 # the extraction that the ECO stage's repair reads. The settings
 # of $(9) come after those of $(6) and the thread count, and so win.
 SLICE_ECO_DROUTE_END_ITER ?= 0
-SLICE_ECO_ELECTRICAL      ?= 1
+SLICE_ECO_ELECTRICAL      ?= 0
 SLICE_ECO_THREADS         ?= 14
 TOP_ECO_DROUTE_END_ITER   ?= 2
 TOP_ECO_REROUTE           ?= all
