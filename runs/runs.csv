@@ -187,3 +187,10 @@ run,level,num_qp,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ut
 34a,txs_slice,128,rebuild from synthesis in an empty build folder (sources of commit 51de4e2 and flow of commit 60e4ead; 213 minutes; every stage gave the figures of 33a to 33j; second ECO pass shown),73052,-120.2,-1258.1,9.7,,33090,12445.7,57.1,34_ring_bases_spacing.rst
 34b,txs_slice,128,own least-spacing deck (make drc-spacing-slice) on 34a's GDS over the whole die (markers on M1 to M6: 33 / 752 / 3671 / 1100 / 242 / 58),73052,,,,,5856,,,34_ring_bases_spacing.rst
 34c,txs_slice,128,sign-off of 34a with the benches of commit 549dc36: every check in one run at nine jobs (routing markers; the own deck's items read 5847 markers; power 68.07 mW),73052,-120.2,-1246.0,9.1,,34639,12445.7,57.1,34_ring_bases_spacing.rst
+35a,txs_slice,128,place (flow of commit 232e66c: completion registers and write queues in bands; port buffers; bounded swaps),65520,23.7,0,-3.6,,,11213.2,53.7,35_bands_loaded_routes.rst
+35b,txs_slice,128,cts (1572 hold buffers),71370,14.3,0,5.4,,,12390.1,57.0,35_bands_loaded_routes.rst
+35c,txs_slice,128,global route (two repair rounds in 455 s),71624,3.2,0,3.3,2,,12409.4,57.0,35_bands_loaded_routes.rst
+35d,txs_slice,128,route (two rounds in 7006 s at nine threads; the router's own count),71624,-36.7,-207.7,-11.1,,36853,12409.4,57.0,35_bands_loaded_routes.rst
+35e,txs_slice,128,cts and global route with a BUFx12f root buffer on 35a's placement (scratch build at four threads; flow of commit 6f9b8d9; not routed),71461,13.4,0,5.0,5,,12202.2,56.5,35_bands_loaded_routes.rst
+35f,txs_top,128,cts on 35c's views (global route then stopped in its third repair round with GRT-0228),53572,22.2,0,-25.7,,,9849.8,65.1,35_bands_loaded_routes.rst
+35g,txs_slice,128,first ECO pass without electrical repair (setup repair to +0.1 ps and hold to +10.0 ps before its router round; the router's own count; its GDS streamed),71963,-61.5,-1715.9,1.8,,43216,12435.3,57.1,35_bands_loaded_routes.rst

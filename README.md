@@ -19,55 +19,53 @@ wiring in orange, the M8 and M9 grid drawn hollow, and the voltage and
 temperature monitor's keep-out at the centre. Run 32 built both levels
 from the sources of commit e305834 with the flow of commit 4e64078, on
 a slice core of 530 rows. The routed slice in
-`doc/images/txs_slice_gds.png` and the placed slice and top in
-`doc/images/txs_slice_place.png` and `doc/images/txs_top_place.png`
-(`make images`) are run 33's, on the current sources.
+`doc/images/txs_slice_gds.png` is run 33's. The placed slice in
+`doc/images/txs_slice_place.png` is run 35's, and the placed top in
+`doc/images/txs_top_place.png` is run 35's top on that slice's views
+(`make images`).
 
 ## Status
 
-The design is not signed off. The current sources differ from run 32's
-in three ways, which run 33 built (`runs/33_bank_data_core.rst`; the
-sources of commit 51de4e2 and the flow of commit 60e4ead): each staging
-bank takes its MBIST write data from a register of its own, placed
-beside it; the slice's core is 506 rows high (265.194 x 138.78 um die)
-instead of 530; and the M5 straps of the slice grid are aligned so that
-rails ending in front of the west banks' pins are fed at both ends, with
-an extra pair beside each memory's side without pins. The top of run
-33 was placed and routed on the new slice (setup +8.6 ps, hold -24.3 ps,
-40,159 router violations after its one round); its ECO passes, GDS and
-sign-off have not run. The top's figures below are therefore run 32's,
-on the 530-row slice, and the slice's are run 33's layout unless run 32
-is named.
+The design is not signed off. The slice's layout is run 35's
+(`runs/35_bands_loaded_routes.rst`), built from the current RTL with the
+flow of commit 232e66c on a core of 506 rows (265.194 x 138.78 um die).
+Its completion input registers and write queues stand in bands beside
+their pins, so that no gated clock tree has registers on both sides of
+a bank, every slice port has a buffer, the placer's swaps are bounded,
+and the ECO stage repairs on the saved global routes, which the router
+had not loaded in any earlier layout (its setup repair stopped at
+RSZ-0074). Run 35's GDS was streamed from the first ECO pass
+(`SLICE_FINAL_FROM=8_eco`); the second pass did not run. The flow's
+current clock tree root buffer (`BUFx12f`, commit 6f9b8d9) was measured
+through global route only (56.5% utilization there, against 57.0%).
+On run 35's layout the ECO pass's repair reached setup +0.1 ps and hold
++10.0 ps, and after its router round the flow reads -61.5 ps and +1.8 ps
+(run 33's first pass: -136.9 ps, its repair stopped at RSZ-0074). The completion registers' clock arrives within 419.4 ps
+at SS on the global route's estimate (591.6 ps in run 34). The router
+still ends with tens of thousands of violations (36,853 after the route
+stage's two rounds by the router's own count, 34,104 in run 33), now most over and beside the west
+bank column, where the write data crosses it on its way to the queues.
+Run 35's layout has not been signed off, so the slice's sign-off figures
+below are run 34's, on run 33's layout (the sources of commit 51de4e2
+through the flow of commit 60e4ead).
 
-Run 34 (`runs/34_ring_bases_spacing.rst`) built run 33's slice again
-from synthesis, on the same sources and flow, and every stage gave run
-33's figures. It adds two checks (commit 549dc36 for the benches, the
-deck and the configurations that its figures come from). The benches
-give send-queue bases off the 2 MB grid, so that the slice's split
-address add takes its carries, and a dropped base bit in that add,
+The top has not been laid out on the 506-row slice, so the top's figures
+below are run 32's, on the 530-row slice. A top placed on run 35's
+globally routed slice stopped in the third repair round of its global
+route with GRT-0228 (an edge usage of 65535 against a limit of 3,300
+during setup repair, after rounds at -46.3 and -34.8 ps).
+
+The benches give send-queue bases off the 2 MB grid, so that the slice's
+split address add takes its carries, and a dropped base bit in that add,
 planted as the fault `ring_base_low_bit`, fails every test of both
-benches (sign-off's faults check, in CI too); the earlier bases let it
-pass every slice test. A least-spacing deck (`tests/drc/spacing.drc`)
-measures each metal's least spacing in any direction at every edge over
-the whole GDS, where sign-off's drc runs the kit's deck on a fifth of
-the die's windows and that deck leaves out gaps at short edges on M1 to
-M3. Sign-off runs it as an own deck, and on the slice it sets 5,856
-markers on M1 to M6 (`make drc-spacing`; 5,847 in sign-off's run). The
-slice's sign-off of run 34 (every check in one run, nine jobs, 33
-minutes) passes 22 checks, faults among them, and leaves routing, ir,
-drc, lvs, slack, clocks and electrical open on their rows of
-`signoff/pending`.
-
-Run 33 mended the slice's IR drop (0.780% on VDD and 0.626% on VSS,
-from 1.432% and 1.202%) and put the globally placed slice back in the
-utilization band (51.5%). It did not mend the slice's setup: mbist
-misses by 120.2 ps and func by 11.3 ps (run 32: 69.5 and 0.3 ps), and
-the routed slice reads 57.15% utilization, 0.15 points over the band.
-The shorter core left the banks' write data less room: the detailed
-route ended with 30,462 router violations where run 32's had 13,309.
-The top's die follows from its floorplan script (1,118.776 x 421.56
-um), and the specification and the integration notes give its die,
-bump, pin and monitor figures.
+benches (sign-off's faults check, in CI too). A least-spacing deck
+(`tests/drc/spacing.drc`) measures each metal's least spacing in any
+direction at every edge over the whole GDS, where sign-off's drc runs
+the kit's deck on a fifth of the die's windows and that deck leaves out
+gaps at short edges on M1 to M3; sign-off runs it as an own deck. The
+top's die follows from its floorplan script (1,118.776 x 421.56 um), and
+the specification and the integration notes give its die, bump, pin and
+monitor figures.
 
 Closed:
 
@@ -138,15 +136,17 @@ Closed:
   check, and least metal spacing over the whole GDS.
 - The floorplan and scan target check that CI runs passes on the
   506-row core: the globally placed slice reads 51.5% utilization
-  against 54% within 3 points (run 33's placement of the current
-  sources).
+  against 54% within 3 points (run 35's placement, flow of commit
+  232e66c).
 
 Open (each miss is also a row of `signoff/pending`):
 
-- The top on the 506-row slice: run 33's top ends at its detailed
-  route. Its ECO passes, hold stage, GDS and sign-off, and the checks
-  across the hierarchy that read it (flat timing, clock figures, the
-  top's scan shift and reset check, hierarchical IR), still stand on
+- The top on the 506-row slice: run 35's top, on the views of run 35's
+  globally routed slice, stopped in its global route's third repair
+  round with GRT-0228 (an edge usage of 65535, a count gone below
+  zero). Its route, ECO passes, hold stage, GDS and sign-off, and the
+  checks across the hierarchy that read it (flat timing, clock figures,
+  the top's scan shift and reset check, hierarchical IR), still stand on
   run 32's top, whose slices are 530 rows high.
 - Reset bound at the top: `egress3_tvalid` misses the one-cycle bound
   from `rst_core_n` by 519.9 ps at SS in func and mbist (552.9 ps in
@@ -166,24 +166,34 @@ Open (each miss is also a row of `signoff/pending`):
   changes near the clock edge is not covered by the reset scheme, so no
   crossing entry names it; the arbiter's clock gates need a synchronized
   copy of that enable or a register before them.
-- Slice setup: mbist misses by 120.2 ps on 43 endpoints. They start at
+- Slice setup (run 34's sign-off of run 33's layout): mbist misses by
+  120.2 ps on 43 endpoints. They start at
   each bank's own BIST data register, which stands beside its bank, but
   the write-data muxes' last gates drive up to 29 fF of wire to the bank
   pins (509 ps of slew). Func misses by 11.3 ps on 11 endpoints
   (`u_aligner.rotate_shift[0]_reg` into `u_icrc.term_q[53]_reg`). Both
-  ECO passes stopped their setup repair on RSZ-0074 at one net whose
-  global route reaches 1 of its 24 pins (`fanout_847_net`), and went on
-  without buffering.
-- Slice utilization: the routed slice reads 57.15% (`make
+  ECO passes of that layout stopped their setup repair on RSZ-0074,
+  because the router held no routes in the stage. On run 35's layout the
+  ECO pass, which now loads them, repaired setup from -86.0 ps to +0.1 ps
+  and hold to +10.0 ps, and its router round, which routes every tile
+  again, took setup back to -61.5 ps (hold +1.8 ps; run 33's first pass
+  read -136.9 ps after its round); sign-off has not timed that layout.
+- Slice utilization: run 33's routed slice reads 57.15% (`make
   utilization`) against 54% within 3 points; the globally placed slice
-  passes at 51.5%. Global route's three repair rounds added 2,933 cells
-  (56.5% after the tree, 57.1% after global route). A 510-row core
-  placed in a copy of the tree read 51.1% at global placement and 56.0%
-  after its tree.
+  passes at 51.5%. Run 35's globally routed slice reads 57.0% (port
+  buffers and the repeaters of the write data, which now crosses the
+  west banks to the queues, take the room that the hold chains took).
+  With the flow's current `BUFx12f` root buffer the same placement read
+  56.5% after global route (a scratch build, not routed).
 - Routing: sign-off's checker reads 34,639 markers and 9,693 shorts in
-  run 33's slice (its second ECO pass's router left 33,090 violations),
-  most beside the west banks' pins and in the bank gap, and 17,735
-  markers in run 32's top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
+  run 33's slice (its second ECO pass's router left 33,090 violations by
+  the flow's count from the router's report, which lists at most 10,000
+  of each kind, and 39,097 by the router's own), most beside the west
+  banks' pins and in the bank gap. Run 35's route stage left 36,853 by
+  the router's own count (34,104 in run 33), fewer in the builder
+  channel and more over and beside the west bank column, where the write
+  data now crosses, and its run record ranks the causes. Sign-off's
+  checker reads 17,735 markers in run 32's top (7,180 end-of-line keep-outs and 4,800 shorts among them; no net
   open). The slice's router ends its route stage after two rounds, its
   first ECO pass after one and its second after two; the top's route
   runs one round, its first ECO pass routes every signal net again in
@@ -221,9 +231,8 @@ Open (each miss is also a row of `signoff/pending`):
   0.871 ns against 0.32 ns), 25 over capacitance, and 33 completion-data
   inputs that reach logic with no buffer; 2 of run 32's top pins over the
   slew limit (`cpl_column_data[3827]_reg/D`, 342.1 ps against 320 ps).
-  The ECO passes repair timing only in the slice, since electrical
-  repair first cost the slice far more setup than it mended (run 26's
-  record).
+  The ECO passes repair timing only in the slice, since with electrical
+  repair legalization failed on two of its repeaters (DPL-0036, run 35).
 - Slice clocks: clock slew 105.0 ps at TT against 60 ps on 5 of 16,912
   clock pins (`u_staging.g_queue[3].data_q[49]_reg/CLK`), and port skew
   213.5 ps at SS against 55.6 ps on 295 of 1,783 port registers (the
@@ -351,7 +360,8 @@ has the top's ECO stage route every signal net again from its guides,
 where the slice's routes only the nets on new, resized or moved cells,
 and `TOP_ECO_THREADS` (12) pins that stage's threads.
 `SLICE_ECO_ELECTRICAL` (0) leaves slew and capacitance repair out of the
-slice's ECO stage (run 26). `TOP_ECO2_DROUTE_END_ITER` (1),
+slice's ECO stage (run 35: with it, legalization failed on two of its
+repeaters). `TOP_ECO2_DROUTE_END_ITER` (1),
 `TOP_ECO2_REROUTE` (`touched`) and `TOP_ECO2_THREADS` (12) set the top's
 second ECO pass, and `SLICE_ECO2_DROUTE_END_ITER` (1) and
 `SLICE_ECO2_THREADS` (12) the slice's. `SLICE_POLISH_ROUNDS` (6) and
