@@ -35,16 +35,20 @@ a bank, every slice port has a buffer, the placer's swaps are bounded,
 and the ECO stage repairs on the saved global routes, which the router
 had not loaded in any earlier layout (its setup repair stopped at
 RSZ-0074). Run 35's GDS was streamed from the first ECO pass
-(`SLICE_FINAL_FROM=8_eco`); the second pass did not run. The flow's
+(`SLICE_FINAL_FROM=8_eco`), which ran without electrical repair as the
+flow now sets it (`SLICE_ECO_ELECTRICAL=0`); the second pass did not
+run. The flow's
 current clock tree root buffer (`BUFx12f`, commit 6f9b8d9) was measured
 through global route only (56.5% utilization there, against 57.0%).
 On run 35's layout the ECO pass's repair reached setup +0.1 ps and hold
 +10.0 ps, and after its router round the flow reads -61.5 ps and +1.8 ps
-(run 33's first pass: -136.9 ps, its repair stopped at RSZ-0074). The completion registers' clock arrives within 419.4 ps
-at SS on the global route's estimate (591.6 ps in run 34). The router
-still ends with tens of thousands of violations (36,853 after the route
-stage's two rounds by the router's own count, 34,104 in run 33), now most over and beside the west
-bank column, where the write data crosses it on its way to the queues.
+(run 33's first pass: -136.9 ps, its repair stopped at RSZ-0074). The
+completion registers' clock arrives within 419.4 ps at SS on the global
+route's estimate (591.6 ps in run 34). The router still ends with tens
+of thousands of violations (36,853 after the route stage's two rounds
+by the router's own count, 34,104 in run 33, and 43,216 after the ECO
+pass), now most over and beside the west bank column, where the write
+data crosses it on its way to the queues.
 Run 35's layout has not been signed off, so the slice's sign-off figures
 below are run 34's, on run 33's layout (the sources of commit 51de4e2
 through the flow of commit 60e4ead).
